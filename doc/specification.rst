@@ -1,0 +1,236 @@
+Umbrail-HSB specification
+=========================
+
+Umbrail-HSB is the sidelink HARQ soft buffer of the C-V2X modem. It takes four streams of 8-bit LLRs from the carrier
+demappers, undoes the rate matching of each LDPC code block, and keeps the result as 4-bit companded codes in 64 SRAMs,
+spread over eight bank partitions. A retransmission is combined into what is stored, and the LDPC decoder reads a
+context back as 6-bit LLRs, 128 per cycle. The block is built in ASAP7 for 1.45 GHz (690 ps) at the slow corner and has
+one instance in the modem.
+
+What is seen at the ports and registers, with every rule that verification needs, is in the interface document
+(``interface.rst``). This document is the plan: how the function is split, pipelined, placed and clocked.
+
+Levels
+------
+
+=============== ===================== ==========================================================================
+Level           Instances             Contents
+=============== ===================== ==========================================================================
+``umbrail_hsb`` top                   four stream units, write crossbar, descriptor queues, context table, page
+                                      allocator, readout controller, gather, ring node, reset synchronizers
+``hsb_bank``    ``u_bank0`` to ``7``  eight ``fakeram_256x64`` macros, request queue, combine pipeline,
+                                      write buffer, readout path
+=============== ===================== ==========================================================================
+
+The bank is hardened once and placed eight times. The top sees it through its abstract (LEF and a Liberty view for each
+corner), and sign-off is flat, with all eight instances in context.
+
+Clocks and modes
+----------------
+
+============ ========== ============================ ==========================================
+Clock        Port       Period                       Notes
+============ ========== ============================ ==========================================
+``core_clk`` core_clk   690 ps (``func``), 10 ns     setup uncertainty 20 ps, hold 8 ps
+``ring_clk`` ring_clk   4 ns (``func``), 10 ns       asynchronous to ``core_clk``
+============ ========== ============================ ==========================================
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case
+analysis. Timing is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with 5% OCV derates on
+cells and nets and 10% on the SRAMs, whose Liberty is a typical view only. Every figure that rests on that view is an
+estimate.
+
+The two domains meet only in the ring node. The ring side holds its registers stable and raises a request level, the
+core side synchronizes it with a two-flop synchronizer, captures every register and raises an acknowledge, which goes
+back the same way. This is a qualified crossing, so the constraints bound the request and acknowledge paths with a
+maximum delay and take hold off them, and the captured registers are only read while the request is stable.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes a two-flop synchronizer on its own clock,
+and everything behind it is reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The reset
+therefore acts on the third rising edge after the pin falls, and we ask for 8 cycles of low time, which covers the
+synchronizer, one more register stage toward each bank and the handshake. A core reset alone loses every context, so
+the tables and registers are reloaded from the ring side before any ready rises. A ring reset alone leaves the core's
+copies alone, because the stored codes must always be expanded with the table that compressed them (review case 5).
+
+Function and pipeline
+---------------------
+
+Rate recovery
+~~~~~~~~~~~~~
+
+Each stream unit binds the next descriptor queued for its stream to the next code block that starts on its input. It
+computes ``k0`` from RV, Ncb, Zc and the base graph with a short iterative divider, the filler bounds, ``L = Ncb - F``
+and the start rank of each interleaver row (``rank(k0) + r E/Qm`` modulo ``L``). De-interleaving collects Qm beats
+(16 symbols) in one of two buffers and hands out Qm row segments of 16 LLRs. Each row keeps its own running rank, which
+skips the filler region and wraps at ``Ncb``, and a realigner per row merges the segments into whole 16-lane words, so
+only the ends of a run give partial words.
+
+Each word carries a write mask and an old-valid mask. A lane is old-valid if its position is covered by an earlier
+transmission of the context, or lies in a range that rows of this block have already issued. A word with no old-valid
+lane is written without reading, and every other word is a read-modify-write. The second part of that rule matters
+when a block wraps: with BG2, Zc 28, F 64, Ncb 1,400, QPSK and E 7,200, row 1 starts in its second pass and reaches
+words that row 0 writes later in its first pass, so a mask of earlier coverage alone would let row 0 erase them
+(review finding R2).
+
+Storage map
+~~~~~~~~~~~
+
+The buffer holds 128 pages of 2,048 LLRs, 128 words of 16 lanes each. A context takes ``ceil(Ncb / 2048)`` pages,
+linked in a chain that the allocator keeps with one 2-bit exponent per page. Position ``p`` of a context lies in page
+``chain[p / 2048]``, word ``w = (p mod 2048) / 16`` and lane ``p mod 16``.
+
+=================== ===================================================
+Quantity            Value
+=================== ===================================================
+group ``j``         ``w / 8``, 0 to 15
+bank                ``(w mod 8) XOR h(j, page)``
+macro in bank       ``page / 16``
+macro address       ``16 (page mod 16) + j``
+bank address        ``{page, j}``, 11 bits
+=================== ===================================================
+
+``h(j, page) = j[2:0] ^ {j[3], 0, 0} ^ page[2:0] ^ page[5:3] ^ {page[6], 0, 0}``. Without the hash, Qm 8 with E 8,192
+starts every row at a multiple of 64 words, and all eight rows of each stream would hit one bank while seven stay idle
+(R8). A readout beat is the eight words of one group of one page, so it reads all eight banks at one address, and the
+gather undoes the 3-bit permutation.
+
+Context table
+~~~~~~~~~~~~~
+
+The table holds 32 records, matched in parallel by key. A record holds the key, NDI, priority, slot timer, Ncb, Zc, base
+graph, F, the exponent, the chain head and page count, and for each RV a coverage interval (start and length in
+positions). A new transmission only clears the intervals, so freed pages never need scrubbing: a lane outside every
+interval, in the filler region or past ``Ncb`` is empty to the combine and the readout path.
+
+One block writes a context at a time. A descriptor waits while an earlier descriptor with the same key is queued on
+another stream or being written (review case 3), and a readout waits from the binding of a block until its coverage is
+recorded (case 1). The crossbar counts each context's words from issue until they enter a bank's write buffer, and the
+coverage is recorded only when that count is zero, so a readout can never overtake a word still in a bank queue (R7).
+A new transmission to a context that is being read takes a fresh record and pages (R6). When a record or pages run out,
+the victim is the idle context with the largest priority field, which in SCI is the least urgent, then the oldest slot
+timer (case 4). A context matching an accepted readout request is not idle (R4).
+
+The key is (source ID, destination ID, HARQ process), as the requirements give it, and a context holds exactly one
+circular buffer. A transport block of several code blocks therefore needs a key per code block, which the MAC provides
+by its process numbering (R14).
+
+Write crossbar and banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar has a 4-to-1 round-robin arbiter for each bank that passes one word a cycle, with 8 credits per bank.
+A credit returns when the word enters the bank's write buffer, which is also the point where the context's count falls.
+A stream whose oldest word waits for a busy bank may send later words to other banks, never two words to one bank out of
+order.
+
+A bank accepts one request a cycle into an 8-entry queue and makes one SRAM access a cycle over its eight macros.
+Readout comes first, then a write-back that would otherwise overflow the write buffer, then combine reads, so the readout
+latency is fixed.
+
+========= ===========================================================================================
+Stage     Work
+========= ===========================================================================================
+A         port arbitration, address and chip enable to one macro
+R         macro read, word select over eight macros, forwarding from the write buffer
+C1        expand old lanes, rescale the new LLR to the page exponent, saturating add
+C2        recompress to 4 bits, enter the write buffer
+W         the write buffer drains to the macro when the port is free
+O         readout: expand, scale, saturate to 6 bits, zero empty lanes, output register
+========= ===========================================================================================
+
+The macro's output holds for one cycle only, so nothing stalls after stage A. A request to a word that an older request
+still holds in R, C1 or C2 waits before A and then reads through the write buffer. Every stage has its own clock gate,
+enabled by its valid.
+
+Readout
+~~~~~~~
+
+============ ============== =====================================================
+Edge         Place          Work
+============ ============== =====================================================
+0            east strip     request registered
+1            context block  tag match, record read
+2            every bank     address, exponent and lane mask in the ``rd_`` registers
+3            bank, A        macro samples the address
+4            bank, R        word captured
+5            bank, O        6-bit lanes in the bank's output register
+6            east strip     gather register drives ``rd_rsp_*``
+============ ============== =====================================================
+
+An earlier draft counted nine edges, with two output stages and a relay in the spine, over the limit of 8 (R3). The
+record keeps the chain head, so the first beat's address is known at edge 1, the output is one stage, and there is no
+relay. Each bank's readout lands on the east-edge pins beside its row.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The node holds the slot length, the expiry threshold, the exponent table and the companding tables. Timer and exponent
+values apply as soon as they reach the core. A companding-table write would change the meaning of stored codes, so the
+core applies it only after a flush that frees every context with a MAC report.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north strip: descriptor queues, MAC events
+   +------+----------+---------+----------+------+
+   | west | bank 0   |  spine  | bank 4   | east |
+   |      |----------|         |----------|      |
+   | four | bank 1   | context | bank 5   | rd   |
+   | strm |----------| table,  |----------| ctrl |
+   | units| bank 2   | alloc.  | bank 6   | and  |
+   |  and |----------|         |----------| gath |
+   | xbar | bank 3   |         | bank 7   |      |
+   +------+----------+---------+----------+------+
+    south strip: ring node, clock, reset and scan pins
+
+The die is landscape, about 1.4 to 1. Banks sit in two columns of four with 8 um channels between rows, against the
+12 um allowed. A bank holds its macros as four facing pairs (MY and R0, pins toward a shared 8 um pin channel) along one
+long edge and a logic strip along the other. SRAMs stay in R0, MY, MX or R180 so that their M4 pins stay horizontal.
+Write pins are on the bank's west edge and readout pins on its east edge. Writes to the east column cross the west
+column's channels and readout from the west column crosses the east column's, so the channels carry both.
+
+Utilization counts standard cells and taps over the core less macros and halos, at the start of placement: 62% in the
+bank and 60% in the top.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at our port registers. The demapper and decoder are balanced to
+the same arrival, so the integration notes publish it (R15). The partition budget, one set for all eight instances,
+gives the top 60% of the period on every bank input and output (414 ps) and leaves the bank 276 ps less its 20 ps
+uncertainty, about 250 ps, from pin to flop and flop to pin.
+
+Clock, power and test
+---------------------
+
+``core_clk`` enters at the middle of the south edge and its root buffer sits at the die centre. The top tree reaches the
+eight bank clock pins over equal wire lengths, with balanced branches to the top's flop groups. Each bank has its own
+tree, with one latency figure for all instances, planned at 150 ps at SS, and the top places the bank pins' arrival so
+that it plus the bank latency equals the top flops' arrival, planned at 450 ps against the 640 ps cap. SRAM clock pins
+hang on the register tree. Skew is planned at 60 ps against 120 ps, counted across both levels.
+
+The bank grid uses M1 rails and M5 and M6 straps, with M5 straps over each macro to its M4 supply pins, and supply pins
+on M6. The top adds an M8 and M9 mesh joined to the banks' M6 pins through M7 via stacks. The 3% static drop is split
+into 0.5% in the bank and 2.5% in the top, because the drops add. The top is fed at the parent die's bumps, each rail on
+a 35 um pitch. Each SRAM is taken at 2.5 mW, so the SRAMs alone draw about 1.3 W/mm2 (R11).
+
+Scan is full, with chains per clock domain: chains 0 to 7 through the banks' own scan ports, 8 to 14 through the top's
+core flops and 15 through the ring domain. Flops are swapped to scan flops after the floorplan and chains are stitched
+by location after a first global placement. ``scan_en`` gets a buffer tree.
+
+Sizes
+-----
+
+=============== ========================== ======================
+Level           Planned cells (synthesized) Limit file ``cells``
+=============== ========================== ======================
+``hsb_bank``    22,000                     44,000
+``umbrail_hsb`` 95,000 of its own          190,000
+=============== ========================== ======================
+
+Eight banks and the top give about 270,000 synthesized cells and about 290,000 placed. The top must stay under about
+105,000 synthesized cells of its own, which is what the sign-off command can run on this machine.

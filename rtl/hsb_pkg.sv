@@ -1,0 +1,70 @@
+// Umbrail-HSB sizes, field positions and the bank map
+package hsb_pkg;
+
+  // lanes per bank word, 8 or 16
+  localparam int LANES = 16;
+
+  // storage
+  localparam int BANKS = 8;
+  localparam int MACROS = 8;
+  localparam int PAGES = 8 * LANES;
+  localparam int PAGE_LLRS = 2048;
+  localparam int PAGE_WORDS = PAGE_LLRS / LANES;
+  localparam int GROUPS = PAGE_WORDS / 8;
+  localparam int MACRO_WORDS = 256;
+  localparam int PAGE_W = $clog2(PAGES);
+  localparam int BANK_ADDR_W = 3 + 8;
+
+  // LLR and code widths
+  localparam int LLR_W = 8;
+  localparam int CODE_W = 4;
+  localparam int OUT_W = 6;
+  localparam int WORD_W = LANES * CODE_W;
+  localparam int BEAT_LLRS = 16;
+
+  // companding tables: eight magnitudes and seven thresholds, 7 bits each
+  localparam int MAG_W = 7;
+  localparam int EXPAND_W = 8 * MAG_W;
+  localparam int THRESH_W = 7 * MAG_W;
+
+  // context table
+  localparam int CONTEXTS = 32;
+  localparam int CTX_W = $clog2(CONTEXTS);
+  localparam int KEY_W = 28;
+  localparam int NCB_W = 15;
+  localparam int MAX_CHAIN = 13;
+
+  // scan chains: 0 to 7 run through the banks, 8 to 14 the top's core domain, 15 the ring domain
+  localparam int SCAN_CHAINS = 16;
+
+  // register ring
+  localparam int RING_W = 36;
+  localparam logic [7:0] RING_NODE_ID = 8'h2a;
+
+  // MAC event word
+  localparam int MAC_W = 32;
+
+  // descriptor fields
+  localparam int DESC_SRC_LO = 0;
+  localparam int DESC_DST_LO = 8;
+  localparam int DESC_PROC_LO = 24;
+  localparam int DESC_NDI = 28;
+  localparam int DESC_RV_LO = 29;
+  localparam int DESC_PRIO_LO = 31;
+  localparam int DESC_QM_LO = 34;
+  localparam int DESC_NCB_LO = 36;
+  localparam int DESC_STREAM_LO = 51;
+
+  // code-block geometry on llrN_geom
+  localparam int GEOM_W = 38;
+  localparam int GEOM_E_LO = 0;
+  localparam int GEOM_ZC_LO = 18;
+  localparam int GEOM_BG = 27;
+  localparam int GEOM_F_LO = 28;
+
+  // bank of word w of page p: the low word bits XOR a fold of the group and page bits
+  function automatic logic [2:0] bank_hash(input logic [3:0] group, input logic [PAGE_W-1:0] page);
+    bank_hash = group[2:0] ^ {group[3], 2'b00} ^ page[2:0] ^ page[5:3] ^ {page[6], 2'b00};
+  endfunction
+
+endpackage
