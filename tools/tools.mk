@@ -1,0 +1,101 @@
+# Tools and the make rules that run them, for any level: make synth|floorplan|place LEVEL=name.
+# A level has designs/LEVEL.json (sources, macros, constraints) and flow/LEVEL/config.mk.
+
+# tools
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SYNTH_TOOL = gatesyn
+PNR_TOOL = /usr/local/bin/laypnr
+PICTURE_TOOL = openroad
+PYTHON = python3
+THREADS = 8
+
+# level
+LEVEL ?= hsb_bank
+LEVEL_BUILD = build/$(LEVEL)
+LEVEL_JSON = designs/$(LEVEL).json
+LEVEL_CONFIG = flow/$(LEVEL)/config.mk
+json = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(LEVEL_JSON)")); print(" ".join($(1)))')
+LEVEL_FILES = $(call json,d["files"])
+LEVEL_SDC = $(call json,d["flow"]["sdc"][:1])
+LEVEL_MACROS = $(call json,d["macros"] or [])
+
+# synthesis libraries: slow corner, LVT first, then SLVT, macros last
+SYNTH_GROUPS = AO INVBUF OA SEQ SIMPLE
+lib_of = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(1)_$(2)_SS_nldm_*.lib*))
+SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(SYNTH_GROUPS),$(call lib_of,$(group),$(vt)))) \
+             $(foreach macro,$(LEVEL_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/$(macro).lib build/$(macro)/$(macro)_slow.lib)))
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(foreach macro,$(LEVEL_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef build/$(macro)/$(macro).lef)))
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+SYNTH_EFFORT ?= medium
+
+# the stock flow, run by the router, from the synthesized netlist
+ORFS_WORK = $(abspath $(LEVEL_BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
+       OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+       -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+FLOW_SCRIPTS = flow/scripts
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl macro_place.tcl pdn.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl)
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(foreach macro,$(LEVEL_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef build/$(macro)/$(macro).lef)))
+
+# database to DEF, in the router that wrote it
+to_def = DB_IN=$(abspath $(1)) DEF_OUT=$(abspath $(2)) SCRIPTS=$(abspath $(FLOW_SCRIPTS)) \
+         $(PNR_TOOL) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/write_def.tcl
+
+.PHONY: synth floorplan place picture
+synth: $(LEVEL_BUILD)/synth.v
+floorplan: $(LEVEL_BUILD)/floorplan.def
+place: $(LEVEL_BUILD)/place.def
+picture: $(LEVEL_BUILD)/place.png
+
+$(LEVEL_BUILD)/synth.v: $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_JSON) tools/synth.tcl tools/tools.mk
+	mkdir -p $(LEVEL_BUILD)/logs
+	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$@ SYNTH_REPORTS=$(LEVEL_BUILD)/reports SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(LEVEL_FILES)" SYNTH_SDC=$(LEVEL_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(LEVEL_BUILD)/logs/synth.log 2>&1 \
+	  || { tail -30 $(LEVEL_BUILD)/logs/synth.log; exit 1; }
+	grep -h "FLOW-040" $(LEVEL_BUILD)/logs/synth.log || true
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(LEVEL_BUILD)/synth.v
+	mkdir -p $(ORFS_RESULTS)
+	cp $(LEVEL_BUILD)/synth.v $@
+	cp $(LEVEL_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+
+$(LEVEL_BUILD)/floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(LEVEL_CONFIG) $(FLOORPLAN_HOOKS) $(LEVEL_SDC)
+	$(ORFS) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+
+$(LEVEL_BUILD)/place.odb: $(LEVEL_BUILD)/floorplan.odb $(PLACE_HOOKS)
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $@
+
+$(LEVEL_BUILD)/%.def: $(LEVEL_BUILD)/%.odb
+	$(call to_def,$<,$@) > $(LEVEL_BUILD)/logs/$*_def.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/$*_def.log; exit 1; }
+	grep "utilization" $(LEVEL_BUILD)/logs/$*_def.log
+
+$(LEVEL_BUILD)/%.png: $(LEVEL_BUILD)/%.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_LEFS="$(IMAGE_LEFS)" \
+	$(PICTURE_TOOL) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/save_image.tcl > $(LEVEL_BUILD)/logs/$*_image.log 2>&1
+
+# timing of the placed level, from the flow's own database
+.PHONY: place-timing
+place-timing: $(LEVEL_BUILD)/place.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=3_timing \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_PROPAGATED=0 > $(LEVEL_BUILD)/logs/place_timing.log 2>&1
+	grep -A3 "^all corners" $(LEVEL_BUILD)/logs/place_timing.log
+
+# congestion of the placed level, from a trial global route
+.PHONY: place-congestion
+place-congestion: $(LEVEL_BUILD)/place.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/congestion.tcl) RUN_LOG_NAME_STEM=3_congestion \
+	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc > $(LEVEL_BUILD)/logs/place_congestion.log 2>&1
+	grep -B2 -A14 "Final congestion report" $(LEVEL_BUILD)/logs/place_congestion.log
