@@ -1,0 +1,67 @@
+# hsb_bank: the bank partition, placed eight times in umbrail_hsb
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = hsb_bank
+export DESIGN_NICKNAME = hsb_bank
+export PLATFORM = asap7
+
+# netlist and constraints; the flow starts from the synthesized netlist
+export VERILOG_FILES = $(PROJECT_DIR)/build/hsb_bank/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/hsb_bank.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# libraries: LVT first, SLVT where timing needs it; the SRAM has one typical view for both corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# run
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan: four SRAM pairs along the south edge fix the width, and the logic strip along the
+# north edge is as tall as 62% utilization of the rows needs.
+export DIE_AREA = 0 0 167.94 60.34
+export CORE_AREA = 1.08 1.08 166.86 59.26
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_INSTANCES = u_sram*
+export MACRO_CHANNEL = 8.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_CLOCK_PIN = clk
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_SRAM_CELLS = fakeram_256x64
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in scan_out}
+
+# pins, placed against the first placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+# The write port's 176 pins share the west edge of the logic strip, one M4 track apart.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PIN_SIDES = {left 43.5 59.8 {wr_*}} {right 43.5 59.8 {rd_* rsp_*}} {top 2 12 {scan_in}} {top 35 133 {core_clk rst_n scan_en cfg_*}} {top 156 166 {scan_out}}
+
+# clock tree: SRAM clock pins join the register tree after it is built
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export MAX_ROUTING_LAYER = M6

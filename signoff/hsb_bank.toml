@@ -1,0 +1,35 @@
+# hsb_bank: the bank partition as it is implemented
+include = "signoff/hsb_bank.limits.toml"
+design = "designs/hsb_bank.json"
+
+[files]
+synth = "build/hsb_bank/synth.v"
+def = "build/hsb_bank/final.def"
+gds = "build/hsb_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsb_bank.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/hsb_bank.scan_shift.sdc"]
+
+# The partition budget, one set for all eight instances: the top keeps 60% of the period on
+# every input and output, in both modes.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
