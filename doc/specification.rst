@@ -92,7 +92,7 @@ macro address       ``16 (page mod 16) + j``
 bank address        ``{page, j}``, 11 bits
 =================== ===================================================
 
-``h(j, page) = j[2:0] ^ {j[3], 0, 0} ^ page[2:0] ^ page[5:3] ^ {page[6], 0, 0}``. Without the hash, Qm 8 with E 8,192
+``h(j, page)`` XORs bit ``i`` of ``j`` and bit ``i`` of the page into bit ``i mod 3``. Without the hash, Qm 8 with E 8,192
 starts every row at a multiple of 64 words, and all eight rows of each stream would hit one bank while seven stay idle
 (R8). A readout beat is the eight words of one group of one page, so it reads all eight banks at one address, and the
 gather undoes the 3-bit permutation.

@@ -62,9 +62,19 @@ package hsb_pkg;
   localparam int GEOM_BG = 27;
   localparam int GEOM_F_LO = 28;
 
-  // bank of word w of page p: the low word bits XOR a fold of the group and page bits
-  function automatic logic [2:0] bank_hash(input logic [3:0] group, input logic [PAGE_W-1:0] page);
-    bank_hash = group[2:0] ^ {group[3], 2'b00} ^ page[2:0] ^ page[5:3] ^ {page[6], 2'b00};
+  // bank of word w of page p: the low word bits XOR every group and page bit folded onto three
+  localparam int GROUP_W = $clog2(GROUPS);
+
+  function automatic logic [2:0] bank_hash(input logic [GROUP_W-1:0] group, input logic [PAGE_W-1:0] page);
+    logic [2:0] fold;
+    fold = 3'b000;
+    for (int i = 0; i < GROUP_W; i++) begin
+      fold[i % 3] = fold[i % 3] ^ group[i];
+    end
+    for (int i = 0; i < PAGE_W; i++) begin
+      fold[i % 3] = fold[i % 3] ^ page[i];
+    end
+    bank_hash = fold;
   endfunction
 
 endpackage

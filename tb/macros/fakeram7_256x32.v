@@ -1,0 +1,30 @@
+// Simulation model of fakeram7_256x32: a write replaces the word, a read returns the old word
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [31:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
