@@ -1,0 +1,862 @@
+// Context table: 32 records, binding, readout lookup, coverage, eviction, expiry, events and the table flush
+//
+// One binding engine serves the streams in turn. It matches the oldest ordered descriptor of a stream against the
+// records, then either binds a retransmission or claims a record for a new transmission, evicting idle contexts
+// until a record and pages are free, and gives the stream its page chain. Records are freed through one arbiter,
+// one a cycle, for retiring records after their readout, the flush, eviction and expiry; each freeing except a
+// retiring record's gives one MAC event two cycles later. The readout lookup is a separate 32-way match answered
+// from registers in the next cycle.
+module hsb_ctx_table
+  import hsb_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // applied registers and the flush
+  input  logic                        tables_pending,
+  output logic                        flush_done,
+  input  logic [7:0]                  exp_table,
+  input  logic [23:0]                 slot_cycles,
+  input  logic [7:0]                  expire_slots,
+
+  // descriptor queue heads
+  input  logic [3:0]                  head_valid,
+  input  logic [3:0]                  head_ordered,
+  input  logic [3:0][50:0]            head_desc,
+  output logic [3:0]                  head_pop,
+
+  // streams
+  input  logic [3:0]                  bind_req,
+  input  logic [3:0][GEOM_W-1:0]      bind_geom,
+  output logic [3:0]                  bind_ack,
+  output logic [CTX_W-1:0]            bind_ctx,
+  output logic                        bind_new,
+  output logic [1:0]                  bind_rv,
+  output logic [1:0]                  bind_qm,
+  output logic [NCB_W-1:0]            bind_ncb,
+  output logic [8:0]                  bind_zc,
+  output logic                        bind_bg,
+  output logic [9:0]                  bind_f,
+  output logic [1:0]                  bind_exp,
+  output logic [3:0]                  bind_npages,
+  output logic [MAX_CHAIN*PAGE_W-1:0] bind_pages,
+  output logic [3:0]                  bind_cov_valid,
+  output logic [4*15-1:0]             bind_cov_start,
+  output logic [4*16-1:0]             bind_cov_len,
+
+  input  logic [3:0]                  done_valid,
+  input  logic [3:0][CTX_W-1:0]       done_ctx,
+  input  logic [3:0][1:0]             done_rv,
+  input  logic [3:0][14:0]            done_start,
+  input  logic [3:0][15:0]            done_len,
+
+  // crossbar
+  input  logic [CONTEXTS-1:0]         ctx_idle_words,
+
+  // readout controller
+  input  logic                        rd_lookup_valid,
+  input  logic [KEY_W-1:0]            rd_lookup_key,
+  output logic                        rd_hit,
+  output logic [CTX_W-1:0]            rd_ctx,
+  output logic                        rd_busy,
+  output logic [NCB_W-1:0]            rd_ncb,
+  output logic [14:0]                 rd_fs,
+  output logic [14:0]                 rd_fe,
+  output logic [1:0]                  rd_exp,
+  output logic [PAGE_W-1:0]           rd_head_page,
+  output logic [3:0]                  rd_cov_valid,
+  output logic [4*15-1:0]             rd_cov_start,
+  output logic [4*16-1:0]             rd_cov_len,
+  input  logic                        rd_pending_valid,
+  input  logic [CTX_W-1:0]            rd_pending_ctx,
+  input  logic                        rd_active_valid,
+  input  logic [CTX_W-1:0]            rd_active_ctx,
+  input  logic                        rd_idle,
+
+  // page allocator
+  input  logic [7:0]                  pa_free_count,
+  input  logic [PAGE_W-1:0]           pa_alloc_page,
+  output logic                        pa_alloc,
+  output logic                        pa_alloc_first,
+  output logic [CTX_W-1:0]            pa_alloc_owner,
+  output logic                        pa_release_valid,
+  output logic [CTX_W-1:0]            pa_release_owner,
+  output logic [3:0]                  pa_release_count,
+  output logic [PAGE_W-1:0]           pa_walk_page,
+  input  logic [PAGE_W-1:0]           pa_walk_next,
+
+  // MAC events
+  output logic                        mac_evt_valid,
+  output logic [MAC_W-1:0]            mac_evt_data
+);
+
+  localparam int STREAMS = 4;
+
+  function automatic logic [3:0] pages_of(input logic [NCB_W-1:0] ncb);
+    pages_of = ncb[14:11] + 4'(|ncb[10:0]);
+  endfunction
+
+  function automatic logic [CTX_W-1:0] encode(input logic [CONTEXTS-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (onehot[i]) begin
+        encode = encode | CTX_W'(i);
+      end
+    end
+  endfunction
+
+  // records
+
+  logic [CONTEXTS-1:0]  live;
+  logic [CONTEXTS-1:0]  bound;
+  logic [CONTEXTS-1:0]  retiring;
+  logic [CONTEXTS-1:0]  rec_ndi;
+  logic [CONTEXTS-1:0]  rec_bg;
+  logic [KEY_W-1:0]     rec_key [CONTEXTS];
+  logic [2:0]           rec_prio [CONTEXTS];
+  logic [7:0]           rec_timer [CONTEXTS];
+  logic [NCB_W-1:0]     rec_ncb [CONTEXTS];
+  logic [8:0]           rec_zc [CONTEXTS];
+  logic [14:0]          rec_fs [CONTEXTS];
+  logic [14:0]          rec_fe [CONTEXTS];
+  logic [1:0]           rec_exp [CONTEXTS];
+  logic [PAGE_W-1:0]    rec_head [CONTEXTS];
+  logic [3:0]           rec_cov_valid [CONTEXTS];
+  logic [3:1][14:0]     rec_cov_start [CONTEXTS];
+  logic [3:0][14:0]     rec_cov_len [CONTEXTS];
+
+  // readout lookup
+
+  logic [CONTEXTS-1:0]  lookup_match;
+  logic [CONTEXTS-1:0]  held;
+  logic [CONTEXTS-1:0]  idle;
+  logic [CONTEXTS-1:0]  idle_q;
+  logic [CONTEXTS-1:0]  lock;
+
+  logic [NCB_W-1:0]     lk_ncb;
+  logic [14:0]          lk_fs;
+  logic [14:0]          lk_fe;
+  logic [1:0]           lk_exp;
+  logic [PAGE_W-1:0]    lk_head;
+  logic [3:0]           lk_cov_valid;
+  logic [3:1][14:0]     lk_cov_start;
+  logic [3:0][14:0]     lk_cov_len;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      lookup_match[i] = rd_lookup_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
+      held[i] = (rd_active_valid & (rd_active_ctx == CTX_W'(i)))
+              | (rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
+              | lookup_match[i];
+      idle[i] = live[i] & ~bound[i] & ~retiring[i] & ~held[i] & ~lock[i];
+    end
+  end
+
+  // record read by the one-hot match
+  always_comb begin
+    lk_ncb = '0;
+    lk_fs = '0;
+    lk_fe = '0;
+    lk_exp = '0;
+    lk_head = '0;
+    lk_cov_valid = '0;
+    lk_cov_start = '0;
+    lk_cov_len = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      lk_ncb = lk_ncb | (rec_ncb[i] & {NCB_W{lookup_match[i]}});
+      lk_fs = lk_fs | (rec_fs[i] & {15{lookup_match[i]}});
+      lk_fe = lk_fe | (rec_fe[i] & {15{lookup_match[i]}});
+      lk_exp = lk_exp | (rec_exp[i] & {2{lookup_match[i]}});
+      lk_head = lk_head | (rec_head[i] & {PAGE_W{lookup_match[i]}});
+      lk_cov_valid = lk_cov_valid | (rec_cov_valid[i] & {4{lookup_match[i]}});
+      lk_cov_start = lk_cov_start | (rec_cov_start[i] & {45{lookup_match[i]}});
+      lk_cov_len = lk_cov_len | (rec_cov_len[i] & {60{lookup_match[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_hit <= 1'b0;
+    end else begin
+      rd_hit <= |lookup_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_lookup_valid) begin
+      rd_ctx <= encode(lookup_match);
+      rd_busy <= |(lookup_match & bound);
+      rd_ncb <= lk_ncb;
+      rd_fs <= lk_fs;
+      rd_fe <= lk_fe;
+      rd_exp <= lk_exp;
+      rd_head_page <= lk_head;
+      rd_cov_valid <= lk_cov_valid;
+      for (int r = 0; r < 4; r++) begin
+        rd_cov_start[15*r +: 15] <= (r == 0) ? 15'd0 : lk_cov_start[r];
+        rd_cov_len[16*r +: 16] <= {1'b0, lk_cov_len[r]};
+      end
+    end
+  end
+
+  // slot timer
+
+  logic [23:0] slot_count;
+  logic        slot_tick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+      slot_tick <= 1'b0;
+    end else begin
+      slot_tick <= 1'b0;
+      if (slot_cycles == 24'd0) begin
+        slot_count <= '0;
+      end else if (slot_count >= slot_cycles - 24'd1) begin
+        slot_count <= '0;
+        slot_tick <= 1'b1;
+      end else begin
+        slot_count <= slot_count + 24'd1;
+      end
+    end
+  end
+
+  // eviction choice
+
+  logic               victim_valid;
+  logic [CTX_W-1:0]   victim_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= '0;
+    end else begin
+      idle_q <= idle;
+    end
+  end
+
+  hsb_ctx_victim u_victim (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .candidate      (idle_q),
+    .priority_field (rec_prio),
+    .timer          (rec_timer),
+    .victim_valid   (victim_valid),
+    .victim_ctx     (victim_ctx)
+  );
+
+  // binding engine
+
+  typedef enum logic [3:0] {
+    B_IDLE,
+    B_MATCH,
+    B_READ,
+    B_DECIDE,
+    B_CHECK,
+    B_RELEASE,
+    B_SETTLE,
+    B_ALLOC,
+    B_WALK,
+    B_ACK
+  } bind_state_t;
+
+  bind_state_t         b_state;
+  logic [1:0]          b_stream;
+  logic [1:0]          b_turn;
+  logic [3:0]          b_count;
+
+  // descriptor and block
+  logic [KEY_W-1:0]    b_key;
+  logic                b_ndi;
+  logic [2:0]          b_prio;
+  logic [NCB_W-1:0]    b_desc_ncb;
+  logic [8:0]          b_geom_zc;
+  logic                b_geom_bg;
+  logic [9:0]          b_geom_f;
+  logic [14:0]         b_fe;
+  logic [14:0]         b_fs;
+  logic [3:0]          b_need;
+
+  // matched record
+  logic                b_hit;
+  logic [CTX_W-1:0]    b_idx;
+  logic                b_lock;
+  logic                r_bound;
+  logic                r_ndi;
+  logic                r_live;
+  logic [PAGE_W-1:0]   r_head;
+  logic [3:0]          b_old_pages;
+  logic [PAGE_W-1:0]   b_walk;
+
+  // answer to the stream
+  logic [3:0]               o_ack;
+  logic [CTX_W-1:0]         o_ctx;
+  logic                     o_new;
+  logic [1:0]               o_rv;
+  logic [1:0]               o_qm;
+  logic [NCB_W-1:0]         o_ncb;
+  logic [8:0]               o_zc;
+  logic                     o_bg;
+  logic [9:0]               o_f;
+  logic [1:0]               o_exp;
+  logic [3:0]               o_pages_n;
+  logic [MAX_CHAIN-1:0][PAGE_W-1:0] o_pages;
+  logic [3:0]               o_cov_valid;
+  logic [3:1][14:0]         o_cov_start;
+  logic [3:0][14:0]         o_cov_len;
+
+  // stream picked this cycle
+  logic [3:0]          eligible;
+  logic                pick_valid;
+  logic [1:0]          pick_stream;
+
+  // matching for the binding
+  logic [CONTEXTS-1:0] bind_match;
+
+  // claim
+  logic [8:0]          free_pages;
+  logic                reuse;
+  logic                record_ok;
+  logic                pages_ok;
+  logic                claim;
+  logic [CTX_W-1:0]    claim_ctx;
+  logic [CTX_W-1:0]    first_free;
+  logic                commit_retx;
+  logic [3:0]          retx_pages;
+
+  // arbiter requests from the engine
+  logic                evict_req;
+  logic                release_req;
+  logic                engine_grant;
+
+  // coverage state per stream
+  logic [3:0]          open;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      eligible[s] = bind_req[s] & head_valid[s] & head_ordered[s] & ~open[s];
+    end
+    pick_valid = 1'b0;
+    pick_stream = b_turn;
+    for (int k = 3; k >= 0; k--) begin
+      if (eligible[2'(b_turn + 2'(k))]) begin
+        pick_valid = 1'b1;
+        pick_stream = 2'(b_turn + 2'(k));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      bind_match[i] = live[i] & ~retiring[i] & (rec_key[i] == b_key);
+    end
+    first_free = '0;
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
+      if (!live[i]) begin
+        first_free = CTX_W'(i);
+      end
+    end
+  end
+
+  assign lock = {CONTEXTS{b_lock}} & (CONTEXTS'(1) << b_idx);
+
+  logic [3:0]         fq_count;
+  logic               fq_valid;
+
+  always_comb begin
+    free_pages = {1'b0, pa_free_count} + (fq_valid ? 9'(fq_count) : 9'd0);
+    reuse = b_hit & ~held[b_idx];
+    record_ok = reuse | ~(&live);
+    pages_ok = reuse ? (free_pages + 9'(b_old_pages) >= 9'(b_need)) : (free_pages >= 9'(b_need));
+    claim = (b_state == B_CHECK) & ~tables_pending & record_ok & pages_ok;
+    claim_ctx = reuse ? b_idx : first_free;
+    evict_req = (b_state == B_CHECK) & ~tables_pending & ~(record_ok & pages_ok) & victim_valid & idle[victim_ctx];
+    release_req = (b_state == B_RELEASE);
+    retx_pages = pages_of(o_ncb);
+    commit_retx = (b_state == B_DECIDE) & b_hit & ~r_bound & (r_ndi == b_ndi) & ~held[b_idx];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_state <= B_IDLE;
+      b_turn <= 2'd0;
+      b_lock <= 1'b0;
+      o_ack <= 4'd0;
+    end else begin
+      o_ack <= 4'd0;
+      case (b_state)
+        B_IDLE: begin
+          if (pick_valid && !tables_pending) begin
+            b_stream <= pick_stream;
+            b_state <= B_MATCH;
+          end
+        end
+        B_MATCH: begin
+          b_lock <= |bind_match;
+          b_state <= B_READ;
+        end
+        B_READ: begin
+          b_state <= B_DECIDE;
+        end
+        B_DECIDE: begin
+          if (b_hit && !r_live) begin
+            b_state <= B_MATCH;
+          end else if (b_hit && r_bound) begin
+            b_lock <= 1'b0;
+            b_turn <= b_stream + 2'd1;
+            b_state <= B_IDLE;
+          end else if (b_hit && r_ndi == b_ndi) begin
+            if (commit_retx) begin
+              b_state <= (retx_pages == 4'd1) ? B_ACK : B_WALK;
+              o_ack <= (retx_pages == 4'd1) ? (4'd1 << b_stream) : 4'd0;
+            end else begin
+              b_lock <= 1'b0;
+              b_turn <= b_stream + 2'd1;
+              b_state <= B_IDLE;
+            end
+          end else begin
+            b_state <= B_CHECK;
+          end
+        end
+        B_CHECK: begin
+          if (claim) begin
+            b_lock <= 1'b0;
+            b_state <= reuse ? B_RELEASE : B_ALLOC;
+          end else if (tables_pending || !victim_valid) begin
+            b_lock <= 1'b0;
+            b_turn <= b_stream + 2'd1;
+            b_state <= B_IDLE;
+          end
+        end
+        B_RELEASE: begin
+          if (engine_grant) begin
+            b_state <= B_SETTLE;
+          end
+        end
+        B_SETTLE: begin
+          b_state <= B_ALLOC;
+        end
+        B_ALLOC: begin
+          if (b_count == o_pages_n - 4'd1) begin
+            b_state <= B_ACK;
+            o_ack <= 4'd1 << b_stream;
+          end
+        end
+        B_WALK: begin
+          if (b_count == o_pages_n - 4'd1) begin
+            b_state <= B_ACK;
+            o_ack <= 4'd1 << b_stream;
+          end
+        end
+        B_ACK: begin
+          b_turn <= b_stream + 2'd1;
+          b_state <= B_IDLE;
+        end
+        default: begin
+          b_state <= B_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // engine data path
+  always_ff @(posedge clk) begin
+    case (b_state)
+      B_IDLE: begin
+        b_key <= head_desc[pick_stream][KEY_W-1:0];
+        b_ndi <= head_desc[pick_stream][DESC_NDI];
+        o_rv <= head_desc[pick_stream][DESC_RV_LO +: 2];
+        b_prio <= head_desc[pick_stream][DESC_PRIO_LO +: 3];
+        o_qm <= head_desc[pick_stream][DESC_QM_LO +: 2];
+        b_desc_ncb <= head_desc[pick_stream][DESC_NCB_LO +: NCB_W];
+        b_geom_zc <= bind_geom[pick_stream][GEOM_ZC_LO +: 9];
+        b_geom_bg <= bind_geom[pick_stream][GEOM_BG];
+        b_geom_f <= bind_geom[pick_stream][GEOM_F_LO +: 10];
+      end
+      B_MATCH: begin
+        b_hit <= |bind_match;
+        b_idx <= encode(bind_match);
+        b_fe <= b_geom_bg ? {3'd0, b_geom_zc, 3'd0} : ({2'd0, b_geom_zc, 4'd0} + {4'd0, b_geom_zc, 2'd0});
+        b_need <= pages_of(b_desc_ncb);
+      end
+      B_READ: begin
+        b_fs <= b_fe - 15'(b_geom_f);
+        r_live <= live[b_idx];
+        r_bound <= bound[b_idx];
+        r_ndi <= rec_ndi[b_idx];
+        r_head <= rec_head[b_idx];
+        o_ncb <= rec_ncb[b_idx];
+        o_zc <= rec_zc[b_idx];
+        o_bg <= rec_bg[b_idx];
+        o_f <= rec_fe[b_idx][9:0] - rec_fs[b_idx][9:0];
+        o_exp <= rec_exp[b_idx];
+        o_cov_valid <= rec_cov_valid[b_idx];
+        o_cov_start <= rec_cov_start[b_idx];
+        o_cov_len <= rec_cov_len[b_idx];
+      end
+      B_DECIDE: begin
+        b_old_pages <= retx_pages;
+        o_pages_n <= retx_pages;
+        o_pages[0] <= r_head;
+        b_walk <= r_head;
+        b_count <= 4'd1;
+        o_ctx <= b_idx;
+        o_new <= 1'b0;
+      end
+      B_CHECK: begin
+        if (claim) begin
+          o_ctx <= claim_ctx;
+          o_new <= 1'b1;
+          o_ncb <= b_desc_ncb;
+          o_zc <= b_geom_zc;
+          o_bg <= b_geom_bg;
+          o_f <= b_geom_f;
+          o_exp <= exp_table[2*o_qm +: 2];
+          o_pages_n <= b_need;
+          o_cov_valid <= 4'd0;
+          b_count <= 4'd0;
+        end
+      end
+      B_ALLOC: begin
+        o_pages[b_count] <= pa_alloc_page;
+        b_count <= b_count + 4'd1;
+      end
+      B_WALK: begin
+        o_pages[b_count] <= pa_walk_next;
+        b_walk <= pa_walk_next;
+        b_count <= b_count + 4'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign pa_alloc = (b_state == B_ALLOC);
+  assign pa_alloc_first = (b_count == 4'd0);
+  assign pa_alloc_owner = o_ctx;
+  assign pa_walk_page = b_walk;
+
+  // stream answer
+  assign bind_ack = o_ack;
+  assign head_pop = o_ack;
+  assign bind_ctx = o_ctx;
+  assign bind_new = o_new;
+  assign bind_rv = o_rv;
+  assign bind_qm = o_qm;
+  assign bind_ncb = o_ncb;
+  assign bind_zc = o_zc;
+  assign bind_bg = o_bg;
+  assign bind_f = o_f;
+  assign bind_exp = o_exp;
+  assign bind_npages = o_pages_n;
+  assign bind_pages = o_pages;
+  assign bind_cov_valid = o_cov_valid;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      bind_cov_start[15*r +: 15] = (r == 0) ? 15'd0 : o_cov_start[r];
+      bind_cov_len[16*r +: 16] = {1'b0, o_cov_len[r]};
+    end
+  end
+
+  // coverage recording
+
+  logic [3:0]             saved_valid;
+  logic [14:0]            saved_len [STREAMS];
+  logic [3:0]             done_wait;
+  logic [CTX_W-1:0]       dw_ctx [STREAMS];
+  logic [1:0]             dw_rv [STREAMS];
+  logic [14:0]            dw_start [STREAMS];
+  logic [14:0]            dw_len [STREAMS];
+
+  logic                   cov_write;
+  logic [1:0]             cov_stream;
+
+  always_comb begin
+    cov_write = 1'b0;
+    cov_stream = 2'd0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (done_wait[s] && ctx_idle_words[dw_ctx[s]]) begin
+        cov_write = 1'b1;
+        cov_stream = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= 4'd0;
+      done_wait <= 4'd0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (o_ack[s]) begin
+          open[s] <= 1'b1;
+        end else if (cov_write && cov_stream == 2'(s)) begin
+          open[s] <= 1'b0;
+        end
+        if (done_valid[s] && open[s] && !done_wait[s]) begin
+          done_wait[s] <= 1'b1;
+        end else if (cov_write && cov_stream == 2'(s)) begin
+          done_wait[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the old length of the block's RV is kept from binding, so the maximum needs no record read
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (o_ack[s]) begin
+        saved_valid[s] <= o_cov_valid[o_rv];
+        saved_len[s] <= o_cov_len[o_rv];
+      end
+      if (done_valid[s] && open[s] && !done_wait[s]) begin
+        dw_ctx[s] <= done_ctx[s];
+        dw_rv[s] <= done_rv[s];
+        dw_start[s] <= done_start[s];
+        dw_len[s] <= (saved_valid[s] && saved_len[s] > done_len[s][14:0]) ? saved_len[s] : done_len[s][14:0];
+      end
+    end
+  end
+
+  // expiry scan
+
+  logic [CTX_W-1:0]  exp_ptr;
+  logic              exp_cand;
+  logic [CTX_W-1:0]  exp_ctx;
+  logic              exp_req;
+  logic              exp_grant;
+  logic              exp_load;
+
+  assign exp_req = exp_cand & idle[exp_ctx] & (expire_slots != 8'd0);
+  assign exp_load = ~exp_cand | exp_grant | ~exp_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_ptr <= '0;
+      exp_cand <= 1'b0;
+    end else if (exp_load) begin
+      exp_ptr <= exp_ptr + CTX_W'(1);
+      exp_cand <= live[exp_ptr] & (expire_slots != 8'd0) & (rec_timer[exp_ptr] >= expire_slots);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_load) begin
+      exp_ctx <= exp_ptr;
+    end
+  end
+
+  // flush
+
+  typedef enum logic [2:0] {
+    F_IDLE,
+    F_WAIT,
+    F_FREE,
+    F_DRAIN,
+    F_HOLD
+  } flush_state_t;
+
+  flush_state_t      f_state;
+  logic [CTX_W-1:0]  f_ptr;
+  logic              flush_req;
+  logic              flush_grant;
+  logic              evq_valid;
+
+  assign flush_req = (f_state == F_FREE) & live[f_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f_state <= F_IDLE;
+      f_ptr <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      case (f_state)
+        F_IDLE: begin
+          if (tables_pending) begin
+            f_state <= F_WAIT;
+          end
+        end
+        F_WAIT: begin
+          if (b_state == B_IDLE && bound == '0 && open == 4'd0 && rd_idle) begin
+            f_ptr <= '0;
+            f_state <= F_FREE;
+          end
+        end
+        F_FREE: begin
+          if (!flush_req || flush_grant) begin
+            f_ptr <= f_ptr + CTX_W'(1);
+            if (f_ptr == CTX_W'(CONTEXTS - 1)) begin
+              f_state <= F_DRAIN;
+            end
+          end
+        end
+        F_DRAIN: begin
+          if (!fq_valid && !evq_valid) begin
+            flush_done <= 1'b1;
+            f_state <= F_HOLD;
+          end
+        end
+        F_HOLD: begin
+          if (!tables_pending) begin
+            f_state <= F_IDLE;
+          end
+        end
+        default: begin
+          f_state <= F_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // freeing arbiter: retiring, flush, engine, expiry
+
+  logic              active_was;
+  logic [CTX_W-1:0]  active_was_ctx;
+  logic              retire_req;
+
+  logic              fr_valid;
+  logic [CTX_W-1:0]  fr_ctx;
+  logic              fr_kill;
+  logic              fr_event;
+  logic [1:0]        fr_reason;
+  logic [3:0]        fr_count;
+
+  logic [CTX_W-1:0]  fq_ctx;
+  logic [CTX_W-1:0]  evq_ctx;
+  logic [1:0]        evq_reason;
+
+  assign retire_req = active_was & retiring[active_was_ctx]
+                    & ~(rd_active_valid & (rd_active_ctx == active_was_ctx))
+                    & ~(rd_pending_valid & (rd_pending_ctx == active_was_ctx));
+
+  always_comb begin
+    fr_valid = 1'b1;
+    fr_kill = 1'b1;
+    fr_event = 1'b1;
+    fr_reason = 2'd0;
+    fr_ctx = victim_ctx;
+    flush_grant = 1'b0;
+    engine_grant = 1'b0;
+    exp_grant = 1'b0;
+    if (retire_req) begin
+      fr_ctx = active_was_ctx;
+      fr_event = 1'b0;
+    end else if (flush_req) begin
+      fr_ctx = f_ptr;
+      fr_event = ~retiring[f_ptr];
+      fr_reason = 2'd2;
+      flush_grant = 1'b1;
+    end else if (evict_req) begin
+      engine_grant = 1'b1;
+    end else if (release_req) begin
+      fr_ctx = b_idx;
+      fr_kill = 1'b0;
+      fr_event = 1'b0;
+      engine_grant = 1'b1;
+    end else if (exp_req) begin
+      fr_ctx = exp_ctx;
+      fr_reason = 2'd1;
+      exp_grant = 1'b1;
+    end else begin
+      fr_valid = 1'b0;
+      fr_event = 1'b0;
+    end
+    fr_count = (release_req && !fr_kill) ? b_old_pages : pages_of(rec_ncb[fr_ctx]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_was <= 1'b0;
+      fq_valid <= 1'b0;
+      evq_valid <= 1'b0;
+      mac_evt_valid <= 1'b0;
+    end else begin
+      active_was <= rd_active_valid;
+      fq_valid <= fr_valid;
+      evq_valid <= fr_valid & fr_event;
+      mac_evt_valid <= evq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    active_was_ctx <= rd_active_ctx;
+    fq_ctx <= fr_ctx;
+    fq_count <= fr_count;
+    evq_ctx <= fr_ctx;
+    evq_reason <= fr_reason;
+    mac_evt_data <= {2'b00, evq_reason, rec_key[evq_ctx]};
+  end
+
+  assign pa_release_valid = fq_valid;
+  assign pa_release_owner = fq_ctx;
+  assign pa_release_count = fq_count;
+
+  // record updates
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+      bound <= '0;
+      retiring <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (claim && claim_ctx == CTX_W'(i)) begin
+          live[i] <= 1'b1;
+          bound[i] <= 1'b1;
+          retiring[i] <= 1'b0;
+        end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
+          live[i] <= 1'b0;
+          bound[i] <= 1'b0;
+          retiring[i] <= 1'b0;
+        end else begin
+          if (commit_retx && b_idx == CTX_W'(i)) begin
+            bound[i] <= 1'b1;
+          end else if (cov_write && dw_ctx[cov_stream] == CTX_W'(i)) begin
+            bound[i] <= 1'b0;
+          end
+          if (claim && !reuse && b_hit && b_idx == CTX_W'(i)) begin
+            retiring[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (claim && claim_ctx == CTX_W'(i)) begin
+        rec_key[i] <= b_key;
+        rec_ndi[i] <= b_ndi;
+        rec_ncb[i] <= b_desc_ncb;
+        rec_zc[i] <= b_geom_zc;
+        rec_bg[i] <= b_geom_bg;
+        rec_fs[i] <= b_fs;
+        rec_fe[i] <= b_fe;
+        rec_exp[i] <= exp_table[2*o_qm +: 2];
+      end
+
+      if ((claim && claim_ctx == CTX_W'(i)) || (commit_retx && b_idx == CTX_W'(i))) begin
+        rec_prio[i] <= b_prio;
+        rec_timer[i] <= 8'd0;
+      end else if (slot_tick && live[i] && rec_timer[i] != 8'hff) begin
+        rec_timer[i] <= rec_timer[i] + 8'd1;
+      end
+
+      if (pa_alloc && pa_alloc_first && o_ctx == CTX_W'(i)) begin
+        rec_head[i] <= pa_alloc_page;
+      end
+
+      if (claim && claim_ctx == CTX_W'(i)) begin
+        rec_cov_valid[i] <= 4'd0;
+      end else if (cov_write && dw_ctx[cov_stream] == CTX_W'(i)) begin
+        rec_cov_valid[i][dw_rv[cov_stream]] <= 1'b1;
+        rec_cov_len[i][dw_rv[cov_stream]] <= dw_len[cov_stream];
+        if (dw_rv[cov_stream] != 2'd0) begin
+          rec_cov_start[i][dw_rv[cov_stream]] <= dw_start[cov_stream];
+        end
+      end
+    end
+  end
+
+endmodule

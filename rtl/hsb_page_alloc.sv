@@ -1,0 +1,99 @@
+// Page allocator: free map, chain links and page owners
+//
+// Free pages are kept as a bitmap, and the lowest free page is offered for the next allocation. Each allocated page
+// records the context that owns it and the page before it in a chain links to it, so a context's pages are released
+// in one cycle by owner and walked one a cycle by link.
+module hsb_page_alloc
+  import hsb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  output logic [7:0]           free_count,
+  output logic [PAGE_W-1:0]    alloc_page,
+  input  logic                 alloc,
+  input  logic                 alloc_first,
+  input  logic [CTX_W-1:0]     alloc_owner,
+
+  input  logic                 release_valid,
+  input  logic [CTX_W-1:0]     release_owner,
+  input  logic [3:0]           release_count,
+
+  input  logic [PAGE_W-1:0]    walk_page,
+  output logic [PAGE_W-1:0]    walk_next,
+
+  input  logic [PAGE_W-1:0]    link_rd_page,
+  output logic [PAGE_W-1:0]    link_rd_next
+);
+
+  localparam int GROUP = 8;
+  localparam int GROUPS_N = PAGES / GROUP;
+
+  logic [PAGES-1:0]   free_map;
+  logic [PAGE_W-1:0]  link [PAGES];
+  logic [CTX_W-1:0]   owner [PAGES];
+  logic [PAGE_W-1:0]  last_page;
+
+  logic [PAGES-1:0]   release_mask;
+  logic [PAGES-1:0]   alloc_mask;
+
+  // lowest free page, by group then bit
+  logic [GROUPS_N-1:0] group_any;
+  logic [2:0]          group_low [GROUPS_N];
+  logic [3:0]          first_group;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS_N; g++) begin
+      group_any[g] = |free_map[g*GROUP +: GROUP];
+      group_low[g] = 3'd0;
+      for (int b = GROUP - 1; b >= 0; b--) begin
+        if (free_map[g*GROUP + b]) begin
+          group_low[g] = 3'(b);
+        end
+      end
+    end
+    first_group = 4'd0;
+    for (int g = GROUPS_N - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        first_group = 4'(g);
+      end
+    end
+  end
+
+  assign alloc_page = {first_group, group_low[first_group]};
+
+  always_comb begin
+    alloc_mask = '0;
+    alloc_mask[alloc_page] = alloc;
+    for (int p = 0; p < PAGES; p++) begin
+      release_mask[p] = release_valid & ~free_map[p] & (owner[p] == release_owner);
+    end
+  end
+
+  // free map and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      free_count <= 8'(PAGES);
+    end else begin
+      free_map <= (free_map | release_mask) & ~alloc_mask;
+      free_count <= free_count + (release_valid ? 8'(release_count) : 8'd0) - (alloc ? 8'd1 : 8'd0);
+    end
+  end
+
+  // owners and links
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      owner[alloc_page] <= alloc_owner;
+      last_page <= alloc_page;
+      if (!alloc_first) begin
+        link[last_page] <= alloc_page;
+      end
+    end
+  end
+
+  // chain reads, combinational
+  assign walk_next = link[walk_page];
+  assign link_rd_next = link[link_rd_page];
+
+endmodule
