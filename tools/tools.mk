@@ -41,6 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS = flow/scripts
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl)
+CTS_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(foreach macro,$(LEVEL_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef build/$(macro)/$(macro).lef)))
@@ -49,11 +50,14 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 to_def = DB_IN=$(abspath $(1)) DEF_OUT=$(abspath $(2)) SCRIPTS=$(abspath $(FLOW_SCRIPTS)) \
          $(PNR_TOOL) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/write_def.tcl
 
-.PHONY: synth floorplan place picture
+.PHONY: synth floorplan place cts route final picture
 synth: $(LEVEL_BUILD)/synth.v
 floorplan: $(LEVEL_BUILD)/floorplan.def
 place: $(LEVEL_BUILD)/place.def
-picture: $(LEVEL_BUILD)/place.png
+cts: $(LEVEL_BUILD)/cts.def
+route: $(LEVEL_BUILD)/route.def
+final: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.gds
+picture: $(LEVEL_BUILD)/final.png
 
 $(LEVEL_BUILD)/synth.v: $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_JSON) tools/synth.tcl tools/tools.mk
 	mkdir -p $(LEVEL_BUILD)/logs
@@ -78,6 +82,41 @@ $(LEVEL_BUILD)/place.odb: $(LEVEL_BUILD)/floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
 
+$(LEVEL_BUILD)/cts.odb: $(LEVEL_BUILD)/place.odb $(CTS_HOOKS)
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# global and detailed route, then filler cells
+$(LEVEL_BUILD)/route.odb: $(LEVEL_BUILD)/cts.odb
+	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# final database, report and GDS
+$(LEVEL_BUILD)/final.odb: $(LEVEL_BUILD)/route.odb
+	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	$(ORFS) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(LEVEL_BUILD)/final.gds: $(LEVEL_BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# abstract for the level above: LEF, and a timing view for each corner, each in a session of its own
+ABSTRACT_CORNERS = slow fast typ
+.PHONY: abstract
+abstract: $(LEVEL_BUILD)/$(LEVEL).lef $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/$(LEVEL)_$(corner).lib) $(LEVEL_BUILD)/$(LEVEL).gds
+	grep -h "^clock latency" $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/logs/abstract_$(corner).log)
+
+$(LEVEL_BUILD)/$(LEVEL)_%.lib: $(LEVEL_BUILD)/final.odb $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/clock_latency.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* \
+	  > $(LEVEL_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/abstract_$*.log; exit 1; }
+	cp $(ORFS_RESULTS)/$(LEVEL)_$*.lib $@
+
+$(LEVEL_BUILD)/$(LEVEL).lef: $(LEVEL_BUILD)/$(LEVEL)_slow.lib
+	cp $(ORFS_RESULTS)/$(LEVEL).lef $@
+
+$(LEVEL_BUILD)/$(LEVEL).gds: $(LEVEL_BUILD)/final.gds
+	cp $< $@
+
 $(LEVEL_BUILD)/%.def: $(LEVEL_BUILD)/%.odb
 	$(call to_def,$<,$@) > $(LEVEL_BUILD)/logs/$*_def.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/$*_def.log; exit 1; }
 	grep "utilization" $(LEVEL_BUILD)/logs/$*_def.log
@@ -86,12 +125,30 @@ $(LEVEL_BUILD)/%.png: $(LEVEL_BUILD)/%.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$@ IMAGE_LEFS="$(IMAGE_LEFS)" \
 	$(PICTURE_TOOL) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/save_image.tcl > $(LEVEL_BUILD)/logs/$*_image.log 2>&1
 
+# share of hold buffers in the cell area of a saved stage: make hold-area STAGE=cts|route|final
+STAGE ?= final
+HOLD_AREA_LIMIT = 7
+.PHONY: hold-area
+hold-area: $(LEVEL_BUILD)/$(STAGE).odb
+	DB_IN=$(abspath $<) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) $(PNR_TOOL) -threads $(THREADS) -exit \
+	  $(FLOW_SCRIPTS)/hold_buffer_area.tcl > $(LEVEL_BUILD)/logs/$(STAGE)_hold_area.log 2>&1 \
+	  || { tail -5 $(LEVEL_BUILD)/logs/$(STAGE)_hold_area.log; exit 1; }
+	grep "^hold buffers" $(LEVEL_BUILD)/logs/$(STAGE)_hold_area.log
+
 # timing of the placed level, from the flow's own database
 .PHONY: place-timing
 place-timing: $(LEVEL_BUILD)/place.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=3_timing \
 	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_PROPAGATED=0 > $(LEVEL_BUILD)/logs/place_timing.log 2>&1
 	grep -A3 "^all corners" $(LEVEL_BUILD)/logs/place_timing.log
+
+# timing of the final level at both corners, from the extracted parasitics
+.PHONY: final-timing
+final-timing: $(LEVEL_BUILD)/final.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=6_timing \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PROPAGATED=1 REPORT_SPEF=6_final.spef \
+	  > $(LEVEL_BUILD)/logs/final_timing.log 2>&1
+	grep -A3 "^all corners" $(LEVEL_BUILD)/logs/final_timing.log
 
 # congestion of the placed level, from a trial global route
 .PHONY: place-congestion
