@@ -18,6 +18,8 @@ export CORNERS = slow fast
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+# typical, for the abstract's third timing view only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
@@ -57,10 +59,12 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PIN_SIDES = {left 43.5 59.8 {wr_*}} {right 43.5 59.8 {rd_* rsp_*}} {top 2 12 {scan_in}} {top 35 133 {core_clk rst_n scan_en cfg_*}} {top 156 166 {scan_out}}
 
-# clock tree: SRAM clock pins join the register tree after it is built
+# clock tree, with the SRAM clock pins as sinks of the register tree, then repair against it
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 5 ps, because flat timing at the top reads hold inside a block 4 to 6 ps
+# worse than the block alone.
 export HOLD_SLACK_MARGIN = 5
 
 # routing

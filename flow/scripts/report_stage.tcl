@@ -1,10 +1,15 @@
-# Timing of a saved stage at each corner, with wires estimated from the placement
+# Timing of a saved stage at each corner, with wires estimated from the placement or read from
+# the extracted SPEF
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
 if {$::env(REPORT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  read_spef $::env(RESULTS_DIR)/$::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 puts "all corners"
 report_worst_slack -max -digits 1

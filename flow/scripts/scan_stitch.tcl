@@ -1,7 +1,11 @@
-# Scan chains by location, after the first global placement and before the pins are placed. The scan flops are ordered in a
-# snake over columns of the core, west to east, down the even columns and up the odd ones, and the
-# order is cut into one chain for each pair of ports in SCAN_CHAINS. ASAP7's SDFH has only QN, so
-# every chain inverts at each flop.
+# Scan chains by location, after the first global placement and before the pins are placed. The
+# chain takes the flops one clock-gate group at a time (the flops on one gated or free clock net),
+# groups from west to east by their centroid. Flops of different groups hang on different branches
+# of the tree, up to 35 ps apart at the fast corner, and a chain that snaked across all groups
+# needed a hold buffer at nearly every hop. Inside a group the flops follow a snake over columns of
+# the core, down the even columns and up the odd ones, every second group in reverse. The order is
+# cut into one chain for each pair of ports in SCAN_CHAINS. ASAP7's SDFH has only QN, so every
+# chain inverts at each flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,20 +19,44 @@ if {![llength $flops]} {
   utl::error FLW 931 "no scan flops to stitch"
 }
 
-# snake order
+# clock-gate groups
+set groups [dict create]
+foreach inst $flops {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    utl::error FLW 933 "scan flop [$inst getName] has no clock"
+  }
+  dict lappend groups [$clock_net getName] $inst
+}
+set ranked {}
+dict for {name members} $groups {
+  set sum 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set sum [expr {$sum + $x}]
+  }
+  lappend ranked [list [expr {$sum / [llength $members]}] $name]
+}
+
+# snake order inside each group
 set columns [expr {2 * max(1, round([$core dx] / ($dbu * 12.0)))}]
 set column_width [expr {[$core dx] / double($columns)}]
-set keyed {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
-  set rank [expr {$column % 2 ? $y : -$y}]
-  lappend keyed [list $column $rank $x $inst]
-}
 set order {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
-  lappend order [lindex $entry 3]
+set reverse 0
+foreach entry [lsort -real -index 0 $ranked] {
+  set keyed {}
+  foreach inst [dict get $groups [lindex $entry 1]] {
+    lassign [$inst getLocation] x y
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
+    set rank [expr {$column % 2 ? $y : -$y}]
+    lappend keyed [list $column $rank $x $inst]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]]
+  if {$reverse} { set sorted [lreverse $sorted] }
+  set reverse [expr {!$reverse}]
+  foreach item $sorted { lappend order [lindex $item 3] }
 }
+utl::info FLW 934 "[llength $flops] scan flops in [dict size $groups] clock-gate groups"
 
 proc output_net {inst} {
   set qn [$inst findITerm QN]
