@@ -6,57 +6,117 @@ recomputing its budgets. Later cases from a second reading of the plan are enter
 failing case, its severity, the fix now in the plan or the interface specification, and the test or run that covers
 it. The runs are those of the top-level testbench (``doc/verification.rst``).
 
-==== ======== ================================================== ================================================== ==========================================
-Id   Severity Failing case                                       Fix                                                Covered by
-==== ======== ================================================== ================================================== ==========================================
-R1   serious  The kit's SRAM models OR each write into the        The project's own macro models replace the word    directed case ``r1_overwrite``
-              array and start as X, so 0100 over 0011 reads       on a write; sign-off names them as the macro
-              0111 and every combine fails in simulation.         model.
-R2   serious  A block that wraps the buffer (BG2, Zc 28, F 64,    The old-valid mask is earlier coverage or what     directed case ``r2_wrap`` (both cases)
-              Ncb 1,400, QPSK, E 7,200): row 1 starts in its      rows of this block have already issued; a word is
-              second pass, and row 0 later blind-writes the same  written without reading only when neither covers
-              words in its first pass.                            any lane.
-R3   serious  Counted from the plan's own registers the readout   The record keeps the chain head, one output stage  ``FIGURE readout_latency_cycles``; lanes 0
-              took 9 edges, over the limit of 8, and a relay on   and no relay: 6 edges.                             and 127 of the first beat
-              one column only would mix beats.
-R4   serious  A request for an evicted context found no match     ``rd_rsp_miss`` on one beat with ``last``; a       directed cases ``r4_evicted``,
-              and the decoder waited forever; eviction and a      context matching an accepted request is not idle.  ``r4_same_cycle``
-              match in one cycle walked reallocated pages.
-R5   serious  A core reset alone left the core's table copies at  The core reloads its copies from the ring domain    the reset runs
-              reset values, and a ring reset lost packets for     before any ready rises; the ring links have a
-              later nodes.                                        ready, low during ring reset.
-R6   serious  Two streams writing RV 0 and RV 2 of one context    One writer per context; a new transmission to a    directed cases ``r6_two_streams``,
-              dropped or doubled LLRs; a new transmission during  context being read takes a fresh record.          ``r6_new_during_read``
-              readout mixed two transport blocks.
-R7   serious  A readout accepted one cycle after the last beat    Outstanding words are counted per context; the     directed case ``r7_late_words``
-              read stale words still queued in a bank.            coverage is recorded when they reach the write
-                                                                  buffers, and the readout waits for it.
-R8   serious  Qm 8, E 8,192: every row of a stream started on one The bank index XORs a hash of the group and page.   the workload; case ``r8_in_step``
-              bank, giving 8 to 16 LLRs per cycle.
-R9   serious  A bank of 160 x 58 um left no room for its scan     Bank and die are sized from a flop count at        first synthesis and placement, measured
-              flops and logic at 62%.                             scan-flop size.                                    utilization
-R10  serious  The context table spread over thin strips put      The context table and allocator form one block in  placed timing of the match cycle
-              700 um of wire into the match cycle.                the spine at the die centre.
-R11  serious  1.6 W/mm2 with bumps 50 um apart gave 2.7% drop,    0.5% in the bank and 2.5% in the top, bumps on a   sign-off ``ir`` at both levels
-              over the top's share.                               35 um pitch per rail.
-R12  serious  RV 2 with filler could not form its lane mask from  The record holds a coverage interval for each RV    directed case ``r12_rv2_filler``
-              the key alone.                                      and the filler bounds.
-R13  serious  At 8 lanes the map wrapped page 15 onto page 0.     The map, the page count and the beat width follow  synthesis of the 8-lane build if chosen
-                                                                  ``LANES``.
-R14  medium   The key had gained a code-block index that the      The key is (source, destination, process); a       the specification, Context table
-              requirements do not give.                           context holds one circular buffer.
-R15  medium   Neighbours clocked at another arrival than our      The integration notes publish our port registers'  flat timing report of port-register
-              port registers would shift every budget unseen.     mean arrival, to which neighbours balance.         latency
-S1   serious  A readout during a half-received block returned     A readout waits from binding until the block's     directed case ``s1_incomplete_block``
-              empty lanes as valid data.                          coverage is recorded; a retransmission waits for a
-                                                                  readout in progress.
-S2   serious  Neighbours balanced to 640 ps against port          Open: the arrival and the budgets are taken up     flat timing (not yet run)
-              registers at 450 ps would lose 190 ps of setup and  with the clock tree.
-              break output hold.
-S3   serious  A retransmission queued on stream 0 bound after a   A descriptor waits while an earlier one with the   directed case ``s3_order``; message model
-              newer transmission on stream 1 and replaced it.     same key is queued or being written.
-S4   serious  "Lowest priority" read as the smallest field value  The victim is the largest field value (7 is least  directed case ``s4_priority``
-              evicts the most urgent context.                     urgent), then the oldest slot timer.
-S5   serious  A ring reset or a table write changed the meaning   A ring reset leaves the core's copies; a table     directed case ``s5_table_flush``; reset runs
-              of stored codes.                                    write applies after a flush of every context.
-==== ======== ================================================== ================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The kit's SRAM models OR each write into the array and start as X, so 0100 over 0011 reads 0111 and every combine fails in simulation.
+     - The project's own macro models replace the word on a write; sign-off names them as the macro model.
+     - directed case ``r1_overwrite``
+   * - R2
+     - serious
+     - A block that wraps the buffer (BG2, Zc 28, F 64, Ncb 1,400, QPSK, E 7,200): row 1 starts in its second pass, and row 0 later blind-writes the same words in its first pass.
+     - The old-valid mask is earlier coverage or what rows of this block have already issued; a word is written without reading only when neither covers any lane.
+     - directed case ``r2_wrap`` (both cases)
+   * - R3
+     - serious
+     - Counted from the plan's own registers the readout took 9 edges, over the limit of 8, and a relay on one column only would mix beats.
+     - The record keeps the chain head, one output stage and no relay: 6 edges.
+     - ``FIGURE readout_latency_cycles``; lanes 0 and 127 of the first beat
+   * - R4
+     - serious
+     - A request for an evicted context found no match and the decoder waited forever; eviction and a match in one cycle walked reallocated pages.
+     - ``rd_rsp_miss`` on one beat with ``last``; a context matching an accepted request is not idle.
+     - directed cases ``r4_evicted``, ``r4_same_cycle``
+   * - R5
+     - serious
+     - A core reset alone left the core's table copies at reset values, and a ring reset lost packets for later nodes.
+     - The core reloads its copies from the ring domain before any ready rises; the ring links have a ready, low during ring reset.
+     - the reset runs
+   * - R6
+     - serious
+     - Two streams writing RV 0 and RV 2 of one context dropped or doubled LLRs; a new transmission during readout mixed two transport blocks.
+     - One writer per context; a new transmission to a context being read takes a fresh record.
+     - directed cases ``r6_two_streams``, ``r6_new_during_read``
+   * - R7
+     - serious
+     - A readout accepted one cycle after the last beat read stale words still queued in a bank.
+     - Outstanding words are counted per context; the coverage is recorded when they reach the write buffers, and the readout waits for it.
+     - directed case ``r7_late_words``
+   * - R8
+     - serious
+     - Qm 8, E 8,192: every row of a stream started on one bank, giving 8 to 16 LLRs per cycle.
+     - The bank index XORs a hash of the group and page.
+     - the workload; case ``r8_in_step``
+   * - R9
+     - serious
+     - A bank of 160 x 58 um left no room for its scan flops and logic at 62%.
+     - Bank and die are sized from a flop count at scan-flop size.
+     - first synthesis and placement, measured utilization
+   * - R10
+     - serious
+     - The context table spread over thin strips put 700 um of wire into the match cycle.
+     - The context table and allocator form one block in the spine at the die centre.
+     - placed timing of the match cycle
+   * - R11
+     - serious
+     - 1.6 W/mm2 with bumps 50 um apart gave 2.7% drop, over the top's share.
+     - 0.5% in the bank and 2.5% in the top, bumps on a 35 um pitch per rail.
+     - sign-off ``ir`` at both levels
+   * - R12
+     - serious
+     - RV 2 with filler could not form its lane mask from the key alone.
+     - The record holds a coverage interval for each RV and the filler bounds.
+     - directed case ``r12_rv2_filler``
+   * - R13
+     - serious
+     - At 8 lanes the map wrapped page 15 onto page 0.
+     - The map, the page count and the beat width follow ``LANES``.
+     - synthesis of the 8-lane build if chosen
+   * - R14
+     - medium
+     - The key had gained a code-block index that the requirements do not give.
+     - The key is (source, destination, process); a context holds one circular buffer.
+     - the specification, Context table
+   * - R15
+     - medium
+     - Neighbours clocked at another arrival than our port registers would shift every budget unseen.
+     - The integration notes publish our port registers' mean arrival, to which neighbours balance.
+     - flat timing report of port-register latency
+   * - S1
+     - serious
+     - A readout during a half-received block returned empty lanes as valid data.
+     - A readout waits from binding until the block's coverage is recorded; a retransmission waits for a readout in progress.
+     - directed case ``s1_incomplete_block``
+   * - S2
+     - serious
+     - Neighbours balanced to 640 ps against port registers at 450 ps would lose 190 ps of setup and break output hold.
+     - Open: the arrival and the budgets are taken up with the clock tree.
+     - flat timing (not yet run)
+   * - S3
+     - serious
+     - A retransmission queued on stream 0 bound after a newer transmission on stream 1 and replaced it.
+     - A descriptor waits while an earlier one with the same key is queued or being written.
+     - directed case ``s3_order``; message model
+   * - S4
+     - serious
+     - "Lowest priority" read as the smallest field value evicts the most urgent context.
+     - The victim is the largest field value (7 is least urgent), then the oldest slot timer.
+     - directed case ``s4_priority``
+   * - S5
+     - serious
+     - A ring reset or a table write changed the meaning of stored codes.
+     - A ring reset leaves the core's copies; a table write applies after a flush of every context.
+     - directed case ``s5_table_flush``; reset runs
+   * - A1
+     - serious
+     - The first synthesis gave the top 203,000 cells of its own, 107,000 of them in the four stream units, where the sign-off command runs about 105,000 at one level on this machine. Lowering ``LANES`` would not help, because a stream unit's width follows the 16-LLR demapper beat.
+     - The stream unit becomes a hardened partition, ``hsb_stream``, placed four times in the west strip, with the same 60% partition budget as the bank.
+     - synthesis of the top with both partitions as abstracts

@@ -296,8 +296,8 @@ ring reset alone                                            ring registers reset
 Scan
 ----
 
-``scan_en`` selects shift in every scan flop. Chains 0 to 7 run through banks 0 to 7, chains 8 to 14 through the top's
-core domain and chain 15 through the ring domain. Chains are stitched after placement, so in the RTL ``scan_out`` is 0.
+``scan_en`` selects shift in every scan flop. Chains 0 to 7 run through banks 0 to 7, chains 8 to 11 through stream units 0
+to 3, chains 12 to 14 through the rest of the core domain and chain 15 through the ring domain. Chains are stitched after placement, so in the RTL ``scan_out`` is 0.
 ``scan_en`` must be 0 in functional operation.
 
 Figures

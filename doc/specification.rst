@@ -13,17 +13,22 @@ What is seen at the ports and registers, with every rule that verification needs
 Levels
 ------
 
-=============== ===================== ==========================================================================
-Level           Instances             Contents
-=============== ===================== ==========================================================================
-``umbrail_hsb`` top                   four stream units, write crossbar, descriptor queues, context table, page
-                                      allocator, readout controller, gather, ring node, reset synchronizers
-``hsb_bank``    ``u_bank0`` to ``7``  eight ``fakeram_256x64`` macros, request queue, combine pipeline,
-                                      write buffer, readout path
-=============== ===================== ==========================================================================
+=============== ======================= ========================================================================
+Level           Instances               Contents
+=============== ======================= ========================================================================
+``umbrail_hsb`` top                     write crossbar, descriptor queues, context table, page allocator,
+                                        readout controller, gather, ring node, reset synchronizers
+``hsb_stream``  ``u_stream0`` to ``3``  one stream unit: binding, k0, de-interleaving, realigner, old-valid masks
+``hsb_bank``    ``u_bank0`` to ``7``    eight ``fakeram_256x64`` macros, request queue, combine pipeline,
+                                        write buffer, readout path
+=============== ======================= ========================================================================
 
-The bank is hardened once and placed eight times. The top sees it through its abstract (LEF and a Liberty view for each
-corner), and sign-off is flat, with all eight instances in context.
+The bank is hardened once and placed eight times, and the stream unit once and placed four times. The top sees each
+through its abstract (LEF and a Liberty view for each corner), and sign-off is flat, with every instance in context.
+The stream unit was first part of the top's own logic, but the first synthesis gave the top 203,000 cells, of which
+the four stream units took 107,000, while the sign-off command runs about 105,000 at one level on this machine.
+Hardening the four identical units leaves the top near 95,000. The sizing parameter ``LANES`` was no help here,
+because the stream units' width follows the 16-LLR beat of the demapper port, not the lane count.
 
 Clocks and modes
 ----------------
@@ -218,19 +223,24 @@ on M6. The top adds an M8 and M9 mesh joined to the banks' M6 pins through M7 vi
 into 0.5% in the bank and 2.5% in the top, because the drops add. The top is fed at the parent die's bumps, each rail on
 a 35 um pitch. Each SRAM is taken at 2.5 mW, so the SRAMs alone draw about 1.3 W/mm2 (R11).
 
-Scan is full, with chains per clock domain: chains 0 to 7 through the banks' own scan ports, 8 to 14 through the top's
-core flops and 15 through the ring domain. Flops are swapped to scan flops after the floorplan and chains are stitched
+Scan is full, with chains per clock domain: chains 0 to 7 through the banks' own scan ports, 8 to 11 through the
+stream units' scan ports, 12 to 14 through the top's core flops and 15 through the ring domain. Flops are swapped to scan flops after the floorplan and chains are stitched
 by location after a first global placement. ``scan_en`` gets a buffer tree.
 
 Sizes
 -----
 
-=============== ========================== ======================
-Level           Planned cells (synthesized) Limit file ``cells``
-=============== ========================== ======================
-``hsb_bank``    22,000                     44,000
-``umbrail_hsb`` 95,000 of its own          190,000
-=============== ========================== ======================
+=============== ============================= =============== ============================
+Level           Planned cells (synthesized)   Limit ``cells``  First synthesis
+=============== ============================= =============== ============================
+``hsb_bank``    22,000                        44,000          11,053
+``hsb_stream``  about 27,000                  30,000          26,798
+``umbrail_hsb`` 95,000 of its own             190,000         96,000 without the streams
+=============== ============================= =============== ============================
 
-Eight banks and the top give about 270,000 synthesized cells and about 290,000 placed. The top must stay under about
-105,000 synthesized cells of its own, which is what the sign-off command can run on this machine.
+The bank came out at half its planned size: its flops match the plan (2,732 against about 2,500), but its other logic
+needs about 8,000 cells, not the 17,500 first estimated. ``LANES`` is at the top of its range (16), which is the value
+that comes nearest the planned total, so the whole design is smaller than first planned.
+
+The top must stay under about 105,000 synthesized cells of its own, which is what the sign-off command can run on
+this machine.
