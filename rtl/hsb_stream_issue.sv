@@ -1,0 +1,321 @@
+// Stream word issue: finds the old-valid lanes of each word and its bank address, then offers it to the crossbar.
+// A lane is old-valid when an earlier block's coverage holds it, or when a row of this block has already issued it.
+// Each row keeps the interval from its start position to the end of its last issued word, so the test runs in
+// issue order at the queue head, where the word is compared against every interval bound. The next stage turns
+// the comparisons into lane masks.
+module hsb_stream_issue
+  import hsb_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        clear,
+  input  logic [14:0]                 ncb,
+  input  logic [14:0]                 filler_start,
+  input  logic [14:0]                 filler_end,
+  input  logic [MAX_CHAIN*PAGE_W-1:0] pages,
+  input  logic [3:0]                  cov_valid,
+  input  logic [3:0]                  cov_wrap,
+  input  logic [3:0]                  cov_full,
+  input  logic [4*15-1:0]             cov_lo,
+  input  logic [4*15-1:0]             cov_hi,
+  input  logic                        row_load,
+  input  logic [2:0]                  row_load_index,
+  input  logic [14:0]                 row_load_start,
+
+  input  logic                        head_valid,
+  input  logic [10:0]                 head_word,
+  input  logic [127:0]                head_data,
+  input  logic [15:0]                 head_mask,
+  input  logic [2:0]                  head_row,
+  input  logic                        head_full,
+  output logic                        head_take,
+
+  output logic                        req_valid,
+  output logic                        busy,
+  output logic [2:0]                  req_bank,
+  output logic [BANK_ADDR_W-1:0]      req_addr,
+  output logic [15:0]                 req_mask,
+  output logic [15:0]                 req_old,
+  output logic [127:0]                req_data,
+  input  logic [7:0]                  req_room
+);
+
+  localparam int NB = 27;
+
+  // row intervals of this block
+  logic [14:0] row_lo [8];
+  logic [14:0] row_hi [8];
+  logic [7:0]  row_wrap;
+  logic [7:0]  row_full;
+
+  // interval bounds: coverage lo/hi, row lo/hi, Ncb, filler start and end
+  logic [14:0] bound [NB];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      bound[2*i] = cov_lo[15*i +: 15];
+      bound[2*i+1] = cov_hi[15*i +: 15];
+    end
+    for (int r = 0; r < 8; r++) begin
+      bound[8+2*r] = row_lo[r];
+      bound[9+2*r] = row_hi[r];
+    end
+    bound[24] = ncb;
+    bound[25] = filler_start;
+    bound[26] = filler_end;
+  end
+
+  // word against bounds
+  logic [NB-1:0] cmp_gt;
+  logic [NB-1:0] cmp_eq;
+
+  always_comb begin
+    for (int b = 0; b < NB; b++) begin
+      cmp_gt[b] = (head_word > bound[b][14:4]);
+      cmp_eq[b] = (head_word == bound[b][14:4]);
+    end
+  end
+
+  // bank address
+  logic [3:0]        head_chain;
+  logic [PAGE_W-1:0] head_page;
+  logic [3:0]        head_group;
+  logic [2:0]        head_bank;
+
+  assign head_chain = head_word[10:7];
+  assign head_group = head_word[6:3];
+
+  always_comb begin
+    head_page = '0;
+    for (int c = 0; c < MAX_CHAIN; c++) begin
+      if (head_chain == 4'(c)) begin
+        head_page = pages[PAGE_W*c +: PAGE_W];
+      end
+    end
+  end
+
+  assign head_bank = head_word[2:0] ^ bank_hash(head_group, head_page);
+
+  // comparison register
+  logic          v_valid;
+  logic          v_stall;
+  logic [NB-1:0] v_gt;
+  logic [NB-1:0] v_eq;
+  logic [3:0]    v_hi_lane [8];
+  logic [7:0]    v_wrap;
+  logic [7:0]    v_full;
+  logic [2:0]    v_bank;
+  logic [BANK_ADDR_W-1:0] v_addr;
+  logic [15:0]   v_mask;
+  logic [127:0]  v_data;
+  logic [15:0]   v_old;
+
+  assign head_take = head_valid && !v_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      v_valid <= 1'b0;
+    end else if (!v_stall) begin
+      v_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      v_gt <= cmp_gt;
+      v_eq <= cmp_eq;
+      for (int r = 0; r < 8; r++) begin
+        v_hi_lane[r] <= row_hi[r][3:0];
+      end
+      v_wrap <= row_wrap;
+      v_full <= row_full;
+      v_bank <= head_bank;
+      v_addr <= {head_page, head_group};
+      v_mask <= head_mask;
+      v_data <= head_data;
+    end
+  end
+
+  // issue window; a younger word may pass older ones only toward another bank
+  localparam int WIN = 3;
+  localparam int WW = 3 + BANK_ADDR_W + 16 + 16 + 128;
+
+  logic [WIN-1:0] win_valid;
+  logic [WW-1:0]  win [WIN];
+  logic [2:0]     win_bank [WIN];
+  logic [WIN-1:0] win_ready;
+  logic [WIN-1:0] win_send;
+  logic [WIN-1:0] keep_valid;
+  logic [WW-1:0]  keep [WIN];
+  logic [WW-1:0]  v_word;
+  logic [WW-1:0]  send_word;
+  logic           win_take;
+  logic           win_gap;
+
+  assign v_word = {v_bank, v_addr, v_mask, v_old, v_data};
+
+  always_comb begin
+    for (int i = 0; i < WIN; i++) begin
+      win_bank[i] = win[i][WW-1 -: 3];
+      win_ready[i] = win_valid[i] && req_room[win_bank[i]];
+      for (int o = 0; o < i; o++) begin
+        if (win_valid[o] && win_bank[o] == win_bank[i]) begin
+          win_ready[i] = 1'b0;
+        end
+      end
+    end
+    win_send = '0;
+    for (int i = WIN - 1; i >= 0; i--) begin
+      if (win_ready[i]) begin
+        win_send = '0;
+        win_send[i] = 1'b1;
+      end
+    end
+    send_word = '0;
+    for (int i = 0; i < WIN; i++) begin
+      if (win_send[i]) begin
+        send_word = send_word | win[i];
+      end
+    end
+    // close the gap left by the sent word
+    win_gap = 1'b0;
+    for (int i = 0; i < WIN; i++) begin
+      win_gap = win_gap | win_send[i];
+      keep_valid[i] = win_valid[i];
+      keep[i] = win[i];
+      if (win_gap) begin
+        keep_valid[i] = (i < WIN - 1) ? win_valid[(i + 1) % WIN] : 1'b0;
+        keep[i] = win[(i + 1) % WIN];
+      end
+    end
+  end
+
+  assign win_take = v_valid && !keep_valid[WIN-1];
+  assign v_stall = v_valid && !win_take;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WIN; i++) begin
+      if (!rst_n || clear) begin
+        win_valid[i] <= 1'b0;
+      end else begin
+        win_valid[i] <= keep_valid[i] || (win_take && (i == 0 || keep_valid[(i + WIN - 1) % WIN]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WIN; i++) begin
+      win[i] <= keep_valid[i] ? keep[i] : v_word;
+    end
+  end
+
+  assign req_valid = (win_send != '0);
+  assign {req_bank, req_addr, req_mask, req_old, req_data} = send_word;
+
+  // row interval update
+  logic [3:0]  head_top;
+  logic [14:0] head_last;
+
+  always_comb begin
+    head_top = 4'd0;
+    for (int l = 0; l < 16; l++) begin
+      if (head_mask[l]) begin
+        head_top = 4'(l);
+      end
+    end
+  end
+
+  assign head_last = {head_word, head_top};
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 8; r++) begin
+      if (!rst_n || clear) begin
+        row_lo[r] <= '0;
+        row_hi[r] <= '0;
+        row_wrap[r] <= 1'b0;
+        row_full[r] <= 1'b0;
+      end else if (row_load && row_load_index == 3'(r)) begin
+        row_lo[r] <= row_load_start;
+        row_hi[r] <= row_load_start;
+        row_wrap[r] <= 1'b0;
+        row_full[r] <= 1'b0;
+      end else if (head_take && head_row == 3'(r)) begin
+        row_hi[r] <= head_last + 15'd1;
+        row_wrap[r] <= (head_last < row_lo[r]);
+        row_full[r] <= row_full[r] | head_full;
+      end
+    end
+  end
+
+  // lane masks
+  function automatic logic [15:0] lanes_from(input logic [3:0] lane);
+    for (int l = 0; l < 16; l++) begin
+      lanes_from[l] = (4'(l) >= lane);
+    end
+  endfunction
+
+  function automatic logic [15:0] at_or_above(input logic gt, input logic eq, input logic [3:0] lane);
+    if (gt) begin
+      at_or_above = 16'hffff;
+    end else if (eq) begin
+      at_or_above = lanes_from(lane);
+    end else begin
+      at_or_above = 16'h0000;
+    end
+  endfunction
+
+  function automatic logic [15:0] below(input logic gt, input logic eq, input logic [3:0] lane);
+    if (gt) begin
+      below = 16'h0000;
+    end else if (eq) begin
+      below = ~lanes_from(lane);
+    end else begin
+      below = 16'hffff;
+    end
+  endfunction
+
+  function automatic logic [15:0] in_interval(input logic full, input logic wrap, input logic [15:0] above_lo,
+                                         input logic [15:0] below_hi);
+    if (full) begin
+      in_interval = 16'hffff;
+    end else if (wrap) begin
+      in_interval = above_lo | below_hi;
+    end else begin
+      in_interval = above_lo & below_hi;
+    end
+  endfunction
+
+  logic [15:0] old_any;
+  logic [15:0] lane_live;
+  logic [15:0] cov_lanes [4];
+  logic [15:0] row_lanes [8];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      cov_lanes[i] = in_interval(cov_full[i], cov_wrap[i],
+                            at_or_above(v_gt[2*i], v_eq[2*i], cov_lo[15*i +: 4]),
+                            below(v_gt[2*i+1], v_eq[2*i+1], cov_hi[15*i +: 4]));
+      if (!cov_valid[i]) begin
+        cov_lanes[i] = 16'h0000;
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      row_lanes[r] = in_interval(v_full[r], v_wrap[r],
+                            at_or_above(v_gt[8+2*r], v_eq[8+2*r], row_lo[r][3:0]),
+                            below(v_gt[9+2*r], v_eq[9+2*r], v_hi_lane[r]));
+    end
+    old_any = '0;
+    for (int i = 0; i < 4; i++) begin
+      old_any = old_any | cov_lanes[i];
+    end
+    for (int r = 0; r < 8; r++) begin
+      old_any = old_any | row_lanes[r];
+    end
+    lane_live = below(v_gt[24], v_eq[24], ncb[3:0])
+              & ~(at_or_above(v_gt[25], v_eq[25], filler_start[3:0]) & below(v_gt[26], v_eq[26], filler_end[3:0]));
+  end
+
+  assign v_old = old_any & lane_live;
+  assign busy = v_valid || (win_valid != '0);
+
+endmodule

@@ -1,0 +1,257 @@
+// Write crossbar: every stream has one word slot per bank, and each bank takes at most one slot a cycle by round
+// robin among the streams while it has credits. Words are counted per context from the grant until the bank's
+// credit for them returns, matched in issue order by a FIFO of context indices per bank.
+module hsb_xbar
+  import hsb_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [3:0]                   req_valid,
+  input  logic [4*3-1:0]               req_bank,
+  input  logic [4*BANK_ADDR_W-1:0]     req_addr,
+  input  logic [4*LANES-1:0]           req_mask,
+  input  logic [4*LANES-1:0]           req_old,
+  input  logic [4*LANES*LLR_W-1:0]     req_data,
+  input  logic [4*CTX_W-1:0]           req_ctx,
+  input  logic [4*2-1:0]               req_exp,
+  output logic [4*BANKS-1:0]           req_room,
+  output logic [3:0]                   req_empty,
+
+  output logic [BANKS-1:0]             bank_wr_valid,
+  output logic [BANKS-1:0]             bank_wr_op,
+  output logic [BANKS*BANK_ADDR_W-1:0] bank_wr_addr,
+  output logic [BANKS*2-1:0]           bank_wr_exp,
+  output logic [BANKS*LANES-1:0]       bank_wr_mask,
+  output logic [BANKS*LANES-1:0]       bank_wr_old,
+  output logic [BANKS*LANES*LLR_W-1:0] bank_wr_data,
+  input  logic [BANKS-1:0]             bank_wr_credit,
+
+  output logic [CONTEXTS-1:0]          ctx_idle_words
+);
+
+  localparam int SW = BANK_ADDR_W + 2 * LANES + LANES * LLR_W;
+
+  // word slots, one per stream and bank
+  logic [BANKS-1:0] slot_valid [4];
+  logic [SW-1:0]    slot_word [4][BANKS];
+  logic [BANKS-1:0] slot_push [4];
+  logic [3:0]       grant [BANKS];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        slot_push[s][k] = req_valid[s] && (req_bank[3*s +: 3] == 3'(k)) && !slot_valid[s][k];
+        req_room[BANKS*s + k] = !slot_valid[s][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (!rst_n) begin
+          slot_valid[s][k] <= 1'b0;
+        end else if (slot_push[s][k]) begin
+          slot_valid[s][k] <= 1'b1;
+        end else if (grant[k][s]) begin
+          slot_valid[s][k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (slot_push[s][k]) begin
+          slot_word[s][k] <= {req_addr[BANK_ADDR_W*s +: BANK_ADDR_W], req_mask[LANES*s +: LANES],
+                              req_old[LANES*s +: LANES], req_data[LANES*LLR_W*s +: LANES*LLR_W]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
+        req_empty[s] <= 1'b1;
+      end else begin
+        req_empty[s] <= ((slot_valid[s] & ~{grant[7][s], grant[6][s], grant[5][s], grant[4][s], grant[3][s],
+                                            grant[2][s], grant[1][s], grant[0][s]}) | slot_push[s]) == '0;
+      end
+    end
+  end
+
+  // bank arbiters
+  logic [3:0] credit [BANKS];
+  logic [1:0] last_grant [BANKS];
+  logic [1:0] grant_index [BANKS];
+  logic       grant_any [BANKS];
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      grant[k] = '0;
+      grant_index[k] = '0;
+      grant_any[k] = 1'b0;
+      if (credit[k] != 4'd0) begin
+        for (int i = 4; i >= 1; i--) begin
+          if (slot_valid[(int'(last_grant[k]) + i) % 4][k]) begin
+            grant_index[k] = 2'((int'(last_grant[k]) + i) % 4);
+            grant_any[k] = 1'b1;
+          end
+        end
+      end
+      if (grant_any[k]) begin
+        grant[k][grant_index[k]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (!rst_n) begin
+        credit[k] <= 4'd8;
+        last_grant[k] <= 2'd3;
+      end else begin
+        credit[k] <= credit[k] - {3'd0, grant_any[k]} + {3'd0, bank_wr_credit[k]};
+        if (grant_any[k]) begin
+          last_grant[k] <= grant_index[k];
+        end
+      end
+    end
+  end
+
+  // bank ports
+  logic [SW-1:0] pick_word [BANKS];
+  logic [1:0]    pick_exp [BANKS];
+  logic [CTX_W-1:0] pick_ctx [BANKS];
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      pick_word[k] = '0;
+      pick_exp[k] = '0;
+      pick_ctx[k] = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (grant[k][s]) begin
+          pick_word[k] = pick_word[k] | slot_word[s][k];
+          pick_exp[k] = pick_exp[k] | req_exp[2*s +: 2];
+          pick_ctx[k] = pick_ctx[k] | req_ctx[CTX_W*s +: CTX_W];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (!rst_n) begin
+        bank_wr_valid[k] <= 1'b0;
+      end else begin
+        bank_wr_valid[k] <= grant_any[k];
+      end
+    end
+  end
+
+  // the port registers load every cycle, so they need no hold path; the bank ignores them without wr_valid
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      {bank_wr_addr[BANK_ADDR_W*k +: BANK_ADDR_W], bank_wr_mask[LANES*k +: LANES],
+       bank_wr_old[LANES*k +: LANES], bank_wr_data[LANES*LLR_W*k +: LANES*LLR_W]} <= pick_word[k];
+      bank_wr_op[k] <= (pick_word[k][LANES*LLR_W +: LANES] != '0);
+      bank_wr_exp[2*k +: 2] <= pick_exp[k];
+    end
+  end
+
+  // contexts of words in flight, per bank in issue order
+  logic [CTX_W-1:0] flight_ctx [BANKS][8];
+  logic [2:0]       flight_head [BANKS];
+  logic [2:0]       flight_tail [BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (!rst_n) begin
+        flight_head[k] <= '0;
+        flight_tail[k] <= '0;
+      end else begin
+        if (grant_any[k]) begin
+          flight_tail[k] <= flight_tail[k] + 3'd1;
+        end
+        if (bank_wr_credit[k]) begin
+          flight_head[k] <= flight_head[k] + 3'd1;
+        end
+      end
+      if (grant_any[k]) begin
+        flight_ctx[k][flight_tail[k]] <= pick_ctx[k];
+      end
+    end
+  end
+
+  // per-context counts: register the events, count them per context, then update
+  logic [BANKS-1:0] inc_valid;
+  logic [BANKS-1:0] dec_valid;
+  logic [CTX_W-1:0] inc_ctx [BANKS];
+  logic [CTX_W-1:0] dec_ctx [BANKS];
+  logic [3:0]       inc_count [CONTEXTS];
+  logic [3:0]       dec_count [CONTEXTS];
+  logic [6:0]       words [CONTEXTS];
+  logic [6:0]       words_next [CONTEXTS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (!rst_n) begin
+        inc_valid[k] <= 1'b0;
+        dec_valid[k] <= 1'b0;
+      end else begin
+        inc_valid[k] <= grant_any[k];
+        dec_valid[k] <= bank_wr_credit[k];
+      end
+      inc_ctx[k] <= pick_ctx[k];
+      dec_ctx[k] <= flight_ctx[k][flight_head[k]];
+    end
+  end
+
+  logic [3:0] inc_sum [CONTEXTS];
+  logic [3:0] dec_sum [CONTEXTS];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      inc_sum[c] = '0;
+      dec_sum[c] = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        inc_sum[c] = inc_sum[c] + 4'(inc_valid[k] && inc_ctx[k] == CTX_W'(c));
+        dec_sum[c] = dec_sum[c] + 4'(dec_valid[k] && dec_ctx[k] == CTX_W'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!rst_n) begin
+        inc_count[c] <= '0;
+        dec_count[c] <= '0;
+      end else begin
+        inc_count[c] <= inc_sum[c];
+        dec_count[c] <= dec_sum[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      words_next[c] = words[c] + 7'(inc_count[c]) - 7'(dec_count[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!rst_n) begin
+        words[c] <= '0;
+        ctx_idle_words[c] <= 1'b1;
+      end else begin
+        words[c] <= words_next[c];
+        ctx_idle_words[c] <= (words_next[c] == 7'd0);
+      end
+    end
+  end
+
+endmodule
