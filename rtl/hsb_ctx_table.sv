@@ -56,6 +56,8 @@ module hsb_ctx_table
   // readout controller
   input  logic                        rd_lookup_valid,
   input  logic [KEY_W-1:0]            rd_lookup_key,
+  input  logic                        rd_queued_valid,
+  input  logic [KEY_W-1:0]            rd_queued_key,
   output logic                        rd_hit,
   output logic [CTX_W-1:0]            rd_ctx,
   output logic                        rd_busy,
@@ -129,6 +131,7 @@ module hsb_ctx_table
 
   logic [CONTEXTS-1:0]  lookup_match;
   logic [CONTEXTS-1:0]  held;
+  logic [CONTEXTS-1:0]  queued_match;
   logic [CONTEXTS-1:0]  idle;
   logic [CONTEXTS-1:0]  idle_q;
   logic [CONTEXTS-1:0]  lock;
@@ -145,9 +148,11 @@ module hsb_ctx_table
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       lookup_match[i] = rd_lookup_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
+      queued_match[i] = rd_queued_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_queued_key);
       held[i] = (rd_active_valid & (rd_active_ctx == CTX_W'(i)))
               | (rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
-              | lookup_match[i];
+              | lookup_match[i]
+              | queued_match[i];
       idle[i] = live[i] & ~bound[i] & ~retiring[i] & ~held[i] & ~lock[i];
     end
   end

@@ -1,0 +1,99 @@
+// Core-domain copies of the ring registers.
+// The ring's request is synchronized, every value is captured in the first cycle that sees it, and the acknowledge
+// follows the synchronized request. Timer and exponent values apply at the capture. New companding tables apply at
+// once only on the first capture after reset, when the buffer is empty; later a change raises tables_pending and
+// waits for the context table's flush_done before it reaches the banks.
+module hsb_core_regs
+  import hsb_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic                rst_n,
+  input  logic                xfer_req,
+  input  logic [23:0]         xfer_slot_cycles,
+  input  logic [7:0]          xfer_expire_slots,
+  input  logic [7:0]          xfer_exp_table,
+  input  logic [EXPAND_W-1:0] xfer_expand,
+  input  logic [THRESH_W-1:0] xfer_thresh,
+  output logic                xfer_ack,
+  output logic                core_reload,
+  input  logic                flush_done,
+  output logic                core_run,
+  output logic                tables_pending,
+  output logic [23:0]         slot_cycles,
+  output logic [7:0]          expire_slots,
+  output logic [7:0]          exp_table,
+  output logic [EXPAND_W-1:0] cfg_expand,
+  output logic [THRESH_W-1:0] cfg_thresh
+);
+
+  logic                req_sync;
+  logic                capture;
+  logic                compare;
+  logic                apply;
+  logic [EXPAND_W-1:0] staged_expand;
+  logic [THRESH_W-1:0] staged_thresh;
+
+  hsb_sync u_req_sync (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (xfer_req),
+    .q     (req_sync)
+  );
+
+  assign capture = req_sync && !xfer_ack;
+  assign apply = tables_pending && flush_done;
+
+  // handshake and reload request
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      xfer_ack <= 1'b0;
+      core_reload <= 1'b0;
+      core_run <= 1'b0;
+      compare <= 1'b0;
+    end else begin
+      xfer_ack <= req_sync;
+      core_reload <= !core_run && !capture;
+      core_run <= core_run || capture;
+      compare <= capture && core_run;
+    end
+  end
+
+  // values that apply at once
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_cycles <= 24'h000000;
+      expire_slots <= 8'h00;
+      exp_table <= 8'h00;
+    end else if (capture) begin
+      slot_cycles <= xfer_slot_cycles;
+      expire_slots <= xfer_expire_slots;
+      exp_table <= xfer_exp_table;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      staged_expand <= xfer_expand;
+      staged_thresh <= xfer_thresh;
+    end
+  end
+
+  // tables: at once after reset, otherwise after the flush
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tables_pending <= 1'b0;
+      cfg_expand <= '0;
+      cfg_thresh <= '0;
+    end else if (capture && !core_run) begin
+      cfg_expand <= xfer_expand;
+      cfg_thresh <= xfer_thresh;
+    end else if (apply) begin
+      tables_pending <= 1'b0;
+      cfg_expand <= staged_expand;
+      cfg_thresh <= staged_thresh;
+    end else if (compare && {staged_expand, staged_thresh} != {cfg_expand, cfg_thresh}) begin
+      tables_pending <= 1'b1;
+    end
+  end
+
+endmodule

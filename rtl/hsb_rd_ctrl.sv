@@ -1,0 +1,367 @@
+// Readout controller: request queue, lookup, beat generator and the lane-mask pipeline.
+// Requests wait in a two-entry queue whose head is looked up in the context table every cycle until the answer is
+// final (a miss, or a hit on a context with no block in flight). A final answer starts at once when the generator
+// is free, so the first beat reaches the banks' inputs at edge 2, or waits in the pending slot and starts right
+// after the current readout's last beat. Each beat reads address {page, beat % 16} in every bank and walks the
+// page chain through the allocator's link port. The lane mask of a beat (inside the coverage, outside the filler) is
+// computed in the cycles that the banks take and meets the bank data in the gather, together with the bank hash and
+// the last and miss flags.
+module hsb_rd_ctrl
+  import hsb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   core_run,
+  input  logic                   tables_pending,
+
+  // request port
+  input  logic                   rd_req_valid,
+  output logic                   rd_req_ready,
+  input  logic [KEY_W-1:0]       rd_req_data,
+
+  // lookup in the context table
+  output logic                   rd_lookup_valid,
+  output logic [KEY_W-1:0]       rd_lookup_key,
+  output logic                   rd_queued_valid,
+  output logic [KEY_W-1:0]       rd_queued_key,
+  input  logic                   rd_hit,
+  input  logic [CTX_W-1:0]       rd_ctx,
+  input  logic                   rd_busy,
+  input  logic [NCB_W-1:0]       rd_ncb,
+  input  logic [NCB_W-1:0]       rd_fs,
+  input  logic [NCB_W-1:0]       rd_fe,
+  input  logic [1:0]             rd_exp,
+  input  logic [PAGE_W-1:0]      rd_head_page,
+  input  logic [3:0]             rd_cov_valid,
+  input  logic [4*NCB_W-1:0]     rd_cov_start,
+  input  logic [4*16-1:0]        rd_cov_len,
+
+  // readout state for the context table
+  output logic                   rd_pending_valid,
+  output logic [CTX_W-1:0]       rd_pending_ctx,
+  output logic                   rd_active_valid,
+  output logic [CTX_W-1:0]       rd_active_ctx,
+  output logic                   rd_idle,
+
+  // page chain
+  output logic [PAGE_W-1:0]      link_rd_page,
+  input  logic [PAGE_W-1:0]      link_rd_next,
+
+  // bank read, shared by the eight banks
+  output logic                   bank_rd_valid,
+  output logic [BANK_ADDR_W-1:0] bank_rd_addr,
+  output logic [1:0]             bank_rd_exp,
+
+  // beat description for the gather, aligned with the bank responses
+  output logic                   beat_valid,
+  output logic                   beat_last,
+  output logic                   beat_miss,
+  output logic [2:0]             beat_hash,
+  output logic [BANKS*LANES-1:0] beat_mask
+);
+
+  localparam int BEAT_W = 8;
+  localparam int LIMITS = 14;
+  localparam int BEAT_LANES = BANKS * LANES;
+
+  // readout record: miss, context, Ncb, filler bounds, exponent, head page, coverage
+  typedef struct packed {
+    logic               miss;
+    logic [CTX_W-1:0]   ctx;
+    logic [NCB_W-1:0]   ncb;
+    logic [NCB_W-1:0]   fs;
+    logic [NCB_W-1:0]   fe;
+    logic [1:0]         exp;
+    logic [PAGE_W-1:0]  head;
+    logic [3:0]         cov_valid;
+    logic [4*NCB_W-1:0] cov_start;
+    logic [4*16-1:0]    cov_len;
+  } record_t;
+
+  // request queue, head looked up
+  logic             head_valid;
+  logic [KEY_W-1:0] head_key;
+  logic             tail_valid;
+  logic [KEY_W-1:0] tail_key;
+  logic             answer_ok;
+  logic             accept;
+  logic             head_final;
+  logic             head_leave;
+  logic             head_to_pending;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic             pending_valid_next;
+  logic [1:0]       waiting_next;
+  record_t          answer;
+
+  // pending slot
+  logic    pending_valid;
+  record_t pending;
+
+  // next readout to start
+  logic              start_valid;
+  record_t           start_rec;
+  logic [BEAT_W-1:0] start_last;
+  logic              take;
+  logic              fast;
+
+  // generator
+  logic              gen_active;
+  record_t           gen;
+  logic [BEAT_W-1:0] gen_beat;
+  logic [BEAT_W-1:0] gen_last_beat;
+  logic [PAGE_W-1:0] gen_page;
+  logic [PAGE_W-1:0] next_page;
+  logic              gen_last;
+
+  // beat issued this cycle
+  logic              issue;
+  record_t           issue_rec;
+  logic [BEAT_W-1:0] issue_beat;
+  logic [PAGE_W-1:0] issue_page;
+  logic              issue_last;
+
+  // mask limits of the issued beat
+  logic [NCB_W-1:0]        limit [LIMITS];
+  logic [LIMITS-1:0]       limit_below;
+  logic [LIMITS-1:0]       limit_within;
+  logic [LIMITS*7-1:0]     limit_low;
+
+  // delay line: stage 1 holds the record, stage 2 the limits, stage 3 the mask, stage 4 its copy
+  logic                    stage_valid [1:4];
+  logic                    stage_last [1:4];
+  logic                    stage_miss [1:4];
+  logic [2:0]              stage_hash [1:4];
+  logic                    stage1_use;
+  logic [BEAT_W-1:0]       stage1_beat;
+  record_t                 stage1_rec;
+  logic                    stage2_use;
+  logic [BEAT_W-1:0]       stage2_beat;
+  logic [NCB_W-1:0]        stage2_limit [LIMITS];
+  logic [BEAT_LANES-1:0]   mask_next;
+  logic [BEAT_LANES-1:0]   stage_mask [3:4];
+
+  // answer of the context table
+  assign answer.miss = !rd_hit;
+  assign answer.ctx = rd_ctx;
+  assign answer.ncb = rd_ncb;
+  assign answer.fs = rd_fs;
+  assign answer.fe = rd_fe;
+  assign answer.exp = rd_exp;
+  assign answer.head = rd_head_page;
+  assign answer.cov_valid = rd_cov_valid;
+  assign answer.cov_start = rd_cov_start;
+  assign answer.cov_len = rd_cov_len;
+
+  assign rd_lookup_valid = head_valid;
+  assign rd_lookup_key = head_key;
+
+  // the request behind the head is not looked up, so its key is offered for protection only
+  assign rd_queued_valid = tail_valid;
+  assign rd_queued_key = tail_key;
+
+  // the pending slot is older than the head
+  assign head_final = answer_ok && (!rd_hit || !rd_busy);
+  assign start_valid = pending_valid || head_final;
+  assign start_rec = pending_valid ? pending : answer;
+  assign start_last = start_rec.miss ? '0 : BEAT_W'((start_rec.ncb - NCB_W'(1)) >> 7);
+
+  // an idle generator issues the first beat from the start record at once; a busy one loads it with its last beat
+  assign gen_last = gen_active && gen_beat == gen_last_beat;
+  assign take = start_valid && (!gen_active || gen_last);
+  assign fast = take && !gen_active;
+
+  assign head_leave = head_final && (!pending_valid || take);
+  assign head_to_pending = head_leave && (pending_valid || !take);
+  assign pending_valid_next = (pending_valid && !take) || head_to_pending;
+
+  // queue
+  assign accept = rd_req_valid && rd_req_ready;
+  assign head_valid_next = (head_valid && !head_leave) || tail_valid || accept;
+  assign tail_valid_next = head_valid_next && ((tail_valid && !head_leave) || (accept && (tail_valid || (head_valid && !head_leave))));
+  assign waiting_next = 2'(head_valid_next) + 2'(tail_valid_next) + 2'(pending_valid_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      answer_ok <= 1'b0;
+      pending_valid <= 1'b0;
+      rd_req_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      answer_ok <= head_valid && !head_leave;
+      pending_valid <= pending_valid_next;
+      rd_req_ready <= core_run && !tables_pending && waiting_next < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_valid || head_leave) begin
+      if (tail_valid) begin
+        head_key <= tail_key;
+      end else begin
+        head_key <= rd_req_data;
+      end
+    end
+    if (accept) begin
+      tail_key <= rd_req_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_to_pending) begin
+      pending <= answer;
+    end
+  end
+
+  // generator
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gen_active <= 1'b0;
+    end else if (take) begin
+      gen_active <= gen_active || start_last != '0;
+    end else if (gen_last) begin
+      gen_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      gen <= start_rec;
+      gen_last_beat <= start_last;
+      gen_page <= start_rec.head;
+      gen_beat <= gen_active ? BEAT_W'(0) : BEAT_W'(1);
+    end else if (gen_active) begin
+      gen_beat <= gen_beat + BEAT_W'(1);
+      if (gen_beat[3:0] == 4'hf) begin
+        gen_page <= next_page;
+      end
+    end
+  end
+
+  // link of the current page; the port may answer in the same or the next cycle
+  assign link_rd_page = gen_page;
+
+  always_ff @(posedge clk) begin
+    next_page <= link_rd_next;
+  end
+
+  // beat issued to the banks
+  assign issue = gen_active || fast;
+  assign issue_rec = gen_active ? gen : start_rec;
+  assign issue_beat = gen_active ? gen_beat : BEAT_W'(0);
+  assign issue_page = gen_active ? gen_page : start_rec.head;
+  assign issue_last = gen_active ? gen_last : start_last == '0;
+
+  assign bank_rd_valid = issue && !issue_rec.miss;
+  assign bank_rd_addr = {issue_page, issue_beat[3:0]};
+  assign bank_rd_exp = issue_rec.exp;
+
+  // lane limits of the beat in stage 1: filler bounds, then per RV start, end and wrapped end
+  always_comb begin
+    logic [NCB_W-1:0] cov_end;
+    logic [17:0]      cov_over;
+    limit[0] = stage1_rec.fs;
+    limit[1] = stage1_rec.fe;
+    for (int rv = 0; rv < 4; rv++) begin
+      cov_end = NCB_W'(stage1_rec.cov_start[rv*NCB_W +: NCB_W] + stage1_rec.cov_len[rv*16 +: NCB_W]);
+      cov_over = 18'(stage1_rec.cov_start[rv*NCB_W +: NCB_W]) + 18'(stage1_rec.cov_len[rv*16 +: 16]) - 18'(stage1_rec.ncb);
+      limit[2+rv] = stage1_rec.cov_start[rv*NCB_W +: NCB_W];
+      limit[6+rv] = '0;
+      limit[10+rv] = '0;
+      if (stage1_rec.cov_valid[rv]) begin
+        if (cov_over[17] || cov_over == '0) begin
+          limit[6+rv] = cov_end;
+        end else begin
+          limit[6+rv] = stage1_rec.ncb;
+          limit[10+rv] = cov_over[NCB_W-1:0];
+        end
+      end
+    end
+  end
+
+  // each limit against the beat: all lanes below it, or the beat holds it
+  always_comb begin
+    for (int index = 0; index < LIMITS; index++) begin
+      limit_below[index] = stage2_use && stage2_beat < stage2_limit[index][NCB_W-1:7];
+      limit_within[index] = stage2_use && stage2_beat == BEAT_W'(stage2_limit[index][NCB_W-1:7]);
+      limit_low[index*7 +: 7] = stage2_limit[index][6:0];
+    end
+  end
+
+  // lane mask: outside the filler and inside some coverage interval
+  always_comb begin
+    logic [LIMITS-1:0] below;
+    logic              covered;
+    for (int lane = 0; lane < BEAT_LANES; lane++) begin
+      for (int index = 0; index < LIMITS; index++) begin
+        below[index] = limit_below[index] || (limit_within[index] && 7'(lane) < limit_low[index*7 +: 7]);
+      end
+      covered = 1'b0;
+      for (int rv = 0; rv < 4; rv++) begin
+        covered = covered || (!below[2+rv] && below[6+rv]) || below[10+rv];
+      end
+      mask_next[lane] = covered && !(!below[0] && below[1]);
+    end
+  end
+
+  // delay line matched to the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= 4; stage++) begin
+        stage_valid[stage] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= issue;
+      for (int stage = 2; stage <= 4; stage++) begin
+        stage_valid[stage] <= stage_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_last[1] <= issue_last;
+    stage_miss[1] <= issue_rec.miss;
+    stage_hash[1] <= bank_hash(issue_beat[3:0], issue_page);
+    stage1_use <= issue && !issue_rec.miss;
+    stage1_beat <= issue_beat;
+    stage1_rec <= issue_rec;
+    stage2_use <= stage1_use;
+    stage2_beat <= stage1_beat;
+    stage2_limit <= limit;
+    stage_mask[3] <= mask_next;
+    stage_mask[4] <= stage_mask[3];
+    for (int stage = 2; stage <= 4; stage++) begin
+      stage_last[stage] <= stage_last[stage-1];
+      stage_miss[stage] <= stage_miss[stage-1];
+      stage_hash[stage] <= stage_hash[stage-1];
+    end
+  end
+
+  assign beat_valid = stage_valid[4];
+  assign beat_last = stage_last[4];
+  assign beat_miss = stage_miss[4];
+  assign beat_hash = stage_hash[4];
+  assign beat_mask = stage_mask[4];
+
+  // readout state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_active_valid <= 1'b0;
+      rd_idle <= 1'b1;
+    end else begin
+      rd_active_valid <= take ? !start_rec.miss : gen_active && !gen_last;
+      rd_idle <= !(head_valid_next || pending_valid_next || take || (gen_active && !gen_last) || issue || stage_valid[1] || stage_valid[2] || stage_valid[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_active_ctx <= take ? start_rec.ctx : gen.ctx;
+  end
+
+  assign rd_pending_valid = pending_valid && !pending.miss;
+  assign rd_pending_ctx = pending.ctx;
+
+endmodule
