@@ -1,0 +1,61 @@
+# Partitions by query. The stream units stand in a column flush with the west edge of the core,
+# stream 0 at the north end beside its port pins, with channels of TOP_CHANNEL_UM. The banks
+# stand in two columns of four, TOP_WEST_UM from the core's west edge and TOP_SPINE_UM apart,
+# bank k in column k / 4 (west first) and row k % 4 (north first).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left [expr {[$core xMin] / double($dbu)}]
+set bottom [expr {[$core yMin] / double($dbu)}]
+set top [expr {[$core yMax] / double($dbu)}]
+set channel $::env(TOP_CHANNEL_UM)
+
+proc partitions {pattern} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# R0 everywhere: stream inputs and bank write pins face west, readout pins east.
+proc put {name x y} {
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
+  puts [format "partition %s at %.3f %.3f R0" $name $x $y]
+}
+
+# stream units, centred on the core's height
+set streams [partitions u_stream*]
+if {[llength $streams]} {
+  lassign [size_of [lindex $streams 0]] width height
+  set count [llength $streams]
+  set stack [expr {$count * $height + ($count - 1) * $channel}]
+  set start [expr {$top - ($top - $bottom - $stack) / 2.0 - $height}]
+  foreach name $streams {
+    set index [regsub {^u_stream} $name {}]
+    put $name $left [expr {$start - $index * ($height + $channel)}]
+  }
+}
+
+# banks
+set banks [partitions u_bank*]
+if {[llength $banks] != 8} {
+  utl::error FLW 901 "expected eight u_bank* partitions, found [llength $banks]"
+}
+lassign [size_of [lindex $banks 0]] width height
+set west [expr {$left + $::env(TOP_WEST_UM)}]
+set south [expr {$bottom + $::env(TOP_SOUTH_UM)}]
+foreach name $banks {
+  set index [regsub {^u_bank} $name {}]
+  set x [expr {$west + ($index / 4) * ($width + $::env(TOP_SPINE_UM))}]
+  put $name $x [expr {$south + (3 - $index % 4) * ($height + $channel)}]
+}

@@ -1,0 +1,101 @@
+# umbrail_hsb: the top level, with eight hsb_bank partitions
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = umbrail_hsb
+export DESIGN_NICKNAME = umbrail_hsb
+export PLATFORM = asap7
+
+# netlist and constraints; the flow starts from the synthesized netlist
+export VERILOG_FILES = $(PROJECT_DIR)/build/umbrail_hsb/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/umbrail_hsb.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# partition abstracts, from the partitions' own runs
+export BANK_DIR ?= $(PROJECT_DIR)/build/hsb_bank
+export BANK_LEF ?= $(BANK_DIR)/hsb_bank.lef
+export BANK_GDS ?= $(BANK_DIR)/hsb_bank.gds
+export BANK_LIB_SLOW ?= $(BANK_DIR)/hsb_bank_slow.lib
+export BANK_LIB_FAST ?= $(BANK_DIR)/hsb_bank_fast.lib
+export STREAM_DIR ?= $(PROJECT_DIR)/build/hsb_stream
+export STREAM_LEF ?= $(STREAM_DIR)/hsb_stream.lef
+export STREAM_GDS ?= $(STREAM_DIR)/hsb_stream.gds
+export STREAM_LIB_SLOW ?= $(STREAM_DIR)/hsb_stream_slow.lib
+export STREAM_LIB_FAST ?= $(STREAM_DIR)/hsb_stream_fast.lib
+
+# libraries: LVT first, SLVT where timing needs it. The SRAM view is read only for the derate
+# that the constraints put on its cells inside the banks.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW) $(STREAM_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST) $(STREAM_LIB_FAST) $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(BANK_LIB_SLOW) $(STREAM_LIB_SLOW) $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(BANK_LEF) $(STREAM_LEF)
+export ADDITIONAL_GDS = $(BANK_GDS) $(STREAM_GDS)
+
+# run
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan: the four stream units in a column flush with the west edge of the core, then two
+# columns of four banks with 8 um channels between rows and the spine between the columns, a
+# south strip for the ring node and the pins, and the east and north strips of what is left.
+# The core is as tall as the stream column and its halos, and as wide as 60% of the rows needs
+# for the first synthesis, which makes the die 1.52:1 and leaves the spine 52 um east of the die
+# centre.
+export DIE_AREA = 0 0 482.922 317.25
+export CORE_AREA = 2.16 2.16 480.762 315.09
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# partitions
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macro_place.tcl
+# The gap between the stream column and the banks holds rows of 14 um, which still get taps.
+export TOP_WEST_UM = 112.72
+export TOP_SPINE_UM = 22
+export TOP_SOUTH_UM = 24
+export TOP_CHANNEL_UM = 8
+# Rows end 2 um beside a partition and 4 um above and below it, so the channels between
+# partition rows hold wires only; rows that short would get no taps.
+export MACRO_PLACE_HALO = 2 4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 4
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize_pre.tcl
+export TOP_SCAN_CHAINS = {scan_in[0] scan_out[0] u_bank0} {scan_in[1] scan_out[1] u_bank1} \
+  {scan_in[2] scan_out[2] u_bank2} {scan_in[3] scan_out[3] u_bank3} \
+  {scan_in[4] scan_out[4] u_bank4} {scan_in[5] scan_out[5] u_bank5} \
+  {scan_in[6] scan_out[6] u_bank6} {scan_in[7] scan_out[7] u_bank7} \
+  {scan_in[8] scan_out[8] u_stream0} {scan_in[9] scan_out[9] u_stream1} \
+  {scan_in[10] scan_out[10] u_stream2} {scan_in[11] scan_out[11] u_stream3} \
+  {scan_in[12] scan_out[12] core_clk} {scan_in[13] scan_out[13] core_clk} \
+  {scan_in[14] scan_out[14] core_clk} {scan_in[15] scan_out[15] ring_clk}
+export TOP_SCAN_SYNC_FIRST = *sync*meta*
+
+# pins by interface, placed against the first placement; core_clk at the middle of the south edge
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PIN_SIDES = {bottom 240.46 242.46 {core_clk}} \
+  {left 245 302 {llr0_*}} {left 167 224 {llr1_*}} {left 89 146 {llr2_*}} {left 10 68 {llr3_*}} \
+  {top 10 236 {desc_*}} {top 250 470 {mac_*}} \
+  {right 4 313 {rd_req_* rd_rsp_*}} \
+  {bottom 10 232 {core_rst_n scan_*}} {bottom 250 470 {ring_*}}
+
+# clock tree
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing; M8 and M9 carry the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
