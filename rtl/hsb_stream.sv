@@ -9,6 +9,9 @@ module hsb_stream
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        core_run,
+  input  logic                        scan_en,
+  input  logic                        scan_in,
+  output logic                        scan_out,
 
   input  logic                        llr_valid,
   output logic                        llr_ready,
@@ -49,6 +52,10 @@ module hsb_stream
   input  logic [7:0]                  req_room,
   input  logic                        req_empty
 );
+
+  // the chain is stitched after placement
+  assign scan_out = 1'b0;
+
 
   // cycles between an empty crossbar and the report, covering the crossbar's counting pipeline
   localparam int DONE_DELAY = 3;

@@ -180,8 +180,9 @@ module umbrail_hsb
 
   // scan chains are stitched after placement
   logic [BANKS-1:0] bank_scan_out;
+  logic [3:0]       stream_scan_out;
 
-  assign scan_out = {{(SCAN_CHAINS-BANKS){1'b0}}, bank_scan_out};
+  assign scan_out = {{(SCAN_CHAINS-BANKS-4){1'b0}}, stream_scan_out, bank_scan_out};
 
   hsb_reset_sync u_reset_sync (
     .core_clk        (core_clk),
@@ -237,6 +238,9 @@ module umbrail_hsb
   // write path
   hsb_stream u_stream0 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[BANKS+0]),
+    .scan_out       (stream_scan_out[0]),
     .rst_n          (rst_n),
     .core_run       (core_run),
     .llr_valid      (llr0_valid),
@@ -277,6 +281,9 @@ module umbrail_hsb
   );
   hsb_stream u_stream1 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[BANKS+1]),
+    .scan_out       (stream_scan_out[1]),
     .rst_n          (rst_n),
     .core_run       (core_run),
     .llr_valid      (llr1_valid),
@@ -317,6 +324,9 @@ module umbrail_hsb
   );
   hsb_stream u_stream2 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[BANKS+2]),
+    .scan_out       (stream_scan_out[2]),
     .rst_n          (rst_n),
     .core_run       (core_run),
     .llr_valid      (llr2_valid),
@@ -357,6 +367,9 @@ module umbrail_hsb
   );
   hsb_stream u_stream3 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[BANKS+3]),
+    .scan_out       (stream_scan_out[3]),
     .rst_n          (rst_n),
     .core_run       (core_run),
     .llr_valid      (llr3_valid),
