@@ -40,6 +40,11 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# A level may set the clock tree's estimated latency; 0 times its ports as the constraints write them.
+if {[info exists ::env(SYNTH_TREE_LATENCY)] && $::env(SYNTH_TREE_LATENCY) ne ""} {
+  set_layout_estimate -figures [list latency $::env(SYNTH_TREE_LATENCY)]
+}
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 # results

@@ -30,6 +30,14 @@ SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach macro,$(LEVEL_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef build/$(macro)/$(macro).lef)))
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 SYNTH_EFFORT ?= medium
+SYNTH_TREE_LATENCY ?=
+# The stream partition's inputs and outputs pass logic on the partition's side of the budget, which
+# counts from the registers' mean clock arrival. It is synthesized at high effort with no clock tree
+# estimated ahead of its registers, so that the port delays count as the constraints write them.
+ifeq ($(LEVEL),hsb_stream)
+SYNTH_EFFORT = high
+SYNTH_TREE_LATENCY = 0
+endif
 
 # the stock flow, run by the router, from the synthesized netlist
 ORFS_WORK = $(abspath $(LEVEL_BUILD))/orfs
@@ -64,7 +72,7 @@ $(LEVEL_BUILD)/synth.v: $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_JSON) tools/synth.tc
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$@ SYNTH_REPORTS=$(LEVEL_BUILD)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(LEVEL_FILES)" SYNTH_SDC=$(LEVEL_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TREE_LATENCY=$(SYNTH_TREE_LATENCY) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(LEVEL_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(LEVEL_BUILD)/logs/synth.log; exit 1; }
 	grep -h "FLOW-040" $(LEVEL_BUILD)/logs/synth.log || true
