@@ -1,8 +1,14 @@
 # Clock latency from the clock port to the flops and to the SRAM clock pins, at the one corner
 # loaded. Early and late arrivals carry the SDC's derates; the mean is taken midway between them,
-# as the port budgets count it.
+# as the port budgets count it. SRAM clock pins are looked for only in a level that has macros.
 proc report_clock_latency {} {
-  set groups [dict create flops {} srams {}]
+  set groups [dict create flops {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set groups srams {}
+      break
+    }
+  }
   foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_property $pin instance] ref_name]
     if {[string match fakeram* $cell]} {

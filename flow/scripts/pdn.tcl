@@ -15,9 +15,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM grid: M5 straps over each macro, down to its horizontal M4 supply stripes and up to M6
-define_pdn_grid -name sram -macro -cells $::env(PDN_SRAM_CELLS) -voltage_domains CORE \
-  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# SRAM grid: M5 straps over each macro, down to its horizontal M4 supply stripes and up to M6.
+# A level without SRAMs leaves PDN_SRAM_CELLS unset.
+if {[info exists ::env(PDN_SRAM_CELLS)] && $::env(PDN_SRAM_CELLS) ne ""} {
+  define_pdn_grid -name sram -macro -cells $::env(PDN_SRAM_CELLS) -voltage_domains CORE \
+    -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+}

@@ -1,0 +1,62 @@
+# hsb_stream: the stream partition, placed four times in umbrail_hsb
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = hsb_stream
+export DESIGN_NICKNAME = hsb_stream
+export PLATFORM = asap7
+
+# netlist and constraints; the flow starts from the synthesized netlist
+export VERILOG_FILES = $(PROJECT_DIR)/build/hsb_stream/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/hsb_stream.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# libraries: LVT first, SLVT where timing needs it
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# typical, for the abstract's third timing view only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# run
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan: no macros. The die is 70.2 um tall, so that four copies with 8 um channels stack in
+# about 305 um of the top's west strip, and as wide as 62% utilization of the rows needs: the
+# synthesized 3,820 um2 of cells are 4,299 um2 with the scan flops and taps, and 252 rows of
+# 101.90 um hold 6,934 um2.
+export DIE_AREA = 0 0 104.06 70.2
+export CORE_AREA = 1.08 1.08 102.98 69.12
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in scan_out}
+
+# pins, placed against the first placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# The demapper stream arrives from the top's west-edge port registers. The east edge faces the
+# context table (bind and done, 344 pins) and the crossbar (req, 191 pins).
+export PIN_SIDES = {left 8 62 {llr_*}} {right 2 36 {bind_* done_*}} {right 38 68 {req_*}} \
+  {top 2 12 {scan_in}} {top 44 60 {clk rst_n core_run scan_en}} {top 92 102 {scan_out}}
+
+# clock tree, then repair against the budgets that follow it
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 5 ps, because flat timing at the top reads hold inside a block 4 to 6 ps
+# worse than the block alone.
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export MAX_ROUTING_LAYER = M6

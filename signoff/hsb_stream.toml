@@ -1,0 +1,22 @@
+# hsb_stream: the stream partition as it is implemented
+include = "signoff/hsb_stream.limits.toml"
+design = "designs/hsb_stream.json"
+
+[files]
+synth = "build/hsb_stream/synth.v"
+def = "build/hsb_stream/final.def"
+gds = "build/hsb_stream/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsb_stream.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/hsb_stream.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
