@@ -1,7 +1,8 @@
 # Partitions by query. The stream units stand in a column flush with the west edge of the core,
 # stream 0 at the north end beside its port pins, with channels of TOP_CHANNEL_UM. The banks
 # stand in two columns of four, TOP_WEST_UM from the core's west edge and TOP_SPINE_UM apart,
-# bank k in column k / 4 (west first) and row k % 4 (north first).
+# with channels of TOP_BANK_CHANNEL_UM, bank k in column k / 4 (west first) and row k % 4
+# (north first).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -54,8 +55,9 @@ if {[llength $banks] != 8} {
 lassign [size_of [lindex $banks 0]] width height
 set west [expr {$left + $::env(TOP_WEST_UM)}]
 set south [expr {$bottom + $::env(TOP_SOUTH_UM)}]
+set bank_channel [expr {[info exists ::env(TOP_BANK_CHANNEL_UM)] ? $::env(TOP_BANK_CHANNEL_UM) : $channel}]
 foreach name $banks {
   set index [regsub {^u_bank} $name {}]
   set x [expr {$west + ($index / 4) * ($width + $::env(TOP_SPINE_UM))}]
-  put $name $x [expr {$south + (3 - $index % 4) * ($height + $channel)}]
+  put $name $x [expr {$south + (3 - $index % 4) * ($height + $bank_channel)}]
 }

@@ -42,20 +42,37 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan: the four stream units in a column flush with the west edge of the core, then two
 # columns of four banks with 8 um channels between rows and the spine between the columns, a
 # south strip for the ring node and the pins, and the east and north strips of what is left.
-# The core is as tall as the stream column and its halos, and as wide as 60% of the rows needs
-# for the first synthesis, which makes the die 1.52:1 and leaves the spine 52 um east of the die
-# centre.
-export DIE_AREA = 0 0 482.922 317.25
-export CORE_AREA = 2.16 2.16 480.762 315.09
+# The stream column sets the core's height, and 60% utilization then leaves about 38 um of row
+# width for the west strip, the spine and the east strip together. The die's width follows the
+# partitions' LEF sizes.
+export TOP_CHANNEL_UM = 8
+export TOP_BANK_CHANNEL_UM = 8
+export TOP_WEST_ROWS_UM = 14
+export TOP_SPINE_UM = 22
+export TOP_EAST_UM = 8
+export TOP_SOUTH_UM = 24
+export TOP_CORE_HEIGHT_UM = 312.93
+TOP_MARGIN_UM = 2.16
+TOP_STREAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(STREAM_LEF) 2>/dev/null)
+TOP_BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_LEF) 2>/dev/null)
+ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH)),)
+$(error the partition LEFs $(STREAM_LEF) and $(BANK_LEF) give no SIZE)
+endif
+top_calc = $(shell awk 'BEGIN {printf "%.3f", $(1)}')
+export TOP_WEST_UM := $(call top_calc,$(TOP_STREAM_WIDTH) + 2 + $(TOP_WEST_ROWS_UM) + 2)
+# core width rounded up to whole pairs of sites (0.108 um)
+TOP_CORE_WIDTH := $(shell awk 'BEGIN {w = $(TOP_WEST_UM) + 2 * $(TOP_BANK_WIDTH) + $(TOP_SPINE_UM) + $(TOP_EAST_UM); \
+  n = int(w / 0.108); if (n * 0.108 < w) n++; printf "%.3f", n * 0.108}')
+TOP_DIE_WIDTH := $(call top_calc,$(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN_UM))
+TOP_DIE_HEIGHT := $(call top_calc,$(TOP_CORE_HEIGHT_UM) + 2 * $(TOP_MARGIN_UM))
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN_UM) $(TOP_MARGIN_UM) $(call top_calc,$(TOP_CORE_WIDTH) + $(TOP_MARGIN_UM)) \
+  $(call top_calc,$(TOP_CORE_HEIGHT_UM) + $(TOP_MARGIN_UM))
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # partitions
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macro_place.tcl
 # The gap between the stream column and the banks holds rows of 14 um, which still get taps.
-export TOP_WEST_UM = 112.72
-export TOP_SPINE_UM = 22
-export TOP_SOUTH_UM = 24
-export TOP_CHANNEL_UM = 8
 # Rows end 2 um beside a partition and 4 um above and below it, so the channels between
 # partition rows hold wires only; rows that short would get no taps.
 export MACRO_PLACE_HALO = 2 4
@@ -69,6 +86,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize_pre.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize_post.tcl
 export TOP_SCAN_CHAINS = {scan_in[0] scan_out[0] u_bank0} {scan_in[1] scan_out[1] u_bank1} \
   {scan_in[2] scan_out[2] u_bank2} {scan_in[3] scan_out[3] u_bank3} \
   {scan_in[4] scan_out[4] u_bank4} {scan_in[5] scan_out[5] u_bank5} \
@@ -84,11 +102,15 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PIN_SIDES = {bottom 240.46 242.46 {core_clk}} \
+TOP_CLOCK_X := $(call top_calc,$(TOP_DIE_WIDTH) / 2 - 1)
+TOP_EAST_HALF := $(call top_calc,$(TOP_DIE_WIDTH) / 2 + 10)
+TOP_EAST_END := $(call top_calc,$(TOP_DIE_WIDTH) - 10)
+TOP_PIN_TOP := $(call top_calc,$(TOP_DIE_HEIGHT) - 4)
+export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {core_clk}} \
   {left 245 302 {llr0_*}} {left 167 224 {llr1_*}} {left 89 146 {llr2_*}} {left 10 68 {llr3_*}} \
-  {top 10 236 {desc_*}} {top 250 470 {mac_*}} \
-  {right 4 313 {rd_req_* rd_rsp_*}} \
-  {bottom 10 232 {core_rst_n scan_*}} {bottom 250 470 {ring_*}}
+  {top 10 236 {desc_*}} {top $(TOP_EAST_HALF) $(TOP_EAST_END) {mac_*}} \
+  {right 4 $(TOP_PIN_TOP) {rd_req_* rd_rsp_*}} \
+  {bottom 10 232 {core_rst_n scan_*}} {bottom $(TOP_EAST_HALF) $(TOP_EAST_END) {ring_*}}
 
 # clock tree
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
