@@ -13,7 +13,7 @@ THREADS = 8
 # level
 LEVEL ?= hsb_bank
 LEVEL_BUILD = build/$(LEVEL)
-LEVEL_JSON = designs/$(LEVEL).json
+LEVEL_JSON = $(if $(filter umbrail_hsb,$(LEVEL)),design.json,designs/$(LEVEL).json)
 LEVEL_CONFIG = flow/$(LEVEL)/config.mk
 json = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(LEVEL_JSON)")); print(" ".join($(1)))')
 LEVEL_FILES = $(call json,d["files"])
@@ -69,6 +69,10 @@ picture: $(LEVEL_BUILD)/final.png
 
 $(LEVEL_BUILD)/synth.v: $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_JSON) tools/synth.tcl tools/tools.mk
 	mkdir -p $(LEVEL_BUILD)/logs
+	for macro in $(LEVEL_MACROS); do \
+	  test -e $(PLATFORM_DIR)/lib/NLDM/$$macro.lib || test -e build/$$macro/$${macro}_slow.lib \
+	    || { echo "the slow Liberty view of $$macro is missing; build its level first"; exit 1; }; \
+	done
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$@ SYNTH_REPORTS=$(LEVEL_BUILD)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(LEVEL_FILES)" SYNTH_SDC=$(LEVEL_SDC) \
@@ -83,6 +87,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(LEVEL_BUILD)/synth.v
 	cp $(LEVEL_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 $(LEVEL_BUILD)/floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(LEVEL_CONFIG) $(FLOORPLAN_HOOKS) $(LEVEL_SDC)
+	cp $(LEVEL_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
