@@ -181,7 +181,8 @@ readout goes on with the old data. Every binding sets the context's slot timer t
 
 Eviction. When a new transmission needs a record or pages and none are free, the block frees idle contexts one at a
 time until it has enough. The victim is the idle context with the largest priority field, then the largest slot timer.
-Between contexts equal in both the choice is free. A context is idle unless it is bound to a block whose coverage is not
+Between contexts equal in both the choice is free. A new transmission to a live context that is not being read clears that
+context in place: its own record and pages count as free, and it is never the victim. A context is idle unless it is bound to a block whose coverage is not
 recorded, is being read, or matches a readout request that has been accepted and not yet started. Each eviction gives
 one event with reason 0.
 

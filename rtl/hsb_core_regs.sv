@@ -2,7 +2,8 @@
 // The ring's request is synchronized, every value is captured in the first cycle that sees it, and the acknowledge
 // follows the synchronized request. Timer and exponent values apply at the capture. New companding tables apply at
 // once only on the first capture after reset, when the buffer is empty; later a change raises tables_pending and
-// waits for the context table's flush_done before it reaches the banks.
+// waits for the context table's flush_done before it reaches the banks. Each bank column (banks 0 to 3 west, 4 to 7
+// east) takes the tables through a copy register of its own, a cycle after they change.
 module hsb_core_regs
   import hsb_pkg::*;
 (
@@ -22,8 +23,10 @@ module hsb_core_regs
   output logic [23:0]         slot_cycles,
   output logic [7:0]          expire_slots,
   output logic [7:0]          exp_table,
-  output logic [EXPAND_W-1:0] cfg_expand,
-  output logic [THRESH_W-1:0] cfg_thresh
+  output logic [EXPAND_W-1:0] cfg_expand_west,
+  output logic [EXPAND_W-1:0] cfg_expand_east,
+  output logic [THRESH_W-1:0] cfg_thresh_west,
+  output logic [THRESH_W-1:0] cfg_thresh_east
 );
 
   logic                req_sync;
@@ -32,6 +35,8 @@ module hsb_core_regs
   logic                apply;
   logic [EXPAND_W-1:0] staged_expand;
   logic [THRESH_W-1:0] staged_thresh;
+  logic [EXPAND_W-1:0] cfg_expand;
+  logic [THRESH_W-1:0] cfg_thresh;
 
   hsb_sync u_req_sync (
     .clk   (core_clk),
@@ -94,6 +99,16 @@ module hsb_core_regs
     end else if (compare && {staged_expand, staged_thresh} != {cfg_expand, cfg_thresh}) begin
       tables_pending <= 1'b1;
     end
+  end
+
+  // column copies
+  // The copies trail the tables by one cycle. After an apply the first new binding or readout reaches a bank
+  // several cycles later, so the banks never use a stale table.
+  always_ff @(posedge core_clk) begin
+    cfg_expand_west <= cfg_expand;
+    cfg_expand_east <= cfg_expand;
+    cfg_thresh_west <= cfg_thresh;
+    cfg_thresh_east <= cfg_thresh;
   end
 
 endmodule

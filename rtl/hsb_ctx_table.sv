@@ -253,6 +253,7 @@ module hsb_ctx_table
 
   typedef enum logic [3:0] {
     B_IDLE,
+    B_LOAD,
     B_MATCH,
     B_READ,
     B_DECIDE,
@@ -284,6 +285,7 @@ module hsb_ctx_table
   // matched record
   logic                b_hit;
   logic [CTX_W-1:0]    b_idx;
+  logic [CONTEXTS-1:0] b_sel_q;
   logic                b_lock;
   logic                r_bound;
   logic                r_ndi;
@@ -362,14 +364,14 @@ module hsb_ctx_table
     end
   end
 
-  assign lock = {CONTEXTS{b_lock}} & (CONTEXTS'(1) << b_idx);
+  assign lock = {CONTEXTS{b_lock}} & b_sel_q;
 
   logic [3:0]         fq_count;
   logic               fq_valid;
 
   always_comb begin
     free_pages = {1'b0, pa_free_count} + (fq_valid ? 9'(fq_count) : 9'd0);
-    reuse = b_hit & ~held[b_idx];
+    reuse = b_hit & ~|(held & b_sel_q);
     record_ok = reuse | ~(&live);
     pages_ok = reuse ? (free_pages + 9'(b_old_pages) >= 9'(b_need)) : (free_pages >= 9'(b_need));
     claim = (b_state == B_CHECK) & ~tables_pending & record_ok & pages_ok;
@@ -377,7 +379,7 @@ module hsb_ctx_table
     evict_req = (b_state == B_CHECK) & ~tables_pending & ~(record_ok & pages_ok) & victim_valid & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
     retx_pages = pages_of(o_ncb);
-    commit_retx = (b_state == B_DECIDE) & b_hit & ~r_bound & (r_ndi == b_ndi) & ~held[b_idx];
+    commit_retx = (b_state == B_DECIDE) & b_hit & ~r_bound & (r_ndi == b_ndi) & ~|(held & b_sel_q);
   end
 
   always_ff @(posedge clk) begin
@@ -392,8 +394,11 @@ module hsb_ctx_table
         B_IDLE: begin
           if (pick_valid && !tables_pending) begin
             b_stream <= pick_stream;
-            b_state <= B_MATCH;
+            b_state <= B_LOAD;
           end
+        end
+        B_LOAD: begin
+          b_state <= B_MATCH;
         end
         B_MATCH: begin
           b_lock <= |bind_match;
@@ -463,40 +468,75 @@ module hsb_ctx_table
     end
   end
 
+  // record read for the binding, by the registered one-hot match
+  logic [PAGE_W-1:0]   sel_head;
+  logic [NCB_W-1:0]    sel_ncb;
+  logic [8:0]          sel_zc;
+  logic [14:0]         sel_fs;
+  logic [14:0]         sel_fe;
+  logic [1:0]          sel_exp;
+  logic [3:0]          sel_cov_valid;
+  logic [3:1][14:0]    sel_cov_start;
+  logic [3:0][14:0]    sel_cov_len;
+
+  always_comb begin
+    sel_head = '0;
+    sel_ncb = '0;
+    sel_zc = '0;
+    sel_fs = '0;
+    sel_fe = '0;
+    sel_exp = '0;
+    sel_cov_valid = '0;
+    sel_cov_start = '0;
+    sel_cov_len = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      sel_head = sel_head | (rec_head[i] & {PAGE_W{b_sel_q[i]}});
+      sel_ncb = sel_ncb | (rec_ncb[i] & {NCB_W{b_sel_q[i]}});
+      sel_zc = sel_zc | (rec_zc[i] & {9{b_sel_q[i]}});
+      sel_fs = sel_fs | (rec_fs[i] & {15{b_sel_q[i]}});
+      sel_fe = sel_fe | (rec_fe[i] & {15{b_sel_q[i]}});
+      sel_exp = sel_exp | (rec_exp[i] & {2{b_sel_q[i]}});
+      sel_cov_valid = sel_cov_valid | (rec_cov_valid[i] & {4{b_sel_q[i]}});
+      sel_cov_start = sel_cov_start | (rec_cov_start[i] & {45{b_sel_q[i]}});
+      sel_cov_len = sel_cov_len | (rec_cov_len[i] & {60{b_sel_q[i]}});
+    end
+  end
+
   // engine data path
   always_ff @(posedge clk) begin
     case (b_state)
-      B_IDLE: begin
-        b_key <= head_desc[pick_stream][KEY_W-1:0];
-        b_ndi <= head_desc[pick_stream][DESC_NDI];
-        o_rv <= head_desc[pick_stream][DESC_RV_LO +: 2];
-        b_prio <= head_desc[pick_stream][DESC_PRIO_LO +: 3];
-        o_qm <= head_desc[pick_stream][DESC_QM_LO +: 2];
-        b_desc_ncb <= head_desc[pick_stream][DESC_NCB_LO +: NCB_W];
-        b_geom_zc <= bind_geom[pick_stream][GEOM_ZC_LO +: 9];
-        b_geom_bg <= bind_geom[pick_stream][GEOM_BG];
-        b_geom_f <= bind_geom[pick_stream][GEOM_F_LO +: 10];
+      B_LOAD: begin
+        b_key <= head_desc[b_stream][KEY_W-1:0];
+        b_ndi <= head_desc[b_stream][DESC_NDI];
+        o_rv <= head_desc[b_stream][DESC_RV_LO +: 2];
+        b_prio <= head_desc[b_stream][DESC_PRIO_LO +: 3];
+        o_qm <= head_desc[b_stream][DESC_QM_LO +: 2];
+        b_desc_ncb <= head_desc[b_stream][DESC_NCB_LO +: NCB_W];
+        b_geom_zc <= bind_geom[b_stream][GEOM_ZC_LO +: 9];
+        b_geom_bg <= bind_geom[b_stream][GEOM_BG];
+        b_geom_f <= bind_geom[b_stream][GEOM_F_LO +: 10];
       end
       B_MATCH: begin
         b_hit <= |bind_match;
         b_idx <= encode(bind_match);
+        b_sel_q <= bind_match;
         b_fe <= b_geom_bg ? {3'd0, b_geom_zc, 3'd0} : ({2'd0, b_geom_zc, 4'd0} + {4'd0, b_geom_zc, 2'd0});
         b_need <= pages_of(b_desc_ncb);
       end
       B_READ: begin
         b_fs <= b_fe - 15'(b_geom_f);
-        r_live <= live[b_idx];
-        r_bound <= bound[b_idx];
-        r_ndi <= rec_ndi[b_idx];
-        r_head <= rec_head[b_idx];
-        o_ncb <= rec_ncb[b_idx];
-        o_zc <= rec_zc[b_idx];
-        o_bg <= rec_bg[b_idx];
-        o_f <= rec_fe[b_idx][9:0] - rec_fs[b_idx][9:0];
-        o_exp <= rec_exp[b_idx];
-        o_cov_valid <= rec_cov_valid[b_idx];
-        o_cov_start <= rec_cov_start[b_idx];
-        o_cov_len <= rec_cov_len[b_idx];
+        r_live <= |(live & b_sel_q);
+        r_bound <= |(bound & b_sel_q);
+        r_ndi <= |(rec_ndi & b_sel_q);
+        r_head <= sel_head;
+        o_ncb <= sel_ncb;
+        o_zc <= sel_zc;
+        o_bg <= |(rec_bg & b_sel_q);
+        o_f <= sel_fe[9:0] - sel_fs[9:0];
+        o_exp <= sel_exp;
+        o_cov_valid <= sel_cov_valid;
+        o_cov_start <= sel_cov_start;
+        o_cov_len <= sel_cov_len;
       end
       B_DECIDE: begin
         b_old_pages <= retx_pages;
@@ -573,25 +613,37 @@ module hsb_ctx_table
   logic [14:0]            dw_start [STREAMS];
   logic [14:0]            dw_len [STREAMS];
 
+  logic                   cov_pick;
+  logic [1:0]             cov_pick_stream;
+
+  // registered pick, written to the record in the next cycle
   logic                   cov_write;
   logic [1:0]             cov_stream;
+  logic [CTX_W-1:0]       cov_ctx;
+  logic [1:0]             cov_rv;
+  logic [14:0]            cov_start;
+  logic [14:0]            cov_len;
 
   always_comb begin
-    cov_write = 1'b0;
-    cov_stream = 2'd0;
+    cov_pick = 1'b0;
+    cov_pick_stream = 2'd0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
       if (done_wait[s] && ctx_idle_words[dw_ctx[s]]) begin
-        cov_write = 1'b1;
-        cov_stream = 2'(s);
+        cov_pick = 1'b1;
+        cov_pick_stream = 2'(s);
       end
     end
   end
 
+  // The pick clears done_wait at once, but open and bound fall only with the record write a cycle later. The
+  // stream then cannot bind its next block, nor a readout see the context unbound, before the coverage is in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 4'd0;
       done_wait <= 4'd0;
+      cov_write <= 1'b0;
     end else begin
+      cov_write <= cov_pick;
       for (int s = 0; s < STREAMS; s++) begin
         if (o_ack[s]) begin
           open[s] <= 1'b1;
@@ -600,11 +652,19 @@ module hsb_ctx_table
         end
         if (done_valid[s] && open[s] && !done_wait[s]) begin
           done_wait[s] <= 1'b1;
-        end else if (cov_write && cov_stream == 2'(s)) begin
+        end else if (cov_pick && cov_pick_stream == 2'(s)) begin
           done_wait[s] <= 1'b0;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cov_stream <= cov_pick_stream;
+    cov_ctx <= dw_ctx[cov_pick_stream];
+    cov_rv <= dw_rv[cov_pick_stream];
+    cov_start <= dw_start[cov_pick_stream];
+    cov_len <= dw_len[cov_pick_stream];
   end
 
   // the old length of the block's RV is kept from binding, so the maximum needs no record read
@@ -817,7 +877,7 @@ module hsb_ctx_table
         end else begin
           if (commit_retx && b_idx == CTX_W'(i)) begin
             bound[i] <= 1'b1;
-          end else if (cov_write && dw_ctx[cov_stream] == CTX_W'(i)) begin
+          end else if (cov_write && cov_ctx == CTX_W'(i)) begin
             bound[i] <= 1'b0;
           end
           if (claim && !reuse && b_hit && b_idx == CTX_W'(i)) begin
@@ -854,11 +914,11 @@ module hsb_ctx_table
 
       if (claim && claim_ctx == CTX_W'(i)) begin
         rec_cov_valid[i] <= 4'd0;
-      end else if (cov_write && dw_ctx[cov_stream] == CTX_W'(i)) begin
-        rec_cov_valid[i][dw_rv[cov_stream]] <= 1'b1;
-        rec_cov_len[i][dw_rv[cov_stream]] <= dw_len[cov_stream];
-        if (dw_rv[cov_stream] != 2'd0) begin
-          rec_cov_start[i][dw_rv[cov_stream]] <= dw_start[cov_stream];
+      end else if (cov_write && cov_ctx == CTX_W'(i)) begin
+        rec_cov_valid[i][cov_rv] <= 1'b1;
+        rec_cov_len[i][cov_rv] <= cov_len;
+        if (cov_rv != 2'd0) begin
+          rec_cov_start[i][cov_rv] <= cov_start;
         end
       end
     end

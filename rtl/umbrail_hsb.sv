@@ -72,8 +72,10 @@ module umbrail_hsb
   logic [23:0]         slot_cycles;
   logic [7:0]          expire_slots;
   logic [7:0]          exp_table;
-  logic [EXPAND_W-1:0] cfg_expand;
-  logic [THRESH_W-1:0] cfg_thresh;
+  logic [EXPAND_W-1:0] cfg_expand_west;
+  logic [EXPAND_W-1:0] cfg_expand_east;
+  logic [THRESH_W-1:0] cfg_thresh_west;
+  logic [THRESH_W-1:0] cfg_thresh_east;
 
   // descriptor queue heads
   logic [3:0]       head_valid;
@@ -231,8 +233,10 @@ module umbrail_hsb
     .slot_cycles       (slot_cycles),
     .expire_slots      (expire_slots),
     .exp_table         (exp_table),
-    .cfg_expand        (cfg_expand),
-    .cfg_thresh        (cfg_thresh)
+    .cfg_expand_west   (cfg_expand_west),
+    .cfg_expand_east   (cfg_expand_east),
+    .cfg_thresh_west   (cfg_thresh_west),
+    .cfg_thresh_east   (cfg_thresh_east)
   );
 
   // write path
@@ -597,8 +601,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[0]),
     .scan_out   (bank_scan_out[0]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_west),
+    .cfg_thresh (cfg_thresh_west),
     .wr_valid   (bank_wr_valid[0]),
     .wr_op      (bank_wr_op[0]),
     .wr_addr    (bank_wr_addr[0*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -620,8 +624,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[1]),
     .scan_out   (bank_scan_out[1]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_west),
+    .cfg_thresh (cfg_thresh_west),
     .wr_valid   (bank_wr_valid[1]),
     .wr_op      (bank_wr_op[1]),
     .wr_addr    (bank_wr_addr[1*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -643,8 +647,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[2]),
     .scan_out   (bank_scan_out[2]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_west),
+    .cfg_thresh (cfg_thresh_west),
     .wr_valid   (bank_wr_valid[2]),
     .wr_op      (bank_wr_op[2]),
     .wr_addr    (bank_wr_addr[2*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -666,8 +670,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[3]),
     .scan_out   (bank_scan_out[3]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_west),
+    .cfg_thresh (cfg_thresh_west),
     .wr_valid   (bank_wr_valid[3]),
     .wr_op      (bank_wr_op[3]),
     .wr_addr    (bank_wr_addr[3*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -689,8 +693,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[4]),
     .scan_out   (bank_scan_out[4]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_east),
+    .cfg_thresh (cfg_thresh_east),
     .wr_valid   (bank_wr_valid[4]),
     .wr_op      (bank_wr_op[4]),
     .wr_addr    (bank_wr_addr[4*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -712,8 +716,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[5]),
     .scan_out   (bank_scan_out[5]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_east),
+    .cfg_thresh (cfg_thresh_east),
     .wr_valid   (bank_wr_valid[5]),
     .wr_op      (bank_wr_op[5]),
     .wr_addr    (bank_wr_addr[5*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -735,8 +739,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[6]),
     .scan_out   (bank_scan_out[6]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_east),
+    .cfg_thresh (cfg_thresh_east),
     .wr_valid   (bank_wr_valid[6]),
     .wr_op      (bank_wr_op[6]),
     .wr_addr    (bank_wr_addr[6*BANK_ADDR_W +: BANK_ADDR_W]),
@@ -758,8 +762,8 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[7]),
     .scan_out   (bank_scan_out[7]),
-    .cfg_expand (cfg_expand),
-    .cfg_thresh (cfg_thresh),
+    .cfg_expand (cfg_expand_east),
+    .cfg_thresh (cfg_thresh_east),
     .wr_valid   (bank_wr_valid[7]),
     .wr_op      (bank_wr_op[7]),
     .wr_addr    (bank_wr_addr[7*BANK_ADDR_W +: BANK_ADDR_W]),

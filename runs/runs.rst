@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS for setup and FF for hold, in ps, from the flow's own
+timing unless the record says sign-off. Overflow counts global-route edges over capacity, and DRC the router's markers.
+Cells are placed cells without fill. The commit is the one whose RTL and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area or cells
+     - Commit
+   * - ``001_bank_first_route``
+     - hsb_bank
+     - placement
+     - -3.8
+     - -0.004
+     - -10.6 (before tree)
+     - 20 gcells
+     - not run
+     - 14,013 cells, 61.5% at floorplan
+     - 07af861
+   * - ``001_bank_first_route``
+     - hsb_bank
+     - GDS, abstract
+     - +10.5 (sign-off +11.4)
+     - 0
+     - +7.5 (sign-off +6.8)
+     - 4 edges, 1 track each
+     - 0
+     - 15,277 cells, 70.3% final
+     - a5350b1
+   * - ``002_top_first_synthesis``
+     - umbrail_hsb
+     - synthesis
+     - -223 (estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 203,186 synthesized cells
+     - 36fb0f9 and the write-path RTL
+   * - ``003_stream_partition``
+     - hsb_stream
+     - GDS, abstract, sign-off
+     - -379 (sign-off)
+     - -273.8 without the ports
+     - +5.2
+     - 5 edges, 1 track each
+     - 0
+     - 32,296 cells, 104.1 x 70.2 um
+     - d56ddbd
+   * - ``004_top_placement``
+     - umbrail_hsb
+     - placement
+     - -644
+     - -2,553
+     - met
+     - not run
+     - not run
+     - 93,467 synthesized cells, 483 x 317 um
+     - 9b10150
+   * - ``005_stream_credit_pool``
+     - hsb_stream, hsb_xbar
+     - unit simulation
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - crossbar 31,192 cells (estimate)
+     - not committed
