@@ -53,9 +53,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "hsb_tb",
+    "files": [
+      "model/hsb_ref_pkg.sv",
+      "tb/hsb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=arith",
+      "+test=order",
+      "+test=evict",
+      "+test=ring",
+      "+test=banks",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=5",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=reset +seed=7 +verilator+rand+reset+2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/hsb_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "hsb_bank",

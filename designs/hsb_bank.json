@@ -25,7 +25,34 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "hsb_tb",
+    "files": [
+      "rtl/hsb_core_regs.sv",
+      "rtl/hsb_ctx_table.sv",
+      "rtl/hsb_ctx_victim.sv",
+      "rtl/hsb_desc_queue.sv",
+      "rtl/hsb_gather.sv",
+      "rtl/hsb_page_alloc.sv",
+      "rtl/hsb_rd_ctrl.sv",
+      "rtl/hsb_reset_sync.sv",
+      "rtl/hsb_ring_node.sv",
+      "rtl/hsb_stream.sv",
+      "rtl/hsb_stream_align.sv",
+      "rtl/hsb_stream_div.sv",
+      "rtl/hsb_stream_issue.sv",
+      "rtl/hsb_sync.sv",
+      "rtl/hsb_xbar.sv",
+      "rtl/umbrail_hsb.sv",
+      "model/hsb_ref_pkg.sv",
+      "tb/hsb_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": null,
   "model": null,
   "macros": [

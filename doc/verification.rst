@@ -1,0 +1,218 @@
+Umbrail-HSB verification
+========================
+
+The top-level testbench ``tb/hsb_tb.sv`` drives ``umbrail_hsb`` only at its ports and checks every output against
+the reference model ``model/hsb_ref_pkg.sv``. Both are written from the interface specification, not from the RTL. The
+bench has no DPI, writes no files, overrides no parameter and never looks inside ``dut``. Each run selects a group of
+cases with ``+test=NAME``, takes its random choices from ``$urandom`` seeded by ``+seed=N``, and ends with
+``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+The reference model
+-------------------
+
+The model is a SystemVerilog package of classes, so the same code runs in Verilator and in the simulator. It holds the
+arithmetic of the specification to the bit: the bit de-interleaver for Qm 2, 4, 6 and 8, ``k0`` for every RV and base
+graph, the rank and unrank of positions around the filler region, the wrap at ``L``, the companding tables with their
+expand and compress functions, the combine with the page exponent and saturation, and the readout expansion to 6 bits.
+It also holds the ring registers with their masks and reset values, the core's copies of them, the descriptor queues of
+the four streams, and every live context with its data and coverage.
+
+Several outcomes in the specification are free: a request and a binding in one cycle take either order, the cycle in
+which a block is bound is not visible at the ports, and an eviction may race a readout request. The model does not
+guess. It keeps, for every key, the last few states that a readout could return, each with the window of cycles in which
+it became current. A readout is compared beat by beat with every state whose window overlaps the time between the
+request's acceptance and its first beat, and it passes when one of them matches in full. A binding's window runs from
+the acceptance of its descriptor, or from the end of the stream's previous block, to the acceptance of its first beat.
+An event's window covers the few cycles before it is seen.
+
+The same rule is applied to the exponent: a new transmission that binds while an exponent write is still on its way to
+the core, or within 40 cycles after ``ring_in_ready`` returns, is checked for its beat count and format only. Tests that
+check the exponent's effect bind well outside that window.
+
+Checks
+------
+
+Data and order are checked wherever they are defined. Each check below has been seen to fail on a behavioural stand-in
+of the block (kept outside the repository) with one fault injected at a time, for example a readout one cycle late, a
+gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
+context, or a retransmission that binds during a readout.
+
+============================ =======================================================================================
+Check                        Rule
+============================ =======================================================================================
+readout data                 every beat equals an allowed state of the context, lanes past ``Ncb``, in the filler
+                             region or not covered read 0, a miss is one beat with ``miss``, ``last`` and zero data
+readout framing              ``ceil(Ncb / 128)`` beats without a gap, ``last`` on the final one, responses in the order
+                             of the requests
+readout latency              6 edges from acceptance to the first beat's register on an idle block, miss included
+readout pipelining           a request accepted at least 6 edges before the previous last beat starts on the next cycle
+binding order                a block binds only to a queued descriptor of its stream, never ahead of an earlier
+                             descriptor of its key on another stream, never while the key's previous block is still
+                             being received, and a retransmission never while its context is being read
+events                       only for live contexts, bits 31 and 30 zero; no eviction of a context that a block or an
+                             accepted request holds; an eviction only when records or pages run out, of an idle
+                             context with the largest priority field and, among equal fields, the oldest slot timer;
+                             expiry only with both timer registers set and not before ``expire_slots - 1`` slots;
+                             flushes only while a table update is pending
+ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
+                             with the register's value, ``ring_out_valid`` and its packet held until ``ring_out_ready``
+resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
+                             after a core reset no context survives and the core uses the reloaded ring registers; a
+                             core ready never rises while the ring domain is in reset
+known outputs                no ready or valid output unknown once the domain's first reset has taken effect
+watchdog                     a run stops with ``BENCH FAIL`` when traffic does not drain or the cycle limit is passed
+============================ =======================================================================================
+
+The bench keeps to the sender's side of the specification: E is a multiple of Qm and at least 16 Qm, a retransmission
+repeats the geometry, ``Ncb`` and Qm of its new transmission, ``valid`` is held until ``ready`` once raised, and a block
+with ``E > L`` gives every copy of a position the same LLR. A block that breaks these rules stops the run as a bench
+error.
+
+Test plan
+---------
+
+========================= ====================================================================== ============ ==========
+Case                      What it checks                                                         Run          Covers
+========================= ====================================================================== ============ ==========
+combine throughput        four streams of new transmissions with no partial words (E 24,576,     workload     R8
+                          Ncb 24,576, k0 0, F 0, Qm 2 to 8), ``combine_llrs_per_cycle`` over
+                          the window where every stream is inside a block, data of all
+                          contexts read back
+retransmission rate       RV 2 retransmissions of the same contexts,                             workload     R6
+                          ``retransmission_llrs_per_cycle`` (informational)
+readout throughput        eight back-to-back requests of 192 beats, ``readout_llrs_per_cycle``,  workload
+                          and no gap between responses
+readout latency           32 contexts on an idle block whose first pages spread over the banks   workload     R3
+                          and macros, and a miss, ``readout_latency_cycles``; lanes 0 and 127
+                          of every first beat are part of the data check
+codes 1111 then 0000      a context written with all ones, then a new transmission of zeros      arith        R1
+                          reads zeros; 0011 then 0100 reads 0100
+wrapping blocks           BG2 Zc 28 F 64 Ncb 1,400 QPSK E 7,200 RV 2 and RV 3; BG2 Zc 64 Ncb     arith        R2
+                          3,200 Qm 4 E 8,192 RV 0 and RV 2; one LLR per position
+filler and RV             BG1 Zc 384 Ncb 25,344 F 96: RV 0, then RV 2, then RV 3 across the      arith        R12
+                          wrap, each read back lane by lane
+every Qm and RV           the specification's example geometry and a BG1 geometry with filler,   arith
+                          each Qm with RV 0 to 3, E above and below L
+missing context           a request for a key with no context, on an idle block                  arith,       R4
+                                                                                                 workload
+readout during a block    a readout requested during a 60-cycle gap of a new transmission, and    order        issue 1
+                          of a retransmission, starts after the block's last beat and returns
+                          the whole block
+request after last beat   under load on four streams, each request one cycle after its block's  order        R7
+                          last beat
+two streams, one context  RV 0 with E 12,000 on stream 0 and RV 2 from k0 10,368 on stream 1;   order        R6
+                          the second binds after the first block's last beat, data exact
+new transmission while    a new transmission presented at beat 50 of a readout goes to a fresh   order        R6
+being read                context and the readout returns the old data
+retransmission while      a retransmission presented during a readout binds after the readout    order
+being read
+acceptance order          a retransmission queued behind a long block on stream 0 and a new      order        issue 3
+                          transmission of the same key on idle stream 1 bind in acceptance
+                          order
+priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new             evict        issue 4
+                          transmission evicts the one at 7
+request after eviction    the evicted key misses                                                 evict        R4
+pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the     evict
+                          largest priority field
+eviction and request      a request for the only priority-7 context at offsets -10 to +6 cycles  evict        R4
+in one cycle              from the new transmission that needs its record; either order, never
+                          both
+slot timer order          32 contexts at one priority bound about 140 cycles apart with a        evict
+                          200-cycle slot; the oldest goes first
+expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 after two to three   evict
+                          slots plus at most 64 cycles, and a context retransmitted every 1.5
+                          slots survives
+register ring             reset values and masks of all addresses 0 to 31, read-only registers,  ring
+                          unlisted addresses, packets for other nodes and other commands, 30%
+                          backpressure on ``ring_out``
+exponent during traffic   an exponent write during retransmissions: the open contexts keep       ring         issue 2
+                          their exponent, the next new transmissions use the new one
+table write               a magnitude write while a block is bound: status pending, descriptor   ring         issue 5
+                          and request readys low, the block finishes, nine flushes with reason
+                          2, the waiting block binds afterwards with the new table, the waiting
+                          readout misses
+own tables                whole tables programmed, new transmissions and combines with them,     ring
+                          then back to the reset tables
+row phases                every E/Qm mod 128 in steps of 16 with Qm 8, and 1, 8, 63 and 127      banks        R8
+                          with other Qm, four streams in step, data exact (throughput printed)
+random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E      random       R2, R12
+                          (E above L only with one LLR per position), random stalls on every
+                          port, readouts at random times and one cycle after a block, and a
+                          phase with large buffers that forces evictions
+core reset alone          three times in mid-traffic at 8 cycles, with programmed tables and     reset        R5
+                          exponents; a new transmission and readouts wait at the ports in the
+                          first cycle after it; nothing survives and the reloaded registers are
+                          used
+ring reset alone          in mid-traffic at 8 ring cycles with packets waiting at ``ring_in``;   reset        R5,
+                          the registers read their reset values and the core keeps its tables               issue 5
+                          and exponents
+both resets together      fall and rise together at the ring's minimum in mid-traffic            reset
+core waits for the ring   a core reset released while the ring domain is in reset; no core       reset
+                          ready rises until the ring is out and the reset values are used
+minimum lengths           each reset alone at 8 cycles with no traffic, and a longer core reset  reset
+random start state        the same run from a random register state                              reset        R5
+                          (``+verilator+rand+reset+2``)
+reset during a transfer   a core reset at every core cycle of a register write's transfer (the   reset_sweep
+                          core then uses the new value), a ring reset at every ring cycle of it
+                          under traffic (the registers return to reset, the core keeps one of
+                          the two values), and both resets together at every ring cycle
+========================= ====================================================================== ============ ==========
+
+Runs
+----
+
+========================================== =========================================================================
+Plusargs                                   Cases
+========================================== =========================================================================
+``+test=workload``                         throughput, latency and power activity
+``+test=arith``                            codes, wrapping blocks, filler and RV, missing context
+``+test=order``                            readout and binding order
+``+test=evict``                            eviction, timers and expiry
+``+test=ring``                             register ring and table updates
+``+test=banks``                            row phases with four streams in step
+``+test=random +seed=2``                   random mix
+``+test=random +seed=3``                   random mix
+``+test=random +seed=5``                   random mix
+``+test=reset``                            resets alone, together and at minimum length
+``+test=reset_sweep``                      resets in every cycle of a register transfer
+``+test=reset +seed=7 +verilator+rand+reset+2`` resets from a random start state
+========================================== =========================================================================
+
+The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
+edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
+``retransmission_llrs_per_cycle``, ``readout_llrs_per_cycle`` and ``readout_latency_cycles``. ``+trace`` prints every
+descriptor, binding, last beat, event and readout start, which helps to follow a failure.
+
+To build and run one case by hand with Verilator, from the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+     --Mdir build/bench rtl/hsb_pkg.sv $(ls rtl/*.sv | grep -v hsb_pkg.sv) tb/macros/*.v tb/cells/*.v \
+     model/hsb_ref_pkg.sv tb/hsb_tb.sv --top-module hsb_tb -o sim
+   build/bench/sim +test=order +seed=1 +period_ns=0.69
+
+What is not covered
+-------------------
+
+- The throughput bounds are measured and printed, not checked by the bench. The limits file holds them.
+- Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
+  after a ring reset that cut a transfer short, because the specification lets either value reach the core.
+- A retransmission always repeats the E, Zc, BG, F, ``Ncb`` and Qm of its new transmission. Retransmissions that
+  differ are outside the specification's supported blocks and are not sent.
+- ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
+- The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
+  specification fixes. The readout is taken to hold its context until 8 cycles before its last beat.
+- After a ring reset the bench rewrites the tables before any other register, because the specification does not say
+  whether a transfer of reset tables that follows a write to another register flushes the buffer.
+- A write of a magnitude or threshold with its present value may flush or not, and both are accepted.
+- Expiry is checked for its lower bound in every run and for its upper bound (64 cycles) only in the expiry case.
+- The specification gives no bound on the time from a block's last beat to the recording of its coverage. For the
+  eviction order, a context therefore counts as idle only once a readout has started after its last block or 2,000
+  cycles have passed, and only 12 cycles after its last readout ended.
+- An eviction counts as needed when the live records and pages, plus those that a readout may still hold, those freed
+  in the last 64 cycles and the needs of every new transmission waiting to bind, exceed the 32 records or 128 pages.
+  A design that evicts early within these allowances is not caught.
+- Scan is not exercised: ``scan_en`` and ``scan_in`` are held at 0.
+- The bank of each page is not visible at the ports, so the latency over "every bank" rests on 32 contexts whose first
+  pages differ, not on a known bank map.

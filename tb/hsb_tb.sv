@@ -1,0 +1,1838 @@
+// Umbrail-HSB top-level testbench, checked against hsb_ref_pkg
+`timescale 1ns / 1ps
+
+module hsb_tb;
+  import hsb_ref_pkg::*;
+
+  // clocks
+  real period_ns;
+  real ring_phase_ns;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  // stream ports
+  logic llr_valid [4];
+  logic [127:0] llr_data [4];
+  logic llr_first [4];
+  logic [37:0] llr_geom [4];
+  wire [3:0] llr_ready;
+
+  // descriptor, events, readout
+  logic desc_valid;
+  logic [63:0] desc_data;
+  wire desc_ready;
+  wire mac_evt_valid;
+  wire [31:0] mac_evt_data;
+  logic rd_req_valid;
+  logic [27:0] rd_req_data;
+  wire rd_req_ready;
+  wire rd_rsp_valid;
+  wire rd_rsp_last;
+  wire rd_rsp_miss;
+  wire [767:0] rd_rsp_data;
+
+  // ring and scan
+  logic ring_in_valid;
+  logic [35:0] ring_in_data;
+  wire ring_in_ready;
+  wire ring_out_valid;
+  logic ring_out_ready;
+  wire [35:0] ring_out_data;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  umbrail_hsb dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .llr0_valid    (llr_valid[0]),
+    .llr0_ready    (llr_ready[0]),
+    .llr0_data     (llr_data[0]),
+    .llr0_first    (llr_first[0]),
+    .llr0_geom     (llr_geom[0]),
+    .llr1_valid    (llr_valid[1]),
+    .llr1_ready    (llr_ready[1]),
+    .llr1_data     (llr_data[1]),
+    .llr1_first    (llr_first[1]),
+    .llr1_geom     (llr_geom[1]),
+    .llr2_valid    (llr_valid[2]),
+    .llr2_ready    (llr_ready[2]),
+    .llr2_data     (llr_data[2]),
+    .llr2_first    (llr_first[2]),
+    .llr2_geom     (llr_geom[2]),
+    .llr3_valid    (llr_valid[3]),
+    .llr3_ready    (llr_ready[3]),
+    .llr3_data     (llr_data[3]),
+    .llr3_first    (llr_first[3]),
+    .llr3_geom     (llr_geom[3]),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .mac_evt_valid (mac_evt_valid),
+    .mac_evt_data  (mac_evt_data),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_data   (rd_req_data),
+    .rd_rsp_valid  (rd_rsp_valid),
+    .rd_rsp_last   (rd_rsp_last),
+    .rd_rsp_miss   (rd_rsp_miss),
+    .rd_rsp_data   (rd_rsp_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_ready (ring_in_ready),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data (ring_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // bench state
+  hsb_model model;
+  string test_name;
+  int seed;
+  int errors;
+  longint cyc;
+  longint rcyc;
+  longint limit_cycles;
+  int block_ids;
+  bit trace;
+  int request_ids;
+
+  hsb_block stream_queue [4][$];
+  hsb_block stream_block [4];
+  int stream_beat [4];
+  int stream_gap [4];
+  bit stream_gap_done [4];
+  int stall_pct [4];
+  longint recent_new_at [4];
+  int recent_new_pages [4];
+  longint beat_log[$];
+  bit log_beats;
+
+  hsb_desc desc_queue[$];
+  hsb_desc desc_current;
+  int desc_stall_pct;
+
+  hsb_request req_queue[$];
+  hsb_request req_current;
+  hsb_request outstanding[$];
+  hsb_request finished[$];
+  int req_stall_pct;
+  longint last_rsp_cycle;
+  longint last_rsp_end;
+  bit check_latency;
+  bit check_pipeline;
+  int latency_worst;
+  int latency_count;
+  longint rsp_beats;
+
+  // ring packets
+  typedef struct {
+    logic [35:0] packet;
+    logic [35:0] expect_mask;
+  } ring_item_t;
+  logic [35:0] ring_send_queue[$];
+  bit ring_busy;
+  logic [35:0] ring_current;
+  ring_item_t ring_expect[$];
+  int ring_out_stall_pct;
+  bit ring_xfer_pending;
+  int ring_xfer_address;
+  longint ring_xfer_edge;
+  longint ring_xfer_done_cyc;
+  longint ring_xfer_edges;
+  logic [15:0] ring_read_data[$];
+  bit ring_prev_hold;
+  logic [35:0] ring_prev_data;
+
+  // reset tracking
+  int core_low_edges;
+  int ring_low_edges;
+  bit core_held;
+  bit ring_held;
+  bit core_reload_wait;
+  bit core_reset_seen;
+  bit ring_reset_seen;
+  longint core_reset_effect_cyc;
+
+  int events_seen [4];
+  logic [27:0] event_keys[$];
+  int event_reasons[$];
+  longint event_cycles[$];
+
+  // reporting
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR at cycle %0d (%0t): %s", cyc, $time, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int rnd(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'($urandom % (hi - lo + 1));
+  endfunction
+
+  // clocks
+  initial begin
+    period_ns = 0.69;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    core_clk = 0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    ring_phase_ns = 0.123;
+    #(ring_phase_ns);
+    forever #2.0 ring_clk = ~ring_clk;
+  end
+
+  // core-domain monitors and drivers, all sampled at the rising edge
+  always @(posedge core_clk) begin
+    bit effect;
+    cyc = cyc + 1;
+    effect = 0;
+    if (core_rst_n !== 1'b1) begin
+      core_low_edges++;
+      if (core_low_edges == 3) effect = 1;
+    end else begin
+      core_low_edges = 0;
+    end
+
+    // outputs are judged only once the first core reset has acted
+    if (core_reset_seen) begin
+      monitor_events();
+      monitor_readout();
+    end
+
+    if (effect) begin
+      core_reset_effect();
+    end else if (core_low_edges >= 4 || core_held) begin
+      check_core_quiet();
+      drive_core_idle();
+      if (core_rst_n === 1'b1 && core_low_edges == 0) core_release();
+    end else begin
+      streams_step();
+      desc_step();
+      request_step();
+      check_core_known();
+    end
+
+    if (cyc > limit_cycles) begin
+      fail($sformatf("watchdog: test %s ran past %0d cycles", test_name, limit_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // reset effects
+  task automatic core_reset_effect();
+    model.core_reset(cyc);
+    core_reset_seen = 1;
+    for (int s = 0; s < 4; s++) begin
+      stream_queue[s].delete();
+      stream_block[s] = null;
+      stream_beat[s] = 0;
+      llr_valid[s] <= 1'b0;
+    end
+    desc_queue.delete();
+    desc_current = null;
+    desc_valid <= 1'b0;
+    req_queue.delete();
+    req_current = null;
+    rd_req_valid <= 1'b0;
+    outstanding.delete();
+    core_held = 1;
+    core_reset_effect_cyc = cyc;
+  endtask
+
+  // the core reloads the ring registers; a ring reset that has not yet taken effect leaves them open
+  task automatic core_release();
+    core_held = 0;
+    if (ring_held) begin
+      core_reload_wait = 1;
+    end else begin
+      model.core_reload(cyc);
+      if (ring_rst_n !== 1'b1) model.core_unknown = 1;
+    end
+  endtask
+
+  task automatic check_core_quiet();
+    if (llr_ready !== 4'b0) fail($sformatf("llr ready %b during core reset", llr_ready));
+    if (desc_ready !== 1'b0) fail("desc_ready high during core reset");
+    if (rd_req_ready !== 1'b0) fail("rd_req_ready high during core reset");
+    if (rd_rsp_valid !== 1'b0) fail("rd_rsp_valid high during core reset");
+    if (mac_evt_valid !== 1'b0) fail("mac_evt_valid high during core reset");
+  endtask
+
+  task automatic drive_core_idle();
+    for (int s = 0; s < 4; s++) llr_valid[s] <= 1'b0;
+    desc_valid <= 1'b0;
+    rd_req_valid <= 1'b0;
+  endtask
+
+  task automatic check_core_known();
+    if (!core_reset_seen) return;
+    if ($isunknown({llr_ready, desc_ready, rd_req_ready, rd_rsp_valid, mac_evt_valid}))
+      fail("a ready or valid output of the core is unknown");
+    if (core_reload_wait && (llr_ready != 0 || desc_ready || rd_req_ready))
+      fail("a core ready rose before the ring domain left reset");
+  endtask
+
+  // MAC events
+  task automatic monitor_events();
+    logic [27:0] key;
+    int reason;
+    int need;
+    bit waiting;
+    string text;
+    if (mac_evt_valid !== 1'b1) return;
+    key = mac_evt_data[27:0];
+    reason = mac_evt_data[29:28];
+    if (mac_evt_data[31:30] != 2'b00) fail($sformatf("event word %08h has bits 31:30 set", mac_evt_data));
+    need = 0;
+    waiting = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (stream_block[s] != null && stream_beat[s] == 0)
+        if (stream_block[s].t_present >= 0 && model.head_is_new(s)) begin
+          waiting = 1;
+          need += pages_of(model.queue[s][0].ncb);
+        end
+      if (recent_new_at[s] >= cyc - 2 * RACE) begin
+        waiting = 1;
+        need += recent_new_pages[s];
+      end
+    end
+    if (trace) $display("TRACE %0d event key %07h reason %0d", cyc, key, reason);
+    // the page need is the sum over every new transmission that may be binding, since one can hold pages
+    // before its first beat is accepted
+    text = model.mac_event(key, reason, cyc, need, waiting);
+    if (text != "") fail(text);
+    events_seen[reason]++;
+    event_keys.push_back(key);
+    event_reasons.push_back(reason);
+    event_cycles.push_back(cyc);
+  endtask
+
+  // readout responses
+  task automatic monitor_readout();
+    hsb_request r;
+    hsb_context keep[$];
+    hsb_context c;
+    logic [767:0] expected;
+    int b;
+    int latency;
+    if (rd_rsp_valid !== 1'b1) return;
+    rsp_beats++;
+    if (outstanding.size() == 0) begin
+      fail("readout beat with no request outstanding");
+      return;
+    end
+    r = outstanding[0];
+    b = r.beats_seen;
+    if (b == 0) begin
+      r.t_first = cyc;
+      model.candidates(r);
+      model.readout_started(r);
+      if (trace)
+        $display("TRACE %0d readout key %07h accepted %0d, %0d candidates", cyc, r.key, r.t_accept, r.candidates.size());
+      latency = int'(cyc - r.t_accept - 1);
+      if (check_latency && last_rsp_end < r.t_accept) begin
+        latency_count++;
+        if (latency > latency_worst) latency_worst = latency;
+        if (latency != 6) fail($sformatf("readout latency %0d edges on an idle block, key %07h", latency, r.key));
+      end
+      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - 6 && cyc != last_rsp_end + 1)
+        fail($sformatf("readout of key %07h started %0d cycles after the previous last beat", r.key, cyc - last_rsp_end - 1));
+      if (r.candidates.size() == 0) fail($sformatf("bench: no state of key %07h fits the readout window", r.key));
+    end else if (last_rsp_cycle != cyc - 1) begin
+      fail($sformatf("gap inside the readout of key %07h before beat %0d", r.key, b));
+    end
+    last_rsp_cycle = cyc;
+    if (rd_rsp_miss && !rd_rsp_last) fail("rd_rsp_miss without rd_rsp_last");
+
+    foreach (r.candidates[i]) begin
+      c = r.candidates[i];
+      if (b >= c.beats()) continue;
+      if (rd_rsp_miss !== !c.live) continue;
+      if (rd_rsp_last !== (b == c.beats() - 1)) continue;
+      if (!c.unchecked || !c.live) begin
+        expected = c.beat(b);
+        if (rd_rsp_data !== expected) continue;
+      end
+      keep.push_back(c);
+    end
+    if (keep.size() == 0 && r.candidates.size() != 0) report_mismatch(r, b);
+    r.candidates = keep;
+    r.beats_seen++;
+
+    if (rd_rsp_last === 1'b1) begin
+      r.t_last = cyc;
+      r.was_miss = rd_rsp_miss;
+      model.readout_finished(r, cyc);
+      last_rsp_end = cyc;
+      void'(outstanding.pop_front());
+      foreach (model.requests[i])
+        if (model.requests[i] == r) begin
+          model.requests.delete(i);
+          break;
+        end
+      r.candidates.delete();
+      finished.push_back(r);
+    end
+  endtask
+
+  task automatic report_mismatch(hsb_request r, int b);
+    hsb_context c;
+    logic [767:0] expected;
+    int shown;
+    c = r.candidates[r.candidates.size() - 1];
+    $display("  readout of key %07h accepted at %0d, beat %0d: miss %b last %b, %0d candidate states", r.key, r.t_accept, b,
+             rd_rsp_miss, rd_rsp_last, r.candidates.size());
+    foreach (r.candidates[i])
+      $display("  candidate %0d: live %b beats %0d window %0d..%0d blocks %0d", i, r.candidates[i].live,
+               r.candidates[i].beats(), r.candidates[i].t_lo, r.candidates[i].t_hi, r.candidates[i].blocks);
+    if (b < c.beats()) begin
+      expected = c.beat(b);
+      shown = 0;
+      for (int lane = 0; lane < BEAT_LANES && shown < 6; lane++)
+        if (rd_rsp_data[6*lane +: 6] !== expected[6*lane +: 6]) begin
+          $display("  lane %0d (position %0d): seen %0d expected %0d", lane, b * BEAT_LANES + lane,
+                   $signed(rd_rsp_data[6*lane +: 6]), $signed(expected[6*lane +: 6]));
+          shown++;
+        end
+    end
+    fail($sformatf("readout of key %07h does not match any allowed state at beat %0d", r.key, b));
+  endtask
+
+  // stream drivers
+  task automatic streams_step();
+    hsb_block blk;
+    string text;
+    bit go;
+    for (int s = 0; s < 4; s++) begin
+      blk = stream_block[s];
+      if (llr_valid[s] && llr_ready[s] && blk != null) begin
+        if (stream_beat[s] == 0) begin
+          blk.t_first = cyc;
+          text = model.bind_block(s, blk, cyc);
+          if (trace)
+            $display("TRACE %0d bind stream %0d block %0d key %07h descriptor %0d rv %0d E %0d", cyc, s, blk.id,
+                     blk.desc.key, blk.desc.serial, blk.desc.rv, blk.e_len);
+          if (text != "") fail(text);
+          if (text == "" && blk.desc != null) begin
+            if (model.live_context(blk.desc.key) != null) begin
+              if (model.live_context(blk.desc.key).blocks == 1) begin
+                recent_new_at[s] = cyc;
+                recent_new_pages[s] = pages_of(model.live_context(blk.desc.key).ncb);
+              end
+            end
+          end
+        end
+        if (log_beats) beat_log.push_back(cyc);
+        stream_beat[s]++;
+        if (stream_beat[s] == blk.beats()) begin
+          blk.t_last = cyc;
+          model.block_done(blk, cyc);
+          if (trace) $display("TRACE %0d last beat stream %0d block %0d", cyc, s, blk.id);
+          stream_block[s] = null;
+          blk = null;
+        end
+      end else if (llr_valid[s] && llr_ready[s]) begin
+        fail($sformatf("stream %0d transfer with no block", s));
+      end
+
+      if (llr_valid[s] && !llr_ready[s] && blk != null) continue;
+
+      if (blk == null && stream_queue[s].size() > 0) begin
+        if (!stream_queue[s][0].hold && cyc >= stream_queue[s][0].not_before) blk = stream_queue[s].pop_front();
+      end
+      if (blk != null && stream_block[s] == null) begin
+        blk.t_current = cyc;
+        stream_block[s] = blk;
+        stream_beat[s] = 0;
+        stream_gap[s] = 0;
+        stream_gap_done[s] = 0;
+      end
+      if (blk == null) begin
+        llr_valid[s] <= 1'b0;
+        llr_data[s] <= {4{$urandom}};
+        llr_first[s] <= 1'b0;
+        llr_geom[s] <= {$urandom, $urandom};
+        continue;
+      end
+
+      go = ($urandom % 100) >= stall_pct[s];
+      if (blk.gap_at == stream_beat[s] && !stream_gap_done[s]) begin
+        if (stream_gap[s] < blk.gap_len) begin
+          stream_gap[s]++;
+          go = 0;
+        end else begin
+          stream_gap_done[s] = 1;
+        end
+      end
+      llr_valid[s] <= go;
+      llr_data[s] <= blk.beat_data(stream_beat[s]);
+      llr_first[s] <= (stream_beat[s] == 0);
+      llr_geom[s] <= (stream_beat[s] == 0) ? blk.geometry() : 38'({$urandom, $urandom});
+      if (go && stream_beat[s] == 0 && blk.t_present < 0) blk.t_present = cyc + 1;
+    end
+  endtask
+
+  // descriptor driver
+  task automatic desc_step();
+    if (desc_valid && desc_ready && desc_current != null) begin
+      model.accept_desc(desc_current, cyc);
+      if (trace)
+        $display("TRACE %0d descriptor %0d key %07h stream %0d ndi %0d rv %0d priority %0d Ncb %0d", cyc,
+                 desc_current.serial, desc_current.key, desc_current.stream, desc_current.ndi, desc_current.rv,
+                 desc_current.prio, desc_current.ncb);
+      desc_current = null;
+    end
+    if (desc_valid && !desc_ready && desc_current != null) return;
+    if (desc_current == null && desc_queue.size() > 0) begin
+      if (cyc >= desc_queue[0].not_before) desc_current = desc_queue.pop_front();
+    end
+    if (desc_current == null || ($urandom % 100) < desc_stall_pct) begin
+      desc_valid <= 1'b0;
+      desc_data <= {$urandom, $urandom};
+      if (desc_current != null) desc_data <= desc_current.pack();
+    end else begin
+      desc_valid <= 1'b1;
+      desc_data <= desc_current.pack();
+    end
+  endtask
+
+  // readout request driver
+  task automatic request_step();
+    bit ready_now;
+    if (rd_req_valid && rd_req_ready && req_current != null) begin
+      req_current.t_accept = cyc;
+      model.requests.push_back(req_current);
+      outstanding.push_back(req_current);
+      req_current = null;
+    end
+    if (rd_req_valid && !rd_req_ready && req_current != null) return;
+    if (req_current == null && req_queue.size() > 0) begin
+      ready_now = cyc >= req_queue[0].not_before;
+      if (req_queue[0].after_last != null) begin
+        if (req_queue[0].after_last.t_last < 0 || cyc < req_queue[0].after_last.t_last) ready_now = 0;
+      end
+      if (ready_now) req_current = req_queue.pop_front();
+    end
+    if (req_current == null || ($urandom % 100) < req_stall_pct) begin
+      rd_req_valid <= 1'b0;
+      rd_req_data <= 28'($urandom);
+    end else begin
+      rd_req_valid <= 1'b1;
+      rd_req_data <= req_current.key;
+    end
+  endtask
+
+  // ring domain
+  always @(posedge ring_clk) begin
+    bit effect;
+    ring_item_t item;
+    logic [35:0] packet;
+    int address;
+    rcyc = rcyc + 1;
+    effect = 0;
+    if (ring_rst_n !== 1'b1) begin
+      ring_low_edges++;
+      if (ring_low_edges == 3) effect = 1;
+    end else begin
+      ring_low_edges = 0;
+    end
+
+    // packets leaving the node, judged once the first ring reset has acted
+    if (ring_reset_seen && ring_out_valid === 1'b1 && ring_out_ready) begin
+      if (ring_expect.size() == 0) begin
+        fail($sformatf("ring packet %09h out with none expected", ring_out_data));
+      end else begin
+        item = ring_expect.pop_front();
+        if ((ring_out_data & item.expect_mask) !== (item.packet & item.expect_mask))
+          fail($sformatf("ring packet out %09h, expected %09h (mask %09h)", ring_out_data, item.packet, item.expect_mask));
+        if (ring_out_data[35:32] == CMD_RESPONSE && ring_out_data[31:24] == NODE_ID)
+          ring_read_data.push_back(ring_out_data[15:0]);
+      end
+    end
+    if (ring_reset_seen && ring_prev_hold && !effect && ring_low_edges < 4 &&
+        (ring_out_valid !== 1'b1 || ring_out_data !== ring_prev_data))
+      fail("ring_out_valid or its packet changed before ring_out_ready");
+    ring_prev_hold = ring_out_valid === 1'b1 && !ring_out_ready;
+    ring_prev_data = ring_out_data;
+
+    if (effect) begin
+      model.ring_reset();
+      ring_reset_seen = 1;
+      ring_expect.delete();
+      if (ring_xfer_pending || cyc - ring_xfer_done_cyc < 40) model.core_unknown = 1;
+      ring_xfer_pending = 0;
+      ring_busy = 0;
+      ring_send_queue.delete();
+      ring_in_valid <= 1'b0;
+      ring_held = 1;
+      ring_prev_hold = 0;
+    end else if (ring_low_edges >= 4 || ring_held) begin
+      if (ring_in_ready !== 1'b0) fail("ring_in_ready high during ring reset");
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid high during ring reset");
+      ring_in_valid <= 1'b0;
+      ring_prev_hold = 0;
+      if (ring_rst_n === 1'b1 && ring_low_edges == 0) begin
+        ring_held = 0;
+        if (core_reload_wait) begin
+          core_reload_wait = 0;
+          model.core_reload(cyc);
+        end
+      end
+    end else begin
+      if (ring_reset_seen && $isunknown({ring_in_ready, ring_out_valid})) fail("a ring ready or valid output is unknown");
+
+      // a write transfer ends when ring_in_ready returns
+      if (ring_xfer_pending && rcyc >= ring_xfer_edge + 2 && ring_in_ready === 1'b1) begin
+        ring_xfer_pending = 0;
+        ring_xfer_done_cyc = cyc;
+        ring_xfer_edges = rcyc - ring_xfer_edge;
+        model.transfer_done(ring_xfer_address, cyc);
+      end
+
+      if (ring_in_valid && ring_in_ready && ring_busy) begin
+        packet = ring_current;
+        address = packet[23:16];
+        item.packet = packet;
+        item.expect_mask = '1;
+        if (packet[31:24] == NODE_ID && packet[35:32] == CMD_WRITE) begin
+          model.ring_write(address, packet[15:0], cyc);
+          if (model.writable(address)) begin
+            ring_xfer_pending = 1;
+            ring_xfer_address = address;
+            ring_xfer_edge = rcyc;
+          end
+        end else if (packet[31:24] == NODE_ID && packet[35:32] == CMD_READ) begin
+          item.packet[35:32] = CMD_RESPONSE;
+          item.packet[15:0] = model.ring_reg[address];
+          if (address == REG_STATUS) item.expect_mask[0] = 1'b0;
+        end
+        ring_expect.push_back(item);
+        ring_busy = 0;
+      end
+      if (!(ring_in_valid && !ring_in_ready && ring_busy)) begin
+        if (!ring_busy && ring_send_queue.size() > 0) begin
+          ring_current = ring_send_queue.pop_front();
+          ring_busy = 1;
+        end
+        ring_in_valid <= ring_busy;
+        ring_in_data <= ring_busy ? ring_current : 36'({$urandom, $urandom});
+      end
+    end
+    ring_out_ready <= ($urandom % 100) >= ring_out_stall_pct;
+  end
+
+  // ------------------------------------------------------------------
+  // test helpers, called at the falling edge so that drivers see them at the next rising edge
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_until_cycle(longint when);
+    while (cyc < when) @(negedge core_clk);
+  endtask
+
+  function automatic bit core_busy();
+    for (int s = 0; s < 4; s++)
+      if (stream_block[s] != null || stream_queue[s].size() != 0) return 1;
+    return desc_current != null || desc_queue.size() != 0 || req_current != null || req_queue.size() != 0 ||
+           outstanding.size() != 0;
+  endfunction
+
+  function automatic bit streams_busy();
+    for (int s = 0; s < 4; s++)
+      if (stream_block[s] != null || stream_queue[s].size() != 0) return 1;
+    return desc_current != null || desc_queue.size() != 0;
+  endfunction
+
+  task automatic wait_idle(int settle = 64, int bound = 40000);
+    longint start;
+    start = cyc;
+    while (core_busy()) begin
+      @(negedge core_clk);
+      if (cyc - start > bound) begin
+        fail($sformatf("watchdog: traffic did not drain in %0d cycles", bound));
+        dump_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_streams(int bound = 40000);
+    longint start;
+    start = cyc;
+    while (streams_busy()) begin
+      @(negedge core_clk);
+      if (cyc - start > bound) begin
+        fail("watchdog: blocks did not drain");
+        dump_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic dump_state();
+    for (int s = 0; s < 4; s++)
+      $display("  stream %0d: block %0d beat %0d queued %0d ready %b valid %b", s,
+               stream_block[s] == null ? -1 : stream_block[s].id, stream_beat[s], stream_queue[s].size(), llr_ready[s],
+               llr_valid[s]);
+    $display("  descriptors queued %0d, desc_ready %b; requests queued %0d outstanding %0d, rd_req_ready %b",
+             desc_queue.size() + (desc_current != null), desc_ready, req_queue.size() + (req_current != null),
+             outstanding.size(), rd_req_ready);
+    for (int s = 0; s < 4; s++) $display("  model queue %0d: %0d descriptors", s, model.queue[s].size());
+    $display("  live contexts %0d, pages %0d", model.live_count(), model.pages_used());
+  endtask
+
+  // descriptor and block construction
+  function automatic hsb_desc make_desc(logic [27:0] key, int ndi, int rv, int prio, int qm_code, int ncb, int stream);
+    hsb_desc d;
+    d = new();
+    d.key = key;
+    d.ndi = ndi;
+    d.rv = rv;
+    d.prio = prio;
+    d.qm_code = qm_code;
+    d.ncb = ncb;
+    d.stream = stream;
+    d.reserved = 11'($urandom);
+    return d;
+  endfunction
+
+  // fill: 0 random, 1 one LLR per position, 2 constant
+  function automatic hsb_block make_block(hsb_desc d, int e_len, int zc, int bg, int f, int fill, int value = 0);
+    hsb_block blk;
+    hsb_map map;
+    byte per_position[];
+    blk = new();
+    blk.id = block_ids++;
+    blk.desc = d;
+    blk.e_len = e_len;
+    blk.zc = zc;
+    blk.bg = bg;
+    blk.f = f;
+    blk.llr = new[blk.beats() * STREAM_LANES];
+    foreach (blk.llr[i]) blk.llr[i] = byte'($urandom);
+    if (fill == 1) begin
+      map = new();
+      map.build(e_len, zc, bg, f, d.ncb, d.rv, qm_of(d.qm_code));
+      per_position = new[d.ncb];
+      foreach (per_position[p]) per_position[p] = byte'($urandom);
+      for (int i = 0; i < e_len; i++) blk.llr[i] = per_position[map.pos[i]];
+    end else if (fill == 2) begin
+      for (int i = 0; i < e_len; i++) blk.llr[i] = byte'(value);
+    end
+    return blk;
+  endfunction
+
+  task automatic send(hsb_desc d, hsb_block blk);
+    desc_queue.push_back(d);
+    stream_queue[d.stream].push_back(blk);
+  endtask
+
+  // geometry of each key's last new transmission as the sender sent it
+  typedef struct {
+    int ndi;
+    int qm_code;
+    int ncb;
+    int e_len;
+    int zc;
+    int bg;
+    int f;
+  } sent_shape_t;
+  sent_shape_t sent_shape[logic [27:0]];
+
+  // one code block of a context; a retransmission repeats the geometry, Ncb and Qm of its new transmission
+  task automatic transmit(output hsb_block blk, input logic [27:0] key, input int ndi, input int rv, input int prio,
+                          input int qm_code, input int ncb, input int stream, input int e_len, input int zc,
+                          input int bg, input int f, input int fill = 0, input int value = 0);
+    hsb_desc d;
+    sent_shape_t shape;
+    if (sent_shape.exists(key) && sent_shape[key].ndi == ndi) begin
+      shape = sent_shape[key];
+      qm_code = shape.qm_code;
+      ncb = shape.ncb;
+      e_len = shape.e_len;
+      zc = shape.zc;
+      bg = shape.bg;
+      f = shape.f;
+    end else begin
+      shape.ndi = ndi;
+      shape.qm_code = qm_code;
+      shape.ncb = ncb;
+      shape.e_len = e_len;
+      shape.zc = zc;
+      shape.bg = bg;
+      shape.f = f;
+      sent_shape[key] = shape;
+    end
+    if (fill == 0 && e_len > ncb - f) fill = 1;
+    if (e_len % qm_of(qm_code) != 0 || e_len < 16 * qm_of(qm_code) || e_len >= (1 << 18))
+      fail($sformatf("bench: block of key %07h with E %0d outside the supported range for Qm %0d", key, e_len, qm_of(qm_code)));
+    d = make_desc(key, ndi, rv, prio, qm_code, ncb, stream);
+    blk = make_block(d, e_len, zc, bg, f, fill, value);
+    send(d, blk);
+  endtask
+
+  task automatic read(logic [27:0] key, longint not_before = 0, hsb_block after = null);
+    hsb_request r;
+    r = read_handle(key, not_before, after);
+  endtask
+
+  function automatic hsb_request read_handle(logic [27:0] key, longint not_before = 0, hsb_block after = null);
+    hsb_request r;
+    r = new();
+    r.key = key;
+    r.id = request_ids++;
+    r.not_before = not_before;
+    r.after_last = after;
+    req_queue.push_back(r);
+    return r;
+  endfunction
+
+  task automatic read_wait(logic [27:0] key);
+    read(key);
+    wait_idle(8);
+  endtask
+
+  function automatic hsb_request last_finished();
+    if (finished.size() == 0) return null;
+    return finished[finished.size() - 1];
+  endfunction
+
+  // ring helpers
+  function automatic logic [35:0] ring_packet(int command, int node, int address, int data);
+    return {command[3:0], node[7:0], address[7:0], data[15:0]};
+  endfunction
+
+  task automatic ring_idle(int bound = 20000);
+    longint start;
+    start = rcyc;
+    while (ring_busy || ring_send_queue.size() != 0 || ring_expect.size() != 0 || ring_xfer_pending) begin
+      @(negedge ring_clk);
+      if (rcyc - start > bound) begin
+        fail("watchdog: ring did not drain");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic ring_write(int address, int data, bit wait_done = 1);
+    ring_send_queue.push_back(ring_packet(CMD_WRITE, NODE_ID, address, data));
+    if (wait_done) ring_idle();
+  endtask
+
+  task automatic ring_read(int address, output logic [15:0] data);
+    ring_read_data.delete();
+    ring_send_queue.push_back(ring_packet(CMD_READ, NODE_ID, address, 0));
+    ring_idle();
+    data = (ring_read_data.size() != 0) ? ring_read_data[0] : 16'hxxxx;
+  endtask
+
+  // wait until the exponent and timers are surely in use
+  task automatic ring_settle();
+    ring_idle();
+    wait_cycles(48);
+  endtask
+
+  task automatic program_tables(int mag[8], int thr[8]);
+    for (int i = 0; i < 8; i++) ring_write(REG_MAG0 + i, mag[i]);
+    for (int i = 1; i < 8; i++) ring_write(REG_THR1 + i - 1, thr[i]);
+    ring_settle();
+  endtask
+
+  task automatic program_other_tables();
+    int mag[8];
+    int thr[8];
+    mag = '{0, 3, 9, 17, 27, 41, 63, 110};
+    thr = '{0, 1, 5, 13, 22, 34, 52, 86};
+    program_tables(mag, thr);
+  endtask
+
+  // resets
+  task automatic core_reset(int length = 8);
+    @(posedge core_clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  task automatic ring_reset(int length = 8);
+    @(posedge ring_clk);
+    #(4.0 * $urandom_range(90, 10) / 100.0);
+    ring_rst_n = 1'b0;
+    repeat (length) @(posedge ring_clk);
+    #(4.0 * $urandom_range(90, 10) / 100.0);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  // both pins fall and rise together, held for the ring's minimum, which covers the core's
+  task automatic both_reset(int length = 8);
+    @(posedge ring_clk);
+    #(4.0 * $urandom_range(90, 10) / 100.0);
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge ring_clk);
+    #(4.0 * $urandom_range(90, 10) / 100.0);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  task automatic wait_core_ready(int bound = 5000);
+    longint start;
+    start = cyc;
+    while (!(desc_ready === 1'b1 && rd_req_ready === 1'b1)) begin
+      @(negedge core_clk);
+      if (cyc - start > bound) begin
+        fail("watchdog: core readys did not rise after reset");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // common geometries
+
+  // BG1 Zc 384 gives N = 25,344 and a filler region below 7,680
+  localparam int BIG_ZC = 384;
+
+  // BG2 lifting size with fe = 8 Zc at most Ncb and N = 50 Zc at least Ncb
+  function automatic int fit_zc(int ncb);
+    int zc;
+    zc = ncb / 16;
+    if (zc < 2) zc = 2;
+    if (zc > 384) zc = 384;
+    return zc;
+  endfunction
+
+  // E near a target, a whole number of 16-symbol groups
+  function automatic int e_of(int qm_code, int target);
+    int unit;
+    unit = 16 * qm_of(qm_code);
+    return (target / unit > 0) ? (target / unit) * unit : unit;
+  endfunction
+
+  function automatic logic [27:0] key_of(int n);
+    return make_key(n * 7 + 1, 16'h1000 + n * 37, n % 16);
+  endfunction
+
+  // a small context on any stream: BG2, Zc 16, K 160, filler region ends at 128
+  task automatic small_context(output hsb_block blk, input logic [27:0] key, input int ndi, input int prio,
+                               input int stream, input int ncb = 1024, input int qm_code = 0);
+    int e_len;
+    e_len = qm_of(qm_code) * 16 * rnd(2, 8);
+    if (e_len > ncb) e_len = qm_of(qm_code) * 16;
+    transmit(blk, key, ndi, 0, prio, qm_code, ncb, stream, e_len, fit_zc(ncb), 1, 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload: throughput, readout latency and power activity
+
+  task automatic run_workload();
+    hsb_block blocks[4];
+    hsb_block all[$];
+    hsb_block blk;
+    hsb_request reads[$];
+    logic [27:0] keys[$];
+    longint win_lo;
+    longint win_hi;
+    longint count;
+    longint first_beat;
+    longint last_beat;
+    real figure;
+    int e_len;
+    int ncb;
+
+    e_len = 24576;
+    ncb = 24576;
+
+    // two rounds of new transmissions, four streams in step
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        keys.push_back(key_of(round * 4 + s));
+        transmit(blocks[s], key_of(round * 4 + s), 0, 0, rnd(0, 7), s, ncb, s, e_len, BIG_ZC, 0, 0);
+        all.push_back(blocks[s]);
+      end
+    end
+    wait_streams();
+    measure_window(all, 4, 8, win_lo, win_hi, count);
+    figure = real'(count) / real'(win_hi - win_lo + 1);
+    $display("FIGURE combine_llrs_per_cycle %0.2f", figure);
+    $display("  combine window %0d..%0d: %0d cycles, %0d LLRs", win_lo, win_hi, win_hi - win_lo + 1, count);
+    if (win_hi - win_lo + 1 < 1000) fail($sformatf("combine window only %0d cycles", win_hi - win_lo + 1));
+    wait_idle(200);
+
+    // retransmissions of the first round with RV 2
+    all.delete();
+    for (int s = 0; s < 4; s++) begin
+      transmit(blocks[s], key_of(s), 0, 2, rnd(0, 7), s, ncb, (s + 1) % 4, e_len, BIG_ZC, 0, 0);
+      all.push_back(blocks[s]);
+    end
+    wait_streams();
+    measure_window(all, 0, 4, win_lo, win_hi, count);
+    figure = real'(count) / real'(win_hi - win_lo + 1);
+    $display("FIGURE retransmission_llrs_per_cycle %0.2f", figure);
+    wait_idle(200);
+
+    // back-to-back readouts of all eight contexts
+    check_pipeline = 1;
+    foreach (keys[i]) reads.push_back(read_handle(keys[i]));
+    wait_idle(16);
+    first_beat = reads[0].t_first;
+    last_beat = reads[reads.size() - 1].t_last;
+    count = 0;
+    foreach (reads[i]) count += reads[i].beats_seen * BEAT_LANES;
+    figure = real'(count) / real'(last_beat - first_beat + 1);
+    $display("FIGURE readout_llrs_per_cycle %0.2f", figure);
+    $display("  readout window %0d..%0d: %0d beats", first_beat, last_beat, count / BEAT_LANES);
+
+    // latency on an idle block, over contexts whose first pages spread over the banks and macros
+    for (int i = 0; i < 24; i++) begin
+      small_context(blk, key_of(100 + i), 0, rnd(0, 7), i % 4, 128 * rnd(2, 16), i % 4);
+      if (i % 6 == 5) wait_streams();
+    end
+    wait_idle(300);
+    check_latency = 1;
+    for (int i = 0; i < 24; i++) latency_probe(key_of(100 + i), 0);
+    foreach (keys[i]) latency_probe(keys[i], 0);
+    latency_probe(key_of(999), 1);
+    check_latency = 0;
+    check_pipeline = 0;
+    $display("FIGURE readout_latency_cycles %0d", latency_worst);
+    $display("  latency measured on %0d readouts on an idle block", latency_count);
+
+    // combine while reading, for the activity window
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(s + 4), 0, 1, rnd(0, 7), s, ncb, s, e_len, BIG_ZC, 0, 0);
+    for (int i = 0; i < 4; i++) read(key_of(i));
+    wait_idle(100);
+    for (int i = 0; i < 8; i++) read(key_of(i));
+    wait_idle(16);
+  endtask
+
+  // window inside the blocks of one round, where every stream is mid-block
+  task automatic measure_window(hsb_block all[$], int from, int to, output longint lo, output longint hi,
+                                output longint count);
+    lo = 0;
+    hi = 64'h7fffffffffffffff;
+    for (int i = from; i < to; i++) begin
+      if (all[i].t_first + 16 > lo) lo = all[i].t_first + 16;
+      if (all[i].t_last - 16 < hi) hi = all[i].t_last - 16;
+    end
+    count = 0;
+    foreach (beat_log[i])
+      if (beat_log[i] >= lo && beat_log[i] <= hi) count += STREAM_LANES;
+    for (int i = from; i < to; i++)
+      $display("  block %0d, Qm %0d: %0d beats from cycle %0d to %0d, %0.2f beats per cycle", all[i].id,
+               qm_of(all[i].desc.qm_code), all[i].beats(), all[i].t_first, all[i].t_last,
+               real'(all[i].beats()) / real'(all[i].t_last - all[i].t_first + 1));
+  endtask
+
+  // one readout on an idle block; the data of lanes 0 and 127 of beat 0 are part of the check
+  task automatic latency_probe(logic [27:0] key, bit miss);
+    hsb_request r;
+    r = read_handle(key);
+    wait_idle(4);
+    if (r.t_first < 0) return;
+    if (r.was_miss != miss) fail($sformatf("latency readout of key %07h: miss %b", key, r.was_miss));
+    $display("  latency key %07h: %0d edges%s", key, r.t_first - r.t_accept - 1, miss ? ", miss" : "");
+  endtask
+
+  // ------------------------------------------------------------------
+  // arithmetic cases
+
+  task automatic run_arith();
+    hsb_block blk;
+    hsb_request r;
+    logic [27:0] key;
+
+    // R1: codes of all ones, then a new transmission of zeros, then a combine on top
+    key = key_of(1);
+    transmit(blk, key, 0, 0, 3, 0, 2048, 0, 2048, fit_zc(2048), 1, 0, 2, -128);
+    wait_idle();
+    read_wait(key);
+    transmit(blk, key, 1, 0, 3, 0, 2048, 1, 2048, fit_zc(2048), 1, 0, 2, 0);
+    wait_idle();
+    read_wait(key);
+    transmit(blk, key, 1, 1, 3, 0, 2048, 2, 2048, fit_zc(2048), 1, 0, 2, 5);
+    wait_idle();
+    read_wait(key);
+    // 0011 then 0100 into one word
+    key = key_of(2);
+    transmit(blk, key, 0, 0, 3, 0, 512, 0, 512, 16, 1, 0, 2, 12);
+    wait_idle();
+    transmit(blk, key, 1, 0, 3, 0, 512, 3, 512, 16, 1, 0, 2, 20);
+    wait_idle();
+    read_wait(key);
+
+    // R2: blocks that wrap the buffer, one LLR per position
+    key = key_of(3);
+    transmit(blk, key, 0, 2, 2, 0, 1400, 0, 7200, 28, 1, 64, 1);
+    wait_idle();
+    read_wait(key);
+    transmit(blk, key, 0, 3, 2, 0, 1400, 1, 7200, 28, 1, 64, 1);
+    wait_idle();
+    read_wait(key);
+    key = key_of(4);
+    transmit(blk, key, 0, 0, 2, 1, 3200, 2, 8192, 64, 1, 0, 1);
+    wait_idle();
+    read_wait(key);
+    transmit(blk, key, 0, 2, 2, 1, 3200, 3, 8192, 64, 1, 0, 1);
+    wait_idle();
+    read_wait(key);
+    key = key_of(5);
+    transmit(blk, key, 1, 2, 2, 1, 3200, 0, 8192, 64, 1, 0, 1);
+    wait_idle();
+    read_wait(key);
+
+    // R12: RV 0 then RV 2 with filler, BG1 Zc 384 and the largest buffer, then RV 3 across the wrap
+    key = key_of(6);
+    transmit(blk, key, 0, 0, 1, 0, NCB_MAX, 1, 9600, BIG_ZC, 0, 96);
+    wait_idle();
+    read_wait(key);
+    transmit(blk, key, 0, 2, 1, 0, NCB_MAX, 2, 9600, BIG_ZC, 0, 96);
+    wait_idle();
+    read_wait(key);
+    transmit(blk, key, 0, 3, 1, 0, NCB_MAX, 3, 9600, BIG_ZC, 0, 96);
+    wait_idle();
+    read_wait(key);
+
+    // the specification's example geometry with every Qm and RV
+    for (int q = 0; q < 4; q++)
+      for (int rv = 0; rv < 4; rv++)
+        transmit(blk, key_of(10 + q), 1, rv, 4, q, 1400, (q + rv) % 4, qm_of(q) * 16 * (2 + q), 28, 1, 64, 0);
+    wait_idle();
+    for (int q = 0; q < 4; q++) read(key_of(10 + q));
+    wait_idle();
+
+    // every Qm and RV on BG1 with filler, one LLR per position so that E may exceed L
+    for (int q = 0; q < 4; q++)
+      for (int rv = 0; rv < 4; rv++)
+        transmit(blk, key_of(14 + q), 0, rv, 4, q, 6000, (q + rv + 1) % 4, qm_of(q) * 16 * (40 + 25 * q), 96, 0, 40, 1);
+    wait_idle();
+    for (int q = 0; q < 4; q++) read(key_of(14 + q));
+    wait_idle();
+
+    // readout of a context that does not exist, on an idle block
+    check_latency = 1;
+    r = read_handle(key_of(500));
+    wait_idle(8);
+    if (!r.was_miss) fail("readout of a context that does not exist did not miss");
+    check_latency = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // ordering cases
+
+  task automatic run_order();
+    hsb_block blk;
+    hsb_block first;
+    hsb_block second;
+    hsb_block late;
+    hsb_request r;
+    hsb_request during;
+    logic [27:0] key;
+    logic [27:0] other;
+
+    // issue case 1: a readout during an incomplete new transmission waits for the block's end
+    key = key_of(20);
+    transmit(blk, key, 0, 0, 2, 0, 4096, 0, 4096, BIG_ZC / 4, 0, 0);
+    blk.gap_at = 100;
+    blk.gap_len = 60;
+    while (!(stream_block[0] == blk && stream_gap[0] >= 10)) @(negedge core_clk);
+    r = read_handle(key);
+    wait_idle();
+    if (r.t_first <= blk.t_last) fail("issue case 1: readout started before the new transmission's last beat");
+    // and during an incomplete retransmission
+    transmit(blk, key, 0, 1, 2, 0, 4096, 1, 4096, BIG_ZC / 4, 0, 0);
+    blk.gap_at = 40;
+    blk.gap_len = 60;
+    while (!(stream_block[1] == blk && stream_gap[1] >= 10)) @(negedge core_clk);
+    r = read_handle(key);
+    wait_idle();
+    if (r.t_first <= blk.t_last) fail("issue case 1: readout started before the retransmission's last beat");
+
+    // R7: request one cycle after the last beat, under full load
+    for (int i = 0; i < 3; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        transmit(blk, key_of(30 + 4 * i + s), 0, 0, 3, s, 8192, s, e_of(s, 6144 + 512 * s), BIG_ZC / 2, 0, 0);
+        read(key_of(30 + 4 * i + s), 0, blk);
+      end
+      wait_idle();
+    end
+    for (int s = 0; s < 4; s++) begin
+      transmit(blk, key_of(30 + s), 0, 2, 3, s, 8192, s, e_of(s, 6144), BIG_ZC / 2, 0, 0);
+      read(key_of(30 + s), 0, blk);
+    end
+    wait_idle();
+
+    // R6: two streams, one context; RV 0 with E 12,000 then RV 2 from k0 10,368
+    key = key_of(21);
+    transmit(first, key, 0, 0, 2, 0, 20736, 0, 12000, BIG_ZC, 0, 0);
+    transmit(second, key, 0, 2, 2, 0, 20736, 1, 12000, BIG_ZC, 0, 0);
+    wait_idle();
+    if (second.t_first <= first.t_last) fail("R6: the second block of one context bound before the first one's last beat");
+    read_wait(key);
+
+    // R6: a new transmission to a context being read goes to a fresh context
+    during = read_handle(key);
+    transmit(late, key, 1, 0, 2, 0, 20736, 2, 6000, BIG_ZC, 0, 0);
+    late.hold = 1;
+    while (during.beats_seen < 50) @(negedge core_clk);
+    late.hold = 0;
+    wait_idle();
+    if (late.t_first > during.t_last) $display("  R6: the new transmission bound after the readout ended");
+    read_wait(key);
+
+    // a retransmission presented during a readout of its context binds after the readout's last beat
+    during = read_handle(key);
+    transmit(late, key, 1, 1, 2, 0, 20736, 3, 6000, BIG_ZC, 0, 0);
+    late.hold = 1;
+    while (during.beats_seen < 20) @(negedge core_clk);
+    late.hold = 0;
+    wait_idle();
+    if (late.t_first <= during.t_last) fail("a retransmission bound while its context was being read");
+    read_wait(key);
+
+    // issue case 3: descriptors of one context on two streams bind in acceptance order
+    key = key_of(22);
+    other = key_of(23);
+    transmit(blk, key, 0, 0, 2, 0, 8192, 1, 4096, BIG_ZC / 2, 0, 0);
+    wait_idle();
+    transmit(first, other, 0, 0, 2, 0, 16384, 0, 16000, BIG_ZC, 0, 0);
+    transmit(blk, key, 0, 1, 2, 0, 8192, 0, 4096, BIG_ZC / 2, 0, 0);
+    transmit(second, key, 1, 0, 2, 0, 8192, 1, 2048, BIG_ZC / 2, 0, 0);
+    wait_idle();
+    if (!(blk.t_last < second.t_first)) fail("issue case 3: the newer descriptor bound before the older one");
+    read_wait(key);
+    read_wait(other);
+
+    // two streams and a readout on one context, repeated at random offsets
+    key = key_of(24);
+    for (int i = 0; i < 8; i++) begin
+      transmit(first, key, i / 3, i % 4, 2, 0, 4096, i % 4, 3072, BIG_ZC / 4, 0, 0);
+      transmit(second, key, i / 3, (i + 1) % 4, 2, 0, 4096, (i + 1) % 4, 3072, BIG_ZC / 4, 0, 0);
+      read(key, cyc + rnd(0, 300));
+      wait_idle(rnd(0, 40));
+    end
+    read_wait(key);
+  endtask
+
+  // ------------------------------------------------------------------
+  // eviction and expiry
+
+  // fill every record with idle one-page contexts; priorities from the list, the rest at 3
+  task automatic fill_records(int base, int prio[$]);
+    hsb_block blk;
+    for (int i = 0; i < RECORDS; i++) begin
+      small_context(blk, key_of(base + i), 0, (i < prio.size()) ? prio[i] : 3, i % 4, 1024);
+      if (i % 8 == 7) wait_streams();
+    end
+    wait_idle(300);
+  endtask
+
+  task automatic run_evict();
+    hsb_block blk;
+    hsb_request r;
+    int prio[$];
+    int n;
+    int victim;
+    bit got;
+
+    // issue case 4: priority 0 against 7
+    prio = '{0, 7};
+    fill_records(200, prio);
+    n = event_keys.size();
+    small_context(blk, key_of(300), 0, 0, 0, 1024);
+    wait_idle(100);
+    if (event_keys.size() != n + 1 || event_keys[n] != key_of(201) || event_reasons[n] != EVT_EVICTED)
+      fail("issue case 4: the context with priority 7 was not the one evicted");
+    r = read_handle(key_of(200));
+    wait_idle(8);
+    if (r.was_miss) fail("issue case 4: the context with priority 0 is gone");
+
+    // R4: a request after the eviction misses
+    r = read_handle(key_of(201));
+    wait_idle(8);
+    if (!r.was_miss) fail("R4: readout of an evicted context did not miss");
+
+    // pages run out: nine large contexts, then one more
+    core_reset(8);
+    wait_core_ready();
+    for (int i = 0; i < 9; i++) transmit(blk, key_of(310 + i), 0, 0, (i == 4) ? 6 : i % 4, 0, NCB_MAX, i % 4, 9600, BIG_ZC, 0, 0);
+    wait_idle(300);
+    n = event_keys.size();
+    transmit(blk, key_of(320), 0, 0, 0, 0, NCB_MAX, 1, 9600, BIG_ZC, 0, 0);
+    wait_idle(100);
+    if (event_keys.size() != n + 1 || event_keys[n] != key_of(314))
+      fail("pages: expected exactly the priority-6 context to be evicted");
+    for (int i = 0; i < 11; i++) read(key_of(310 + i));
+    wait_idle();
+
+    // R4: eviction and a request for the victim in the same cycle, swept over the offsets
+    for (int offset = -10; offset <= 6; offset++) begin
+      core_reset(8);
+      wait_core_ready();
+      victim = 400 + 40 * (offset + 10);
+      prio = '{7};
+      fill_records(victim, prio);
+      transmit(blk, key_of(398), 0, 0, 0, 0, 1024, 0, 512, 64, 1, 0);
+      blk.not_before = cyc + 20;
+      r = read_handle(key_of(victim), cyc + 20 + offset);
+      wait_idle(100);
+      $display("  R4 offset %0d: request at %0d, first beat at %0d, victim read %s", offset, r.t_accept, blk.t_first,
+               r.was_miss ? "missed" : "returned data");
+      read_wait(key_of(victim));
+    end
+
+    // equal priorities: the oldest slot timer goes first
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 200);
+    ring_settle();
+    for (int i = 0; i < RECORDS; i++) begin
+      small_context(blk, key_of(600 + i), 0, 5, i % 4, 1024);
+      wait_idle(120);
+    end
+    n = event_keys.size();
+    small_context(blk, key_of(700), 0, 5, 0, 1024);
+    wait_idle(100);
+    if (event_keys.size() != n + 1) fail("timer eviction: expected one event");
+    else if (event_keys[n] != key_of(600) && event_keys[n] != key_of(601))
+      fail($sformatf("timer eviction: evicted %07h, not the oldest context", event_keys[n]));
+
+    // expiry: an idle context is freed once its timer reaches expire_slots, within 64 cycles
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 100);
+    ring_write(REG_EXPIRE, 3);
+    ring_settle();
+    n = event_keys.size();
+    small_context(blk, key_of(800), 0, 5, 1, 1024);
+    wait_idle(20);
+    got = 0;
+    while (cyc - blk.t_first < 3 * 100 + 64 + 40) begin
+      @(negedge core_clk);
+      if (event_keys.size() > n) got = 1;
+    end
+    if (!got) fail("expiry: no event within expire_slots slots and 64 cycles");
+    else if (event_reasons[n] != EVT_EXPIRED || event_keys[n] != key_of(800)) fail("expiry: wrong event");
+    else if (event_cycles[n] - blk.t_first < 2 * 100 - 4) fail("expiry: context freed too early");
+    r = read_handle(key_of(800));
+    wait_idle(8);
+    if (!r.was_miss) fail("expiry: readout of an expired context did not miss");
+    // every binding restarts the timer
+    small_context(blk, key_of(801), 0, 5, 2, 1024);
+    wait_idle(20);
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(150);
+      transmit(blk, key_of(801), 0, 1, 5, 0, 1024, i % 4, 256, 16, 1, 0);
+      wait_idle(4);
+    end
+    r = read_handle(key_of(801));
+    wait_idle(8);
+    if (r.was_miss) fail("expiry: a context retransmitted every 1.5 slots expired");
+    ring_write(REG_EXPIRE, 0);
+    ring_write(REG_SLOT_LO, 0);
+    ring_settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // register ring
+
+  task automatic run_ring();
+    hsb_block blk;
+    hsb_block long_block;
+    hsb_request r;
+    logic [15:0] value;
+    int n;
+    int command;
+    int node;
+    int mag[8];
+    int thr[8];
+
+    // reset values, masks and pass-through under backpressure
+    ring_out_stall_pct = 30;
+    for (int a = 0; a < 32; a++) ring_read(a, value);
+    ring_write(REG_IDENTITY, 16'hffff);
+    ring_write(REG_SLOT_HI, 16'hff05);
+    ring_write(REG_EXPIRE, 16'h1200);
+    ring_write('h05, 16'hbeef);
+    ring_write('h10, 16'h1234);
+    ring_write(REG_STATUS, 16'hffff);
+    for (int a = 0; a < 32; a++) ring_read(a, value);
+    for (int i = 0; i < 24; i++) begin
+      node = (i % 3 == 0) ? NODE_ID : rnd(0, 255);
+      command = rnd(0, 15);
+      if (node == NODE_ID && command == CMD_WRITE) command = 0;
+      ring_send_queue.push_back(ring_packet(command, node, rnd(0, 31), $urandom));
+    end
+    ring_idle();
+    ring_out_stall_pct = 0;
+    ring_write(REG_SLOT_HI, 0);
+    ring_write(REG_EXPIRE, 0);
+    ring_settle();
+
+    // issue case 2: an exponent write during traffic applies to the next new transmission
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(40 + s), 0, 0, 2, s, 4096, s, e_of(s, 4096), BIG_ZC / 4, 0, 0);
+    wait_idle();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(40 + s), 0, 1, 2, s, 4096, s, e_of(s, 4096), BIG_ZC / 4, 0, 0);
+    ring_write(REG_EXPONENT, 16'h00e4);
+    ring_settle();
+    wait_idle();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(40 + s), 0, 2, 2, s, 4096, s, e_of(s, 4096), BIG_ZC / 4, 0, 0);
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(44 + s), 0, 0, 2, s, 4096, s, e_of(s, 4096), BIG_ZC / 4, 0, 0);
+    wait_idle();
+    for (int i = 0; i < 8; i++) read(key_of(40 + i));
+    wait_idle();
+
+    // issue case 5: a table write waits for bound blocks, flushes every context with reason 2, then applies
+    transmit(long_block, key_of(48), 0, 0, 2, 0, 16384, 0, 16384, BIG_ZC, 0, 0);
+    while (long_block.t_first < 0) @(negedge core_clk);
+    n = events_seen[EVT_FLUSHED];
+    ring_write(REG_MAG0 + 7, 100);
+    ring_read(REG_STATUS, value);
+    if (value[0] !== 1'b1) fail("issue case 5: status shows no pending table update while a block is bound");
+    if (desc_ready !== 1'b0 || rd_req_ready !== 1'b0)
+      fail("issue case 5: desc_ready or rd_req_ready high during a pending table update");
+    transmit(blk, key_of(49), 0, 0, 2, 0, 4096, 1, 4096, BIG_ZC / 4, 0, 0);
+    r = read_handle(key_of(40));
+    wait_idle();
+    if (events_seen[EVT_FLUSHED] - n != 9)
+      fail($sformatf("issue case 5: the table write flushed %0d contexts, expected 9", events_seen[EVT_FLUSHED] - n));
+    if (blk.t_first <= long_block.t_last) fail("issue case 5: a block bound while the table update was pending");
+    if (!r.was_miss) fail("issue case 5: readout after the flush did not miss");
+    ring_read(REG_STATUS, value);
+    if (value[0] !== 1'b0) fail("issue case 5: status still pending after the flush");
+    read_wait(key_of(49));
+
+    // whole tables, then back to the reset tables
+    program_other_tables();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(50 + s), 0, 0, 2, s, 2048, s, e_of(s, 2048), fit_zc(2048), 1, 0);
+    wait_idle();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(50 + s), 0, 1, 2, s, 2048, (s + 1) % 4, e_of(s, 2048), fit_zc(2048), 1, 0);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(50 + s));
+    wait_idle();
+    mag = '{0, 4, 8, 14, 22, 34, 54, 90};
+    thr = '{0, 2, 6, 11, 18, 28, 44, 72};
+    program_tables(mag, thr);
+    ring_write(REG_EXPONENT, 16'h0050);
+    ring_settle();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(54 + s), 0, 0, 2, s, 2048, s, e_of(s, 2048), fit_zc(2048), 1, 0);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(54 + s));
+    wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // R8: row starts at every phase modulo 128, four streams in step
+
+  task automatic run_banks();
+    hsb_block blocks[4];
+    int residues[$];
+    int rows;
+    int qm_code;
+    int e_len;
+    longint start;
+    longint stop;
+    residues = '{0, 16, 32, 48, 64, 80, 96, 112, 8, 1, 63, 127, 0, 64};
+    foreach (residues[i]) begin
+      qm_code = (i < 8) ? 3 : i % 4;
+      rows = 768 + residues[i];
+      e_len = qm_of(qm_code) * rows;
+      for (int s = 0; s < 4; s++)
+        transmit(blocks[s], key_of(60 + s), i % 2, 0, 2, qm_code, e_len, s, e_len, fit_zc(e_len), 1, 0);
+      wait_idle(40);
+      start = blocks[0].t_first;
+      stop = 0;
+      for (int s = 0; s < 4; s++)
+        if (blocks[s].t_last > stop) stop = blocks[s].t_last;
+      $display("  R8: E/Qm mod 128 = %0d, Qm %0d, %0.1f LLRs per cycle", rows % 128, qm_of(qm_code),
+               real'(4 * e_len) / real'(stop - start + 1));
+      for (int s = 0; s < 4; s++) read(key_of(60 + s));
+      wait_idle(8);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // random mixes
+
+  typedef struct {
+    int ndi;
+    int qm_code;
+    int ncb;
+    int zc;
+    int bg;
+    int f;
+    int e_len;
+    bit used;
+  } shape_t;
+
+  task automatic random_shape(inout shape_t shape, input bit big);
+    int k_len;
+    int n_max;
+    int fe;
+    int l_len;
+    int qm;
+    shape.bg = rnd(0, 1);
+    shape.qm_code = rnd(0, 3);
+    do begin
+      shape.zc = (big || rnd(0, 3) == 0) ? BIG_ZC : rnd(2, 256);
+      k_len = (shape.bg ? 10 : 22) * shape.zc;
+      fe = k_len - 2 * shape.zc;
+      n_max = (shape.bg ? 50 : 66) * shape.zc;
+      if (n_max > NCB_MAX) n_max = NCB_MAX;
+    end while (fe > n_max || n_max < 64);
+    shape.f = (rnd(0, 2) == 0) ? 0 : rnd(0, (fe < 900) ? fe : 900);
+    shape.ncb = rnd((fe > shape.f + 16) ? fe : shape.f + 16, n_max);
+    if (big && shape.ncb < 16000) shape.ncb = rnd(16000, n_max);
+    l_len = shape.ncb - shape.f;
+    qm = qm_of(shape.qm_code);
+    if (rnd(0, 2) == 0) shape.e_len = qm * rnd(16, (3 * l_len / qm < 4000) ? ((3 * l_len / qm > 16) ? 3 * l_len / qm : 16) : 4000);
+    else shape.e_len = qm * rnd(16, (l_len / qm < 3000) ? ((l_len / qm > 16) ? l_len / qm : 16) : 3000);
+  endtask
+
+  task automatic run_random(int blocks_total, int read_pct, int keys, bit big = 0);
+    shape_t shapes[32];
+    hsb_block blk;
+    logic [27:0] key;
+    int k;
+    int rv;
+    for (int i = 0; i < 32; i++) shapes[i].used = 0;
+    for (int s = 0; s < 4; s++) stall_pct[s] = rnd(0, 30);
+    desc_stall_pct = rnd(0, 20);
+    req_stall_pct = rnd(0, 20);
+    for (int n = 0; n < blocks_total; n++) begin
+      k = rnd(0, keys - 1);
+      key = key_of(900 + k);
+      if (!shapes[k].used || rnd(0, 5) == 0) begin
+        random_shape(shapes[k], big);
+        shapes[k].ndi = shapes[k].used ? 1 - shapes[k].ndi : rnd(0, 1);
+        shapes[k].used = 1;
+        rv = (rnd(0, 3) == 0) ? rnd(1, 3) : 0;
+      end else begin
+        rv = rnd(0, 3);
+      end
+      transmit(blk, key, shapes[k].ndi, rv, rnd(0, 7), shapes[k].qm_code, shapes[k].ncb, rnd(0, 3), shapes[k].e_len,
+               shapes[k].zc, shapes[k].bg, shapes[k].f, 0);
+      if (rnd(0, 99) < read_pct) read(key_of(900 + rnd(0, keys)), cyc + rnd(0, 200));
+      if (rnd(0, 9) == 0) read(key, 0, blk);
+      if (n % 8 == 7) wait_streams();
+      if (n % 32 == 31) wait_idle(rnd(0, 300));
+    end
+    wait_idle();
+    for (int k2 = 0; k2 <= keys; k2++) read(key_of(900 + k2));
+    wait_idle();
+    for (int s = 0; s < 4; s++) stall_pct[s] = 0;
+    desc_stall_pct = 0;
+    req_stall_pct = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic traffic_burst(int base, int ncb = 4096);
+    hsb_block blk;
+    for (int s = 0; s < 4; s++) begin
+      transmit(blk, key_of(base + s), 0, 0, rnd(0, 7), s, ncb, s, e_of(s, ncb), fit_zc(ncb), 1, 0);
+      transmit(blk, key_of(base + s), 0, 2, rnd(0, 7), s, ncb, (s + 1) % 4, e_of(s, ncb), fit_zc(ncb), 1, 0);
+      read(key_of(base + s), cyc + rnd(100, 400));
+    end
+  endtask
+
+  // an access in the first cycle after a reset: a new transmission and readouts wait at the ports
+  task automatic first_cycle_access(int base, int qm_code, int ncb = 2048);
+    hsb_block blk;
+    transmit(blk, key_of(base), 0, 0, 1, qm_code, ncb, 0, e_of(qm_code, ncb), fit_zc(ncb), 1, 0);
+    read(key_of(base + 1));
+    read(key_of(base), 0, blk);
+  endtask
+
+  task automatic check_ring_values();
+    logic [15:0] value;
+    for (int a = 0; a < 25; a++) ring_read(a, value);
+  endtask
+
+  task automatic run_reset();
+    hsb_block blk;
+    hsb_request r;
+    logic [15:0] value;
+
+    // programmed tables and exponents, so that a reload of reset values would show
+    program_other_tables();
+    ring_write(REG_EXPONENT, 16'h001b);
+    ring_settle();
+
+    // core reset alone in mid-traffic
+    for (int i = 0; i < 3; i++) begin
+      traffic_burst(70 + 10 * i);
+      wait_cycles(rnd(200, 2500));
+      fork
+        core_reset(8);
+        begin
+          wait (core_held);
+          @(negedge core_clk);
+          first_cycle_access(68 + 10 * i, i);
+        end
+      join
+      wait_idle();
+      r = read_handle(key_of(70 + 10 * i));
+      wait_idle(8);
+      if (!r.was_miss) fail("a context survived a core reset");
+    end
+
+    // ring reset alone in mid-traffic: ring registers reset, the core keeps its values
+    traffic_burst(110);
+    wait_cycles(rnd(200, 800));
+    fork
+      ring_reset(8);
+      begin
+        wait (ring_held);
+        @(negedge ring_clk);
+        ring_send_queue.push_back(ring_packet(CMD_READ, NODE_ID, REG_MAG0 + 1, 0));
+        ring_send_queue.push_back(ring_packet(CMD_WRITE, 8'h11, 3, 16'h5555));
+      end
+    join
+    wait_idle();
+    ring_idle();
+    check_ring_values();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(120 + s), 0, 0, 2, s, 2048, s, e_of(s, 2048), fit_zc(2048), 1, 0);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(110 + s));
+    for (int s = 0; s < 4; s++) read(key_of(120 + s));
+    wait_idle();
+    // software rewrites what it had changed; the first table write flushes the buffer
+    program_other_tables();
+    ring_write(REG_EXPONENT, 16'h001b);
+    ring_settle();
+
+    // both resets together at the minimum length, in mid-traffic
+    traffic_burst(130);
+    wait_cycles(rnd(200, 1500));
+    fork
+      both_reset(8);
+      begin
+        wait (core_held);
+        @(negedge core_clk);
+        first_cycle_access(140, 3);
+      end
+    join
+    wait_idle();
+    check_ring_values();
+
+    // a core reset released while the ring domain is still in reset waits for it
+    program_other_tables();
+    fork
+      begin
+        @(posedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        core_reset(8);
+        repeat (40) @(posedge core_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        wait (core_held);
+        @(negedge core_clk);
+        first_cycle_access(150, 2);
+      end
+    join
+    wait_idle();
+    check_ring_values();
+
+    // each reset alone at its minimum length with no traffic, then a longer one
+    core_reset(8);
+    first_cycle_access(160, 1);
+    wait_idle();
+    ring_reset(8);
+    ring_read(REG_IDENTITY, value);
+    if (value !== 16'h4853) fail("identity register after a ring reset");
+    core_reset(20);
+    first_cycle_access(170, 0);
+    wait_idle();
+  endtask
+
+  // a reset in each cycle of a ring-to-core transfer
+  task automatic run_reset_sweep();
+    int transfer_edges;
+    int value;
+    int base;
+
+    ring_write(REG_EXPONENT, 16'h0000);
+    ring_settle();
+    transfer_edges = int'(ring_xfer_edges);
+    $display("  a write transfer holds ring_in_ready low for %0d ring cycles", transfer_edges);
+    base = 1000;
+
+    // core reset: the core reloads the new value from the ring
+    for (int offset = 0; offset <= (transfer_edges + 2) * 6; offset++) begin
+      value = (offset % 2) ? 16'h00ff : 16'h0000;
+      ring_write(REG_EXPONENT, value, 0);
+      while (!ring_xfer_pending) @(negedge core_clk);
+      repeat (offset) @(negedge core_clk);
+      core_reset(8);
+      first_cycle_access(base, 3, 512);
+      wait_idle(8);
+      ring_idle();
+      base += 2;
+    end
+
+    // ring reset: the ring returns to reset values, the core may or may not have the write
+    for (int offset = 0; offset <= transfer_edges + 2; offset++) begin
+      ring_write(REG_EXPONENT, 16'h00ff, 0);
+      while (!ring_xfer_pending) @(negedge ring_clk);
+      repeat (offset) @(negedge ring_clk);
+      fork
+        ring_reset(8);
+        traffic_burst(base, 1024);
+      join
+      wait_idle(8);
+      ring_write(REG_EXPONENT, 16'h0050);
+      ring_settle();
+      first_cycle_access(base + 4, 3, 512);
+      wait_idle(8);
+      base += 6;
+    end
+
+    // both resets together
+    for (int offset = 0; offset <= transfer_edges + 2; offset++) begin
+      ring_write(REG_EXPONENT, 16'h00aa, 0);
+      while (!ring_xfer_pending) @(negedge ring_clk);
+      repeat (offset) @(negedge ring_clk);
+      both_reset(8);
+      first_cycle_access(base, 3, 512);
+      wait_idle(8);
+      base += 2;
+    end
+    check_ring_values();
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    model = new();
+    errors = 0;
+    cyc = 0;
+    rcyc = 0;
+    block_ids = 0;
+    request_ids = 0;
+    last_rsp_cycle = -10;
+    last_rsp_end = -1;
+    latency_worst = 0;
+    latency_count = 0;
+    check_latency = 0;
+    check_pipeline = 0;
+    core_low_edges = 0;
+    ring_low_edges = 0;
+    core_held = 0;
+    ring_held = 0;
+    core_reload_wait = 0;
+    core_reset_seen = 0;
+    ring_reset_seen = 0;
+    ring_busy = 0;
+    ring_xfer_pending = 0;
+    ring_xfer_done_cyc = -1000;
+    ring_prev_hold = 0;
+    ring_out_stall_pct = 0;
+    desc_stall_pct = 0;
+    req_stall_pct = 0;
+    log_beats = 0;
+    for (int s = 0; s < 4; s++) begin
+      stall_pct[s] = 0;
+      stream_block[s] = null;
+      recent_new_at[s] = -1000;
+      llr_valid[s] = 1'b0;
+      llr_first[s] = 1'b0;
+      llr_data[s] = '0;
+      llr_geom[s] = '0;
+    end
+    for (int r = 0; r < 4; r++) events_seen[r] = 0;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    rd_req_valid = 1'b0;
+    rd_req_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    // watchdog, about three times each test's length on the RTL
+    case (test_name)
+      "evict", "random", "reset_sweep": limit_cycles = 150000;
+      default: limit_cycles = 60000;
+    endcase
+    $display("hsb_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+
+    // both resets from power-up at the ring's minimum length
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    while (ring_held || ring_in_ready !== 1'b1) @(negedge ring_clk);
+
+    case (test_name)
+      "workload": begin
+        log_beats = 1;
+        run_workload();
+      end
+      "arith": run_arith();
+      "order": run_order();
+      "evict": run_evict();
+      "ring": run_ring();
+      "banks": run_banks();
+      "random": begin
+        run_random(60, 30, 16);
+        run_random(60, 40, 28);
+        run_random(40, 40, 24, 1);
+      end
+      "reset": run_reset();
+      "reset_sweep": run_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(100);
+    ring_idle();
+    $display("hsb_tb: %0d cycles, %0d readout beats, events %0d evicted %0d expired %0d flushed", cyc, rsp_beats,
+             events_seen[0], events_seen[1], events_seen[2]);
+    $display("FIGURE cycles %0d", cyc);
+    if (errors != 0) $display("BENCH FAIL: %0d errors", errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

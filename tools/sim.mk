@@ -1,0 +1,32 @@
+# The testbench in the simulator (Poppy, four-state) and in Verilator; make bench, make bench-verilator.
+
+SIM_TOOL = poppy
+SIM_BUILD = build/bench
+SIM_RTL = rtl/hsb_pkg.sv $(filter-out rtl/hsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS = tb/macros/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_L.v
+SIM_BENCH = model/hsb_ref_pkg.sv tb/hsb_tb.sv
+SIM_PERIOD = +period_ns=0.69
+SIM_RUNS = workload arith order evict ring banks random:2 random:3 random:5 reset reset_sweep reset:7
+
+.PHONY: bench bench-verilator
+bench:
+	mkdir -p $(SIM_BUILD)
+	for run in $(SIM_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	  $(SIM_TOOL) sim $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --top hsb_tb --seed $$seed \
+	    +test=$$test +seed=$$seed $(SIM_PERIOD) > $(SIM_BUILD)/$$test.$$seed.log 2>&1; \
+	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(SIM_BUILD)/$$test.$$seed.log | tail -1); \
+	  echo "$$test seed $$seed: $${last:-no verdict} (exit $$status)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+
+bench-verilator:
+	mkdir -p $(SIM_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -O3 -CFLAGS -O2 \
+	  --Mdir $(SIM_BUILD)/verilator $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --top-module hsb_tb -o sim > $(SIM_BUILD)/verilator.log 2>&1
+	for run in $(SIM_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	  $(SIM_BUILD)/verilator/sim +test=$$test +seed=$$seed $(SIM_PERIOD) > $(SIM_BUILD)/$$test.$$seed.verilator.log 2>&1; \
+	  last=$$(grep -E "BENCH (PASS|FAIL)" $(SIM_BUILD)/$$test.$$seed.verilator.log | tail -1); \
+	  echo "$$test seed $$seed: $${last:-no verdict}"; [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
