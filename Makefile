@@ -1,0 +1,66 @@
+# Umbrail-HSB: protocol models, testbench, both partitions, the top, hand-off views and sign-off
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+FLOW = $(MAKE) --no-print-directory -f tools/tools.mk
+SIGNOFF = signoff run
+SIGNOFF_JOBS ?= 4
+CI = build/ci
+
+include model/murphi/model.mk
+include tools/sim.mk
+include flow/umbrail_hsb/checks.mk
+
+.PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks signoff
+
+all: views
+
+# partitions through their abstracts, then the top
+bank:
+	$(FLOW) LEVEL=hsb_bank final abstract picture
+
+stream:
+	$(FLOW) LEVEL=hsb_stream final abstract picture
+
+top: bank stream
+	$(FLOW) LEVEL=umbrail_hsb place build/umbrail_hsb/place.png
+
+# every level through placement
+place:
+	$(FLOW) LEVEL=hsb_bank place
+	$(FLOW) LEVEL=hsb_stream place
+	$(FLOW) LEVEL=umbrail_hsb place
+
+# hand-off views: GDS, LEF, Liberty, netlists and constraints of each partition
+views: bank stream top
+	mkdir -p build/views
+	cp build/hsb_bank/hsb_bank.gds build/hsb_bank/hsb_bank.lef build/hsb_bank/hsb_bank_*.lib build/views/
+	cp build/hsb_stream/hsb_stream.gds build/hsb_stream/hsb_stream.lef build/hsb_stream/hsb_stream_*.lib build/views/
+	cp build/hsb_bank/synth.v build/views/hsb_bank.synth.v
+	cp build/hsb_stream/synth.v build/views/hsb_stream.synth.v
+	cp build/umbrail_hsb/synth.v build/views/umbrail_hsb.synth.v
+	cp constraints/*.sdc build/views/
+
+# continuous integration: functional checks, the flow at full size as far as it goes, early sign-off
+ci: ci-function ci-flow ci-early ci-checks
+
+ci-function:
+	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
+	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
+	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
+
+ci-flow: top
+
+ci-early: ci-flow
+	$(SIGNOFF) signoff/hsb_bank.toml --early build/hsb_bank/place.def -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.early
+	$(SIGNOFF) signoff/hsb_stream.toml --early build/hsb_stream/place.def -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.early
+	$(SIGNOFF) signoff/umbrail_hsb.toml --early build/umbrail_hsb/place.def -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.early
+
+ci-checks: ci-flow check-top-floorplan check-top-floorplan-case
+
+# the whole sign-off of every level, outside CI
+signoff: views
+	$(SIGNOFF) signoff/hsb_bank.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/hsb_stream.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/umbrail_hsb.toml -j $(SIGNOFF_JOBS)
