@@ -132,7 +132,11 @@ order.
 
 A bank accepts one request a cycle into an 8-entry queue and makes one SRAM access a cycle over its eight macros.
 Readout comes first, then a write-back that would otherwise overflow the write buffer, then combine reads, so the readout
-latency is fixed.
+latency is fixed. The write buffer holds four words. The head of the queue enters stage A only while the buffer has room
+for it and for every request already in R, C1 and C2, because nothing stalls after A. The bank pipeline model found
+that without this rule back-to-back readouts hold the port and the buffer overflows. A readout that samples its address
+at edge ``n`` sees every request that entered the write buffer at edge ``n + 1`` or earlier. A burst of readouts
+takes every port cycle, so writes wait until it ends.
 
 ========= ===========================================================================================
 Stage     Work
@@ -145,7 +149,9 @@ W         the write buffer drains to the macro when the port is free
 O         readout: expand, scale, saturate to 6 bits, zero empty lanes, output register
 ========= ===========================================================================================
 
-The macro's output holds for one cycle only, so nothing stalls after stage A. A request to a word that an older request
+The macro's output holds for one cycle only, so nothing stalls after stage A. The eight macros share one address,
+write-data and write-enable bus, each with its own chip enable, and one expander serves both C1 and O, since only one
+of them uses the captured word in a cycle. A request to a word that an older request
 still holds in R, C1 or C2 waits before A and then reads through the write buffer. Every stage has its own clock gate,
 enabled by its valid.
 
@@ -164,7 +170,9 @@ Edge         Place          Work
 6            east strip     gather register drives ``rd_rsp_*``
 ============ ============== =====================================================
 
-An earlier draft counted nine edges, with two output stages and a relay in the spine, over the limit of 8 (R3). The
+The first beat's 128-lane mask needs the coverage arithmetic of four intervals and a decode to 128 lanes after edge 1,
+which does not reach the far bank column by edge 2. The banks therefore read every lane, and the gather applies the
+masks, which travel beside the bank reads in a four-stage pipeline. An earlier draft counted nine edges, with two output stages and a relay in the spine, over the limit of 8 (R3). The
 record keeps the chain head, so the first beat's address is known at edge 1, the output is one stage, and there is no
 relay. Each bank's readout lands on the east-edge pins beside its row.
 
@@ -200,6 +208,12 @@ column's channels and readout from the west column crosses the east column's, so
 
 Utilization counts standard cells and taps over the core less macros and halos, at the start of placement: 62% in the
 bank and 60% in the top.
+
+The partitions came out at 167.9 x 60.3 um (bank) and 104.1 x 70.2 um (stream). Four streams with 8 um channels fix
+the core at about 313 um tall, and the top's own 93,000 cells need about 25,000 um2 of rows at 60%. The first placed
+top is therefore 483 x 317 um, 1.52:1, with strips of 24 um or less between the partitions. At 1.4:1 those strips would
+shrink to a few microns, so the outline is open until the top's units are pipelined and fenced (run record
+``004_top_placement``). The outline is fixed at RTL freeze.
 
 Port budgets
 ------------
