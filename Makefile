@@ -18,10 +18,10 @@ all: views
 
 # partitions through their abstracts, then the top
 bank:
-	$(FLOW) LEVEL=hsb_bank final abstract picture
+	$(FLOW) LEVEL=hsb_bank place final abstract picture
 
 stream:
-	$(FLOW) LEVEL=hsb_stream final abstract picture
+	$(FLOW) LEVEL=hsb_stream place final abstract picture
 
 top: bank stream
 	$(FLOW) LEVEL=umbrail_hsb place build/umbrail_hsb/place.png
@@ -47,8 +47,8 @@ ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
 	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
-	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
-	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
+	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
+	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
 
 ci-flow: top
 
