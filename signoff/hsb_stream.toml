@@ -20,3 +20,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# the bench runs the whole top around this partition, banks and their SRAMs included
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
