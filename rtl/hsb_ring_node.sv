@@ -184,11 +184,17 @@ module hsb_ring_node
       if (address == 8'h04) begin
         exp_table <= write_data[7:0];
       end
-      if (address[7:3] == 5'b00001) begin
-        magnitudes[address[2:0]*MAG_W +: MAG_W] <= write_data[MAG_W-1:0];
+      // The table writes decode each slot at a constant position. A variable offset here becomes a part-select
+      // with a negative base in the flattened netlist, and Verilator reads that select wrongly.
+      for (int i = 0; i < 8; i++) begin
+        if (address == 8'h08 + 8'(i)) begin
+          magnitudes[i*MAG_W +: MAG_W] <= write_data[MAG_W-1:0];
+        end
       end
-      if (address[7:3] == 5'b00010 && address[2:0] != 3'd0) begin
-        thresholds[(int'(address[2:0]) - 1)*MAG_W +: MAG_W] <= write_data[MAG_W-1:0];
+      for (int i = 0; i < 7; i++) begin
+        if (address == 8'h11 + 8'(i)) begin
+          thresholds[i*MAG_W +: MAG_W] <= write_data[MAG_W-1:0];
+        end
       end
     end
   end
