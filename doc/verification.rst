@@ -51,7 +51,9 @@ binding order                a block binds only to a queued descriptor of its st
                              being received, and a retransmission never while its context is being read
 events                       only for live contexts, bits 31 and 30 zero; no eviction of a context that a block or an
                              accepted request holds; an eviction only when records or pages run out, of an idle
-                             context with the largest priority field and, among equal fields, the oldest slot timer;
+                             context with the largest priority field and, among equal fields, the oldest slot timer,
+                             never of a context that a waiting new transmission clears in place, when it is the only
+                             one waiting;
                              expiry only with both timer registers set and not before ``expire_slots - 1`` slots;
                              flushes only while a table update is pending
 ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
@@ -210,9 +212,19 @@ What is not covered
 - The specification gives no bound on the time from a block's last beat to the recording of its coverage. For the
   eviction order, a context therefore counts as idle only once a readout has started after its last block or 2,000
   cycles have passed, and only 12 cycles after its last readout ended.
+- The specification gives no time for the pages of a freed context to return. The bench counts them as held for 300
+  cycles after the event, after a new transmission cleared their context in place, or after the end of a readout that
+  kept an old context.
 - An eviction counts as needed when the live records and pages, plus those that a readout may still hold, those freed
-  in the last 64 cycles and the needs of every new transmission waiting to bind, exceed the 32 records or 128 pages.
-  A design that evicts early within these allowances is not caught.
+  in the last 300 cycles and the needs of every new transmission waiting to bind, exceed the 32 records or 128 pages.
+  A new transmission to a live context that has no readout outstanding and none in the last 300 cycles clears it in
+  place, so it needs no record and only the pages beyond those of its context. Otherwise the bench counts it as
+  needing a fresh context. A design that evicts early within these allowances is not caught.
+- The bench cannot tell which waiting new transmission an eviction serves. The context of every waiting new
+  transmission is therefore left out of the priority and timer order, and a context cleared in place is checked
+  never to be the victim only when its new transmission is the only one waiting and was presented at least 12 cycles
+  before the event. This last check has not yet been seen to fail. With the lock of the reused record removed from the
+  RTL, random seed 2 failed on readout data instead, and the stand-in of the other checks does not model it.
 - Scan is not exercised: ``scan_en`` and ``scan_in`` are held at 0.
 - The bank of each page is not visible at the ports, so the latency over "every bank" rests on 32 contexts whose first
   pages differ, not on a known bank map.

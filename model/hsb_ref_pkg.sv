@@ -31,6 +31,9 @@ package hsb_ref_pkg;
   // slack for races that the specification leaves to either order
   localparam int RACE = 6;
 
+  // the specification gives no time for freed pages to return, so they count as held this long
+  localparam int PAGE_RETURN = 300;
+
   // basic arithmetic
   function automatic int qm_of(int code);
     return 2 * (code + 1);
@@ -343,13 +346,9 @@ package hsb_ref_pkg;
     bit pruned;
     bit coverage_seen;
     longint last_read_end;
-    longint last_free;
-    int last_free_pages;
 
     function new();
       last_read_end = -1000;
-      last_free = -1000;
-      last_free_pages = 0;
       pruned = 0;
       coverage_seen = 0;
       last_block_first = -1;
@@ -422,6 +421,16 @@ package hsb_ref_pkg;
     longint desc_serial;
     longint now_cycle;
     string message;
+
+    // pages freed recently, which may not be back in the allocator yet
+    longint freed_at[$];
+    int freed_pages[$];
+
+    // new transmissions presented and waiting to bind, as the bench sees them at an event
+    logic [27:0] waiting_keys[$];
+    bit waiting_in_place[$];
+    longint waiting_since[$];
+    bit waiting_fresh;
 
     function new();
       core_tables = new();
@@ -566,6 +575,12 @@ package hsb_ref_pkg;
       return n;
     endfunction
 
+    function bit waits_for(logic [27:0] key);
+      foreach (waiting_keys[i])
+        if (waiting_keys[i] == key) return 1;
+      return 0;
+    endfunction
+
     function hsb_context live_context(logic [27:0] key);
       if (!history.exists(key)) return null;
       if (history[key].current() == null) return null;
@@ -607,6 +622,34 @@ package hsb_ref_pkg;
       return 0;
     endfunction
 
+    // a new transmission to this key would surely clear it in place: live, and no readout near it
+    function bit clears_in_place(logic [27:0] key, longint now);
+      if (live_context(key) == null) return 0;
+      if (now - history[key].last_read_end < PAGE_RETURN) return 0;
+      foreach (requests[i])
+        if (requests[i].key == key) return 0;
+      return 1;
+    endfunction
+
+    function void note_free(int pages, longint now);
+      freed_at.push_back(now);
+      freed_pages.push_back(pages);
+    endfunction
+
+    function void clear_waiting();
+      waiting_keys.delete();
+      waiting_in_place.delete();
+      waiting_since.delete();
+      waiting_fresh = 0;
+    endfunction
+
+    function void note_waiting(logic [27:0] key, bit in_place, longint since);
+      waiting_keys.push_back(key);
+      waiting_in_place.push_back(in_place);
+      waiting_since.push_back(since);
+      if (!in_place) waiting_fresh = 1;
+    endfunction
+
     // binding at the first beat's acceptance; returns an empty string when legal
     function string bind_block(int stream, hsb_block blk, longint now);
       hsb_desc d;
@@ -636,6 +679,7 @@ package hsb_ref_pkg;
       prev = live_context(d.key);
       fresh = 1;
       if (prev != null) fresh = prev.ndi != d.ndi;
+      if (prev != null && fresh) note_free(pages_of(prev.ncb), now);
       if (fresh) begin
         next = new();
         next.key = d.key;
@@ -686,7 +730,18 @@ package hsb_ref_pkg;
 
     // a readout that starts after a block's last beat proves that the block's coverage is recorded
     function void readout_finished(hsb_request r, longint now);
-      if (history.exists(r.key)) history[r.key].last_read_end = now;
+      hsb_history h;
+      if (!history.exists(r.key)) return;
+      h = history[r.key];
+      h.last_read_end = now;
+      // a new transmission during the readout took a fresh context, and the old one goes now
+      for (int k = h.states.size() - 1; k > 0; k--) begin
+        if (h.states[k].t_hi < r.t_accept - RACE) break;
+        if (h.states[k].blocks == 1 && h.states[k - 1].live) begin
+          note_free(pages_of(h.states[k - 1].ncb), now);
+          break;
+        end
+      end
     endfunction
 
     function void readout_started(hsb_request r);
@@ -715,8 +770,7 @@ package hsb_ref_pkg;
       if (c == null) return $sformatf("event reason %0d for key %07h, which holds no live context", reason, key);
       now_cycle = now;
       message = check_event(c, key, reason, now, need_pages, new_waiting);
-      history[key].last_free = now;
-      history[key].last_free_pages = pages_of(c.ncb);
+      note_free(pages_of(c.ncb), now);
 
       // follow the design after a reported fault, so that later checks stay meaningful
       dead = new();
@@ -731,9 +785,13 @@ package hsb_ref_pkg;
     // a new transmission to a key with a readout outstanding may leave the old record in place until it ends
     function void held_by_readouts(inout int records, inout int pages);
       hsb_history h;
-      // pages of a context freed in the last 64 cycles, or held by a readout that just ended, may not be back yet
+      // pages of a context freed recently, or held by a readout that just ended, may not be back yet
+      while (freed_at.size() > 0 && now_cycle - freed_at[0] >= PAGE_RETURN) begin
+        void'(freed_at.pop_front());
+        void'(freed_pages.pop_front());
+      end
+      foreach (freed_pages[i]) pages += freed_pages[i];
       foreach (history[key]) begin
-        if (now_cycle - history[key].last_free < 64) pages += history[key].last_free_pages;
         if (now_cycle - history[key].last_read_end < 64 && history[key].states.size() > 1) begin
           records++;
           pages += PAGES;
@@ -776,13 +834,19 @@ package hsb_ref_pkg;
           held_records = 0;
           held_pages = 0;
           held_by_readouts(held_records, held_pages);
-          if (live_count() + held_records < RECORDS && pages_used() + held_pages + need_pages <= PAGES)
+          // a new transmission that clears its context in place needs no record, and its own pages count as free
+          if (waiting_keys.size() == 1 && waiting_in_place[0] && waiting_keys[0] == key && waiting_since[0] <= now - 2 * RACE)
+            return $sformatf("evicted key %07h, which the new transmission waiting since cycle %0d clears in place", key,
+                             waiting_since[0]);
+          if (live_count() + held_records + int'(waiting_fresh) <= RECORDS && pages_used() + held_pages + need_pages <= PAGES)
             return $sformatf("eviction of key %07h while records (%0d live, %0d held by readouts) and pages (%0d used, %0d held, %0d needed) were free",
                              key, live_count(), held_records, pages_used(), held_pages, need_pages);
           foreach (history[other_key]) begin
             other = live_context(other_key);
             if (other == null) continue;
             if (other_key == key || !surely_idle(other_key, now)) continue;
+            // the context that a waiting new transmission will reuse is not a candidate for that binding
+            if (waits_for(other_key)) continue;
             if (other.prio > c.prio)
               return $sformatf("evicted key %07h (priority %0d) while idle key %07h has priority %0d", key, c.prio, other_key,
                                other.prio);

@@ -112,6 +112,7 @@ module hsb_tb;
   int stall_pct [4];
   longint recent_new_at [4];
   int recent_new_pages [4];
+  logic [27:0] recent_new_key [4];
   longint beat_log[$];
   bit log_beats;
 
@@ -295,6 +296,8 @@ module hsb_tb;
     int reason;
     int need;
     bit waiting;
+    logic [27:0] waiting_key;
+    bit in_place;
     string text;
     if (mac_evt_valid !== 1'b1) return;
     key = mac_evt_data[27:0];
@@ -302,15 +305,24 @@ module hsb_tb;
     if (mac_evt_data[31:30] != 2'b00) fail($sformatf("event word %08h has bits 31:30 set", mac_evt_data));
     need = 0;
     waiting = 0;
+    model.clear_waiting();
     for (int s = 0; s < 4; s++) begin
       if (stream_block[s] != null && stream_beat[s] == 0)
         if (stream_block[s].t_present >= 0 && model.head_is_new(s)) begin
           waiting = 1;
-          need += pages_of(model.queue[s][0].ncb);
+          waiting_key = model.queue[s][0].key;
+          in_place = model.clears_in_place(waiting_key, cyc);
+          model.note_waiting(waiting_key, in_place, stream_block[s].t_present);
+          if (!in_place) begin
+            need += pages_of(model.queue[s][0].ncb);
+          end else if (pages_of(model.queue[s][0].ncb) > pages_of(model.live_context(waiting_key).ncb)) begin
+            need += pages_of(model.queue[s][0].ncb) - pages_of(model.live_context(waiting_key).ncb);
+          end
         end
       if (recent_new_at[s] >= cyc - 2 * RACE) begin
         waiting = 1;
         need += recent_new_pages[s];
+        model.note_waiting(recent_new_key[s], 0, recent_new_at[s]);
       end
     end
     if (trace) $display("TRACE %0d event key %07h reason %0d", cyc, key, reason);
@@ -435,6 +447,7 @@ module hsb_tb;
               if (model.live_context(blk.desc.key).blocks == 1) begin
                 recent_new_at[s] = cyc;
                 recent_new_pages[s] = pages_of(model.live_context(blk.desc.key).ncb);
+                recent_new_key[s] = blk.desc.key;
               end
             end
           end
