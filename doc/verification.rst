@@ -228,3 +228,17 @@ What is not covered
 - Scan is not exercised: ``scan_en`` and ``scan_in`` are held at 0.
 - The bank of each page is not visible at the ports, so the latency over "every bank" rests on 32 contexts whose first
   pages differ, not on a known bank map.
+
+Known faults
+------------
+
+Forty seeds of ``+test=random`` were run outside the run list. Two faults of the RTL showed.
+
+- A retransmission's binding left its context locked against eviction until the next binding began, so seed 32
+  evicted a context of priority 6 while one of priority 7 was idle. The lock is now released when the binding is
+  acknowledged, and seed 32 passes.
+- Seeds 9, 15 and 38 still fail. Each evicts a context while the specification's count leaves enough pages and records
+  free, by one to three pages (seed 15 at cycle 35,916: 117 pages used, 11 needed, 26 live records). In seed 15 the new
+  transmission clears a context of two pages in place and needs 13, which suggests that the context table asks for all
+  13 pages before it counts the context's own two as free. The cause is not yet found. The seeds are not in the run
+  list, because the run list holds twelve runs at most.

@@ -458,6 +458,7 @@ module hsb_ctx_table
           end
         end
         B_ACK: begin
+          b_lock <= 1'b0;
           b_turn <= b_stream + 2'd1;
           b_state <= B_IDLE;
         end
