@@ -78,3 +78,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 
      - crossbar 31,192 cells (estimate)
      - not committed
+   * - ``006_top_pipelined``
+     - umbrail_hsb
+     - placement
+     - -451.7
+     - -2,761
+     - +5.6
+     - not run
+     - not run
+     - 92,391 synthesized cells, 483 x 317 um
+     - 6d00cca
