@@ -16,13 +16,13 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "hsb_bank"
 lef = "build/hsb_bank/hsb_bank.lef"
 gds = "build/hsb_bank/hsb_bank.gds"
-lib = { slow = "build/hsb_bank/hsb_bank_slow.lib", typical = "build/hsb_bank/hsb_bank_typical.lib", fast = "build/hsb_bank/hsb_bank_fast.lib" }
+lib = { slow = "build/hsb_bank/hsb_bank_slow.lib", typical = "build/hsb_bank/hsb_bank_typ.lib", fast = "build/hsb_bank/hsb_bank_fast.lib" }
 
 [[macro]]
 name = "hsb_stream"
 lef = "build/hsb_stream/hsb_stream.lef"
 gds = "build/hsb_stream/hsb_stream.gds"
-lib = { slow = "build/hsb_stream/hsb_stream_slow.lib", typical = "build/hsb_stream/hsb_stream_typical.lib", fast = "build/hsb_stream/hsb_stream_fast.lib" }
+lib = { slow = "build/hsb_stream/hsb_stream_slow.lib", typical = "build/hsb_stream/hsb_stream_typ.lib", fast = "build/hsb_stream/hsb_stream_fast.lib" }
 
 [[mode]]
 name = "func"
