@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 
+FLOW_HOME ?= /opt/orfs/flow
 FLOW = $(MAKE) --no-print-directory -f tools/tools.mk
 SIGNOFF = signoff run
 SIGNOFF_JOBS ?= 4
@@ -18,13 +19,13 @@ all: views
 
 # partitions through their abstracts, then the top
 bank:
-	$(FLOW) LEVEL=hsb_bank place final abstract picture
+	$(FLOW) LEVEL=hsb_bank floorplan place final abstract picture
 
 stream:
-	$(FLOW) LEVEL=hsb_stream place final abstract picture
+	$(FLOW) LEVEL=hsb_stream floorplan place final abstract picture
 
 top: bank stream
-	$(FLOW) LEVEL=umbrail_hsb place build/umbrail_hsb/place.png
+	$(FLOW) LEVEL=umbrail_hsb floorplan place build/umbrail_hsb/place.png
 
 # every level through placement
 place:
@@ -57,7 +58,19 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/hsb_stream.toml --early build/hsb_stream/place.def -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.early
 	$(SIGNOFF) signoff/umbrail_hsb.toml --early build/umbrail_hsb/place.def -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.early
 
-ci-checks: ci-flow check-top-floorplan check-top-floorplan-case
+ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans
+
+# the partitions held to their floorplan and scan targets, at the start of placement and once placed
+CELL_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+PARTITION_CHECK = python3 flow/check_floorplan.py
+.PHONY: check-partition-floorplans
+check-partition-floorplans:
+	$(PARTITION_CHECK) --level bank --config flow/hsb_bank/config.mk --stage start --def build/hsb_bank/floorplan.def \
+	  $(CELL_LEFS) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+	$(PARTITION_CHECK) --level bank --config flow/hsb_bank/config.mk --stage placed --stitched --def build/hsb_bank/place.def \
+	  $(CELL_LEFS) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+	$(PARTITION_CHECK) --level stream --config flow/hsb_stream/config.mk --stage start --def build/hsb_stream/floorplan.def $(CELL_LEFS)
+	$(PARTITION_CHECK) --level stream --config flow/hsb_stream/config.mk --stage placed --stitched --def build/hsb_stream/place.def $(CELL_LEFS)
 
 # the whole sign-off of every level, outside CI
 signoff: views

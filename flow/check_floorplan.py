@@ -25,6 +25,23 @@ TARGETS = {
             ("scan_*", "south"),
         ],
     },
+    "stream": {
+        "utilization": 0.62,
+        "max_layer": "M6",
+        "macros": {},
+        "chains": 1,
+        "max_channel_um": None,
+        "sides": [
+            ("llr_*", "west"),
+            ("bind_*", "east"),
+            ("done_*", "east"),
+            ("req_*", "east"),
+            ("clk", "north"),
+            ("rst_n", "north"),
+            ("core_run", "north"),
+            ("scan_*", "north"),
+        ],
+    },
     "bank": {
         "utilization": 0.62,
         "max_layer": "M6",

@@ -26,10 +26,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Floorplan: no macros. The die is 70.2 um tall, so that four copies with 8 um channels stack in
 # about 305 um of the top's west strip, and as wide as 62% utilization of the rows needs: the
-# synthesized 3,820 um2 of cells are 4,299 um2 with the scan flops and taps, and 252 rows of
-# 101.90 um hold 6,934 um2.
-export DIE_AREA = 0 0 104.06 70.2
-export CORE_AREA = 1.08 1.08 102.98 69.12
+# 28,539 synthesized cells take 4,590 um2 with the scan flops and taps, and 252 rows of 108.81 um
+# hold 7,403 um2.
+export DIE_AREA = 0 0 110.97 70.2
+export CORE_AREA = 1.08 1.08 109.89 69.12
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # power grid
