@@ -47,7 +47,7 @@ views: bank stream top
 ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
-	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
+	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
 	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
 	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
 
