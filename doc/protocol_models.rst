@@ -176,3 +176,12 @@ Copies with a bug put in on purpose, kept out of the repository, show that each 
 forwarding from the write buffer removed, ``make model`` on the copy stops with "readout differs from the requests
 issued before it" after 7,978 states and exits non-zero. Without the combine's wait before A, and with forwarding
 from the oldest buffer entry instead of the newest, the bank model fails its stored-value invariant.
+
+Where the RTL goes beyond the message model
+-------------------------------------------
+
+The model starts a readout in the same step as its match, so a retired record is always under readout there and its
+last beat frees it. In the RTL a matched request can wait in the readout controller's pending slot, and a request
+accepted before a new transmission of its key can match the fresh record on its second lookup, so the retired record
+is never read. The RTL therefore frees a retiring record as soon as no readout holds it. The model does not cover the
+pending slot, and that race was found by the testbench's random runs instead.

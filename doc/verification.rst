@@ -237,11 +237,15 @@ Forty seeds of ``+test=random`` were run outside the run list. Two faults of the
 - A retransmission's binding left its context locked against eviction until the next binding began, so seed 32
   evicted a context of priority 6 while one of priority 7 was idle. The lock is now released when the binding is
   acknowledged, and seed 32 passes.
-- Seeds 9, 15 and 38 still fail. Each evicts a context while the specification's count leaves enough pages and records
-  free, by one to three pages (seed 15 at cycle 35,916: 117 pages used, 11 needed, 26 live records). In seed 15 the new
-  transmission clears a context of two pages in place and needs 13, which suggests that the context table asks for all
-  13 pages before it counts the context's own two as free. The cause is not yet found. The seeds are not in the run
-  list, because the run list holds twelve runs at most.
+- Seeds 9, 15 and 38 evicted contexts while the specification's count left enough pages and records free, by one to
+  three pages. A record that a new transmission retired, because a readout request for its key was waiting, was freed
+  only after a readout of that same record ended. The waiting request looked its key up again before it started,
+  found the fresh record instead, and the old record and its pages stayed retiring until a flush. A retiring record is
+  now freed as soon as no readout holds it, and all forty seeds pass.
+- Open: a readout request accepted before a new transmission of its key binds can return the new block's data once
+  that block's coverage is recorded, where the specification says that the readout goes on with the old data. The
+  bench accepts either state of the key that was live between acceptance and the first beat, so it does not catch
+  this. Seed 15 shows it at cycle 9,267.
 
 Surviving mutants
 -----------------

@@ -263,6 +263,9 @@ def check_macros(report, design, masters, target, settings):
         return
 
     # keep-outs: no standard cell inside a macro's halo
+    if not target["macros"] and not macros:
+        report.check("halo", True, "the level holds no macros, so it has no keep-outs")
+        return
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "nan"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "nan"))
     if halo_x != halo_x or halo_y != halo_y:

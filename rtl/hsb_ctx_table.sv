@@ -3,7 +3,7 @@
 // One binding engine serves the streams in turn. It matches the oldest ordered descriptor of a stream against the
 // records, then either binds a retransmission or claims a record for a new transmission, evicting idle contexts
 // until a record and pages are free, and gives the stream its page chain. Records are freed through one arbiter,
-// one a cycle, for retiring records after their readout, the flush, eviction and expiry; each freeing except a
+// one a cycle, for retiring records once no readout holds them, the flush, eviction and expiry; each freeing except a
 // retiring record's gives one MAC event two cycles later. The readout lookup is a separate 32-way match answered
 // from registers in the next cycle.
 module hsb_ctx_table
@@ -777,8 +777,9 @@ module hsb_ctx_table
 
   // freeing arbiter: retiring, flush, engine, expiry
 
-  logic              active_was;
-  logic [CTX_W-1:0]  active_was_ctx;
+  logic [CONTEXTS-1:0] retire_ready;
+  logic              retire_was;
+  logic [CTX_W-1:0]  retire_was_ctx;
   logic              retire_req;
 
   logic              fr_valid;
@@ -792,9 +793,33 @@ module hsb_ctx_table
   logic [CTX_W-1:0]  evq_ctx;
   logic [1:0]        evq_reason;
 
-  assign retire_req = active_was & retiring[active_was_ctx]
-                    & ~(rd_active_valid & (rd_active_ctx == active_was_ctx))
-                    & ~(rd_pending_valid & (rd_pending_ctx == active_was_ctx));
+  // A retiring record goes once no readout can start on it or is reading it. The request that kept it from
+  // being cleared in place may still be queued, and its next lookup finds the fresh record instead, so the end of
+  // a readout of the old record is not a safe trigger. The registered answer covers a lookup that is just starting.
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      retire_ready[i] = retiring[i]
+                      & ~(rd_active_valid & (rd_active_ctx == CTX_W'(i)))
+                      & ~(rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
+                      & ~(rd_hit & (rd_ctx == CTX_W'(i)));
+    end
+  end
+
+  // lowest ready record, one cycle old and checked again
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_was <= 1'b0;
+    end else begin
+      retire_was <= |retire_ready;
+    end
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
+      if (retire_ready[i]) begin
+        retire_was_ctx <= CTX_W'(i);
+      end
+    end
+  end
+
+  assign retire_req = retire_was & retire_ready[retire_was_ctx];
 
   always_comb begin
     fr_valid = 1'b1;
@@ -806,7 +831,7 @@ module hsb_ctx_table
     engine_grant = 1'b0;
     exp_grant = 1'b0;
     if (retire_req) begin
-      fr_ctx = active_was_ctx;
+      fr_ctx = retire_was_ctx;
       fr_event = 1'b0;
     end else if (flush_req) begin
       fr_ctx = f_ptr;
@@ -833,12 +858,10 @@ module hsb_ctx_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_was <= 1'b0;
       fq_valid <= 1'b0;
       evq_valid <= 1'b0;
       mac_evt_valid <= 1'b0;
     end else begin
-      active_was <= rd_active_valid;
       fq_valid <= fr_valid;
       evq_valid <= fr_valid & fr_event;
       mac_evt_valid <= evq_valid;
@@ -846,7 +869,6 @@ module hsb_ctx_table
   end
 
   always_ff @(posedge clk) begin
-    active_was_ctx <= rd_active_ctx;
     fq_ctx <= fr_ctx;
     fq_count <= fr_count;
     evq_ctx <= fr_ctx;
