@@ -19,67 +19,67 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - serious
      - The kit's SRAM models OR each write into the array and start as X, so 0100 over 0011 reads 0111 and every combine fails in simulation.
      - The project's own macro models replace the word on a write; sign-off names them as the macro model.
-     - directed case ``r1_overwrite``
+     - run ``arith`` (codes 1111 then 0000); the bank's own models
    * - R2
      - serious
      - A block that wraps the buffer (BG2, Zc 28, F 64, Ncb 1,400, QPSK, E 7,200): row 1 starts in its second pass, and row 0 later blind-writes the same words in its first pass.
      - The old-valid mask is earlier coverage or what rows of this block have already issued; a word is written without reading only when neither covers any lane.
-     - directed case ``r2_wrap`` (both cases)
+     - run ``arith`` (wrapping blocks, both cases)
    * - R3
      - serious
      - Counted from the plan's own registers the readout took 9 edges, over the limit of 8, and a relay on one column only would mix beats.
      - The record keeps the chain head, one output stage and no relay: 6 edges.
-     - ``FIGURE readout_latency_cycles``; lanes 0 and 127 of the first beat
+     - run ``workload``: ``FIGURE readout_latency_cycles`` is 6, and lanes 0 and 127 of every first beat are checked
    * - R4
      - serious
      - A request for an evicted context found no match and the decoder waited forever; eviction and a match in one cycle walked reallocated pages.
      - ``rd_rsp_miss`` on one beat with ``last``; a context matching an accepted request is not idle.
-     - directed cases ``r4_evicted``, ``r4_same_cycle``
+     - run ``evict`` (request after eviction; eviction and request at offsets -10 to +6 cycles); run ``arith`` (missing context)
    * - R5
      - serious
      - A core reset alone left the core's table copies at reset values, and a ring reset lost packets for later nodes.
      - The core reloads its copies from the ring domain before any ready rises; the ring links have a ready, low during ring reset.
-     - the reset runs
+     - runs ``reset``, ``reset_sweep`` and ``reset`` from a random start state
    * - R6
      - serious
      - Two streams writing RV 0 and RV 2 of one context dropped or doubled LLRs; a new transmission during readout mixed two transport blocks.
      - One writer per context; a new transmission to a context being read takes a fresh record.
-     - directed cases ``r6_two_streams``, ``r6_new_during_read``
+     - run ``order`` (two streams one context; new transmission while being read)
    * - R7
      - serious
      - A readout accepted one cycle after the last beat read stale words still queued in a bank.
      - Outstanding words are counted per context; the coverage is recorded when they reach the write buffers, and the readout waits for it.
-     - directed case ``r7_late_words``
+     - run ``order`` (request one cycle after the last beat, four streams loaded); the bank pipeline model
    * - R8
      - serious
      - Qm 8, E 8,192: every row of a stream started on one bank, giving 8 to 16 LLRs per cycle.
      - The bank index XORs a hash of the group and page.
-     - the workload; case ``r8_in_step``
+     - runs ``workload`` and ``banks`` (row phases with four streams in step)
    * - R9
      - serious
      - A bank of 160 x 58 um left no room for its scan flops and logic at 62%.
      - Bank and die are sized from a flop count at scan-flop size.
-     - first synthesis and placement, measured utilization
+     - bank placement: 61.5% at the start of placement (run record 001)
    * - R10
      - serious
      - The context table spread over thin strips put 700 um of wire into the match cycle.
      - The context table and allocator form one block in the spine at the die centre.
-     - placed timing of the match cycle
+     - placed timing: still failing, the readout key compare is the worst path (run record 006)
    * - R11
      - serious
      - 1.6 W/mm2 with bumps 50 um apart gave 2.7% drop, over the top's share.
      - 0.5% in the bank and 2.5% in the top, bumps on a 35 um pitch per rail.
-     - sign-off ``ir`` at both levels
+     - not yet run at either level; the bank's own analysis reads 1.03% (run record 001)
    * - R12
      - serious
      - RV 2 with filler could not form its lane mask from the key alone.
      - The record holds a coverage interval for each RV and the filler bounds.
-     - directed case ``r12_rv2_filler``
+     - run ``arith`` (BG1 Zc 384 F 96: RV 0, 2, 3 lane by lane)
    * - R13
      - serious
      - At 8 lanes the map wrapped page 15 onto page 0.
      - The map, the page count and the beat width follow ``LANES``.
-     - synthesis of the 8-lane build if chosen
+     - not run: the design uses 16 lanes
    * - R14
      - medium
      - The key had gained a code-block index that the requirements do not give.
@@ -89,34 +89,34 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - medium
      - Neighbours clocked at another arrival than our port registers would shift every budget unseen.
      - The integration notes publish our port registers' mean arrival, to which neighbours balance.
-     - flat timing report of port-register latency
+     - not yet run: the top has no clock tree
    * - S1
      - serious
      - A readout during a half-received block returned empty lanes as valid data.
      - A readout waits from binding until the block's coverage is recorded; a retransmission waits for a readout in progress.
-     - directed case ``s1_incomplete_block``
+     - run ``order`` (readout during a gap of a block); the message model
    * - S2
      - serious
      - Neighbours balanced to 640 ps against port registers at 450 ps would lose 190 ps of setup and break output hold.
      - Open: the arrival and the budgets are taken up with the clock tree.
-     - flat timing (not yet run)
+     - not yet run: the top has no clock tree
    * - S3
      - serious
      - A retransmission queued on stream 0 bound after a newer transmission on stream 1 and replaced it.
      - A descriptor waits while an earlier one with the same key is queued or being written.
-     - directed case ``s3_order``; message model
+     - run ``order`` (acceptance order); the message model
    * - S4
      - serious
      - "Lowest priority" read as the smallest field value evicts the most urgent context.
      - The victim is the largest field value (7 is least urgent), then the oldest slot timer.
-     - directed case ``s4_priority``
+     - run ``evict`` (priority 0 against 7)
    * - S5
      - serious
      - A ring reset or a table write changed the meaning of stored codes.
      - A ring reset leaves the core's copies; a table write applies after a flush of every context.
-     - directed case ``s5_table_flush``; reset runs
+     - run ``ring`` (table update and flush); runs ``reset`` and ``reset_sweep``
    * - A1
      - serious
      - The first synthesis gave the top 203,000 cells of its own, 107,000 of them in the four stream units, where the sign-off command runs about 105,000 at one level on this machine. Lowering ``LANES`` would not help, because a stream unit's width follows the 16-LLR demapper beat.
      - The stream unit becomes a hardened partition, ``hsb_stream``, placed four times in the west strip, with the same 60% partition budget as the bank.
-     - synthesis of the top with both partitions as abstracts
+     - top synthesis: 92,391 cells of its own (run record 006)

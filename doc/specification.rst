@@ -58,7 +58,7 @@ and everything behind it is reset synchronously, because no ASAP7 scan flop has 
 therefore acts on the third rising edge after the pin falls, and we ask for 8 cycles of low time, which covers the
 synchronizer, one more register stage toward each bank and the handshake. A core reset alone loses every context, so
 the tables and registers are reloaded from the ring side before any ready rises. A ring reset alone leaves the core's
-copies alone, because the stored codes must always be expanded with the table that compressed them (review case 5).
+copies alone, because the stored codes must always be expanded with the table that compressed them (review finding S5).
 
 Function and pipeline
 ---------------------
@@ -111,12 +111,12 @@ positions). A new transmission only clears the intervals, so freed pages never n
 interval, in the filler region or past ``Ncb`` is empty to the combine and the readout path.
 
 One block writes a context at a time. A descriptor waits while an earlier descriptor with the same key is queued on
-another stream or being written (review case 3), and a readout waits from the binding of a block until its coverage is
-recorded (case 1). The crossbar counts each context's words from issue until they enter a bank's write buffer, and the
+another stream or being written (review finding S3), and a readout waits from the binding of a block until its coverage is
+recorded (S1). The crossbar counts each context's words from issue until they enter a bank's write buffer, and the
 coverage is recorded only when that count is zero, so a readout can never overtake a word still in a bank queue (R7).
 A new transmission to a context that is being read takes a fresh record and pages (R6). When a record or pages run out,
 the victim is the idle context with the largest priority field, which in SCI is the least urgent, then the oldest slot
-timer (case 4). A context matching an accepted readout request is not idle (R4).
+timer (S4). A context matching an accepted readout request is not idle (R4).
 
 The key is (source ID, destination ID, HARQ process), as the requirements give it, and a context holds exactly one
 circular buffer. A transport block of several code blocks therefore needs a key per code block, which the MAC provides

@@ -73,9 +73,9 @@ error.
 Test plan
 ---------
 
-========================= ====================================================================== ============ ==========
+========================= ====================================================================== ============ ============
 Case                      What it checks                                                         Run          Covers
-========================= ====================================================================== ============ ==========
+========================= ====================================================================== ============ ============
 combine throughput        four streams of new transmissions with no partial words (E 24,576,     workload     R8
                           Ncb 24,576, k0 0, F 0, Qm 2 to 8), ``combine_llrs_per_cycle`` over
                           the window where every stream is inside a block, data of all
@@ -97,7 +97,7 @@ every Qm and RV           the specification's example geometry and a BG1 geometr
                           each Qm with RV 0 to 3, E above and below L
 missing context           a request for a key with no context, on an idle block                  arith,       R4
                                                                                                  workload
-readout during a block    a readout requested during a 60-cycle gap of a new transmission, and    order        issue 1
+readout during a block    a readout requested during a 60-cycle gap of a new transmission, and    order        S1     
                           of a retransmission, starts after the block's last beat and returns
                           the whole block
 request after last beat   under load on four streams, each request one cycle after its block's  order        R7
@@ -108,10 +108,10 @@ new transmission while    a new transmission presented at beat 50 of a readout g
 being read                context and the readout returns the old data
 retransmission while      a retransmission presented during a readout binds after the readout    order
 being read
-acceptance order          a retransmission queued behind a long block on stream 0 and a new      order        issue 3
+acceptance order          a retransmission queued behind a long block on stream 0 and a new      order        S3     
                           transmission of the same key on idle stream 1 bind in acceptance
                           order
-priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new             evict        issue 4
+priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new             evict        S4     
                           transmission evicts the one at 7
 request after eviction    the evicted key misses                                                 evict        R4
 pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the     evict
@@ -127,9 +127,9 @@ expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 afte
 register ring             reset values and masks of all addresses 0 to 31, read-only registers,  ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
-exponent during traffic   an exponent write during retransmissions: the open contexts keep       ring         issue 2
+exponent during traffic   an exponent write during retransmissions: the open contexts keep       ring         S2     
                           their exponent, the next new transmissions use the new one
-table write               a magnitude write while a block is bound: status pending, descriptor   ring         issue 5
+table write               a magnitude write while a block is bound: status pending, descriptor   ring         S5     
                           and request readys low, the block finishes, nine flushes with reason
                           2, the waiting block binds afterwards with the new table, the waiting
                           readout misses
@@ -145,8 +145,8 @@ core reset alone          three times in mid-traffic at 8 cycles, with programme
                           exponents; a new transmission and readouts wait at the ports in the
                           first cycle after it; nothing survives and the reloaded registers are
                           used
-ring reset alone          in mid-traffic at 8 ring cycles with packets waiting at ``ring_in``;   reset        R5,
-                          the registers read their reset values and the core keeps its tables               issue 5
+ring reset alone          in mid-traffic at 8 ring cycles with packets waiting at ``ring_in``;   reset        R5, S5
+                          the registers read their reset values and the core keeps its tables
                           and exponents
 both resets together      fall and rise together at the ring's minimum in mid-traffic            reset
 core waits for the ring   a core reset released while the ring domain is in reset; no core       reset
@@ -158,27 +158,27 @@ reset during a transfer   a core reset at every core cycle of a register write's
                           core then uses the new value), a ring reset at every ring cycle of it
                           under traffic (the registers return to reset, the core keeps one of
                           the two values), and both resets together at every ring cycle
-========================= ====================================================================== ============ ==========
+========================= ====================================================================== ============ ============
 
 Runs
 ----
 
-========================================== =========================================================================
-Plusargs                                   Cases
-========================================== =========================================================================
-``+test=workload``                         throughput, latency and power activity
-``+test=arith``                            codes, wrapping blocks, filler and RV, missing context
-``+test=order``                            readout and binding order
-``+test=evict``                            eviction, timers and expiry
-``+test=ring``                             register ring and table updates
-``+test=banks``                            row phases with four streams in step
-``+test=random +seed=2``                   random mix
-``+test=random +seed=3``                   random mix
-``+test=random +seed=5``                   random mix
-``+test=reset``                            resets alone, together and at minimum length
-``+test=reset_sweep``                      resets in every cycle of a register transfer
-``+test=reset +seed=7 +verilator+rand+reset+2`` resets from a random start state
-========================================== =========================================================================
+================================================= ==================================================================
+Plusargs                                          Cases
+================================================= ==================================================================
+``+test=workload``                                throughput, latency and power activity
+``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context
+``+test=order``                                   readout and binding order
+``+test=evict``                                   eviction, timers and expiry
+``+test=ring``                                    register ring and table updates
+``+test=banks``                                   row phases with four streams in step
+``+test=random +seed=2``                          random mix
+``+test=random +seed=3``                          random mix
+``+test=random +seed=5``                          random mix
+``+test=reset``                                   resets alone, together and at minimum length
+``+test=reset_sweep``                             resets in every cycle of a register transfer
+``+test=reset +seed=7 +verilator+rand+reset+2``   resets from a random start state
+================================================= ==================================================================
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,

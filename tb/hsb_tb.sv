@@ -1172,7 +1172,7 @@ module hsb_tb;
     logic [27:0] key;
     logic [27:0] other;
 
-    // issue case 1: a readout during an incomplete new transmission waits for the block's end
+    // review finding S1: a readout during an incomplete new transmission waits for the block's end
     key = key_of(20);
     transmit(blk, key, 0, 0, 2, 0, 4096, 0, 4096, BIG_ZC / 4, 0, 0);
     blk.gap_at = 100;
@@ -1180,7 +1180,7 @@ module hsb_tb;
     while (!(stream_block[0] == blk && stream_gap[0] >= 10)) @(negedge core_clk);
     r = read_handle(key);
     wait_idle();
-    if (r.t_first <= blk.t_last) fail("issue case 1: readout started before the new transmission's last beat");
+    if (r.t_first <= blk.t_last) fail("review finding S1: readout started before the new transmission's last beat");
     // and during an incomplete retransmission
     transmit(blk, key, 0, 1, 2, 0, 4096, 1, 4096, BIG_ZC / 4, 0, 0);
     blk.gap_at = 40;
@@ -1188,7 +1188,7 @@ module hsb_tb;
     while (!(stream_block[1] == blk && stream_gap[1] >= 10)) @(negedge core_clk);
     r = read_handle(key);
     wait_idle();
-    if (r.t_first <= blk.t_last) fail("issue case 1: readout started before the retransmission's last beat");
+    if (r.t_first <= blk.t_last) fail("review finding S1: readout started before the retransmission's last beat");
 
     // R7: request one cycle after the last beat, under full load
     for (int i = 0; i < 3; i++) begin
@@ -1232,7 +1232,7 @@ module hsb_tb;
     if (late.t_first <= during.t_last) fail("a retransmission bound while its context was being read");
     read_wait(key);
 
-    // issue case 3: descriptors of one context on two streams bind in acceptance order
+    // review finding S3: descriptors of one context on two streams bind in acceptance order
     key = key_of(22);
     other = key_of(23);
     transmit(blk, key, 0, 0, 2, 0, 8192, 1, 4096, BIG_ZC / 2, 0, 0);
@@ -1241,7 +1241,7 @@ module hsb_tb;
     transmit(blk, key, 0, 1, 2, 0, 8192, 0, 4096, BIG_ZC / 2, 0, 0);
     transmit(second, key, 1, 0, 2, 0, 8192, 1, 2048, BIG_ZC / 2, 0, 0);
     wait_idle();
-    if (!(blk.t_last < second.t_first)) fail("issue case 3: the newer descriptor bound before the older one");
+    if (!(blk.t_last < second.t_first)) fail("review finding S3: the newer descriptor bound before the older one");
     read_wait(key);
     read_wait(other);
 
@@ -1277,17 +1277,17 @@ module hsb_tb;
     int victim;
     bit got;
 
-    // issue case 4: priority 0 against 7
+    // review finding S4: priority 0 against 7
     prio = '{0, 7};
     fill_records(200, prio);
     n = event_keys.size();
     small_context(blk, key_of(300), 0, 0, 0, 1024);
     wait_idle(100);
     if (event_keys.size() != n + 1 || event_keys[n] != key_of(201) || event_reasons[n] != EVT_EVICTED)
-      fail("issue case 4: the context with priority 7 was not the one evicted");
+      fail("review finding S4: the context with priority 7 was not the one evicted");
     r = read_handle(key_of(200));
     wait_idle(8);
-    if (r.was_miss) fail("issue case 4: the context with priority 0 is gone");
+    if (r.was_miss) fail("review finding S4: the context with priority 0 is gone");
 
     // R4: a request after the eviction misses
     r = read_handle(key_of(201));
@@ -1411,7 +1411,7 @@ module hsb_tb;
     ring_write(REG_EXPIRE, 0);
     ring_settle();
 
-    // issue case 2: an exponent write during traffic applies to the next new transmission
+    // review finding S2: an exponent write during traffic applies to the next new transmission
     for (int s = 0; s < 4; s++) transmit(blk, key_of(40 + s), 0, 0, 2, s, 4096, s, e_of(s, 4096), BIG_ZC / 4, 0, 0);
     wait_idle();
     for (int s = 0; s < 4; s++) transmit(blk, key_of(40 + s), 0, 1, 2, s, 4096, s, e_of(s, 4096), BIG_ZC / 4, 0, 0);
@@ -1424,24 +1424,24 @@ module hsb_tb;
     for (int i = 0; i < 8; i++) read(key_of(40 + i));
     wait_idle();
 
-    // issue case 5: a table write waits for bound blocks, flushes every context with reason 2, then applies
+    // review finding S5: a table write waits for bound blocks, flushes every context with reason 2, then applies
     transmit(long_block, key_of(48), 0, 0, 2, 0, 16384, 0, 16384, BIG_ZC, 0, 0);
     while (long_block.t_first < 0) @(negedge core_clk);
     n = events_seen[EVT_FLUSHED];
     ring_write(REG_MAG0 + 7, 100);
     ring_read(REG_STATUS, value);
-    if (value[0] !== 1'b1) fail("issue case 5: status shows no pending table update while a block is bound");
+    if (value[0] !== 1'b1) fail("review finding S5: status shows no pending table update while a block is bound");
     if (desc_ready !== 1'b0 || rd_req_ready !== 1'b0)
-      fail("issue case 5: desc_ready or rd_req_ready high during a pending table update");
+      fail("review finding S5: desc_ready or rd_req_ready high during a pending table update");
     transmit(blk, key_of(49), 0, 0, 2, 0, 4096, 1, 4096, BIG_ZC / 4, 0, 0);
     r = read_handle(key_of(40));
     wait_idle();
     if (events_seen[EVT_FLUSHED] - n != 9)
-      fail($sformatf("issue case 5: the table write flushed %0d contexts, expected 9", events_seen[EVT_FLUSHED] - n));
-    if (blk.t_first <= long_block.t_last) fail("issue case 5: a block bound while the table update was pending");
-    if (!r.was_miss) fail("issue case 5: readout after the flush did not miss");
+      fail($sformatf("review finding S5: the table write flushed %0d contexts, expected 9", events_seen[EVT_FLUSHED] - n));
+    if (blk.t_first <= long_block.t_last) fail("review finding S5: a block bound while the table update was pending");
+    if (!r.was_miss) fail("review finding S5: readout after the flush did not miss");
     ring_read(REG_STATUS, value);
-    if (value[0] !== 1'b0) fail("issue case 5: status still pending after the flush");
+    if (value[0] !== 1'b0) fail("review finding S5: status still pending after the flush");
     read_wait(key_of(49));
 
     // whole tables, then back to the reset tables
