@@ -251,11 +251,11 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutant check passed its bars on the twelve runs (26 of 30 caught over all modules and 14 of 20
-in control logic are needed), in 15 minutes on six cores. These mutants survived, and each still needs a better test:
+in control logic are needed), in 15 minutes on six cores and 21 minutes in the CI sequence on four. These mutants survived, and each still needs a better test:
 
 - survivor 0 (all): rtl/hsb_stream_issue.sv:169: u_stream3.u_issue.win_send[1] stuck at 0 (Yosys's $mux, pin Y, bit 1 of 3)
 - survivor 17 (all): rtl/hsb_ctx_victim.sv:89: u_ctx_table.u_victim.half_score[17] stuck at 1 in 'half_score[1] > half_score[0]', in the logic of u_ctx_table.u_victim.best_ctx (Yosys's $gt, pin B, bit 5 of 12)
-- survivor 27 (all): rtl/hsb_ctx_table.sv:920: bit 0 of 'rec_cov_len[i][cov_rv] <= cov_len' stuck at 1 in 'rec_cov_len[i][cov_rv] <= cov_len', in the logic of u_ctx_table.rec_cov_len (Yosys's $mux, pin B, bit 0 of 4)
+- survivor 27 (all): rtl/hsb_ctx_table.sv:942: bit 0 of 'rec_cov_len[i][cov_rv] <= cov_len' stuck at 1 in 'rec_cov_len[i][cov_rv] <= cov_len', in the logic of u_ctx_table.rec_cov_len (Yosys's $mux, pin B, bit 0 of 4)
 - survivor 28 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_xbar.last_grant (Yosys's $memwr_v2, pin ADDR, bit 0 of 3)
 - survivor 101 (control): rtl/hsb_xbar.sv:231: u_reset_sync.u_core_sync.q stuck at 1 in 'dec_count[c] <= '0', in the logic of u_xbar.dec_count
 - survivor 103 (control): rtl/hsb_stream.sv:352: the case match for 'SU_WAIT: begin' stuck at 0 as the condition of 'SU_WAIT: begin', in the logic of u_stream0.real_fs
