@@ -169,3 +169,27 @@ place-congestion: $(LEVEL_BUILD)/place.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/congestion.tcl) RUN_LOG_NAME_STEM=3_congestion \
 	  REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc > $(LEVEL_BUILD)/logs/place_congestion.log 2>&1
 	grep -B2 -A14 "Final congestion report" $(LEVEL_BUILD)/logs/place_congestion.log
+
+# CI gate on a saved stage: make gate STAGE=final|place (final counts routing, SPEF and the router's DRC)
+GATE_SDC ?= $(LEVEL_SDC)
+GATE_LOG = $(LEVEL_BUILD)/logs/gate_$(STAGE).log
+GATE_ODB = $(if $(filter final,$(STAGE)),6_final.odb,3_place.odb)
+GATE_ROUTE_ARGS = $(if $(filter final,$(STAGE)),--route-log $(ORFS_WORK)/logs/asap7/$(LEVEL)/base/5_2_route.log)
+.PHONY: gate
+gate: $(LEVEL_BUILD)/$(STAGE).odb
+	cp $(GATE_SDC) $(ORFS_RESULTS)/gate.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/flow_gate.tcl) RUN_LOG_NAME_STEM=gate_$(STAGE) \
+	  GATE_DB=$(GATE_ODB) GATE_SDC=$(abspath $(GATE_SDC)) GATE_ROUTED=$(if $(filter final,$(STAGE)),1,0) \
+	  GATE_SPEF=$(if $(filter final,$(STAGE)),$(ORFS_RESULTS)/6_final.spef) > $(GATE_LOG) 2>&1 \
+	  || { tail -20 $(GATE_LOG); exit 1; }
+	$(PYTHON) flow/check_flow_gate.py --level $(LEVEL) --log $(GATE_LOG) $(GATE_ROUTE_ARGS) --pending signoff/pending
+
+# The gate must fail on constraints that leave the bank's outputs free and name a missing port.
+.PHONY: gate-case
+gate-case:
+	! $(MAKE) --no-print-directory -f tools/tools.mk LEVEL=hsb_bank STAGE=final gate \
+	  GATE_SDC=tests/cases/flow_gate/unconstrained.sdc GATE_LOG=build/hsb_bank/logs/gate_case.log \
+	  > build/hsb_bank/logs/gate_case.out 2>&1
+	grep -q "^FLOW GATE FAIL: unconstrained_endpoint" build/hsb_bank/logs/gate_case.out
+	grep -q "^FLOW GATE FAIL: unmatched_constraint" build/hsb_bank/logs/gate_case.out
+	@echo "gate case: failed as expected"
