@@ -13,7 +13,7 @@ include model/murphi/model.mk
 include tools/sim.mk
 include flow/umbrail_hsb/checks.mk
 
-.PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks signoff
+.PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks ci-gate signoff
 
 all: views
 
@@ -44,7 +44,7 @@ views: bank stream top
 	cp constraints/*.sdc build/views/
 
 # continuous integration: functional checks, the flow at full size as far as it goes, early sign-off
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks ci-gate
 
 ci-function:
 	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
@@ -59,6 +59,13 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/umbrail_hsb.toml --early build/umbrail_hsb/place.def -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.early
 
 ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans
+
+# each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack
+ci-gate: ci-flow
+	$(FLOW) LEVEL=hsb_bank STAGE=final gate
+	$(FLOW) LEVEL=hsb_stream STAGE=final gate
+	$(FLOW) LEVEL=umbrail_hsb STAGE=place gate
+	$(FLOW) gate-case
 
 # the partitions held to their floorplan and scan targets, at the start of placement and once placed
 CELL_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
