@@ -1,4 +1,5 @@
-# The testbench in the simulator (Poppy, four-state) and in Verilator; make bench, make bench-verilator.
+# The testbench in the simulator (Poppy, four-state) and in Verilator, make bench and make bench-verilator,
+# and the simulator and router commands of the own checks in flow/checks.mk.
 
 SIM_TOOL = poppy
 SIM_BUILD = build/bench
@@ -30,3 +31,18 @@ bench-verilator:
 	  last=$$(grep -E "BENCH (PASS|FAIL)" $(SIM_BUILD)/$$test.$$seed.verilator.log | tail -1); \
 	  echo "$$test seed $$seed: $${last:-no verdict}"; [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
+
+# Runs of the own checks in flow/checks.mk: four states, no timing, from an unknown start.
+CHECK_THREADS ?= 3
+sim_check = $(SIM_TOOL) sim --threads $(CHECK_THREADS) $(1) --top $(2) --seed 1 $(3)
+sim_gates = $(SIM_TOOL) sim --threads $(CHECK_THREADS) -nospecify $(1) --top $(2) --seed 1 $(3)
+
+# the router, for the checks that read its databases
+LAYOUT_TOOL = /usr/local/bin/laypnr
+layout_script = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit $(1)
+
+# netlist of a saved layout, for the gate-level checks
+build/%/place.v: build/%/place.odb flow/scripts/check_place_netlist.tcl
+	mkdir -p build/$*/logs
+	DB_IN=$(abspath $<) NETLIST_OUT=$(abspath $@) $(call layout_script,flow/scripts/check_place_netlist.tcl) \
+	  > build/$*/logs/place_netlist.log 2>&1 || { tail -5 build/$*/logs/place_netlist.log; exit 1; }
