@@ -12,6 +12,7 @@ CI = build/ci
 include model/murphi/model.mk
 include tools/sim.mk
 include flow/umbrail_hsb/checks.mk
+include flow/checks.mk
 
 .PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks signoff
 

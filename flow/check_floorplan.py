@@ -450,9 +450,16 @@ def main():
     options = parser.parse_args()
 
     target = TARGETS[options.level]
-    settings = read_config(options.config)
-    masters = read_lefs(options.lef)
-    design = read_def(options.def_file)
+    try:
+        settings = read_config(options.config)
+        masters = read_lefs(options.lef)
+        design = read_def(options.def_file)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FLOORPLAN FAIL: cannot read the inputs: {type(error).__name__}: {error}")
+        return 1
+    if "dbu" not in design or "die" not in design:
+        print(f"FLOORPLAN FAIL: {options.def_file} has no UNITS or DIEAREA")
+        return 1
     report = Report()
 
     skipped = []
