@@ -1,28 +1,66 @@
-# Own checks that the sign-off command does not make: hold-buffer area, SLVT share and channel
-# widths, each with a failing case. make -k checks check-cases
+# Own checks that the sign-off command does not make: scan shift, hold-buffer area, SLVT share and
+# channel widths, each with a failing case. make -k checks check-cases
 
 CHECK_BUILD = build/checks
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_CELL_LEFS = $(addprefix --lef $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
-# inputs: the partitions' routed layouts; the top as placed until it is routed
+# inputs: the partitions' routed netlists and layouts; the top as placed until it is routed
+BANK_NETLIST ?= build/hsb_bank/orfs/results/asap7/hsb_bank/base/6_final.v
+STREAM_NETLIST ?= build/hsb_stream/orfs/results/asap7/hsb_stream/base/6_final.v
+TOP_NETLIST ?= build/umbrail_hsb/place.v
 BANK_LAYOUT ?= build/hsb_bank/final
 STREAM_LAYOUT ?= build/hsb_stream/final
 TOP_LAYOUT ?= build/umbrail_hsb/place
 TOP_HOLD_LAYOUT ?= build/umbrail_hsb/final
 PARTITION_LEFS = build/hsb_bank/hsb_bank.lef build/hsb_stream/hsb_stream.lef
+SRAM_MODEL = tb/macros/fakeram_256x64.v
 
-.PHONY: checks check-cases check-hold-area check-slvt check-channels check-hold-area-case check-slvt-case \
-        check-channels-case check-utilization-case
+.PHONY: checks check-cases check-scan check-scan-bank check-scan-stream check-scan-top check-hold-area \
+        check-slvt check-channels check-scan-case check-hold-area-case check-slvt-case check-channels-case \
+        check-utilization-case
 
-checks: check-hold-area check-slvt check-channels
-check-cases: check-hold-area-case check-slvt-case check-channels-case check-utilization-case
+checks: check-scan check-hold-area check-slvt check-channels
+check-cases: check-scan-case check-hold-area-case check-slvt-case check-channels-case check-utilization-case
 
 # the last verdict line of a log: $(call verdict,WORD,LOG), right after the command that wrote LOG
 verdict = status=$$?; last=$$(grep -E "^$(1) (PASS|FAIL)" $(2) | tail -1); \
   echo "$${last:-$(1) FAIL: no verdict in $(2)} (exit $$status)"; \
   [ $$status -eq 0 ] && [ "$$last" = "$(1) PASS" ] || { grep -m 5 -E "^ERROR|error" $(2); false; }
+
+# cell models in the netlists' flavours
+CELL_MODELS = $(CHECK_BUILD)/asap7_cells.v
+$(CELL_MODELS): flow/scripts/check_cell_models.py
+	mkdir -p $(CHECK_BUILD)
+	python3 flow/scripts/check_cell_models.py --flavour L --flavour SL --out $@ \
+	  $(sort $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) $(CHECK_PLATFORM)/verilog/stdcell/empty.v
+
+# Scan shift: the chains are traced in the netlist for their length and inversion, then a pattern
+# is shifted through them. $(call scan_run,NAME,TOP,TRACE OPTIONS,NETLISTS,BENCH)
+scan_run = rm -f $(CHECK_BUILD)/scan_$(1).log; \
+  python3 flow/scripts/check_scan_chains.py --top $(2) $(3) --args $(CHECK_BUILD)/scan_$(1).args $(4) \
+    > $(CHECK_BUILD)/scan_$(1).trace.log; status=$$?; cat $(CHECK_BUILD)/scan_$(1).trace.log; [ $$status -eq 0 ] || exit 1; \
+  $(call sim_gates,$(CELL_MODELS) $(SRAM_MODEL) $(4) tb/scan_chain_check.sv $(5),$(basename $(notdir $(5))), \
+    -f $(CHECK_BUILD)/scan_$(1).args) > $(CHECK_BUILD)/scan_$(1).log 2>&1; \
+  $(call verdict,SCAN,$(CHECK_BUILD)/scan_$(1).log)
+
+check-scan: check-scan-bank check-scan-stream check-scan-top
+
+check-scan-bank: $(CELL_MODELS) $(BANK_NETLIST)
+	$(call scan_run,bank,hsb_bank,,$(BANK_NETLIST),tb/scan_bank_tb.sv)
+
+check-scan-stream: $(CELL_MODELS) $(STREAM_NETLIST)
+	$(call scan_run,stream,hsb_stream,,$(STREAM_NETLIST),tb/scan_stream_tb.sv)
+
+check-scan-top: $(CELL_MODELS) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
+	$(call scan_run,top,umbrail_hsb,--chains 16,$(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST),tb/scan_top_tb.sv)
+
+# The chain traces whole, and only the shift shows the flop whose SE is tied low.
+check-scan-case: $(CELL_MODELS)
+	! ( $(call scan_run,case,hsb_bank,,tests/cases/scan_shift/se_tied_low.v,tb/scan_bank_tb.sv) )
+	grep -x "SCAN CHAINS PASS: 1 chains traced" $(CHECK_BUILD)/scan_case.trace.log
+	grep -x "SCAN FAIL" $(CHECK_BUILD)/scan_case.log
 
 # Hold buffers under 7% of the cell area, from each level's database after hold repair
 HOLD_AREA_LIMIT = 7
