@@ -1,5 +1,5 @@
-# Own checks that the sign-off command does not make: scan shift, hold-buffer area, SLVT share and
-# channel widths, each with a failing case. make -k checks check-cases
+# Own checks that the sign-off command does not make: scan shift, reset from unknown, hold-buffer
+# area, SLVT share and channel widths, each with a failing case. make -k checks check-cases
 
 CHECK_BUILD = build/checks
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -17,12 +17,13 @@ TOP_HOLD_LAYOUT ?= build/umbrail_hsb/final
 PARTITION_LEFS = build/hsb_bank/hsb_bank.lef build/hsb_stream/hsb_stream.lef
 SRAM_MODEL = tb/macros/fakeram_256x64.v
 
-.PHONY: checks check-cases check-scan check-scan-bank check-scan-stream check-scan-top check-hold-area \
-        check-slvt check-channels check-scan-case check-hold-area-case check-slvt-case check-channels-case \
-        check-utilization-case
+.PHONY: checks check-cases check-scan check-scan-bank check-scan-stream check-scan-top check-reset-x \
+        check-hold-area check-slvt check-channels check-scan-case check-reset-x-case check-hold-area-case \
+        check-slvt-case check-channels-case check-utilization-case
 
-checks: check-scan check-hold-area check-slvt check-channels
-check-cases: check-scan-case check-hold-area-case check-slvt-case check-channels-case check-utilization-case
+checks: check-scan check-reset-x check-hold-area check-slvt check-channels
+check-cases: check-scan-case check-reset-x-case check-hold-area-case check-slvt-case check-channels-case \
+             check-utilization-case
 
 # the last verdict line of a log: $(call verdict,WORD,LOG), right after the command that wrote LOG
 verdict = status=$$?; last=$$(grep -E "^$(1) (PASS|FAIL)" $(2) | tail -1); \
@@ -61,6 +62,27 @@ check-scan-case: $(CELL_MODELS)
 	! ( $(call scan_run,case,hsb_bank,,tests/cases/scan_shift/se_tied_low.v,tb/scan_bank_tb.sv) )
 	grep -x "SCAN CHAINS PASS: 1 chains traced" $(CHECK_BUILD)/scan_case.trace.log
 	grep -x "SCAN FAIL" $(CHECK_BUILD)/scan_case.log
+
+# Reset from unknown: each reset at its own minimum length, then both held until the ring's ends,
+# on the top's netlist with the partitions' and on the RTL. $(call reset_run,NAME,ORDER,SIMULATE,FILES)
+reset_run = $(call $(3),$(4) tb/reset_x_tb.sv,reset_x_tb,+reset=$(2)) > $(CHECK_BUILD)/reset_x_$(1)_$(2).log 2>&1; \
+  $(call verdict,RESET X,$(CHECK_BUILD)/reset_x_$(1)_$(2).log)
+RESET_X_GATES = $(CELL_MODELS) $(SRAM_MODEL) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
+
+check-reset-x: $(CELL_MODELS) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
+	failed=0; \
+	for order in own together; do \
+	  echo "netlist, resets $$order:"; ( $(call reset_run,gates,$$order,sim_gates,$(RESET_X_GATES)) ) || failed=1; \
+	  echo "RTL, resets $$order:"; ( $(call reset_run,rtl,$$order,sim_check,$(SIM_RTL) $(SIM_MODELS)) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# rd_rsp_valid comes from a flop without reset in this case, and must be the only output named.
+check-reset-x-case:
+	mkdir -p $(CHECK_BUILD)
+	! ( $(call reset_run,case,own,sim_check,tests/cases/reset_x/unreset_valid.sv) )
+	grep -x "RESET X FAIL" $(CHECK_BUILD)/reset_x_case_own.log
+	! grep "^ERROR: .*after reset: " $(CHECK_BUILD)/reset_x_case_own.log | grep -v "rd_rsp_valid is x"
 
 # Hold buffers under 7% of the cell area, from each level's database after hold repair
 HOLD_AREA_LIMIT = 7
