@@ -168,8 +168,8 @@ module reset_x_tb;
       if (first_ready < 0 && desc_ready === 1'b1)
         first_ready = cycle;
     end
-    $display("core domain: %0d cycles checked, %0d unknown control outputs, desc_ready first high %0d cycles after reset",
-             CHECK_CYCLES, core_errors, first_ready);
+    $display("core domain: %0d cycles checked, %0d unknown control outputs, desc_ready %0s", CHECK_CYCLES, core_errors,
+             first_ready < 0 ? "never high" : $sformatf("first high %0d cycles after reset", first_ready));
     core_done = 1'b1;
   end
 
