@@ -261,3 +261,134 @@ in control logic are needed), in 15 minutes on six cores and 21 minutes in the C
 - survivor 103 (control): rtl/hsb_stream.sv:352: the case match for 'SU_WAIT: begin' stuck at 0 as the condition of 'SU_WAIT: begin', in the logic of u_stream0.real_fs
 - survivor 105 (control): rtl/hsb_bank_readout.sv:35: u_bank4.u_readout.r_valid stuck at 1
 - survivor 108 (control): rtl/hsb_ctx_victim.sv:98: u_ctx_table.u_victim.victim_valid stuck at 1
+
+Own checks
+----------
+
+The sign-off command does not measure scan shift, known outputs after a power-up from an unknown state, the
+hold-buffer area, the SLVT share or the channel widths, so the project checks them with short scripts of its own.
+``make -k checks`` runs them all, and ``make check-cases`` runs each on a bad input kept in ``tests/cases``, where it
+must fail for the planted reason alone. Every check ends with a ``PASS`` or ``FAIL`` line and a non-zero exit on a
+miss. A missing input, a missing section or a line that cannot be read counts as a miss, and so does a run that ends
+without its verdict line. Utilization is judged by the floorplan targets that CI already runs
+(``check-partition-floorplans`` and ``check-top-floorplan``), and only its failing case is added here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reads
+     - Limit
+     - Failing case
+   * - ``check-scan``
+     - each level's netlist, with the partitions' under the top, and the kit's cell models
+     - every chain shifts a known pattern from ``scan_in`` to ``scan_out`` in exactly its traced length, with its traced inversion
+     - a five-flop bank whose third flop has SE tied low
+   * - ``check-reset-x``
+     - the top's placed netlist with the partitions', and the RTL
+     - no control output X or Z in any cycle after its domain's reset
+     - a top whose ``rd_rsp_valid`` comes from a flop without reset
+   * - ``check-hold-area``
+     - each level's database after hold repair
+     - hold buffers under 7% of the cell area
+     - two hold buffers at 8.13% of a small row
+   * - ``check-slvt``
+     - each level's DEF and the cell LEFs
+     - SLVT at most 25% of the standard cells
+     - 3 SLVT cells among 10
+   * - ``check-channels``
+     - the top's DEF and the partitions' LEF outlines
+     - 12 um at most between stacked partitions
+     - ``u_bank2`` 6 um lower, a 14 um channel
+   * - utilization
+     - each level's floorplan DEF and the cell LEFs
+     - 62% of the rows in a partition and 60% in the top, within 2 points, at the start of placement
+     - 100 inverters on 75% of a stream's rows
+
+Scan shift. The chains are first traced in the netlist from each ``scan_in`` to its ``scan_out``, through buffers,
+inverters and the partitions' own chains, which gives each chain's length in flops and whether it inverts. ASAP7's
+scan flop has only ``QN``, so every flop inverts, and an inverter on the path inverts once more. A flop on no chain,
+a chain that forks or loops, or a netlist line that the trace cannot read fails the check. The simulator then starts
+every flop unknown, holds ``scan_en`` high with both clocks at 100 MHz and the functional inputs open, and shifts
+a 512-bit pattern (a few leading ones and pairs, then about one bit in 32 set, so that few flops toggle in a cycle)
+into every chain at once. ``scan_out`` must stay unknown until the chain's length has passed and then repeat the
+pattern, inverted where the trace says so, bit for bit. A chain one flop shorter or longer, or of the wrong polarity,
+fails on its first set bit. Only shift is checked, in zero-delay simulation, and capture is not.
+
+Reset from unknown. Every flop, latch and SRAM word starts unknown, every functional input is 0 and
+``ring_out_ready`` is 1. Each reset pin is low from power-up for 8 rising edges of its own clock (the minimum in the
+interface specification, section Resets), ``core_clk`` at 690 ps and ``ring_clk`` at 4 ns. The bench then samples,
+in every cycle for 3,000 core cycles after ``core_rst_n`` rises and the matching time after ``ring_rst_n`` rises, the
+top's ``llrN_ready``, ``desc_ready``, ``mac_evt_valid``, ``rd_req_ready`` and ``rd_rsp_valid``, ``_last`` and
+``_miss``, the ring's ``ring_in_ready`` and ``ring_out_valid``, and each bank's ``wr_credit`` and ``rsp_valid`` and
+each stream unit's ``llr_ready``, ``bind_req``, ``done_valid`` and ``req_valid``. It runs on the placed netlist of
+the top with the partitions' routed netlists, and on the RTL, whose X propagation is optimistic. A second order
+(``+reset=together``) holds the core pin until the ring pin rises, as the testbench's reset runs do.
+
+The constraints set no slew limit on clock paths, so there is no own clock-slew check. The sign-off command's clock
+check holds the slew at the registers' clock pins to 60 ps at the typical corner.
+
+Results
+~~~~~~~
+
+The figures below come from the reference build of commit ``cdedf66`` (both partitions routed, the top placed), run
+with the checks of commit ``4a5eedc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Verdict
+   * - scan, bank
+     - 1 chain of 2,732 flops, not inverting, 515 bits checked
+     - pass
+   * - scan, stream
+     - 1 chain of 6,479 flops, inverting
+     - pass
+   * - scan, top
+     - chains 0 to 7 of 2,732 flops through the banks, 8 to 11 of 6,479 through the stream units, 12 to 14 of 7,073 core flops each, 15 of 376 ring flops
+     - pass
+   * - reset, own minimum
+     - ``desc_ready`` and ``rd_req_ready`` unknown from the 6th core cycle after the core reset, and ``ring_in_ready`` from the 5th ring cycle after the ring reset, to the end of the run, on both the netlist and the RTL
+     - fail
+   * - reset, held together
+     - no unknown control output, ``desc_ready`` high 41 cycles after the reset
+     - pass
+   * - hold area, bank
+     - 1,080 hold buffers, 98.4 of 2,095.6 um2, 4.70%
+     - pass
+   * - hold area, stream
+     - 679 hold buffers, 54.9 of 4,881.7 um2, 1.13%
+     - pass
+   * - hold area, top
+     - not run: the top has no clock tree, so no database after hold repair
+     - fail
+   * - SLVT, bank
+     - 2,345 of 13,704 cells, 17.1% (routed)
+     - pass
+   * - SLVT, stream
+     - 1,930 of 32,031 cells, 6.0% (routed)
+     - pass
+   * - SLVT, top
+     - 23,364 of 119,494 cells, 19.6% (placed)
+     - pass
+   * - channels
+     - 9 channels from 7.992 to 8.040 um
+     - pass
+   * - utilization
+     - bank 61.5%, stream 62.0%, top 59.3% at the start of placement
+     - pass
+
+The reset miss is a fault of the power-up order, not of the bench. The core's reset ends after its 8 cycles, about 6
+ns, while the ring's reset only acts at its third ring edge, about 11 ns. Until then the ring's transfer request is
+unknown, and the core's synchronizer passes it on. The core's run flag takes the unknown, so the core neither waits
+for a transfer nor asks for one, and the ring then waits for the core's reload request. In silicon the flag would take
+either value, and a core that comes up running never reloads the ring registers. Its copies then keep their reset
+value of zero, or whatever it captured from the ring's registers before they were reset (review finding R5). Either
+the core holds off until the ring pin is seen high in its own domain, or the specification asks the core reset to end
+after the ring reset has taken effect. The check stays in as a listed miss until one of them is done.
+
+The top's figures are taken at placement. Scan and reset will be run again on the routed top, and the hold area
+once the top has a clock tree. The strips between the stream column and the banks (18.0 um) and between the bank
+columns (22.0 um) hold rows of cells and are printed by the channel check without a limit.
