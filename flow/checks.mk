@@ -49,17 +49,21 @@ scan_run = rm -f $(CHECK_BUILD)/scan_$(1).log; \
 check-scan: check-scan-bank check-scan-stream check-scan-top
 
 check-scan-bank: $(CELL_MODELS) $(BANK_NETLIST)
-	$(call scan_run,bank,hsb_bank,,$(BANK_NETLIST),tb/scan_bank_tb.sv)
+	@echo "scan shift, bank"
+	@$(call scan_run,bank,hsb_bank,,$(BANK_NETLIST),tb/scan_bank_tb.sv)
 
 check-scan-stream: $(CELL_MODELS) $(STREAM_NETLIST)
-	$(call scan_run,stream,hsb_stream,,$(STREAM_NETLIST),tb/scan_stream_tb.sv)
+	@echo "scan shift, stream"
+	@$(call scan_run,stream,hsb_stream,,$(STREAM_NETLIST),tb/scan_stream_tb.sv)
 
 check-scan-top: $(CELL_MODELS) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
-	$(call scan_run,top,umbrail_hsb,--chains 16,$(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST),tb/scan_top_tb.sv)
+	@echo "scan shift, top"
+	@$(call scan_run,top,umbrail_hsb,--chains 16,$(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST),tb/scan_top_tb.sv)
 
 # The chain traces whole, and only the shift shows the flop whose SE is tied low.
 check-scan-case: $(CELL_MODELS)
-	! ( $(call scan_run,case,hsb_bank,,tests/cases/scan_shift/se_tied_low.v,tb/scan_bank_tb.sv) )
+	@echo "scan shift, failing case"
+	@! ( $(call scan_run,case,hsb_bank,,tests/cases/scan_shift/se_tied_low.v,tb/scan_bank_tb.sv) )
 	grep -x "SCAN CHAINS PASS: 1 chains traced" $(CHECK_BUILD)/scan_case.trace.log
 	grep -x "SCAN FAIL" $(CHECK_BUILD)/scan_case.log
 
@@ -70,7 +74,7 @@ reset_run = $(call $(3),$(4) tb/reset_x_tb.sv,reset_x_tb,+reset=$(2)) > $(CHECK_
 RESET_X_GATES = $(CELL_MODELS) $(SRAM_MODEL) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
 
 check-reset-x: $(CELL_MODELS) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
-	failed=0; \
+	@failed=0; \
 	for order in own together; do \
 	  echo "netlist, resets $$order:"; ( $(call reset_run,gates,$$order,sim_gates,$(RESET_X_GATES)) ) || failed=1; \
 	  echo "RTL, resets $$order:"; ( $(call reset_run,rtl,$$order,sim_check,$(SIM_RTL) $(SIM_MODELS)) ) || failed=1; \
@@ -80,7 +84,8 @@ check-reset-x: $(CELL_MODELS) $(TOP_NETLIST) $(BANK_NETLIST) $(STREAM_NETLIST)
 # rd_rsp_valid comes from a flop without reset in this case, and must be the only output named.
 check-reset-x-case:
 	mkdir -p $(CHECK_BUILD)
-	! ( $(call reset_run,case,own,sim_check,tests/cases/reset_x/unreset_valid.sv) )
+	@echo "reset from unknown, failing case"
+	@! ( $(call reset_run,case,own,sim_check,tests/cases/reset_x/unreset_valid.sv) )
 	grep -x "RESET X FAIL" $(CHECK_BUILD)/reset_x_case_own.log
 	! grep "^ERROR: .*after reset: " $(CHECK_BUILD)/reset_x_case_own.log | grep -v "rd_rsp_valid is x"
 
@@ -90,11 +95,11 @@ hold_run = DB_IN=$(abspath $(1)) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) $(call layou
     > $(2) 2>&1; status=$$?; grep "^hold buffers: [0-9]* cells" $(2); (exit $$status); $(call verdict,HOLD AREA,$(2))
 
 check-hold-area:
-	mkdir -p $(CHECK_BUILD)
-	failed=0; \
-	( $(call hold_run,$(BANK_LAYOUT).odb,$(CHECK_BUILD)/hold_area_bank.log) ) || failed=1; \
-	( $(call hold_run,$(STREAM_LAYOUT).odb,$(CHECK_BUILD)/hold_area_stream.log) ) || failed=1; \
-	( $(call hold_run,$(TOP_HOLD_LAYOUT).odb,$(CHECK_BUILD)/hold_area_top.log) ) || failed=1; \
+	@mkdir -p $(CHECK_BUILD)
+	@failed=0; \
+	echo "hold area, bank"; ( $(call hold_run,$(BANK_LAYOUT).odb,$(CHECK_BUILD)/hold_area_bank.log) ) || failed=1; \
+	echo "hold area, stream"; ( $(call hold_run,$(STREAM_LAYOUT).odb,$(CHECK_BUILD)/hold_area_stream.log) ) || failed=1; \
+	echo "hold area, top"; ( $(call hold_run,$(TOP_HOLD_LAYOUT).odb,$(CHECK_BUILD)/hold_area_top.log) ) || failed=1; \
 	exit $$failed
 
 check-hold-area-case:
@@ -102,13 +107,14 @@ check-hold-area-case:
 	CASE_LEFS="$(CHECK_TECH_LEF) $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
 	CASE_DEF=tests/cases/hold_area/hold_heavy.def CASE_DB=$(abspath build/cases/hold_area/hold_heavy.odb) \
 	  $(call layout_script,flow/scripts/check_case_db.tcl) > build/cases/hold_area/db.log 2>&1
-	! ( $(call hold_run,build/cases/hold_area/hold_heavy.odb,build/cases/hold_area/hold.log) )
+	@echo "hold area, failing case"
+	@! ( $(call hold_run,build/cases/hold_area/hold_heavy.odb,build/cases/hold_area/hold.log) )
 	grep -x "HOLD AREA FAIL: hold buffers take 8.13% of the cell area, the limit is 7%" build/cases/hold_area/hold.log
 
 # SLVT at most 25% of the standard cells of each level
 SLVT_CHECK = python3 flow/scripts/check_slvt_share.py $(CHECK_CELL_LEFS)
 check-slvt:
-	failed=0; \
+	@failed=0; \
 	$(SLVT_CHECK) --level bank --def $(BANK_LAYOUT).def --lef $(CHECK_PLATFORM)/lef/fakeram_256x64.lef || failed=1; \
 	$(SLVT_CHECK) --level stream --def $(STREAM_LAYOUT).def || failed=1; \
 	$(SLVT_CHECK) --level top --def $(TOP_LAYOUT).def $(addprefix --lef ,$(PARTITION_LEFS)) || failed=1; \
