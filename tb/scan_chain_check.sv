@@ -49,9 +49,10 @@ module scan_chain_check #(
 
       // the flops start unknown, so nothing known may come out before the chain's length
       if (cycle < length - 1) begin
-        if (!$isunknown(scan_out) && errors < 10) begin
-          $error("chain %0d: scan_out known (%b) after %0d edges, before the chain's %0d", CHAIN, scan_out,
-                 cycle + 1, length);
+        if (!$isunknown(scan_out)) begin
+          if (errors < 10)
+            $error("chain %0d: scan_out known (%b) after %0d edges, before the chain's %0d", CHAIN, scan_out,
+                   cycle + 1, length);
           errors++;
         end
       end else begin
