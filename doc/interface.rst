@@ -259,8 +259,9 @@ running.
 
 A core reset frees every context without events, empties the queues, drops blocks and readouts in progress, and
 leaves the stored codes unreadable. After it ends, the core reloads its copies of the ring registers from the ring
-domain before ``desc_ready``, ``llrN_ready`` or ``rd_req_ready`` rises. If the ring domain is in reset then, the core
-waits for it. A code block whose beats had started before the reset must be sent again from its first beat.
+domain before ``desc_ready``, ``llrN_ready`` or ``rd_req_ready`` rises. While ``ring_rst_n`` is low the core takes
+no transfer, so at power-up it waits for the ring's pin to rise and the ring domain to send its registers, whichever
+reset ends first. A code block whose beats had started before the reset must be sent again from its first beat.
 
 A ring reset returns the ring registers to their reset values, drops the packet held in the node and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. The core domain keeps the values it was using and goes on. Because the

@@ -73,92 +73,92 @@ error.
 Test plan
 ---------
 
-========================= ====================================================================== ============ ============
-Case                      What it checks                                                         Run          Covers
-========================= ====================================================================== ============ ============
-combine throughput        four streams of new transmissions with no partial words (E 24,576,     workload     R8
+========================= ======================================================================== ============ ============
+Case                      What it checks                                                           Run          Covers
+========================= ======================================================================== ============ ============
+combine throughput        four streams of new transmissions with no partial words (E 24,576,       workload     R8
                           Ncb 24,576, k0 0, F 0, Qm 2 to 8), ``combine_llrs_per_cycle`` over
                           the window where every stream is inside a block, data of all
                           contexts read back
-retransmission rate       RV 2 retransmissions of the same contexts,                             workload     R6
+retransmission rate       RV 2 retransmissions of the same contexts,                               workload     R6
                           ``retransmission_llrs_per_cycle`` (informational)
-readout throughput        eight back-to-back requests of 192 beats, ``readout_llrs_per_cycle``,  workload
+readout throughput        eight back-to-back requests of 192 beats, ``readout_llrs_per_cycle``,    workload
                           and no gap between responses
-readout latency           32 contexts on an idle block whose first pages spread over the banks   workload     R3
+readout latency           32 contexts on an idle block whose first pages spread over the banks     workload     R3
                           and macros, and a miss, ``readout_latency_cycles``; lanes 0 and 127
                           of every first beat are part of the data check
-codes 1111 then 0000      a context written with all ones, then a new transmission of zeros      arith        R1
+codes 1111 then 0000      a context written with all ones, then a new transmission of zeros        arith        R1
                           reads zeros; 0011 then 0100 reads 0100
-wrapping blocks           BG2 Zc 28 F 64 Ncb 1,400 QPSK E 7,200 RV 2 and RV 3; BG2 Zc 64 Ncb     arith        R2
+wrapping blocks           BG2 Zc 28 F 64 Ncb 1,400 QPSK E 7,200 RV 2 and RV 3; BG2 Zc 64 Ncb       arith        R2
                           3,200 Qm 4 E 8,192 RV 0 and RV 2; one LLR per position
-filler and RV             BG1 Zc 384 Ncb 25,344 F 96: RV 0, then RV 2, then RV 3 across the      arith        R12
+filler and RV             BG1 Zc 384 Ncb 25,344 F 96: RV 0, then RV 2, then RV 3 across the        arith        R12
                           wrap, each read back lane by lane
-every Qm and RV           the specification's example geometry and a BG1 geometry with filler,   arith
+every Qm and RV           the specification's example geometry and a BG1 geometry with filler,     arith
                           each Qm with RV 0 to 3, E above and below L
-missing context           a request for a key with no context, on an idle block                  arith,       R4
-                                                                                                 workload
-readout during a block    a readout requested during a 60-cycle gap of a new transmission, and    order        S1     
+missing context           a request for a key with no context, on an idle block                    arith,       R4
+                                                                                                   workload
+readout during a block    a readout requested during a 60-cycle gap of a new transmission, and      order        S1     
                           of a retransmission, starts after the block's last beat and returns
                           the whole block
-request after last beat   under load on four streams, each request one cycle after its block's  order        R7
-                          last beat
-two streams, one context  RV 0 with E 12,000 on stream 0 and RV 2 from k0 10,368 on stream 1;   order        R6
+request after last beat   under load on four streams, each request one cycle after its             order        R7
+                          block's last beat
+two streams, one context  RV 0 with E 12,000 on stream 0 and RV 2 from k0 10,368 on stream 1;      order        R6
                           the second binds after the first block's last beat, data exact
-new transmission while    a new transmission presented at beat 50 of a readout goes to a fresh   order        R6
+new transmission while    a new transmission presented at beat 50 of a readout goes to a fresh     order        R6
 being read                context and the readout returns the old data
-retransmission while      a retransmission presented during a readout binds after the readout    order
+retransmission while      a retransmission presented during a readout binds after the readout      order
 being read
-acceptance order          a retransmission queued behind a long block on stream 0 and a new      order        S3     
+acceptance order          a retransmission queued behind a long block on stream 0 and a new        order        S3     
                           transmission of the same key on idle stream 1 bind in acceptance
                           order
-priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new             evict        S4     
+priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new               evict        S4     
                           transmission evicts the one at 7
-request after eviction    the evicted key misses                                                 evict        R4
-pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the     evict
+request after eviction    the evicted key misses                                                   evict        R4
+pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the       evict
                           largest priority field
-eviction and request      a request for the only priority-7 context at offsets -10 to +6 cycles  evict        R4
+eviction and request      a request for the only priority-7 context at offsets -10 to +6 cycles    evict        R4
 in one cycle              from the new transmission that needs its record; either order, never
                           both
-slot timer order          32 contexts at one priority bound about 140 cycles apart with a        evict
+slot timer order          32 contexts at one priority bound about 140 cycles apart with a          evict
                           200-cycle slot; the oldest goes first
-expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 after two to three   evict
+expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 after two to three     evict
                           slots plus at most 64 cycles, and a context retransmitted every 1.5
                           slots survives
-register ring             reset values and masks of all addresses 0 to 31, read-only registers,  ring
+register ring             reset values and masks of all addresses 0 to 31, read-only registers,    ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
-exponent during traffic   an exponent write during retransmissions: the open contexts keep       ring         S2     
+exponent during traffic   an exponent write during retransmissions: the open contexts keep         ring         S2     
                           their exponent, the next new transmissions use the new one
-table write               a magnitude write while a block is bound: status pending, descriptor   ring         S5     
+table write               a magnitude write while a block is bound: status pending, descriptor     ring         S5     
                           and request readys low, the block finishes, nine flushes with reason
                           2, the waiting block binds afterwards with the new table, the waiting
                           readout misses
-own tables                whole tables programmed, new transmissions and combines with them,     ring
+own tables                whole tables programmed, new transmissions and combines with them,       ring
                           then back to the reset tables
-row phases                every E/Qm mod 128 in steps of 16 with Qm 8, and 1, 8, 63 and 127      banks        R8
+row phases                every E/Qm mod 128 in steps of 16 with Qm 8, and 1, 8, 63 and 127        banks        R8
                           with other Qm, four streams in step, data exact (throughput printed)
-random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E      random       R2, R12
+random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E        random       R2, R12
                           (E above L only with one LLR per position), random stalls on every
                           port, readouts at random times and one cycle after a block, and a
                           phase with large buffers that forces evictions
-core reset alone          three times in mid-traffic at 8 cycles, with programmed tables and     reset        R5
+core reset alone          three times in mid-traffic at 8 cycles, with programmed tables and       reset        R5
                           exponents; a new transmission and readouts wait at the ports in the
                           first cycle after it; nothing survives and the reloaded registers are
                           used
-ring reset alone          in mid-traffic at 8 ring cycles with packets waiting at ``ring_in``;   reset        R5, S5
+ring reset alone          in mid-traffic at 8 ring cycles with packets waiting at ``ring_in``;     reset        R5, S5
                           the registers read their reset values and the core keeps its tables
                           and exponents
-both resets together      fall and rise together at the ring's minimum in mid-traffic            reset
-core waits for the ring   a core reset released while the ring domain is in reset; no core       reset
+both resets together      fall and rise together at the ring's minimum in mid-traffic              reset
+core waits for the ring   a core reset released while the ring domain is in reset; no core         reset
                           ready rises until the ring is out and the reset values are used
-minimum lengths           each reset alone at 8 cycles with no traffic, and a longer core reset  reset
-random start state        the same run from a random register state                              reset        R5
+minimum lengths           each reset alone at 8 cycles with no traffic, and a longer core reset    reset
+random start state        the same run from a random register state                                reset        R5
                           (``+verilator+rand+reset+2``)
-reset during a transfer   a core reset at every core cycle of a register write's transfer (the   reset_sweep
+reset during a transfer   a core reset at every core cycle of a register write's transfer (the     reset_sweep
                           core then uses the new value), a ring reset at every ring cycle of it
                           under traffic (the registers return to reset, the core keeps one of
                           the two values), and both resets together at every ring cycle
-========================= ====================================================================== ============ ============
+========================= ======================================================================== ============ ============
 
 Runs
 ----
@@ -350,8 +350,8 @@ with the checks of commit ``4a5eedc``.
      - chains 0 to 7 of 2,732 flops through the banks, 8 to 11 of 6,479 through the stream units, 12 to 14 of 7,073 core flops each, 15 of 376 ring flops
      - pass
    * - reset, own minimum
-     - ``desc_ready`` and ``rd_req_ready`` unknown from the 6th core cycle after the core reset, and ``ring_in_ready`` from the 5th ring cycle after the ring reset, to the end of the run, on both the netlist and the RTL
-     - fail
+     - at ``cdedf66``: ``desc_ready`` and ``rd_req_ready`` unknown from the 6th core cycle after the core reset, and ``ring_in_ready`` from the 5th ring cycle after the ring reset, to the end of the run, on both the netlist and the RTL. With the ring-up synchronizer (commit below the table): no unknown control output, netlist and RTL
+     - fail at ``cdedf66``, pass since
    * - reset, held together
      - no unknown control output, ``desc_ready`` high 41 cycles after the reset
      - pass
@@ -380,14 +380,13 @@ with the checks of commit ``4a5eedc``.
      - bank 61.5%, stream 62.0%, top 59.3% at the start of placement
      - pass
 
-The reset miss is a fault of the power-up order, not of the bench. The core's reset ends after its 8 cycles, about 6
-ns, while the ring's reset only acts at its third ring edge, about 11 ns. Until then the ring's transfer request is
-unknown, and the core's synchronizer passes it on. The core's run flag takes the unknown, so the core neither waits
-for a transfer nor asks for one, and the ring then waits for the core's reload request. In silicon the flag would take
-either value, and a core that comes up running never reloads the ring registers. Its copies then keep their reset
-value of zero, or whatever it captured from the ring's registers before they were reset (review finding R5). Either
-the core holds off until the ring pin is seen high in its own domain, or the specification asks the core reset to end
-after the ring reset has taken effect. The check stays in as a listed miss until one of them is done.
+The reset miss was a fault of the power-up order, not of the bench. The core's reset ends after its 8 cycles, about
+6 ns, while the ring's reset only acts at its third ring edge, about 11 ns. Until then the ring's transfer request is
+unknown, and the core's synchronizer passed it on. The core's run flag took the unknown, so the core neither waited
+for a transfer nor asked for one. In silicon the flag would take either value, and a core that comes up running
+never reloads the ring registers (review finding R5). The core now synchronizes the ring's reset pin into its own
+domain and takes no transfer while it is low, and both orders pass on the placed netlist and on the RTL, with all
+twelve bench runs passing in Verilator.
 
 The top's figures are taken at placement. Scan and reset will be run again on the routed top, and the hold area
 once the top has a clock tree. The strips between the stream column and the banks (18.0 um) and between the bank

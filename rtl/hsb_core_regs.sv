@@ -9,6 +9,7 @@ module hsb_core_regs
 (
   input  logic                core_clk,
   input  logic                rst_n,
+  input  logic                ring_rst_n,
   input  logic                xfer_req,
   input  logic [23:0]         xfer_slot_cycles,
   input  logic [7:0]          xfer_expire_slots,
@@ -30,6 +31,7 @@ module hsb_core_regs
 );
 
   logic                req_sync;
+  logic                ring_up;
   logic                capture;
   logic                compare;
   logic                apply;
@@ -45,7 +47,17 @@ module hsb_core_regs
     .q     (req_sync)
   );
 
-  assign capture = req_sync && !xfer_ack;
+  // The ring's request flop is unknown until the ring's own reset has taken effect, which can be after
+  // the core's reset ends at power-up. We capture nothing while the ring reset pin, synchronized here,
+  // is low.
+  hsb_sync u_ring_up_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_up)
+  );
+
+  assign capture = req_sync && !xfer_ack && ring_up;
   assign apply = tables_pending && flush_done;
 
   // handshake and reload request

@@ -219,6 +219,7 @@ module umbrail_hsb
   hsb_core_regs u_core_regs (
     .core_clk          (core_clk),
     .rst_n             (rst_n),
+    .ring_rst_n        (ring_rst_n),
     .xfer_req          (xfer_req),
     .xfer_slot_cycles  (xfer_slot_cycles),
     .xfer_expire_slots (xfer_expire_slots),
