@@ -350,8 +350,8 @@ with the checks of commit ``4a5eedc``.
      - chains 0 to 7 of 2,732 flops through the banks, 8 to 11 of 6,479 through the stream units, 12 to 14 of 7,073 core flops each, 15 of 376 ring flops
      - pass
    * - reset, own minimum
-     - at ``cdedf66``: ``desc_ready`` and ``rd_req_ready`` unknown from the 6th core cycle after the core reset, and ``ring_in_ready`` from the 5th ring cycle after the ring reset, to the end of the run, on both the netlist and the RTL. With the ring-up synchronizer (commit below the table): no unknown control output, netlist and RTL
-     - fail at ``cdedf66``, pass since
+     - at ``cdedf66``: ``desc_ready`` and ``rd_req_ready`` unknown from the 6th core cycle after the core reset, and ``ring_in_ready`` from the 5th ring cycle after the ring reset, to the end of the run, on both the netlist and the RTL. With the ring-up synchronizer of commit ``23c17d5``: no unknown control output, netlist and RTL
+     - fail at ``cdedf66``, pass at ``23c17d5``
    * - reset, held together
      - no unknown control output, ``desc_ready`` high 41 cycles after the reset
      - pass
