@@ -59,7 +59,8 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/hsb_stream.toml --early build/hsb_stream/place.def -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.early
 	$(SIGNOFF) signoff/umbrail_hsb.toml --early build/umbrail_hsb/place.def -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.early
 
-ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans
+ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans \
+  check-scan check-reset-x check-slvt check-channels check-cases
 
 # each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack
 ci-gate: ci-flow
