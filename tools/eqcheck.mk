@@ -1,0 +1,120 @@
+# Equivalence of a level's routed netlist with its RTL: make eqcheck LEVEL=name, eqcheck-bank, eqcheck-stream
+
+FLOW_HOME ?= /opt/orfs/flow
+EQCHECK_TOOL = eqcheck
+EQCHECK_REF_TOOL = gatesyn
+EQCHECK_THREADS ?= 3
+EQCHECK_WALL_S ?= 3600
+EQ_RESET_CYCLES ?= 2
+EQCHECK_PYTHON = python3
+
+EQ_LEVEL = $(or $(LEVEL),hsb_bank)
+EQ_JSON = $(if $(filter umbrail_hsb,$(EQ_LEVEL)),design.json,designs/$(EQ_LEVEL).json)
+eq_json = $(shell $(EQCHECK_PYTHON) -c 'import json; d=json.load(open("$(EQ_JSON)")); print(" ".join($(1)))')
+EQ_FILES = $(call eq_json,d["files"])
+EQ_CLOCKS = $(call eq_json,[c["port"] for c in d["clocks"]])
+EQ_MACROS = $(call eq_json,d["macros"] or [])
+EQ_RESETS = $(shell $(EQCHECK_PYTHON) -c 'import json; d=json.load(open("$(EQ_JSON)")); \
+  print(", ".join("%s: %d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d.get("more_resets", [])))')
+
+# the level's last netlist: routed, scan stitched, fillers and taps left out
+EQ_NETLIST ?= build/$(EQ_LEVEL)/final.v
+EQ_WORK = build/eqcheck/$(EQ_LEVEL)
+
+# slow-corner cells as synthesis reads them, and the views of the kit's macros; a partition
+# inside the top is a black box, compared at its pins
+EQ_PLATFORM = $(FLOW_HOME)/platforms/asap7
+EQ_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                 $(firstword $(wildcard $(EQ_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+EQ_MACRO_LIBS = $(foreach macro,$(EQ_MACROS),$(wildcard $(EQ_PLATFORM)/lib/NLDM/$(macro).lib))
+EQ_LIBS = $(EQ_CELL_LIBS) $(EQ_MACRO_LIBS)
+
+# Several clocks leave glitches and crossings to the timing checks.
+EQ_CONTROL_RULE = $(if $(word 2,$(EQ_CLOCKS)),control_rule: off,)
+
+# scan outputs: the RTL ties them low and the layout drives them from the chains
+EQ_SCAN_OUT = scan_out
+EQ_SCAN_EN = scan_en
+
+.PHONY: eqcheck eqcheck-bank eqcheck-stream
+
+eqcheck-bank:
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck LEVEL=hsb_bank
+
+eqcheck-stream:
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck LEVEL=hsb_stream
+
+# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real
+# folder behind build/eqcheck/LEVEL with its inputs in in/. Only exit 0 passes: 1 is a difference,
+# 2 no answer within the budget, 3 to 5 a refused input or a crash.
+eqcheck: $(EQ_WORK)/in/ref.v $(EQ_WORK)/in/net.v $(EQ_WORK)/job.yaml
+	cd $$(realpath $(EQ_WORK)) && $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log; exit $$status
+
+# reference: the RTL as gatesyn reads it, without the scan output
+$(EQ_WORK)/in/ref.v: $(EQ_FILES) $(EQ_JSON) tools/eqcheck.mk
+	mkdir -p $(EQ_WORK)/in
+	$(EQCHECK_REF_TOOL) ref --top $(EQ_LEVEL) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(EQ_MACROS)) \
+	  --remove-port $(EQ_SCAN_OUT) --findings $(EQ_WORK)/in/findings.txt -o $@ $(EQ_FILES) > $(EQ_WORK)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
+
+# A copy of the netlist without the scan output port, whose net stays as a wire. The header
+# is written one port a line by the router and several a line by synthesis.
+$(EQ_WORK)/in/net.v: $(EQ_NETLIST) tools/eqcheck.mk
+	mkdir -p $(EQ_WORK)/in
+	sed -E -e '/^module /,/\);/{s/\b$(EQ_SCAN_OUT) *, *//;s/, *$(EQ_SCAN_OUT) *\)/)/}' \
+	  -e 's/^( +)output( +\[[0-9]+:[0-9]+\])? +$(EQ_SCAN_OUT);/\1wire\2 $(EQ_SCAN_OUT);/' $< > $@
+	! sed -En '/^module /,/\);/p' $@ | grep -qE "\b$(EQ_SCAN_OUT)\b"
+	! grep -qE "^ +output .*\b$(EQ_SCAN_OUT)\b" $@
+	grep -qE "^ +wire( +\[[0-9]+:[0-9]+\])? $(EQ_SCAN_OUT);" $@
+
+# Registers are matched by behaviour after the reset (mode replace), because a job that pairs them
+# by name left the bank's registers unpaired (unmatched-registers, exit 2). Where the RTL
+# leaves values open (x, undriven nets, full or parallel cases), the netlist may fill them with any
+# value, so the job takes those as don't-cares.
+$(EQ_WORK)/job.yaml: $(EQ_WORK)/in/ref.v $(EQ_JSON) tools/eqcheck.mk
+	mkdir -p $(EQ_WORK)
+	if grep -qE "^(x|undriven|full_case|parallel_case) " $(EQ_WORK)/in/findings.txt; \
+	  then golden_x=dont_care; else golden_x=free; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(EQ_LEVEL)'"; \
+	  echo "verilog_design2_top: '$(EQ_LEVEL)'"; \
+	  echo "liberty_files: [$(call eq_list,$(EQ_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call eq_list,$(EQ_CLOCKS))]"; \
+	  echo "constants: {$(EQ_SCAN_EN): 0}"; \
+	  echo "reset: {$(EQ_RESETS)}"; \
+	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
+	  $(if $(EQ_CONTROL_RULE),echo "$(EQ_CONTROL_RULE)";) \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; } > $@
+
+# quoted words with commas between them, for the job file's lists
+eq_empty =
+eq_space = $(eq_empty) $(eq_empty)
+eq_comma = ,
+eq_list = $(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(foreach word,$(1),'$(word)')))
+
+# The check must find the one gate that the case changes in the bank's netlist, and end with exit 1.
+EQ_CASE = tests/cases/eqcheck_bank_inverted_output
+EQ_CASE_WORK = build/eqcheck/hsb_bank_case
+EQ_BANK_WORK = build/eqcheck/hsb_bank
+
+.PHONY: eqcheck-bank-case
+eqcheck-bank-case:
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk LEVEL=hsb_bank \
+	  $(EQ_BANK_WORK)/in/ref.v $(EQ_BANK_WORK)/in/net.v $(EQ_BANK_WORK)/job.yaml
+	mkdir -p $(EQ_CASE_WORK)/in
+	cp $(EQ_BANK_WORK)/in/ref.v $(EQ_BANK_WORK)/in/ref.v.boxes $(EQ_CASE_WORK)/in/
+	cp $(EQ_BANK_WORK)/job.yaml $(EQ_CASE_WORK)/
+	sed -f $(EQ_CASE)/break.sed $(EQ_BANK_WORK)/in/net.v > $(EQ_CASE_WORK)/in/net.v
+	test "$$(diff $(EQ_BANK_WORK)/in/net.v $(EQ_CASE_WORK)/in/net.v | grep -c '^>')" = 1
+	cd $$(realpath $(EQ_CASE_WORK)) && $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log; test $$status = 1
+	grep -q "suspect: .*net wr_credit" $(EQ_CASE_WORK)/run.log
