@@ -64,7 +64,7 @@ floorplan: $(LEVEL_BUILD)/floorplan.def
 place: $(LEVEL_BUILD)/place.def
 cts: $(LEVEL_BUILD)/cts.def
 route: $(LEVEL_BUILD)/route.def
-final: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.gds
+final: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.gds $(LEVEL_BUILD)/final.v
 picture: $(LEVEL_BUILD)/final.png
 
 $(LEVEL_BUILD)/synth.v: $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_JSON) tools/synth.tcl tools/tools.mk
@@ -113,16 +113,27 @@ $(LEVEL_BUILD)/final.odb: $(LEVEL_BUILD)/route.odb
 $(LEVEL_BUILD)/final.gds: $(LEVEL_BUILD)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# abstract for the level above: LEF, and a timing view for each corner, each in a session of its own
+# routed netlist, scan stitched, without fillers and taps
+$(LEVEL_BUILD)/final.v: $(LEVEL_BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.v $@
+
+# abstract for the level above: LEF, and a timing view and SPEF for each corner, each corner in a
+# session of its own
 ABSTRACT_CORNERS = slow fast typ
 .PHONY: abstract
-abstract: $(LEVEL_BUILD)/$(LEVEL).lef $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/$(LEVEL)_$(corner).lib) $(LEVEL_BUILD)/$(LEVEL).gds
+abstract: $(LEVEL_BUILD)/$(LEVEL).lef $(LEVEL_BUILD)/$(LEVEL).gds \
+          $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/$(LEVEL)_$(corner).lib $(LEVEL_BUILD)/$(LEVEL)_$(corner).spef)
 	grep -h "^clock latency" $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/logs/abstract_$(corner).log)
 
-$(LEVEL_BUILD)/$(LEVEL)_%.lib: $(LEVEL_BUILD)/final.odb $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/clock_latency.tcl
+$(LEVEL_BUILD)/$(LEVEL)_%.lib: $(LEVEL_BUILD)/final.odb $(LEVEL_SDC) $(LEVEL_CONFIG) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/clock_latency.tcl
+	rm -f $(ORFS_RESULTS)/$(LEVEL)_$*.lib $(ORFS_RESULTS)/$(LEVEL)_$*.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* \
 	  > $(LEVEL_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/abstract_$*.log; exit 1; }
 	cp $(ORFS_RESULTS)/$(LEVEL)_$*.lib $@
+	cp $(ORFS_RESULTS)/$(LEVEL)_$*.spef $(LEVEL_BUILD)/$(LEVEL)_$*.spef
+
+$(LEVEL_BUILD)/$(LEVEL)_%.spef: $(LEVEL_BUILD)/$(LEVEL)_%.lib
+	test -s $@
 
 $(LEVEL_BUILD)/$(LEVEL).lef: $(LEVEL_BUILD)/$(LEVEL)_slow.lib
 	cp $(ORFS_RESULTS)/$(LEVEL).lef $@
