@@ -11,6 +11,7 @@ CI = build/ci
 
 include model/murphi/model.mk
 include tools/sim.mk
+include tools/eqcheck.mk
 include flow/umbrail_hsb/checks.mk
 
 .PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks signoff
@@ -33,15 +34,20 @@ place:
 	$(FLOW) LEVEL=hsb_stream place
 	$(FLOW) LEVEL=umbrail_hsb place
 
-# hand-off views: GDS, LEF, Liberty, netlists and constraints of each partition
+# Hand-off views of each partition: GDS and LEF, Liberty and SPEF at each corner, the routed
+# netlist and the partition's own constraints.
+PARTITIONS = hsb_bank hsb_stream
+VIEW_CORNERS = slow fast typ
 views: bank stream top
 	mkdir -p build/views
-	cp build/hsb_bank/hsb_bank.gds build/hsb_bank/hsb_bank.lef build/hsb_bank/hsb_bank_*.lib build/views/
-	cp build/hsb_stream/hsb_stream.gds build/hsb_stream/hsb_stream.lef build/hsb_stream/hsb_stream_*.lib build/views/
-	cp build/hsb_bank/synth.v build/views/hsb_bank.synth.v
-	cp build/hsb_stream/synth.v build/views/hsb_stream.synth.v
-	cp build/umbrail_hsb/synth.v build/views/umbrail_hsb.synth.v
-	cp constraints/*.sdc build/views/
+	for level in $(PARTITIONS); do \
+	  cp build/$$level/$$level.gds build/$$level/$$level.lef build/views/ || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp build/$$level/$${level}_$$corner.lib build/$$level/$${level}_$$corner.spef build/views/ || exit 1; \
+	  done; \
+	  cp build/$$level/final.v build/views/$$level.v || exit 1; \
+	  cp constraints/$$level.func.sdc constraints/$$level.scan_shift.sdc build/views/ || exit 1; \
+	done
 
 # continuous integration: functional checks, the flow at full size as far as it goes, early sign-off
 ci: ci-function ci-flow ci-early ci-checks

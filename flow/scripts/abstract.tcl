@@ -1,5 +1,5 @@
-# The block's views for the level above, from its final database: a Liberty model at the one
-# corner in CORNERS, and with the slow one the LEF abstract. With several corners loaded, every
+# The block's views for the level above, from its final database: a Liberty model and SPEF at the
+# one corner in CORNERS, and with the slow one the LEF abstract. With several corners loaded, every
 # model would get the slow corner's clock-to-output, so make runs this once for each corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[llength $::env(CORNERS)] != 1} {
@@ -9,7 +9,13 @@ set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# parasitics of this corner, handed off beside its Liberty view
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.spef
+write_spef $spef
+read_spef $spef
 
 # The model must not carry the constraints' driving cell: write_timing_model counts it into every
 # arc, and the level above adds its own driver again, which made hold at the top look 23 ps
