@@ -232,10 +232,20 @@ tree, with one latency figure for all instances, planned at 150 ps at SS, and th
 that it plus the bank latency equals the top flops' arrival, planned at 450 ps against the 640 ps cap. SRAM clock pins
 hang on the register tree. Skew is planned at 60 ps against 120 ps, counted across both levels.
 
-The bank grid uses M1 rails and M5 and M6 straps, with M5 straps over each macro to its M4 supply pins, and supply pins
-on M6. The top adds an M8 and M9 mesh joined to the banks' M6 pins through M7 via stacks. The 3% static drop is split
-into 0.5% in the bank and 2.5% in the top, because the drops add. The top is fed at the parent die's bumps, each rail on
-a 35 um pitch. Each SRAM is taken at 2.5 mW, so the SRAMs alone draw about 1.3 W/mm2 (R11).
+The bank grid uses M1 and M2 rails, M5 straps at a 2.7 um pitch and M6 straps at 5.4 um, with M5 straps over each
+macro to its M4 supply pins. The M6 straps are the bank's supply pins. The top adds an M8 and M9 mesh joined to the
+banks' M6 pins through M7 via stacks, so a bank is fed only where an M7 strap of the top crosses one of its pins, every
+10.8 um along each pin. The 3% static drop is split into 0.5% in the bank and 2.5% in the top, because the drops add.
+The top is fed at the parent die's bumps, each rail on a 35 um pitch. Each SRAM is taken at 2.5 mW, so the SRAMs alone
+draw about 1.3 W/mm2 (R11).
+
+The bank's drop is checked with its feed points at those M7 crossings. The two columns of banks sit at different
+offsets to the M7 pitch, and the west column's offset gives the larger drop, so its points are used. Most of the drop
+lies in the thin rails between M5 straps, and it was worst in the rows at the top of the SRAM channels, where the leaf
+clock buffers stand. With the M5 straps at 5.4 um the bank dropped 0.73% on VDD even when fed along the whole of its
+M6 pins. Halving the M5 pitch brought it to 0.41% on VDD and 0.40% on VSS with the feed points at the crossings, and
+the worst point moved into the SRAMs (run record ``010_partition_signoff``). Note that the drop check adds the 2.5 mW to
+the power that the SRAM's Liberty model gives on the workload (about 4.0 mW), so it counts about 6.5 mW per SRAM.
 
 Scan is full, with chains per clock domain: chains 0 to 7 through the banks' own scan ports, 8 to 11 through the
 stream units' scan ports, 12 to 14 through the top's core flops and 15 through the ring domain. Flops are swapped to scan flops after the floorplan and chains are stitched

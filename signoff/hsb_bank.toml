@@ -1,5 +1,7 @@
 # hsb_bank: the bank partition as it is implemented
-include = "signoff/hsb_bank.limits.toml"
+# The supplies are fed where the top's M7 straps cross the bank's M6 pins, as in the west
+# column of banks, whose alignment to the M7 pitch dropped more than the east column's.
+include = ["signoff/hsb_bank.limits.toml", "signoff/hsb_bank.feeds.toml"]
 design = "designs/hsb_bank.json"
 
 [files]

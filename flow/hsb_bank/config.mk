@@ -45,6 +45,9 @@ export MACRO_CLOCK_PIN = clk
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PDN_SRAM_CELLS = fakeram_256x64
+# M5 straps at 2.7 um: the rows in the SRAM channels, where the leaf clock buffers sit, dropped
+# 0.73% at the stock 5.4 um against the bank's 0.5% share.
+export PDN_M5_PITCH = 2.7
 
 # placement
 export PLACE_DENSITY = 0.70
