@@ -1,5 +1,7 @@
 # hsb_stream: the stream partition as it is implemented
-include = "signoff/hsb_stream.limits.toml"
+# The supplies are fed where the top's M7 straps cross the stream's M6 pins; all four streams
+# stand at the same offset to the M7 pitch.
+include = ["signoff/hsb_stream.limits.toml", "signoff/hsb_stream.feeds.toml"]
 design = "designs/hsb_stream.json"
 
 [files]
