@@ -209,11 +209,12 @@ detailed-route DRC                          0                  0
 Equivalence
 -----------
 
-``make eqcheck-bank`` and ``make eqcheck-stream`` prove each partition's routed netlist (``build/LEVEL/final.v``, with
-the scan chain stitched) equal to its RTL, with ``scan_en`` held at 0, the scan output taken off both sides and the
-synchronous reset named. Registers are matched by behaviour (mode replace), because a job that paired them by name left
-the bank's registers unpaired and ended without an answer. The stream's RTL reads past the end of an array at
-``rtl/hsb_stream_align.sv:97``, and the reference holds an x there, so its job takes x as a don't-care.
+The equivalence rules of the tools' make include (``tools/README.rst`` names the tool) prove each partition's routed
+netlist (``build/LEVEL/final.v``, with the scan chain stitched) equal to its RTL. ``scan_en`` is held at 0, the scan
+output is taken off both sides and the synchronous reset is named. Registers are matched by their behaviour after the
+reset, because a job that paired them by name left the bank's registers unpaired and ended without an answer. The
+stream's RTL reads past the end of an array at ``rtl/hsb_stream_align.sv:97``, where the reference holds an x, so its
+job takes x as a don't-care.
 
 ============================== ================= =========== ======== ========================
 Netlist                        Stores compared   Boxes        Time     Verdict
@@ -225,15 +226,13 @@ bank with one gate changed     2,754             8 SRAMs      3 s      not equiv
 ============================== ================= =========== ======== ========================
 
 The stores are the flip-flops and the latches of the clock gates (2,732 flip-flops and 22 gates in the bank). In the
-top, 22 of the RTL's registers have no partner in the netlist, and no output rests on them.
+top, 22 of the RTL's registers have no partner in the netlist, and no output rests on them. The verdict lines of these
+runs are kept in ``tools/logs/equivalence_010.txt``.
 
 The top's routed netlist does not exist yet. The rule was run with ``LEVEL=umbrail_hsb`` on the top's synthesized
 netlist in its place, with the eight banks and four streams as black boxes compared at 4,304 pins. The changed gate
-is the port buffer of ``wr_credit``, turned into an inverter by ``tests/cases/eqcheck_bank_inverted_output/break.sed``
-(``make eqcheck-bank-case``)::
-
-    diagnosis: suspect: wr_credit (pin) net wr_credit, may have to be the golden's wr_credit
-    Verdict: NOT-EQUIVALENT (exit 1)
+is the port buffer of ``wr_credit``, turned into an inverter by ``tests/cases/eqcheck_bank_inverted_output/break.sed``.
+The case rule requires that exact failure, with the ``wr_credit`` pin among the suspects, and it failed so.
 
 Views
 -----
