@@ -2,7 +2,7 @@ Partitions: bank grid, whole sign-off runs, equivalence and views
 =================================================================
 
 Both partitions went through a whole sign-off run on the layouts that the flow makes. The bank ran twice: first on its
-layout at cdedf66, then on the layout with the new grid at acf5a56. The stream ran once, on its layout at cdedf66,
+layout at cdedf66, then on the layout with the new grid at 94e178e. The stream ran once, on its layout at cdedf66,
 although its RTL is being changed elsewhere. Each run used ``-j 3`` and ``--record``, so ``runs/signoff.csv`` holds the
 bank's figures from the second run and the stream's from its run.
 
@@ -65,7 +65,7 @@ nothing fails any more::
 Whole runs
 ----------
 
-Bank at acf5a56, with the new grid (checks with nothing to judge left out)::
+Bank at 94e178e, with the new grid (checks with nothing to judge left out)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  placement    4 of 4 items passed, 6 s
@@ -219,7 +219,7 @@ job takes x as a don't-care.
 ============================== ================= =========== ======== ========================
 Netlist                        Stores compared   Boxes        Time     Verdict
 ============================== ================= =========== ======== ========================
-bank, routed, acf5a56          2,754             8 SRAMs      4 s      equivalent
+bank, routed, 94e178e          2,754             8 SRAMs      4 s      equivalent
 stream, routed, cdedf66        6,479             none         14 s     equivalent
 top, synthesized, cdedf66      21,595            12 blocks    13 s     equivalent
 bank with one gate changed     2,754             8 SRAMs      3 s      not equivalent, exit 1
