@@ -253,4 +253,6 @@ Not checked
 - The bank's east-column feed alignment in a whole run; it was run with ``--only ir`` on a copy.
 - Equivalence of the top's routed netlist. Its scan chains enter the banks' and streams' ``scan_in`` pins, which the
   top's job compares as box pins, and this may need the scan inputs of the boxes taken off as well.
-- The DRC deck ran on 36 of 119 windows of the bank and 36 of 96 of the stream.
+- The DRC deck ran on 36 of the bank's 119 windows in each of four draws (the whole run at 94e178e and ``--only drc``
+  with seeds 2, 3 and 4), all clean, and on 36 of the stream's 96 windows. How far the bank's draws overlap was not
+  counted.
