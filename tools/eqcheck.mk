@@ -59,11 +59,12 @@ $(EQ_WORK)/in/ref.v: $(EQ_FILES) $(EQ_JSON) tools/eqcheck.mk
 	  || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
 
 # A copy of the netlist without the scan output port, whose net stays as a wire. The header
-# is written one port a line by the router and several a line by synthesis.
+# is written one port a line by the router and several a line by synthesis, so the port list is
+# edited as one text.
 $(EQ_WORK)/in/net.v: $(EQ_NETLIST) tools/eqcheck.mk
 	mkdir -p $(EQ_WORK)/in
-	sed -E -e '/^module /,/\);/{s/\b$(EQ_SCAN_OUT) *, *//;s/, *$(EQ_SCAN_OUT) *\)/)/}' \
-	  -e 's/^( +)output( +\[[0-9]+:[0-9]+\])? +$(EQ_SCAN_OUT);/\1wire\2 $(EQ_SCAN_OUT);/' $< > $@
+	perl -0pe 's/(^module [^;]*?)\b$(EQ_SCAN_OUT) *, *\s*/$$1/m; s/(^module [^;]*?),\s*$(EQ_SCAN_OUT)\s*\)/$$1)/m' $< \
+	  | sed -E 's/^( +)output( +\[[0-9]+:[0-9]+\])? +$(EQ_SCAN_OUT);/\1wire\2 $(EQ_SCAN_OUT);/' > $@
 	! sed -En '/^module /,/\);/p' $@ | grep -qE "\b$(EQ_SCAN_OUT)\b"
 	! grep -qE "^ +output .*\b$(EQ_SCAN_OUT)\b" $@
 	grep -qE "^ +wire( +\[[0-9]+:[0-9]+\])? $(EQ_SCAN_OUT);" $@
