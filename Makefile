@@ -15,7 +15,7 @@ include tools/eqcheck.mk
 include flow/umbrail_hsb/checks.mk
 include flow/checks.mk
 
-.PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks ci-gate signoff
+.PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks ci-gate ci-equivalence signoff
 
 all: views
 
@@ -51,7 +51,7 @@ views: bank stream top
 	done
 
 # continuous integration: functional checks, the flow at full size as far as it goes, early sign-off
-ci: ci-function ci-flow ci-early ci-checks ci-gate
+ci: ci-function ci-flow ci-early ci-checks ci-gate ci-equivalence
 
 ci-function:
 	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
@@ -67,6 +67,11 @@ ci-early: ci-flow
 
 ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans \
   check-scan check-reset-x check-slvt check-channels check-cases
+
+# the last netlist of each level's flow proved equal to its RTL, and the check seen to fail
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory eqcheck-bank eqcheck-stream eqcheck-bank-case
+	$(MAKE) --no-print-directory eqcheck LEVEL=umbrail_hsb EQ_NETLIST=build/umbrail_hsb/place.v
 
 # each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack
 ci-gate: ci-flow
