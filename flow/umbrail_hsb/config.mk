@@ -112,9 +112,24 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
   {right 4 $(TOP_PIN_TOP) {rd_req_* rd_rsp_*}} \
   {bottom 10 232 {core_rst_n scan_*}} {bottom $(TOP_EAST_HALF) $(TOP_EAST_END) {ring_*}}
 
-# clock tree
+# Clock tree. Each partition's own latency at SS, the mean over its flops that its abstract
+# reports, sets how early the top tree reaches its clock pin. The mean arrival at the top's
+# registers is brought to TOP_CLOCK_ARRIVAL_PS, as near the neighbours' 640 ps as the insertion
+# limit of 640 ps on the latest sink allows.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK = core_clk
+export TOP_CLOCK_CORNER = slow
+export TOP_CLOCK_ARRIVAL_PS = 580
+top_latency = $(shell awk '/^clock latency slow flops:/ {for (i = 1; i < NF; i++) if ($$i == "mean") \
+  {sub(",", "", $$(i + 1)); print $$(i + 1)}}' $(1)/logs/abstract_slow.log 2>/dev/null)
+TOP_BANK_LATENCY := $(call top_latency,$(BANK_DIR))
+TOP_STREAM_LATENCY := $(call top_latency,$(STREAM_DIR))
+ifeq ($(and $(TOP_BANK_LATENCY),$(TOP_STREAM_LATENCY)),)
+$(error the partitions' abstract logs in $(BANK_DIR)/logs and $(STREAM_DIR)/logs give no clock latency)
+endif
+export TOP_PARTITION_LATENCY = {hsb_bank $(TOP_BANK_LATENCY)} {hsb_stream $(TOP_STREAM_LATENCY)}
 export HOLD_SLACK_MARGIN = 10
 
 # routing; M8 and M9 carry the supply mesh only
