@@ -11,6 +11,7 @@ CI = build/ci
 
 include model/murphi/model.mk
 include tools/sim.mk
+include tools/flat.mk
 include flow/umbrail_hsb/checks.mk
 
 .PHONY: all bank stream top place views ci ci-function ci-flow ci-early ci-checks signoff
