@@ -1,8 +1,4 @@
-# The tree builder hangs each partition's clock pin on a leaf of its own, but not at the depth that
-# the partition's own latency asks for: the partitions' flops came out about 95 ps ahead of the top's.
-# Each clock pin therefore gets buffers of its own, or moves up the tree, until its arrival plus the
-# partition's latency meets the mean arrival of the top's registers. A delay chain at the root then
-# brings that mean to TOP_CLOCK_ARRIVAL_PS, the arrival to which the neighbours are balanced.
+# Partition clock pins and the root delay, then repair against the budgets that follow the tree
 set ::top_clock $::env(TOP_CLOCK)
 set ::top_corner $::env(TOP_CLOCK_CORNER)
 set block [ord::get_db_block]
@@ -51,6 +47,19 @@ proc input_terms_of {inst} {
   return $terms
 }
 
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -72,7 +81,21 @@ if {$delay_cell eq ""} {
 }
 utl::info FLW 934 "clock delays from [get_full_name $delay_cell]"
 
-# partition clock pins
+# a buffer of the tree, for a pin whose driver serves other loads too
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf* [$inst getName]] && [string match BUF* $master]} { dict incr counts $master }
+}
+if {![dict size $counts]} {
+  utl::error FLW 944 "the tree has no buffers to copy"
+}
+set tree_buffer [lindex [get_lib_cells */[lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]] 0]
+
+# The tree builder gives each partition clock pin a leaf of its own, but not at the depth that the
+# partition's latency asks for: the partitions' flops came out about 95 ps ahead of the top's. Each
+# pin is therefore delayed, or its driver moved up the tree, until the pin's arrival plus the
+# partition's latency meets the mean arrival of the top's registers.
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
 set top_mean [top_mean_arrival]
 utl::info FLW 935 [format "mean arrival of the top's registers at %s: %.1f ps" $::top_corner $top_mean]
@@ -92,47 +115,83 @@ foreach inst [$block getInsts] {
     utl::error FLW 937 "[$inst getName] has [llength $clock_pins] pins on $::top_clock, not one"
   }
   set pin [lindex $clock_pins 0]
-  set pin_name [get_full_name $pin]
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set target [expr {$top_mean - [dict get $latencies $module]}]
+
+  # The pin keeps a strong driver of its own close by, since the partition's latency was measured
+  # with a sharp edge at its pin. A delay cell at the pin itself would stand in the nearest row,
+  # up to 80 um away across a channel, and its slow edge added up to 85 ps inside a bank.
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "" || [llength [input_terms_of $driver]] != 1} {
+    utl::error FLW 943 "[get_full_name $pin] is not driven by a cell of the tree"
+  }
+  if {[llength [input_terms [$iterm getNet]]] > 1} {
+    set driver [insert_buffer -buffer_cell $tree_buffer -load_pins [get_full_name $pin] \
+      -location [instance_centre $driver] -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
+    set driver [$block findInst [get_full_name $driver]]
+  }
+  set driver_input [lindex [input_terms_of $driver] 0]
+  estimate_parasitics -placement
   set arrival [clock_arrival $pin]
 
-  # late: up the tree, one buffer level at a time
+  # Late: the driver moves up the tree, past a buffer or a pair of inverters at a time.
   set levels 0
   while {$arrival > $target} {
-    set driver ""
-    foreach term [[$iterm getNet] getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    set net [$driver_input getNet]
+    set inversions 0
+    set climbed 0
+    while {$climbed < 2} {
+      set parent [driver_of $net]
+      if {$parent eq "" || [llength [input_terms_of $parent]] != 1} break
+      set net [[lindex [input_terms_of $parent] 0] getNet]
+      incr climbed
+      if {[string match *INV* [[$parent getMaster] getName]]} { incr inversions }
+      if {$inversions % 2 == 0} break
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set parent [[lindex [input_terms_of $driver] 0] getNet]
-    $iterm disconnect
-    $iterm connect $parent
-    incr levels
+    if {$parent eq "" || $inversions % 2} break
+    $driver_input disconnect
+    $driver_input connect $net
+    incr levels $climbed
     estimate_parasitics -placement
     set arrival [clock_arrival $pin]
   }
 
-  # early: buffers of its own at the pin, while one more brings it nearer the target
+  # early: delay cells ahead of the driver, while one more brings the pin nearer the target
   set step 10.0
   set buffers 0
+  set driver_pin "[$driver getName]/[[$driver_input getMTerm] getName]"
   while {$target - $arrival > $step / 2} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin_name -location [pin_centre $iterm] \
-      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $driver_pin -location [instance_centre $driver] \
+      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
     estimate_parasitics -placement
     set later [clock_arrival $pin]
     set step [expr {max(1.0, $later - $arrival)}]
+
+    # a cell that overshoots by more than the pin was short comes out again
+    if {abs($later - $target) > abs($arrival - $target)} {
+      set cell [$block findInst [get_full_name $cell]]
+      set net [$driver_input getNet]
+      set feed [[lindex [input_terms_of $cell] 0] getNet]
+      $driver_input disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      $driver_input connect $feed
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin]
+      break
+    }
     set arrival $later
     if {[incr buffers] > 40} {
-      utl::error FLW 938 "[$inst getName]: 40 delay buffers did not reach the target"
+      utl::error FLW 938 "[$inst getName]: 40 delay cells did not reach the target"
     }
   }
-  utl::info FLW 939 [format "%s: clock pin %.1f ps, latency %.1f, offset %+.1f ps; %d levels up, %d buffers" \
+  utl::info FLW 939 [format "%s: clock pin %.1f ps, latency %.1f, offset %+.1f ps; driver %s, %d levels up, %d delay cells" \
     [$inst getName] $arrival [dict get $latencies $module] [expr {$arrival + [dict get $latencies $module] - $top_mean}] \
-    $levels $buffers]
+    [[$driver getMaster] getName] $levels $buffers]
 }
 
-# delay chain between the clock port and the tree's root, next to the root
+# A delay chain between the clock port and the tree's root, next to the root, brings the mean
+# arrival of the top's registers to TOP_CLOCK_ARRIVAL_PS.
 set source [lindex [get_property [get_clocks $::top_clock] sources] 0]
 set port_net [[$block findBTerm [get_full_name $source]] getNet]
 set loads [input_terms $port_net]

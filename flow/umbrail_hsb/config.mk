@@ -121,7 +121,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK = core_clk
 export TOP_CLOCK_CORNER = slow
-export TOP_CLOCK_ARRIVAL_PS = 580
+export TOP_CLOCK_ARRIVAL_PS = 560
 top_latency = $(shell awk '/^clock latency slow flops:/ {for (i = 1; i < NF; i++) if ($$i == "mean") \
   {sub(",", "", $$(i + 1)); print $$(i + 1)}}' $(1)/logs/abstract_slow.log 2>/dev/null)
 TOP_BANK_LATENCY := $(call top_latency,$(BANK_DIR))
