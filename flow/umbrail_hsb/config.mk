@@ -136,3 +136,4 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
