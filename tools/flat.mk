@@ -59,7 +59,8 @@ flat_verdict = code=$$?; grep -h "^FLAT \(PASS\|FAIL\)" $(2); \
 .PHONY: flat-timing flat-timing-case
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_BUILD)/logs
-	status=0; $(foreach corner,slow fast,$(call flat_run,$(corner),$(FLAT_BUILD)/logs/flat_$(corner).log); \
+	@echo "flat timing of $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF), logs in $(FLAT_BUILD)/logs/flat_*.log"
+	@status=0; $(foreach corner,slow fast,$(call flat_run,$(corner),$(FLAT_BUILD)/logs/flat_$(corner).log); \
 	  $(call flat_verdict,$(corner),$(FLAT_BUILD)/logs/flat_$(corner).log);) exit $$status
 
 # The check must fail on a skew limit of 1 ps, and on that line.
