@@ -54,6 +54,18 @@ proc driver_of {net} {
   return ""
 }
 
+# tree cells that a move up the tree left without a load
+proc remove_unloaded {net} {
+  while {![llength [input_terms $net]] && ![llength [$net getBTerms]]} {
+    set cell [driver_of $net]
+    if {$cell eq "" || [llength [input_terms_of $cell]] != 1} return
+    set feed [[lindex [input_terms_of $cell] 0] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+}
+
 proc instance_centre {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -99,9 +111,12 @@ set tree_buffer [lindex [get_lib_cells */[lindex [lsort -stride 2 -index 1 -inte
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
 set top_mean [top_mean_arrival]
 utl::info FLW 935 [format "mean arrival of the top's registers at %s: %.1f ps" $::top_corner $top_mean]
+set partitions {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions $inst }
+}
+foreach inst $partitions {
   set module [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} continue
   if {![dict exists $latencies $module]} {
     utl::error FLW 936 "no clock latency given for $module ([$inst getName])"
   }
@@ -129,6 +144,7 @@ foreach inst [$block getInsts] {
     set driver [insert_buffer -buffer_cell $tree_buffer -load_pins [get_full_name $pin] \
       -location [instance_centre $driver] -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
     set driver [$block findInst [get_full_name $driver]]
+    detailed_placement
   }
   set driver_input [lindex [input_terms_of $driver] 0]
   estimate_parasitics -placement
@@ -149,20 +165,24 @@ foreach inst [$block getInsts] {
       if {$inversions % 2 == 0} break
     }
     if {$parent eq "" || $inversions % 2} break
+    set left [$driver_input getNet]
     $driver_input disconnect
     $driver_input connect $net
+    remove_unloaded $left
     incr levels $climbed
     estimate_parasitics -placement
     set arrival [clock_arrival $pin]
   }
 
-  # early: delay cells ahead of the driver, while one more brings the pin nearer the target
+  # Early: delay cells ahead of the driver, while one more brings the pin nearer the target. Each
+  # is legalized before it is measured, since the tree's timing moves with the cell's place.
   set step 10.0
   set buffers 0
   set driver_pin "[$driver getName]/[[$driver_input getMTerm] getName]"
   while {$target - $arrival > $step / 2} {
     set cell [insert_buffer -buffer_cell $delay_cell -load_pins $driver_pin -location [instance_centre $driver] \
       -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
+    detailed_placement
     estimate_parasitics -placement
     set later [clock_arrival $pin]
     set step [expr {max(1.0, $later - $arrival)}]
@@ -214,6 +234,7 @@ set added 0.0
 while {$shortfall - $added > $step / 2} {
   insert_buffer -buffer_cell $delay_cell -net [$port_net getName] -location [list $x $y] \
     -buffer_name clock_delay -net_name clock_delay
+  detailed_placement
   estimate_parasitics -placement
   set now [expr {[clock_arrival $probe] - $start}]
   set step [expr {max(1.0, $now - $added)}]
@@ -232,4 +253,10 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+detailed_placement
+
+# The joint repair stops a few picoseconds above zero on the top's scan-in pins (RSZ-0064). A pass
+# for hold alone on the legalized cells comes nearer the margin.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
