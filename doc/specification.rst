@@ -215,6 +215,11 @@ top is therefore 483 x 317 um, 1.52:1, with strips of 24 um or less between the 
 shrink to a few microns, so the outline is open until the top's units are pipelined and fenced (run record
 ``004_top_placement``). The outline is fixed at RTL freeze.
 
+This floorplan does not route. The first global route of the placed top overflowed on 45% of the die, most of it in
+the strip between the stream column and the west bank column and at the streams' east-edge pins, and strips two to
+three times as wide still left 13 to 15% of the die over capacity (run record ``009_top_route``). Over a bank only M7
+is free for the top, and it runs vertically, so every net that crosses a bank column needs a channel or a strip.
+
 Port budgets
 ------------
 
@@ -226,11 +231,15 @@ uncertainty, about 250 ps, from pin to flop and flop to pin.
 Clock, power and test
 ---------------------
 
-``core_clk`` enters at the middle of the south edge and its root buffer sits at the die centre. The top tree reaches the
-eight bank clock pins over equal wire lengths, with balanced branches to the top's flop groups. Each bank has its own
-tree, with one latency figure for all instances, planned at 150 ps at SS, and the top places the bank pins' arrival so
-that it plus the bank latency equals the top flops' arrival, planned at 450 ps against the 640 ps cap. SRAM clock pins
-hang on the register tree. Skew is planned at 60 ps against 120 ps, counted across both levels.
+``core_clk`` enters at the middle of the south edge. Each bank and stream partition has its own tree, with one latency
+figure for all its instances (149.0 ps for the bank and 113.3 ps for the stream at SS), and SRAM clock pins hang on
+the bank's register tree. The top tree gives each partition clock pin a driver of its own and delays it so that the
+pin's arrival plus the partition's latency equals the mean arrival at the top's registers. A chain of delay cells
+between the clock pin and the tree's root brings that mean to about 550 ps at SS. The latest sink must stay within
+640 ps of late insertion, which runs about 40 ps above the midway arrival at SS, so the mean cannot reach the
+neighbours' 640 ps. The integration notes publish it instead (section "Clock arrival at the port registers"). Skew is
+held within 120 ps, counted across both levels, and on placement parasitics it came to 40 ps at SS (run record
+``009_top_route``).
 
 The bank grid uses M1 rails and M5 and M6 straps, with M5 straps over each macro to its M4 supply pins, and supply pins
 on M6. The top adds an M8 and M9 mesh joined to the banks' M6 pins through M7 via stacks. The 3% static drop is split

@@ -1,0 +1,94 @@
+Umbrail-HSB integration notes
+=============================
+
+Umbrail-HSB meets the demapper, the SCI decoder, the LDPC decoder, the MAC and the register ring at its ports, and
+inside it the top meets its twelve partition instances at their pins. On both borders a budget counts from a clock
+arrival, so these notes publish the arrivals that the neighbours and the top are balanced to, and the budgets that
+count from them. Ports and protocols are in the interface specification, and the plan is in the specification.
+
+Clock arrival at the port registers
+-----------------------------------
+
+Every port budget of ``core_clk`` counts from the mean clock arrival at our port registers, not from the clock pin.
+That mean is taken over the 919 registers that a data port reaches or that drive one (scan and reset ports left out),
+each at the midway between its early and late arrival from the ``core_clk`` pin, derates included. A neighbour
+balances its own registers to this figure.
+
+====== ======================= ============================ =================================================
+Corner Mean arrival            Port registers (midway)      Source
+====== ======================= ============================ =================================================
+SS     554.0 ps                549.1 to 560.4 ps            run record ``009_top_route``, flat timing (estimate)
+FF     349.4 ps                335.1 to 355.3 ps            run record ``009_top_route``, flat timing (estimate)
+====== ======================= ============================ =================================================
+
+These are estimates: the top does not route yet, so they rest on top parasitics estimated from placement, with each
+partition's extracted parasitics. They must be measured again on the routed top, where the tree's wires can come out
+longer.
+
+The neighbours were planned at 640 ps (review finding S2). We cannot bring our mean that far, because our latest sink
+must stay within 640 ps of late insertion, and the late arrival runs about 40 ps above the midway at SS. A neighbour
+balanced to 640 ps would take the difference, 86 ps at SS, off each of our input budgets and add it to the hold that
+each of our outputs needs, while one balanced to the figure above loses nothing. S2 stays open until the neighbours
+confirm which figure they follow.
+
+``ring_clk`` ports count from the mean arrival of the ring registers in the same way. That arrival has not been
+measured yet.
+
+Port budgets
+------------
+
+A budget is the time that the outside may take, after the mean arrival above, to launch into an input or to capture
+from an output. The rest of the period, less the 20 ps setup uncertainty, is ours. The least delay outside is 0 on
+every port, so hold at the ports counts from the same mean arrival.
+
+=================================== ====== ============ =============================
+Ports                               Edge   Direction    Budget outside
+=================================== ====== ============ =============================
+``llr*``                            west   in and out   310 ps
+``desc_*``                          north  in and out   345 ps
+``mac_*``                           north  out          380 ps
+``rd_req_*``                        east   in and out   310 ps
+``rd_rsp_*``                        east   out          280 ps
+``ring_in_*``, ``ring_out_*``       south  in and out   1,600 ps (40% of ``ring_clk``)
+``scan_*`` in functional mode       south  in and out   345 ps (50% of the period)
+``scan_in[15]``, ``scan_out[15]``   south  in and out   2,000 ps (50% of ``ring_clk``)
+every port in ``scan_shift``        all    in and out   40% of the 10 ns period
+=================================== ====== ============ =============================
+
+Every input is driven from outside by a ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+
+Partition latency
+-----------------
+
+Each partition has its own tree, with one latency figure for all its instances: the mean over its flops of the midway
+arrival from its clock pin, as its abstract measures it with a sharp edge at the pin. The top tree delays each
+instance's clock pin so that the pin's arrival plus this figure meets the mean arrival of the top's registers.
+
+============== ============================== ========== ========== ==========
+Partition      Instances                      SS         TT         FF
+============== ============================== ========== ========== ==========
+``hsb_bank``   ``u_bank0`` to ``u_bank7``     149.0 ps   109.8 ps   88.0 ps
+``hsb_stream`` ``u_stream0`` to ``u_stream3`` 113.3 ps   88.0 ps    74.5 ps
+============== ============================== ========== ========== ==========
+
+The figures come from the partitions' abstracts of the build at cdedf66. Flat timing holds each instance's latency in
+context to its figure within 10 ps, and its pin arrival plus latency to the top's mean within 30 ps. In run record
+``009_top_route`` the balance holds for every instance, but only ``u_bank0`` and ``u_bank4`` keep their latency within
+10 ps. The other ten clock pins sit 57 to 73 um from the nearest row, across channels without rows, so their edges
+are slow, and the banks' latency rises to 175 to 179 ps and the streams' to 137 to 138 ps at SS. A clock pin on the
+corner of the partition edge nearest a strip, or a driver site in the channel, would restore the figure.
+
+Partition budgets
+-----------------
+
+One set of budgets serves all instances of a partition. The top keeps 60% of the period on every input and output of
+a bank or stream partition (414 ps), and the partition keeps the rest less its 20 ps uncertainty, 256 ps from pin to
+flop and from flop to pin. The partition counts from the mean arrival inside it and the top from its own, and the
+balance above makes the two equal.
+
+Checking the figures
+--------------------
+
+``make flat-timing`` reads the routed top and every partition instance with its own routed netlist and parasitics, at
+SS and at FF, and prints the figures above with a pass or fail line for each limit: 640 ps of insertion on the latest
+sink, 120 ps of skew across both levels, each instance's latency and balance, hold and annotation.
