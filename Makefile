@@ -12,6 +12,7 @@ CI = build/ci
 include model/murphi/model.mk
 include tools/sim.mk
 include tools/eqcheck.mk
+include tools/flat.mk
 include flow/umbrail_hsb/checks.mk
 include flow/checks.mk
 
