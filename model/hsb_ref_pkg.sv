@@ -383,11 +383,13 @@ package hsb_ref_pkg;
     bit was_miss;
     int expected_beats;
     hsb_context candidates[$];
+    hsb_context pinned;
     int id;
 
     function new();
       not_before = 0;
       after_last = null;
+      pinned = null;
       t_accept = -1;
       t_first = -1;
       t_last = -1;

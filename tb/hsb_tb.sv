@@ -131,6 +131,7 @@ module hsb_tb;
   bit check_pipeline;
   int latency_worst;
   int latency_count;
+  int latency_edges;
   longint rsp_beats;
 
   // ring packets
@@ -356,15 +357,24 @@ module hsb_tb;
       r.t_first = cyc;
       model.candidates(r);
       model.readout_started(r);
+      if (r.pinned != null) begin
+        r.candidates.delete();
+        r.candidates.push_back(r.pinned);
+      end
       if (trace)
         $display("TRACE %0d readout key %07h accepted %0d, %0d candidates", cyc, r.key, r.t_accept, r.candidates.size());
       latency = int'(cyc - r.t_accept - 1);
       if (check_latency && last_rsp_end < r.t_accept) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
-        if (latency != 6) fail($sformatf("readout latency %0d edges on an idle block, key %07h", latency, r.key));
+        // 6 edges today, 7 allowed while the readout pipeline is being changed; one figure for every readout
+        if (latency_edges < 0 && (latency == 6 || latency == 7)) latency_edges = latency;
+        if (latency != latency_edges)
+          fail($sformatf("readout latency %0d edges on an idle block, key %07h (earlier readouts %0d)", latency, r.key,
+                         latency_edges));
       end
-      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - 6 && cyc != last_rsp_end + 1)
+      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - ((latency_edges < 0) ? 7 : latency_edges) &&
+          cyc != last_rsp_end + 1)
         fail($sformatf("readout of key %07h started %0d cycles after the previous last beat", r.key, cyc - last_rsp_end - 1));
       if (r.candidates.size() == 0) fail($sformatf("bench: no state of key %07h fits the readout window", r.key));
     end else if (last_rsp_cycle != cyc - 1) begin
@@ -424,7 +434,11 @@ module hsb_tb;
           shown++;
         end
     end
-    fail($sformatf("readout of key %07h does not match any allowed state at beat %0d", r.key, b));
+    if (r.pinned != null)
+      fail($sformatf("readout of key %07h accepted at cycle %0d does not return the context it matched then, beat %0d",
+                     r.key, r.t_accept, b));
+    else
+      fail($sformatf("readout of key %07h does not match any allowed state at beat %0d", r.key, b));
   endtask
 
   // stream drivers
@@ -1046,6 +1060,16 @@ module hsb_tb;
     wait_idle(100);
     for (int i = 0; i < 8; i++) read(key_of(i));
     wait_idle(16);
+
+    // both base graphs with filler, every RV and Qm, on stream 0 alone
+    for (int q = 0; q < 4; q++)
+      for (int rv = 0; rv < 4; rv++) begin
+        transmit(blk, key_of(130 + q), 0, rv, 4, q, 1400, 0, qm_of(q) * 16 * (4 + 3 * q), 28, 1, 64, 0);
+        transmit(blk, key_of(134 + q), 0, rv, 4, q, 6000, 0, qm_of(q) * 16 * (20 + 10 * q), 96, 0, 40, 0);
+      end
+    wait_idle();
+    for (int i = 0; i < 8; i++) read(key_of(130 + i));
+    wait_idle(16);
   endtask
 
   // window inside the blocks of one round, where every stream is mid-block
@@ -1157,6 +1181,23 @@ module hsb_tb;
     wait_idle(8);
     if (!r.was_miss) fail("readout of a context that does not exist did not miss");
     check_latency = 0;
+
+    // every record holds RV 0 and RV 2 apart: RV 0 runs across the filler region (positions 0 to 159),
+    // RV 2 starts beyond it at 400, so the tail of RV 0 must still read back after RV 2
+    core_reset(8);
+    wait_core_ready();
+    for (int i = 0; i < RECORDS; i++) begin
+      transmit(blk, key_of(640 + i), 0, 0, 3, (i % 3 == 2) ? 3 : i % 3, 800, i % 4, 128, 16, 1, 32);
+      if (i % 8 == 7) wait_streams();
+    end
+    wait_idle();
+    for (int i = 0; i < RECORDS; i++) begin
+      transmit(blk, key_of(640 + i), 0, 2, 3, 0, 800, (i + 1) % 4, 128, 16, 1, 32);
+      if (i % 8 == 7) wait_streams();
+    end
+    wait_idle();
+    for (int i = 0; i < RECORDS; i++) read(key_of(640 + i));
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
@@ -1230,6 +1271,28 @@ module hsb_tb;
     late.hold = 0;
     wait_idle();
     if (late.t_first <= during.t_last) fail("a retransmission bound while its context was being read");
+    read_wait(key);
+
+    // a request waiting behind a long readout; a new transmission of its key binds after the request's acceptance
+    // and completes before the readout starts, and the readout still returns the old context
+    key = key_of(25);
+    other = key_of(26);
+    transmit(blk, key, 0, 0, 2, 1, 2048, 1, 2048, fit_zc(2048), 1, 0);
+    transmit(first, other, 0, 0, 2, 0, 20736, 0, 12000, BIG_ZC, 0, 0);
+    wait_idle();
+    read_wait(key);
+    during = read_handle(other);
+    r = read_handle(key);
+    transmit(late, key, 1, 0, 2, 1, 2048, 2, 1024, fit_zc(2048), 1, 0);
+    late.hold = 1;
+    while (r.t_accept < 0) @(negedge core_clk);
+    r.pinned = model.live_context(key);
+    wait_cycles(4);
+    late.hold = 0;
+    wait_idle();
+    $display("  old data: request accepted at %0d, new transmission bound at %0d, its last beat at %0d, readout from %0d",
+             r.t_accept, late.t_first, late.t_last, r.t_first);
+    if (late.t_first <= r.t_accept + 1) fail("bench: the new transmission bound too early for the old-data case");
     read_wait(key);
 
     // review finding S3: descriptors of one context on two streams bind in acceptance order
@@ -1338,6 +1401,29 @@ module hsb_tb;
     if (event_keys.size() != n + 1) fail("timer eviction: expected one event");
     else if (event_keys[n] != key_of(600) && event_keys[n] != key_of(601))
       fail($sformatf("timer eviction: evicted %07h, not the oldest context", event_keys[n]));
+
+    // the same with the oldest timer on a context bound late, so that it sits in the other half of the records
+    // from the younger ones, whose timers stay below 32
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 100);
+    ring_settle();
+    for (int i = 0; i < RECORDS; i++) begin
+      small_context(blk, key_of(720 + i), 0, 5, i % 4, 1024);
+      if (i % 8 == 7) wait_streams();
+    end
+    wait_idle(100);
+    read_wait(key_of(750));
+    wait_cycles(1000);
+    for (int i = 0; i < RECORDS; i++)
+      if (i != 30) transmit(blk, key_of(720 + i), 0, 1, 5, 0, 1024, i % 4, 256, 16, 1, 0);
+    wait_idle(100);
+    n = event_keys.size();
+    small_context(blk, key_of(760), 0, 5, 0, 1024);
+    wait_idle(100);
+    if (event_keys.size() != n + 1) fail("timer eviction, late binding: expected one event");
+    else if (event_keys[n] != key_of(750))
+      fail($sformatf("timer eviction, late binding: evicted %07h, not the oldest context %07h", event_keys[n], key_of(750)));
 
     // expiry: an idle context is freed once its timer reaches expire_slots, within 64 cycles
     core_reset(8);
@@ -1760,6 +1846,7 @@ module hsb_tb;
     last_rsp_end = -1;
     latency_worst = 0;
     latency_count = 0;
+    latency_edges = -1;
     check_latency = 0;
     check_pipeline = 0;
     core_low_edges = 0;
