@@ -876,6 +876,7 @@ package hsb_ref_pkg;
     function void candidates(hsb_request r);
       hsb_history h;
       hsb_context none;
+      int at_accept;
       r.candidates.delete();
       if (!history.exists(r.key) || history[r.key].states.size() == 0) begin
         none = new();
@@ -886,10 +887,16 @@ package hsb_ref_pkg;
       end
       h = history[r.key];
       r.expected_beats = 1;
+      // a live context is being read from the cycle after the acceptance, so a block that binds later
+      // goes to a fresh context or waits; the race of one cycle is left to either order
+      at_accept = -1;
+      for (int i = 0; i < h.states.size(); i++)
+        if (h.states[i].t_lo <= r.t_accept + 2) at_accept = i;
       for (int i = 0; i < h.states.size(); i++) begin
         if (h.states[i].t_lo > r.t_first) continue;
         if (i + 1 < h.states.size())
           if (h.states[i + 1].t_hi < r.t_accept - 1) continue;
+        if (at_accept >= 0 && i > at_accept && h.states[at_accept].live && h.states[i].live) continue;
         r.candidates.push_back(h.states[i]);
         if (h.states[i].beats() > r.expected_beats) r.expected_beats = h.states[i].beats();
       end
