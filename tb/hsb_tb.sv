@@ -1295,6 +1295,25 @@ module hsb_tb;
     if (late.t_first <= r.t_accept + 1) fail("bench: the new transmission bound too early for the old-data case");
     read_wait(key);
 
+    // the same with the request queued behind one that waits for a block in a 300-cycle gap
+    transmit(first, other, 0, 1, 2, 0, 20736, 0, 12000, BIG_ZC, 0, 0);
+    first.gap_at = 50;
+    first.gap_len = 300;
+    while (!(stream_block[0] == first && stream_gap[0] >= 10)) @(negedge core_clk);
+    during = read_handle(other);
+    r = read_handle(key);
+    transmit(late, key, 0, 0, 2, 1, 2048, 2, 1024, fit_zc(2048), 1, 0);
+    late.hold = 1;
+    while (r.t_accept < 0) @(negedge core_clk);
+    r.pinned = model.live_context(key);
+    wait_cycles(4);
+    late.hold = 0;
+    wait_idle();
+    $display("  old data, queued: request accepted at %0d, new transmission bound at %0d, its last beat at %0d, readout from %0d",
+             r.t_accept, late.t_first, late.t_last, r.t_first);
+    if (late.t_first <= r.t_accept + 1) fail("bench: the new transmission bound too early for the old-data case");
+    read_wait(key);
+
     // review finding S3: descriptors of one context on two streams bind in acceptance order
     key = key_of(22);
     other = key_of(23);
