@@ -887,8 +887,8 @@ package hsb_ref_pkg;
       end
       h = history[r.key];
       r.expected_beats = 1;
-      // a live context is being read from the cycle after the acceptance, so a block that binds later
-      // goes to a fresh context or waits; the race of one cycle is left to either order
+      // A live context is being read from the cycle after the acceptance, so a block that binds later goes to a
+      // fresh context or waits. A binding within a cycle of the acceptance may go either way.
       at_accept = -1;
       for (int i = 0; i < h.states.size(); i++)
         if (h.states[i].t_lo <= r.t_accept + 2) at_accept = i;

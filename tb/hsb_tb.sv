@@ -367,7 +367,8 @@ module hsb_tb;
       if (check_latency && last_rsp_end < r.t_accept) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
-        // 6 edges today, 7 allowed while the readout pipeline is being changed; one figure for every readout
+        // The interface gives 6 edges. One more pipeline stage is accepted too, but every readout of a run must
+        // show the same figure.
         if (latency_edges < 0 && (latency == 6 || latency == 7)) latency_edges = latency;
         if (latency != latency_edges)
           fail($sformatf("readout latency %0d edges on an idle block, key %07h (earlier readouts %0d)", latency, r.key,
@@ -1182,8 +1183,8 @@ module hsb_tb;
     if (!r.was_miss) fail("readout of a context that does not exist did not miss");
     check_latency = 0;
 
-    // every record holds RV 0 and RV 2 apart: RV 0 runs across the filler region (positions 0 to 159),
-    // RV 2 starts beyond it at 400, so the tail of RV 0 must still read back after RV 2
+    // Each of the 32 records keeps the coverage of RV 0 and RV 2 apart. RV 0 runs across the filler region
+    // (positions 0 to 159) and RV 2 starts at 400, so the tail of RV 0 must still read back after RV 2.
     core_reset(8);
     wait_core_ready();
     for (int i = 0; i < RECORDS; i++) begin
@@ -1273,8 +1274,8 @@ module hsb_tb;
     if (late.t_first <= during.t_last) fail("a retransmission bound while its context was being read");
     read_wait(key);
 
-    // a request waiting behind a long readout; a new transmission of its key binds after the request's acceptance
-    // and completes before the readout starts, and the readout still returns the old context
+    // A request waits behind a long readout while a new transmission of its key binds and completes. The readout
+    // must still return the context as it was at the acceptance.
     key = key_of(25);
     other = key_of(26);
     transmit(blk, key, 0, 0, 2, 1, 2048, 1, 2048, fit_zc(2048), 1, 0);
@@ -1421,8 +1422,8 @@ module hsb_tb;
     else if (event_keys[n] != key_of(600) && event_keys[n] != key_of(601))
       fail($sformatf("timer eviction: evicted %07h, not the oldest context", event_keys[n]));
 
-    // the same with the oldest timer on a context bound late, so that it sits in the other half of the records
-    // from the younger ones, whose timers stay below 32
+    // The same with the oldest timer on a context bound late, so that it sits in the other half of the records
+    // from the younger ones, whose timers stay below 32.
     core_reset(8);
     wait_core_ready();
     ring_write(REG_SLOT_LO, 100);
