@@ -21,9 +21,12 @@ Several outcomes in the specification are free: a request and a binding in one c
 which a block is bound is not visible at the ports, and an eviction may race a readout request. The model does not
 guess. It keeps, for every key, the last few states that a readout could return, each with the window of cycles in which
 it became current. A readout is compared beat by beat with every state whose window overlaps the time between the
-request's acceptance and its first beat, and it passes when one of them matches in full. A binding's window runs from
-the acceptance of its descriptor, or from the end of the stream's previous block, to the acceptance of its first beat.
-An event's window covers the few cycles before it is seen.
+request's acceptance and its first beat, and it passes when one of them matches in full. A live context is being read
+from the cycle after the acceptance, so a state whose binding window opens more than two cycles after the acceptance is
+left out, because such a block must go to a fresh context or wait. A directed case can also pin a readout to the one
+state that was live at its acceptance. A binding's window runs from the acceptance of its descriptor, or from the end of
+the stream's previous block, to the acceptance of its first beat. An event's window covers the few cycles before it is
+seen.
 
 The same rule is applied to the exponent: a new transmission that binds while an exponent write is still on its way to
 the core, or within 40 cycles after ``ring_in_ready`` returns, is checked for its beat count and format only. Tests that
@@ -35,17 +38,22 @@ Checks
 Data and order are checked wherever they are defined. Each check below has been seen to fail on a behavioural stand-in
 of the block (kept outside the repository) with one fault injected at a time, for example a readout one cycle late, a
 gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
-context, or a retransmission that binds during a readout.
+context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
+(see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that mixed 6 and 7 edges,
+and the cases added for survivors 17 and 27 fail with those mutants applied by hand to a scratch copy of the RTL.
 
 ============================ =======================================================================================
 Check                        Rule
 ============================ =======================================================================================
 readout data                 every beat equals an allowed state of the context, lanes past ``Ncb``, in the filler
-                             region or not covered read 0, a miss is one beat with ``miss``, ``last`` and zero data
+                             region or not covered read 0, a miss is one beat with ``miss``, ``last`` and zero data;
+                             no block that binds after the acceptance of a request for a live context
 readout framing              ``ceil(Ncb / 128)`` beats without a gap, ``last`` on the final one, responses in the order
                              of the requests
-readout latency              6 edges from acceptance to the first beat's register on an idle block, miss included
-readout pipelining           a request accepted at least 6 edges before the previous last beat starts on the next cycle
+readout latency              6 or 7 edges from acceptance to the first beat's register on an idle block, miss
+                             included, and the same figure for every such readout of the run
+readout pipelining           a request accepted at least that many edges (7 before the first measurement) before the
+                             previous last beat starts on the next cycle
 binding order                a block binds only to a queued descriptor of its stream, never ahead of an earlier
                              descriptor of its key on another stream, never while the key's previous block is still
                              being received, and a retransmission never while its context is being read
@@ -87,6 +95,9 @@ readout throughput        eight back-to-back requests of 192 beats, ``readout_ll
 readout latency           32 contexts on an idle block whose first pages spread over the banks   workload     R3
                           and macros, and a miss, ``readout_latency_cycles``; lanes 0 and 127
                           of every first beat are part of the data check
+stream 0 geometry         both base graphs with filler (BG2 Zc 28 F 64 Ncb 1,400 and BG1 Zc 96   workload
+                          F 40 Ncb 6,000), every RV and Qm, on stream 0 alone after the
+                          figures, where the stream partition's own bench reaches them
 codes 1111 then 0000      a context written with all ones, then a new transmission of zeros      arith        R1
                           reads zeros; 0011 then 0100 reads 0100
 wrapping blocks           BG2 Zc 28 F 64 Ncb 1,400 QPSK E 7,200 RV 2 and RV 3; BG2 Zc 64 Ncb     arith        R2
@@ -97,21 +108,29 @@ every Qm and RV           the specification's example geometry and a BG1 geometr
                           each Qm with RV 0 to 3, E above and below L
 missing context           a request for a key with no context, on an idle block                  arith,       R4
                                                                                                  workload
-readout during a block    a readout requested during a 60-cycle gap of a new transmission, and    order        S1     
-                          of a retransmission, starts after the block's last beat and returns
-                          the whole block
-request after last beat   under load on four streams, each request one cycle after its block's  order        R7
+RV coverage per record    after a core reset, one context on each of the 32 records (BG2 Zc 16   arith
+                          F 32 Ncb 800 E 128): RV 0 runs across the filler region and RV 2
+                          starts at position 400; positions 128 to 159 of RV 0 still read back
+readout during a block    a readout requested during a 60-cycle gap of a new transmission,       order        S1
+                          and of a retransmission, starts after the block's last beat and
+                          returns the whole block
+request after last beat   under load on four streams, each request one cycle after its block's   order        R7
                           last beat
-two streams, one context  RV 0 with E 12,000 on stream 0 and RV 2 from k0 10,368 on stream 1;   order        R6
+two streams, one context  RV 0 with E 12,000 on stream 0 and RV 2 from k0 10,368 on stream 1;    order        R6
                           the second binds after the first block's last beat, data exact
 new transmission while    a new transmission presented at beat 50 of a readout goes to a fresh   order        R6
 being read                context and the readout returns the old data
+old data behind a         a request accepted behind a 162-beat readout, and a new transmission   order        R6
+long readout              of its key bound 15 cycles later and complete before the readout
+                          starts; the readout returns the state at acceptance
+old data behind a         the same with the request queued behind one that waits for a block in  order        R6
+waiting request           a 300-cycle gap; fails on the RTL (see Known faults)
 retransmission while      a retransmission presented during a readout binds after the readout    order
 being read
-acceptance order          a retransmission queued behind a long block on stream 0 and a new      order        S3     
+acceptance order          a retransmission queued behind a long block on stream 0 and a new      order        S3
                           transmission of the same key on idle stream 1 bind in acceptance
                           order
-priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new             evict        S4     
+priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new             evict        S4
                           transmission evicts the one at 7
 request after eviction    the evicted key misses                                                 evict        R4
 pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the     evict
@@ -121,15 +140,18 @@ in one cycle              from the new transmission that needs its record; eithe
                           both
 slot timer order          32 contexts at one priority bound about 140 cycles apart with a        evict
                           200-cycle slot; the oldest goes first
+slot timer order, late    32 contexts at one priority with a 100-cycle slot, all but the 31st    evict
+binding                   retransmitted 10 slots later; the 31st, bound among the last records,
+                          has the largest timer and is the one evicted
 expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 after two to three   evict
                           slots plus at most 64 cycles, and a context retransmitted every 1.5
                           slots survives
 register ring             reset values and masks of all addresses 0 to 31, read-only registers,  ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
-exponent during traffic   an exponent write during retransmissions: the open contexts keep       ring         S2     
+exponent during traffic   an exponent write during retransmissions: the open contexts keep       ring         S2
                           their exponent, the next new transmissions use the new one
-table write               a magnitude write while a block is bound: status pending, descriptor   ring         S5     
+table write               a magnitude write while a block is bound: status pending, descriptor   ring         S5
                           and request readys low, the block finishes, nine flushes with reason
                           2, the waiting block binds afterwards with the new table, the waiting
                           readout misses
@@ -166,9 +188,9 @@ Runs
 ================================================= ==================================================================
 Plusargs                                          Cases
 ================================================= ==================================================================
-``+test=workload``                                throughput, latency and power activity
+``+test=workload``                                throughput, latency, power activity, stream 0 geometry
 ``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context
-``+test=order``                                   readout and binding order
+``+test=order``                                   readout and binding order; fails on a known fault
 ``+test=evict``                                   eviction, timers and expiry
 ``+test=ring``                                    register ring and table updates
 ``+test=banks``                                   row phases with four streams in step
@@ -197,7 +219,10 @@ To build and run one case by hand with Verilator, from the repository root:
 What is not covered
 -------------------
 
-- The throughput bounds are measured and printed, not checked by the bench. The limits file holds them.
+- The throughput bounds are measured and printed, not checked by the bench. The limits file holds them. Survivors 0
+  and 28 change only throughput and arbitration order, so the bench does not catch them.
+- The bench accepts a readout latency of 7 edges as well as 6, as one figure for the whole run, while the readout
+  pipeline may gain a stage. The specification's limit of 8 cycles holds either.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
 - A retransmission always repeats the E, Zc, BG, F, ``Ncb`` and Qm of its new transmission. Retransmissions that
@@ -232,7 +257,8 @@ What is not covered
 Known faults
 ------------
 
-Forty seeds of ``+test=random`` were run outside the run list. Two faults of the RTL showed.
+Forty seeds of ``+test=random`` were run outside the run list, and two faults of the RTL showed. A directed case
+of the order run shows a third, which is still open.
 
 - A retransmission's binding left its context locked against eviction until the next binding began, so seed 32
   evicted a context of priority 6 while one of priority 7 was idle. The lock is now released when the binding is
@@ -242,22 +268,63 @@ Forty seeds of ``+test=random`` were run outside the run list. Two faults of the
   only after a readout of that same record ended. The waiting request looked its key up again before it started,
   found the fresh record instead, and the old record and its pages stayed retiring until a flush. A retiring record is
   now freed as soon as no readout holds it, and all forty seeds pass.
-- Open: a readout request accepted before a new transmission of its key binds can return the new block's data once
-  that block's coverage is recorded, where the specification says that the readout goes on with the old data. The
-  bench accepts either state of the key that was live between acceptance and the first beat, so it does not catch
-  this. Seed 15 shows it at cycle 9,267.
+- Open: a readout request that waits in the queue behind another request is matched by its key only when it is
+  looked up. A new transmission of that key that binds in the meantime takes a fresh context, as the specification
+  requires, but the old record is freed at once, because only the active, the pending and the just-answered readout
+  hold a retiring record. The later lookup then finds the fresh record, and the readout returns the new block's data
+  where the specification says that it goes on with the old. The case "old data behind a waiting request" of the order
+  run shows it. The request for key 9139db0 is accepted at cycle 9,291, behind a request that waits for a block in a
+  gap, the new transmission binds at cycle 9,306 and ends at 9,413, and the readout that starts at cycle 10,469 returns
+  the new block's data in beat 0. The order run fails on this case until the context table holds the old record for a
+  queued request. A request that has already reached the pending slot keeps the old data (case "old data behind a long
+  readout").
 
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passed its bars on the twelve runs (26 of 30 caught over all modules and 14 of 20
-in control logic are needed), in 15 minutes on six cores and 21 minutes in the CI sequence on four. These mutants survived, and each still needs a better test:
+The sign-off command's mutant check was run with ``-j 3`` on commit 165318c, before the case "old data behind a
+waiting request" went in, because the check needs every run to pass with no mutant on. It caught 28 of 30 mutants
+drawn over all modules (at least 26 needed) and 16 of 20 in control logic (at least 14), and took 21 minutes. The
+twelve runs took 25 s together in Verilator there. Survivors 17 and 27 of the earlier list are now caught by the evict
+and arith runs. The other six survive, and each was also applied by hand to a scratch copy of the RTL and run on all
+twelve runs in the simulator.
 
-- survivor 0 (all): rtl/hsb_stream_issue.sv:169: u_stream3.u_issue.win_send[1] stuck at 0 (Yosys's $mux, pin Y, bit 1 of 3)
-- survivor 17 (all): rtl/hsb_ctx_victim.sv:89: u_ctx_table.u_victim.half_score[17] stuck at 1 in 'half_score[1] > half_score[0]', in the logic of u_ctx_table.u_victim.best_ctx (Yosys's $gt, pin B, bit 5 of 12)
-- survivor 27 (all): rtl/hsb_ctx_table.sv:942: bit 0 of 'rec_cov_len[i][cov_rv] <= cov_len' stuck at 1 in 'rec_cov_len[i][cov_rv] <= cov_len', in the logic of u_ctx_table.rec_cov_len (Yosys's $mux, pin B, bit 0 of 4)
-- survivor 28 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_xbar.last_grant (Yosys's $memwr_v2, pin ADDR, bit 0 of 3)
-- survivor 101 (control): rtl/hsb_xbar.sv:231: u_reset_sync.u_core_sync.q stuck at 1 in 'dec_count[c] <= '0', in the logic of u_xbar.dec_count
-- survivor 103 (control): rtl/hsb_stream.sv:352: the case match for 'SU_WAIT: begin' stuck at 0 as the condition of 'SU_WAIT: begin', in the logic of u_stream0.real_fs
-- survivor 105 (control): rtl/hsb_bank_readout.sv:35: u_bank4.u_readout.r_valid stuck at 1
-- survivor 108 (control): rtl/hsb_ctx_victim.sv:98: u_ctx_table.u_victim.victim_valid stuck at 1
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Change
+     - Why no test catches it
+   * - 0
+     - ``u_stream3.u_issue.win_send[1]`` stuck at 0 (``rtl/hsb_stream_issue.sv``, line 169): the issue window of
+       stream 3 never sends its second word first
+     - Only throughput changes. The workload's ``combine_llrs_per_cycle`` falls from 63.31 to 62.78 in the simulator,
+       and no data or order changes. The bench prints the figure and the limits judge it. The RTL misses the
+       specification's 63.5 already, so a bound in the bench would fail with no mutant on.
+   * - 28
+     - the write of bank 4's round-robin pointer ``u_xbar.last_grant`` goes to bank 5's
+     - Bank 4 then grants its streams in a fixed order. Neither data, order nor any figure changes
+       (``combine_llrs_per_cycle`` 63.33).
+   * - 101
+     - ``u_xbar.dec_count`` loses its reset (``rtl/hsb_xbar.sv``, line 231)
+     - The counters take their inputs, which are reset, so they are zero again from the second cycle of any reset.
+       The interface asks for at least 8 cycles, so no legal input shows the change.
+   * - 103
+     - ``u_stream0.real_fs`` is never loaded (``rtl/hsb_stream.sv``, line 352)
+     - From the all-ones start that the check uses, the filler region of stream 0 stays empty, which changes no
+       output because the stream never writes a filler position. From a zero start the arith run and random seeds 2,
+       3 and 5 fail on it (seen in Verilator and the simulator).
+   * - 105
+     - ``u_bank4.u_readout.r_valid`` stuck at 1 (``rtl/hsb_bank_readout.sv``, line 35)
+     - Bank 4's response register loads in idle cycles too, but the gather takes no bank lanes outside a beat. A
+       check-sum of ``rd_rsp_data`` over every cycle of the arith, workload, order and random runs is the same with
+       and without the mutant.
+   * - 108
+     - ``u_ctx_table.u_victim.victim_valid`` stuck at 1 (``rtl/hsb_ctx_victim.sv``, line 98)
+     - It keeps the binding engine on a new transmission that finds no idle victim, where the RTL would let other
+       streams bind. That needs every live context held while records or pages run out. Two streams must stay free,
+       one for the waiting block and one for the binding that would go ahead, so two stalled blocks, the readout
+       queue and the records that readouts keep hold about seven contexts. That is far from 32 records, or from the
+       116 pages that would leave a 13-page block without room, so no input reaches it. Line 434 of
+       ``rtl/hsb_ctx_table.sv`` stays uncovered for the same reason.
