@@ -1199,6 +1199,15 @@ module hsb_tb;
     wait_idle();
     for (int i = 0; i < RECORDS; i++) read(key_of(640 + i));
     wait_idle();
+
+    // filler edges, every RV: a buffer that ends with its filler region (Ncb 128 = fe, so RV 3 starts inside
+    // the filler), and a filler region that starts at 0 (F 128 = fe)
+    for (int rv = 0; rv < 4; rv++) transmit(blk, key_of(680), 0, rv, 3, 0, 128, rv, 64, 16, 1, 32, 1);
+    for (int rv = 0; rv < 4; rv++) transmit(blk, key_of(681), 0, rv, 3, 1, 256, rv, 128, 16, 1, 128, 1);
+    wait_idle();
+    read(key_of(680));
+    read(key_of(681));
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
