@@ -111,6 +111,9 @@ missing context           a request for a key with no context, on an idle block 
 RV coverage per record    after a core reset, one context on each of the 32 records (BG2 Zc 16   arith
                           F 32 Ncb 800 E 128): RV 0 runs across the filler region and RV 2
                           starts at position 400; positions 128 to 159 of RV 0 still read back
+filler edges              BG2 Zc 16 with Ncb 128 equal to fe, so that RV 3 starts inside the     arith
+                          filler region, and with F 128 equal to fe, so that the filler region
+                          starts at 0; RV 0 to 3 each, one LLR per position
 readout during a block    a readout requested during a 60-cycle gap of a new transmission,       order        S1
                           and of a retransmission, starts after the block's last beat and
                           returns the whole block
