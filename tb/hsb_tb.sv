@@ -1208,6 +1208,16 @@ module hsb_tb;
     read(key_of(680));
     read(key_of(681));
     wait_idle();
+
+    // the end of the buffer less than a group past the filler region, and the smallest buffer (L 16)
+    for (int q = 0; q < 4; q++)
+      for (int rv = 0; rv < 4; rv++) begin
+        transmit(blk, key_of(682 + q), 0, rv, 3, q, 136, (q + rv) % 4, qm_of(q) * 16 * (1 + q), 16, 1, 32, 1);
+        transmit(blk, key_of(686 + q), 0, rv, 3, q, 24, (q + rv + 2) % 4, qm_of(q) * 16, 2, 1, 8, 1);
+      end
+    wait_idle();
+    for (int i = 0; i < 8; i++) read(key_of(682 + i));
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
