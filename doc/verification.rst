@@ -112,8 +112,9 @@ RV coverage per record    after a core reset, one context on each of the 32 reco
                           F 32 Ncb 800 E 128): RV 0 runs across the filler region and RV 2
                           starts at position 400; positions 128 to 159 of RV 0 still read back
 filler edges              BG2 Zc 16 with Ncb 128 equal to fe, so that RV 3 starts inside the     arith
-                          filler region, and with F 128 equal to fe, so that the filler region
-                          starts at 0; RV 0 to 3 each, one LLR per position
+                          filler region, with F 128 equal to fe, so that the filler region
+                          starts at 0, and with Ncb 136, 8 past the filler region; BG2 Zc 2
+                          F 8 Ncb 24 (L 16); every RV, one LLR per position
 readout during a block    a readout requested during a 60-cycle gap of a new transmission,       order        S1
                           and of a retransmission, starts after the block's last beat and
                           returns the whole block
@@ -204,6 +205,13 @@ Plusargs                                          Cases
 ``+test=reset_sweep``                             resets in every cycle of a register transfer
 ``+test=reset +seed=7 +verilator+rand+reset+2``   resets from a random start state
 ================================================= ==================================================================
+
+The sign-off command's coverage check reaches 99.39% of the RTL's lines and 98.49% of its branches over the twelve
+runs (at e657641, with the failing case of the order run left out of a scratch copy, because the check needs every run
+to pass). What stays uncovered is in the context table: races of the freeing arbiter, the unused state codes, the
+engine giving up when no victim is valid (see survivor 108) and a coverage length shorter than the saved one, which
+the fixed E of a context rules out. The partitions' own configurations run the workload alone, with the unit where it
+stands in the top, and reach 100% and 100% for the bank and 97.5% and 95.5% for the stream (at 39ef9c9).
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
