@@ -193,7 +193,8 @@ Runs
 Plusargs                                          Cases
 ================================================= ==================================================================
 ``+test=workload``                                throughput, latency, power activity, stream 0 geometry
-``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context
+``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context, RV coverage
+                                                  per record, filler edges
 ``+test=order``                                   readout and binding order; fails on a known fault
 ``+test=evict``                                   eviction, timers and expiry
 ``+test=ring``                                    register ring and table updates
@@ -293,12 +294,13 @@ of the order run shows a third, which is still open.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check was run with ``-j 3`` on commit 165318c, before the case "old data behind a
-waiting request" went in, because the check needs every run to pass with no mutant on. It caught 28 of 30 mutants
-drawn over all modules (at least 26 needed) and 16 of 20 in control logic (at least 14), and took 21 minutes. The
-twelve runs took 25 s together in Verilator there. Survivors 17 and 27 of the earlier list are now caught by the evict
-and arith runs. The other six survive, and each was also applied by hand to a scratch copy of the RTL and run on all
-twelve runs in the simulator.
+The sign-off command's mutant check was run with ``-j 3`` on commit 165318c and again on e657641, each time without the
+case "old data behind a waiting request" (it came later than 165318c, and was left out of a scratch copy of e657641),
+because the check needs every run to pass with no mutant on. Both runs caught 28 of 30 mutants drawn over all modules
+(at least 26 needed) and 16 of 20 in control logic (at least 14), and took 21 minutes each. The twelve runs took 25 s
+and 27 s together in Verilator there. Survivors 17 and 27 of the earlier list are now caught by the evict and arith
+runs. The other six survive, and each was also applied by hand to a scratch copy of the RTL and run on all twelve runs
+in the simulator.
 
 .. list-table::
    :header-rows: 1
