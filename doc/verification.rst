@@ -40,7 +40,7 @@ of the block (kept outside the repository) with one fault injected at a time, fo
 gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
 context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
 (see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that mixed 6 and 7 edges,
-and the cases added for survivors 17 and 27 fail with those mutants applied by hand to a scratch copy of the RTL.
+and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -280,16 +280,17 @@ of the order run shows a third, which is still open.
   only after a readout of that same record ended. The waiting request looked its key up again before it started,
   found the fresh record instead, and the old record and its pages stayed retiring until a flush. A retiring record is
   now freed as soon as no readout holds it, and all forty seeds pass.
-- Open: a readout request that waits in the queue behind another request is matched by its key only when it is
-  looked up. A new transmission of that key that binds in the meantime takes a fresh context, as the specification
-  requires, but the old record is freed at once, because only the active, the pending and the just-answered readout
-  hold a retiring record. The later lookup then finds the fresh record, and the readout returns the new block's data
-  where the specification says that it goes on with the old. The case "old data behind a waiting request" of the order
-  run shows it. The request for key 9139db0 is accepted at cycle 9,291, behind a request that waits for a block in a
-  gap, the new transmission binds at cycle 9,306 and ends at 9,413, and the readout that starts at cycle 10,469 returns
-  the new block's data in beat 0. The order run fails on this case until the context table holds the old record for a
-  queued request. A request that has already reached the pending slot keeps the old data (case "old data behind a long
-  readout").
+- Open: a readout request that waits in the queue behind another request is matched by its key only when it is looked
+  up. A new transmission of that key that binds in the meantime takes a fresh context, as the specification requires,
+  but the old record is freed at once, because only the active, the pending and the just-answered readout hold a
+  retiring record. The later lookup then finds the fresh record, and the readout returns the new block's data where the
+  specification says that it goes on with the old. The case "old data behind a waiting request" of the order run shows
+  it. The request for key 9139db0 is accepted at cycle 9,291, behind a request that waits for a block in a gap, the new
+  transmission binds at cycle 9,306 and ends at 9,413, and the readout that starts at cycle 10,469 returns the new
+  block's data in beat 0, at the same cycles in Verilator and in the simulator. The order run fails on this case until
+  the context table holds the old record for a queued request. A request that has already reached the pending slot keeps
+  the old data (case "old data behind a long readout"). Seeds 1 to 40 of ``+test=random`` pass at e657641 in the
+  simulator, so the random mixes do not reach this order.
 
 Surviving mutants
 -----------------
@@ -299,8 +300,8 @@ case "old data behind a waiting request" (it came later than 165318c, and was le
 because the check needs every run to pass with no mutant on. Both runs caught 28 of 30 mutants drawn over all modules
 (at least 26 needed) and 16 of 20 in control logic (at least 14), and took 21 minutes each. The twelve runs took 25 s
 and 27 s together in Verilator there. Survivors 17 and 27 of the earlier list are now caught by the evict and arith
-runs. The other six survive, and each was also applied by hand to a scratch copy of the RTL and run on all twelve runs
-in the simulator.
+runs. The other six survive, and each was also applied to a scratch copy of the RTL and run on all twelve runs in the
+simulator.
 
 .. list-table::
    :header-rows: 1
