@@ -88,3 +88,33 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 92,391 synthesized cells, 483 x 317 um
      - 6d00cca
+   * - ``009_top_route``
+     - umbrail_hsb
+     - clock tree; global route overflowed
+     - -453.1 (flat, placement parasitics, estimate)
+     - -3,627
+     - +2.5 at FF (flat, estimate)
+     - 911,071
+     - not run
+     - 129,858 cells, 71.2% of rows
+     - 0280353
+   * - ``010_partition_signoff``
+     - hsb_bank
+     - GDS, abstract, whole sign-off
+     - +19.1 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 15 (router's total)
+     - 0
+     - 15,298 cells, 70.1% final
+     - 94e178e
+   * - ``010_partition_signoff``
+     - hsb_stream
+     - whole sign-off
+     - -373.8 (sign-off)
+     - -244 internal (sign-off)
+     - +5.2
+     - 0
+     - 0
+     - 28,539 synthesized cells
+     - cdedf66
