@@ -6,6 +6,7 @@
     "rtl/hsb_bank_arbiter.sv",
     "rtl/hsb_bank_combine.sv",
     "rtl/hsb_bank_expand.sv",
+    "rtl/hsb_bank_port.sv",
     "rtl/hsb_bank_queue.sv",
     "rtl/hsb_bank_readout.sv",
     "rtl/hsb_bank_wbuf.sv",

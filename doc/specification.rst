@@ -118,6 +118,16 @@ A new transmission to a context that is being read takes a fresh record and page
 the victim is the idle context with the largest priority field, which in SCI is the least urgent, then the oldest slot
 timer (S4). A context matching an accepted readout request is not idle (R4).
 
+The table is the largest unit of the top and is spread along the spine and the south strip, so none of its 32-way
+decisions is taken in the cycle of its inputs. The key compares of the readout queue reach the idle terms a cycle
+late, and in the cycle after a request is accepted nothing is freed, claimed or committed, so the protection of R4 holds
+from that cycle on. The victim is chosen by a three-stage tree and checked again for idleness when it is used. A claim
+is judged on the free records and pages of the previous cycle, which outside the binding engine can only grow, and a
+freed record's pages count three cycles after the freeing, when they also reach the allocator's map. No eviction starts
+while a release is on its way, so a record is never evicted for pages that are already coming back. The binding reads
+its record in two cycles, through a register for each group of eight records, and its answer reaches the streams
+through one more register beside the stream column. An event leaves three cycles after its freeing.
+
 The key is (source ID, destination ID, HARQ process), as the requirements give it, and a context holds exactly one
 circular buffer. A transport block of several code blocks therefore needs a key per code block, which the MAC provides
 by its process numbering (R14).
@@ -129,6 +139,14 @@ The crossbar has a 4-to-1 round-robin arbiter for each bank that passes one word
 A credit returns when the word enters the bank's write buffer, which is also the point where the context's count falls.
 A stream whose oldest word waits for a busy bank may send later words to other banks, never two words to one bank out of
 order.
+
+The east column's write pins lie about 300 um from the crossbar, across the west banks and the spine, so each east bank
+takes its words through a port register of its own beside its pins. The credit loop of a bank is 8 cycles from a grant
+to the cycle in which its returned credit can be granted again, and the port register makes it 9 for the east column.
+With 8 credits an east bank therefore takes at most 8 words in 9 cycles, against the 4 words a cycle that the four
+streams bring to eight banks together. Full rate would need 9 credits for those banks, a 16-entry list of words in
+flight in the crossbar and a one-word hold in the port register, because a readout burst can stop the bank's queue with
+all 9 words outstanding and the queue holds 8.
 
 A bank accepts one request a cycle into an 8-entry queue and makes one SRAM access a cycle over its eight macros.
 Readout comes first, then a write-back that would otherwise overflow the write buffer, then combine reads, so the readout
@@ -162,8 +180,9 @@ Readout
 Edge         Place          Work
 ============ ============== =====================================================
 0            east strip     request registered
-1            context block  tag match, record read
-2            every bank     address, exponent and lane mask in the ``rd_`` registers
+1            context block  tag match; hit, size, exponent and chain head registered
+2            every bank     address, exponent and lane mask in the ``rd_`` registers;
+                            coverage and filler bounds of the record in the readout controller
 3            bank, A        macro samples the address
 4            bank, R        word captured
 5            bank, O        6-bit lanes in the bank's output register
@@ -176,12 +195,23 @@ masks, which travel beside the bank reads in a four-stage pipeline. An earlier d
 record keeps the chain head, so the first beat's address is known at edge 1, the output is one stage, and there is no
 relay. Each bank's readout lands on the east-edge pins beside its row.
 
+Only the fields that the first beat's address and framing need are read at edge 1. The match is registered with them,
+and the coverage and filler bounds are read through it in the next cycle, since the mask pipeline needs them only from
+edge 2. The answer is used only in that cycle and only for a record that was not bound, and no such record is claimed or
+written in between, so both reads see one state of the record. Each bank column has its own copy of the few registers
+that pick a beat's address, so that the pick sits beside the column's ``rd_`` pins. The mask pipeline compares the
+limits with the beat in its third stage and decodes the 128 lanes in its fourth.
+
 Register ring node
 ~~~~~~~~~~~~~~~~~~
 
 The node holds the slot length, the expiry threshold, the exponent table and the companding tables. Timer and exponent
 values apply as soon as they reach the core. A companding-table write would change the meaning of stored codes, so the
 core applies it only after a flush that frees every context with a MAC report.
+
+The core's copies reach the units through registers near their loads: each bank takes the companding tables through a
+copy of its own, a cycle after they change, and the stream column takes the run flag through two registers, so the
+streams start a cycle after the rest of the core once the registers are loaded.
 
 Floorplan
 ---------

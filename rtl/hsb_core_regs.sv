@@ -2,8 +2,8 @@
 // The ring's request is synchronized, every value is captured in the first cycle that sees it, and the acknowledge
 // follows the synchronized request. Timer and exponent values apply at the capture. New companding tables apply at
 // once only on the first capture after reset, when the buffer is empty; later a change raises tables_pending and
-// waits for the context table's flush_done before it reaches the banks. Each bank column (banks 0 to 3 west, 4 to 7
-// east) takes the tables through a copy register of its own, a cycle after they change.
+// waits for the context table's flush_done before it reaches the banks. Each bank takes the tables through a copy
+// register of its own, a cycle after they change, and the stream units take the run flag from a copy of their own.
 module hsb_core_regs
   import hsb_pkg::*;
 (
@@ -19,24 +19,26 @@ module hsb_core_regs
   output logic                core_reload,
   input  logic                flush_done,
   output logic                core_run,
+  output logic                core_run_top,
   output logic                tables_pending,
   output logic [23:0]         slot_cycles,
   output logic [7:0]          expire_slots,
   output logic [7:0]          exp_table,
-  output logic [EXPAND_W-1:0] cfg_expand_west,
-  output logic [EXPAND_W-1:0] cfg_expand_east,
-  output logic [THRESH_W-1:0] cfg_thresh_west,
-  output logic [THRESH_W-1:0] cfg_thresh_east
+  output logic [BANKS-1:0][EXPAND_W-1:0] cfg_expand,
+  output logic [BANKS-1:0][THRESH_W-1:0] cfg_thresh
 );
 
   logic                req_sync;
   logic                capture;
   logic                compare;
   logic                apply;
+  logic                running;
+  logic                run_next;
+  logic                run_stream;
   logic [EXPAND_W-1:0] staged_expand;
   logic [THRESH_W-1:0] staged_thresh;
-  logic [EXPAND_W-1:0] cfg_expand;
-  logic [THRESH_W-1:0] cfg_thresh;
+  logic [EXPAND_W-1:0] table_expand;
+  logic [THRESH_W-1:0] table_thresh;
 
   hsb_sync u_req_sync (
     .clk   (core_clk),
@@ -48,18 +50,29 @@ module hsb_core_regs
   assign capture = req_sync && !xfer_ack;
   assign apply = tables_pending && flush_done;
 
+  assign run_next = running || capture;
+
   // handshake and reload request
+  // The run flag has copies for this block and for the other units. The stream column takes it through two
+  // registers, so that the second can sit beside the column; the streams then start a cycle later, and a reset clears
+  // both at once.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       xfer_ack <= 1'b0;
       core_reload <= 1'b0;
+      running <= 1'b0;
+      run_stream <= 1'b0;
       core_run <= 1'b0;
+      core_run_top <= 1'b0;
       compare <= 1'b0;
     end else begin
       xfer_ack <= req_sync;
-      core_reload <= !core_run && !capture;
-      core_run <= core_run || capture;
-      compare <= capture && core_run;
+      core_reload <= !running && !capture;
+      running <= run_next;
+      run_stream <= run_next;
+      core_run <= run_stream;
+      core_run_top <= run_next;
+      compare <= capture && running;
     end
   end
 
@@ -87,28 +100,28 @@ module hsb_core_regs
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tables_pending <= 1'b0;
-      cfg_expand <= '0;
-      cfg_thresh <= '0;
-    end else if (capture && !core_run) begin
-      cfg_expand <= xfer_expand;
-      cfg_thresh <= xfer_thresh;
+      table_expand <= '0;
+      table_thresh <= '0;
+    end else if (capture && !running) begin
+      table_expand <= xfer_expand;
+      table_thresh <= xfer_thresh;
     end else if (apply) begin
       tables_pending <= 1'b0;
-      cfg_expand <= staged_expand;
-      cfg_thresh <= staged_thresh;
-    end else if (compare && {staged_expand, staged_thresh} != {cfg_expand, cfg_thresh}) begin
+      table_expand <= staged_expand;
+      table_thresh <= staged_thresh;
+    end else if (compare && {staged_expand, staged_thresh} != {table_expand, table_thresh}) begin
       tables_pending <= 1'b1;
     end
   end
 
-  // column copies
+  // bank copies
   // The copies trail the tables by one cycle. After an apply the first new binding or readout reaches a bank
   // several cycles later, so the banks never use a stale table.
   always_ff @(posedge core_clk) begin
-    cfg_expand_west <= cfg_expand;
-    cfg_expand_east <= cfg_expand;
-    cfg_thresh_west <= cfg_thresh;
-    cfg_thresh_east <= cfg_thresh;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      cfg_expand[bank] <= table_expand;
+      cfg_thresh[bank] <= table_thresh;
+    end
   end
 
 endmodule

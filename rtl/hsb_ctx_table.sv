@@ -54,6 +54,7 @@ module hsb_ctx_table
   input  logic [CONTEXTS-1:0]         ctx_idle_words,
 
   // readout controller
+  input  logic                        rd_accepted,
   input  logic                        rd_lookup_valid,
   input  logic [KEY_W-1:0]            rd_lookup_key,
   input  logic                        rd_queued_valid,
@@ -118,6 +119,7 @@ module hsb_ctx_table
   logic [2:0]           rec_prio [CONTEXTS];
   logic [7:0]           rec_timer [CONTEXTS];
   logic [NCB_W-1:0]     rec_ncb [CONTEXTS];
+  logic [3:0]           rec_pages [CONTEXTS];
   logic [8:0]           rec_zc [CONTEXTS];
   logic [14:0]          rec_fs [CONTEXTS];
   logic [14:0]          rec_fe [CONTEXTS];
@@ -130,6 +132,8 @@ module hsb_ctx_table
   // readout lookup
 
   logic [CONTEXTS-1:0]  lookup_match;
+  logic [CONTEXTS-1:0]  lookup_q;
+  logic [CONTEXTS-1:0]  match_q;
   logic [CONTEXTS-1:0]  held;
   logic [CONTEXTS-1:0]  queued_match;
   logic [CONTEXTS-1:0]  idle;
@@ -151,31 +155,34 @@ module hsb_ctx_table
       queued_match[i] = rd_queued_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_queued_key);
       held[i] = (rd_active_valid & (rd_active_ctx == CTX_W'(i)))
               | (rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
-              | lookup_match[i]
-              | queued_match[i];
+              | match_q[i];
       idle[i] = live[i] & ~bound[i] & ~retiring[i] & ~held[i] & ~lock[i];
     end
   end
 
-  // record read by the one-hot match
+  // The key compares reach the freeing and claiming logic a cycle late, through match_q. A request accepted at the
+  // last edge has had no compare yet, so in that cycle nothing is freed, claimed or committed (see hold_off).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else begin
+      match_q <= lookup_match | queued_match;
+    end
+  end
+
+  logic hold_off;
+
+  assign hold_off = rd_accepted;
+
+  // record read by the one-hot match: the fields that the first beat needs
   always_comb begin
     lk_ncb = '0;
-    lk_fs = '0;
-    lk_fe = '0;
     lk_exp = '0;
     lk_head = '0;
-    lk_cov_valid = '0;
-    lk_cov_start = '0;
-    lk_cov_len = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
       lk_ncb = lk_ncb | (rec_ncb[i] & {NCB_W{lookup_match[i]}});
-      lk_fs = lk_fs | (rec_fs[i] & {15{lookup_match[i]}});
-      lk_fe = lk_fe | (rec_fe[i] & {15{lookup_match[i]}});
       lk_exp = lk_exp | (rec_exp[i] & {2{lookup_match[i]}});
       lk_head = lk_head | (rec_head[i] & {PAGE_W{lookup_match[i]}});
-      lk_cov_valid = lk_cov_valid | (rec_cov_valid[i] & {4{lookup_match[i]}});
-      lk_cov_start = lk_cov_start | (rec_cov_start[i] & {45{lookup_match[i]}});
-      lk_cov_len = lk_cov_len | (rec_cov_len[i] & {60{lookup_match[i]}});
     end
   end
 
@@ -189,18 +196,40 @@ module hsb_ctx_table
 
   always_ff @(posedge clk) begin
     if (rd_lookup_valid) begin
+      lookup_q <= lookup_match;
       rd_ctx <= encode(lookup_match);
       rd_busy <= |(lookup_match & bound);
       rd_ncb <= lk_ncb;
-      rd_fs <= lk_fs;
-      rd_fe <= lk_fe;
       rd_exp <= lk_exp;
       rd_head_page <= lk_head;
-      rd_cov_valid <= lk_cov_valid;
-      for (int r = 0; r < 4; r++) begin
-        rd_cov_start[15*r +: 15] <= (r == 0) ? 15'd0 : lk_cov_start[r];
-        rd_cov_len[16*r +: 16] <= {1'b0, lk_cov_len[r]};
-      end
+    end
+  end
+
+  // The mask fields are read a cycle after the match. The answer is used only in that cycle and only when the record
+  // was not bound, and an unbound record that a lookup matches is neither claimed nor written in between.
+  always_comb begin
+    lk_fs = '0;
+    lk_fe = '0;
+    lk_cov_valid = '0;
+    lk_cov_start = '0;
+    lk_cov_len = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      lk_fs = lk_fs | (rec_fs[i] & {15{lookup_q[i]}});
+      lk_fe = lk_fe | (rec_fe[i] & {15{lookup_q[i]}});
+      lk_cov_valid = lk_cov_valid | (rec_cov_valid[i] & {4{lookup_q[i]}});
+      lk_cov_start = lk_cov_start | (rec_cov_start[i] & {45{lookup_q[i]}});
+      lk_cov_len = lk_cov_len | (rec_cov_len[i] & {60{lookup_q[i]}});
+    end
+  end
+
+  assign rd_fs = lk_fs;
+  assign rd_fe = lk_fe;
+  assign rd_cov_valid = lk_cov_valid;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      rd_cov_start[15*r +: 15] = (r == 0) ? 15'd0 : lk_cov_start[r];
+      rd_cov_len[16*r +: 16] = {1'b0, lk_cov_len[r]};
     end
   end
 
@@ -256,6 +285,7 @@ module hsb_ctx_table
     B_LOAD,
     B_MATCH,
     B_READ,
+    B_GATHER,
     B_DECIDE,
     B_CHECK,
     B_RELEASE,
@@ -338,9 +368,37 @@ module hsb_ctx_table
   // coverage state per stream
   logic [3:0]          open;
 
+  // stream inputs, registered once beside the stream column
+  // A request stays up until its acknowledge, the geometry is held with it, and a block's report is a pulse on
+  // fields that hold until the next binding, so each is taken a cycle late.
+  logic [3:0]              req_q;
+  logic [3:0][GEOM_W-1:0]  geom_q;
+  logic [3:0]              done_q;
+  logic [3:0][CTX_W-1:0]   done_ctx_q;
+  logic [3:0][1:0]         done_rv_q;
+  logic [3:0][14:0]        done_start_q;
+  logic [3:0][14:0]        done_len_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_q <= 4'd0;
+      done_q <= 4'd0;
+    end else begin
+      req_q <= bind_req;
+      done_q <= done_valid;
+    end
+    geom_q <= bind_geom;
+    done_ctx_q <= done_ctx;
+    done_rv_q <= done_rv;
+    done_start_q <= done_start;
+    for (int s = 0; s < STREAMS; s++) begin
+      done_len_q[s] <= done_len[s][14:0];
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      eligible[s] = bind_req[s] & head_valid[s] & head_ordered[s] & ~open[s];
+      eligible[s] = req_q[s] & head_valid[s] & head_ordered[s] & ~open[s];
     end
     pick_valid = 1'b0;
     pick_stream = b_turn;
@@ -368,18 +426,49 @@ module hsb_ctx_table
 
   logic [3:0]         fq_count;
   logic               fq_valid;
+  logic               rq_valid;
+  logic               rq_done;
+  logic               release_busy;
+
+  // Room for the claim is judged on registered figures. Outside the engine, records and pages only come free, so
+  // they are a lower bound. A freed record's pages reach them three cycles after the freeing (fq_valid, rq_valid,
+  // rq_done), and no eviction is started before that.
+  logic                check_q;
+  logic                record_free_q;
+  logic                pages_fresh_q;
+  logic                pages_reuse_q;
+  logic [CTX_W-1:0]    first_free_q;
+  logic                sel_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= (b_state == B_CHECK);
+    end
+    free_pages <= {1'b0, pa_free_count};
+    record_free_q <= ~(&live);
+    first_free_q <= first_free;
+  end
 
   always_comb begin
-    free_pages = {1'b0, pa_free_count} + (fq_valid ? 9'(fq_count) : 9'd0);
-    reuse = b_hit & ~|(held & b_sel_q);
-    record_ok = reuse | ~(&live);
-    pages_ok = reuse ? (free_pages + 9'(b_old_pages) >= 9'(b_need)) : (free_pages >= 9'(b_need));
-    claim = (b_state == B_CHECK) & ~tables_pending & record_ok & pages_ok;
-    claim_ctx = reuse ? b_idx : first_free;
-    evict_req = (b_state == B_CHECK) & ~tables_pending & ~(record_ok & pages_ok) & victim_valid & idle[victim_ctx];
+    pages_fresh_q = free_pages >= 9'(b_need);
+    pages_reuse_q = free_pages + 9'(b_old_pages) >= 9'(b_need);
+  end
+
+  assign sel_held = |(held & b_sel_q);
+
+  always_comb begin
+    reuse = b_hit & ~sel_held;
+    record_ok = reuse | record_free_q;
+    pages_ok = reuse ? pages_reuse_q : pages_fresh_q;
+    claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & record_ok & pages_ok;
+    claim_ctx = reuse ? b_idx : first_free_q;
+    evict_req = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~(record_ok & pages_ok)
+              & victim_valid & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
     retx_pages = pages_of(o_ncb);
-    commit_retx = (b_state == B_DECIDE) & b_hit & ~r_bound & (r_ndi == b_ndi) & ~|(held & b_sel_q);
+    commit_retx = (b_state == B_DECIDE) & ~hold_off & b_hit & r_live & ~r_bound & (r_ndi == b_ndi) & ~sel_held;
   end
 
   always_ff @(posedge clk) begin
@@ -405,10 +494,15 @@ module hsb_ctx_table
           b_state <= B_READ;
         end
         B_READ: begin
+          b_state <= B_GATHER;
+        end
+        B_GATHER: begin
           b_state <= B_DECIDE;
         end
         B_DECIDE: begin
-          if (b_hit && !r_live) begin
+          if (hold_off) begin
+            b_state <= B_DECIDE;
+          end else if (b_hit && !r_live) begin
             b_state <= B_MATCH;
           end else if (b_hit && r_bound) begin
             b_lock <= 1'b0;
@@ -431,7 +525,7 @@ module hsb_ctx_table
           if (claim) begin
             b_lock <= 1'b0;
             b_state <= reuse ? B_RELEASE : B_ALLOC;
-          end else if (tables_pending || !victim_valid) begin
+          end else if (tables_pending || (check_q && !hold_off && !release_busy && !victim_valid)) begin
             b_lock <= 1'b0;
             b_turn <= b_stream + 2'd1;
             b_state <= B_IDLE;
@@ -443,7 +537,9 @@ module hsb_ctx_table
           end
         end
         B_SETTLE: begin
-          b_state <= B_ALLOC;
+          if (!release_busy) begin
+            b_state <= B_ALLOC;
+          end
         end
         B_ALLOC: begin
           if (b_count == o_pages_n - 4'd1) begin
@@ -469,37 +565,54 @@ module hsb_ctx_table
     end
   end
 
-  // record read for the binding, by the registered one-hot match
-  logic [PAGE_W-1:0]   sel_head;
-  logic [NCB_W-1:0]    sel_ncb;
-  logic [8:0]          sel_zc;
-  logic [14:0]         sel_fs;
-  logic [14:0]         sel_fe;
-  logic [1:0]          sel_exp;
-  logic [3:0]          sel_cov_valid;
-  logic [3:1][14:0]    sel_cov_start;
-  logic [3:0][14:0]    sel_cov_len;
+  // record read for the binding, by the registered one-hot match, in two steps: each group of eight records into a
+  // register in B_READ, then the four groups in B_GATHER. The live and bound flags are taken in B_READ with the
+  // groups, because a coverage write in between clears bound and changes the record.
+  localparam int READ_GROUPS = 4;
+  localparam int GROUP_RECORDS = CONTEXTS / READ_GROUPS;
+
+  typedef struct packed {
+    logic                ndi;
+    logic                bg;
+    logic [PAGE_W-1:0]   head;
+    logic [NCB_W-1:0]    ncb;
+    logic [8:0]          zc;
+    logic [14:0]         fs;
+    logic [14:0]         fe;
+    logic [1:0]          exp;
+    logic [3:0]          cov_valid;
+    logic [3:1][14:0]    cov_start;
+    logic [3:0][14:0]    cov_len;
+  } view_t;
+
+  view_t               rec_view [CONTEXTS];
+  view_t               group_view [READ_GROUPS];
+  view_t               group_q [READ_GROUPS];
+  view_t               sel_view;
 
   always_comb begin
-    sel_head = '0;
-    sel_ncb = '0;
-    sel_zc = '0;
-    sel_fs = '0;
-    sel_fe = '0;
-    sel_exp = '0;
-    sel_cov_valid = '0;
-    sel_cov_start = '0;
-    sel_cov_len = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      sel_head = sel_head | (rec_head[i] & {PAGE_W{b_sel_q[i]}});
-      sel_ncb = sel_ncb | (rec_ncb[i] & {NCB_W{b_sel_q[i]}});
-      sel_zc = sel_zc | (rec_zc[i] & {9{b_sel_q[i]}});
-      sel_fs = sel_fs | (rec_fs[i] & {15{b_sel_q[i]}});
-      sel_fe = sel_fe | (rec_fe[i] & {15{b_sel_q[i]}});
-      sel_exp = sel_exp | (rec_exp[i] & {2{b_sel_q[i]}});
-      sel_cov_valid = sel_cov_valid | (rec_cov_valid[i] & {4{b_sel_q[i]}});
-      sel_cov_start = sel_cov_start | (rec_cov_start[i] & {45{b_sel_q[i]}});
-      sel_cov_len = sel_cov_len | (rec_cov_len[i] & {60{b_sel_q[i]}});
+      rec_view[i] = '{ndi: rec_ndi[i], bg: rec_bg[i], head: rec_head[i], ncb: rec_ncb[i], zc: rec_zc[i], fs: rec_fs[i],
+                      fe: rec_fe[i], exp: rec_exp[i], cov_valid: rec_cov_valid[i], cov_start: rec_cov_start[i],
+                      cov_len: rec_cov_len[i]};
+    end
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      group_view[g] = '0;
+      for (int k = 0; k < GROUP_RECORDS; k++) begin
+        group_view[g] = group_view[g] | (rec_view[g*GROUP_RECORDS+k] & {$bits(view_t){b_sel_q[g*GROUP_RECORDS+k]}});
+      end
+    end
+    sel_view = '0;
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      sel_view = sel_view | group_q[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_state == B_READ) begin
+      for (int g = 0; g < READ_GROUPS; g++) begin
+        group_q[g] <= group_view[g];
+      end
     end
   end
 
@@ -513,9 +626,9 @@ module hsb_ctx_table
         b_prio <= head_desc[b_stream][DESC_PRIO_LO +: 3];
         o_qm <= head_desc[b_stream][DESC_QM_LO +: 2];
         b_desc_ncb <= head_desc[b_stream][DESC_NCB_LO +: NCB_W];
-        b_geom_zc <= bind_geom[b_stream][GEOM_ZC_LO +: 9];
-        b_geom_bg <= bind_geom[b_stream][GEOM_BG];
-        b_geom_f <= bind_geom[b_stream][GEOM_F_LO +: 10];
+        b_geom_zc <= geom_q[b_stream][GEOM_ZC_LO +: 9];
+        b_geom_bg <= geom_q[b_stream][GEOM_BG];
+        b_geom_f <= geom_q[b_stream][GEOM_F_LO +: 10];
       end
       B_MATCH: begin
         b_hit <= |bind_match;
@@ -528,16 +641,18 @@ module hsb_ctx_table
         b_fs <= b_fe - 15'(b_geom_f);
         r_live <= |(live & b_sel_q);
         r_bound <= |(bound & b_sel_q);
-        r_ndi <= |(rec_ndi & b_sel_q);
-        r_head <= sel_head;
-        o_ncb <= sel_ncb;
-        o_zc <= sel_zc;
-        o_bg <= |(rec_bg & b_sel_q);
-        o_f <= sel_fe[9:0] - sel_fs[9:0];
-        o_exp <= sel_exp;
-        o_cov_valid <= sel_cov_valid;
-        o_cov_start <= sel_cov_start;
-        o_cov_len <= sel_cov_len;
+      end
+      B_GATHER: begin
+        r_ndi <= sel_view.ndi;
+        r_head <= sel_view.head;
+        o_ncb <= sel_view.ncb;
+        o_zc <= sel_view.zc;
+        o_bg <= sel_view.bg;
+        o_f <= sel_view.fe[9:0] - sel_view.fs[9:0];
+        o_exp <= sel_view.exp;
+        o_cov_valid <= sel_view.cov_valid;
+        o_cov_start <= sel_view.cov_start;
+        o_cov_len <= sel_view.cov_len;
       end
       B_DECIDE: begin
         b_old_pages <= retx_pages;
@@ -582,25 +697,42 @@ module hsb_ctx_table
   assign pa_walk_page = b_walk;
 
   // stream answer
-  assign bind_ack = o_ack;
+  // The answer passes one more register, which the placer puts beside the stream column. Each stream takes the
+  // fields with its acknowledge, and the engine changes none of them in the cycle after B_ACK.
+  logic [3:1][14:0] bind_start;
+  logic [3:0][14:0] bind_len;
+
   assign head_pop = o_ack;
-  assign bind_ctx = o_ctx;
-  assign bind_new = o_new;
-  assign bind_rv = o_rv;
-  assign bind_qm = o_qm;
-  assign bind_ncb = o_ncb;
-  assign bind_zc = o_zc;
-  assign bind_bg = o_bg;
-  assign bind_f = o_f;
-  assign bind_exp = o_exp;
-  assign bind_npages = o_pages_n;
-  assign bind_pages = o_pages;
-  assign bind_cov_valid = o_cov_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bind_ack <= 4'd0;
+    end else begin
+      bind_ack <= o_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bind_ctx <= o_ctx;
+    bind_new <= o_new;
+    bind_rv <= o_rv;
+    bind_qm <= o_qm;
+    bind_ncb <= o_ncb;
+    bind_zc <= o_zc;
+    bind_bg <= o_bg;
+    bind_f <= o_f;
+    bind_exp <= o_exp;
+    bind_npages <= o_pages_n;
+    bind_pages <= o_pages;
+    bind_cov_valid <= o_cov_valid;
+    bind_start <= o_cov_start;
+    bind_len <= o_cov_len;
+  end
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      bind_cov_start[15*r +: 15] = (r == 0) ? 15'd0 : o_cov_start[r];
-      bind_cov_len[16*r +: 16] = {1'b0, o_cov_len[r]};
+      bind_cov_start[15*r +: 15] = (r == 0) ? 15'd0 : bind_start[r];
+      bind_cov_len[16*r +: 16] = {1'b0, bind_len[r]};
     end
   end
 
@@ -651,7 +783,7 @@ module hsb_ctx_table
         end else if (cov_write && cov_stream == 2'(s)) begin
           open[s] <= 1'b0;
         end
-        if (done_valid[s] && open[s] && !done_wait[s]) begin
+        if (done_q[s] && open[s] && !done_wait[s]) begin
           done_wait[s] <= 1'b1;
         end else if (cov_pick && cov_pick_stream == 2'(s)) begin
           done_wait[s] <= 1'b0;
@@ -665,7 +797,8 @@ module hsb_ctx_table
     cov_ctx <= dw_ctx[cov_pick_stream];
     cov_rv <= dw_rv[cov_pick_stream];
     cov_start <= dw_start[cov_pick_stream];
-    cov_len <= dw_len[cov_pick_stream];
+    cov_len <= (saved_valid[cov_pick_stream] && saved_len[cov_pick_stream] > dw_len[cov_pick_stream])
+             ? saved_len[cov_pick_stream] : dw_len[cov_pick_stream];
   end
 
   // the old length of the block's RV is kept from binding, so the maximum needs no record read
@@ -675,11 +808,11 @@ module hsb_ctx_table
         saved_valid[s] <= o_cov_valid[o_rv];
         saved_len[s] <= o_cov_len[o_rv];
       end
-      if (done_valid[s] && open[s] && !done_wait[s]) begin
-        dw_ctx[s] <= done_ctx[s];
-        dw_rv[s] <= done_rv[s];
-        dw_start[s] <= done_start[s];
-        dw_len[s] <= (saved_valid[s] && saved_len[s] > done_len[s][14:0]) ? saved_len[s] : done_len[s][14:0];
+      if (done_q[s] && open[s] && !done_wait[s]) begin
+        dw_ctx[s] <= done_ctx_q[s];
+        dw_rv[s] <= done_rv_q[s];
+        dw_start[s] <= done_start_q[s];
+        dw_len[s] <= done_len_q[s];
       end
     end
   end
@@ -689,12 +822,14 @@ module hsb_ctx_table
   logic [CTX_W-1:0]  exp_ptr;
   logic              exp_cand;
   logic [CTX_W-1:0]  exp_ctx;
+  logic              exp_ok;
   logic              exp_req;
   logic              exp_grant;
   logic              exp_load;
 
-  assign exp_req = exp_cand & idle[exp_ctx] & (expire_slots != 8'd0);
-  assign exp_load = ~exp_cand | exp_grant | ~exp_req;
+  assign exp_ok = exp_cand & idle[exp_ctx] & (expire_slots != 8'd0);
+  assign exp_req = exp_ok & ~hold_off;
+  assign exp_load = ~exp_cand | exp_grant | ~exp_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -758,7 +893,7 @@ module hsb_ctx_table
           end
         end
         F_DRAIN: begin
-          if (!fq_valid && !evq_valid) begin
+          if (!release_busy && !evq_valid && !evk_valid) begin
             flush_done <= 1'b1;
             f_state <= F_HOLD;
           end
@@ -787,11 +922,13 @@ module hsb_ctx_table
   logic              fr_kill;
   logic              fr_event;
   logic [1:0]        fr_reason;
-  logic [3:0]        fr_count;
 
   logic [CTX_W-1:0]  fq_ctx;
+  logic              fq_release;
   logic [CTX_W-1:0]  evq_ctx;
   logic [1:0]        evq_reason;
+  logic              evk_valid;
+  logic [MAC_W-1:0]  evk_data;
 
   // A retiring record goes once no readout can start on it or is reading it. The request that kept it from
   // being cleared in place may still be queued, and its next lookup finds the fresh record instead, so the end of
@@ -853,32 +990,50 @@ module hsb_ctx_table
       fr_valid = 1'b0;
       fr_event = 1'b0;
     end
-    fr_count = (release_req && !fr_kill) ? b_old_pages : pages_of(rec_ncb[fr_ctx]);
   end
 
+  // The page count of a freed record is read a cycle after the choice, from the registered index. A record freed at
+  // one edge cannot be claimed again at the next, so its count is still in place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fq_valid <= 1'b0;
       evq_valid <= 1'b0;
+      evk_valid <= 1'b0;
       mac_evt_valid <= 1'b0;
     end else begin
       fq_valid <= fr_valid;
       evq_valid <= fr_valid & fr_event;
-      mac_evt_valid <= evq_valid;
+      evk_valid <= evq_valid;
+      mac_evt_valid <= evk_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     fq_ctx <= fr_ctx;
-    fq_count <= fr_count;
+    fq_release <= ~fr_kill;
     evq_ctx <= fr_ctx;
     evq_reason <= fr_reason;
-    mac_evt_data <= {2'b00, evq_reason, rec_key[evq_ctx]};
+    evk_data <= {2'b00, evq_reason, rec_key[evq_ctx]};
+    mac_evt_data <= evk_data;
   end
 
-  assign pa_release_valid = fq_valid;
-  assign pa_release_owner = fq_ctx;
-  assign pa_release_count = fq_count;
+  assign fq_count = fq_release ? b_old_pages : rec_pages[fq_ctx];
+
+  // release to the allocator, registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 1'b0;
+      rq_done <= 1'b0;
+    end else begin
+      rq_valid <= fq_valid;
+      rq_done <= rq_valid;
+    end
+    pa_release_owner <= fq_ctx;
+    pa_release_count <= fq_count;
+  end
+
+  assign pa_release_valid = rq_valid;
+  assign release_busy = fq_valid | rq_valid | rq_done;
 
   // record updates
 
@@ -917,6 +1072,7 @@ module hsb_ctx_table
         rec_key[i] <= b_key;
         rec_ndi[i] <= b_ndi;
         rec_ncb[i] <= b_desc_ncb;
+        rec_pages[i] <= b_need;
         rec_zc[i] <= b_geom_zc;
         rec_bg[i] <= b_geom_bg;
         rec_fs[i] <= b_fs;

@@ -1,7 +1,8 @@
 // Eviction choice: the candidate with the largest priority field, then the largest slot timer
 //
-// A two-stage tree. The first stage takes the best of each group of four records into registers, and the second
-// takes the best of those eight. The result is two cycles old, so the user checks that the victim is still idle.
+// A three-stage tree. The first stage takes the best of each group of four records into registers, the second the
+// best of each pair of groups, and the third the best of those four. The result is three cycles old, so the user
+// checks that the victim is still idle.
 module hsb_ctx_victim
   import hsb_pkg::*;
 (
@@ -26,6 +27,8 @@ module hsb_ctx_victim
 
   logic [SCORE_W-1:0] pair_score [QUADS/2];
   logic [CTX_W-1:0]   pair_ctx [QUADS/2];
+  logic [SCORE_W-1:0] pair_score_q [QUADS/2];
+  logic [CTX_W-1:0]   pair_ctx_q [QUADS/2];
   logic [SCORE_W-1:0] half_score [2];
   logic [CTX_W-1:0]   half_ctx [2];
   logic [SCORE_W-1:0] best_score;
@@ -66,7 +69,7 @@ module hsb_ctx_victim
     end
   end
 
-  // stage 2, best of eight
+  // stage 2, best of each pair of groups
   always_comb begin
     for (int p = 0; p < QUADS/2; p++) begin
       if (quad_score_q[2*p+1] > quad_score_q[2*p]) begin
@@ -77,13 +80,24 @@ module hsb_ctx_victim
         pair_ctx[p] = {3'(2*p), quad_pick_q[2*p]};
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < QUADS/2; p++) begin
+      pair_score_q[p] <= pair_score[p];
+      pair_ctx_q[p] <= pair_ctx[p];
+    end
+  end
+
+  // stage 3, best of four
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
-      if (pair_score[2*h+1] > pair_score[2*h]) begin
-        half_score[h] = pair_score[2*h+1];
-        half_ctx[h] = pair_ctx[2*h+1];
+      if (pair_score_q[2*h+1] > pair_score_q[2*h]) begin
+        half_score[h] = pair_score_q[2*h+1];
+        half_ctx[h] = pair_ctx_q[2*h+1];
       end else begin
-        half_score[h] = pair_score[2*h];
-        half_ctx[h] = pair_ctx[2*h];
+        half_score[h] = pair_score_q[2*h];
+        half_ctx[h] = pair_ctx_q[2*h];
       end
     end
     if (half_score[1] > half_score[0]) begin

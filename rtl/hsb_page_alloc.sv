@@ -1,6 +1,8 @@
 // Page allocator: free map, chain links and page owners
 //
-// Free pages are kept as a bitmap, and the lowest free page is offered for the next allocation. Each allocated page
+// Free pages are kept as a bitmap, and the lowest free page is offered for the next allocation from a register, found
+// a cycle ahead in the map as the edge will leave it. A release counts at once and reaches the map a cycle later, as
+// a registered mask of the owner's pages. Each allocated page
 // records the context that owns it and the page before it in a chain links to it, so a context's pages are released
 // in one cycle by owner and walked one a cycle by link.
 module hsb_page_alloc
@@ -35,7 +37,9 @@ module hsb_page_alloc
   logic [PAGE_W-1:0]  last_page;
 
   logic [PAGES-1:0]   release_mask;
+  logic [PAGES-1:0]   release_q;
   logic [PAGES-1:0]   alloc_mask;
+  logic [PAGES-1:0]   free_next;
 
   // lowest free page, by group then bit
   logic [GROUPS_N-1:0] group_any;
@@ -44,10 +48,10 @@ module hsb_page_alloc
 
   always_comb begin
     for (int g = 0; g < GROUPS_N; g++) begin
-      group_any[g] = |free_map[g*GROUP +: GROUP];
+      group_any[g] = |free_next[g*GROUP +: GROUP];
       group_low[g] = 3'd0;
       for (int b = GROUP - 1; b >= 0; b--) begin
-        if (free_map[g*GROUP + b]) begin
+        if (free_next[g*GROUP + b]) begin
           group_low[g] = 3'(b);
         end
       end
@@ -60,23 +64,26 @@ module hsb_page_alloc
     end
   end
 
-  assign alloc_page = {first_group, group_low[first_group]};
-
   always_comb begin
     alloc_mask = '0;
     alloc_mask[alloc_page] = alloc;
     for (int p = 0; p < PAGES; p++) begin
       release_mask[p] = release_valid & ~free_map[p] & (owner[p] == release_owner);
     end
+    free_next = (free_map | release_q) & ~alloc_mask;
   end
 
-  // free map and count
+  // free map, count and the next page offered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
+      release_q <= '0;
       free_count <= 8'(PAGES);
+      alloc_page <= '0;
     end else begin
-      free_map <= (free_map | release_mask) & ~alloc_mask;
+      release_q <= release_mask;
+      free_map <= free_next;
+      alloc_page <= {first_group, group_low[first_group]};
       free_count <= free_count + (release_valid ? 8'(release_count) : 8'd0) - (alloc ? 8'd1 : 8'd0);
     end
   end

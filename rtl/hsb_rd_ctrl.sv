@@ -18,6 +18,7 @@ module hsb_rd_ctrl
   input  logic                   rd_req_valid,
   output logic                   rd_req_ready,
   input  logic [KEY_W-1:0]       rd_req_data,
+  output logic                   rd_accepted,
 
   // lookup in the context table
   output logic                   rd_lookup_valid,
@@ -47,10 +48,10 @@ module hsb_rd_ctrl
   output logic [PAGE_W-1:0]      link_rd_page,
   input  logic [PAGE_W-1:0]      link_rd_next,
 
-  // bank read, shared by the eight banks
-  output logic                   bank_rd_valid,
-  output logic [BANK_ADDR_W-1:0] bank_rd_addr,
-  output logic [1:0]             bank_rd_exp,
+  // bank read, one copy for each bank column
+  output logic [1:0]                  bank_rd_valid,
+  output logic [1:0][BANK_ADDR_W-1:0] bank_rd_addr,
+  output logic [1:0][1:0]             bank_rd_exp,
 
   // beat description for the gather, aligned with the bank responses
   output logic                   beat_valid,
@@ -127,7 +128,7 @@ module hsb_rd_ctrl
   logic [LIMITS-1:0]       limit_within;
   logic [LIMITS*7-1:0]     limit_low;
 
-  // delay line: stage 1 holds the record, stage 2 the limits, stage 3 the mask, stage 4 its copy
+  // delay line: stage 1 holds the record, stage 2 the limits, stage 3 each limit against the beat, stage 4 the mask
   logic                    stage_valid [1:4];
   logic                    stage_last [1:4];
   logic                    stage_miss [1:4];
@@ -138,8 +139,11 @@ module hsb_rd_ctrl
   logic                    stage2_use;
   logic [BEAT_W-1:0]       stage2_beat;
   logic [NCB_W-1:0]        stage2_limit [LIMITS];
+  logic [LIMITS-1:0]       stage3_below;
+  logic [LIMITS-1:0]       stage3_within;
+  logic [LIMITS*7-1:0]     stage3_low;
   logic [BEAT_LANES-1:0]   mask_next;
-  logic [BEAT_LANES-1:0]   stage_mask [3:4];
+  logic [BEAT_LANES-1:0]   stage4_mask;
 
   // answer of the context table
   assign answer.miss = !rd_hit;
@@ -183,12 +187,14 @@ module hsb_rd_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rd_accepted <= 1'b0;
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
       answer_ok <= 1'b0;
       pending_valid <= 1'b0;
       rd_req_ready <= 1'b0;
     end else begin
+      rd_accepted <= accept;
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       answer_ok <= head_valid && !head_leave;
@@ -255,9 +261,71 @@ module hsb_rd_ctrl
   assign issue_page = gen_active ? gen_page : start_rec.head;
   assign issue_last = gen_active ? gen_last : start_last == '0;
 
-  assign bank_rd_valid = issue && !issue_rec.miss;
-  assign bank_rd_addr = {issue_page, issue_beat[3:0]};
-  assign bank_rd_exp = issue_rec.exp;
+  // bank read ports
+  // Each bank column has its own copy of the state that picks the beat, so the pick sits beside its pins. A copy
+  // loads exactly as the register it follows.
+  logic [1:0]                  col_answer_ok;
+  logic [1:0]                  col_pending_valid;
+  logic [1:0]                  col_pending_miss;
+  logic [1:0][PAGE_W-1:0]      col_pending_head;
+  logic [1:0][1:0]             col_pending_exp;
+  logic [1:0]                  col_gen_active;
+  logic [1:0]                  col_gen_miss;
+  logic [1:0][PAGE_W-1:0]      col_gen_page;
+  logic [1:0][3:0]             col_gen_beat;
+  logic [1:0][1:0]             col_gen_exp;
+
+  always_ff @(posedge clk) begin
+    for (int col = 0; col < 2; col++) begin
+      if (!rst_n) begin
+        col_answer_ok[col] <= 1'b0;
+        col_pending_valid[col] <= 1'b0;
+        col_gen_active[col] <= 1'b0;
+      end else begin
+        col_answer_ok[col] <= head_valid && !head_leave;
+        col_pending_valid[col] <= pending_valid_next;
+        if (take) begin
+          col_gen_active[col] <= gen_active || start_last != '0;
+        end else if (gen_last) begin
+          col_gen_active[col] <= 1'b0;
+        end
+      end
+      if (head_to_pending) begin
+        col_pending_miss[col] <= answer.miss;
+        col_pending_head[col] <= answer.head;
+        col_pending_exp[col] <= answer.exp;
+      end
+      if (take) begin
+        col_gen_miss[col] <= start_rec.miss;
+        col_gen_exp[col] <= start_rec.exp;
+        col_gen_page[col] <= start_rec.head;
+        col_gen_beat[col] <= gen_active ? 4'd0 : 4'd1;
+      end else if (gen_active) begin
+        col_gen_beat[col] <= gen_beat[3:0] + 4'd1;
+        if (gen_beat[3:0] == 4'hf) begin
+          col_gen_page[col] <= next_page;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int col = 0; col < 2; col++) begin
+      if (col_gen_active[col]) begin
+        bank_rd_valid[col] = !col_gen_miss[col];
+        bank_rd_addr[col] = {col_gen_page[col], col_gen_beat[col]};
+        bank_rd_exp[col] = col_gen_exp[col];
+      end else if (col_pending_valid[col]) begin
+        bank_rd_valid[col] = !col_pending_miss[col];
+        bank_rd_addr[col] = {col_pending_head[col], 4'd0};
+        bank_rd_exp[col] = col_pending_exp[col];
+      end else begin
+        bank_rd_valid[col] = col_answer_ok[col] && rd_hit && !rd_busy;
+        bank_rd_addr[col] = {rd_head_page, 4'd0};
+        bank_rd_exp[col] = rd_exp;
+      end
+    end
+  end
 
   // lane limits of the beat in stage 1: filler bounds, then per RV start, end and wrapped end
   always_comb begin
@@ -297,7 +365,7 @@ module hsb_rd_ctrl
     logic              covered;
     for (int lane = 0; lane < BEAT_LANES; lane++) begin
       for (int index = 0; index < LIMITS; index++) begin
-        below[index] = limit_below[index] || (limit_within[index] && 7'(lane) < limit_low[index*7 +: 7]);
+        below[index] = stage3_below[index] || (stage3_within[index] && 7'(lane) < stage3_low[index*7 +: 7]);
       end
       covered = 1'b0;
       for (int rv = 0; rv < 4; rv++) begin
@@ -331,8 +399,10 @@ module hsb_rd_ctrl
     stage2_use <= stage1_use;
     stage2_beat <= stage1_beat;
     stage2_limit <= limit;
-    stage_mask[3] <= mask_next;
-    stage_mask[4] <= stage_mask[3];
+    stage3_below <= limit_below;
+    stage3_within <= limit_within;
+    stage3_low <= limit_low;
+    stage4_mask <= mask_next;
     for (int stage = 2; stage <= 4; stage++) begin
       stage_last[stage] <= stage_last[stage-1];
       stage_miss[stage] <= stage_miss[stage-1];
@@ -344,7 +414,7 @@ module hsb_rd_ctrl
   assign beat_last = stage_last[4];
   assign beat_miss = stage_miss[4];
   assign beat_hash = stage_hash[4];
-  assign beat_mask = stage_mask[4];
+  assign beat_mask = stage4_mask;
 
   // readout state
   always_ff @(posedge clk) begin

@@ -1,5 +1,6 @@
 // Umbrail-HSB top level: reset synchronizers, register ring node, core register copies, four stream units, the write
-// crossbar, context control, the readout controller and gather, and the eight banks.
+// crossbar with a port register beside each east bank, context control, the readout controller and gather, and the
+// eight banks.
 module umbrail_hsb
   import hsb_pkg::*;
 (
@@ -67,15 +68,14 @@ module umbrail_hsb
 
   // core copies
   logic                core_run;
+  logic                core_run_top;
   logic                tables_pending;
   logic                flush_done;
   logic [23:0]         slot_cycles;
   logic [7:0]          expire_slots;
   logic [7:0]          exp_table;
-  logic [EXPAND_W-1:0] cfg_expand_west;
-  logic [EXPAND_W-1:0] cfg_expand_east;
-  logic [THRESH_W-1:0] cfg_thresh_west;
-  logic [THRESH_W-1:0] cfg_thresh_east;
+  logic [BANKS-1:0][EXPAND_W-1:0] cfg_expand;
+  logic [BANKS-1:0][THRESH_W-1:0] cfg_thresh;
 
   // descriptor queue heads
   logic [3:0]       head_valid;
@@ -132,6 +132,15 @@ module umbrail_hsb
   logic [BANKS*LANES*LLR_W-1:0] bank_wr_data;
   logic [BANKS-1:0]             bank_wr_credit;
 
+  // bank write ports, registered once more for the east column
+  logic [BANKS-1:0]             port_valid;
+  logic [BANKS-1:0]             port_op;
+  logic [BANKS*BANK_ADDR_W-1:0] port_addr;
+  logic [BANKS*2-1:0]           port_exp;
+  logic [BANKS*LANES-1:0]       port_mask;
+  logic [BANKS*LANES-1:0]       port_old;
+  logic [BANKS*LANES*LLR_W-1:0] port_data;
+
   // page allocator
   logic [7:0]        pa_free_count;
   logic [PAGE_W-1:0] pa_alloc_page;
@@ -147,6 +156,7 @@ module umbrail_hsb
   logic [PAGE_W-1:0] link_rd_next;
 
   // readout lookup
+  logic               rd_accepted;
   logic               rd_lookup_valid;
   logic [KEY_W-1:0]   rd_lookup_key;
   logic               rd_queued_valid;
@@ -169,9 +179,9 @@ module umbrail_hsb
   logic               rd_idle;
 
   // bank reads and responses
-  logic                         bank_rd_valid;
-  logic [BANK_ADDR_W-1:0]       bank_rd_addr;
-  logic [1:0]                   bank_rd_exp;
+  logic [1:0]                   bank_rd_valid;
+  logic [1:0][BANK_ADDR_W-1:0]  bank_rd_addr;
+  logic [1:0][1:0]              bank_rd_exp;
   logic [BANKS-1:0]             bank_rsp_valid;
   logic [BANKS*LANES*OUT_W-1:0] bank_rsp_data;
   logic                         beat_valid;
@@ -229,14 +239,13 @@ module umbrail_hsb
     .core_reload       (core_reload),
     .flush_done        (flush_done),
     .core_run          (core_run),
+    .core_run_top      (core_run_top),
     .tables_pending    (tables_pending),
     .slot_cycles       (slot_cycles),
     .expire_slots      (expire_slots),
     .exp_table         (exp_table),
-    .cfg_expand_west   (cfg_expand_west),
-    .cfg_expand_east   (cfg_expand_east),
-    .cfg_thresh_west   (cfg_thresh_west),
-    .cfg_thresh_east   (cfg_thresh_east)
+    .cfg_expand        (cfg_expand),
+    .cfg_thresh        (cfg_thresh)
   );
 
   // write path
@@ -441,7 +450,7 @@ module umbrail_hsb
   hsb_desc_queue u_desc_queue (
     .clk            (core_clk),
     .rst_n          (rst_n),
-    .core_run       (core_run),
+    .core_run       (core_run_top),
     .tables_pending (tables_pending),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
@@ -487,6 +496,7 @@ module umbrail_hsb
     .done_start       (done_start),
     .done_len         (done_len),
     .ctx_idle_words   (ctx_idle_words),
+    .rd_accepted      (rd_accepted),
     .rd_lookup_valid  (rd_lookup_valid),
     .rd_lookup_key    (rd_lookup_key),
     .rd_queued_valid  (rd_queued_valid),
@@ -542,11 +552,12 @@ module umbrail_hsb
   hsb_rd_ctrl u_rd_ctrl (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .core_run         (core_run),
+    .core_run         (core_run_top),
     .tables_pending   (tables_pending),
     .rd_req_valid     (rd_req_valid),
     .rd_req_ready     (rd_req_ready),
     .rd_req_data      (rd_req_data),
+    .rd_accepted      (rd_accepted),
     .rd_lookup_valid  (rd_lookup_valid),
     .rd_lookup_key    (rd_lookup_key),
     .rd_queued_valid  (rd_queued_valid),
@@ -594,6 +605,41 @@ module umbrail_hsb
     .rd_rsp_data   (rd_rsp_data)
   );
 
+  // bank write ports
+  // The west column's write pins face the crossbar. The east column's lie across the west banks and the spine, so
+  // each takes its words through a register of its own beside its pins. That adds a cycle to the credit loop of an
+  // east bank, which then takes at most 8 words in 9 cycles.
+  for (genvar k = 0; k < BANKS / 2; k++) begin : g_west_port
+    assign port_valid[k] = bank_wr_valid[k];
+    assign port_op[k] = bank_wr_op[k];
+    assign port_addr[k*BANK_ADDR_W +: BANK_ADDR_W] = bank_wr_addr[k*BANK_ADDR_W +: BANK_ADDR_W];
+    assign port_exp[k*2 +: 2] = bank_wr_exp[k*2 +: 2];
+    assign port_mask[k*LANES +: LANES] = bank_wr_mask[k*LANES +: LANES];
+    assign port_old[k*LANES +: LANES] = bank_wr_old[k*LANES +: LANES];
+    assign port_data[k*LANES*LLR_W +: LANES*LLR_W] = bank_wr_data[k*LANES*LLR_W +: LANES*LLR_W];
+  end
+
+  for (genvar k = BANKS / 2; k < BANKS; k++) begin : g_east_port
+    hsb_bank_port u_port (
+      .clk       (core_clk),
+      .rst_n     (bank_rst_n[k]),
+      .in_valid  (bank_wr_valid[k]),
+      .in_op     (bank_wr_op[k]),
+      .in_addr   (bank_wr_addr[k*BANK_ADDR_W +: BANK_ADDR_W]),
+      .in_exp    (bank_wr_exp[k*2 +: 2]),
+      .in_mask   (bank_wr_mask[k*LANES +: LANES]),
+      .in_old    (bank_wr_old[k*LANES +: LANES]),
+      .in_data   (bank_wr_data[k*LANES*LLR_W +: LANES*LLR_W]),
+      .out_valid (port_valid[k]),
+      .out_op    (port_op[k]),
+      .out_addr  (port_addr[k*BANK_ADDR_W +: BANK_ADDR_W]),
+      .out_exp   (port_exp[k*2 +: 2]),
+      .out_mask  (port_mask[k*LANES +: LANES]),
+      .out_old   (port_old[k*LANES +: LANES]),
+      .out_data  (port_data[k*LANES*LLR_W +: LANES*LLR_W])
+    );
+  end
+
   // banks; lanes without data are zeroed in the gather, so every bank reads with a full mask
   hsb_bank u_bank0 (
     .core_clk   (core_clk),
@@ -601,19 +647,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[0]),
     .scan_out   (bank_scan_out[0]),
-    .cfg_expand (cfg_expand_west),
-    .cfg_thresh (cfg_thresh_west),
-    .wr_valid   (bank_wr_valid[0]),
-    .wr_op      (bank_wr_op[0]),
-    .wr_addr    (bank_wr_addr[0*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[0*2 +: 2]),
-    .wr_mask    (bank_wr_mask[0*LANES +: LANES]),
-    .wr_old     (bank_wr_old[0*LANES +: LANES]),
-    .wr_data    (bank_wr_data[0*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[0]),
+    .cfg_thresh (cfg_thresh[0]),
+    .wr_valid   (port_valid[0]),
+    .wr_op      (port_op[0]),
+    .wr_addr    (port_addr[0*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[0*2 +: 2]),
+    .wr_mask    (port_mask[0*LANES +: LANES]),
+    .wr_old     (port_old[0*LANES +: LANES]),
+    .wr_data    (port_data[0*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[0]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[0]),
+    .rd_addr    (bank_rd_addr[0]),
+    .rd_exp     (bank_rd_exp[0]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[0]),
     .rsp_data   (bank_rsp_data[0*LANES*OUT_W +: LANES*OUT_W])
@@ -624,19 +670,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[1]),
     .scan_out   (bank_scan_out[1]),
-    .cfg_expand (cfg_expand_west),
-    .cfg_thresh (cfg_thresh_west),
-    .wr_valid   (bank_wr_valid[1]),
-    .wr_op      (bank_wr_op[1]),
-    .wr_addr    (bank_wr_addr[1*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[1*2 +: 2]),
-    .wr_mask    (bank_wr_mask[1*LANES +: LANES]),
-    .wr_old     (bank_wr_old[1*LANES +: LANES]),
-    .wr_data    (bank_wr_data[1*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[1]),
+    .cfg_thresh (cfg_thresh[1]),
+    .wr_valid   (port_valid[1]),
+    .wr_op      (port_op[1]),
+    .wr_addr    (port_addr[1*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[1*2 +: 2]),
+    .wr_mask    (port_mask[1*LANES +: LANES]),
+    .wr_old     (port_old[1*LANES +: LANES]),
+    .wr_data    (port_data[1*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[1]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[0]),
+    .rd_addr    (bank_rd_addr[0]),
+    .rd_exp     (bank_rd_exp[0]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[1]),
     .rsp_data   (bank_rsp_data[1*LANES*OUT_W +: LANES*OUT_W])
@@ -647,19 +693,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[2]),
     .scan_out   (bank_scan_out[2]),
-    .cfg_expand (cfg_expand_west),
-    .cfg_thresh (cfg_thresh_west),
-    .wr_valid   (bank_wr_valid[2]),
-    .wr_op      (bank_wr_op[2]),
-    .wr_addr    (bank_wr_addr[2*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[2*2 +: 2]),
-    .wr_mask    (bank_wr_mask[2*LANES +: LANES]),
-    .wr_old     (bank_wr_old[2*LANES +: LANES]),
-    .wr_data    (bank_wr_data[2*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[2]),
+    .cfg_thresh (cfg_thresh[2]),
+    .wr_valid   (port_valid[2]),
+    .wr_op      (port_op[2]),
+    .wr_addr    (port_addr[2*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[2*2 +: 2]),
+    .wr_mask    (port_mask[2*LANES +: LANES]),
+    .wr_old     (port_old[2*LANES +: LANES]),
+    .wr_data    (port_data[2*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[2]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[0]),
+    .rd_addr    (bank_rd_addr[0]),
+    .rd_exp     (bank_rd_exp[0]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[2]),
     .rsp_data   (bank_rsp_data[2*LANES*OUT_W +: LANES*OUT_W])
@@ -670,19 +716,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[3]),
     .scan_out   (bank_scan_out[3]),
-    .cfg_expand (cfg_expand_west),
-    .cfg_thresh (cfg_thresh_west),
-    .wr_valid   (bank_wr_valid[3]),
-    .wr_op      (bank_wr_op[3]),
-    .wr_addr    (bank_wr_addr[3*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[3*2 +: 2]),
-    .wr_mask    (bank_wr_mask[3*LANES +: LANES]),
-    .wr_old     (bank_wr_old[3*LANES +: LANES]),
-    .wr_data    (bank_wr_data[3*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[3]),
+    .cfg_thresh (cfg_thresh[3]),
+    .wr_valid   (port_valid[3]),
+    .wr_op      (port_op[3]),
+    .wr_addr    (port_addr[3*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[3*2 +: 2]),
+    .wr_mask    (port_mask[3*LANES +: LANES]),
+    .wr_old     (port_old[3*LANES +: LANES]),
+    .wr_data    (port_data[3*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[3]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[0]),
+    .rd_addr    (bank_rd_addr[0]),
+    .rd_exp     (bank_rd_exp[0]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[3]),
     .rsp_data   (bank_rsp_data[3*LANES*OUT_W +: LANES*OUT_W])
@@ -693,19 +739,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[4]),
     .scan_out   (bank_scan_out[4]),
-    .cfg_expand (cfg_expand_east),
-    .cfg_thresh (cfg_thresh_east),
-    .wr_valid   (bank_wr_valid[4]),
-    .wr_op      (bank_wr_op[4]),
-    .wr_addr    (bank_wr_addr[4*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[4*2 +: 2]),
-    .wr_mask    (bank_wr_mask[4*LANES +: LANES]),
-    .wr_old     (bank_wr_old[4*LANES +: LANES]),
-    .wr_data    (bank_wr_data[4*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[4]),
+    .cfg_thresh (cfg_thresh[4]),
+    .wr_valid   (port_valid[4]),
+    .wr_op      (port_op[4]),
+    .wr_addr    (port_addr[4*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[4*2 +: 2]),
+    .wr_mask    (port_mask[4*LANES +: LANES]),
+    .wr_old     (port_old[4*LANES +: LANES]),
+    .wr_data    (port_data[4*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[4]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[1]),
+    .rd_addr    (bank_rd_addr[1]),
+    .rd_exp     (bank_rd_exp[1]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[4]),
     .rsp_data   (bank_rsp_data[4*LANES*OUT_W +: LANES*OUT_W])
@@ -716,19 +762,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[5]),
     .scan_out   (bank_scan_out[5]),
-    .cfg_expand (cfg_expand_east),
-    .cfg_thresh (cfg_thresh_east),
-    .wr_valid   (bank_wr_valid[5]),
-    .wr_op      (bank_wr_op[5]),
-    .wr_addr    (bank_wr_addr[5*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[5*2 +: 2]),
-    .wr_mask    (bank_wr_mask[5*LANES +: LANES]),
-    .wr_old     (bank_wr_old[5*LANES +: LANES]),
-    .wr_data    (bank_wr_data[5*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[5]),
+    .cfg_thresh (cfg_thresh[5]),
+    .wr_valid   (port_valid[5]),
+    .wr_op      (port_op[5]),
+    .wr_addr    (port_addr[5*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[5*2 +: 2]),
+    .wr_mask    (port_mask[5*LANES +: LANES]),
+    .wr_old     (port_old[5*LANES +: LANES]),
+    .wr_data    (port_data[5*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[5]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[1]),
+    .rd_addr    (bank_rd_addr[1]),
+    .rd_exp     (bank_rd_exp[1]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[5]),
     .rsp_data   (bank_rsp_data[5*LANES*OUT_W +: LANES*OUT_W])
@@ -739,19 +785,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[6]),
     .scan_out   (bank_scan_out[6]),
-    .cfg_expand (cfg_expand_east),
-    .cfg_thresh (cfg_thresh_east),
-    .wr_valid   (bank_wr_valid[6]),
-    .wr_op      (bank_wr_op[6]),
-    .wr_addr    (bank_wr_addr[6*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[6*2 +: 2]),
-    .wr_mask    (bank_wr_mask[6*LANES +: LANES]),
-    .wr_old     (bank_wr_old[6*LANES +: LANES]),
-    .wr_data    (bank_wr_data[6*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[6]),
+    .cfg_thresh (cfg_thresh[6]),
+    .wr_valid   (port_valid[6]),
+    .wr_op      (port_op[6]),
+    .wr_addr    (port_addr[6*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[6*2 +: 2]),
+    .wr_mask    (port_mask[6*LANES +: LANES]),
+    .wr_old     (port_old[6*LANES +: LANES]),
+    .wr_data    (port_data[6*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[6]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[1]),
+    .rd_addr    (bank_rd_addr[1]),
+    .rd_exp     (bank_rd_exp[1]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[6]),
     .rsp_data   (bank_rsp_data[6*LANES*OUT_W +: LANES*OUT_W])
@@ -762,19 +808,19 @@ module umbrail_hsb
     .scan_en    (scan_en),
     .scan_in    (scan_in[7]),
     .scan_out   (bank_scan_out[7]),
-    .cfg_expand (cfg_expand_east),
-    .cfg_thresh (cfg_thresh_east),
-    .wr_valid   (bank_wr_valid[7]),
-    .wr_op      (bank_wr_op[7]),
-    .wr_addr    (bank_wr_addr[7*BANK_ADDR_W +: BANK_ADDR_W]),
-    .wr_exp     (bank_wr_exp[7*2 +: 2]),
-    .wr_mask    (bank_wr_mask[7*LANES +: LANES]),
-    .wr_old     (bank_wr_old[7*LANES +: LANES]),
-    .wr_data    (bank_wr_data[7*LANES*LLR_W +: LANES*LLR_W]),
+    .cfg_expand (cfg_expand[7]),
+    .cfg_thresh (cfg_thresh[7]),
+    .wr_valid   (port_valid[7]),
+    .wr_op      (port_op[7]),
+    .wr_addr    (port_addr[7*BANK_ADDR_W +: BANK_ADDR_W]),
+    .wr_exp     (port_exp[7*2 +: 2]),
+    .wr_mask    (port_mask[7*LANES +: LANES]),
+    .wr_old     (port_old[7*LANES +: LANES]),
+    .wr_data    (port_data[7*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[7]),
-    .rd_valid   (bank_rd_valid),
-    .rd_addr    (bank_rd_addr),
-    .rd_exp     (bank_rd_exp),
+    .rd_valid   (bank_rd_valid[1]),
+    .rd_addr    (bank_rd_addr[1]),
+    .rd_exp     (bank_rd_exp[1]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[7]),
     .rsp_data   (bank_rsp_data[7*LANES*OUT_W +: LANES*OUT_W])
