@@ -118,15 +118,20 @@ A new transmission to a context that is being read takes a fresh record and page
 the victim is the idle context with the largest priority field, which in SCI is the least urgent, then the oldest slot
 timer (S4). A context matching an accepted readout request is not idle (R4).
 
-The table is the largest unit of the top and is spread along the spine and the south strip, so none of its 32-way
-decisions is taken in the cycle of its inputs. The key compares of the readout queue reach the idle terms a cycle
-late, and in the cycle after a request is accepted nothing is freed, claimed or committed, so the protection of R4 holds
-from that cycle on. The victim is chosen by a three-stage tree and checked again for idleness when it is used. A claim
-is judged on the free records and pages of the previous cycle, which outside the binding engine can only grow, and a
-freed record's pages count three cycles after the freeing, when they also reach the allocator's map. No eviction starts
-while a release is on its way, so a record is never evicted for pages that are already coming back. The binding reads
-its record in two cycles, through a register for each group of eight records, and its answer reaches the streams
-through one more register beside the stream column. An event leaves three cycles after its freeing.
+The table is the largest unit of the top, and placement spreads it over the strips between the partitions, so its
+32-way decisions are pipelined wherever the contract allows a cycle. The readout lookup is the exception, because its
+edges are fixed (see Readout). The key compares of the readout queue reach the idle terms a cycle late, and in the
+cycle after a request is accepted nothing is freed, claimed or committed, so the protection of R4 holds from that cycle
+on. The victim comes from a pipelined tree four cycles deep and is checked again for idleness when it is used. A claim
+is judged on the free records and pages of the previous cycle, which outside the binding engine can only grow. A freed
+record's pages count three cycles after the freeing, when they also reach the allocator's map, and no eviction starts
+while a release is on its way, so a record is never evicted for pages that are already coming back.
+
+The binding matches its key in one cycle and selects the record in the next, reads the record in two cycles through a
+register for each group of eight records, and gives its answer to the streams through one more register. The streams'
+requests and reports and the descriptor queue heads are registered as they arrive, and a block's coverage is picked a
+cycle after its words are counted out. Expiry compares every record's timer each cycle and scans the results. An event
+leaves three cycles after its freeing.
 
 The key is (source ID, destination ID, HARQ process), as the requirements give it, and a context holds exactly one
 circular buffer. A transport block of several code blocks therefore needs a key per code block, which the MAC provides

@@ -67,6 +67,9 @@ module hsb_ctx_table
   output logic [14:0]                 rd_fe,
   output logic [1:0]                  rd_exp,
   output logic [PAGE_W-1:0]           rd_head_page,
+  output logic [1:0]                  rd_col_go,
+  output logic [1:0][PAGE_W-1:0]      rd_col_head,
+  output logic [1:0][1:0]             rd_col_exp,
   output logic [3:0]                  rd_cov_valid,
   output logic [4*15-1:0]             rd_cov_start,
   output logic [4*16-1:0]             rd_cov_len,
@@ -194,6 +197,21 @@ module hsb_ctx_table
     end
   end
 
+  // a copy of the first beat's answer for each bank column: a hit on a record with no block in flight
+  always_ff @(posedge clk) begin
+    for (int col = 0; col < 2; col++) begin
+      if (!rst_n) begin
+        rd_col_go[col] <= 1'b0;
+      end else begin
+        rd_col_go[col] <= |(lookup_match & ~bound);
+      end
+      if (rd_lookup_valid) begin
+        rd_col_head[col] <= lk_head;
+        rd_col_exp[col] <= lk_exp;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rd_lookup_valid) begin
       lookup_q <= lookup_match;
@@ -284,6 +302,7 @@ module hsb_ctx_table
     B_IDLE,
     B_LOAD,
     B_MATCH,
+    B_SELECT,
     B_READ,
     B_GATHER,
     B_DECIDE,
@@ -299,6 +318,7 @@ module hsb_ctx_table
   logic [1:0]          b_stream;
   logic [1:0]          b_turn;
   logic [3:0]          b_count;
+  logic [MAX_CHAIN-1:0] b_slot;
 
   // descriptor and block
   logic [KEY_W-1:0]    b_key;
@@ -346,11 +366,11 @@ module hsb_ctx_table
   logic                pick_valid;
   logic [1:0]          pick_stream;
 
-  // matching for the binding
+  // matching for the binding; a record freed before the lock is set is caught by r_live in B_DECIDE
   logic [CONTEXTS-1:0] bind_match;
+  logic [CONTEXTS-1:0] bind_match_q;
 
   // claim
-  logic [8:0]          free_pages;
   logic                reuse;
   logic                record_ok;
   logic                pages_ok;
@@ -367,6 +387,13 @@ module hsb_ctx_table
 
   // coverage state per stream
   logic [3:0]          open;
+
+  // queue heads, registered for B_LOAD; a head changes only when the engine pops it
+  logic [3:0][50:0]        head_q;
+
+  always_ff @(posedge clk) begin
+    head_q <= head_desc;
+  end
 
   // stream inputs, registered once beside the stream column
   // A request stays up until its acknowledge, the geometry is held with it, and a block's report is a pulse on
@@ -396,10 +423,19 @@ module hsb_ctx_table
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      eligible[s] = req_q[s] & head_valid[s] & head_ordered[s] & ~open[s];
+  // Eligibility is a cycle old. A stream leaves it only through its own binding, which o_ack and then open mask,
+  // and a head becomes ordered but never unordered, so a stale bit only delays a pick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= 4'd0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        eligible[s] <= req_q[s] & head_valid[s] & head_ordered[s] & ~open[s] & ~o_ack[s];
+      end
     end
+  end
+
+  always_comb begin
     pick_valid = 1'b0;
     pick_stream = b_turn;
     for (int k = 3; k >= 0; k--) begin
@@ -446,14 +482,10 @@ module hsb_ctx_table
     end else begin
       check_q <= (b_state == B_CHECK);
     end
-    free_pages <= {1'b0, pa_free_count};
+    pages_fresh_q <= {1'b0, pa_free_count} >= 9'(b_need);
+    pages_reuse_q <= {1'b0, pa_free_count} + 9'(b_old_pages) >= 9'(b_need);
     record_free_q <= ~(&live);
     first_free_q <= first_free;
-  end
-
-  always_comb begin
-    pages_fresh_q = free_pages >= 9'(b_need);
-    pages_reuse_q = free_pages + 9'(b_old_pages) >= 9'(b_need);
   end
 
   assign sel_held = |(held & b_sel_q);
@@ -490,7 +522,10 @@ module hsb_ctx_table
           b_state <= B_MATCH;
         end
         B_MATCH: begin
-          b_lock <= |bind_match;
+          b_state <= B_SELECT;
+        end
+        B_SELECT: begin
+          b_lock <= |bind_match_q;
           b_state <= B_READ;
         end
         B_READ: begin
@@ -620,22 +655,25 @@ module hsb_ctx_table
   always_ff @(posedge clk) begin
     case (b_state)
       B_LOAD: begin
-        b_key <= head_desc[b_stream][KEY_W-1:0];
-        b_ndi <= head_desc[b_stream][DESC_NDI];
-        o_rv <= head_desc[b_stream][DESC_RV_LO +: 2];
-        b_prio <= head_desc[b_stream][DESC_PRIO_LO +: 3];
-        o_qm <= head_desc[b_stream][DESC_QM_LO +: 2];
-        b_desc_ncb <= head_desc[b_stream][DESC_NCB_LO +: NCB_W];
+        b_key <= head_q[b_stream][KEY_W-1:0];
+        b_ndi <= head_q[b_stream][DESC_NDI];
+        o_rv <= head_q[b_stream][DESC_RV_LO +: 2];
+        b_prio <= head_q[b_stream][DESC_PRIO_LO +: 3];
+        o_qm <= head_q[b_stream][DESC_QM_LO +: 2];
+        b_desc_ncb <= head_q[b_stream][DESC_NCB_LO +: NCB_W];
         b_geom_zc <= geom_q[b_stream][GEOM_ZC_LO +: 9];
         b_geom_bg <= geom_q[b_stream][GEOM_BG];
         b_geom_f <= geom_q[b_stream][GEOM_F_LO +: 10];
       end
       B_MATCH: begin
-        b_hit <= |bind_match;
-        b_idx <= encode(bind_match);
-        b_sel_q <= bind_match;
+        bind_match_q <= bind_match;
         b_fe <= b_geom_bg ? {3'd0, b_geom_zc, 3'd0} : ({2'd0, b_geom_zc, 4'd0} + {4'd0, b_geom_zc, 2'd0});
         b_need <= pages_of(b_desc_ncb);
+      end
+      B_SELECT: begin
+        b_hit <= |bind_match_q;
+        b_idx <= encode(bind_match_q);
+        b_sel_q <= bind_match_q;
       end
       B_READ: begin
         b_fs <= b_fe - 15'(b_geom_f);
@@ -660,6 +698,7 @@ module hsb_ctx_table
         o_pages[0] <= r_head;
         b_walk <= r_head;
         b_count <= 4'd1;
+        b_slot <= MAX_CHAIN'(2);
         o_ctx <= b_idx;
         o_new <= 1'b0;
       end
@@ -675,14 +714,25 @@ module hsb_ctx_table
           o_pages_n <= b_need;
           o_cov_valid <= 4'd0;
           b_count <= 4'd0;
+          b_slot <= MAX_CHAIN'(1);
         end
       end
       B_ALLOC: begin
-        o_pages[b_count] <= pa_alloc_page;
+        for (int k = 0; k < MAX_CHAIN; k++) begin
+          if (b_slot[k]) begin
+            o_pages[k] <= pa_alloc_page;
+          end
+        end
         b_count <= b_count + 4'd1;
+        b_slot <= b_slot << 1;
       end
       B_WALK: begin
-        o_pages[b_count] <= pa_walk_next;
+        for (int k = 0; k < MAX_CHAIN; k++) begin
+          if (b_slot[k]) begin
+            o_pages[k] <= pa_walk_next;
+          end
+        end
+        b_slot <= b_slot << 1;
         b_walk <= pa_walk_next;
         b_count <= b_count + 4'd1;
       end
@@ -761,9 +811,23 @@ module hsb_ctx_table
     cov_pick = 1'b0;
     cov_pick_stream = 2'd0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (done_wait[s] && ctx_idle_words[dw_ctx[s]]) begin
+      if (drained_q[s]) begin
         cov_pick = 1'b1;
         cov_pick_stream = 2'(s);
+      end
+    end
+  end
+
+  // A waiting block's words are counted out a cycle before its pick. No new word of the context can be issued while
+  // the block holds it, so the count stays at zero, and the bit of the stream picked now is cleared at once.
+  logic [3:0] drained_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_q <= 4'd0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        drained_q[s] <= done_wait[s] & ~(cov_pick & cov_pick_stream == 2'(s)) & ctx_idle_words[dw_ctx[s]];
       end
     end
   end
@@ -831,13 +895,23 @@ module hsb_ctx_table
   assign exp_req = exp_ok & ~hold_off;
   assign exp_load = ~exp_cand | exp_grant | ~exp_ok;
 
+  // Each record's timer is compared every cycle, so the scan reads one registered bit. A record whose timer was
+  // reset or that was freed in the meantime is bound or not live when the candidate is checked.
+  logic [CONTEXTS-1:0] expired_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      expired_q[i] <= live[i] & (expire_slots != 8'd0) & (rec_timer[i] >= expire_slots);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_ptr <= '0;
       exp_cand <= 1'b0;
     end else if (exp_load) begin
       exp_ptr <= exp_ptr + CTX_W'(1);
-      exp_cand <= live[exp_ptr] & (expire_slots != 8'd0) & (rec_timer[exp_ptr] >= expire_slots);
+      exp_cand <= expired_q[exp_ptr];
     end
   end
 

@@ -1,8 +1,8 @@
 // Eviction choice: the candidate with the largest priority field, then the largest slot timer
 //
-// A three-stage tree. The first stage takes the best of each group of four records into registers, the second the
-// best of each pair of groups, and the third the best of those four. The result is three cycles old, so the user
-// checks that the victim is still idle.
+// A pipelined tree. The scores are registered, then the best of each group of four records, the best of each pair
+// of groups and the best of those four. The result is four cycles old, so the user checks that the victim is still
+// idle.
 module hsb_ctx_victim
   import hsb_pkg::*;
 (
@@ -39,9 +39,9 @@ module hsb_ctx_victim
   logic               low_pick;
   logic               high_pick;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      score[i] = candidate[i] ? {1'b1, priority_field[i], timer[i]} : '0;
+      score[i] <= candidate[i] ? {1'b1, priority_field[i], timer[i]} : '0;
     end
   end
 

@@ -93,11 +93,10 @@ module hsb_desc_queue
     end
   end
 
+  // the input register loads every cycle and is used only in the cycle after an accept
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_stream <= desc_data[DESC_STREAM_LO +: 2];
-      in_desc <= desc_data[50:0];
-    end
+    in_stream <= desc_data[DESC_STREAM_LO +: 2];
+    in_desc <= desc_data[50:0];
   end
 
   // queue pointers

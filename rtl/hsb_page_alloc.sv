@@ -41,17 +41,17 @@ module hsb_page_alloc
   logic [PAGES-1:0]   alloc_mask;
   logic [PAGES-1:0]   free_next;
 
-  // lowest free page, by group then bit
-  logic [GROUPS_N-1:0] group_any;
-  logic [2:0]          group_low [GROUPS_N];
-  logic [3:0]          first_group;
-
-  always_comb begin
+  // lowest free page of the next map, by group then bit, found both with and without this cycle's allocation so
+  // that alloc only picks between them at the end
+  function automatic logic [PAGE_W-1:0] lowest(input logic [PAGES-1:0] map);
+    logic [GROUPS_N-1:0] group_any;
+    logic [2:0]          group_low [GROUPS_N];
+    logic [3:0]          first_group;
     for (int g = 0; g < GROUPS_N; g++) begin
-      group_any[g] = |free_next[g*GROUP +: GROUP];
+      group_any[g] = |map[g*GROUP +: GROUP];
       group_low[g] = 3'd0;
       for (int b = GROUP - 1; b >= 0; b--) begin
-        if (free_next[g*GROUP + b]) begin
+        if (map[g*GROUP + b]) begin
           group_low[g] = 3'(b);
         end
       end
@@ -62,15 +62,21 @@ module hsb_page_alloc
         first_group = 4'(g);
       end
     end
-  end
+    lowest = {first_group, group_low[first_group]};
+  endfunction
+
+  logic [PAGES-1:0]   free_kept;
+  logic [PAGES-1:0]   offered;
 
   always_comb begin
-    alloc_mask = '0;
-    alloc_mask[alloc_page] = alloc;
+    offered = '0;
+    offered[alloc_page] = 1'b1;
+    alloc_mask = offered & {PAGES{alloc}};
     for (int p = 0; p < PAGES; p++) begin
       release_mask[p] = release_valid & ~free_map[p] & (owner[p] == release_owner);
     end
-    free_next = (free_map | release_q) & ~alloc_mask;
+    free_kept = free_map | release_q;
+    free_next = free_kept & ~alloc_mask;
   end
 
   // free map, count and the next page offered
@@ -83,7 +89,7 @@ module hsb_page_alloc
     end else begin
       release_q <= release_mask;
       free_map <= free_next;
-      alloc_page <= {first_group, group_low[first_group]};
+      alloc_page <= alloc ? lowest(free_kept & ~offered) : lowest(free_kept);
       free_count <= free_count + (release_valid ? 8'(release_count) : 8'd0) - (alloc ? 8'd1 : 8'd0);
     end
   end

@@ -33,6 +33,9 @@ module hsb_rd_ctrl
   input  logic [NCB_W-1:0]       rd_fe,
   input  logic [1:0]             rd_exp,
   input  logic [PAGE_W-1:0]      rd_head_page,
+  input  logic [1:0]             rd_col_go,
+  input  logic [1:0][PAGE_W-1:0] rd_col_head,
+  input  logic [1:0][1:0]        rd_col_exp,
   input  logic [3:0]             rd_cov_valid,
   input  logic [4*NCB_W-1:0]     rd_cov_start,
   input  logic [4*16-1:0]        rd_cov_len,
@@ -114,6 +117,7 @@ module hsb_rd_ctrl
   logic [PAGE_W-1:0] gen_page;
   logic [PAGE_W-1:0] next_page;
   logic              gen_last;
+  logic              at_last;
 
   // beat issued this cycle
   logic              issue;
@@ -171,7 +175,7 @@ module hsb_rd_ctrl
   assign start_last = start_rec.miss ? '0 : BEAT_W'((start_rec.ncb - NCB_W'(1)) >> 7);
 
   // an idle generator issues the first beat from the start record at once; a busy one loads it with its last beat
-  assign gen_last = gen_active && gen_beat == gen_last_beat;
+  assign gen_last = gen_active && at_last;
   assign take = start_valid && (!gen_active || gen_last);
   assign fast = take && !gen_active;
 
@@ -233,14 +237,17 @@ module hsb_rd_ctrl
     end
   end
 
+  // at_last tells, a cycle ahead, that the beat counter will equal the last beat
   always_ff @(posedge clk) begin
     if (take) begin
       gen <= start_rec;
       gen_last_beat <= start_last;
       gen_page <= start_rec.head;
       gen_beat <= gen_active ? BEAT_W'(0) : BEAT_W'(1);
+      at_last <= start_last == (gen_active ? BEAT_W'(0) : BEAT_W'(1));
     end else if (gen_active) begin
       gen_beat <= gen_beat + BEAT_W'(1);
+      at_last <= gen_beat + BEAT_W'(1) == gen_last_beat;
       if (gen_beat[3:0] == 4'hf) begin
         gen_page <= next_page;
       end
@@ -320,9 +327,9 @@ module hsb_rd_ctrl
         bank_rd_addr[col] = {col_pending_head[col], 4'd0};
         bank_rd_exp[col] = col_pending_exp[col];
       end else begin
-        bank_rd_valid[col] = col_answer_ok[col] && rd_hit && !rd_busy;
-        bank_rd_addr[col] = {rd_head_page, 4'd0};
-        bank_rd_exp[col] = rd_exp;
+        bank_rd_valid[col] = col_answer_ok[col] && rd_col_go[col];
+        bank_rd_addr[col] = {rd_col_head[col], 4'd0};
+        bank_rd_exp[col] = rd_col_exp[col];
       end
     end
   end

@@ -169,6 +169,9 @@ module umbrail_hsb
   logic [NCB_W-1:0]   rd_fe;
   logic [1:0]         rd_exp;
   logic [PAGE_W-1:0]  rd_head_page;
+  logic [1:0]         rd_col_go;
+  logic [1:0][PAGE_W-1:0] rd_col_head;
+  logic [1:0][1:0]    rd_col_exp;
   logic [3:0]         rd_cov_valid;
   logic [4*NCB_W-1:0] rd_cov_start;
   logic [4*16-1:0]    rd_cov_len;
@@ -509,6 +512,9 @@ module umbrail_hsb
     .rd_fe            (rd_fe),
     .rd_exp           (rd_exp),
     .rd_head_page     (rd_head_page),
+    .rd_col_go        (rd_col_go),
+    .rd_col_head      (rd_col_head),
+    .rd_col_exp       (rd_col_exp),
     .rd_cov_valid     (rd_cov_valid),
     .rd_cov_start     (rd_cov_start),
     .rd_cov_len       (rd_cov_len),
@@ -570,6 +576,9 @@ module umbrail_hsb
     .rd_fe            (rd_fe),
     .rd_exp           (rd_exp),
     .rd_head_page     (rd_head_page),
+    .rd_col_go        (rd_col_go),
+    .rd_col_head      (rd_col_head),
+    .rd_col_exp       (rd_col_exp),
     .rd_cov_valid     (rd_cov_valid),
     .rd_cov_start     (rd_cov_start),
     .rd_cov_len       (rd_cov_len),
