@@ -201,9 +201,12 @@ record keeps the chain head, so the first beat's address is known at edge 1, the
 relay. Each bank's readout lands on the east-edge pins beside its row.
 
 Only the fields that the first beat's address and framing need are read at edge 1. The match is registered with them,
-and the coverage and filler bounds are read through it in the next cycle, since the mask pipeline needs them only from
-edge 2. The answer is used only in that cycle and only for a record that was not bound, and no such record is claimed or
-written in between, so both reads see one state of the record. Each bank column has its own copy of the few registers
+and the coverage and filler bounds are read through it in the next cycle into registers of the table at edge 2, since
+the mask pipeline needs them only in the cycle after edge 2. The readout controller uses the answer in the cycle before
+edge 2, and each of its registers that took the answer (the pending slot, the generator and the first mask stage) takes
+the mask fields a cycle later, with a bypass from the table's registers for a read in that cycle. The answer is used only in the cycle after its lookup and
+only for a record that was not bound, and no such record is claimed or written in between, so both reads see one state
+of the record. Each bank column has its own copy of the few registers
 that pick a beat's address, so that the pick sits beside the column's ``rd_`` pins. The mask pipeline compares the
 limits with the beat in its third stage and decodes the 128 lanes in its fourth.
 

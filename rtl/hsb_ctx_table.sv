@@ -223,8 +223,10 @@ module hsb_ctx_table
     end
   end
 
-  // The mask fields are read a cycle after the match. The answer is used only in that cycle and only when the record
-  // was not bound, and an unbound record that a lookup matches is neither claimed nor written in between.
+  // The mask fields are read through the registered match a cycle after the match and registered, so the readout
+  // controller has them a cycle after it uses the answer. The answer is used only in the cycle after its lookup and
+  // only when the record was not bound, and an unbound record that a lookup matches is neither claimed nor written in
+  // between.
   always_comb begin
     lk_fs = '0;
     lk_fe = '0;
@@ -240,14 +242,21 @@ module hsb_ctx_table
     end
   end
 
-  assign rd_fs = lk_fs;
-  assign rd_fe = lk_fe;
-  assign rd_cov_valid = lk_cov_valid;
+  logic [3:1][14:0] mask_start;
+  logic [3:0][14:0] mask_len;
+
+  always_ff @(posedge clk) begin
+    rd_fs <= lk_fs;
+    rd_fe <= lk_fe;
+    rd_cov_valid <= lk_cov_valid;
+    mask_start <= lk_cov_start;
+    mask_len <= lk_cov_len;
+  end
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      rd_cov_start[15*r +: 15] = (r == 0) ? 15'd0 : lk_cov_start[r];
-      rd_cov_len[16*r +: 16] = {1'b0, lk_cov_len[r]};
+      rd_cov_start[15*r +: 15] = (r == 0) ? 15'd0 : mask_start[r];
+      rd_cov_len[16*r +: 16] = {1'b0, mask_len[r]};
     end
   end
 

@@ -68,19 +68,23 @@ module hsb_rd_ctrl
   localparam int LIMITS = 14;
   localparam int BEAT_LANES = BANKS * LANES;
 
-  // readout record: miss, context, Ncb, filler bounds, exponent, head page, coverage
+  // readout record: miss, context, Ncb, exponent, head page
   typedef struct packed {
     logic               miss;
     logic [CTX_W-1:0]   ctx;
     logic [NCB_W-1:0]   ncb;
-    logic [NCB_W-1:0]   fs;
-    logic [NCB_W-1:0]   fe;
     logic [1:0]         exp;
     logic [PAGE_W-1:0]  head;
+  } record_t;
+
+  // the record's mask fields: filler bounds and coverage
+  typedef struct packed {
+    logic [NCB_W-1:0]   fs;
+    logic [NCB_W-1:0]   fe;
     logic [3:0]         cov_valid;
     logic [4*NCB_W-1:0] cov_start;
     logic [4*16-1:0]    cov_len;
-  } record_t;
+  } mask_t;
 
   // request queue, head looked up
   logic             head_valid;
@@ -153,13 +157,27 @@ module hsb_rd_ctrl
   assign answer.miss = !rd_hit;
   assign answer.ctx = rd_ctx;
   assign answer.ncb = rd_ncb;
-  assign answer.fs = rd_fs;
-  assign answer.fe = rd_fe;
   assign answer.exp = rd_exp;
   assign answer.head = rd_head_page;
-  assign answer.cov_valid = rd_cov_valid;
-  assign answer.cov_start = rd_cov_start;
-  assign answer.cov_len = rd_cov_len;
+
+  // The mask fields of an answer come a cycle after it is used. Each register that took the answer takes them then,
+  // and a read in that cycle is served from the table's registers instead (the *_late flags).
+  mask_t answer_mask;
+  mask_t pending_mask;
+  mask_t gen_mask;
+  mask_t stage1_mask;
+  mask_t start_mask;
+  mask_t issue_mask;
+  mask_t limit_mask;
+  logic  pending_late;
+  logic  gen_late;
+  logic  stage1_late;
+
+  assign answer_mask.fs = rd_fs;
+  assign answer_mask.fe = rd_fe;
+  assign answer_mask.cov_valid = rd_cov_valid;
+  assign answer_mask.cov_start = rd_cov_start;
+  assign answer_mask.cov_len = rd_cov_len;
 
   assign rd_lookup_valid = head_valid;
   assign rd_lookup_key = head_key;
@@ -224,6 +242,34 @@ module hsb_rd_ctrl
     if (head_to_pending) begin
       pending <= answer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_late <= 1'b0;
+      gen_late <= 1'b0;
+      stage1_late <= 1'b0;
+    end else begin
+      pending_late <= head_to_pending;
+      gen_late <= take && !pending_valid;
+      stage1_late <= fast && !pending_valid;
+    end
+  end
+
+  assign start_mask = pending_late ? answer_mask : pending_mask;
+  assign issue_mask = gen_late ? answer_mask : gen_mask;
+  assign limit_mask = stage1_late ? answer_mask : stage1_mask;
+
+  always_ff @(posedge clk) begin
+    if (pending_late) begin
+      pending_mask <= answer_mask;
+    end
+    if (take && pending_valid) begin
+      gen_mask <= start_mask;
+    end else if (gen_late) begin
+      gen_mask <= answer_mask;
+    end
+    stage1_mask <= gen_active ? issue_mask : start_mask;
   end
 
   // generator
@@ -338,15 +384,15 @@ module hsb_rd_ctrl
   always_comb begin
     logic [NCB_W-1:0] cov_end;
     logic [17:0]      cov_over;
-    limit[0] = stage1_rec.fs;
-    limit[1] = stage1_rec.fe;
+    limit[0] = limit_mask.fs;
+    limit[1] = limit_mask.fe;
     for (int rv = 0; rv < 4; rv++) begin
-      cov_end = NCB_W'(stage1_rec.cov_start[rv*NCB_W +: NCB_W] + stage1_rec.cov_len[rv*16 +: NCB_W]);
-      cov_over = 18'(stage1_rec.cov_start[rv*NCB_W +: NCB_W]) + 18'(stage1_rec.cov_len[rv*16 +: 16]) - 18'(stage1_rec.ncb);
-      limit[2+rv] = stage1_rec.cov_start[rv*NCB_W +: NCB_W];
+      cov_end = NCB_W'(limit_mask.cov_start[rv*NCB_W +: NCB_W] + limit_mask.cov_len[rv*16 +: NCB_W]);
+      cov_over = 18'(limit_mask.cov_start[rv*NCB_W +: NCB_W]) + 18'(limit_mask.cov_len[rv*16 +: 16]) - 18'(stage1_rec.ncb);
+      limit[2+rv] = limit_mask.cov_start[rv*NCB_W +: NCB_W];
       limit[6+rv] = '0;
       limit[10+rv] = '0;
-      if (stage1_rec.cov_valid[rv]) begin
+      if (limit_mask.cov_valid[rv]) begin
         if (cov_over[17] || cov_over == '0) begin
           limit[6+rv] = cov_end;
         end else begin
