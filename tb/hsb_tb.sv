@@ -1323,6 +1323,23 @@ module hsb_tb;
       read_wait(key_of(victim));
     end
 
+    // R4 with the request a cycle ahead of the eviction: the binding now takes longer to reach its eviction, so the
+    // same race is swept further, across the cycle in which the engine frees the victim
+    for (int offset = 7; offset <= 16; offset++) begin
+      core_reset(8);
+      wait_core_ready();
+      victim = 400 + 40 * (offset + 10);
+      prio = '{7};
+      fill_records(victim, prio);
+      transmit(blk, key_of(398), 0, 0, 0, 0, 1024, 0, 512, 64, 1, 0);
+      blk.not_before = cyc + 20;
+      r = read_handle(key_of(victim), cyc + 20 + offset);
+      wait_idle(100);
+      $display("  R4 offset %0d: request at %0d, first beat at %0d, victim read %s", offset, r.t_accept, blk.t_first,
+               r.was_miss ? "missed" : "returned data");
+      read_wait(key_of(victim));
+    end
+
     // equal priorities: the oldest slot timer goes first
     core_reset(8);
     wait_core_ready();
