@@ -125,7 +125,11 @@ cycle after a request is accepted nothing is freed, claimed or committed, so the
 on. The victim comes from a pipelined tree four cycles deep and is checked again for idleness when it is used. A claim
 is judged on the free records and pages of the previous cycle, which outside the binding engine can only grow. A freed
 record's pages count three cycles after the freeing, when they also reach the allocator's map, and no eviction starts
-while a release is on its way, so a record is never evicted for pages that are already coming back.
+while a release is on its way, so a record is never evicted for pages that are already coming back. A claim sets the
+record's bound flag at once, so that no lookup or freeing can use the record, and writes the rest of it a cycle later
+through an enable register beside each record, as the coverage write does. A readout request accepted in the cycle of
+the claim therefore sees the context as it was before the binding, which is one of the two orders that the interface
+allows.
 
 The binding matches its key in one cycle and selects the record in the next, reads the record in two cycles through a
 register for each group of eight records, and gives its answer to the streams through one more register. The streams'

@@ -1119,6 +1119,30 @@ module hsb_ctx_table
   assign release_busy = fq_valid | rq_valid | rq_done;
 
   // record updates
+  // A claim sets bound at once, which keeps lookups and freeing off the record, and writes the rest of it a cycle
+  // later through an enable register beside each record. Until then the claimed record is not live, or, cleared in
+  // place, is bound, and an old record that a new transmission leaves becomes retiring at the same edge as the new one
+  // becomes live. The record's exponent is taken from the answer to the stream, so both always agree.
+  logic [CONTEXTS-1:0] claim_we;
+  logic [CONTEXTS-1:0] old_we;
+  logic [CONTEXTS-1:0] retx_we;
+  logic [CONTEXTS-1:0] cov_we;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_we <= '0;
+      old_we <= '0;
+      retx_we <= '0;
+      cov_we <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        claim_we[i] <= claim && claim_ctx == CTX_W'(i);
+        old_we[i] <= claim && !reuse && b_hit && b_idx == CTX_W'(i);
+        retx_we[i] <= commit_retx && b_idx == CTX_W'(i);
+        cov_we[i] <= cov_pick && dw_ctx[cov_pick_stream] == CTX_W'(i);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1127,23 +1151,24 @@ module hsb_ctx_table
       retiring <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (claim && claim_ctx == CTX_W'(i)) begin
+        if (claim_we[i]) begin
           live[i] <= 1'b1;
-          bound[i] <= 1'b1;
           retiring[i] <= 1'b0;
         end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
           live[i] <= 1'b0;
-          bound[i] <= 1'b0;
           retiring[i] <= 1'b0;
-        end else begin
-          if (commit_retx && b_idx == CTX_W'(i)) begin
-            bound[i] <= 1'b1;
-          end else if (cov_write && cov_ctx == CTX_W'(i)) begin
-            bound[i] <= 1'b0;
-          end
-          if (claim && !reuse && b_hit && b_idx == CTX_W'(i)) begin
-            retiring[i] <= 1'b1;
-          end
+        end else if (old_we[i]) begin
+          retiring[i] <= 1'b1;
+        end
+
+        if (claim && claim_ctx == CTX_W'(i)) begin
+          bound[i] <= 1'b1;
+        end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
+          bound[i] <= 1'b0;
+        end else if (commit_retx && b_idx == CTX_W'(i)) begin
+          bound[i] <= 1'b1;
+        end else if (cov_we[i]) begin
+          bound[i] <= 1'b0;
         end
       end
     end
@@ -1151,7 +1176,7 @@ module hsb_ctx_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (claim && claim_ctx == CTX_W'(i)) begin
+      if (claim_we[i]) begin
         rec_key[i] <= b_key;
         rec_ndi[i] <= b_ndi;
         rec_ncb[i] <= b_desc_ncb;
@@ -1160,10 +1185,10 @@ module hsb_ctx_table
         rec_bg[i] <= b_geom_bg;
         rec_fs[i] <= b_fs;
         rec_fe[i] <= b_fe;
-        rec_exp[i] <= exp_table[2*o_qm +: 2];
+        rec_exp[i] <= o_exp;
       end
 
-      if ((claim && claim_ctx == CTX_W'(i)) || (commit_retx && b_idx == CTX_W'(i))) begin
+      if (claim_we[i] || retx_we[i]) begin
         rec_prio[i] <= b_prio;
         rec_timer[i] <= 8'd0;
       end else if (slot_tick && live[i] && rec_timer[i] != 8'hff) begin
@@ -1174,9 +1199,9 @@ module hsb_ctx_table
         rec_head[i] <= pa_alloc_page;
       end
 
-      if (claim && claim_ctx == CTX_W'(i)) begin
+      if (claim_we[i]) begin
         rec_cov_valid[i] <= 4'd0;
-      end else if (cov_write && cov_ctx == CTX_W'(i)) begin
+      end else if (cov_we[i]) begin
         rec_cov_valid[i][cov_rv] <= 1'b1;
         rec_cov_len[i][cov_rv] <= cov_len;
         if (cov_rv != 2'd0) begin
