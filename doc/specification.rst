@@ -106,9 +106,9 @@ Context table
 ~~~~~~~~~~~~~
 
 The table holds 32 records, matched in parallel by key. A record holds the key, NDI, priority, slot timer, Ncb, Zc, base
-graph, F, the exponent, the chain head and page count, and for each RV a coverage interval (start and length in
-positions). A new transmission only clears the intervals, so freed pages never need scrubbing: a lane outside every
-interval, in the filler region or past ``Ncb`` is empty to the combine and the readout path.
+graph, F, the exponent, the chain head, page count and last readout beat, and for each RV a coverage interval (start
+and length in positions). A new transmission only clears the intervals, so freed pages never need scrubbing: a lane
+outside every interval, in the filler region or past ``Ncb`` is empty to the combine and the readout path.
 
 One block writes a context at a time. A descriptor waits while an earlier descriptor with the same key is queued on
 another stream or being written (review finding S3), and a readout waits from the binding of a block until its coverage is
@@ -189,9 +189,9 @@ Readout
 Edge         Place          Work
 ============ ============== =====================================================
 0            east strip     request registered
-1            context block  tag match; hit, size, exponent and chain head registered
+1            context block  tag match; hit, last beat, exponent and chain head registered
 2            every bank     address, exponent and lane mask in the ``rd_`` registers;
-                            coverage and filler bounds of the record in the readout controller
+                            Ncb, coverage and filler bounds of the record in the table's registers
 3            bank, A        macro samples the address
 4            bank, R        word captured
 5            bank, O        6-bit lanes in the bank's output register
@@ -204,15 +204,16 @@ masks, which travel beside the bank reads in a four-stage pipeline. An earlier d
 record keeps the chain head, so the first beat's address is known at edge 1, the output is one stage, and there is no
 relay. Each bank's readout lands on the east-edge pins beside its row.
 
-Only the fields that the first beat's address and framing need are read at edge 1. The match is registered with them,
-and the coverage and filler bounds are read through it in the next cycle into registers of the table at edge 2, since
-the mask pipeline needs them only in the cycle after edge 2. The readout controller uses the answer in the cycle before
-edge 2, and each of its registers that took the answer (the pending slot, the generator and the first mask stage) takes
-the mask fields a cycle later, with a bypass from the table's registers for a read in that cycle. The answer is used only in the cycle after its lookup and
-only for a record that was not bound, and no such record is claimed or written in between, so both reads see one state
-of the record. Each bank column has its own copy of the few registers
-that pick a beat's address, so that the pick sits beside the column's ``rd_`` pins. The mask pipeline compares the
-limits with the beat in its third stage and decodes the 128 lanes in its fourth.
+Only the fields that the first beat's address and framing need are read at edge 1, and the record keeps the number of
+its last beat for this, so that no subtraction follows the read. The match is registered with them, and ``Ncb``, the
+coverage and the filler bounds are read through it in the next cycle into registers of the table at edge 2, since the
+mask pipeline needs them only in the cycle after edge 2. The readout controller uses the answer in the cycle before edge
+2, and each of its registers that took the answer (the pending slot, the generator and the first mask stage) takes the
+mask fields a cycle later, with a bypass from the table's registers for a read in that cycle. The answer is used only in
+the cycle after its lookup and only for a record that was not bound, and no such record is claimed or written in
+between, so both reads see one state of the record. Each bank column has its own copy of the few registers that pick a
+beat's address, so that the pick sits beside the column's ``rd_`` pins. The mask pipeline compares the limits with the
+beat in its third stage and decodes the 128 lanes in its fourth.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@
 // records, then either binds a retransmission or claims a record for a new transmission, evicting idle contexts
 // until a record and pages are free, and gives the stream its page chain. Records are freed through one arbiter,
 // one a cycle, for retiring records once no readout holds them, the flush, eviction and expiry; each freeing except a
-// retiring record's gives one MAC event two cycles later. The readout lookup is a separate 32-way match answered
-// from registers in the next cycle.
+// retiring record's gives one MAC event three cycles later. The readout lookup is a separate 32-way match. What the
+// first beat needs is answered from registers in the next cycle, and the mask fields a cycle after that.
 module hsb_ctx_table
   import hsb_pkg::*;
 (
@@ -62,6 +62,7 @@ module hsb_ctx_table
   output logic                        rd_hit,
   output logic [CTX_W-1:0]            rd_ctx,
   output logic                        rd_busy,
+  output logic [7:0]                  rd_last,
   output logic [NCB_W-1:0]            rd_ncb,
   output logic [14:0]                 rd_fs,
   output logic [14:0]                 rd_fe,
@@ -123,6 +124,7 @@ module hsb_ctx_table
   logic [7:0]           rec_timer [CONTEXTS];
   logic [NCB_W-1:0]     rec_ncb [CONTEXTS];
   logic [3:0]           rec_pages [CONTEXTS];
+  logic [7:0]           rec_last [CONTEXTS];
   logic [8:0]           rec_zc [CONTEXTS];
   logic [14:0]          rec_fs [CONTEXTS];
   logic [14:0]          rec_fe [CONTEXTS];
@@ -144,6 +146,7 @@ module hsb_ctx_table
   logic [CONTEXTS-1:0]  lock;
 
   logic [NCB_W-1:0]     lk_ncb;
+  logic [7:0]           lk_last;
   logic [14:0]          lk_fs;
   logic [14:0]          lk_fe;
   logic [1:0]           lk_exp;
@@ -177,13 +180,14 @@ module hsb_ctx_table
 
   assign hold_off = rd_accepted;
 
-  // record read by the one-hot match: the fields that the first beat needs
+  // record read by the one-hot match: the fields that the first beat needs, with the last beat's number kept in the
+  // record so that the readout controller needs no subtraction
   always_comb begin
-    lk_ncb = '0;
+    lk_last = '0;
     lk_exp = '0;
     lk_head = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      lk_ncb = lk_ncb | (rec_ncb[i] & {NCB_W{lookup_match[i]}});
+      lk_last = lk_last | (rec_last[i] & {8{lookup_match[i]}});
       lk_exp = lk_exp | (rec_exp[i] & {2{lookup_match[i]}});
       lk_head = lk_head | (rec_head[i] & {PAGE_W{lookup_match[i]}});
     end
@@ -217,7 +221,7 @@ module hsb_ctx_table
       lookup_q <= lookup_match;
       rd_ctx <= encode(lookup_match);
       rd_busy <= |(lookup_match & bound);
-      rd_ncb <= lk_ncb;
+      rd_last <= lk_last;
       rd_exp <= lk_exp;
       rd_head_page <= lk_head;
     end
@@ -228,12 +232,14 @@ module hsb_ctx_table
   // only when the record was not bound, and an unbound record that a lookup matches is neither claimed nor written in
   // between.
   always_comb begin
+    lk_ncb = '0;
     lk_fs = '0;
     lk_fe = '0;
     lk_cov_valid = '0;
     lk_cov_start = '0;
     lk_cov_len = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
+      lk_ncb = lk_ncb | (rec_ncb[i] & {NCB_W{lookup_q[i]}});
       lk_fs = lk_fs | (rec_fs[i] & {15{lookup_q[i]}});
       lk_fe = lk_fe | (rec_fe[i] & {15{lookup_q[i]}});
       lk_cov_valid = lk_cov_valid | (rec_cov_valid[i] & {4{lookup_q[i]}});
@@ -246,6 +252,7 @@ module hsb_ctx_table
   logic [3:0][14:0] mask_len;
 
   always_ff @(posedge clk) begin
+    rd_ncb <= lk_ncb;
     rd_fs <= lk_fs;
     rd_fe <= lk_fe;
     rd_cov_valid <= lk_cov_valid;
@@ -340,6 +347,7 @@ module hsb_ctx_table
   logic [14:0]         b_fe;
   logic [14:0]         b_fs;
   logic [3:0]          b_need;
+  logic [7:0]          b_last;
 
   // matched record
   logic                b_hit;
@@ -678,6 +686,7 @@ module hsb_ctx_table
         bind_match_q <= bind_match;
         b_fe <= b_geom_bg ? {3'd0, b_geom_zc, 3'd0} : ({2'd0, b_geom_zc, 4'd0} + {4'd0, b_geom_zc, 2'd0});
         b_need <= pages_of(b_desc_ncb);
+        b_last <= 8'((b_desc_ncb - NCB_W'(1)) >> 7);
       end
       B_SELECT: begin
         b_hit <= |bind_match_q;
@@ -1181,6 +1190,7 @@ module hsb_ctx_table
         rec_ndi[i] <= b_ndi;
         rec_ncb[i] <= b_desc_ncb;
         rec_pages[i] <= b_need;
+        rec_last[i] <= b_last;
         rec_zc[i] <= b_geom_zc;
         rec_bg[i] <= b_geom_bg;
         rec_fs[i] <= b_fs;

@@ -28,6 +28,7 @@ module hsb_rd_ctrl
   input  logic                   rd_hit,
   input  logic [CTX_W-1:0]       rd_ctx,
   input  logic                   rd_busy,
+  input  logic [7:0]             rd_last,
   input  logic [NCB_W-1:0]       rd_ncb,
   input  logic [NCB_W-1:0]       rd_fs,
   input  logic [NCB_W-1:0]       rd_fe,
@@ -68,17 +69,18 @@ module hsb_rd_ctrl
   localparam int LIMITS = 14;
   localparam int BEAT_LANES = BANKS * LANES;
 
-  // readout record: miss, context, Ncb, exponent, head page
+  // readout record: miss, context, last beat, exponent, head page
   typedef struct packed {
     logic               miss;
     logic [CTX_W-1:0]   ctx;
-    logic [NCB_W-1:0]   ncb;
+    logic [BEAT_W-1:0]  last;
     logic [1:0]         exp;
     logic [PAGE_W-1:0]  head;
   } record_t;
 
-  // the record's mask fields: filler bounds and coverage
+  // the record's mask fields: Ncb, filler bounds and coverage
   typedef struct packed {
+    logic [NCB_W-1:0]   ncb;
     logic [NCB_W-1:0]   fs;
     logic [NCB_W-1:0]   fe;
     logic [3:0]         cov_valid;
@@ -156,7 +158,7 @@ module hsb_rd_ctrl
   // answer of the context table
   assign answer.miss = !rd_hit;
   assign answer.ctx = rd_ctx;
-  assign answer.ncb = rd_ncb;
+  assign answer.last = rd_last;
   assign answer.exp = rd_exp;
   assign answer.head = rd_head_page;
 
@@ -173,6 +175,7 @@ module hsb_rd_ctrl
   logic  gen_late;
   logic  stage1_late;
 
+  assign answer_mask.ncb = rd_ncb;
   assign answer_mask.fs = rd_fs;
   assign answer_mask.fe = rd_fe;
   assign answer_mask.cov_valid = rd_cov_valid;
@@ -190,7 +193,7 @@ module hsb_rd_ctrl
   assign head_final = answer_ok && (!rd_hit || !rd_busy);
   assign start_valid = pending_valid || head_final;
   assign start_rec = pending_valid ? pending : answer;
-  assign start_last = start_rec.miss ? '0 : BEAT_W'((start_rec.ncb - NCB_W'(1)) >> 7);
+  assign start_last = start_rec.miss ? '0 : start_rec.last;
 
   // an idle generator issues the first beat from the start record at once; a busy one loads it with its last beat
   assign gen_last = gen_active && at_last;
@@ -388,7 +391,7 @@ module hsb_rd_ctrl
     limit[1] = limit_mask.fe;
     for (int rv = 0; rv < 4; rv++) begin
       cov_end = NCB_W'(limit_mask.cov_start[rv*NCB_W +: NCB_W] + limit_mask.cov_len[rv*16 +: NCB_W]);
-      cov_over = 18'(limit_mask.cov_start[rv*NCB_W +: NCB_W]) + 18'(limit_mask.cov_len[rv*16 +: 16]) - 18'(stage1_rec.ncb);
+      cov_over = 18'(limit_mask.cov_start[rv*NCB_W +: NCB_W]) + 18'(limit_mask.cov_len[rv*16 +: 16]) - 18'(limit_mask.ncb);
       limit[2+rv] = limit_mask.cov_start[rv*NCB_W +: NCB_W];
       limit[6+rv] = '0;
       limit[10+rv] = '0;
@@ -396,7 +399,7 @@ module hsb_rd_ctrl
         if (cov_over[17] || cov_over == '0) begin
           limit[6+rv] = cov_end;
         end else begin
-          limit[6+rv] = stage1_rec.ncb;
+          limit[6+rv] = limit_mask.ncb;
           limit[10+rv] = cov_over[NCB_W-1:0];
         end
       end

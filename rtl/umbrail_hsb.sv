@@ -164,6 +164,7 @@ module umbrail_hsb
   logic               rd_hit;
   logic [CTX_W-1:0]   rd_ctx;
   logic               rd_busy;
+  logic [7:0]         rd_last;
   logic [NCB_W-1:0]   rd_ncb;
   logic [NCB_W-1:0]   rd_fs;
   logic [NCB_W-1:0]   rd_fe;
@@ -507,6 +508,7 @@ module umbrail_hsb
     .rd_hit           (rd_hit),
     .rd_ctx           (rd_ctx),
     .rd_busy          (rd_busy),
+    .rd_last          (rd_last),
     .rd_ncb           (rd_ncb),
     .rd_fs            (rd_fs),
     .rd_fe            (rd_fe),
@@ -571,6 +573,7 @@ module umbrail_hsb
     .rd_hit           (rd_hit),
     .rd_ctx           (rd_ctx),
     .rd_busy          (rd_busy),
+    .rd_last          (rd_last),
     .rd_ncb           (rd_ncb),
     .rd_fs            (rd_fs),
     .rd_fe            (rd_fe),
