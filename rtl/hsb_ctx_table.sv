@@ -412,7 +412,7 @@ module hsb_ctx_table
     head_q <= head_desc;
   end
 
-  // stream inputs, registered once beside the stream column
+  // stream inputs, registered as they arrive
   // A request stays up until its acknowledge, the geometry is held with it, and a block's report is a pulse on
   // fields that hold until the next binding, so each is taken a cycle late.
   logic [3:0]              req_q;
@@ -765,7 +765,7 @@ module hsb_ctx_table
   assign pa_walk_page = b_walk;
 
   // stream answer
-  // The answer passes one more register, which the placer puts beside the stream column. Each stream takes the
+  // The answer passes one more register, which can stand near the stream column. Each stream takes the
   // fields with its acknowledge, and the engine changes none of them in the cycle after B_ACK.
   logic [3:1][14:0] bind_start;
   logic [3:0][14:0] bind_len;
@@ -820,7 +820,6 @@ module hsb_ctx_table
   // registered pick, written to the record in the next cycle
   logic                   cov_write;
   logic [1:0]             cov_stream;
-  logic [CTX_W-1:0]       cov_ctx;
   logic [1:0]             cov_rv;
   logic [14:0]            cov_start;
   logic [14:0]            cov_len;
@@ -876,7 +875,6 @@ module hsb_ctx_table
 
   always_ff @(posedge clk) begin
     cov_stream <= cov_pick_stream;
-    cov_ctx <= dw_ctx[cov_pick_stream];
     cov_rv <= dw_rv[cov_pick_stream];
     cov_start <= dw_start[cov_pick_stream];
     cov_len <= (saved_valid[cov_pick_stream] && saved_len[cov_pick_stream] > dw_len[cov_pick_stream])

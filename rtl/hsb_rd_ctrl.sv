@@ -138,14 +138,14 @@ module hsb_rd_ctrl
   logic [LIMITS-1:0]       limit_within;
   logic [LIMITS*7-1:0]     limit_low;
 
-  // delay line: stage 1 holds the record, stage 2 the limits, stage 3 each limit against the beat, stage 4 the mask
+  // delay line: stage 1 holds the beat and its mask fields, stage 2 the limits, stage 3 each limit against the beat,
+  // stage 4 the mask
   logic                    stage_valid [1:4];
   logic                    stage_last [1:4];
   logic                    stage_miss [1:4];
   logic [2:0]              stage_hash [1:4];
   logic                    stage1_use;
   logic [BEAT_W-1:0]       stage1_beat;
-  record_t                 stage1_rec;
   logic                    stage2_use;
   logic [BEAT_W-1:0]       stage2_beat;
   logic [NCB_W-1:0]        stage2_limit [LIMITS];
@@ -451,7 +451,6 @@ module hsb_rd_ctrl
     stage_hash[1] <= bank_hash(issue_beat[3:0], issue_page);
     stage1_use <= issue && !issue_rec.miss;
     stage1_beat <= issue_beat;
-    stage1_rec <= issue_rec;
     stage2_use <= stage1_use;
     stage2_beat <= stage1_beat;
     stage2_limit <= limit;
