@@ -18,6 +18,7 @@ module hsb_rd_ctrl
   input  logic                   rd_req_valid,
   output logic                   rd_req_ready,
   input  logic [KEY_W-1:0]       rd_req_data,
+  output logic                   rd_accepted,
 
   // lookup in the context table
   output logic                   rd_lookup_valid,
@@ -27,11 +28,15 @@ module hsb_rd_ctrl
   input  logic                   rd_hit,
   input  logic [CTX_W-1:0]       rd_ctx,
   input  logic                   rd_busy,
+  input  logic [7:0]             rd_last,
   input  logic [NCB_W-1:0]       rd_ncb,
   input  logic [NCB_W-1:0]       rd_fs,
   input  logic [NCB_W-1:0]       rd_fe,
   input  logic [1:0]             rd_exp,
   input  logic [PAGE_W-1:0]      rd_head_page,
+  input  logic [1:0]             rd_col_go,
+  input  logic [1:0][PAGE_W-1:0] rd_col_head,
+  input  logic [1:0][1:0]        rd_col_exp,
   input  logic [3:0]             rd_cov_valid,
   input  logic [4*NCB_W-1:0]     rd_cov_start,
   input  logic [4*16-1:0]        rd_cov_len,
@@ -47,10 +52,10 @@ module hsb_rd_ctrl
   output logic [PAGE_W-1:0]      link_rd_page,
   input  logic [PAGE_W-1:0]      link_rd_next,
 
-  // bank read, shared by the eight banks
-  output logic                   bank_rd_valid,
-  output logic [BANK_ADDR_W-1:0] bank_rd_addr,
-  output logic [1:0]             bank_rd_exp,
+  // bank read, one copy for each bank column
+  output logic [1:0]                  bank_rd_valid,
+  output logic [1:0][BANK_ADDR_W-1:0] bank_rd_addr,
+  output logic [1:0][1:0]             bank_rd_exp,
 
   // beat description for the gather, aligned with the bank responses
   output logic                   beat_valid,
@@ -64,19 +69,24 @@ module hsb_rd_ctrl
   localparam int LIMITS = 14;
   localparam int BEAT_LANES = BANKS * LANES;
 
-  // readout record: miss, context, Ncb, filler bounds, exponent, head page, coverage
+  // readout record: miss, context, last beat, exponent, head page
   typedef struct packed {
     logic               miss;
     logic [CTX_W-1:0]   ctx;
+    logic [BEAT_W-1:0]  last;
+    logic [1:0]         exp;
+    logic [PAGE_W-1:0]  head;
+  } record_t;
+
+  // the record's mask fields: Ncb, filler bounds and coverage
+  typedef struct packed {
     logic [NCB_W-1:0]   ncb;
     logic [NCB_W-1:0]   fs;
     logic [NCB_W-1:0]   fe;
-    logic [1:0]         exp;
-    logic [PAGE_W-1:0]  head;
     logic [3:0]         cov_valid;
     logic [4*NCB_W-1:0] cov_start;
     logic [4*16-1:0]    cov_len;
-  } record_t;
+  } mask_t;
 
   // request queue, head looked up
   logic             head_valid;
@@ -113,6 +123,7 @@ module hsb_rd_ctrl
   logic [PAGE_W-1:0] gen_page;
   logic [PAGE_W-1:0] next_page;
   logic              gen_last;
+  logic              at_last;
 
   // beat issued this cycle
   logic              issue;
@@ -127,31 +138,49 @@ module hsb_rd_ctrl
   logic [LIMITS-1:0]       limit_within;
   logic [LIMITS*7-1:0]     limit_low;
 
-  // delay line: stage 1 holds the record, stage 2 the limits, stage 3 the mask, stage 4 its copy
+  // delay line: stage 1 holds the beat and its mask fields, stage 2 the limits, stage 3 each limit against the beat,
+  // stage 4 the mask
   logic                    stage_valid [1:4];
   logic                    stage_last [1:4];
   logic                    stage_miss [1:4];
   logic [2:0]              stage_hash [1:4];
   logic                    stage1_use;
   logic [BEAT_W-1:0]       stage1_beat;
-  record_t                 stage1_rec;
   logic                    stage2_use;
   logic [BEAT_W-1:0]       stage2_beat;
   logic [NCB_W-1:0]        stage2_limit [LIMITS];
+  logic [LIMITS-1:0]       stage3_below;
+  logic [LIMITS-1:0]       stage3_within;
+  logic [LIMITS*7-1:0]     stage3_low;
   logic [BEAT_LANES-1:0]   mask_next;
-  logic [BEAT_LANES-1:0]   stage_mask [3:4];
+  logic [BEAT_LANES-1:0]   stage4_mask;
 
   // answer of the context table
   assign answer.miss = !rd_hit;
   assign answer.ctx = rd_ctx;
-  assign answer.ncb = rd_ncb;
-  assign answer.fs = rd_fs;
-  assign answer.fe = rd_fe;
+  assign answer.last = rd_last;
   assign answer.exp = rd_exp;
   assign answer.head = rd_head_page;
-  assign answer.cov_valid = rd_cov_valid;
-  assign answer.cov_start = rd_cov_start;
-  assign answer.cov_len = rd_cov_len;
+
+  // The mask fields of an answer come a cycle after it is used. Each register that took the answer takes them then,
+  // and a read in that cycle is served from the table's registers instead (the *_late flags).
+  mask_t answer_mask;
+  mask_t pending_mask;
+  mask_t gen_mask;
+  mask_t stage1_mask;
+  mask_t start_mask;
+  mask_t issue_mask;
+  mask_t limit_mask;
+  logic  pending_late;
+  logic  gen_late;
+  logic  stage1_late;
+
+  assign answer_mask.ncb = rd_ncb;
+  assign answer_mask.fs = rd_fs;
+  assign answer_mask.fe = rd_fe;
+  assign answer_mask.cov_valid = rd_cov_valid;
+  assign answer_mask.cov_start = rd_cov_start;
+  assign answer_mask.cov_len = rd_cov_len;
 
   assign rd_lookup_valid = head_valid;
   assign rd_lookup_key = head_key;
@@ -164,10 +193,10 @@ module hsb_rd_ctrl
   assign head_final = answer_ok && (!rd_hit || !rd_busy);
   assign start_valid = pending_valid || head_final;
   assign start_rec = pending_valid ? pending : answer;
-  assign start_last = start_rec.miss ? '0 : BEAT_W'((start_rec.ncb - NCB_W'(1)) >> 7);
+  assign start_last = start_rec.miss ? '0 : start_rec.last;
 
   // an idle generator issues the first beat from the start record at once; a busy one loads it with its last beat
-  assign gen_last = gen_active && gen_beat == gen_last_beat;
+  assign gen_last = gen_active && at_last;
   assign take = start_valid && (!gen_active || gen_last);
   assign fast = take && !gen_active;
 
@@ -183,12 +212,14 @@ module hsb_rd_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rd_accepted <= 1'b0;
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
       answer_ok <= 1'b0;
       pending_valid <= 1'b0;
       rd_req_ready <= 1'b0;
     end else begin
+      rd_accepted <= accept;
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       answer_ok <= head_valid && !head_leave;
@@ -216,6 +247,34 @@ module hsb_rd_ctrl
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_late <= 1'b0;
+      gen_late <= 1'b0;
+      stage1_late <= 1'b0;
+    end else begin
+      pending_late <= head_to_pending;
+      gen_late <= take && !pending_valid;
+      stage1_late <= fast && !pending_valid;
+    end
+  end
+
+  assign start_mask = pending_late ? answer_mask : pending_mask;
+  assign issue_mask = gen_late ? answer_mask : gen_mask;
+  assign limit_mask = stage1_late ? answer_mask : stage1_mask;
+
+  always_ff @(posedge clk) begin
+    if (pending_late) begin
+      pending_mask <= answer_mask;
+    end
+    if (take && pending_valid) begin
+      gen_mask <= start_mask;
+    end else if (gen_late) begin
+      gen_mask <= answer_mask;
+    end
+    stage1_mask <= gen_active ? issue_mask : start_mask;
+  end
+
   // generator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,14 +286,17 @@ module hsb_rd_ctrl
     end
   end
 
+  // at_last tells, a cycle ahead, that the beat counter will equal the last beat
   always_ff @(posedge clk) begin
     if (take) begin
       gen <= start_rec;
       gen_last_beat <= start_last;
       gen_page <= start_rec.head;
       gen_beat <= gen_active ? BEAT_W'(0) : BEAT_W'(1);
+      at_last <= start_last == (gen_active ? BEAT_W'(0) : BEAT_W'(1));
     end else if (gen_active) begin
       gen_beat <= gen_beat + BEAT_W'(1);
+      at_last <= gen_beat + BEAT_W'(1) == gen_last_beat;
       if (gen_beat[3:0] == 4'hf) begin
         gen_page <= next_page;
       end
@@ -255,27 +317,89 @@ module hsb_rd_ctrl
   assign issue_page = gen_active ? gen_page : start_rec.head;
   assign issue_last = gen_active ? gen_last : start_last == '0;
 
-  assign bank_rd_valid = issue && !issue_rec.miss;
-  assign bank_rd_addr = {issue_page, issue_beat[3:0]};
-  assign bank_rd_exp = issue_rec.exp;
+  // bank read ports
+  // Each bank column has its own copy of the state that picks the beat, so the pick sits beside its pins. A copy
+  // loads exactly as the register it follows.
+  logic [1:0]                  col_answer_ok;
+  logic [1:0]                  col_pending_valid;
+  logic [1:0]                  col_pending_miss;
+  logic [1:0][PAGE_W-1:0]      col_pending_head;
+  logic [1:0][1:0]             col_pending_exp;
+  logic [1:0]                  col_gen_active;
+  logic [1:0]                  col_gen_miss;
+  logic [1:0][PAGE_W-1:0]      col_gen_page;
+  logic [1:0][3:0]             col_gen_beat;
+  logic [1:0][1:0]             col_gen_exp;
+
+  always_ff @(posedge clk) begin
+    for (int col = 0; col < 2; col++) begin
+      if (!rst_n) begin
+        col_answer_ok[col] <= 1'b0;
+        col_pending_valid[col] <= 1'b0;
+        col_gen_active[col] <= 1'b0;
+      end else begin
+        col_answer_ok[col] <= head_valid && !head_leave;
+        col_pending_valid[col] <= pending_valid_next;
+        if (take) begin
+          col_gen_active[col] <= gen_active || start_last != '0;
+        end else if (gen_last) begin
+          col_gen_active[col] <= 1'b0;
+        end
+      end
+      if (head_to_pending) begin
+        col_pending_miss[col] <= answer.miss;
+        col_pending_head[col] <= answer.head;
+        col_pending_exp[col] <= answer.exp;
+      end
+      if (take) begin
+        col_gen_miss[col] <= start_rec.miss;
+        col_gen_exp[col] <= start_rec.exp;
+        col_gen_page[col] <= start_rec.head;
+        col_gen_beat[col] <= gen_active ? 4'd0 : 4'd1;
+      end else if (gen_active) begin
+        col_gen_beat[col] <= gen_beat[3:0] + 4'd1;
+        if (gen_beat[3:0] == 4'hf) begin
+          col_gen_page[col] <= next_page;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int col = 0; col < 2; col++) begin
+      if (col_gen_active[col]) begin
+        bank_rd_valid[col] = !col_gen_miss[col];
+        bank_rd_addr[col] = {col_gen_page[col], col_gen_beat[col]};
+        bank_rd_exp[col] = col_gen_exp[col];
+      end else if (col_pending_valid[col]) begin
+        bank_rd_valid[col] = !col_pending_miss[col];
+        bank_rd_addr[col] = {col_pending_head[col], 4'd0};
+        bank_rd_exp[col] = col_pending_exp[col];
+      end else begin
+        bank_rd_valid[col] = col_answer_ok[col] && rd_col_go[col];
+        bank_rd_addr[col] = {rd_col_head[col], 4'd0};
+        bank_rd_exp[col] = rd_col_exp[col];
+      end
+    end
+  end
 
   // lane limits of the beat in stage 1: filler bounds, then per RV start, end and wrapped end
   always_comb begin
     logic [NCB_W-1:0] cov_end;
     logic [17:0]      cov_over;
-    limit[0] = stage1_rec.fs;
-    limit[1] = stage1_rec.fe;
+    limit[0] = limit_mask.fs;
+    limit[1] = limit_mask.fe;
     for (int rv = 0; rv < 4; rv++) begin
-      cov_end = NCB_W'(stage1_rec.cov_start[rv*NCB_W +: NCB_W] + stage1_rec.cov_len[rv*16 +: NCB_W]);
-      cov_over = 18'(stage1_rec.cov_start[rv*NCB_W +: NCB_W]) + 18'(stage1_rec.cov_len[rv*16 +: 16]) - 18'(stage1_rec.ncb);
-      limit[2+rv] = stage1_rec.cov_start[rv*NCB_W +: NCB_W];
+      cov_end = NCB_W'(limit_mask.cov_start[rv*NCB_W +: NCB_W] + limit_mask.cov_len[rv*16 +: NCB_W]);
+      cov_over = 18'(limit_mask.cov_start[rv*NCB_W +: NCB_W]) + 18'(limit_mask.cov_len[rv*16 +: 16]) - 18'(limit_mask.ncb);
+      limit[2+rv] = limit_mask.cov_start[rv*NCB_W +: NCB_W];
       limit[6+rv] = '0;
       limit[10+rv] = '0;
-      if (stage1_rec.cov_valid[rv]) begin
+      if (limit_mask.cov_valid[rv]) begin
         if (cov_over[17] || cov_over == '0) begin
           limit[6+rv] = cov_end;
         end else begin
-          limit[6+rv] = stage1_rec.ncb;
+          limit[6+rv] = limit_mask.ncb;
           limit[10+rv] = cov_over[NCB_W-1:0];
         end
       end
@@ -297,7 +421,7 @@ module hsb_rd_ctrl
     logic              covered;
     for (int lane = 0; lane < BEAT_LANES; lane++) begin
       for (int index = 0; index < LIMITS; index++) begin
-        below[index] = limit_below[index] || (limit_within[index] && 7'(lane) < limit_low[index*7 +: 7]);
+        below[index] = stage3_below[index] || (stage3_within[index] && 7'(lane) < stage3_low[index*7 +: 7]);
       end
       covered = 1'b0;
       for (int rv = 0; rv < 4; rv++) begin
@@ -327,12 +451,13 @@ module hsb_rd_ctrl
     stage_hash[1] <= bank_hash(issue_beat[3:0], issue_page);
     stage1_use <= issue && !issue_rec.miss;
     stage1_beat <= issue_beat;
-    stage1_rec <= issue_rec;
     stage2_use <= stage1_use;
     stage2_beat <= stage1_beat;
     stage2_limit <= limit;
-    stage_mask[3] <= mask_next;
-    stage_mask[4] <= stage_mask[3];
+    stage3_below <= limit_below;
+    stage3_within <= limit_within;
+    stage3_low <= limit_low;
+    stage4_mask <= mask_next;
     for (int stage = 2; stage <= 4; stage++) begin
       stage_last[stage] <= stage_last[stage-1];
       stage_miss[stage] <= stage_miss[stage-1];
@@ -344,7 +469,7 @@ module hsb_rd_ctrl
   assign beat_last = stage_last[4];
   assign beat_miss = stage_miss[4];
   assign beat_hash = stage_hash[4];
-  assign beat_mask = stage_mask[4];
+  assign beat_mask = stage4_mask;
 
   // readout state
   always_ff @(posedge clk) begin
