@@ -170,8 +170,10 @@ it is bound. A binding waits while
 2. an earlier accepted descriptor with the same key is still queued on another stream,
 3. a block with the same key is bound and its coverage is not yet recorded,
 4. it is a retransmission of a context that is being read,
-5. it needs a record or pages, none are free and no context is idle,
-6. a table update is pending (see the ring registers).
+5. it is a new transmission of a context whose key an accepted readout request names that has not yet been matched
+   (a request waiting in the queue behind another),
+6. it needs a record or pages, none are free and no context is idle,
+7. a table update is pending (see the ring registers).
 
 At binding the key is matched against the live contexts. A match with an equal NDI is a retransmission: the block
 combines into the context, and the context's priority becomes the descriptor's. Anything else is a new transmission:

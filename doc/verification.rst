@@ -128,7 +128,7 @@ old data behind a         a request accepted behind a 162-beat readout, and a ne
 long readout              of its key bound 15 cycles later and complete before the readout
                           starts; the readout returns the state at acceptance
 old data behind a         the same with the request queued behind one that waits for a block in order        R6
-waiting request           a 300-cycle gap; fails on the RTL (see Known faults)
+waiting request           a 300-cycle gap (see Known faults)
 retransmission while      a retransmission presented during a readout binds after the readout   order
 being read
 acceptance order          a retransmission queued behind a long block on stream 0 and a new     order        S3
@@ -139,9 +139,9 @@ priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a
 request after eviction    the evicted key misses                                                evict        R4
 pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the    evict
                           largest priority field
-eviction and request      a request for the only priority-7 context at offsets -10 to +6 cycles evict        R4
-in one cycle              from the new transmission that needs its record; either order, never
-                          both
+eviction and request      a request for the only priority-7 context at offsets -10 to +16       evict        R4
+in one cycle              cycles from the new transmission that needs its record; either order,
+                          never both
 slot timer order          32 contexts at one priority bound about 140 cycles apart with a       evict
                           200-cycle slot; the oldest goes first
 slot timer order, late    32 contexts at one priority with a 100-cycle slot, all but the 31st   evict
@@ -270,7 +270,7 @@ Known faults
 ------------
 
 Forty seeds of ``+test=random`` were run outside the run list, and two faults of the RTL showed. A directed case
-of the order run shows a third, which is still open.
+of the order run showed a third.
 
 - A retransmission's binding left its context locked against eviction until the next binding began, so seed 32
   evicted a context of priority 6 while one of priority 7 was idle. The lock is now released when the binding is
@@ -280,17 +280,17 @@ of the order run shows a third, which is still open.
   only after a readout of that same record ended. The waiting request looked its key up again before it started,
   found the fresh record instead, and the old record and its pages stayed retiring until a flush. A retiring record is
   now freed as soon as no readout holds it, and all forty seeds pass.
-- Open: a readout request that waits in the queue behind another request is matched by its key only when it is looked
-  up. A new transmission of that key that binds in the meantime takes a fresh context, as the specification requires,
-  but the old record is freed at once, because only the active, the pending and the just-answered readout hold a
-  retiring record. The later lookup then finds the fresh record, and the readout returns the new block's data where the
-  specification says that it goes on with the old. The case "old data behind a waiting request" of the order run shows
-  it. The request for key 9139db0 is accepted at cycle 9,291, behind a request that waits for a block in a gap, the new
-  transmission binds at cycle 9,306 and ends at 9,413, and the readout that starts at cycle 10,469 returns the new
-  block's data in beat 0, at the same cycles in Verilator and in the simulator. The order run fails on this case until
-  the context table holds the old record for a queued request. A request that has already reached the pending slot keeps
-  the old data (case "old data behind a long readout"). Seeds 1 to 40 of ``+test=random`` pass at e657641 in the
-  simulator, so the random mixes do not reach this order.
+- A readout request that waits in the queue behind another request is matched by its key only when it is looked
+  up. A new transmission of that key that bound in the meantime took a fresh context, and the old record was freed at
+  once, because only the active, the pending and the just-answered readout hold a retiring record. The later lookup
+  then found the fresh record, and the readout returned the new block's data where the specification says that it
+  goes on with the old. The case "old data behind a waiting request" of the order run showed it: the request for key
+  9139db0 was accepted at cycle 9,291, behind a request that waited for a block in a gap, the new transmission bound
+  at cycle 9,306 and ended at 9,413, and the readout that started at cycle 10,469 returned the new block's data in
+  beat 0, at the same cycles in Verilator and in the simulator. A new transmission of a key that an accepted, not yet
+  matched request names now goes back to its queue until the request has matched (interface specification, section
+  Binding), and the order run passes. Seeds 1 to 40 of ``+test=random`` pass at e657641 in the simulator, so the
+  random mixes do not reach this order.
 
 Surviving mutants
 -----------------

@@ -507,13 +507,22 @@ module hsb_ctx_table
 
   assign sel_held = |(held & b_sel_q);
 
+  // A request that is accepted but not yet matched protects its context by key only. A new transmission to that
+  // context would take a fresh record, and the request's lookup would then find the new block, while it must
+  // return the data of its acceptance. Such a binding goes back to the queue and is tried again once the request
+  // has matched and holds the record by index.
+  logic sel_queued;
+
+  assign sel_queued = b_hit & |(match_q & b_sel_q);
+
   always_comb begin
     reuse = b_hit & ~sel_held;
     record_ok = reuse | record_free_q;
     pages_ok = reuse ? pages_reuse_q : pages_fresh_q;
-    claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & record_ok & pages_ok;
+    claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & ~sel_queued & record_ok & pages_ok;
     claim_ctx = reuse ? b_idx : first_free_q;
-    evict_req = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~(record_ok & pages_ok)
+    evict_req = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~sel_queued
+              & ~(record_ok & pages_ok)
               & victim_valid & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
     retx_pages = pages_of(o_ncb);
@@ -577,7 +586,7 @@ module hsb_ctx_table
           if (claim) begin
             b_lock <= 1'b0;
             b_state <= reuse ? B_RELEASE : B_ALLOC;
-          end else if (tables_pending || (check_q && !hold_off && !release_busy && !victim_valid)) begin
+          end else if (tables_pending || (check_q && !hold_off && (sel_queued || (!release_busy && !victim_valid)))) begin
             b_lock <= 1'b0;
             b_turn <= b_stream + 2'd1;
             b_state <= B_IDLE;
