@@ -118,3 +118,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0
      - 28,539 synthesized cells
      - cdedf66
+   * - ``008_top_timing``
+     - umbrail_hsb
+     - placement
+     - -380.9 (-322.4 at 092d535)
+     - -678
+     - +7.8
+     - not run
+     - not run
+     - 101,256 synthesized cells, 499 x 317 um
+     - 6c650bc
