@@ -39,7 +39,7 @@ set_output_delay {*}$outside -max $budget $bind_out
 set_output_delay {*}$outside -min 0 $bind_out
 
 # crossbar, east edge
-set request_in [get_ports {req_room[*] req_empty}]
+set request_in [get_ports {req_grant[*]}]
 set request_out [get_ports {req_valid req_bank[*] req_addr[*] req_mask[*] req_old[*] req_data[*]
   req_ctx[*] req_exp[*]}]
 set_input_delay {*}$outside -max $budget $request_in

@@ -49,8 +49,7 @@ module hsb_stream
   output logic [127:0]                req_data,
   output logic [CTX_W-1:0]            req_ctx,
   output logic [1:0]                  req_exp,
-  input  logic [7:0]                  req_room,
-  input  logic                        req_empty
+  input  logic [7:0]                  req_grant
 );
 
   // the chain is stitched after placement
@@ -80,9 +79,16 @@ module hsb_stream
 
   state_t state;
   setup_t setup_step;
-  logic   bind_take;
 
-  assign bind_take = (state == BIND) && bind_ack;
+  // Local copies of the reset and of the block clear. Both reach most of our flops, so they are registered here
+  // and act one cycle after the port. llr_ready alone takes the port's reset, because it leaves the chip.
+  logic rst_local_n;
+  logic wipe;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+    wipe <= !rst_n || state == IDLE || state == BIND;
+  end
 
   // block parameters
   logic [CTX_W-1:0]            blk_ctx;
@@ -104,8 +110,9 @@ module hsb_stream
   assign qm_value = {1'b0, blk_qm, 1'b0} + 4'd2;
   assign qm_last = {blk_qm, 1'b1};
 
+  // loaded in every cycle of BIND, so the last load is the answer that came with bind_ack
   always_ff @(posedge clk) begin
-    if (bind_take) begin
+    if (state == BIND) begin
       blk_ctx <= bind_ctx;
       blk_rv <= bind_rv;
       blk_qm <= bind_qm;
@@ -127,7 +134,7 @@ module hsb_stream
 
   // binding request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       bind_req <= 1'b0;
     end else if (state == IDLE && core_run && llr_valid && llr_first) begin
       bind_req <= 1'b1;
@@ -168,6 +175,9 @@ module hsb_stream
   logic [15:0] len_raw;
   logic [15:0] block_len;
   logic [16:0] cov_sum [4];
+  logic [16:0] step_row;
+  logic [15:0] e_last_a;
+  logic [16:0] e_last_b;
   logic [4*15-1:0] cov_hi;
   logic [3:0]  cov_wrap;
   logic [3:0]  cov_full;
@@ -196,7 +206,7 @@ module hsb_stream
 
   hsb_stream_div #(.DW(18), .VW(15)) u_div_r (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_local_n),
     .start     (div_r_start),
     .dividend  (div_r_dividend),
     .divisor   (div_r_divisor),
@@ -207,7 +217,7 @@ module hsb_stream
 
   hsb_stream_div #(.DW(21), .VW(15)) u_div_k (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_local_n),
     .start     (div_k_start),
     .dividend  (mul_acc),
     .divisor   (graph_n),
@@ -228,22 +238,37 @@ module hsb_stream
     endcase
   end
 
-  assign div_r_start = (setup_step == SU_INIT && state == SETUP) || (setup_step == SU_WAIT && chain_r == 2'd0 && !div_r_busy);
-  assign div_r_dividend = (setup_step == SU_INIT) ? blk_e : div_r_quotient;
+  // R = E / Qm is a shift but for 64QAM, and R mod L is R itself when R < L, which is the common case; only the
+  // rest goes through the divider
+  logic [16:0] r_value;
+  logic        r_ready;
+  logic        r_short;
+
+  always_comb begin
+    case (blk_qm)
+      2'd0: r_value = blk_e[17:1];
+      2'd1: r_value = 17'(blk_e[17:2]);
+      2'd2: r_value = div_r_quotient[16:0];
+      default: r_value = 17'(blk_e[17:3]);
+    endcase
+  end
+
+  assign r_ready = (blk_qm != 2'd2) || !div_r_busy;
+  assign r_short = (r_value < {2'b00, limit});
+
+  assign div_r_start = (setup_step == SU_INIT && state == SETUP && blk_qm == 2'd2)
+                    || (setup_step == SU_WAIT && chain_r == 2'd0 && r_ready && !r_short);
+  assign div_r_dividend = (setup_step == SU_INIT) ? blk_e : {1'b0, r_value};
   assign div_r_divisor = (setup_step == SU_INIT) ? {11'd0, qm_value} : limit;
   assign div_k_start = (setup_step == SU_WAIT) && (chain_k == 2'd0) && (mul_count == 4'd0);
 
   // sums for the next row start and for the last position of the block
   logic [15:0] s_next_a;
   logic [16:0] s_next_b;
-  logic [15:0] n_last_a;
-  logic [16:0] n_last_b;
   logic [16:0] len_wrap;
 
   assign s_next_a = {1'b0, s_row} + {1'b0, r_mod};
-  assign s_next_b = {2'b00, s_row} + {2'b00, r_mod} - {2'b00, limit};
-  assign n_last_a = {1'b0, s0} + {1'b0, blk_e[14:0]} - 16'd1;
-  assign n_last_b = {2'b00, s0} + {2'b00, blk_e[14:0]} - 17'd1 - {2'b00, limit};
+  assign s_next_b = {2'b00, s_row} + step_row;
   assign len_wrap = {1'b0, len_raw} + {2'b00, blk_ncb};
 
   // emitter ring, slot 0 is the row in work: distance to the filler start and to the end of the buffer
@@ -256,7 +281,7 @@ module hsb_stream
   assign row_load_start = (s_row < rank_fs) ? s_row : s_row + {5'd0, blk_f};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       state <= IDLE;
       setup_step <= SU_INIT;
       chain_r <= '0;
@@ -280,15 +305,15 @@ module hsb_stream
             SU_INIT: begin
               setup_step <= SU_WAIT;
               chain_r <= 2'd0;
-              chain_k <= 2'd0;
+              chain_k <= (rv_num == 6'd0) ? 2'd3 : 2'd0;
               mul_count <= 4'd6;
             end
             SU_WAIT: begin
               if (mul_count != 4'd0) begin
                 mul_count <= mul_count - 4'd1;
               end
-              if (chain_r == 2'd0 && !div_r_busy) begin
-                chain_r <= 2'd1;
+              if (chain_r == 2'd0 && r_ready) begin
+                chain_r <= r_short ? 2'd2 : 2'd1;
               end else if (chain_r == 2'd1 && !div_r_busy) begin
                 chain_r <= 2'd2;
               end
@@ -313,20 +338,20 @@ module hsb_stream
             SU_ROWS: begin
               if (setup_row == qm_last) begin
                 setup_step <= SU_END;
+                state <= RUN;
               end
             end
-            SU_END: begin
-              setup_step <= SU_LEN;
-            end
-            SU_LEN: begin
-              setup_step <= SU_DONE;
-            end
             default: begin
-              state <= RUN;
             end
           endcase
         end
         default: begin
+          // the block length is only needed for the report, so it is worked out while the block runs
+          if (setup_step == SU_END) begin
+            setup_step <= SU_LEN;
+          end else if (setup_step == SU_LEN) begin
+            setup_step <= SU_DONE;
+          end
           if (done_valid) begin
             state <= IDLE;
           end
@@ -356,8 +381,7 @@ module hsb_stream
         real_fe <= (blk_f == 10'd0) ? 15'd0 : fill_end;
         for (int i = 0; i < 4; i++) begin
           cov_wrap[i] <= (cov_sum[i] > {2'b00, blk_ncb});
-          cov_hi[15*i +: 15] <= (cov_sum[i] > {2'b00, blk_ncb}) ? 15'(cov_sum[i] - {2'b00, blk_ncb})
-                                                                 : cov_sum[i][14:0];
+          cov_hi[15*i +: 15] <= 15'(cov_sum[i] - {2'b00, blk_ncb});
           cov_full[i] <= (blk_cov_len[16*i +: 16] >= {1'b0, blk_ncb});
         end
         if (mul_count != 4'd0) begin
@@ -367,8 +391,11 @@ module hsb_stream
           mul_a <= {1'b0, mul_a[7:1]};
           mul_b <= {mul_b[19:0], 1'b0};
         end
-        if (chain_r == 2'd0 && !div_r_busy) begin
-          block_r <= div_r_quotient[16:0];
+        if (chain_r == 2'd0 && r_ready) begin
+          block_r <= r_value;
+          if (r_short) begin
+            r_mod <= r_value[14:0];
+          end
         end
         if (chain_r == 2'd1 && !div_r_busy) begin
           r_mod <= div_r_remainder;
@@ -389,6 +416,14 @@ module hsb_stream
           rank_k0 <= rank_fs;
         end
         e_ge_limit <= (blk_e >= {3'd0, limit});
+        e_last_a <= {1'b0, blk_e[14:0]} - 16'd1;
+        e_last_b <= {2'b00, blk_e[14:0]} - 17'd1 - {2'b00, limit};
+        for (int i = 0; i < 4; i++) begin
+          if (!cov_wrap[i]) begin
+            cov_hi[15*i +: 15] <= cov_sum[i][14:0];
+          end
+        end
+        step_row <= {2'b00, r_mod} - {2'b00, limit};
         groups_total <= 14'((18'(block_r) + 18'd15) >> 4);
         rem_m <= {1'b0, 4'(block_r - 17'd1)} + 5'd1;
         u0 <= (rank_fs != 15'd0) ? 15'd0 : {5'd0, blk_f};
@@ -397,6 +432,9 @@ module hsb_stream
         fs_small <= (rank_fs <= 15'd16);
       end
       SU_START: begin
+        step_rem <= -17'(rem_m);
+        wrap_rem <= 17'(limit) - 17'(rem_m);
+        wrap_16 <= 17'(limit) - 17'sd16;
         s0 <= (rank_k0 >= limit) ? rank_k0 - limit : rank_k0;
         s_row <= (rank_k0 >= limit) ? rank_k0 - limit : rank_k0;
         setup_row <= '0;
@@ -406,17 +444,26 @@ module hsb_stream
         setup_row <= setup_row + 3'd1;
       end
       SU_END: begin
-        last_rank <= n_last_b[16] ? n_last_a[14:0] : n_last_b[14:0];
+        e_last_a <= {1'b0, s0} + e_last_a;
+        e_last_b <= {2'b00, s0} + e_last_b;
       end
       SU_LEN: begin
+        last_rank <= e_last_b[16] ? e_last_a[14:0] : e_last_b[14:0];
+      end
+      SU_DONE: begin
         last_pos <= (last_rank < rank_fs) ? last_rank : last_rank + {5'd0, blk_f};
+        len_raw <= {1'b0, last_pos} + 16'd1 - {1'b0, k0};
       end
       default: begin
-        if (state == SETUP) begin
-          len_raw <= {1'b0, last_pos} + 16'd1 - {1'b0, k0};
-        end
       end
     endcase
+  end
+
+  // len_raw holds from the second cycle of SU_DONE
+  logic len_ready;
+
+  always_ff @(posedge clk) begin
+    len_ready <= (setup_step == SU_DONE);
   end
 
   always_comb begin
@@ -450,6 +497,8 @@ module hsb_stream
   logic         write_sel_next;
   logic [14:0]  accept_left_next;
   logic         open_next;
+  logic         accept_left_more;
+  logic [14:0]  accept_left_less;
 
   assign accept = llr_valid && llr_ready;
   assign in_move = in_valid && !group_full[write_sel];
@@ -467,19 +516,22 @@ module hsb_stream
       group_full_next[write_sel] = 1'b1;
       write_sel_next = !write_sel;
     end
-    accept_left_next = bind_take ? 15'((19'(bind_geom[GEOM_E_LO +: 18]) + 19'd15) >> 4) : accept_left - {14'd0, accept};
-    open_next = (state == SETUP || state == RUN || bind_take) && (accept_left_next != 15'd0);
+    accept_left_next = (state == BIND) ? 15'((19'(bind_geom[GEOM_E_LO +: 18]) + 19'd15) >> 4)
+                                       : (accept ? accept_left_less : accept_left);
+    open_next = (state == SETUP || state == RUN) && (accept ? accept_left_more : accept_left != 15'd0);
   end
 
+  assign accept_left_more = (accept_left > 15'd1);
+  assign accept_left_less = accept_left - 15'd1;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       in_valid <= 1'b0;
       group_full <= '0;
       write_sel <= 1'b0;
       read_sel <= 1'b0;
       write_beat <= '0;
       accept_left <= '0;
-      llr_ready <= 1'b0;
     end else begin
       in_valid <= in_valid_next;
       group_full <= group_full_next;
@@ -493,12 +545,19 @@ module hsb_stream
       end else if (in_move) begin
         write_beat <= write_beat + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_ready <= 1'b0;
+    end else begin
       llr_ready <= core_run && open_next && !(in_valid_next && group_full_next[write_sel_next]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bind_take) begin
+    if (state == BIND) begin
       write_left <= 15'((19'(bind_geom[GEOM_E_LO +: 18]) + 19'd15) >> 4);
     end else if (in_move) begin
       write_left <= write_left - 15'd1;
@@ -570,8 +629,11 @@ module hsb_stream
   logic [1:0]         pieces;
   logic               end_bound;
   logic [14:0]        p0;
-  logic signed [16:0] dl_step;
-  logic signed [16:0] dfs_step;
+  logic signed [16:0] plain_step;
+  logic signed [16:0] wrap_step;
+  logic signed [16:0] step_rem;
+  logic signed [16:0] wrap_rem;
+  logic signed [16:0] wrap_16;
   logic               dl_wrap;
   logic signed [16:0] dl_upd;
   logic signed [16:0] dfs_upd;
@@ -616,11 +678,12 @@ module hsb_stream
     p0 = case_a ? 15'(rank_fs - cur_dfs[14:0]) : 15'(blk_ncb - cur_dl[14:0]);
   end
 
-  assign dl_step = cur_dl - 17'(seg_len);
-  assign dfs_step = cur_dfs - 17'(seg_len);
-  assign dl_wrap = (dl_step <= 17'sd0);
-  assign dl_upd = dl_wrap ? dl_step + 17'(limit) : dl_step;
-  assign dfs_upd = dl_wrap ? dfs_step + 17'(limit) : dfs_step;
+  // the steps L - m and -m are set up per block, so each distance takes one adder after the wrap test
+  assign plain_step = emit_last_group ? step_rem : -17'sd16;
+  assign wrap_step = emit_last_group ? wrap_rem : wrap_16;
+  assign dl_wrap = (cur_dl <= $signed({12'd0, seg_len}));
+  assign dl_upd = dl_wrap ? cur_dl + wrap_step : cur_dl + plain_step;
+  assign dfs_upd = dl_wrap ? cur_dfs + wrap_step : cur_dfs + plain_step;
 
   always_comb begin
     if (gl_count <= 19'sd0) begin
@@ -653,7 +716,7 @@ module hsb_stream
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || bind_take) begin
+    if (wipe) begin
       emit_done <= 1'b0;
       emit_row <= '0;
     end else if (emit_go) begin
@@ -690,9 +753,10 @@ module hsb_stream
   logic [14:0]  seg_p0;
   logic         seg_last_group;
   logic [4:0]   seg_gl;
+  logic [11:0]  seg_rot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || bind_take) begin
+    if (wipe) begin
       seg_valid <= 1'b0;
     end else if (emit_go) begin
       seg_valid <= 1'b1;
@@ -714,6 +778,9 @@ module hsb_stream
       seg_p0 <= p0;
       seg_last_group <= emit_last_group;
       seg_gl <= gl_clamp;
+      seg_rot <= {4'((bound_wrap[1] ? u0[3:0] : rank_fe[3:0]) - bound[1][3:0]),
+                  4'((bound_wrap[0] ? u0[3:0] : rank_fe[3:0]) - bound[0][3:0]),
+                  p0[3:0]};
     end
   end
 
@@ -730,8 +797,8 @@ module hsb_stream
 
   hsb_stream_align u_align (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (bind_take),
+    .rst_n          (rst_local_n),
+    .clear          (wipe),
     .qm_code        (blk_qm),
     .fe             (rank_fe),
     .u0             (u0),
@@ -749,6 +816,7 @@ module hsb_stream
     .seg_p0         (seg_p0),
     .seg_last_group (seg_last_group),
     .seg_gl         (seg_gl),
+    .seg_rot        (seg_rot),
     .piece_last     (piece_last),
     .hold           (hold),
     .head_take      (head_take),
@@ -763,8 +831,8 @@ module hsb_stream
 
   hsb_stream_issue u_issue (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (bind_take),
+    .rst_n          (rst_local_n),
+    .clear          (wipe),
     .ncb            (blk_ncb),
     .filler_start   (real_fs),
     .filler_end     (real_fe),
@@ -791,17 +859,17 @@ module hsb_stream
     .req_mask       (req_mask),
     .req_old        (req_old),
     .req_data       (req_data),
-    .req_room       (req_room)
+    .req_grant      (req_grant)
   );
 
   // coverage report
   logic [1:0] drain_count;
   logic       drained;
 
-  assign drained = (state == RUN) && emit_done && !align_busy && !issue_busy && req_empty;
+  assign drained = (state == RUN) && len_ready && emit_done && !align_busy && !issue_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !drained || done_valid) begin
+    if (!rst_local_n || !drained || done_valid) begin
       drain_count <= '0;
       done_valid <= 1'b0;
     end else if (drain_count == 2'(DONE_DELAY - 1)) begin
@@ -814,6 +882,9 @@ module hsb_stream
   assign done_ctx = blk_ctx;
   assign done_rv = blk_rv;
   assign done_start = k0;
-  assign done_len = block_len;
+
+  always_ff @(posedge clk) begin
+    done_len <= block_len;
+  end
 
 endmodule

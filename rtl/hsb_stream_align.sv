@@ -26,6 +26,7 @@ module hsb_stream_align
   input  logic [14:0]  seg_p0,
   input  logic         seg_last_group,
   input  logic [4:0]   seg_gl,
+  input  logic [11:0]  seg_rot,
   output logic         piece_last,
   output logic         hold,
 
@@ -103,7 +104,14 @@ module hsb_stream_align
   assign run_len = run_t1 - run_t0;
   assign run_sum = {2'b00, run_lane} + {1'b0, run_len};
   assign run_cross = (run_sum > 6'd16);
-  assign run_rot = run_lane - run_t0[3:0];
+  // lane of the run's first position less its first segment lane, worked out when the segment was cut
+  always_comb begin
+    case (piece)
+      2'd0: run_rot = seg_rot[3:0];
+      2'd1: run_rot = seg_rot[7:4];
+      default: run_rot = seg_rot[11:8];
+    endcase
+  end
   assign run_count0 = {1'b0, run_t0} + 6'd16 - {2'b00, run_lane};
   assign run_full0 = (run_count0 >= {1'b0, seg_gl});
   assign run_full1 = (run_t1 >= seg_gl);

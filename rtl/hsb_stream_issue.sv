@@ -37,7 +37,7 @@ module hsb_stream_issue
   output logic [15:0]                 req_mask,
   output logic [15:0]                 req_old,
   output logic [127:0]                req_data,
-  input  logic [7:0]                  req_room
+  input  logic [7:0]                  req_grant
 );
 
   localparam int NB = 27;
@@ -136,81 +136,147 @@ module hsb_stream_issue
     end
   end
 
-  // issue window; a younger word may pass older ones only toward another bank
-  localparam int WIN = 3;
-  localparam int WW = 3 + BANK_ADDR_W + 16 + 16 + 128;
+  // Issue window. Entries stay where they were written, and an age matrix keeps each bank's words in order. A
+  // word moves to the output register only when its crossbar slot will be empty as it arrives there, so the
+  // crossbar takes every word that we send. The candidate comes from our own flops: the oldest word whose slot
+  // is empty with no word of ours on its way to it, else the oldest word, which may also take a slot that the
+  // crossbar grants in this cycle. The grant arrives late, so it only decides whether the candidate goes.
+  localparam int WIN = 4;
+  localparam int WW = BANK_ADDR_W + 16 + 16 + 128;
 
   logic [WIN-1:0] win_valid;
-  logic [WW-1:0]  win [WIN];
   logic [2:0]     win_bank [WIN];
-  logic [WIN-1:0] win_ready;
-  logic [WIN-1:0] win_send;
-  logic [WIN-1:0] keep_valid;
-  logic [WW-1:0]  keep [WIN];
-  logic [WW-1:0]  v_word;
-  logic [WW-1:0]  send_word;
+  logic [7:0]     win_hot [WIN];
+  logic [WW-1:0]  win_word [WIN];
+  logic [WIN-1:0] win_older [WIN];
+  logic [WIN-1:0] win_free;
+  logic [WIN-1:0] win_load;
+  logic [WIN-1:0] win_first;
+  logic [WIN-1:0] win_idle;
+  logic [WIN-1:0] win_spare;
+  logic [WIN-1:0] win_cand;
+  logic           spare_any;
   logic           win_take;
-  logic           win_gap;
 
-  assign v_word = {v_bank, v_addr, v_mask, v_old, v_data};
+  logic           out_valid;
+  logic [2:0]     out_bank;
+  logic [7:0]     out_hot;
+  logic [WW-1:0]  out_word;
+  logic [7:0]     slot_busy;
+  logic [7:0]     slot_idle;
+  logic           send;
+
+  assign slot_idle = ~out_hot & ~slot_busy;
 
   always_comb begin
     for (int i = 0; i < WIN; i++) begin
-      win_bank[i] = win[i][WW-1 -: 3];
-      win_ready[i] = win_valid[i] && req_room[win_bank[i]];
-      for (int o = 0; o < i; o++) begin
-        if (win_valid[o] && win_bank[o] == win_bank[i]) begin
-          win_ready[i] = 1'b0;
+      win_first[i] = win_valid[i];
+      win_idle[i] = win_valid[i] && ((win_hot[i] & slot_idle) != '0);
+      for (int j = 0; j < WIN; j++) begin
+        if (j != i && win_older[i][j] && win_valid[j]) begin
+          win_first[i] = 1'b0;
+          if (win_bank[j] == win_bank[i]) begin
+            win_idle[i] = 1'b0;
+          end
         end
       end
     end
-    win_send = '0;
-    for (int i = WIN - 1; i >= 0; i--) begin
-      if (win_ready[i]) begin
-        win_send = '0;
-        win_send[i] = 1'b1;
-      end
-    end
-    send_word = '0;
     for (int i = 0; i < WIN; i++) begin
-      if (win_send[i]) begin
-        send_word = send_word | win[i];
-      end
-    end
-    // close the gap left by the sent word
-    win_gap = 1'b0;
-    for (int i = 0; i < WIN; i++) begin
-      win_gap = win_gap | win_send[i];
-      keep_valid[i] = win_valid[i];
-      keep[i] = win[i];
-      if (win_gap) begin
-        keep_valid[i] = (i < WIN - 1) ? win_valid[(i + 1) % WIN] : 1'b0;
-        keep[i] = win[(i + 1) % WIN];
+      win_spare[i] = win_idle[i];
+      for (int j = 0; j < WIN; j++) begin
+        if (j != i && win_older[i][j] && win_idle[j]) begin
+          win_spare[i] = 1'b0;
+        end
       end
     end
   end
 
-  assign win_take = v_valid && !keep_valid[WIN-1];
+  assign spare_any = (win_spare != '0);
+  assign win_cand = spare_any ? win_spare : win_first;
+
+  logic [2:0]    cand_bank;
+  logic [7:0]    cand_hot;
+  logic [WW-1:0] cand_word;
+
+  always_comb begin
+    cand_bank = '0;
+    cand_hot = '0;
+    cand_word = '0;
+    for (int i = 0; i < WIN; i++) begin
+      if (win_cand[i]) begin
+        cand_bank = cand_bank | win_bank[i];
+        cand_hot = cand_hot | win_hot[i];
+        cand_word = cand_word | win_word[i];
+      end
+    end
+  end
+
+  assign send = ((cand_hot & ~out_hot & (~slot_busy | req_grant)) != '0);
+
+  // a new word takes a free entry, else the entry of a spare word, which leaves for certain
+  assign win_free = ~win_valid;
+  assign win_take = v_valid && ((win_free != '0) || spare_any);
   assign v_stall = v_valid && !win_take;
+
+  always_comb begin
+    for (int i = 0; i < WIN; i++) begin
+      win_load[i] = win_take && ((win_free != '0) ? win_free[i] : win_spare[i]);
+      for (int j = 0; j < i; j++) begin
+        if (win_free[j]) begin
+          win_load[i] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WIN; i++) begin
       if (!rst_n || clear) begin
         win_valid[i] <= 1'b0;
       end else begin
-        win_valid[i] <= keep_valid[i] || (win_take && (i == 0 || keep_valid[(i + WIN - 1) % WIN]));
+        win_valid[i] <= (win_valid[i] && !(send && win_cand[i])) || win_load[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WIN; i++) begin
-      win[i] <= keep_valid[i] ? keep[i] : v_word;
+      if (win_load[i]) begin
+        win_bank[i] <= v_bank;
+        win_hot[i] <= 8'(1) << v_bank;
+        win_word[i] <= {v_addr, v_mask, v_old, v_data};
+      end
+      for (int j = 0; j < WIN; j++) begin
+        if (win_load[i]) begin
+          win_older[i][j] <= (j != i);
+        end else if (win_load[j]) begin
+          win_older[i][j] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign req_valid = (win_send != '0);
-  assign {req_bank, req_addr, req_mask, req_old, req_data} = send_word;
+  // output register and our copy of the crossbar slots
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      out_valid <= 1'b0;
+      out_hot <= '0;
+      slot_busy <= '0;
+    end else begin
+      out_valid <= send;
+      out_hot <= send ? cand_hot : 8'd0;
+      slot_busy <= out_hot | (slot_busy & ~req_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_bank <= cand_bank;
+    out_word <= cand_word;
+  end
+
+  assign req_valid = out_valid;
+  assign req_bank = out_bank;
+  assign {req_addr, req_mask, req_old, req_data} = out_word;
 
   // row interval update
   logic [3:0]  head_top;
@@ -316,6 +382,6 @@ module hsb_stream_issue
   end
 
   assign v_old = old_any & lane_live;
-  assign busy = v_valid || (win_valid != '0);
+  assign busy = v_valid || (win_valid != '0) || out_valid || (slot_busy != '0);
 
 endmodule

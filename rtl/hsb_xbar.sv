@@ -1,6 +1,8 @@
 // Write crossbar: every stream has one word slot per bank, and each bank takes at most one slot a cycle by round
-// robin among the streams while it has credits. Words are counted per context from the grant until the bank's
-// credit for them returns, matched in issue order by a FIFO of context indices per bank.
+// robin among the streams while it has credits. A stream sends only to a slot that is empty when its word arrives,
+// which it knows from its own copy of the slots and the grants that we return to it, so every word is taken.
+// Words are counted per context from the grant until the bank's credit for them returns, matched in issue order
+// by a FIFO of context indices per bank.
 module hsb_xbar
   import hsb_pkg::*;
 (
@@ -15,8 +17,7 @@ module hsb_xbar
   input  logic [4*LANES*LLR_W-1:0]     req_data,
   input  logic [4*CTX_W-1:0]           req_ctx,
   input  logic [4*2-1:0]               req_exp,
-  output logic [4*BANKS-1:0]           req_room,
-  output logic [3:0]                   req_empty,
+  output logic [4*BANKS-1:0]           req_grant,
 
   output logic [BANKS-1:0]             bank_wr_valid,
   output logic [BANKS-1:0]             bank_wr_op,
@@ -41,8 +42,8 @@ module hsb_xbar
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
-        slot_push[s][k] = req_valid[s] && (req_bank[3*s +: 3] == 3'(k)) && !slot_valid[s][k];
-        req_room[BANKS*s + k] = !slot_valid[s][k];
+        slot_push[s][k] = req_valid[s] && (req_bank[3*s +: 3] == 3'(k));
+        req_grant[BANKS*s + k] = grant[k][s];
       end
     end
   end
@@ -61,6 +62,20 @@ module hsb_xbar
     end
   end
 
+  // A word into a full slot would overwrite the one waiting there.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (rst_n && slot_push[s][k]) begin
+          assert (!slot_valid[s][k])
+            else $error("crossbar: stream %0d sent a word to the full slot of bank %0d", s, k);
+        end
+      end
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
@@ -68,17 +83,6 @@ module hsb_xbar
           slot_word[s][k] <= {req_addr[BANK_ADDR_W*s +: BANK_ADDR_W], req_mask[LANES*s +: LANES],
                               req_old[LANES*s +: LANES], req_data[LANES*LLR_W*s +: LANES*LLR_W]};
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (!rst_n) begin
-        req_empty[s] <= 1'b1;
-      end else begin
-        req_empty[s] <= ((slot_valid[s] & ~{grant[7][s], grant[6][s], grant[5][s], grant[4][s], grant[3][s],
-                                            grant[2][s], grant[1][s], grant[0][s]}) | slot_push[s]) == '0;
       end
     end
   end

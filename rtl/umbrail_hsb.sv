@@ -118,8 +118,7 @@ module umbrail_hsb
   logic [4*LANES*LLR_W-1:0]     req_data;
   logic [4*CTX_W-1:0]           req_ctx;
   logic [4*2-1:0]               req_exp;
-  logic [4*BANKS-1:0]           req_room;
-  logic [3:0]                   req_empty;
+  logic [4*BANKS-1:0]           req_grant;
   logic [CONTEXTS-1:0]          ctx_idle_words;
 
   // bank writes
@@ -280,8 +279,7 @@ module umbrail_hsb
     .req_data       (req_data[0*LANES*LLR_W +: LANES*LLR_W]),
     .req_ctx        (req_ctx[0*CTX_W +: CTX_W]),
     .req_exp        (req_exp[0*2 +: 2]),
-    .req_room       (req_room[0*BANKS +: BANKS]),
-    .req_empty      (req_empty[0])
+    .req_grant      (req_grant[0*BANKS +: BANKS])
   );
   hsb_stream u_stream1 (
     .clk            (core_clk),
@@ -323,8 +321,7 @@ module umbrail_hsb
     .req_data       (req_data[1*LANES*LLR_W +: LANES*LLR_W]),
     .req_ctx        (req_ctx[1*CTX_W +: CTX_W]),
     .req_exp        (req_exp[1*2 +: 2]),
-    .req_room       (req_room[1*BANKS +: BANKS]),
-    .req_empty      (req_empty[1])
+    .req_grant      (req_grant[1*BANKS +: BANKS])
   );
   hsb_stream u_stream2 (
     .clk            (core_clk),
@@ -366,8 +363,7 @@ module umbrail_hsb
     .req_data       (req_data[2*LANES*LLR_W +: LANES*LLR_W]),
     .req_ctx        (req_ctx[2*CTX_W +: CTX_W]),
     .req_exp        (req_exp[2*2 +: 2]),
-    .req_room       (req_room[2*BANKS +: BANKS]),
-    .req_empty      (req_empty[2])
+    .req_grant      (req_grant[2*BANKS +: BANKS])
   );
   hsb_stream u_stream3 (
     .clk            (core_clk),
@@ -409,8 +405,7 @@ module umbrail_hsb
     .req_data       (req_data[3*LANES*LLR_W +: LANES*LLR_W]),
     .req_ctx        (req_ctx[3*CTX_W +: CTX_W]),
     .req_exp        (req_exp[3*2 +: 2]),
-    .req_room       (req_room[3*BANKS +: BANKS]),
-    .req_empty      (req_empty[3])
+    .req_grant      (req_grant[3*BANKS +: BANKS])
   );
 
   hsb_xbar u_xbar (
@@ -424,8 +419,7 @@ module umbrail_hsb
     .req_data       (req_data),
     .req_ctx        (req_ctx),
     .req_exp        (req_exp),
-    .req_room       (req_room),
-    .req_empty      (req_empty),
+    .req_grant      (req_grant),
     .bank_wr_valid  (bank_wr_valid),
     .bank_wr_op     (bank_wr_op),
     .bank_wr_addr   (bank_wr_addr),
