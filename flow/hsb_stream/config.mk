@@ -25,11 +25,11 @@ export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan: no macros. The die is 70.2 um tall, so that four copies with 8 um channels stack in
-# about 305 um of the top's west strip, and as wide as 62% utilization of the rows needs: the
-# 28,539 synthesized cells take 4,590 um2 with the scan flops and taps, and 252 rows of 108.81 um
-# hold 7,403 um2.
-export DIE_AREA = 0 0 110.97 70.2
-export CORE_AREA = 1.08 1.08 109.89 69.12
+# about 305 um of the top's west strip, and about as wide as 62% utilization of the rows needs:
+# the 29,281 synthesized cells take 4,832 um2 with the scan flops and taps, and 252 rows of
+# 112.70 um hold 7,668 um2 (63%).
+export DIE_AREA = 0 0 114.858 70.2
+export CORE_AREA = 1.08 1.08 113.778 69.12
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # power grid
@@ -46,7 +46,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # The demapper stream arrives from the top's west-edge port registers. The east edge faces the
-# context table (bind and done, 344 pins) and the crossbar (req, 191 pins).
+# context table (bind and done, 344 pins) and the crossbar (req, 190 pins).
 export PIN_SIDES = {left 8 62 {llr_*}} {right 2 36 {bind_* done_*}} {right 38 68 {req_*}} \
   {top 2 12 {scan_in}} {top 44 60 {clk rst_n core_run scan_en}} {top 92 102 {scan_out}}
 
