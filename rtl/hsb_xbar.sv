@@ -76,10 +76,12 @@ module hsb_xbar
   end
 `endif
 
+  // An empty slot loads the stream's word in every cycle, so its enable comes from the slot's own flop and not
+  // from the stream's valid and bank, which arrive late and would fan out to every bit of eight slots.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
-        if (slot_push[s][k]) begin
+        if (!slot_valid[s][k]) begin
           slot_word[s][k] <= {req_addr[BANK_ADDR_W*s +: BANK_ADDR_W], req_mask[LANES*s +: LANES],
                               req_old[LANES*s +: LANES], req_data[LANES*LLR_W*s +: LANES*LLR_W]};
         end
