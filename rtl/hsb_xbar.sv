@@ -89,28 +89,36 @@ module hsb_xbar
     end
   end
 
-  // bank arbiters
+  // Bank arbiters, round robin from the stream after the last one granted. The grants go back to the streams, so
+  // the last grant is kept one-hot and the credit test registered, which leaves a few gates after the slot flops.
   logic [3:0] credit [BANKS];
-  logic [1:0] last_grant [BANKS];
-  logic [1:0] grant_index [BANKS];
+  logic [3:0] credit_next [BANKS];
+  logic       credit_ok [BANKS];
+  logic [3:0] last_hot [BANKS];
   logic       grant_any [BANKS];
+
+  // stream t comes before stream s when it is nearer after the last grant
+  function automatic logic ahead(input logic [3:0] last, input int s, input int t);
+    ahead = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (last[l] && ((t - l + 3) % 4) < ((s - l + 3) % 4)) begin
+        ahead = 1'b1;
+      end
+    end
+  endfunction
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      grant[k] = '0;
-      grant_index[k] = '0;
-      grant_any[k] = 1'b0;
-      if (credit[k] != 4'd0) begin
-        for (int i = 4; i >= 1; i--) begin
-          if (slot_valid[(int'(last_grant[k]) + i) % 4][k]) begin
-            grant_index[k] = 2'((int'(last_grant[k]) + i) % 4);
-            grant_any[k] = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        grant[k][s] = credit_ok[k] && slot_valid[s][k];
+        for (int t = 0; t < 4; t++) begin
+          if (t != s && slot_valid[t][k] && ahead(last_hot[k], s, t)) begin
+            grant[k][s] = 1'b0;
           end
         end
       end
-      if (grant_any[k]) begin
-        grant[k][grant_index[k]] = 1'b1;
-      end
+      grant_any[k] = (grant[k] != 4'd0);
+      credit_next[k] = credit[k] - {3'd0, grant_any[k]} + {3'd0, bank_wr_credit[k]};
     end
   end
 
@@ -118,11 +126,13 @@ module hsb_xbar
     for (int k = 0; k < BANKS; k++) begin
       if (!rst_n) begin
         credit[k] <= 4'd8;
-        last_grant[k] <= 2'd3;
+        credit_ok[k] <= 1'b1;
+        last_hot[k] <= 4'b1000;
       end else begin
-        credit[k] <= credit[k] - {3'd0, grant_any[k]} + {3'd0, bank_wr_credit[k]};
+        credit[k] <= credit_next[k];
+        credit_ok[k] <= (credit_next[k] != 4'd0);
         if (grant_any[k]) begin
-          last_grant[k] <= grant_index[k];
+          last_hot[k] <= grant[k];
         end
       end
     end
