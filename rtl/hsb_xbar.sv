@@ -62,12 +62,21 @@ module hsb_xbar
     end
   end
 
-  // A word into a full slot would overwrite the one waiting there.
+  // A word into a full slot would overwrite the one waiting there. The check starts with the first reset, since a
+  // random start state may show any slot full.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
-        if (rst_n && slot_push[s][k]) begin
+        if (reset_seen && rst_n && slot_push[s][k]) begin
           assert (!slot_valid[s][k])
             else $error("crossbar: stream %0d sent a word to the full slot of bank %0d", s, k);
         end
