@@ -73,6 +73,14 @@ and the start rank of each interleaver row (``rank(k0) + r E/Qm`` modulo ``L``).
 skips the filler region and wraps at ``Ncb``, and a realigner per row merges the segments into whole 16-lane words, so
 only the ends of a run give partial words.
 
+The input waits only while the setup runs ahead of the group buffers, so the setup is kept short. ``R = E / Qm`` is a
+shift except for 64QAM, which takes the 18-cycle divider, ``R mod L`` is ``R`` itself whenever ``R < L``, and the
+multiplier and divider that give ``k0`` run only for RV 1 to 3. In the common case (RV 0, ``E < Qm L``, Qm other than
+6) a block therefore starts emitting ``5 + Qm`` cycles after its binding. Meanwhile the input fills its register and
+both group buffers, ``2 Qm + 1`` beats, and it waits only until the emitter has read the first group. The block's length
+for the coverage report is worked out while the block runs. For example, a 256QAM block starts emitting 13 cycles after
+its binding, and a 64QAM block of the same kind about 29 cycles after, because of the divider.
+
 Each word carries a write mask and an old-valid mask. A lane is old-valid if its position is covered by an earlier
 transmission of the context, or lies in a range that rows of this block have already issued. A word with no old-valid
 lane is written without reading, and every other word is a read-modify-write. The second part of that rule matters
@@ -129,6 +137,24 @@ The crossbar has a 4-to-1 round-robin arbiter for each bank that passes one word
 A credit returns when the word enters the bank's write buffer, which is also the point where the context's count falls.
 A stream whose oldest word waits for a busy bank may send later words to other banks, never two words to one bank out of
 order.
+
+Each stream has one word slot per bank in the crossbar, and the stream's word outputs come straight from its output
+register, which the crossbar always takes into the slot of the word's bank. The stream keeps its own copy of its eight
+slots: a slot is set when the stream sends a word to that bank and cleared by the grant that the crossbar returns for it
+(``req_grant``, eight bits a stream). The arbiters keep the last grant one-hot and their credit test in a flop, so a
+grant is a few gates from the crossbar's flops, and an empty slot loads its stream's word in every cycle, so the
+stream's valid and bank do not fan out to the slots' load enables.
+
+A word may go to the output register only if its slot will be empty when the word arrives there, one cycle later. The
+stream's issue window holds four words, and each cycle it offers one candidate chosen from its own flops: the oldest
+word whose slot is empty with no word of the stream on its way to it, or else the oldest word, which may also take a
+slot that is granted in the same cycle. The grant then only decides whether the candidate leaves, so no stream input
+reaches a stream output and the grant passes through a few gates to the window's flops. A stream can send one word every
+two cycles to each bank.
+
+The stream raises its coverage report four cycles after the grant of its last word. The crossbar's count of the context
+includes that word from the cycle before, so the context table, which records the coverage only at a zero count, never
+records it while a word of the block is still on its way to a bank (R7).
 
 A bank accepts one request a cycle into an 8-entry queue and makes one SRAM access a cycle over its eight macros.
 Readout comes first, then a write-back that would otherwise overflow the write buffer, then combine reads, so the readout
