@@ -50,7 +50,18 @@
     "inc": [],
     "instance": "dut.u_stream0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith",
+      "+test=order",
+      "+test=evict",
+      "+test=ring",
+      "+test=banks",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=5",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=reset +seed=7 +verilator+rand+reset+2"
     ]
   },
   "spec": null,
