@@ -60,6 +60,12 @@ On the placed database the timer found no path from any input to any output, con
 ``req_grant`` ends at the output register's one-hot bank bits with +33.6 ps. The worst placed paths are setup adders
 that synthesis built as ripple-carry chains (``cov_sum``, ``e_last_a``, ``s_row``), and they met after routing.
 
+The same layout passed sign-off's size, structure, equivalence, crossings, rtl and gate-simulation checks, and its
+placement, grid, routing, parasitics, corners, LVS, DRC (258 rules, no marker), power (22.67 mW at TT over the workload
+run) and drop (0.42% against 0.5%) checks. Coverage read 84.5% of branches against 90% with the workload run alone,
+which was all that the stream's bench list named, and 97.8% of branches and 98.9% of lines once the list named the
+twelve runs (commit 8b7efaf).
+
 Window and setup
 ----------------
 
@@ -122,11 +128,11 @@ Not done
 - The sign-off ``slack`` check failed only because the pending row ``hsb_stream:slack`` now has nothing under it, and
   the ``goals`` check (``--only bench,goals`` at commit 4587b85) only because the row
   ``umbrail_hsb:goals:bench_combine_llrs_per_cycle`` has nothing under it either. The pending rows are not changed here.
-- The sign-off command's bench and mutant checks passed at commit 4587b85 (``--only design,bench,mutants``, all 16 bench
-  runs, mutant bars met). Of the seven survivors one is new in the sampled set, ``u_stream3.real_fs[3]`` inverted in the
-  issue stage's ``lane_live`` mask, and needs a better test. The survivors listed in the verification plan name
-  ``win_send`` and the crossbar's ``last_grant``, which this change rewrote, so that list is out of date. Equivalence,
-  gate simulation, DRC, LVS, power and drop were not run.
+- The top's bench and mutant checks passed at commit 4587b85 (``--only design,bench,mutants``, all 16 bench runs, mutant
+  bars met). Of the seven survivors one is new in the sampled set, ``u_stream3.real_fs[3]`` inverted in the issue
+  stage's ``lane_live`` mask, and needs a better test. The survivors listed in the verification plan name ``win_send``
+  and the crossbar's ``last_grant``, which this change rewrote, so that list is out of date. The stream's ``faults`` and
+  ``record`` checks and the top's own sign-off were not run.
 - The top's side of the ``req_grant`` and ``req_*`` budgets is not met in the last top placement, by 233.3 ps and
   110.5 ps.
 - The die is 3.9 um wider than before, and the top's outline grows by the same width.
