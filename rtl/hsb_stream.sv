@@ -80,8 +80,8 @@ module hsb_stream
   state_t state;
   setup_t setup_step;
 
-  // Local copies of the reset and of the block clear. Both reach most of our flops, so they are registered here
-  // and act one cycle after the port. llr_ready alone takes the port's reset, because it leaves the chip.
+  // Registered copies of the reset and of the block clear, which reach most of our flops. The reset then acts one
+  // cycle after the port; llr_ready alone takes the port's reset, because it leaves the chip.
   logic rst_local_n;
   logic wipe;
 

@@ -135,6 +135,7 @@ Not done
   ``record`` checks and the top's own sign-off were not run.
 - The top's side of the ``req_grant`` and ``req_*`` budgets is not met in the last top placement, by 233.3 ps and
   110.5 ps.
-- The die is 3.9 um wider than before, and the top's outline grows by the same width.
+- The die is 3.9 um wider than before, and the top's outline grows by the same width, to 503.06 x 317.25 um (1.59:1)
+  in the top floorplans of this record.
 - 64QAM blocks still stall about 22 cycles at their start, and the retransmission figure, which is for information only,
   fell by 0.17 LLRs a cycle.
