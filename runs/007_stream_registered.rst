@@ -90,6 +90,12 @@ Five entries synthesized to 29,773 cells (7,211 registers), 492 more than four a
 window is the 256QAM stream: when its rows' banks collide the window fills, the realigner holds, and the input misses
 one beat about every 33 cycles.
 
+A variant that divides by 6 without the divider, as ``E / 2`` times 0xAAAB (the inverse of 3 modulo 2\ :sup:`17`) in two
+registered steps, cut the 64QAM stall at the start of a block from 22 to 5 cycles, gave 63.65 in the workload run and
+routed at +8.5 ps in the flow. Its placed setup WNS at SS was -84.2 ps, though, because its adders and the setup adders
+already there (``cov_hi``, ``e_last_b``, ``s_row``) are single-cycle ripple-carry chains that this placement stretched,
+so it was not kept.
+
 The crossbar keeps its slots, arbiters and counters. Synthesized alone with a plain 690 ps clock it has 28,053 cells
 against 28,062 before, so the top's own count hardly moves. The crossbar now asserts, in both simulators, that no stream
 sends to a full slot. With the stream's send made to ignore its slot copy, the workload run stopped with 2,519 such
@@ -139,3 +145,6 @@ Not done
   in the top floorplans of this record.
 - 64QAM blocks still stall about 22 cycles at their start, and the retransmission figure, which is for information only,
   fell by 0.17 LLRs a cycle.
+- The setup sums are ripple-carry chains that synthesis judges to be in time, and their placed slack moves by tens of
+  picoseconds from one netlist to the next. They need splitting over two setup cycles before the placed figure can be
+  relied on.
