@@ -1,6 +1,8 @@
 // Write crossbar: every stream has one word slot per bank, and each bank takes at most one slot a cycle by round
-// robin among the streams while it has credits. Words are counted per context from the grant until the bank's
-// credit for them returns, matched in issue order by a FIFO of context indices per bank.
+// robin among the streams while it has credits. A stream sends only to a slot that is empty when its word arrives,
+// which it knows from its own copy of the slots and the grants that we return to it, so every word is taken.
+// Words are counted per context from the grant until the bank's credit for them returns, matched in issue order
+// by a FIFO of context indices per bank.
 module hsb_xbar
   import hsb_pkg::*;
 (
@@ -15,8 +17,7 @@ module hsb_xbar
   input  logic [4*LANES*LLR_W-1:0]     req_data,
   input  logic [4*CTX_W-1:0]           req_ctx,
   input  logic [4*2-1:0]               req_exp,
-  output logic [4*BANKS-1:0]           req_room,
-  output logic [3:0]                   req_empty,
+  output logic [4*BANKS-1:0]           req_grant,
 
   output logic [BANKS-1:0]             bank_wr_valid,
   output logic [BANKS-1:0]             bank_wr_op,
@@ -41,8 +42,8 @@ module hsb_xbar
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
-        slot_push[s][k] = req_valid[s] && (req_bank[3*s +: 3] == 3'(k)) && !slot_valid[s][k];
-        req_room[BANKS*s + k] = !slot_valid[s][k];
+        slot_push[s][k] = req_valid[s] && (req_bank[3*s +: 3] == 3'(k));
+        req_grant[BANKS*s + k] = grant[k][s];
       end
     end
   end
@@ -61,10 +62,35 @@ module hsb_xbar
     end
   end
 
+  // A word into a full slot would overwrite the one waiting there. The check starts with the first reset, since a
+  // random start state may show any slot full.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
-        if (slot_push[s][k]) begin
+        if (reset_seen && rst_n && slot_push[s][k]) begin
+          assert (!slot_valid[s][k])
+            else $error("crossbar: stream %0d sent a word to the full slot of bank %0d", s, k);
+        end
+      end
+    end
+  end
+`endif
+
+  // An empty slot loads the stream's word in every cycle, so its enable comes from the slot's own flop and not
+  // from the stream's valid and bank, which arrive late and would fan out to every bit of eight slots.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (!slot_valid[s][k]) begin
           slot_word[s][k] <= {req_addr[BANK_ADDR_W*s +: BANK_ADDR_W], req_mask[LANES*s +: LANES],
                               req_old[LANES*s +: LANES], req_data[LANES*LLR_W*s +: LANES*LLR_W]};
         end
@@ -72,39 +98,36 @@ module hsb_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (!rst_n) begin
-        req_empty[s] <= 1'b1;
-      end else begin
-        req_empty[s] <= ((slot_valid[s] & ~{grant[7][s], grant[6][s], grant[5][s], grant[4][s], grant[3][s],
-                                            grant[2][s], grant[1][s], grant[0][s]}) | slot_push[s]) == '0;
+  // Bank arbiters, round robin from the stream after the last one granted. The grants go back to the streams, so
+  // the last grant is kept one-hot and the credit test registered, which leaves a few gates after the slot flops.
+  logic [3:0] credit [BANKS];
+  logic [3:0] credit_next [BANKS];
+  logic       credit_ok [BANKS];
+  logic [3:0] last_hot [BANKS];
+  logic       grant_any [BANKS];
+
+  // stream t comes before stream s when it is nearer after the last grant
+  function automatic logic ahead(input logic [3:0] last, input int s, input int t);
+    ahead = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (last[l] && ((t - l + 3) % 4) < ((s - l + 3) % 4)) begin
+        ahead = 1'b1;
       end
     end
-  end
-
-  // bank arbiters
-  logic [3:0] credit [BANKS];
-  logic [1:0] last_grant [BANKS];
-  logic [1:0] grant_index [BANKS];
-  logic       grant_any [BANKS];
+  endfunction
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      grant[k] = '0;
-      grant_index[k] = '0;
-      grant_any[k] = 1'b0;
-      if (credit[k] != 4'd0) begin
-        for (int i = 4; i >= 1; i--) begin
-          if (slot_valid[(int'(last_grant[k]) + i) % 4][k]) begin
-            grant_index[k] = 2'((int'(last_grant[k]) + i) % 4);
-            grant_any[k] = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        grant[k][s] = credit_ok[k] && slot_valid[s][k];
+        for (int t = 0; t < 4; t++) begin
+          if (t != s && slot_valid[t][k] && ahead(last_hot[k], s, t)) begin
+            grant[k][s] = 1'b0;
           end
         end
       end
-      if (grant_any[k]) begin
-        grant[k][grant_index[k]] = 1'b1;
-      end
+      grant_any[k] = (grant[k] != 4'd0);
+      credit_next[k] = credit[k] - {3'd0, grant_any[k]} + {3'd0, bank_wr_credit[k]};
     end
   end
 
@@ -112,11 +135,13 @@ module hsb_xbar
     for (int k = 0; k < BANKS; k++) begin
       if (!rst_n) begin
         credit[k] <= 4'd8;
-        last_grant[k] <= 2'd3;
+        credit_ok[k] <= 1'b1;
+        last_hot[k] <= 4'b1000;
       end else begin
-        credit[k] <= credit[k] - {3'd0, grant_any[k]} + {3'd0, bank_wr_credit[k]};
+        credit[k] <= credit_next[k];
+        credit_ok[k] <= (credit_next[k] != 4'd0);
         if (grant_any[k]) begin
-          last_grant[k] <= grant_index[k];
+          last_hot[k] <= grant[k];
         end
       end
     end
