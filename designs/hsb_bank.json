@@ -43,6 +43,7 @@
       "rtl/hsb_stream_issue.sv",
       "rtl/hsb_sync.sv",
       "rtl/hsb_xbar.sv",
+      "rtl/hsb_bank_port.sv",
       "rtl/umbrail_hsb.sv",
       "model/hsb_ref_pkg.sv",
       "tb/hsb_tb.sv"
@@ -50,7 +51,18 @@
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith",
+      "+test=order",
+      "+test=evict",
+      "+test=ring",
+      "+test=banks",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=5",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=reset +seed=7 +verilator+rand+reset+2"
     ]
   },
   "spec": null,

@@ -43,6 +43,7 @@
       "rtl/hsb_sram.sv",
       "rtl/hsb_sync.sv",
       "rtl/hsb_xbar.sv",
+      "rtl/hsb_bank_port.sv",
       "rtl/umbrail_hsb.sv",
       "model/hsb_ref_pkg.sv",
       "tb/hsb_tb.sv"
