@@ -93,8 +93,12 @@ check-partition-floorplans:
 	$(PARTITION_CHECK) --level stream --config flow/hsb_stream/config.mk --stage start --def build/hsb_stream/floorplan.def $(CELL_LEFS)
 	$(PARTITION_CHECK) --level stream --config flow/hsb_stream/config.mk --stage placed --stitched --def build/hsb_stream/place.def $(CELL_LEFS)
 
-# the whole sign-off of every level, outside CI
+# The whole sign-off of every level and the own checks, outside CI. The partitions go first, since the
+# top needs their final views and stops at its global route for now.
 signoff: views
 	$(SIGNOFF) signoff/hsb_bank.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) signoff/hsb_stream.toml -j $(SIGNOFF_JOBS)
+	$(FLOW) LEVEL=umbrail_hsb cts route final
 	$(SIGNOFF) signoff/umbrail_hsb.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory flat-timing checks check-cases eqcheck-bank eqcheck-stream
+	$(MAKE) --no-print-directory eqcheck LEVEL=umbrail_hsb
