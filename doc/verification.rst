@@ -295,6 +295,12 @@ of the order run showed a third.
 Surviving mutants
 -----------------
 
+The bank partition's own mutant check, which runs all twelve runs with the bank where it stands, caught 28 of 30
+mutants over all modules and 18 of 20 in control logic at commit c84aef7 (``-j 4``, 260 s). Its four survivors
+still need better tests: ``read_valid`` stuck at 1 (``rtl/hsb_bank.sv``, line 245), bit 7 of a negated magnitude
+stuck at 1 in lane 10 of the readout expansion (``rtl/hsb_bank_expand.sv``, line 18), and the reset values of
+``u_readout.rsp_valid`` and ``u_readout.r_valid`` (``rtl/hsb_bank_readout.sv``, line 36).
+
 The sign-off command's mutant check was run with ``-j 3`` on commit 165318c and again on e657641, each time without the
 case "old data behind a waiting request" (it came later than 165318c, and was left out of a scratch copy of e657641),
 because the check needs every run to pass with no mutant on. Both runs caught 28 of 30 mutants drawn over all modules
