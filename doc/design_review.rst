@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and
-recomputing its budgets. Later cases from a second reading of the plan are entered as S1 to S5. Each row gives the
+recomputing its budgets. Later cases from a second reading of the plan are entered as S1 to S5, and the architecture
+change A1 was reviewed in the same way once the plan described it, which gave A2 to A6. Each row gives the
 failing case, its severity, the fix now in the plan or the interface specification, and the test or run that covers
 it. The runs are those of the top-level testbench (``doc/verification.rst``).
 
@@ -120,3 +121,45 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - The first synthesis gave the top 203,000 cells of its own, 107,000 of them in the four stream units, where the sign-off command runs about 105,000 at one level on this machine. Lowering ``LANES`` would not help, because a stream unit's width follows the 16-LLR demapper beat.
      - The stream unit becomes a hardened partition, ``hsb_stream``, placed four times in the west strip, with the same 60% partition budget as the bank.
      - top synthesis: 92,391 cells of its own (run record 006)
+   * - A2
+     - serious
+     - The floorplan does not route. Each stream word of at least 160 bits must reach slots for all eight banks over 265
+       um, at least 640 wires across the west strip's middle, against about 770 usable vertical tracks in a 24 um strip.
+       The gather's XOR moves every 96-bit group to another row pair when bit 1 of the hash is set, 768 wires across
+       the east strip. An east bank's word of 161 wires crosses the west column in one 8 um channel of about 146
+       usable horizontal tracks. The outline at 317 um of height cannot reach 1.4:1.
+     - Open. Proposed: fix the outline at about 483 x 345 um by growing the height, channels at the 12 um limit, and
+       the stream buses and the gather's cross-row wires on M7 over the bank columns, or horizontal tracks over the
+       partitions.
+     - global route of the top (run record 009: 911,071 overflow; run record 011)
+   * - A3
+     - serious
+     - The port budgets take the whole period (414 ps top, 256 ps partition, 20 ps uncertainty) and leave nothing for
+       the skew between the two registers or for 5% OCV on about 300 ps of clock on each side after the branches part,
+       so a boundary path that meets both budgets needs about 760 ps in flat timing.
+     - Open. Proposed: split 600 ps (690 less uncertainty, 40 ps skew and 30 ps OCV), 360 ps to the top and 240 ps to the
+       partition, for both partitions, with a hold budget at FF.
+     - flat timing (run record 009 shows the top's boundary paths failing at placement)
+   * - A4
+     - serious
+     - Each block still stalls its input at the start: about 4 cycles with Qm 2, 4 and 8 and 22 with 64QAM, while the
+       divider runs. A QPSK block of 450 beats then gives 450 / 454 x 64 = 63.44 LLRs a cycle, and the longest 64QAM
+       block 63.1, below 63.5. The figure's window of long blocks (E 24,576) does not show it.
+     - Open. Proposed: start the setup with the binding, compute E / 6 as a multiply and shift, and buffer four beats at
+       the input.
+     - workload run (63.6 with long blocks, commit 9641fac); no run of short blocks yet
+   * - A5
+     - medium
+     - A block's older word waiting in a slot for a bank without credits is not counted by the crossbar, so if the
+       stream reported its coverage four cycles after the grant of its last word, a readout could start without that
+       word.
+     - Not a fault of the RTL: the stream reports only once its window, output register and copy of the slots are all
+       empty, and the plan now says so.
+     - order run, "request after last beat" (R7)
+   * - A6
+     - medium
+     - The port registers' mean clock arrival (554 ps at SS in flat timing) is short of the neighbours' 640 ps, so the
+       decoder sees the data about 110 ps early and the demapper paths lose about 90 ps of their budget.
+     - Open, as S2. Proposed: the port registers on a later branch at about 600 ps, and the ports constrained against
+       640 ps.
+     - flat timing (run record 009)
