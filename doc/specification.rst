@@ -171,10 +171,10 @@ slot that is granted in the same cycle. The grant then only decides whether the 
 reaches a stream output and the grant passes through a few gates to the window's flops. A stream can send one word every
 two cycles to each bank.
 
-The stream raises its coverage report once its window, output register and copy of the slots are all empty, four
-cycles after the grant of its last word. The crossbar's count of the context
-includes that word from the cycle before, so the context table, which records the coverage only at a zero count, never
-records it while a word of the block is still on its way to a bank (R7).
+The stream raises its coverage report once its window, output register and copy of the slots are all empty, four cycles
+after the grant of its last word. The crossbar's count of the context includes that word from the cycle before, so the
+context table, which records the coverage only at a zero count, never records it while a word of the block is still on
+its way to a bank (R7).
 
 The east column's write pins lie about 300 um from the crossbar, across the west banks and the spine, so each east bank
 takes its words through a port register of its own beside its pins. The credit loop of a bank is 8 cycles from a grant
