@@ -301,6 +301,12 @@ still need better tests: ``read_valid`` stuck at 1 (``rtl/hsb_bank.sv``, line 24
 stuck at 1 in lane 10 of the readout expansion (``rtl/hsb_bank_expand.sv``, line 18), and the reset values of
 ``u_readout.rsp_valid`` and ``u_readout.r_valid`` (``rtl/hsb_bank_readout.sv``, line 36).
 
+The stream partition's own check, also with all twelve runs, caught 28 of 30 and 19 of 20 at commit c84aef7 (``-j 4``,
+310 s), and its coverage reached 99.8% of lines and 99.7% of branches (only ``rtl/hsb_stream.sv``, line 344, is not
+reached). Its three survivors need better tests: ``rank_k0[8]`` stuck at 1 in the subtraction of line 438,
+``gl_count[2]`` inverted where a group is released (line 738), and the ``SU_START`` case match inverted in the logic of
+``wrap_16`` (line 434).
+
 The sign-off command's mutant check was run with ``-j 3`` on commit 165318c and again on e657641, each time without the
 case "old data behind a waiting request" (it came later than 165318c, and was left out of a scratch copy of e657641),
 because the check needs every run to pass with no mutant on. Both runs caught 28 of 30 mutants drawn over all modules
