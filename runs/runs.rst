@@ -128,3 +128,23 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 101,256 synthesized cells, 499 x 317 um
      - 6c650bc
+   * - ``007_stream_registered``
+     - hsb_stream
+     - GDS, abstract, sign-off of slack and clocks
+     - -23.9 placed, +10.1 routed (sign-off +13.8)
+     - -0.187 placed, 0 routed
+     - +5.8 (sign-off +6.4)
+     - 1 track on 1 edge
+     - 0
+     - 29,281 synthesized cells, 35,125 placed, 114.86 x 70.2 um
+     - 0bf5b75
+   * - ``007_stream_registered``
+     - umbrail_hsb
+     - placement, three netlists
+     - -351.9, -743.4, -894.8
+     - -1,457, -1,373, -5,538
+     - +0.7, +13.1, +5.5
+     - not run
+     - not run
+     - 91,414 to 92,222 synthesized cells, 503.06 x 317.25 um
+     - 0bf5b75, 9288978, 9d0000d
