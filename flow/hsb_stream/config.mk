@@ -34,6 +34,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_M5_PITCH = 2.7
 
 # placement
 export PLACE_DENSITY = 0.70
