@@ -45,4 +45,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  if {[info exists ::env(ABSTRACT_BAND_LAYERS)] && $::env(ABSTRACT_BAND_LAYERS) ne ""} {
+    source [file join [file dirname [info script]] abstract_bands.tcl]
+  }
 }
