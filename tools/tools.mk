@@ -100,7 +100,7 @@ $(LEVEL_BUILD)/cts.odb: $(LEVEL_BUILD)/place.odb $(CTS_HOOKS)
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # global and detailed route, then filler cells
-$(LEVEL_BUILD)/route.odb: $(LEVEL_BUILD)/cts.odb
+$(LEVEL_BUILD)/route.odb: $(LEVEL_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_layers.tcl
 	$(ORFS) do-route
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
@@ -125,7 +125,8 @@ abstract: $(LEVEL_BUILD)/$(LEVEL).lef $(LEVEL_BUILD)/$(LEVEL).gds \
           $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/$(LEVEL)_$(corner).lib $(LEVEL_BUILD)/$(LEVEL)_$(corner).spef)
 	grep -h "^clock latency" $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD)/logs/abstract_$(corner).log)
 
-$(LEVEL_BUILD)/$(LEVEL)_%.lib: $(LEVEL_BUILD)/final.odb $(LEVEL_SDC) $(LEVEL_CONFIG) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/clock_latency.tcl
+$(LEVEL_BUILD)/$(LEVEL)_%.lib: $(LEVEL_BUILD)/final.odb $(LEVEL_SDC) $(LEVEL_CONFIG) $(FLOW_SCRIPTS)/abstract.tcl \
+  $(FLOW_SCRIPTS)/abstract_bands.tcl $(FLOW_SCRIPTS)/clock_latency.tcl
 	rm -f $(ORFS_RESULTS)/$(LEVEL)_$*.lib $(ORFS_RESULTS)/$(LEVEL)_$*.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* \
 	  > $(LEVEL_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/abstract_$*.log; exit 1; }
