@@ -70,12 +70,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # worse than the block alone.
 export HOLD_SLACK_MARGIN = 5
 
-# Routing. The bank's signals keep M6 over the logic strip and the lowest 20 um of the SRAM rows,
-# where the read data and its select cross the SRAMs on their way to the strip. A blockage keeps
-# them off M6 between, and the abstract blocks M6 only where the bank's signals run, so that the
-# top can route across the bank in that band between the supply straps. Blocking the lowest rows
-# instead cost the read path up to 200 ps at global route (run record 011_top_congestion).
+# Routing. The bank's signals keep M6 over the lowest 24 um of the SRAM rows, where the read data
+# and its select cross the SRAMs on their way to the logic strip, and a blockage keeps them off M6
+# above. The abstract blocks M6 only where the bank's signals run, so the top routes across the
+# upper 35 um of the bank between the supply straps. Blocking the lowest rows instead cost the
+# read path up to 200 ps at global route (run record 011_top_congestion).
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-export ROUTE_BLOCKAGES = {M6 0 20 167.94 43.2}
+export ROUTE_BLOCKAGES = {M6 0 24 167.94 60.34}
 export ABSTRACT_BAND_LAYERS = M6
