@@ -34,16 +34,20 @@ proc put {name x y} {
   puts [format "partition %s at %.3f %.3f R0" $name $x $y]
 }
 
-# stream units, centred on the core's height
+# Stream units, centred on the core's height. The placer moves a unit onto the 0.54 um grid of
+# row pairs, so the pitch is rounded up to that grid first, or a channel could come out 0.44 um
+# narrower than TOP_CHANNEL_UM.
 set streams [partitions u_stream*]
 if {[llength $streams]} {
   lassign [size_of [lindex $streams 0]] width height
   set count [llength $streams]
-  set stack [expr {$count * $height + ($count - 1) * $channel}]
-  set start [expr {$top - ($top - $bottom - $stack) / 2.0 - $height}]
+  set grid 0.54
+  set step [expr {ceil(($height + $channel) / $grid - 1e-6) * $grid}]
+  set stack [expr {($count - 1) * $step + $height}]
+  set start [expr {floor(($top - ($top - $bottom - $stack) / 2.0 - $height) / $grid) * $grid}]
   foreach name $streams {
     set index [regsub {^u_stream} $name {}]
-    put $name $left [expr {$start - $index * ($height + $channel)}]
+    put $name $left [expr {$start - $index * $step}]
   }
 }
 

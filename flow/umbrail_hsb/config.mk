@@ -42,16 +42,21 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan: the four stream units in a column flush with the west edge of the core, then two
 # columns of four banks with 8 um channels between rows and the spine between the columns, a
 # south strip for the ring node and the pins, and the east and north strips of what is left.
-# The stream column sets the core's height, and 60% utilization then leaves about 38 um of row
+# The stream column sets the core's height, and 60% utilization then leaves about 34 um of row
 # width for the west strip, the spine and the east strip together. The die's width follows the
 # partitions' LEF sizes.
+# Rows stop MACRO_ROWS_HALO_X beside and MACRO_ROWS_HALO_Y above and below every partition. That
+# margin holds wires only: at 2 and 4 um the strips' own cells left no room for the partitions'
+# pins and the traffic between them, and global routing overflowed on 44% of the die. The strips
+# grow by the margin, and their rows keep the widths below (run record 011_top_congestion).
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 8
 export TOP_CHANNEL_UM = 8
 export TOP_BANK_CHANNEL_UM = 8
 export TOP_WEST_ROWS_UM = 14
-export TOP_SPINE_UM = 22
-export TOP_EAST_UM = 8
-export TOP_SOUTH_UM = 24
-export TOP_CORE_HEIGHT_UM = 312.93
+export TOP_SPINE_ROWS_UM = 14
+export TOP_EAST_ROWS_UM = 6
+export TOP_SOUTH_ROWS_UM = 20
 TOP_MARGIN_UM = 2.16
 TOP_STREAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(STREAM_LEF) 2>/dev/null)
 TOP_BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_LEF) 2>/dev/null)
@@ -59,7 +64,12 @@ ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH)),)
 $(error the partition LEFs $(STREAM_LEF) and $(BANK_LEF) give no SIZE)
 endif
 top_calc = $(shell awk 'BEGIN {printf "%.3f", $(1)}')
-export TOP_WEST_UM := $(call top_calc,$(TOP_STREAM_WIDTH) + 2 + $(TOP_WEST_ROWS_UM) + 2)
+export TOP_WEST_UM := $(call top_calc,$(TOP_STREAM_WIDTH) + 2 * $(MACRO_ROWS_HALO_X) + $(TOP_WEST_ROWS_UM))
+export TOP_SPINE_UM := $(call top_calc,$(TOP_SPINE_ROWS_UM) + 2 * $(MACRO_ROWS_HALO_X))
+export TOP_EAST_UM := $(call top_calc,$(TOP_EAST_ROWS_UM) + $(MACRO_ROWS_HALO_X))
+export TOP_SOUTH_UM := $(call top_calc,$(TOP_SOUTH_ROWS_UM) + $(MACRO_ROWS_HALO_Y))
+# four streams and three channels, with 4 um to spare at either end beyond the halo
+export TOP_CORE_HEIGHT_UM := $(call top_calc,304.93 + 2 * $(MACRO_ROWS_HALO_Y))
 # core width rounded up to whole pairs of sites (0.108 um)
 TOP_CORE_WIDTH := $(shell awk 'BEGIN {w = $(TOP_WEST_UM) + 2 * $(TOP_BANK_WIDTH) + $(TOP_SPINE_UM) + $(TOP_EAST_UM); \
   n = int(w / 0.108); if (n * 0.108 < w) n++; printf "%.3f", n * 0.108}')
@@ -72,12 +82,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # partitions
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macro_place.tcl
-# The gap between the stream column and the banks holds rows of 14 um, which still get taps.
-# Rows end 2 um beside a partition and 4 um above and below it, so the channels between
-# partition rows hold wires only; rows that short would get no taps.
-export MACRO_PLACE_HALO = 2 4
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 4
+# The channels between partition rows hold no rows, and the west strip's rows of 14 um still get
+# taps.
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
