@@ -34,14 +34,14 @@ proc put {name x y} {
   puts [format "partition %s at %.3f %.3f R0" $name $x $y]
 }
 
-# Stream units, centred on the core's height. The placer moves a unit onto the 0.54 um grid of
-# row pairs, so the pitch is rounded up to that grid first, or a channel could come out 0.44 um
-# narrower than TOP_CHANNEL_UM.
+# Stream units, centred on the core's height. place_macro moves a stream onto a 2.16 um grid in
+# y, so the pitch is rounded up to that grid first, or a channel can come out 0.44 um narrower
+# than TOP_CHANNEL_UM. The channels between streams are then 9.72 um.
 set streams [partitions u_stream*]
 if {[llength $streams]} {
   lassign [size_of [lindex $streams 0]] width height
   set count [llength $streams]
-  set grid 0.54
+  set grid 2.16
   set step [expr {ceil(($height + $channel) / $grid - 1e-6) * $grid}]
   set stack [expr {($count - 1) * $step + $height}]
   set start [expr {floor(($top - ($top - $bottom - $stack) / 2.0 - $height) / $grid) * $grid}]

@@ -42,15 +42,13 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan: the four stream units in a column flush with the west edge of the core, then two
 # columns of four banks with 8 um channels between rows and the spine between the columns, a
 # south strip for the ring node and the pins, and the east and north strips of what is left.
-# The stream column sets the core's height, and 60% utilization then leaves about 34 um of row
-# width for the west strip, the spine and the east strip together. The die's width follows the
-# partitions' LEF sizes.
+# The die's width follows the partitions' LEF sizes.
 # Rows stop MACRO_ROWS_HALO_X beside and MACRO_ROWS_HALO_Y above and below every partition. That
 # margin holds wires only: at 2 and 4 um the strips' own cells left no room for the partitions'
 # pins and the traffic between them, and global routing overflowed on 44% of the die. The strips
 # grow by the margin, and their rows keep the widths below (run record 011_top_congestion).
-export MACRO_ROWS_HALO_X = 6
-export MACRO_ROWS_HALO_Y = 8
+export MACRO_ROWS_HALO_X = 14
+export MACRO_ROWS_HALO_Y = 16
 export TOP_CHANNEL_UM = 8
 export TOP_BANK_CHANNEL_UM = 8
 export TOP_WEST_ROWS_UM = 14
@@ -68,8 +66,9 @@ export TOP_WEST_UM := $(call top_calc,$(TOP_STREAM_WIDTH) + 2 * $(MACRO_ROWS_HAL
 export TOP_SPINE_UM := $(call top_calc,$(TOP_SPINE_ROWS_UM) + 2 * $(MACRO_ROWS_HALO_X))
 export TOP_EAST_UM := $(call top_calc,$(TOP_EAST_ROWS_UM) + $(MACRO_ROWS_HALO_X))
 export TOP_SOUTH_UM := $(call top_calc,$(TOP_SOUTH_ROWS_UM) + $(MACRO_ROWS_HALO_Y))
-# four streams and three channels, with 4 um to spare at either end beyond the halo
-export TOP_CORE_HEIGHT_UM := $(call top_calc,304.93 + 2 * $(MACRO_ROWS_HALO_Y))
+# The core's height holds the bank column, the margins above and below it and 35.6 um of rows in
+# the north and south strips together, which puts utilization at 60%.
+export TOP_CORE_HEIGHT_UM := $(call top_calc,300.93 + 2 * $(MACRO_ROWS_HALO_Y))
 # core width rounded up to whole pairs of sites (0.108 um)
 TOP_CORE_WIDTH := $(shell awk 'BEGIN {w = $(TOP_WEST_UM) + 2 * $(TOP_BANK_WIDTH) + $(TOP_SPINE_UM) + $(TOP_EAST_UM); \
   n = int(w / 0.108); if (n * 0.108 < w) n++; printf "%.3f", n * 0.108}')
