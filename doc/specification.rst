@@ -200,25 +200,39 @@ Floorplan
    +------+----------+---------+----------+------+
     south strip: ring node, clock, reset and scan pins
 
-The die is landscape, about 1.4 to 1. Banks sit in two columns of four with 8 um channels between rows, against the
-12 um allowed. A bank holds its macros as four facing pairs (MY and R0, pins toward a shared 8 um pin channel) along one
-long edge and a logic strip along the other. SRAMs stay in R0, MY, MX or R180 so that their M4 pins stay horizontal.
-Write pins are on the bank's west edge and readout pins on its east edge. Writes to the east column cross the west
-column's channels and readout from the west column crosses the east column's, so the channels carry both.
+Banks sit in two columns of four with 8 um channels between rows, against the 12 um allowed. A bank holds its macros
+as four facing pairs (MY and R0, pins toward a shared 8 um pin channel) along one long edge and a logic strip along the
+other. SRAMs stay in R0, MY, MX or R180 so that their M4 pins stay horizontal. Write pins are on the bank's west edge
+and readout pins on its east edge. Writes to the east column cross the west column, and readout from the west column
+crosses the east column. The four streams stand in a column flush with the core's west edge. The placer puts a stream
+on a 2.16 um grid, so their channels are 9.72 um.
 
 Utilization counts standard cells and taps over the core less macros and halos, at the start of placement: 62% in the
 bank and 60% in the top.
 
-The partitions came out at 167.9 x 60.3 um (bank) and 104.1 x 70.2 um (stream). Four streams with 8 um channels fix
-the core at about 313 um tall, and the top's own 93,000 cells need about 25,000 um2 of rows at 60%. The first placed
-top is therefore 483 x 317 um, 1.52:1, with strips of 24 um or less between the partitions. At 1.4:1 those strips would
-shrink to a few microns, so the outline is open until the top's units are pipelined and fenced (run record
-``004_top_placement``). The outline is fixed at RTL freeze.
+The partitions came out at 167.9 x 60.3 um (bank) and 111.0 x 70.2 um (stream), and the top's own 93,000 cells need
+about 25,000 um2 of rows at 60%. Rows stop 14 um beside every partition and 16 um above and below it, and that margin
+holds wires only. The rows themselves are 14 um wide in the west strip and the spine (the least that still gets taps
+beside a partition), 6 um in the east strip, 20 um in the south strip and 15.6 um in the north strip. The die is
+therefore 555 x 337 um (1.65:1). The outline is fixed at RTL freeze.
 
-This floorplan does not route. The first global route of the placed top overflowed on 45% of the die, most of it in
-the strip between the stream column and the west bank column and at the streams' east-edge pins, and strips two to
-three times as wide still left 13 to 15% of the die over capacity (run record ``009_top_route``). Over a bank only M7
-is free for the top, and it runs vertically, so every net that crosses a bank column needs a channel or a strip.
+The margins are there for routing. With rows 2 um beside and 4 um above the partitions, the die was 499 x 317 um at
+the same utilization, but the cells in the strips rose to 71% of the rows after the clock tree, and every partition
+pin and every wire between the partitions had to find a track among their wires. Global routing then overflowed on 44%
+of the die. Margins of 6, 10 and 14 um beside the partitions left 27%, 16% and 6% (run record
+``011_top_congestion``).
+
+The top routes to M7, which runs vertically, and over a partition it has M7 and whatever M6 the partition leaves open.
+A partition's abstract blocks M1 to M5 over its whole outline, but M6 only in the bands of rows where its own signals
+run, and its M6 supply straps are pins that the top routes between. The bank's read data cross its SRAMs on M6, so the
+bank keeps M6 in its lowest 24 um and leaves the 35 um above it to the top. The stream's signals stop at M5, so the top
+has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. Until the stream's flow
+takes the settings that the run record lists, its abstract still blocks M6.
+
+The top does not route yet. Its first global route now ends with 23,663 tracks over the router's derated capacity on
+6% of the die, though every gcell edge still has free tracks, and the worst of it lies in the south strip under bank 7
+and in the east strip beside bank 4. The repair that follows adds 16,087 buffers, and the route after it overflows and
+stops the flow (run record ``011_top_congestion``).
 
 Port budgets
 ------------
