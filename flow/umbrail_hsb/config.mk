@@ -55,7 +55,10 @@ export TOP_WEST_ROWS_UM = 14
 export TOP_SPINE_ROWS_UM = 14
 export TOP_EAST_ROWS_UM = 6
 export TOP_SOUTH_ROWS_UM = 20
-TOP_MARGIN_UM = 2.16
+# The margin between core and die holds no rows and no grid straps, so the pins and the wires that
+# run along the die's edges get it to themselves. It is a multiple of 2.16 um, the grid on which
+# the placer puts the partitions.
+TOP_MARGIN_UM = 12.96
 TOP_STREAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(STREAM_LEF) 2>/dev/null)
 TOP_BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_LEF) 2>/dev/null)
 ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH)),)
