@@ -213,26 +213,28 @@ bank and 60% in the top.
 The partitions came out at 167.9 x 60.3 um (bank) and 111.0 x 70.2 um (stream), and the top's own 93,000 cells need
 about 25,000 um2 of rows at 60%. Rows stop 14 um beside every partition and 16 um above and below it, and that margin
 holds wires only. The rows themselves are 14 um wide in the west strip and the spine (the least that still gets taps
-beside a partition), 6 um in the east strip, 20 um in the south strip and 15.6 um in the north strip. The die is
-therefore 555 x 337 um (1.65:1). The outline is fixed at RTL freeze.
+beside a partition), 6 um in the east strip, 20 um in the south strip and 15.6 um in the north strip. Between core and
+die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The die is
+therefore 577 x 359 um (1.61:1). The outline is fixed at RTL freeze.
 
-The margins are there for routing. With rows 2 um beside and 4 um above the partitions, the die was 499 x 317 um at
-the same utilization, but the cells in the strips rose to 71% of the rows after the clock tree, and every partition
-pin and every wire between the partitions had to find a track among their wires. Global routing then overflowed on 44%
-of the die. Margins of 6, 10 and 14 um beside the partitions left 27%, 16% and 6% (run record
-``011_top_congestion``).
+The margins are there for routing. With rows 2 um beside and 4 um above the partitions and 2.16 um between core and
+die, the die was 499 x 317 um at the same utilization, but the cells in the strips rose to 71% of the rows after the
+clock tree, and every partition pin and every wire between the partitions had to find a track among their wires.
+Global routing then overflowed on 44% of the die. Margins of 6, 10 and 14 um beside the partitions left 27%, 16% and
+6%, and the ring between core and die took that to 2.3% (run record ``011_top_congestion``).
 
 The top routes to M7, which runs vertically, and over a partition it has M7 and whatever M6 the partition leaves open.
 A partition's abstract blocks M1 to M5 over its whole outline, but M6 only in the bands of rows where its own signals
 run, and its M6 supply straps are pins that the top routes between. The bank's read data cross its SRAMs on M6, so the
-bank keeps M6 in its lowest 24 um and leaves the 35 um above it to the top. The stream's signals stop at M5, so the top
-has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. Until the stream's flow
-takes the settings that the run record lists, its abstract still blocks M6.
+bank keeps M6 in its lowest 24 um and leaves the 35 um above it to the top. The stream's signals stop at M5, so the
+top has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. Until the
+stream's flow takes the settings that the run record lists, its abstract still blocks M6.
 
-The top does not route yet. Its first global route now ends with 23,663 tracks over the router's derated capacity on
-6% of the die, though every gcell edge still has free tracks, and the worst of it lies in the south strip under bank 7
-and in the east strip beside bank 4. The repair that follows adds 16,087 buffers, and the route after it overflows and
-stops the flow (run record ``011_top_congestion``).
+The top does not route yet. Its first global route now ends with 1,230 tracks over the router's derated capacity on
+2.3% of the die, though every gcell edge still has free tracks, and the worst of it lies at the east mouth of the
+channel between streams 0 and 1. In the run before the ring, the repair that the flow runs after global routing added
+16,087 buffers over the partitions and the reroute overflowed again. Detailed routing has not been tried (run record
+``011_top_congestion``).
 
 Port budgets
 ------------

@@ -3,10 +3,11 @@ Top: why global routing overflowed, and what brought it down
 
 Record ``009_top_route`` stopped at global routing with 911,071 tracks of overflow on 45% of the die. This record
 finds three causes and works on each. The partitions now block M6 only where their own signals run, the streams'
-east-edge pins are spread along the whole edge, and the top's rows stop 14 um beside and 16 um above and below every
-partition. The first global route of the top's tree database then leaves 23,663 tracks over the router's derated
-capacity on 6.1% of the die, and no gcell edge short of real tracks. The repair that the route stage runs next adds
-16,087 buffers, and the router stops the flow on the reroute after it, so detailed routing was not started.
+east-edge pins are spread along the whole edge, the top's rows stop 14 um beside and 16 um above and below every
+partition, and 12.96 um lie between core and die. The first global route of the top's tree database then leaves 1,230
+tracks over the router's derated capacity on 2.3% of the die, and no gcell edge short of real tracks. That is not yet
+a route without overflow, so detailed routing was not started. In the run before the ring, the repair that the route
+stage runs after global routing undid much of the gain (see the trials).
 
 Every figure comes from the global route of the flow's route stage on the tree database, with the flow's layer
 adjustment of 0.25 on M2 to M7, unless a row says otherwise. Overflow is the router's total over those layers, and the
@@ -15,8 +16,8 @@ from the reference build (the stream at cdedf66) and then changed as below.
 
 .. image:: img/top_congestion.png
    :width: 700
-   :alt: overflow of the run of a3c9e1b over the partition outlines: the south strip under bank 7 and the east
-         strip beside bank 4, with a thin scatter elsewhere
+   :alt: overflow of the run of b382b4f over the partition outlines: the mouth of the channel between streams 0
+         and 1, with a thin scatter along the north and south strips
 
 Causes
 ------
@@ -114,12 +115,18 @@ The die grows from 499 x 317 to 555 x 337 um, 18% more area.
 
 The placer moves a stream onto a 2.16 um grid, so one stream channel had come out at 7.56 um, under the floorplan
 check's 7.9. ``top_macro_place.tcl`` now rounds the stream pitch up to that grid, which makes the stream channels
-9.72 um. The floorplan check passes on the run of a3c9e1b (utilization 59.8%, channels 8.0 to 9.72 um).
+9.72 um.
+
+The margin between core and die went from 2.16 to 12.96 um (a multiple of that grid). It holds no rows and none of
+the grid's straps, so the edge pins and the wires that run along the die's edges have it to themselves. The die grows
+from 499 x 317 um to 577 x 359 um, 31% more area, of which the row margins take 18 points. The floorplan check passes
+on the run of b382b4f (utilization 59.8%, channels 8.0 to 9.72 um, pins, halos and scan chains).
 
 .. image:: img/top_margins_cts.png
    :width: 700
-   :alt: the top of a3c9e1b after the tree: streams in the west column, banks in two columns, with the M6
-         obstruction of each bank over its lowest 24.9 um and wide row-free margins round every partition
+   :alt: the top of b382b4f after the tree: streams in the west column, banks in two columns, with the M6
+         obstruction of each bank over its lowest 24.9 um, row-free margins round every partition and a ring
+         between core and die
 
 Trials
 ------
@@ -143,23 +150,26 @@ rows 10 um beside, 12 um above               96,771    15.9%    157%      535 x 
 as above, top pins on M6 and M7              92,919    17.9%    155%      535 x 333  58.1%, 71.6%    0d3c094
 rows 14 um beside, 16 um above               21,593    8.3%     137%      555 x 337  59.8%, 73.8%    0d3c094
 as above, stream pitch on the 2.16 um grid   23,663    6.1%     122%      555 x 337  59.8%, 72.0%    a3c9e1b
+8.64 um between core and die                 2,410     3.0%     113%      568 x 350  59.8%, 72.6%    a3c9e1b
+12.96 um between core and die                1,230     2.3%     112%      577 x 359  59.8%, 71.8%    b382b4f
 ============================================ ========= ======== ========= ========== =============== =========
 
 The second row is the trial route of this build's tree database at d456209, in a session of its own with the flow's
-layers and adjustment but without the flow's pin access step. The runs at 10 and 14 um before a3c9e1b set the margins
-on the command line. The run at 10 um starts placement at 57.8%, under the floorplan check's 58%, and the first run at
-14 um had the 7.56 um channel, so neither was kept. Moving the top's own pins to M6 and M7 did not help and was
-dropped.
+layers and adjustment but without the flow's pin access step. The runs at 10 and 14 um before a3c9e1b and the run at
+8.64 um set their margins on the command line. The run at 10 um starts placement at 57.8%, under the floorplan check's
+58%, and the first run at 14 um had the 7.56 um channel, so neither was kept. Moving the top's own pins to M6 and M7
+did not help and was dropped.
 
-In the last run every gcell edge over the derated capacity still had free tracks, and the worst gcell lay in the
-south strip at (377.3, 11.4) um, at 122% of what detailed routing can fill. The repair that follows global routing then
-found 12,847 nets into or over partitions whose edges it wanted sharper, and inserted 16,087 buffers. The reroute after
-it rose to 30,328 tracks, with three gcell edges short of real tracks, and the router stopped the flow there. In the
-area from (365.4, 0.0) to (406.4, 38.2) um, 3,349 nets had to cross the edge against 3,402 tracks. The router's
-summary lines of this run are kept with the tools' logs.
+The runs from a3c9e1b on left every gcell edge over the derated capacity with free tracks, and the route stage went on
+to its repair. In the run of a3c9e1b that repair found 12,847 nets into or over partitions whose edges it wanted
+sharper, and inserted 16,087 buffers. The reroute after it rose from 23,663 to 30,328 tracks, with three gcell edges
+short of real tracks, and the router stopped the flow there: in the area from (365.4, 0.0) to (406.4, 38.2) um, 3,349
+nets had to cross the edge against 3,402 tracks. The router's summary lines are kept with the tools' logs. The runs
+with a margin between core and die ran the global route stage alone, with ``SKIP_INCREMENTAL_REPAIR=1``.
 
-With ``SKIP_INCREMENTAL_REPAIR=1`` the same stage ends after its first route, with the same 23,663 tracks, and writes
-its database. That setting is not kept, because it also drops the setup and hold repair on global-route parasitics.
+With ``SKIP_INCREMENTAL_REPAIR=1`` the stage ends after its first route, with the same 23,663 tracks at a3c9e1b, and
+writes its database. That setting is not kept in the flow settings, because it also drops the setup and hold repair
+on global-route parasitics, and the buffering that the repair wants over the partitions needs a look of its own.
 
 Two trials changed only the router's settings on a saved database and are not kept either. Derating M6 and M7 by 0.15
 in place of 0.25 took the run of e8445c8 from 681,518 to 587,673. With every partition's M6 open, on the placement
@@ -169,9 +179,10 @@ the old rows.
 What is left
 ------------
 
-The remaining overflow lies in the south strip under the west end of bank 7, where the context table's logic gathers
-at the spine's foot (3,349 nets cross an area of 41 x 38 um), and in the east strip beside bank 4, where the readout
-meets the ``rd_rsp_*`` pins. Each margin step of 4 um took 57 to 76% of what was left.
+At b382b4f the remaining overflow lies at the east mouth of the channel between streams 0 and 1, where the crossbar and
+the ``llr`` nets meet, and in a thin scatter along the north and south strips, the worst gcell at 112%. Each step of
+the row margins took 57 to 76% of what was left, and the ring between core and die took 90% and then half of the rest.
+More die would buy the last 2%, but the die is already 31% larger than the plan's.
 
 The cheaper fix lies in the RTL. The binding's page chain (91 pins), coverage lengths (64) and starts (60) go to each
 stream in one cycle, although the stream does not need them in that cycle. Carried over four cycles on a bus of about
@@ -188,4 +199,4 @@ partition ran sign-off after its change: the bank's figures come from its own fl
 gate, and the stream's from a copy of its build at cdedf66. Until the stream's flow takes the settings above, the
 repository builds the stream with M6 blocked in its abstract and its pins in the two spans. The top's bump feed points
 (``make top-bumps``) were not written again for the larger die, the top's timing after the change was not looked at,
-and the larger die has not been held against the specification's outline.
+and the larger die has not been held against the outline of the parent die.
