@@ -176,6 +176,16 @@ in place of 0.25 took the run of e8445c8 from 681,518 to 587,673. With every par
 of the reference build, the overflow fell from 753,153 to 239,802, which bounds what the abstracts alone could give on
 the old rows.
 
+Timing
+------
+
+The larger die costs timing. The repair after the tree ended at -521.4 ps of setup at SS (TNS -3,166 ns) on the old
+floorplan at d456209, and at -743.4 ps (TNS -4,397 ns) at b382b4f, by the repair's own estimate from placement
+parasitics. The worst path still ends at the context table and the readout controller, which record
+``006_top_pipelined`` traced to the RTL. Single runs of one floorplan vary by a few hundred picoseconds, so one run
+each does not settle the difference. The flow gate on the placed top at b382b4f passes, with setup at -935.1 ps and
+hold at +8.2 ps.
+
 What is left
 ------------
 
@@ -194,9 +204,11 @@ which would cost as much width as the margins.
 Not run
 -------
 
-Detailed routing of the top was not started, because no run ended its global route without overflow. Neither
-partition ran sign-off after its change: the bank's figures come from its own flow, its view sessions and its flow
-gate, and the stream's from a copy of its build at cdedf66. Until the stream's flow takes the settings above, the
-repository builds the stream with M6 blocked in its abstract and its pins in the two spans. The top's bump feed points
-(``make top-bumps``) were not written again for the larger die, the top's timing after the change was not looked at,
-and the larger die has not been held against the outline of the parent die.
+Detailed routing of the top was not started, because no run ended its global route without overflow. Neither partition
+ran sign-off after its change: the bank's figures come from its own flow, its view sessions and its flow gate, and the
+stream's from a copy of its build at cdedf66. Until the stream's flow takes the settings above, the repository builds
+the stream with M6 blocked in its abstract and its pins in the two spans. The top's bump feed points
+(``make top-bumps``) were not written again for the larger die, only one run of each floorplan was timed, and the larger die
+has not been held against the outline of the parent die. The banks now sit at other offsets to the top's M7 pitch, so
+the bank's supply feed points in ``signoff/hsb_bank.feeds.toml`` must be written again from the new floorplan before
+the bank's next drop check.
