@@ -204,11 +204,11 @@ which would cost as much width as the margins.
 Not run
 -------
 
-Detailed routing of the top was not started, because no run ended its global route without overflow. Neither partition
-ran sign-off after its change: the bank's figures come from its own flow, its view sessions and its flow gate, and the
-stream's from a copy of its build at cdedf66. Until the stream's flow takes the settings above, the repository builds
-the stream with M6 blocked in its abstract and its pins in the two spans. The top's bump feed points
-(``make top-bumps``) were not written again for the larger die, only one run of each floorplan was timed, and the larger die
-has not been held against the outline of the parent die. The banks now sit at other offsets to the top's M7 pitch, so
-the bank's supply feed points in ``signoff/hsb_bank.feeds.toml`` must be written again from the new floorplan before
-the bank's next drop check.
+Detailed routing of the top was not started, because no run ended its global route without overflow. Neither
+partition ran sign-off after its change: the bank's figures come from its own flow, its view sessions and its flow
+gate, and the stream's from a copy of its build at cdedf66. Until the stream's flow takes the settings above, the
+repository builds the stream with M6 blocked in its abstract and its pins in the two spans. The top's bump feed
+points (``make top-bumps``) were not written again for the larger die, only one run of each floorplan was timed,
+and the larger die has not been held against the outline of the parent die. The banks now sit at other offsets to
+the top's M7 pitch, so the bank's supply feed points in ``signoff/hsb_bank.feeds.toml`` must be written again from
+the new floorplan before the bank's next drop check.
