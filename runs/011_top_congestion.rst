@@ -152,13 +152,14 @@ rows 14 um beside, 16 um above               21,593    8.3%     137%      555 x 
 as above, stream pitch on the 2.16 um grid   23,663    6.1%     122%      555 x 337  59.8%, 72.0%    a3c9e1b
 8.64 um between core and die                 2,410     3.0%     113%      568 x 350  59.8%, 72.6%    a3c9e1b
 12.96 um between core and die                1,230     2.3%     112%      577 x 359  59.8%, 71.8%    b382b4f
+17.28 um between core and die                1,376     2.2%     112%      586 x 368  59.8%, 72.7%    b382b4f
 ============================================ ========= ======== ========= ========== =============== =========
 
 The second row is the trial route of this build's tree database at d456209, in a session of its own with the flow's
-layers and adjustment but without the flow's pin access step. The runs at 10 and 14 um before a3c9e1b and the run at
-8.64 um set their margins on the command line. The run at 10 um starts placement at 57.8%, under the floorplan check's
-58%, and the first run at 14 um had the 7.56 um channel, so neither was kept. Moving the top's own pins to M6 and M7
-did not help and was dropped.
+layers and adjustment but without the flow's pin access step. The runs at 10 and 14 um before a3c9e1b and the runs at
+8.64 and 17.28 um set their margins on the command line. The run at 10 um starts placement at 57.8%, under the
+floorplan check's 58%, and the first run at 14 um had the 7.56 um channel, so neither was kept. Moving the top's own
+pins to M6 and M7 did not help and was dropped.
 
 The runs from a3c9e1b on left every gcell edge over the derated capacity with free tracks, and the route stage went on
 to its repair. In the run of a3c9e1b that repair found 12,847 nets into or over partitions whose edges it wanted
@@ -189,13 +190,14 @@ hold at +8.2 ps.
 What is left
 ------------
 
-At b382b4f the remaining overflow lies at the east mouth of the channel between streams 0 and 1, where the crossbar and
-the ``llr`` nets meet, and in a thin scatter along the north and south strips, the worst gcell at 112%. Each step of
-the row margins took 57 to 76% of what was left, and the ring between core and die took 90% and then half of the rest.
-More die would buy the last 2%, but the die is already 31% larger than the plan's.
+At b382b4f the remaining overflow lies at the east mouth of the channel between streams 0 and 1, where the crossbar
+and the ``llr`` nets meet, and in a thin scatter along the north and south strips, the worst gcell at 112%. Each step
+of the row margins took 57 to 76% of what was left, and the ring between core and die took 90% and then half of the
+rest. A ring of 17.28 um gave no more (1,376 tracks, worst gcell in the west strip), so what is left lies inside the
+strips, and the die is already 31% larger than the plan's.
 
 The cheaper fix lies in the RTL. The binding's page chain (91 pins), coverage lengths (64) and starts (60) go to each
-stream in one cycle, although the stream does not need them in that cycle. Carried over four cycles on a bus of about
+stream in one cycle, though the binding is not latency critical. Carried over four cycles on a bus of about
 55 bits, they would take about 160 pins off each stream's east edge (535 to about 375) and about 640 nets out of the
 west strip and out of the crossing of the west bank column, where they run to the context table. The ``llr`` input
 registers could leave the west strip only with a strip of rows west of the streams, at least 14 um wide to get taps,
