@@ -19,6 +19,10 @@ from the reference build (the stream at cdedf66) and then changed as below.
    :alt: overflow of the run of b382b4f over the partition outlines: the mouth of the channel between streams 0
          and 1, with a thin scatter along the north and south strips
 
+The congestion maps come from ``flow/scripts/congestion_map.py``, which draws the router's congestion report over the
+partitions of the tree DEF, and the layout picture is the image that ``flow/scripts/save_image.tcl`` makes of the tree
+DEF, scaled down to 1,100 pixels.
+
 Causes
 ------
 
