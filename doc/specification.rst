@@ -230,11 +230,9 @@ bank keeps M6 in its lowest 24 um and leaves the 35 um above it to the top. The 
 top has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. Until the
 stream's flow takes the settings that the run record lists, its abstract still blocks M6.
 
-The top does not route yet. Its first global route now ends with 1,230 tracks over the router's derated capacity on
-2.3% of the die, though every gcell edge still has free tracks, and the worst of it lies at the east mouth of the
-channel between streams 0 and 1. In the run before the ring, the repair that the flow runs after global routing added
-16,087 buffers over the partitions and the reroute overflowed again. Detailed routing has not been tried (run record
-``011_top_congestion``).
+The top does not route yet. Its global route stage now completes, with 1,147 tracks over the router's derated capacity
+on about 2% of the die, though every gcell edge still has free tracks. The worst of it lies at the east mouth of the
+channel between streams 0 and 1. Detailed routing has not been run on it (run record ``011_top_congestion``).
 
 Port budgets
 ------------

@@ -5,9 +5,10 @@ Record ``009_top_route`` stopped at global routing with 911,071 tracks of overfl
 finds three causes and works on each. The partitions now block M6 only where their own signals run, the streams'
 east-edge pins are spread along the whole edge, the top's rows stop 14 um beside and 16 um above and below every
 partition, and 12.96 um lie between core and die. The first global route of the top's tree database then leaves 1,230
-tracks over the router's derated capacity on 2.3% of the die, and no gcell edge short of real tracks. That is not yet
-a route without overflow, so detailed routing was not started. In the run before the ring, the repair that the route
-stage runs after global routing undid much of the gain (see the trials).
+tracks over the router's derated capacity on 2.3% of the die, and no gcell edge short of real tracks. The flow's
+global route stage now completes: after its repair and reroute, 1,147 tracks stay over the derated capacity, all with
+free tracks. That is not yet a route without overflow, so the detailed routing that the flow started next was stopped
+within its first minute.
 
 Every figure comes from the global route of the flow's route stage on the tree database, with the flow's layer
 adjustment of 0.25 on M2 to M7, unless a row says otherwise. Overflow is the router's total over those layers, and the
@@ -169,8 +170,10 @@ The runs from a3c9e1b on left every gcell edge over the derated capacity with fr
 to its repair. In the run of a3c9e1b that repair found 12,847 nets into or over partitions whose edges it wanted
 sharper, and inserted 16,087 buffers. The reroute after it rose from 23,663 to 30,328 tracks, with three gcell edges
 short of real tracks, and the router stopped the flow there: in the area from (365.4, 0.0) to (406.4, 38.2) um, 3,349
-nets had to cross the edge against 3,402 tracks. The router's summary lines are kept with the tools' logs. The runs
-with a margin between core and die ran the global route stage alone, with ``SKIP_INCREMENTAL_REPAIR=1``.
+nets had to cross the edge against 3,402 tracks. At b382b4f the same repair inserted 12,877 buffers, the reroute held
+at 1,197 tracks, and after the setup and hold repair 1,147 tracks remained, all with free tracks, so the stage
+completed. The router's summary lines are kept with the tools' logs. The runs at 8.64 and 17.28 um, and a second look
+at b382b4f, ran the global route stage alone with ``SKIP_INCREMENTAL_REPAIR=1``.
 
 With ``SKIP_INCREMENTAL_REPAIR=1`` the stage ends after its first route, with the same 23,663 tracks at a3c9e1b, and
 writes its database. That setting is not kept in the flow settings, because it also drops the setup and hold repair
@@ -186,10 +189,11 @@ Timing
 
 The larger die costs timing. The repair after the tree ended at -521.4 ps of setup at SS (TNS -3,166 ns) on the old
 floorplan at d456209, and at -743.4 ps (TNS -4,397 ns) at b382b4f, by the repair's own estimate from placement
-parasitics. The worst path still ends at the context table and the readout controller, which record
-``006_top_pipelined`` traced to the RTL. Single runs of one floorplan vary by a few hundred picoseconds, so one run
-each does not settle the difference. The flow gate on the placed top at b382b4f passes, with setup at -935.1 ps and
-hold at +8.2 ps.
+parasitics. On global-route parasitics at b382b4f the route stage's repair took setup from -1,261.1 to -784.6 ps (TNS
+-6,575 ns) and hold to +1.1 ps with 2,753 hold buffers. The worst path still ends at the context table and the readout
+controller, which record ``006_top_pipelined`` traced to the RTL. Single runs of one floorplan vary by a few hundred
+picoseconds, so one run each does not settle the difference. The flow gate on the placed top at b382b4f passes, with
+setup at -935.1 ps and hold at +8.2 ps.
 
 What is left
 ------------
@@ -210,11 +214,11 @@ which would cost as much width as the margins.
 Not run
 -------
 
-Detailed routing of the top was not started, because no run ended its global route without overflow. Neither
-partition ran sign-off after its change: the bank's figures come from its own flow, its view sessions and its flow
-gate, and the stream's from a copy of its build at cdedf66. Until the stream's flow takes the settings above, the
-repository builds the stream with M6 blocked in its abstract and its pins in the two spans. The top's bump feed
-points (``make top-bumps``) were not written again for the larger die, only one run of each floorplan was timed,
-and the larger die has not been held against the outline of the parent die. The banks now sit at other offsets to
-the top's M7 pitch, so the bank's supply feed points in ``signoff/hsb_bank.feeds.toml`` must be written again from
-the new floorplan before the bank's next drop check.
+Detailed routing of the top was stopped within its first minute, because no run ended its global route without
+overflow. Neither partition ran sign-off after its change: the bank's figures come from its own flow, its view
+sessions and its flow gate, and the stream's from a copy of its build at cdedf66. Until the stream's flow takes
+the settings above, the repository builds the stream with M6 blocked in its abstract and its pins in the two
+spans. The top's bump feed points (``make top-bumps``) were not written again for the larger die, only one run of
+each floorplan was timed, and the larger die has not been held against the outline of the parent die. The banks
+now sit at other offsets to the top's M7 pitch, so the bank's supply feed points in
+``signoff/hsb_bank.feeds.toml`` must be written again from the new floorplan before the bank's next drop check.
