@@ -42,7 +42,7 @@ rows reached to 2 um beside and 4 um above each partition. In the run of 24a9f4b
 worst 5% of the die at 1.45 times capacity after it had raised its target density to 0.99, so it had no room left to
 spread. Every partition pin and every crossing wire had to find a track among the strips' own wires.
 
-The first picture shows the run of e8445c8, with the old rows and the bank's first band. Overflow runs the length of
+The map below is the run of e8445c8, with the old rows and the bank's first band. Overflow runs the length of
 the west strip and both ends of the spine, and along the north strip above both bank columns.
 
 .. image:: img/top_congestion_strips.png
