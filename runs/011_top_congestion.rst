@@ -60,8 +60,8 @@ seen once on the bank's abstract with M7 named.
 
 The bank's read data and their select cross the SRAMs on M6 on their way to the logic strip, so the bank cannot give
 M6 up altogether, and its global route with signals up to M5 overflowed by 11,310. ``flow/scripts/route_layers.tcl``
-runs ahead of global routing and adds the routing blockages of ``ROUTE_BLOCKAGES``. Blockages were tried at the
-bank's global route, about 10 s each:
+runs ahead of global routing and adds the routing blockages of ``ROUTE_BLOCKAGES`` (it stops on a layer that the
+technology lacks, seen once with M66). Blockages were tried at the bank's global route, about 10 s each:
 
 ================================ ========== ============ ============ ================
 M6 blockage in the bank (um)     Overflow   Setup before Free M6 for  Kept
