@@ -43,12 +43,13 @@ export SCAN_CHAINS = {scan_in scan_out}
 
 # pins, placed against the first placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export IO_PLACER_H = M4
+export IO_PLACER_H = M2 M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # The demapper stream arrives from the top's west-edge port registers. The east edge faces the
-# context table (bind and done, 344 pins) and the crossbar (req, 190 pins).
-export PIN_SIDES = {left 8 62 {llr_*}} {right 2 36 {bind_* done_*}} {right 38 68 {req_*}} \
+# context table (bind and done, 344 pins) and the crossbar (req, 190 pins); its pins spread over the
+# whole edge and two layers, since packed into two spans they overflowed the strip beside it.
+export PIN_SIDES = {left 8 62 {llr_*}} {right 1 69 {bind_* done_* req_*}} \
   {top 2 12 {scan_in}} {top 44 60 {clk rst_n core_run scan_en}} {top 92 102 {scan_out}}
 
 # clock tree, then repair against the budgets that follow it
@@ -59,5 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # worse than the block alone.
 export HOLD_SLACK_MARGIN = 5
 
-# routing
+# Routing. Signals stay on M5 and below, so that the abstract blocks M6 only over the supply
+# straps and the top routes across the stream on M6 (run record 011_top_congestion).
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export SIGNAL_TOP_LAYER = M5
+export ABSTRACT_BAND_LAYERS = M6
