@@ -51,9 +51,9 @@ export MACRO_ROWS_HALO_X = 14
 export MACRO_ROWS_HALO_Y = 16
 export TOP_CHANNEL_UM = 8
 export TOP_BANK_CHANNEL_UM = 8
-export TOP_WEST_ROWS_UM = 14
-export TOP_SPINE_ROWS_UM = 14
-export TOP_EAST_ROWS_UM = 6
+export TOP_WEST_ROWS_UM = 18
+export TOP_SPINE_ROWS_UM = 18
+export TOP_EAST_ROWS_UM = 8
 export TOP_SOUTH_ROWS_UM = 20
 # The margin between core and die holds no rows and no grid straps, so the pins and the wires that
 # run along the die's edges get it to themselves. It is a multiple of 2.16 um, the grid on which
