@@ -148,3 +148,23 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 91,414 to 92,222 synthesized cells, 503.06 x 317.25 um
      - 0bf5b75, 9288978, 9d0000d
+   * - ``011_top_congestion``
+     - hsb_bank
+     - GDS, abstract
+     - +3.0
+     - 0
+     - +1.7 (FF, abstract session; flow gate +6.7)
+     - 94
+     - 0
+     - 15,639 cells, 71.1%
+     - 24a9f4b
+   * - ``011_top_congestion``
+     - umbrail_hsb
+     - global route done, detailed route stopped at its start
+     - -784.6 (global-route parasitics)
+     - -6,575
+     - +1.1
+     - 1,147 tracks over derated capacity (first pass 1,230, 2.3% of the die), none over real tracks
+     - not run
+     - 59.8% at the start, 71.8% after the tree, die 577 x 359 um
+     - b382b4f, with the stream's settings given on the command line
