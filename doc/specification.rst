@@ -280,12 +280,12 @@ on a 2.16 um grid, so their channels are 9.72 um.
 Utilization counts standard cells and taps over the core less macros and halos, at the start of placement: 62% in the
 bank and 60% in the top.
 
-The partitions came out at 167.9 x 60.3 um (bank) and 111.0 x 70.2 um (stream), and the top's own 93,000 cells need
-about 25,000 um2 of rows at 60%. Rows stop 14 um beside every partition and 16 um above and below it, and that margin
-holds wires only. The rows themselves are 14 um wide in the west strip and the spine (the least that still gets taps
-beside a partition), 6 um in the east strip, 20 um in the south strip and 15.6 um in the north strip. Between core and
-die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The die is
-therefore 577 x 359 um (1.61:1). The outline is fixed at RTL freeze.
+The partitions came out at 167.9 x 60.3 um (bank) and 114.9 x 70.2 um (stream), and the top's own 101,000 cells
+(after the pipelining of run record ``008_top_timing``) need about 28,500 um2 of rows at 60%. Rows stop 14 um beside
+every partition and 16 um above and below it, and that margin holds wires only. The rows themselves are 18 um wide in
+the west strip and the spine, 8 um in the east strip, 20 um in the south strip and 15.6 um in the north strip. Between
+core and die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The die is
+therefore 590.8 x 358.9 um (1.65:1), at 59.0% utilization when placement starts. The outline is fixed at RTL freeze.
 
 The margins are there for routing. With rows 2 um beside and 4 um above the partitions and 2.16 um between core and
 die, the die was 499 x 317 um at the same utilization, but the cells in the strips rose to 71% of the rows after the
@@ -297,12 +297,15 @@ The top routes to M7, which runs vertically, and over a partition it has M7 and 
 A partition's abstract blocks M1 to M5 over its whole outline, but M6 only in the bands of rows where its own signals
 run, and its M6 supply straps are pins that the top routes between. The bank's read data cross its SRAMs on M6, so the
 bank keeps M6 in its lowest 24 um and leaves the 35 um above it to the top. The stream's signals stop at M5, so the
-top has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. Until the
-stream's flow takes the settings that the run record lists, its abstract still blocks M6.
+top has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. The
+stream's flow takes these settings since commit c8b748a, and its sign-off setup (+15.2 ps), hold (+6.2 ps),
+drop and routing checks still pass.
 
 The top does not route yet. Its global route stage now completes, with 1,147 tracks over the router's derated capacity
 on about 2% of the die, though every gcell edge still has free tracks. The worst of it lies at the east mouth of the
-channel between streams 0 and 1. Detailed routing has not been run on it (run record ``011_top_congestion``).
+channel between streams 0 and 1. Detailed routing has not been run on it (run record ``011_top_congestion``). With the
+pipelined top's 101,000 cells and the wider strips, a trial global route of the placement of commit 4509ce1 leaves
+15,839 tracks of overflow with 7.6% of the die above capacity.
 
 Port budgets
 ------------
