@@ -67,11 +67,13 @@ instance's clock pin so that the pin's arrival plus this figure meets the mean a
 ============== ============================== ========== ========== ==========
 Partition      Instances                      SS         TT         FF
 ============== ============================== ========== ========== ==========
-``hsb_bank``   ``u_bank0`` to ``u_bank7``     149.0 ps   109.8 ps   88.0 ps
-``hsb_stream`` ``u_stream0`` to ``u_stream3`` 113.3 ps   88.0 ps    74.5 ps
+``hsb_bank``   ``u_bank0`` to ``u_bank7``     149.9 ps   110.9 ps   89.1 ps
+``hsb_stream`` ``u_stream0`` to ``u_stream3`` 131.1 ps   98.5 ps    80.6 ps
 ============== ============================== ========== ========== ==========
 
-The figures come from the partitions' abstracts of the build at cdedf66. Flat timing holds each instance's latency in
+The figures come from the partitions' abstracts of the build at commit c8b748a (the bank with its M6 band, the
+registered stream with its 2.7 um M5 straps). Run record ``009_top_route`` balanced the tree against the earlier
+figures of the build at cdedf66 (149.0 and 113.3 ps at SS). Flat timing holds each instance's latency in
 context to its figure within 10 ps, and its pin arrival plus latency to the top's mean within 30 ps. In run record
 ``009_top_route`` the balance holds for every instance, but only ``u_bank0`` and ``u_bank4`` keep their latency within
 10 ps. The other ten clock pins sit 57 to 73 um from the nearest row, across channels without rows, so their edges
