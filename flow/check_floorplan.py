@@ -295,17 +295,27 @@ def check_macros(report, design, masters, target, settings):
     # channels between vertical neighbours
     if target["max_channel_um"] is not None:
         boxes = sorted(macro_box(component, masters, dbu) for component in macros.values())
+        row_boxes = [(x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + SITE_HEIGHTS.get(site, 0.0))
+                     for site, x, y, count, step in design["rows"]]
         gaps = []
+        strips = []
         for first in boxes:
             above = [box for box in boxes if box[1] > first[1] and box[0] < first[2] and first[0] < box[2]]
             if above:
-                gaps.append(min(box[1] for box in above) - first[3])
+                gap = (first[0], first[3], first[2], min(box[1] for box in above))
+                # a gap that holds rows is a strip of logic, not a plain channel
+                if any(overlap(row, gap) for row in row_boxes):
+                    strips.append(gap[3] - gap[1])
+                else:
+                    gaps.append(gap[3] - gap[1])
         least = min(gaps) if gaps else None
         most = max(gaps) if gaps else None
         wanted = float(settings.get("TOP_CHANNEL_UM", "8"))
         report.check("channels", bool(gaps) and least >= wanted - 0.1 and most <= target["max_channel_um"],
                      f"{len(gaps)} channels from {least if least is None else round(least, 3)} to "
-                     f"{most if most is None else round(most, 3)} um, planned {wanted}, at most {target['max_channel_um']}")
+                     f"{most if most is None else round(most, 3)} um, planned {wanted}, at most {target['max_channel_um']}"
+                     + (f"; {len(strips)} gaps with rows, from {round(min(strips), 3)} to {round(max(strips), 3)} um"
+                        if strips else ""))
 
 
 def check_pins(report, design, target):

@@ -2,7 +2,8 @@
 # stream 0 at the north end beside its port pins, with channels of TOP_CHANNEL_UM. The banks
 # stand in two columns of four, TOP_WEST_UM from the core's west edge and TOP_SPINE_UM apart,
 # with channels of TOP_BANK_CHANNEL_UM, bank k in column k / 4 (west first) and row k % 4
-# (north first).
+# (north first). Rows 1 and 2 stand TOP_CENTER_UM apart, which leaves the center strip
+# between them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -34,7 +35,7 @@ proc put {name x y} {
   puts [format "partition %s at %.3f %.3f R0" $name $x $y]
 }
 
-# Stream units, centred on the core's height. place_macro moves a stream onto a 2.16 um grid in
+# Stream units, centerd on the core's height. place_macro moves a stream onto a 2.16 um grid in
 # y, so the pitch is rounded up to that grid first, or a channel can come out 0.44 um narrower
 # than TOP_CHANNEL_UM. The channels between streams are then 9.72 um.
 set streams [partitions u_stream*]
@@ -60,8 +61,13 @@ lassign [size_of [lindex $banks 0]] width height
 set west [expr {$left + $::env(TOP_WEST_UM)}]
 set south [expr {$bottom + $::env(TOP_SOUTH_UM)}]
 set bank_channel [expr {[info exists ::env(TOP_BANK_CHANNEL_UM)] ? $::env(TOP_BANK_CHANNEL_UM) : $channel}]
+
+# Rows 0 and 1 of each column stand above the center strip, rows 2 and 3 below it.
+set center [expr {$::env(TOP_CENTER_UM) - $bank_channel}]
 foreach name $banks {
   set index [regsub {^u_bank} $name {}]
+  set row [expr {$index % 4}]
   set x [expr {$west + ($index / 4) * ($width + $::env(TOP_SPINE_UM))}]
-  put $name $x [expr {$south + (3 - $index % 4) * ($height + $bank_channel)}]
+  set y [expr {$south + (3 - $row) * ($height + $bank_channel) + ($row < 2 ? $center : 0.0)}]
+  put $name $x $y
 }

@@ -40,9 +40,10 @@ export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan: the four stream units in a column flush with the west edge of the core, then two
-# columns of four banks with 8 um channels between rows and the spine between the columns, a
-# south strip for the ring node and the pins, and the east and north strips of what is left.
-# The die's width follows the partitions' LEF sizes.
+# columns of four banks with 8 um channels between rows and the spine between the columns. A
+# center strip crosses the die between bank rows 1 and 2, so that the context table and the
+# allocator sit where the spine meets it. The core ends at the banks' margins to the north and
+# south, and the die's width follows the partitions' LEF sizes.
 # Rows stop MACRO_ROWS_HALO_X beside and MACRO_ROWS_HALO_Y above and below every partition. That
 # margin holds wires only: at 2 and 4 um the strips' own cells left no room for the partitions'
 # pins and the traffic between them, and global routing overflowed on 44% of the die. The strips
@@ -54,24 +55,27 @@ export TOP_BANK_CHANNEL_UM = 8
 export TOP_WEST_ROWS_UM = 18
 export TOP_SPINE_ROWS_UM = 18
 export TOP_EAST_ROWS_UM = 8
-export TOP_SOUTH_ROWS_UM = 20
+export TOP_CENTER_ROWS_UM = 30
 # The margin between core and die holds no rows and no grid straps, so the pins and the wires that
 # run along the die's edges get it to themselves. It is a multiple of 2.16 um, the grid on which
 # the placer puts the partitions.
 TOP_MARGIN_UM = 12.96
 TOP_STREAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(STREAM_LEF) 2>/dev/null)
 TOP_BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_LEF) 2>/dev/null)
-ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH)),)
+TOP_BANK_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(BANK_LEF) 2>/dev/null)
+ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH),$(TOP_BANK_HEIGHT)),)
 $(error the partition LEFs $(STREAM_LEF) and $(BANK_LEF) give no SIZE)
 endif
 top_calc = $(shell awk 'BEGIN {printf "%.3f", $(1)}')
 export TOP_WEST_UM := $(call top_calc,$(TOP_STREAM_WIDTH) + 2 * $(MACRO_ROWS_HALO_X) + $(TOP_WEST_ROWS_UM))
 export TOP_SPINE_UM := $(call top_calc,$(TOP_SPINE_ROWS_UM) + 2 * $(MACRO_ROWS_HALO_X))
 export TOP_EAST_UM := $(call top_calc,$(TOP_EAST_ROWS_UM) + $(MACRO_ROWS_HALO_X))
-export TOP_SOUTH_UM := $(call top_calc,$(TOP_SOUTH_ROWS_UM) + $(MACRO_ROWS_HALO_Y))
-# The core's height holds the bank column, the margins above and below it and 35.6 um of rows in
-# the north and south strips together, which puts utilization at 60%.
-export TOP_CORE_HEIGHT_UM := $(call top_calc,300.93 + 2 * $(MACRO_ROWS_HALO_Y))
+export TOP_SOUTH_UM = $(MACRO_ROWS_HALO_Y)
+export TOP_CENTER_UM := $(call top_calc,$(TOP_CENTER_ROWS_UM) + 2 * $(MACRO_ROWS_HALO_Y))
+# The core's height holds the bank column with its center strip and the margins above and below
+# it. With 30 um of rows in the center strip, utilization starts at 60%.
+export TOP_CORE_HEIGHT_UM := $(call top_calc,4 * $(TOP_BANK_HEIGHT) + 2 * $(TOP_BANK_CHANNEL_UM) + $(TOP_CENTER_UM) \
+  + 2 * $(MACRO_ROWS_HALO_Y))
 # core width rounded up to whole pairs of sites (0.108 um)
 TOP_CORE_WIDTH := $(shell awk 'BEGIN {w = $(TOP_WEST_UM) + 2 * $(TOP_BANK_WIDTH) + $(TOP_SPINE_UM) + $(TOP_EAST_UM); \
   n = int(w / 0.108); if (n * 0.108 < w) n++; printf "%.3f", n * 0.108}')
@@ -114,10 +118,16 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 TOP_CLOCK_X := $(call top_calc,$(TOP_DIE_WIDTH) / 2 - 1)
 TOP_EAST_HALF := $(call top_calc,$(TOP_DIE_WIDTH) / 2 + 10)
 TOP_EAST_END := $(call top_calc,$(TOP_DIE_WIDTH) - 10)
+# The descriptor pins stand over the spine, where the descriptor queue is placed, and the MAC
+# event pins east of them.
+TOP_SPINE_X := $(call top_calc,$(TOP_MARGIN_UM) + $(TOP_WEST_UM) + $(TOP_BANK_WIDTH) + $(TOP_SPINE_UM) / 2)
+TOP_DESC_START := $(call top_calc,$(TOP_SPINE_X) - 60)
+TOP_DESC_END := $(call top_calc,$(TOP_SPINE_X) + 60)
+TOP_MAC_START := $(call top_calc,$(TOP_SPINE_X) + 70)
 TOP_PIN_TOP := $(call top_calc,$(TOP_DIE_HEIGHT) - 4)
 export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {core_clk}} \
-  {left 245 302 {llr0_*}} {left 167 224 {llr1_*}} {left 89 146 {llr2_*}} {left 10 68 {llr3_*}} \
-  {top 10 236 {desc_*}} {top $(TOP_EAST_HALF) $(TOP_EAST_END) {mac_*}} \
+  {left 252 309 {llr0_*}} {left 174 231 {llr1_*}} {left 96 153 {llr2_*}} {left 17 75 {llr3_*}} \
+  {top $(TOP_DESC_START) $(TOP_DESC_END) {desc_*}} {top $(TOP_MAC_START) $(TOP_EAST_END) {mac_*}} \
   {right 4 $(TOP_PIN_TOP) {rd_req_* rd_rsp_*}} \
   {bottom 10 232 {core_rst_n scan_*}} {bottom $(TOP_EAST_HALF) $(TOP_EAST_END) {ring_*}}
 
