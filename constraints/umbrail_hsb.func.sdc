@@ -89,6 +89,14 @@ set_input_delay {*}$ring_outside -min 0 $scan_ring_in
 set_output_delay {*}$ring_outside -max 2000 $scan_ring_out
 set_output_delay {*}$ring_outside -min 0 $scan_ring_out
 
+# The chains do not shift in this mode. With scan_en at 0 every scan flop takes its D input, so
+# scan_in reaches no register, and scan_out carries no defined value outside scan shift
+# (interface specification, Scan). The timer still times the flops' SI pins and the partitions'
+# abstract scan arcs against the core clock, which would put 500 um chain wires on a functional
+# budget. Both ends are timed in scan_shift, and their hold is kept here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # ring and core crossings
 # The core copies of the ring registers and the ring's replies cross by a qualified four-phase
 # req/ack handshake. Only req and ack pass two-flop synchronizers, and the data they qualify is

@@ -302,7 +302,8 @@ Scan
 
 ``scan_en`` selects shift in every scan flop. Chains 0 to 7 run through banks 0 to 7, chains 8 to 11 through stream units 0
 to 3, chains 12 to 14 through the rest of the core domain and chain 15 through the ring domain. Chains are stitched after placement, so in the RTL ``scan_out`` is 0.
-``scan_en`` must be 0 in functional operation.
+``scan_en`` must be 0 in functional operation. Outside scan shift, ``scan_in`` is ignored and ``scan_out`` carries no
+defined value, so the tester samples ``scan_out`` only while the chains shift.
 
 Figures
 -------
