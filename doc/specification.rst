@@ -258,17 +258,20 @@ Floorplan
 
 .. code-block:: text
 
-    north strip: descriptor queues, MAC events
+                  pins: descriptor over the spine, MAC events
    +------+----------+---------+----------+------+
    | west | bank 0   |  spine  | bank 4   | east |
    |      |----------|         |----------|      |
-   | four | bank 1   | context | bank 5   | rd   |
-   | strm |----------| table,  |----------| ctrl |
-   | units| bank 2   | alloc.  | bank 6   | and  |
-   |  and |----------|         |----------| gath |
-   | xbar | bank 3   |         | bank 7   |      |
+   | four | bank 1   |         | bank 5   | rd   |
+   | strm |----------+---------+----------| ctrl |
+   | units| center strip: context table, | and  |
+   |  and | allocator, descriptor queue  | gath |
+   | xbar |----------+---------+----------|      |
+   |      | bank 2   |         | bank 6   |      |
+   |      |----------|         |----------|      |
+   |      | bank 3   |         | bank 7   |      |
    +------+----------+---------+----------+------+
-    south strip: ring node, clock, reset and scan pins
+                  pins: ring, clock, reset and scan
 
 Banks sit in two columns of four with 8 um channels between rows, against the 12 um allowed. A bank holds its macros
 as four facing pairs (MY and R0, pins toward a shared 8 um pin channel) along one long edge and a logic strip along the
@@ -281,11 +284,19 @@ Utilization counts standard cells and taps over the core less macros and halos, 
 bank and 60% in the top.
 
 The partitions came out at 167.9 x 60.3 um (bank) and 114.9 x 70.2 um (stream), and the top's own 101,000 cells
-(after the pipelining of run record ``008_top_timing``) need about 28,500 um2 of rows at 60%. Rows stop 14 um beside
-every partition and 16 um above and below it, and that margin holds wires only. The rows themselves are 18 um wide in
-the west strip and the spine, 8 um in the east strip, 20 um in the south strip and 15.6 um in the north strip. Between
-core and die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The die is
-therefore 590.8 x 358.9 um (1.65:1), at 59.0% utilization when placement starts. The outline is fixed at RTL freeze.
+(after the pipelining of run record ``008_top_timing``) need about 28,000 um2 of rows at 60%. Rows stop 14 um beside
+every partition and 16 um above and below it, and that margin holds wires only. The rows are 18 um wide in the west
+strip and the spine and 8 um in the east strip, and a center strip of 30 um of rows crosses the die between bank rows 1
+and 2. The core ends at the margins above bank row 0 and below bank row 3, so the north and south edges have no rows.
+Between core and die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The
+die is therefore 590.8 x 377.3 um (1.57:1), at 59.6% utilization when placement starts. The outline is fixed at RTL
+freeze.
+
+The context table, the allocator and the descriptor queue are placed where the spine crosses the center strip. The
+earlier floorplan had its rows in thin strips round the die (north, south, west, spine and east), and the placer spread
+the context table's 10,700 registers over all of them, with a standard deviation of 124 um in each direction. The
+eviction score then crossed the die twice in one cycle (setup -938.8 ps at SS after placement). With the center strip
+the coverage records spread by 31 um across the spine and 79 um along it (run record ``012_top_center_strip``).
 
 The margins are there for routing. With rows 2 um beside and 4 um above the partitions and 2.16 um between core and
 die, the die was 499 x 317 um at the same utilization, but the cells in the strips rose to 71% of the rows after the

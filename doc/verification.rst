@@ -315,6 +315,15 @@ and 27 s together in Verilator there. Survivors 17 and 27 of the earlier list ar
 runs. The other six survive, and each was also applied to a scratch copy of the RTL and run on all twelve runs in the
 simulator.
 
+The check ran again on commit 489d118 with the same bench (``-j 4``, 1,087 s) and caught 28 of 30 mutants over all
+modules and 16 of 20 in control logic, each with one more proved equivalent. The RTL had changed since e657641, so the
+draw numbers its mutants differently. Its survivors are 7 (bit 11 of ``score[4*q]`` stuck at 1 in
+``rtl/hsb_ctx_victim.sv``, line 52), 17 (bit 15 of ``~alloc_mask`` inverted in the free-map update of
+``rtl/hsb_page_alloc.sv``, line 79), 100 (``u_xbar.dec_count`` without its reset), 103 (``u_stream0.real_fs`` never
+loaded), 104 (``u_bank4.u_readout.r_valid`` stuck at 1) and 107 (``u_ctx_table.u_victim.victim_valid`` stuck at 1).
+The last four are the mutants of the table below under new numbers. Survivors 7 and 17 are new, have not been analysed
+and need tests. The table keeps the reasons found for the earlier run.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52

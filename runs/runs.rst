@@ -168,3 +168,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 59.8% at the start, 71.8% after the tree, die 577 x 359 um
      - b382b4f, with the stream's settings given on the command line
+   * - ``012_top_center_strip``
+     - umbrail_hsb
+     - placement, trial global route
+     - -152.7
+     - -3.3
+     - +2.5
+     - 1,108 tracks over derated capacity, none over real tracks, 3.6% of the die above 100%
+     - not run
+     - 135,039 cells, 59.6% at the start, die 590.8 x 377.3 um
+     - 75e5bdd
