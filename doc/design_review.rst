@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and
 recomputing its budgets. Later cases from a second reading of the plan are entered as S1 to S5, and the architecture
-change A1 was reviewed in the same way once the plan described it, which gave A2 to A6. Each row gives the
+change A1 was reviewed in the same way once the plan described it, which gave A2 to A6. The center strip of the top's
+floorplan was reviewed from the requirements and the plan's floorplan section, which gave A7 to A10. Each row gives the
 failing case, its severity, the fix now in the plan or the interface specification, and the test or run that covers
 it. The runs are those of the top-level testbench (``doc/verification.rst``).
 
@@ -163,3 +164,31 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - Open, as S2. Proposed: the port registers on a later branch at about 600 ps, and the ports constrained against
        640 ps.
      - flat timing (run record 009)
+   * - A7
+     - medium
+     - The die with the center strip is 590.76 x 377.28 um, 1.57:1 against about 1.4:1. At this width 1.4:1 needs a
+       height of 422 um, at this height a width of 528 um.
+     - Open, as A2. Proposed: the spine as a plain 12 um channel and a center strip of 50.4 um, for a die of about
+       557 x 398 um (1.40:1) at 58.7% utilization.
+     - floorplan check (outline row in the open items)
+   * - A8
+     - minor
+     - The plan said the north and south edges have no rows, but 4.7 um of rows remain above and below the stream
+       column, which is shorter than the bank column. Without them the stated rows give 61.7%, not 59.6%.
+     - The plan now names those rows. The floorplan check measures utilization from the rows themselves.
+     - floorplan check at 75e5bdd (59.6%)
+   * - A9
+     - serious
+     - No route or clock tree of the center-strip placement stands behind the floorplan. The die grew to 590.76 x
+       377.28 um, and the worst clock path from the pin at the middle of the south edge to a corner is about 673 um.
+     - Open. The trial global route leaves 1,108 tracks (run record 012). The clock tree of the same placement put the
+       top's registers at a mean arrival of 1,156.6 ps at SS, far over the 640 ps limit, so the tree's hooks must be
+       redone for this floorplan before the outline is fixed.
+     - run record 012 (global route and tree of 75e5bdd)
+   * - A10
+     - minor
+     - The plan says each bank's readout lands on the east-edge pins beside its row, but output group m comes from bank
+       m XOR h, so bank 3 can feed group 4, whose pins stand beside row 0, about 487 um of wire through the gather.
+     - Open. Proposed: the gather at the middle of the east strip, within about 360 um of every bank and 175 um of
+       every pin, and the sentence corrected.
+     - placed timing of the gather (run record 012, -152.7 ps from bank 1)

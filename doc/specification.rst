@@ -287,7 +287,8 @@ The partitions came out at 167.9 x 60.3 um (bank) and 114.9 x 70.2 um (stream), 
 (after the pipelining of run record ``008_top_timing``) need about 28,000 um2 of rows at 60%. Rows stop 14 um beside
 every partition and 16 um above and below it, and that margin holds wires only. The rows are 18 um wide in the west
 strip and the spine and 8 um in the east strip, and a center strip of 30 um of rows crosses the die between bank rows 1
-and 2. The core ends at the margins above bank row 0 and below bank row 3, so the north and south edges have no rows.
+and 2. The core ends at the margins above bank row 0 and below bank row 3, so the north and south strips are gone, and
+only 4.7 um of rows remain above and below the stream column, which is shorter than the bank column.
 Between core and die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The
 die is therefore 590.8 x 377.3 um (1.57:1), at 59.6% utilization when placement starts. The outline is fixed at RTL
 freeze.

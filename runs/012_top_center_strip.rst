@@ -102,9 +102,22 @@ register stage for every bank on each of these paths would keep the latency at 8
 was not made in this run. Earlier placements of this floorplan also showed the binding engine's geometry select
 (``b_geom_*``, up to -197 ps) and the copies of the companding tables to banks 4 and 7 (up to -176 ps).
 
+Clock tree
+----------
+
+The flow's tree stage ran once on this placement (commit 75e5bdd). Its hooks were written for the old floorplan, and
+they report a root delay of 420.5 ps and a mean arrival of the top's registers of 1,156.6 ps at SS, with the streams'
+clock pins at 517 to 1,201 ps::
+
+  [INFO FLW-0939] u_stream1: clock pin 1200.6 ps, latency 131.1, offset +873.6 ps; driver BUFx24_ASAP7_75t_L, 7 levels up, 0 delay cells
+  [INFO FLW-0942] root delay 420.5 ps in 1 buffers; mean arrival of the top's registers at slow: 1156.6 ps
+
+That is far over the 640 ps insertion limit, so the tree must be redone for this floorplan before routing. The record
+keeps the figure and nothing was tuned.
+
 Not run
 -------
 
-The clock tree, global and detailed routing of the new placement, sign-off and flat timing. The partitions and the
+Global and detailed routing of the tree database, sign-off and flat timing. The partitions and the
 top's netlist did not change. The bump feed points of the top (``make top-bumps``) and the banks' feed files were not
 written again for the new die. The change of floorplan has not been reviewed by anyone outside its own work.
