@@ -4,7 +4,8 @@
 A channel is the gap between two partitions stacked in one column: their outlines overlap in x,
 one lies above the other and no third partition lies between them. Its width is the distance from
 the lower partition's top edge to the upper one's bottom edge. Gaps between columns hold rows of
-standard cells; they are strips, not channels, and are printed without a limit.
+standard cells; they are strips, not channels, and are printed without a limit. So is a gap between
+stacked partitions that holds rows, such as the top's center strip.
 """
 
 import argparse
@@ -25,6 +26,25 @@ def between(first, second, boxes, axis):
         if box[axis] < gap_high and box[axis + 2] > gap_low and box[other] < span_high and box[other + 2] > span_low:
             return True
     return False
+
+
+ROW_HEIGHT_UM = 0.27
+
+
+def row_boxes(design):
+    """Outlines of the DEF's rows in um."""
+    boxes = []
+    dbu = design["dbu"]
+    for words in design["rows"]:
+        x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+        boxes.append((x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + ROW_HEIGHT_UM))
+    return boxes
+
+
+def holds_row(low, high, rows):
+    """Whether a row lies in the gap between a partition and the one stacked above it."""
+    gap = (max(low[0], high[0]), low[3], min(low[2], high[2]), high[1])
+    return any(row[0] < gap[2] and gap[0] < row[2] and row[1] < gap[3] and gap[1] < row[3] for row in rows)
 
 
 def gaps(boxes, axis):
@@ -72,7 +92,14 @@ def main():
             found = sum(1 for component in design["components"].values() if component["master"] == master)
             if found != count:
                 raise LayoutError(f"{found} instances of {master}, {count} expected")
-        stacked = sorted(gaps(boxes, 1))
+        rows = row_boxes(design)
+        stacked = []
+        row_strips = []
+        for width, low, high in sorted(gaps(boxes, 1)):
+            if holds_row(boxes[low], boxes[high], rows):
+                row_strips.append((width, low, high))
+            else:
+                stacked.append((width, low, high))
         side_by_side = sorted(gaps(boxes, 0))
         if not stacked:
             raise LayoutError("no two partitions are stacked, so there is no channel to measure")
@@ -86,6 +113,8 @@ def main():
         print(f"channel {low} / {high}: {width:.3f} um, {verdict}")
         if verdict != "ok":
             failures.append(f"{low}/{high} {width:.3f} um")
+    for width, low, high in row_strips:
+        print(f"strip {low} / {high}: {width:.3f} um with rows, not judged")
     for width, low, high in side_by_side:
         print(f"strip {low} | {high}: {width:.3f} um, not judged")
         if width <= 0.0:
