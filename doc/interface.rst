@@ -205,9 +205,9 @@ A context is being read from the cycle after its request is accepted until its l
 returns the data of every block whose coverage was recorded before the readout started, and none of a later block.
 
 Latency. On an idle block, a request accepted at edge ``t`` gives its first beat in the register that is updated at edge
-``t + 6``, so ``rd_rsp_valid`` is seen high at edge ``t + 7``. The figure ``readout_latency_cycles`` is this 6, for a miss
+``t + 8``, so ``rd_rsp_valid`` is seen high at edge ``t + 9``. The figure ``readout_latency_cycles`` is this 8, for a miss
 too. Requests are pipelined: while one readout is sending, ``rd_req_ready`` stays high until two more requests wait, and
-a request accepted at least 6 edges before the current readout's last beat starts on the next cycle.
+a request accepted at least 8 edges before the current readout's last beat starts on the next cycle.
 
 Register ring
 -------------

@@ -217,19 +217,30 @@ Edge         Place          Work
 ============ ============== =====================================================
 0            east strip     request registered
 1            context block  tag match; hit, last beat, exponent and chain head registered
-2            every bank     address, exponent and lane mask in the ``rd_`` registers;
+2            beside a bank  address and exponent in the read register of each bank;
                             Ncb, coverage and filler bounds of the record in the table's registers
-3            bank, A        macro samples the address
-4            bank, R        word captured
-5            bank, O        6-bit lanes in the bank's output register
-6            east strip     gather register drives ``rd_rsp_*``
+3            every bank     address and exponent in the bank's ``rd_`` registers
+4            bank, A        macro samples the address
+5            bank, R        word captured
+6            bank, O        6-bit lanes in the bank's output register
+7            east strip     each bank's lanes in a response register beside the gather
+8            east strip     gather register drives ``rd_rsp_*``
 ============ ============== =====================================================
 
 The first beat's 128-lane mask needs the coverage arithmetic of four intervals and a decode to 128 lanes after edge 1,
 which does not reach the far bank column by edge 2. The banks therefore read every lane, and the gather applies the
-masks, which travel beside the bank reads in a four-stage pipeline. An earlier draft counted nine edges, with two output stages and a relay in the spine, over the limit of 8 (R3). The
-record keeps the chain head, so the first beat's address is known at edge 1, the output is one stage, and there is no
-relay. Each bank's readout lands on the east-edge pins beside its row.
+masks, which travel beside the bank reads in a six-stage pipeline. The record keeps the chain head, so the first beat's
+address is known at edge 1, and the bank's output is one stage. An earlier draft counted nine edges, with two output
+stages and a relay in the spine, over the limit of 8 (R3).
+
+The plan first had six edges, with no register between the context block and the banks' ``rd_`` pins and none between
+the banks' ``rsp_`` pins and the gather. Placed on the center-strip floorplan, both cycles were over the period: the
+west column's lanes reached the gather register 153 ps late, and the addresses reached banks 4, 6 and 7 up to 103 ps
+late (run record of the center strip). We spent the plan's two spare edges on two register stages, each of the same depth for all
+eight banks, so that every bank's lanes of a beat still meet in one cycle and no lanes of two beats mix (R3). The
+latency is 8 edges, which is the limit and leaves no spare edge. The read registers stand beside each bank's ``rd_``
+pins, four copies for each column, and the response registers beside the gather, so that the permutation and the
+lane masks are applied to registered lanes.
 
 Only the fields that the first beat's address and framing need are read at edge 1, and the record keeps the number of
 its last beat for this, so that no subtraction follows the read. The match is registered with them, and ``Ncb``, the
@@ -239,8 +250,9 @@ mask pipeline needs them only in the cycle after edge 2. The readout controller 
 mask fields a cycle later, with a bypass from the table's registers for a read in that cycle. The answer is used only in
 the cycle after its lookup and only for a record that was not bound, and no such record is claimed or written in
 between, so both reads see one state of the record. Each bank column has its own copy of the few registers that pick a
-beat's address, so that the pick sits beside the column's ``rd_`` pins. The mask pipeline compares the limits with the
-beat in its third stage and decodes the 128 lanes in its fourth.
+beat's address, and the pick feeds the column's four read registers. The mask pipeline compares the limits with the
+beat in its third stage and decodes the 128 lanes in its fourth, and its last two stages only carry the mask to the
+gather.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~

@@ -992,7 +992,7 @@ module hsb_ctx_table
           end
         end
         F_DRAIN: begin
-          if (!release_busy && !evq_valid && !evk_valid) begin
+          if (!release_busy && !evq_valid && !evk_valid && !evt_valid) begin
             flush_done <= 1'b1;
             f_state <= F_HOLD;
           end
@@ -1027,7 +1027,10 @@ module hsb_ctx_table
   logic [CTX_W-1:0]  evq_ctx;
   logic [1:0]        evq_reason;
   logic              evk_valid;
-  logic [MAC_W-1:0]  evk_data;
+  logic [MAC_W-3:0]  evk_data;
+  logic              evt_valid;
+  logic [MAC_W-3:0]  evt_data;
+  logic [MAC_W-3:0]  mac_word;
 
   // A retiring record goes once no readout can start on it or is reading it. The request that kept it from
   // being cleared in place may still be queued, and its next lookup finds the fresh record instead, so the end of
@@ -1092,18 +1095,21 @@ module hsb_ctx_table
   end
 
   // The page count of a freed record is read a cycle after the choice, from the registered index. A record freed at
-  // one edge cannot be claimed again at the next, so its count is still in place.
+  // one edge cannot be claimed again at the next, so its count is still in place. An event leaves through two
+  // registers, so that the last one can sit beside the MAC pins, 170 um north of the table.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fq_valid <= 1'b0;
       evq_valid <= 1'b0;
       evk_valid <= 1'b0;
+      evt_valid <= 1'b0;
       mac_evt_valid <= 1'b0;
     end else begin
       fq_valid <= fr_valid;
       evq_valid <= fr_valid & fr_event;
       evk_valid <= evq_valid;
-      mac_evt_valid <= evk_valid;
+      evt_valid <= evk_valid;
+      mac_evt_valid <= evt_valid;
     end
   end
 
@@ -1112,9 +1118,13 @@ module hsb_ctx_table
     fq_release <= ~fr_kill;
     evq_ctx <= fr_ctx;
     evq_reason <= fr_reason;
-    evk_data <= {2'b00, evq_reason, rec_key[evq_ctx]};
-    mac_evt_data <= evk_data;
+    evk_data <= {evq_reason, rec_key[evq_ctx]};
+    evt_data <= evk_data;
+    mac_word <= evt_data;
   end
+
+  // reserved event bits
+  assign mac_evt_data = {2'b00, mac_word};
 
   assign fq_count = fq_release ? b_old_pages : rec_pages[fq_ctx];
 

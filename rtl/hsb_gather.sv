@@ -1,4 +1,6 @@
-// Readout output register: undoes the bank permutation and zeroes the lanes that hold no data
+// Readout response: a register beside the gather for each bank's data, then the output register, which undoes the
+// bank permutation and zeroes the lanes that hold no data. The bank registers take the west column's long wires out
+// of the cycle of the permutation.
 module hsb_gather
   import hsb_pkg::*;
 (
@@ -18,7 +20,12 @@ module hsb_gather
 
   localparam int GROUP_BITS = LANES * OUT_W;
 
+  logic [BANKS*LANES*OUT_W-1:0] bank_data;
   logic [BANKS*LANES*OUT_W-1:0] data_next;
+
+  always_ff @(posedge clk) begin
+    bank_data <= bank_rsp_data;
+  end
 
   // lane group g comes from bank g ^ hash; a miss carries an empty mask
   always_comb begin
@@ -29,7 +36,7 @@ module hsb_gather
         select = 3'(group ^ bank) == beat_hash;
         for (int lane = 0; lane < LANES; lane++) begin
           if (select && beat_mask[group*LANES+lane]) begin
-            data_next[group*GROUP_BITS+lane*OUT_W +: OUT_W] = bank_rsp_data[bank*GROUP_BITS+lane*OUT_W +: OUT_W];
+            data_next[group*GROUP_BITS+lane*OUT_W +: OUT_W] = bank_data[bank*GROUP_BITS+lane*OUT_W +: OUT_W];
           end
         end
       end

@@ -1,11 +1,11 @@
 // Readout controller: request queue, lookup, beat generator and the lane-mask pipeline.
 // Requests wait in a two-entry queue whose head is looked up in the context table every cycle until the answer is
-// final (a miss, or a hit on a context with no block in flight). A final answer starts at once when the generator
-// is free, so the first beat reaches the banks' inputs at edge 2, or waits in the pending slot and starts right
-// after the current readout's last beat. Each beat reads address {page, beat % 16} in every bank and walks the
-// page chain through the allocator's link port. The lane mask of a beat (inside the coverage, outside the filler) is
-// computed in the cycles that the banks take and meets the bank data in the gather, together with the bank hash and
-// the last and miss flags.
+// final (a miss, or a hit on a context with no block in flight). A final answer starts at once when the generator is
+// free, so the first beat reaches the read registers beside the banks at edge 2, or waits in the pending slot and
+// starts right after the current readout's last beat. Each beat reads address {page, beat % 16} in every bank and
+// walks the page chain through the allocator's link port. The lane mask of a beat (inside the coverage, outside the
+// filler) is computed in the cycles that the banks take and meets the bank data in the gather, together with the bank
+// hash and the last and miss flags.
 module hsb_rd_ctrl
   import hsb_pkg::*;
 (
@@ -52,10 +52,10 @@ module hsb_rd_ctrl
   output logic [PAGE_W-1:0]      link_rd_page,
   input  logic [PAGE_W-1:0]      link_rd_next,
 
-  // bank read, one copy for each bank column
-  output logic [1:0]                  bank_rd_valid,
-  output logic [1:0][BANK_ADDR_W-1:0] bank_rd_addr,
-  output logic [1:0][1:0]             bank_rd_exp,
+  // bank read, registered beside each bank
+  output logic [BANKS-1:0]                  bank_rd_valid,
+  output logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_rd_addr,
+  output logic [BANKS-1:0][1:0]             bank_rd_exp,
 
   // beat description for the gather, aligned with the bank responses
   output logic                   beat_valid,
@@ -139,11 +139,11 @@ module hsb_rd_ctrl
   logic [LIMITS*7-1:0]     limit_low;
 
   // delay line: stage 1 holds the beat and its mask fields, stage 2 the limits, stage 3 each limit against the beat,
-  // stage 4 the mask
-  logic                    stage_valid [1:4];
-  logic                    stage_last [1:4];
-  logic                    stage_miss [1:4];
-  logic [2:0]              stage_hash [1:4];
+  // stage 4 the mask, stages 5 and 6 the mask on its way to the gather
+  logic                    stage_valid [1:6];
+  logic                    stage_last [1:6];
+  logic                    stage_miss [1:6];
+  logic [2:0]              stage_hash [1:6];
   logic                    stage1_use;
   logic [BEAT_W-1:0]       stage1_beat;
   logic                    stage2_use;
@@ -154,6 +154,8 @@ module hsb_rd_ctrl
   logic [LIMITS*7-1:0]     stage3_low;
   logic [BEAT_LANES-1:0]   mask_next;
   logic [BEAT_LANES-1:0]   stage4_mask;
+  logic [BEAT_LANES-1:0]   stage5_mask;
+  logic [BEAT_LANES-1:0]   stage6_mask;
 
   // answer of the context table
   assign answer.miss = !rd_hit;
@@ -365,21 +367,39 @@ module hsb_rd_ctrl
     end
   end
 
+  logic [1:0]                  col_rd_valid;
+  logic [1:0][BANK_ADDR_W-1:0] col_rd_addr;
+  logic [1:0][1:0]             col_rd_exp;
+
   always_comb begin
     for (int col = 0; col < 2; col++) begin
       if (col_gen_active[col]) begin
-        bank_rd_valid[col] = !col_gen_miss[col];
-        bank_rd_addr[col] = {col_gen_page[col], col_gen_beat[col]};
-        bank_rd_exp[col] = col_gen_exp[col];
+        col_rd_valid[col] = !col_gen_miss[col];
+        col_rd_addr[col] = {col_gen_page[col], col_gen_beat[col]};
+        col_rd_exp[col] = col_gen_exp[col];
       end else if (col_pending_valid[col]) begin
-        bank_rd_valid[col] = !col_pending_miss[col];
-        bank_rd_addr[col] = {col_pending_head[col], 4'd0};
-        bank_rd_exp[col] = col_pending_exp[col];
+        col_rd_valid[col] = !col_pending_miss[col];
+        col_rd_addr[col] = {col_pending_head[col], 4'd0};
+        col_rd_exp[col] = col_pending_exp[col];
       end else begin
-        bank_rd_valid[col] = col_answer_ok[col] && rd_col_go[col];
-        bank_rd_addr[col] = {rd_col_head[col], 4'd0};
-        bank_rd_exp[col] = rd_col_exp[col];
+        col_rd_valid[col] = col_answer_ok[col] && rd_col_go[col];
+        col_rd_addr[col] = {rd_col_head[col], 4'd0};
+        col_rd_exp[col] = rd_col_exp[col];
       end
+    end
+  end
+
+  // A register beside each bank's read pins takes the pick, because the context table's outputs cannot reach
+  // the far banks in the cycle of the match. It adds one edge to the readout latency.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!rst_n) begin
+        bank_rd_valid[bank] <= 1'b0;
+      end else begin
+        bank_rd_valid[bank] <= col_rd_valid[bank / (BANKS / 2)];
+      end
+      bank_rd_addr[bank] <= col_rd_addr[bank / (BANKS / 2)];
+      bank_rd_exp[bank] <= col_rd_exp[bank / (BANKS / 2)];
     end
   end
 
@@ -434,12 +454,12 @@ module hsb_rd_ctrl
   // delay line matched to the banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 4; stage++) begin
+      for (int stage = 1; stage <= 6; stage++) begin
         stage_valid[stage] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= issue;
-      for (int stage = 2; stage <= 4; stage++) begin
+      for (int stage = 2; stage <= 6; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
     end
@@ -458,18 +478,20 @@ module hsb_rd_ctrl
     stage3_within <= limit_within;
     stage3_low <= limit_low;
     stage4_mask <= mask_next;
-    for (int stage = 2; stage <= 4; stage++) begin
+    stage5_mask <= stage4_mask;
+    stage6_mask <= stage5_mask;
+    for (int stage = 2; stage <= 6; stage++) begin
       stage_last[stage] <= stage_last[stage-1];
       stage_miss[stage] <= stage_miss[stage-1];
       stage_hash[stage] <= stage_hash[stage-1];
     end
   end
 
-  assign beat_valid = stage_valid[4];
-  assign beat_last = stage_last[4];
-  assign beat_miss = stage_miss[4];
-  assign beat_hash = stage_hash[4];
-  assign beat_mask = stage4_mask;
+  assign beat_valid = stage_valid[6];
+  assign beat_last = stage_last[6];
+  assign beat_miss = stage_miss[6];
+  assign beat_hash = stage_hash[6];
+  assign beat_mask = stage6_mask;
 
   // readout state
   always_ff @(posedge clk) begin
@@ -478,7 +500,7 @@ module hsb_rd_ctrl
       rd_idle <= 1'b1;
     end else begin
       rd_active_valid <= take ? !start_rec.miss : gen_active && !gen_last;
-      rd_idle <= !(head_valid_next || pending_valid_next || take || (gen_active && !gen_last) || issue || stage_valid[1] || stage_valid[2] || stage_valid[3]);
+      rd_idle <= !(head_valid_next || pending_valid_next || take || (gen_active && !gen_last) || issue || stage_valid[1] || stage_valid[2] || stage_valid[3] || stage_valid[4]);
     end
   end
 

@@ -182,9 +182,9 @@ module umbrail_hsb
   logic               rd_idle;
 
   // bank reads and responses
-  logic [1:0]                   bank_rd_valid;
-  logic [1:0][BANK_ADDR_W-1:0]  bank_rd_addr;
-  logic [1:0][1:0]              bank_rd_exp;
+  logic [BANKS-1:0]                  bank_rd_valid;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_rd_addr;
+  logic [BANKS-1:0][1:0]             bank_rd_exp;
   logic [BANKS-1:0]             bank_rsp_valid;
   logic [BANKS*LANES*OUT_W-1:0] bank_rsp_data;
   logic                         beat_valid;
@@ -687,9 +687,9 @@ module umbrail_hsb
     .wr_old     (port_old[1*LANES +: LANES]),
     .wr_data    (port_data[1*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[1]),
-    .rd_valid   (bank_rd_valid[0]),
-    .rd_addr    (bank_rd_addr[0]),
-    .rd_exp     (bank_rd_exp[0]),
+    .rd_valid   (bank_rd_valid[1]),
+    .rd_addr    (bank_rd_addr[1]),
+    .rd_exp     (bank_rd_exp[1]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[1]),
     .rsp_data   (bank_rsp_data[1*LANES*OUT_W +: LANES*OUT_W])
@@ -710,9 +710,9 @@ module umbrail_hsb
     .wr_old     (port_old[2*LANES +: LANES]),
     .wr_data    (port_data[2*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[2]),
-    .rd_valid   (bank_rd_valid[0]),
-    .rd_addr    (bank_rd_addr[0]),
-    .rd_exp     (bank_rd_exp[0]),
+    .rd_valid   (bank_rd_valid[2]),
+    .rd_addr    (bank_rd_addr[2]),
+    .rd_exp     (bank_rd_exp[2]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[2]),
     .rsp_data   (bank_rsp_data[2*LANES*OUT_W +: LANES*OUT_W])
@@ -733,9 +733,9 @@ module umbrail_hsb
     .wr_old     (port_old[3*LANES +: LANES]),
     .wr_data    (port_data[3*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[3]),
-    .rd_valid   (bank_rd_valid[0]),
-    .rd_addr    (bank_rd_addr[0]),
-    .rd_exp     (bank_rd_exp[0]),
+    .rd_valid   (bank_rd_valid[3]),
+    .rd_addr    (bank_rd_addr[3]),
+    .rd_exp     (bank_rd_exp[3]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[3]),
     .rsp_data   (bank_rsp_data[3*LANES*OUT_W +: LANES*OUT_W])
@@ -756,9 +756,9 @@ module umbrail_hsb
     .wr_old     (port_old[4*LANES +: LANES]),
     .wr_data    (port_data[4*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[4]),
-    .rd_valid   (bank_rd_valid[1]),
-    .rd_addr    (bank_rd_addr[1]),
-    .rd_exp     (bank_rd_exp[1]),
+    .rd_valid   (bank_rd_valid[4]),
+    .rd_addr    (bank_rd_addr[4]),
+    .rd_exp     (bank_rd_exp[4]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[4]),
     .rsp_data   (bank_rsp_data[4*LANES*OUT_W +: LANES*OUT_W])
@@ -779,9 +779,9 @@ module umbrail_hsb
     .wr_old     (port_old[5*LANES +: LANES]),
     .wr_data    (port_data[5*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[5]),
-    .rd_valid   (bank_rd_valid[1]),
-    .rd_addr    (bank_rd_addr[1]),
-    .rd_exp     (bank_rd_exp[1]),
+    .rd_valid   (bank_rd_valid[5]),
+    .rd_addr    (bank_rd_addr[5]),
+    .rd_exp     (bank_rd_exp[5]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[5]),
     .rsp_data   (bank_rsp_data[5*LANES*OUT_W +: LANES*OUT_W])
@@ -802,9 +802,9 @@ module umbrail_hsb
     .wr_old     (port_old[6*LANES +: LANES]),
     .wr_data    (port_data[6*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[6]),
-    .rd_valid   (bank_rd_valid[1]),
-    .rd_addr    (bank_rd_addr[1]),
-    .rd_exp     (bank_rd_exp[1]),
+    .rd_valid   (bank_rd_valid[6]),
+    .rd_addr    (bank_rd_addr[6]),
+    .rd_exp     (bank_rd_exp[6]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[6]),
     .rsp_data   (bank_rsp_data[6*LANES*OUT_W +: LANES*OUT_W])
@@ -825,9 +825,9 @@ module umbrail_hsb
     .wr_old     (port_old[7*LANES +: LANES]),
     .wr_data    (port_data[7*LANES*LLR_W +: LANES*LLR_W]),
     .wr_credit  (bank_wr_credit[7]),
-    .rd_valid   (bank_rd_valid[1]),
-    .rd_addr    (bank_rd_addr[1]),
-    .rd_exp     (bank_rd_exp[1]),
+    .rd_valid   (bank_rd_valid[7]),
+    .rd_addr    (bank_rd_addr[7]),
+    .rd_exp     (bank_rd_exp[7]),
     .rd_mask    ({LANES{1'b1}}),
     .rsp_valid  (bank_rsp_valid[7]),
     .rsp_data   (bank_rsp_data[7*LANES*OUT_W +: LANES*OUT_W])
