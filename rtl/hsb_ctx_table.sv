@@ -677,6 +677,19 @@ module hsb_ctx_table
     end
   end
 
+  // The geometry registers stand beside the streams' pins, so the engine's stream picks from them into a register
+  // of its own every cycle, and B_MATCH takes the pick. A stream holds its geometry while its request waits, so a
+  // return to B_MATCH from B_DECIDE takes the same value again.
+  logic [8:0] pick_zc;
+  logic       pick_bg;
+  logic [9:0] pick_f;
+
+  always_ff @(posedge clk) begin
+    pick_zc <= geom_q[b_stream][GEOM_ZC_LO +: 9];
+    pick_bg <= geom_q[b_stream][GEOM_BG];
+    pick_f <= geom_q[b_stream][GEOM_F_LO +: 10];
+  end
+
   // engine data path
   always_ff @(posedge clk) begin
     case (b_state)
@@ -687,13 +700,13 @@ module hsb_ctx_table
         b_prio <= head_q[b_stream][DESC_PRIO_LO +: 3];
         o_qm <= head_q[b_stream][DESC_QM_LO +: 2];
         b_desc_ncb <= head_q[b_stream][DESC_NCB_LO +: NCB_W];
-        b_geom_zc <= geom_q[b_stream][GEOM_ZC_LO +: 9];
-        b_geom_bg <= geom_q[b_stream][GEOM_BG];
-        b_geom_f <= geom_q[b_stream][GEOM_F_LO +: 10];
       end
       B_MATCH: begin
         bind_match_q <= bind_match;
-        b_fe <= b_geom_bg ? {3'd0, b_geom_zc, 3'd0} : ({2'd0, b_geom_zc, 4'd0} + {4'd0, b_geom_zc, 2'd0});
+        b_geom_zc <= pick_zc;
+        b_geom_bg <= pick_bg;
+        b_geom_f <= pick_f;
+        b_fe <= pick_bg ? {3'd0, pick_zc, 3'd0} : ({2'd0, pick_zc, 4'd0} + {4'd0, pick_zc, 2'd0});
         b_need <= pages_of(b_desc_ncb);
         b_last <= 8'((b_desc_ncb - NCB_W'(1)) >> 7);
       end
@@ -992,7 +1005,7 @@ module hsb_ctx_table
           end
         end
         F_DRAIN: begin
-          if (!release_busy && !evq_valid && !evk_valid && !evt_valid) begin
+          if (!release_busy && !evq_valid && !evk_valid) begin
             flush_done <= 1'b1;
             f_state <= F_HOLD;
           end
@@ -1028,8 +1041,6 @@ module hsb_ctx_table
   logic [1:0]        evq_reason;
   logic              evk_valid;
   logic [MAC_W-3:0]  evk_data;
-  logic              evt_valid;
-  logic [MAC_W-3:0]  evt_data;
   logic [MAC_W-3:0]  mac_word;
 
   // A retiring record goes once no readout can start on it or is reading it. The request that kept it from
@@ -1095,21 +1106,18 @@ module hsb_ctx_table
   end
 
   // The page count of a freed record is read a cycle after the choice, from the registered index. A record freed at
-  // one edge cannot be claimed again at the next, so its count is still in place. An event leaves through two
-  // registers, so that the last one can sit beside the MAC pins, 170 um north of the table.
+  // one edge cannot be claimed again at the next, so its count is still in place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fq_valid <= 1'b0;
       evq_valid <= 1'b0;
       evk_valid <= 1'b0;
-      evt_valid <= 1'b0;
       mac_evt_valid <= 1'b0;
     end else begin
       fq_valid <= fr_valid;
       evq_valid <= fr_valid & fr_event;
       evk_valid <= evq_valid;
-      evt_valid <= evk_valid;
-      mac_evt_valid <= evt_valid;
+      mac_evt_valid <= evk_valid;
     end
   end
 
@@ -1119,8 +1127,7 @@ module hsb_ctx_table
     evq_ctx <= fr_ctx;
     evq_reason <= fr_reason;
     evk_data <= {evq_reason, rec_key[evq_ctx]};
-    evt_data <= evk_data;
-    mac_word <= evt_data;
+    mac_word <= evk_data;
   end
 
   // reserved event bits
