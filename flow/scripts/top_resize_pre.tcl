@@ -2,6 +2,15 @@
 # follows gives such nets a buffer tree; the limit binds no other net of this design.
 set_max_fanout 24 [current_design]
 
+# The registers held beside partition pins through global placement may move again, so that the
+# repair can size them and the legalizer can make room.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The llr ports feed the stream partitions directly, 13 um away across the die margin, which has no
 # rows. Their port buffers stand in the first rows east of the streams and drag each such net round
 # the partition and back, so they are taken out again.

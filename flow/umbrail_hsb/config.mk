@@ -97,7 +97,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_place_skip_io_post.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_pre.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize_pre.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize_post.tcl
 export TOP_SCAN_CHAINS = {scan_in[0] scan_out[0] u_bank0} {scan_in[1] scan_out[1] u_bank1} \
@@ -119,16 +120,23 @@ TOP_CLOCK_X := $(call top_calc,$(TOP_DIE_WIDTH) / 2 - 1)
 TOP_EAST_HALF := $(call top_calc,$(TOP_DIE_WIDTH) / 2 + 10)
 TOP_EAST_END := $(call top_calc,$(TOP_DIE_WIDTH) - 10)
 # The descriptor pins stand over the spine, where the descriptor queue is placed, and the MAC
-# event pins east of them.
+# event pins just east of them, where their output registers stand in the spine.
 TOP_SPINE_X := $(call top_calc,$(TOP_MARGIN_UM) + $(TOP_WEST_UM) + $(TOP_BANK_WIDTH) + $(TOP_SPINE_UM) / 2)
 TOP_DESC_START := $(call top_calc,$(TOP_SPINE_X) - 60)
 TOP_DESC_END := $(call top_calc,$(TOP_SPINE_X) + 60)
-TOP_MAC_START := $(call top_calc,$(TOP_SPINE_X) + 70)
-TOP_PIN_TOP := $(call top_calc,$(TOP_DIE_HEIGHT) - 4)
+TOP_MAC_START := $(call top_calc,$(TOP_SPINE_X) + 64)
+TOP_MAC_END := $(call top_calc,$(TOP_SPINE_X) + 100)
+# The readout controller and the gather sit at the east end of the center strip, so the request
+# pins stand just south of it and the response pins across it.
+TOP_CENTER_Y := $(call top_calc,$(TOP_DIE_HEIGHT) / 2)
+TOP_REQ_START := $(call top_calc,$(TOP_CENTER_Y) - 44)
+TOP_REQ_END := $(call top_calc,$(TOP_CENTER_Y) - 24)
+TOP_RSP_START := $(call top_calc,$(TOP_CENTER_Y) - 20)
+TOP_RSP_END := $(call top_calc,$(TOP_CENTER_Y) + 60)
 export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {core_clk}} \
   {left 252 309 {llr0_*}} {left 174 231 {llr1_*}} {left 96 153 {llr2_*}} {left 17 75 {llr3_*}} \
-  {top $(TOP_DESC_START) $(TOP_DESC_END) {desc_*}} {top $(TOP_MAC_START) $(TOP_EAST_END) {mac_*}} \
-  {right 4 $(TOP_PIN_TOP) {rd_req_* rd_rsp_*}} \
+  {top $(TOP_DESC_START) $(TOP_DESC_END) {desc_*}} {top $(TOP_MAC_START) $(TOP_MAC_END) {mac_*}} \
+  {right $(TOP_REQ_START) $(TOP_REQ_END) {rd_req_*}} {right $(TOP_RSP_START) $(TOP_RSP_END) {rd_rsp_*}} \
   {bottom 10 232 {core_rst_n scan_*}} {bottom $(TOP_EAST_HALF) $(TOP_EAST_END) {ring_*}}
 
 # Clock tree. Each partition's own latency at SS, the mean over its flops that its abstract

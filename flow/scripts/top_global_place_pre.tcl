@@ -1,0 +1,4 @@
+# Before the global placement, with the pins placed: registers held beside the output ports that
+# they serve, such as the MAC event registers, which the context table in the center strip feeds.
+source [file dirname [info script]]/top_hold.tcl
+hold_registers port

@@ -1,0 +1,198 @@
+# Registers held beside the pins that they serve, for the global placement. A register whose only
+# loads are partition pins or ports is a stage between far ends, which the placer is free to put
+# anywhere along its path, and it had left the write port of bank 7 in the west strip, 430 um from
+# the bank's pins. Such registers are held FIRM on the free sites nearest their loads and set free
+# again before the repair.
+
+# blocked site ranges of each row, by the row's lower edge: taps and anything else already fixed
+proc row_taken {y} {
+  if {![info exists ::hold_taken]} {
+    array set ::hold_taken {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::hold_taken([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {[info exists ::hold_taken($y)]} {
+    return $::hold_taken($y)
+  }
+  return {}
+}
+
+proc is_free {taken x0 x1} {
+  foreach range $taken {
+    lassign $range a b
+    if {$x0 < $b && $x1 > $a} { return 0 }
+  }
+  return 1
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] != 1} { return "" }
+  return [lindex $inputs 0]
+}
+
+# the register behind a net, through at most three buffers or inverters
+proc register_behind {net} {
+  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    if {[[$driver getMaster] isSequential]} { return $driver }
+    set input [single_input $driver]
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Centre of the loads of a register's output, through buffers and inverters, if every load is a
+# partition pin or a port; otherwise empty.
+proc load_centre {register} {
+  set x 0
+  set y 0
+  set count 0
+  set nets {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getBTerms] {
+      lassign [centre [$term getBBox]] tx ty
+      incr x $tx
+      incr y $ty
+      incr count
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [centre [$iterm getBBox]] tx ty
+        incr x $tx
+        incr y $ty
+        incr count
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      # the scan chain's next flop
+      if {[[$iterm getMTerm] getName] eq "SI"} continue
+      if {![string match BUF* $master] && ![string match INV* $master]} { return {} }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  if {!$count} { return {} }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# the rows, once, with their sites
+proc hold_rows {} {
+  if {![info exists ::hold_rows]} {
+    set ::hold_rows {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend ::hold_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth]]
+    }
+  }
+  return $::hold_rows
+}
+
+# one register, FIRM on the free site nearest the point x y
+proc hold_near {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach entry [hold_rows] {
+    lassign $entry row x0 y0 x1 y1 site
+    lappend rows [list [expr {max($y0 - $y, $y - $y1, 0)}] $entry]
+  }
+  set best {}
+  foreach candidate [lsort -integer -index 0 $rows] {
+    lassign $candidate dy entry
+    if {[llength $best] && $dy >= [lindex $best 0]} break
+    lassign $entry row row_x0 row_y0 row_x1 row_y1 site
+    if {$row_x1 - $row_x0 < $width} continue
+    set taken [row_taken $row_y0]
+
+    # free sites outwards from the one nearest the point
+    set start [expr {min(max($x - $width / 2, $row_x0), $row_x1 - $width)}]
+    set start [expr {$row_x0 + (($start - $row_x0) / $site) * $site}]
+    set limit [expr {($row_x1 - $row_x0) / $site + 1}]
+    for {set step 0} {$step < $limit} {incr step} {
+      set found 0
+      foreach left [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+        if {$left < $row_x0 || $left + $width > $row_x1} continue
+        if {![is_free $taken $left [expr {$left + $width}]]} continue
+        set cost [expr {$dy + abs($left + $width / 2 - $x)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $row $left $row_y0]
+        }
+        set found 1
+      }
+      if {$found} break
+      if {[llength $best] && $dy + $step * $site >= [lindex $best 0]} break
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 957 "no free site for [$inst getName]"
+  }
+  lassign $best cost row left bottom
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  lappend ::hold_taken($bottom) [list $left [expr {$left + $width}]]
+  return $cost
+}
+
+# every register that serves only the pins of partitions (kind block) or ports (kind port)
+proc hold_registers {kind} {
+  set block [ord::get_db_block]
+  set registers {}
+  if {$kind eq "block"} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set register [register_behind [$iterm getNet]]
+        if {$register ne ""} { dict set registers [$register getName] $register }
+      }
+    }
+  } else {
+    foreach term [$block getBTerms] {
+      if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+      set register [register_behind [$term getNet]]
+      if {$register ne ""} { dict set registers [$register getName] $register }
+    }
+  }
+  set held 0
+  set distance 0.0
+  dict for {name register} $registers {
+    if {[$register getPlacementStatus] ni {PLACED UNPLACED NONE}} continue
+    set point [load_centre $register]
+    if {![llength $point]} continue
+    set distance [expr {$distance + [hold_near $register {*}$point]}]
+    incr held
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 955 [format "%d registers held beside the %s pins that they serve, %.1f um from them on average" \
+    $held $kind [expr {$held ? $distance / $held / $dbu : 0}]]
+}
