@@ -50,6 +50,12 @@ FLOW_SCRIPTS = flow/scripts
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl macro_place.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl pins.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)
+ifeq ($(LEVEL),umbrail_hsb)
+FLOORPLAN_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_macro_place.tcl top_pdn.tcl)
+PLACE_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_hold.tcl top_place_skip_io_post.tcl top_scan_stitch.tcl \
+  top_global_place_pre.tcl top_resize_pre.tcl top_resize_post.tcl)
+CTS_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl)
+endif
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(foreach macro,$(LEVEL_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef build/$(macro)/$(macro).lef)))
