@@ -201,7 +201,11 @@ without a gap, with ``rd_rsp_last`` on the final one. Beat ``b`` carries positio
 ``128 b + l`` in lane ``l``. Lanes past ``Ncb``, in the filler region or not covered read 0. If the key matches no
 context, the block returns one beat with ``rd_rsp_miss`` and ``rd_rsp_last`` high and all data 0.
 
-A context is being read from the cycle after its request is accepted until its last beat. A readout of a context that is bound to a block whose coverage is not yet recorded waits until it is recorded. A readout
+A context is being read from the cycle after its request is accepted until the cycle in which the controller sends
+its last beat's address to the banks, 7 cycles before ``rd_rsp_last`` is seen high. A retransmission to it may bind and
+combine from then on, because the banks have read every word of the readout before any new word can reach them.
+
+A readout of a context that is bound to a block whose coverage is not yet recorded waits until it is recorded. A readout
 returns the data of every block whose coverage was recorded before the readout started, and none of a later block.
 
 Latency. On an idle block, a request accepted at edge ``t`` gives its first beat in the register that is updated at edge

@@ -320,8 +320,8 @@ module hsb_rd_ctrl
   assign issue_last = gen_active ? gen_last : start_last == '0;
 
   // bank read ports
-  // Each bank column has its own copy of the state that picks the beat, so the pick sits beside its pins. A copy
-  // loads exactly as the register it follows.
+  // Each bank column has its own copy of the state that picks the beat, which halves the fanout to the read
+  // registers. A copy loads exactly as the register it follows.
   logic [1:0]                  col_answer_ok;
   logic [1:0]                  col_pending_valid;
   logic [1:0]                  col_pending_miss;
