@@ -30,8 +30,10 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
    * - R3
      - serious
      - Counted from the plan's own registers the readout took 9 edges, over the limit of 8, and a relay on one column only would mix beats.
-     - The record keeps the chain head, one output stage and no relay: 6 edges.
-     - run ``workload``: ``FIGURE readout_latency_cycles`` is 6, and lanes 0 and 127 of every first beat are checked
+     - The record keeps the chain head and one output stage: 6 edges. Placement later needed a read register beside
+       every bank and a response register for every bank beside the gather, the same depth for all eight, which gives
+       8 edges and mixes no beats (A11 to A14).
+     - run ``workload``: ``FIGURE readout_latency_cycles`` is 8, and lanes 0 and 127 of every first beat are checked
    * - R4
      - serious
      - A request for an evicted context found no match and the decoder waited forever; eviction and a match in one cycle walked reallocated pages.
@@ -192,3 +194,45 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - Open. Proposed: the gather at the middle of the east strip, within about 360 um of every bank and 175 um of
        every pin, and the sentence corrected.
      - placed timing of the gather (run record 012, -152.7 ps from bank 1)
+   * - A11
+     - serious
+     - The readout change of commit c8c3106 gives 8 edges from the accepting edge to the first beat, but the
+       testbench still accepted only 6 or 7, so its first latency probe fails and its back-to-back check expects a
+       request 7 edges before the last beat to follow without a gap, where the RTL needs 8.
+     - The bench follows the interface specification's 8 edges for both checks.
+     - run ``workload`` (``FIGURE readout_latency_cycles``)
+   * - A12
+     - medium
+     - A retransmission waiting for a context under readout may bind 5 cycles before the readout's last beat is seen
+       (3 before the change), while the interface said a context is read until its last beat. The data stay right,
+       since the banks' last read of the readout comes at least 9 cycles before a new word can reach them, but the
+       contract did not say so.
+     - The interface specification (Readout) now says a context is read until its last beat's address is sent, 7
+       cycles before ``rd_rsp_last``.
+     - runs ``order`` and ``random`` (retransmission to a context under readout)
+   * - A13
+     - minor
+     - The claim that the readout paths pass after placement had no run record behind it.
+     - Run record ``013_top_held_registers`` places the committed netlist and gives the paths.
+     - run record 013
+   * - A14
+     - minor
+     - The plan put the read registers beside each bank's ``rd_`` pins, but nothing in the flow placed them there, and in
+       one placement bank 0's read registers stood up to 305 um from its pins.
+     - The placement now holds every register that serves only partition pins or ports on the free sites nearest its
+       loads through global placement. The column copies of the pick are kept for fanout, and the comment says so.
+     - run record 013 (placed positions and timing)
+   * - A15
+     - minor
+     - About 1,140 new top registers (response, mask and read registers) take the clock every cycle, about 1.3 mW in
+       their clock pins, while the bank's own output stage is gated by its valid.
+     - Open. The bank pipelines keep their gates, and the top has none so far. A gate per bank on the response
+       registers, enabled a cycle ahead by the mask pipeline's valid, is proposed once the top's tree is built,
+       because gates in the top change the tree's balance.
+     - not run
+   * - A16
+     - minor
+     - The plan still gave the top as 101,000 cells, where the build with the readout stages has 103,305 (1,695 under
+       the 105,000 ceiling).
+     - The plan gives the new count (103,200 at e0d9220, which drops the MAC event's extra register again).
+     - synthesis log of e0d9220

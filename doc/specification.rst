@@ -295,14 +295,14 @@ on a 2.16 um grid, so their channels are 9.72 um.
 Utilization counts standard cells and taps over the core less macros and halos, at the start of placement: 62% in the
 bank and 60% in the top.
 
-The partitions came out at 167.9 x 60.3 um (bank) and 114.9 x 70.2 um (stream), and the top's own 101,000 cells
-(after the pipelining of run record ``008_top_timing``) need about 28,000 um2 of rows at 60%. Rows stop 14 um beside
+The partitions came out at 167.9 x 60.3 um (bank) and 114.9 x 70.2 um (stream), and the top's own 103,200 cells
+(commit e0d9220, with the readout's register stages) need about 28,000 um2 of rows at 60%. Rows stop 14 um beside
 every partition and 16 um above and below it, and that margin holds wires only. The rows are 18 um wide in the west
 strip and the spine and 8 um in the east strip, and a center strip of 30 um of rows crosses the die between bank rows 1
 and 2. The core ends at the margins above bank row 0 and below bank row 3, so the north and south strips are gone, and
 only 4.7 um of rows remain above and below the stream column, which is shorter than the bank column.
 Between core and die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The
-die is therefore 590.8 x 377.3 um (1.57:1), at 59.6% utilization when placement starts. The outline is fixed at RTL
+die is therefore 590.8 x 377.3 um (1.57:1), at 61.3% utilization when placement starts (commit 84e89fd). The outline is fixed at RTL
 freeze.
 
 The context table, the allocator and the descriptor queue are placed where the spine crosses the center strip. The
@@ -310,6 +310,16 @@ earlier floorplan had its rows in thin strips round the die (north, south, west,
 the context table's 10,700 registers over all of them, with a standard deviation of 124 um in each direction. The
 eviction score then crossed the die twice in one cycle (setup -938.8 ps at SS after placement). With the center strip
 the coverage records spread by 31 um across the spine and 79 um along it (run record ``012_top_center_strip``).
+
+Registers whose only loads are partition pins or ports are placed before the rest. Each of them is a stage between
+two far ends, and the placer, which sees only wire length and a timing weight, may leave it anywhere on the way. It
+had put the write port register of bank 7 in the west strip, 430 um from the bank's pins (-168 ps). The flow therefore
+places every such register on the free site nearest the centre of its loads and holds it there through global
+placement, then lets the repair and the legalizer move it again. These are the write ports, the read registers, the
+banks' table copies and reset registers, the binding bus to the streams, the MAC event registers and the gather's
+output register, about 3,400 registers in all. The readout request pins stand on the east edge just south of the
+center strip and the response pins across it, beside the readout controller and the gather, and the MAC event pins
+stand just east of the descriptor pins over the spine.
 
 The margins are there for routing. With rows 2 um beside and 4 um above the partitions and 2.16 um between core and
 die, the die was 499 x 317 um at the same utilization, but the cells in the strips rose to 71% of the rows after the

@@ -178,3 +178,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 135,039 cells, 59.6% at the start, die 590.8 x 377.3 um
      - 75e5bdd
+   * - ``013_top_held_registers``
+     - umbrail_hsb
+     - placement, trial global route
+     - -27.5
+     - -1.19
+     - +2.3
+     - 261 edges over derated capacity, at most 4 tracks, 2.8% of the die above 100%
+     - not run
+     - 103,162 synthesized cells, 61.3% at the start, die 590.8 x 377.3 um
+     - 84e89fd

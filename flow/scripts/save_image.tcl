@@ -6,4 +6,9 @@ read_def $::env(DEF_IN)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.05 $::env(IMAGE_OUT)
+# microns per pixel: fine for inspection, coarse for the run records
+set resolution 0.05
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_OUT)
