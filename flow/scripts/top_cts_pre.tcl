@@ -1,2 +1,77 @@
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's blanket figure.
 set_wire_rc -clock -layer M5
+
+# The core tree's root stands at the die centre, in the center strip, equally far from the four
+# corners. The clock enters at the middle of the south edge, but no rows lie on the straight way
+# north: the south margin, banks 3 and 2 and their channel hold none until the center strip. A
+# single wire of 190 um from the port reached the root with a 301 ps edge and took 185 ps, so the
+# trunk runs in the spine's rows instead, the nearest to the port, and turns west to the root in
+# the center strip. Its four stages are inverters, which took 35 ps a stage in the stock tree
+# against 60 ps for a buffer. The builder then starts from the root's output net (CTS_ARGS
+# -clk_nets), so the root stays where it is put.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set spine_x $::env(TOP_CLOCK_SPINE_X)
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+set port [$block findBTerm $::env(TOP_CLOCK)]
+if {$port eq "NULL"} {
+  utl::error FLW 945 "no port $::env(TOP_CLOCK)"
+}
+set master [[ord::get_db] findMaster $::env(TOP_CLOCK_TRUNK_CELL)]
+if {$master eq "NULL"} {
+  utl::error FLW 946 "no cell $::env(TOP_CLOCK_TRUNK_CELL) for the clock trunk"
+}
+set input ""
+set output ""
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  if {[$mterm getIoType] eq "INPUT"} { set input [$mterm getName] }
+  if {[$mterm getIoType] eq "OUTPUT"} { set output [$mterm getName] }
+}
+
+# A stage drives every load of the net that feeds it.
+proc insert_stage {net master input output name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block $name]
+  $driven setSigType CLOCK
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    $term disconnect
+    $term connect $driven
+  }
+  [$cell findITerm $input] connect $net
+  [$cell findITerm $output] connect $driven
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# stages from the root back to the port, each inserted ahead of the one before
+set stages [list \
+  [list $::env(TOP_CLOCK_ROOT) $centre_x $centre_y] \
+  [list clock_trunk_2 $spine_x $centre_y] \
+  [list clock_trunk_1 $spine_x [expr {($core_y + $centre_y) / 2.0}]] \
+  [list clock_trunk_0 $spine_x [expr {$core_y + 1.0}]]]
+if {[llength $stages] % 2} {
+  utl::error FLW 947 "the clock trunk must hold an even number of inverters"
+}
+set trunk {}
+foreach stage $stages {
+  lassign $stage name x y
+  lappend trunk [insert_stage [$port getNet] $master $input $output $name $x $y]
+}
+global_connect
+detailed_placement
+foreach cell $trunk {
+  set_dont_touch [get_cells [$cell getName]]
+  lassign [$cell getLocation] x y
+  utl::info FLW 948 [format "clock trunk %s at (%.1f, %.1f) um" [$cell getName] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]]
+}
+utl::info FLW 949 [format "die centre (%.1f, %.1f) um" $centre_x $centre_y]

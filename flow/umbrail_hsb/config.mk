@@ -139,16 +139,26 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
   {right $(TOP_REQ_START) $(TOP_REQ_END) {rd_req_*}} {right $(TOP_RSP_START) $(TOP_RSP_END) {rd_rsp_*}} \
   {bottom 10 232 {core_rst_n scan_*}} {bottom $(TOP_EAST_HALF) $(TOP_EAST_END) {ring_*}}
 
-# Clock tree. Each partition's own latency at SS, the mean over its flops that its abstract
-# reports, sets how early the top tree reaches its clock pin. The mean arrival at the top's
-# registers is brought to TOP_CLOCK_ARRIVAL_PS, as near the neighbours' 640 ps as the insertion
-# limit of 640 ps on the latest sink allows.
+# Clock tree. core_clk runs from its port at the middle of the south edge up the spine's rows to
+# a root at the die centre, through TOP_CLOCK_TRUNK_CELL inverters, and the builder grows the tree
+# from the root's net. It balances the partition clock pins by their abstracts' clock tree arcs and
+# gets no skew limit (-max_skew 0), so that the repair after it keeps the tree as the hook leaves
+# it. The hook then delays each partition pin until its arrival plus the partition's own latency at
+# SS, the mean over its flops that its abstract reports, meets the mean arrival at the top's
+# registers within TOP_CLOCK_BALANCE_PS, and a delay chain at the root brings that mean to
+# TOP_CLOCK_ARRIVAL_PS. That is as near the neighbours' 640 ps as the insertion limit of 640 ps on
+# the latest sink allows, which lies about 75 ps above the mean in flat timing.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK = core_clk
 export TOP_CLOCK_CORNER = slow
 export TOP_CLOCK_ARRIVAL_PS = 560
+export TOP_CLOCK_BALANCE_PS = 30
+export TOP_CLOCK_ROOT = clock_root
+export TOP_CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_L
+export TOP_CLOCK_SPINE_X := $(TOP_SPINE_X)
+export CTS_ARGS = -clk_nets {$(TOP_CLOCK_ROOT) ring_clk} -max_skew 0 -no_timing
 top_latency = $(shell awk '/^clock latency slow flops:/ {for (i = 1; i < NF; i++) if ($$i == "mean") \
   {sub(",", "", $$(i + 1)); print $$(i + 1)}}' $(1)/logs/abstract_slow.log 2>/dev/null)
 TOP_BANK_LATENCY := $(call top_latency,$(BANK_DIR))
