@@ -1,6 +1,40 @@
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's blanket figure.
 set_wire_rc -clock -layer M5
 
+# A stage drives the given loads of the net that feeds it, every load by default.
+proc insert_stage {net master input output name x y {loads {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![llength $loads]} {
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} { lappend loads $term }
+    }
+  }
+  set cell [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block $name]
+  $driven setSigType CLOCK
+  foreach term $loads {
+    $term disconnect
+    $term connect $driven
+  }
+  [$cell findITerm $input] connect $net
+  [$cell findITerm $output] connect $driven
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc cell_pins {master} {
+  set input ""
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} { set input [$mterm getName] }
+    if {[$mterm getIoType] eq "OUTPUT"} { set output [$mterm getName] }
+  }
+  return [list $input $output]
+}
+
 # The core tree's root stands at the die centre, in the center strip, equally far from the four
 # corners. The clock enters at the middle of the south edge, but no rows lie on the straight way
 # north: the south margin, banks 3 and 2 and their channel hold none until the center strip. A
@@ -25,32 +59,7 @@ set master [[ord::get_db] findMaster $::env(TOP_CLOCK_TRUNK_CELL)]
 if {$master eq "NULL"} {
   utl::error FLW 946 "no cell $::env(TOP_CLOCK_TRUNK_CELL) for the clock trunk"
 }
-set input ""
-set output ""
-foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} continue
-  if {[$mterm getIoType] eq "INPUT"} { set input [$mterm getName] }
-  if {[$mterm getIoType] eq "OUTPUT"} { set output [$mterm getName] }
-}
-
-# A stage drives every load of the net that feeds it.
-proc insert_stage {net master input output name x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cell [odb::dbInst_create $block $master $name]
-  set driven [odb::dbNet_create $block $name]
-  $driven setSigType CLOCK
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    $term disconnect
-    $term connect $driven
-  }
-  [$cell findITerm $input] connect $net
-  [$cell findITerm $output] connect $driven
-  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $cell setPlacementStatus PLACED
-  return $cell
-}
+lassign [cell_pins $master] input output
 
 # stages from the root back to the port, each inserted ahead of the one before
 set stages [list \
@@ -66,6 +75,36 @@ foreach stage $stages {
   lassign $stage name x y
   lappend trunk [insert_stage [$port getNet] $master $input $output $name $x $y]
 }
+
+# The root feeds two trees. The partitions' flops lie one partition latency (130 to 150 ps) below
+# their clock pins, so the top's registers must come that much later than the pins. In one tree
+# the builder put that delay into every branch below the root, where it counted twice in the
+# derates of a path between two registers on either side of the first branch (-79.9 ps at SS,
+# 50 ps of it from derates). With a tree of its own for the twelve partition pins and one for the
+# top's registers, the hook puts the difference ahead of the registers' tree, where both ends of
+# such a path share it.
+set branch [[ord::get_db] findMaster $::env(TOP_CLOCK_BRANCH_CELL)]
+if {$branch eq "NULL"} {
+  utl::error FLW 950 "no cell $::env(TOP_CLOCK_BRANCH_CELL) for the clock branches"
+}
+lassign [cell_pins $branch] branch_input branch_output
+set root_net [[[lindex $trunk 0] findITerm $output] getNet]
+set partition_pins {}
+foreach term [$root_net getITerms] {
+  if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} { lappend partition_pins $term }
+}
+if {![llength $partition_pins]} {
+  utl::error FLW 978 "no partition clock pins on [$root_net getName]"
+}
+lappend trunk [insert_stage $root_net $branch $branch_input $branch_output $::env(TOP_CLOCK_PARTITIONS) \
+  $centre_x [expr {$centre_y - 2.0}] $partition_pins]
+lappend trunk [insert_stage $root_net $branch $branch_input $branch_output $::env(TOP_CLOCK_REGISTERS) \
+  $centre_x [expr {$centre_y + 2.0}] {}]
+# the second stage takes the first as a load too: it goes back on the root
+set partition_root [lindex $trunk end-1]
+[$partition_root findITerm $branch_input] disconnect
+[$partition_root findITerm $branch_input] connect $root_net
+
 global_connect
 detailed_placement
 foreach cell $trunk {
@@ -74,4 +113,5 @@ foreach cell $trunk {
   utl::info FLW 948 [format "clock trunk %s at (%.1f, %.1f) um" [$cell getName] [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}]]
 }
-utl::info FLW 949 [format "die centre (%.1f, %.1f) um" $centre_x $centre_y]
+utl::info FLW 949 [format "die centre (%.1f, %.1f) um; %d partition clock pins on their own tree" $centre_x \
+  $centre_y [llength $partition_pins]]

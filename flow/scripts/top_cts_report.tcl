@@ -7,7 +7,7 @@ proc tree_arrival {pin clock} {
   set head "($clock ^) r "
   set at [string first $head $report]
   if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    utl::error FLW 951 "no arrival of the clock at [get_full_name $pin]"
+    utl::error FLW 958 "no arrival of the clock at [get_full_name $pin]"
   }
   return [list $early $late [expr {($early + $late) / 2.0}]]
 }
@@ -17,13 +17,13 @@ proc tree_arrival {pin clock} {
 proc partition_spread {module} {
   set log [file join [file dirname $::env([string toupper [string map {hsb_ ""} $module]]_LEF)] logs abstract_slow.log]
   if {![file readable $log]} {
-    utl::error FLW 952 "no abstract log $log for $module"
+    utl::error FLW 959 "no abstract log $log for $module"
   }
   set stream [open $log]
   set text [read $stream]
   close $stream
   if {![regexp {clock latency slow flops: \d+ pins, min ([0-9.]+), max ([0-9.]+), mean ([0-9.]+) ps} $text -> least most mean]} {
-    utl::error FLW 953 "$log gives no flop latency"
+    utl::error FLW 960 "$log gives no flop latency"
   }
   if {[regexp {clock latency slow srams: \d+ pins, min ([0-9.]+), max ([0-9.]+)} $text -> sram_least sram_most]} {
     set least [expr {min($least, $sram_least)}]
@@ -41,7 +41,7 @@ proc partition_clock_pin {inst clock} {
     if {[llength $clocks] && [lsearch -exact [get_name $clocks] $clock] >= 0} { lappend found $pin }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 954 "[$inst getName] has [llength $found] pins on $clock, not one"
+    utl::error FLW 969 "[$inst getName] has [llength $found] pins on $clock, not one"
   }
   return [lindex $found 0]
 }
@@ -66,7 +66,7 @@ proc report_tree_arrivals {clock {tag tree}} {
     set most [expr {max($most, $late)}]
   }
   if {!$count} {
-    utl::error FLW 955 "no registers of the top on $clock"
+    utl::error FLW 970 "no registers of the top on $clock"
   }
   set mean [expr {$sum / $count}]
   set all_least $least
@@ -80,7 +80,7 @@ proc report_tree_arrivals {clock {tag tree}} {
     if {![[$inst getMaster] isBlock]} continue
     set module [[$inst getMaster] getName]
     if {![dict exists $latencies $module]} {
-      utl::error FLW 956 "no clock latency given for $module ([$inst getName])"
+      utl::error FLW 973 "no clock latency given for $module ([$inst getName])"
     }
     set pin [partition_clock_pin $inst $clock]
     lassign [tree_arrival $pin $clock] early late middle
@@ -113,7 +113,7 @@ proc report_clock_spread {clock {tag tree}} {
     incr count
   }
   if {!$count} {
-    utl::error FLW 957 "no registers on $clock"
+    utl::error FLW 976 "no registers on $clock"
   }
   puts [format "%s %s: %d registers, late arrival %.1f to %.1f ps, skew %.1f ps" $tag $clock $count $least $most \
     [expr {$most - $least}]]

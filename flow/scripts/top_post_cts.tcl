@@ -53,6 +53,14 @@ proc top_mean_arrival {} {
   return [expr {$sum / $count}]
 }
 
+# a register of the top's own, to measure the registers' tree by
+proc top_register_pin {} {
+  foreach pin [all_registers -rise_clock [get_clocks $::top_clock] -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} { return $pin }
+  }
+  utl::error FLW 932 "no registers on $::top_clock"
+}
+
 # Delay cells go in one at a time ahead of LOAD (an instance's input term), each legalized and
 # measured at PROBE, while one more brings PROBE nearer TARGET. A cell that overshoots by more
 # than the shortfall it mends comes out again. Returns the count and the arrival at PROBE.
@@ -90,6 +98,18 @@ proc add_delays {load probe target name limit} {
   return [list $count $arrival]
 }
 
+# delay cells ahead of a cell of the trunk, which is otherwise kept as it stands
+proc delays_ahead_of {name probe target delay_name limit} {
+  set cell [[ord::get_db_block] findInst $name]
+  if {$cell eq "NULL"} {
+    utl::error FLW 940 "no clock trunk cell $name"
+  }
+  unset_dont_touch [get_cells $name]
+  set result [add_delays [lindex [input_terms_of_cell $cell] 0] $probe $target $delay_name $limit]
+  set_dont_touch [get_cells $name]
+  return $result
+}
+
 # Delay cells: the smallest LVT buffer that the flow may use. Hooks are sourced inside a proc, so
 # what the procs above share is global.
 set ::delay_cell ""
@@ -107,26 +127,54 @@ if {$::delay_cell eq ""} {
 utl::info FLW 934 "clock delays from [get_full_name $::delay_cell]"
 report_tree_arrivals $::top_clock built
 
-# The builder balances each partition clock pin by the max_clock_tree_path arcs of its abstract,
-# which lie 15 to 25 ps above the mean latency that the partition publishes, so the pins come out
-# early. Each pin is delayed until its arrival plus the published latency meets the mean arrival
-# of the top's registers. The delays go ahead of the pin's own driver, which stays in the row
-# nearest the pin, because the partition's latency was measured with a sharp edge at its pin. A
-# pin that arrives late is only reported: moving its driver up the tree puts a long unbuffered
-# wire on a net of the upper tree and makes it later still, and it slows every register on that
-# net.
+# The partition pins and the top's registers hang on trees of their own below the root. The later
+# of the two sets the point: delay cells ahead of the other tree's own root bring its latest
+# partition pin, or the registers' mean, to it. The partition pins then come early by their
+# differences, and the builder's balance by the abstracts' clock tree arcs, which lie 15 to 25 ps
+# above the published latency, adds to that.
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
-set top_mean [top_mean_arrival]
-utl::info FLW 935 [format "mean arrival of the top's registers at %s: %.1f ps" $::env(TOP_CLOCK_CORNER) $top_mean]
+set partitions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set module [[$inst getMaster] getName]
   if {![dict exists $latencies $module]} {
     utl::error FLW 936 "no clock latency given for $module ([$inst getName])"
   }
-  set pin [partition_clock_pin $inst $::top_clock]
+  lappend partitions [list $inst [partition_clock_pin $inst $::top_clock] [dict get $latencies $module]]
+}
+set top_mean [top_mean_arrival]
+set latest -1e30
+foreach entry $partitions {
+  lassign $entry inst pin latency
+  set offset [expr {[pin_arrival $pin] + $latency - $top_mean}]
+  if {$offset > $latest} {
+    set latest $offset
+    set latest_pin $pin
+  }
+}
+set probe [top_register_pin]
+if {$latest > 0} {
+  lassign [delays_ahead_of $::env(TOP_CLOCK_REGISTERS) $probe [expr {[pin_arrival $probe] + $latest}] \
+    clock_registers_delay 20] count
+  utl::info FLW 979 [format "partition pins %.1f ps late at the most; %d delay cells ahead of the registers' tree" \
+    $latest $count]
+} else {
+  lassign [delays_ahead_of $::env(TOP_CLOCK_PARTITIONS) $latest_pin [expr {[pin_arrival $latest_pin] - $latest}] \
+    clock_partitions_delay 20] count
+  utl::info FLW 979 [format "partition pins %.1f ps early at the least; %d delay cells ahead of their tree" \
+    [expr {-$latest}] $count]
+}
+
+# Each pin is then delayed until its arrival plus the published latency meets the mean arrival of
+# the top's registers. The delays go ahead of the pin's own driver, which stays in the row nearest
+# the pin, because the partition's latency was measured with a sharp edge at its pin. A pin that
+# arrives late is only reported: moving its driver up the tree puts a long unbuffered wire on a
+# net of the upper tree and makes it later still, and it slows every register on that net.
+set top_mean [top_mean_arrival]
+utl::info FLW 935 [format "mean arrival of the top's registers at %s: %.1f ps" $::env(TOP_CLOCK_CORNER) $top_mean]
+foreach entry $partitions {
+  lassign $entry inst pin latency
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  set latency [dict get $latencies $module]
   set target [expr {$top_mean - $latency}]
 
   set driver [driver_of [$iterm getNet]]
@@ -142,23 +190,17 @@ foreach inst [$block getInsts] {
   utl::info FLW 939 [format "%s: clock pin %.1f ps, latency %.1f, offset %+.1f ps; driver %s, %d delay cells" \
     [$inst getName] $arrival $latency $offset [[$driver getMaster] getName] $count]
   if {$offset > $::env(TOP_CLOCK_BALANCE_PS)} {
-    utl::warn FLW 950 [format "%s arrives %.1f ps late, over the %s ps that the balance allows" [$inst getName] \
+    utl::warn FLW 977 [format "%s arrives %.1f ps late, over the %s ps that the balance allows" [$inst getName] \
       $offset $::env(TOP_CLOCK_BALANCE_PS)]
   }
 }
 
 # A chain of delay cells at the root, ahead of it, brings the mean arrival of the top's registers
 # to TOP_CLOCK_ARRIVAL_PS. It delays the partition pins by as much, so their balance holds.
-set root [$block findInst $::env(TOP_CLOCK_ROOT)]
-if {$root eq "NULL"} {
-  utl::error FLW 940 "no clock root $::env(TOP_CLOCK_ROOT)"
-}
-set probe [lindex [all_registers -rise_clock [get_clocks $::top_clock] -edge_triggered -clock_pins] 0]
+set probe [top_register_pin]
 set start [pin_arrival $probe]
 set aim [expr {$start + $::env(TOP_CLOCK_ARRIVAL_PS) - [top_mean_arrival]}]
-unset_dont_touch [get_cells [$root getName]]
-lassign [add_delays [lindex [input_terms_of_cell $root] 0] $probe $aim clock_delay 30] count arrival
-set_dont_touch [get_cells [$root getName]]
+lassign [delays_ahead_of $::env(TOP_CLOCK_ROOT) $probe $aim clock_delay 30] count arrival
 utl::info FLW 942 [format "root delay %.1f ps in %d cells; mean arrival of the top's registers at %s: %.1f ps" \
   [expr {$arrival - $start}] $count $::env(TOP_CLOCK_CORNER) [top_mean_arrival]]
 report_tree_arrivals $::top_clock balanced
@@ -168,7 +210,7 @@ foreach clock [all_clocks] {
 
 # Port budgets follow the built tree: read the constraints again with the tree counted, then
 # repair against them. The tree's cells stay as they are, since the builder ran without a skew
-# limit (-max_skew 0).
+# limit (-max_skew 0), and the trunk and the delay cells are kept untouched.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

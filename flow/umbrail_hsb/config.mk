@@ -140,14 +140,15 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
   {bottom 10 232 {core_rst_n scan_*}} {bottom $(TOP_EAST_HALF) $(TOP_EAST_END) {ring_*}}
 
 # Clock tree. core_clk runs from its port at the middle of the south edge up the spine's rows to
-# a root at the die centre, through TOP_CLOCK_TRUNK_CELL inverters, and the builder grows the tree
-# from the root's net. It balances the partition clock pins by their abstracts' clock tree arcs and
-# gets no skew limit (-max_skew 0), so that the repair after it keeps the tree as the hook leaves
-# it. The hook then delays each partition pin until its arrival plus the partition's own latency at
-# SS, the mean over its flops that its abstract reports, meets the mean arrival at the top's
-# registers within TOP_CLOCK_BALANCE_PS, and a delay chain at the root brings that mean to
-# TOP_CLOCK_ARRIVAL_PS. That is as near the neighbours' 640 ps as the insertion limit of 640 ps on
-# the latest sink allows, which lies about 75 ps above the mean in flat timing.
+# a root at the die centre, through TOP_CLOCK_TRUNK_CELL inverters. Below the root the builder
+# grows one tree for the twelve partition clock pins and one for the top's registers, from their
+# own TOP_CLOCK_BRANCH_CELL roots, and gets no skew limit (-max_skew 0), so that the repair after
+# it keeps the trees as the hook leaves them. The hook delays the earlier tree to the later one,
+# then each partition pin until its arrival plus the partition's own latency at SS, the mean over
+# its flops that its abstract reports, meets the mean arrival at the top's registers within
+# TOP_CLOCK_BALANCE_PS. A delay chain at the root then brings that mean to TOP_CLOCK_ARRIVAL_PS,
+# as near the neighbours' 640 ps as the insertion limit of 640 ps on the latest sink allows: in
+# flat timing the latest sink came 75 ps above the mean (run record 009_top_route).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -156,9 +157,12 @@ export TOP_CLOCK_CORNER = slow
 export TOP_CLOCK_ARRIVAL_PS = 560
 export TOP_CLOCK_BALANCE_PS = 30
 export TOP_CLOCK_ROOT = clock_root
+export TOP_CLOCK_PARTITIONS = clock_partitions
+export TOP_CLOCK_REGISTERS = clock_registers
 export TOP_CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_L
+export TOP_CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_L
 export TOP_CLOCK_SPINE_X := $(TOP_SPINE_X)
-export CTS_ARGS = -clk_nets {$(TOP_CLOCK_ROOT) ring_clk} -max_skew 0 -no_timing
+export CTS_ARGS = -clk_nets {$(TOP_CLOCK_REGISTERS) $(TOP_CLOCK_PARTITIONS) ring_clk} -max_skew 0 -no_timing
 top_latency = $(shell awk '/^clock latency slow flops:/ {for (i = 1; i < NF; i++) if ($$i == "mean") \
   {sub(",", "", $$(i + 1)); print $$(i + 1)}}' $(1)/logs/abstract_slow.log 2>/dev/null)
 TOP_BANK_LATENCY := $(call top_latency,$(BANK_DIR))
