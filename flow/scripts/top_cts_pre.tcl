@@ -78,11 +78,10 @@ foreach stage $stages {
 
 # The root feeds two trees. The partitions' flops lie one partition latency (130 to 150 ps) below
 # their clock pins, so the top's registers must come that much later than the pins. In one tree
-# the builder put that delay into every branch below the root, where it counted twice in the
-# derates of a path between two registers on either side of the first branch (-79.9 ps at SS,
-# 50 ps of it from derates). With a tree of its own for the twelve partition pins and one for the
-# top's registers, the hook puts the difference ahead of the registers' tree, where both ends of
-# such a path share it.
+# the builder put that delay into every branch below the root, where the derates count it on both
+# sides of a path between registers on either side of the first branch. With a tree of its own for
+# the partition pins and one for the top's registers, the hook puts the difference ahead of the
+# registers' tree, where both ends of such a path share it.
 set branch [[ord::get_db] findMaster $::env(TOP_CLOCK_BRANCH_CELL)]
 if {$branch eq "NULL"} {
   utl::error FLW 950 "no cell $::env(TOP_CLOCK_BRANCH_CELL) for the clock branches"

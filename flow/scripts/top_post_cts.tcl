@@ -130,8 +130,8 @@ report_tree_arrivals $::top_clock built
 # The partition pins and the top's registers hang on trees of their own below the root. The later
 # of the two sets the point: delay cells ahead of the other tree's own root bring its latest
 # partition pin, or the registers' mean, to it. The partition pins then come early by their
-# differences, and the builder's balance by the abstracts' clock tree arcs, which lie 15 to 25 ps
-# above the published latency, adds to that.
+# differences, and the builder's balance by the abstracts' clock tree arcs, which lie 9 to 15 ps
+# above the published latency with a sharp edge and more with a slow one, adds to that.
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
 set partitions {}
 foreach inst [$block getInsts] {
