@@ -71,25 +71,54 @@ Results
 The hook's figures at SS, on the placement estimate, with the partitions as abstracts. Skew here counts a
 partition's earliest sink at its early figure, so it reads higher than flat timing does.
 
-================================== ================= =================== ================ ================
-Figure at SS                       Run 012 (75e5bdd) Stock builder       One tree below   Two trees
-                                                     (2f6661d placement) the root         (770e843)
-                                                                         (9d2613c)
-================================== ================= =================== ================ ================
-mean arrival of the top's          1,156.6 ps        538.2 ps            547.0 ps         551.0 ps
-registers
-late arrival of the top's          not recorded      578.3 to 585.0 ps   587.9 to         595.1 to
-registers                                                                596.1 ps         601.7 ps
-partition offsets (pin plus        -9.2 to           -109.5 to +4.8 ps   -10.7 to +8.3 ps -9.9 to +1.6 ps
-latency less the mean)             +873.6 ps
-root delay                         420.5 ps, 1 cell  none                28.5 ps, 1 cell  none
-latest sink                        not recorded      590.9 ps            612.9 ps         606.4 ps
-skew across both levels            not recorded      158.2 ps            63.0 ps          48.4 ps
-setup WNS, TNS                     not recorded      not run             -79.9 ps,        -82.6 ps,
-                                                                         -26.9 ns         -30.8 ns
-hold WNS, TNS at FF                not recorded      not run             -49.5 ps,        -65.4 ps,
-                                                                         -6.2 ns          -8.2 ns
-================================== ================= =================== ================ ================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Run 012 (75e5bdd)
+     - Stock builder, placement of 2f6661d
+     - One tree below the root (9d2613c)
+     - Two trees (770e843)
+   * - mean arrival of the top's registers
+     - 1,156.6 ps
+     - 538.2 ps
+     - 547.0 ps
+     - 551.0 ps
+   * - late arrival of the top's registers
+     - not recorded
+     - 578.3 to 585.0 ps
+     - 587.9 to 596.1 ps
+     - 595.1 to 601.7 ps
+   * - partition offsets (pin plus latency less the mean)
+     - -9.2 to +873.6 ps
+     - -109.5 to +4.8 ps
+     - -10.7 to +8.3 ps
+     - -9.9 to +1.6 ps
+   * - root delay
+     - 420.5 ps, 1 cell
+     - none
+     - 28.5 ps, 1 cell
+     - none
+   * - latest sink
+     - not recorded
+     - 590.9 ps
+     - 612.9 ps
+     - 606.4 ps
+   * - skew across both levels
+     - not recorded
+     - 158.2 ps
+     - 63.0 ps
+     - 48.4 ps
+   * - setup WNS, TNS
+     - not recorded
+     - not run
+     - -79.9 ps, -26.9 ns
+     - -82.6 ps, -30.8 ns
+   * - hold WNS, TNS at FF
+     - not recorded
+     - not run
+     - -49.5 ps, -6.2 ns
+     - -65.4 ps, -8.2 ns
 
 ``ring_clk`` is built by the builder alone from its port: 376 registers between 160.8 and 162.0 ps, 1.3 ps of skew.
 Hold buffers take 1.21% of the cell area (2,951 cells, ``flow/scripts/hold_buffer_area.tcl`` on the tree database
