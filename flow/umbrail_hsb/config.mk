@@ -148,7 +148,7 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
 # its flops that its abstract reports, meets the mean arrival at the top's registers within
 # TOP_CLOCK_BALANCE_PS. A delay chain at the root then brings that mean to TOP_CLOCK_ARRIVAL_PS,
 # as near the neighbours' 640 ps as the insertion limit of 640 ps on the latest sink allows: in
-# flat timing the latest sink came 71 ps above the mean (run record 013_top_clock_tree).
+# flat timing the latest sink came 71 ps above the mean (run record 014_top_clock_tree).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

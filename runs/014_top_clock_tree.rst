@@ -22,7 +22,7 @@ Cause
 Three things added up in run 012.
 
 * The tree builder ran with no skew limit, and then it spends skew on timing. In run 012 its sinks spread from 307.7
-  to 471.1 ps (163.4 ps of skew, ``tools/logs/clock_tree_013.txt``). Run alone on the placement of 2f6661d, it left
+  to 471.1 ps (163.4 ps of skew, ``tools/logs/clock_tree_014.txt``). Run alone on the placement of 2f6661d, it left
   the top's registers within 7 ps of each other but banks 0 to 3 early by 74 to 110 ps.
 * The post-tree hook handled a late pin by moving its driver up the tree. Each move connects the driver, which stands
   next to the pin, to a net of the upper tree, which lies somewhere else on the die, so it adds a long wire without
