@@ -54,7 +54,7 @@ ifeq ($(LEVEL),umbrail_hsb)
 FLOORPLAN_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_macro_place.tcl top_pdn.tcl)
 PLACE_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_hold.tcl top_place_skip_io_post.tcl top_scan_stitch.tcl \
   top_global_place_pre.tcl top_resize_pre.tcl top_resize_post.tcl)
-CTS_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl)
+CTS_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl top_cts_report.tcl)
 endif
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
