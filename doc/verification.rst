@@ -39,7 +39,7 @@ Data and order are checked wherever they are defined. Each check below has been 
 of the block (kept outside the repository) with one fault injected at a time, for example a readout one cycle late, a
 gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
 context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
-(see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that mixed 6 and 7 edges,
+(see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that expects 7 edges,
 and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL.
 
 ============================ =======================================================================================
@@ -50,10 +50,10 @@ readout data                 every beat equals an allowed state of the context, 
                              no block that binds after the acceptance of a request for a live context
 readout framing              ``ceil(Ncb / 128)`` beats without a gap, ``last`` on the final one, responses in the order
                              of the requests
-readout latency              6 or 7 edges from acceptance to the first beat's register on an idle block, miss
-                             included, and the same figure for every such readout of the run
-readout pipelining           a request accepted at least that many edges (7 before the first measurement) before the
-                             previous last beat starts on the next cycle
+readout latency              exactly 8 edges from acceptance to the first beat's register for every readout on an
+                             idle block, a miss included
+readout pipelining           a request accepted at least 8 edges before the previous last beat is seen starts on the
+                             next cycle
 binding order                a block binds only to a queued descriptor of its stream, never ahead of an earlier
                              descriptor of its key on another stream, never while the key's previous block is still
                              being received, and a retransmission never while its context is being read
@@ -233,15 +233,15 @@ What is not covered
 
 - The throughput bounds are measured and printed, not checked by the bench. The limits file holds them. Survivors 0
   and 28 change only throughput and arbitration order, so the bench does not catch them.
-- The bench accepts a readout latency of 7 edges as well as 6, as one figure for the whole run, while the readout
-  pipeline may gain a stage. The specification's limit of 8 cycles holds either.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
 - A retransmission always repeats the E, Zc, BG, F, ``Ncb`` and Qm of its new transmission. Retransmissions that
   differ are outside the specification's supported blocks and are not sent.
 - ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
 - The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
-  specification fixes. The readout is taken to hold its context until 8 cycles before its last beat.
+  specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
+  interface specification gives 8 edges from a request to its first beat, so the last word of a readout may leave the
+  banks that long before its beat, and a binding may race a readout by two cycles.
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.
 - A write of a magnitude or threshold with its present value may flush or not, and both are accepted.

@@ -31,6 +31,13 @@ package hsb_ref_pkg;
   // slack for races that the specification leaves to either order
   localparam int RACE = 6;
 
+  // edges from a request's acceptance to its first beat's register on an idle block
+  localparam int READOUT_LATENCY = 8;
+
+  // The last word of a readout leaves the banks up to the readout latency before the last beat, and a binding may
+  // race that by two cycles, so the bench lets a context go this many cycles before its readout's last beat.
+  localparam int READ_RELEASE = READOUT_LATENCY + 2;
+
   // the specification gives no time for freed pages to return, so they count as held this long
   localparam int PAGE_RETURN = 300;
 
@@ -615,12 +622,10 @@ package hsb_ref_pkg;
       return c.ndi != queue[stream][0].ndi;
     endfunction
 
-    // the last words of a readout leave the banks some cycles before its last beat, so the
-    // context may be let go by then
     function bit reading(logic [27:0] key, longint now);
       foreach (requests[i])
         if (requests[i].key == key && requests[i].t_first >= 0 && requests[i].t_last < 0)
-          if (now < requests[i].t_first + requests[i].expected_beats - 1 - 8) return 1;
+          if (now < requests[i].t_first + requests[i].expected_beats - 1 - READ_RELEASE) return 1;
       return 0;
     endfunction
 
@@ -824,7 +829,7 @@ package hsb_ref_pkg;
                          history[key].busy_block.id);
       foreach (requests[i]) begin
         if (requests[i].key != key || requests[i].t_accept < 0) continue;
-        if (requests[i].t_first >= 0 && now >= requests[i].t_first + requests[i].expected_beats - 1 - 8) continue;
+        if (requests[i].t_first >= 0 && now >= requests[i].t_first + requests[i].expected_beats - 1 - READ_RELEASE) continue;
         if (requests[i].t_accept <= now - 4 && c.t_hi <= requests[i].t_accept - 2)
           return $sformatf("key %07h freed (reason %0d) while a readout request accepted at cycle %0d matches it", key, reason,
                            requests[i].t_accept);

@@ -131,7 +131,6 @@ module hsb_tb;
   bit check_pipeline;
   int latency_worst;
   int latency_count;
-  int latency_edges;
   longint rsp_beats;
 
   // ring packets
@@ -367,15 +366,11 @@ module hsb_tb;
       if (check_latency && last_rsp_end < r.t_accept) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
-        // The interface gives 6 edges. One more pipeline stage is accepted too, but every readout of a run must
-        // show the same figure.
-        if (latency_edges < 0 && (latency == 6 || latency == 7)) latency_edges = latency;
-        if (latency != latency_edges)
-          fail($sformatf("readout latency %0d edges on an idle block, key %07h (earlier readouts %0d)", latency, r.key,
-                         latency_edges));
+        if (latency != READOUT_LATENCY)
+          fail($sformatf("readout latency %0d edges on an idle block, key %07h, expected %0d", latency, r.key,
+                         READOUT_LATENCY));
       end
-      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - ((latency_edges < 0) ? 7 : latency_edges) &&
-          cyc != last_rsp_end + 1)
+      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - READOUT_LATENCY && cyc != last_rsp_end + 1)
         fail($sformatf("readout of key %07h started %0d cycles after the previous last beat", r.key, cyc - last_rsp_end - 1));
       if (r.candidates.size() == 0) fail($sformatf("bench: no state of key %07h fits the readout window", r.key));
     end else if (last_rsp_cycle != cyc - 1) begin
@@ -1902,7 +1897,6 @@ module hsb_tb;
     last_rsp_end = -1;
     latency_worst = 0;
     latency_count = 0;
-    latency_edges = -1;
     check_latency = 0;
     check_pipeline = 0;
     core_low_edges = 0;
