@@ -242,6 +242,8 @@ What is not covered
   specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
   interface specification gives 8 edges from a request to its first beat, so the last word of a readout may leave the
   banks that long before its beat, and a binding may race a readout by two cycles.
+- The specification gives no time from a free to its event. An event is taken to stand for a free up to 6 cycles
+  before it is seen, so a request accepted or a block started within those 6 cycles is not held against it.
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.
 - A write of a magnitude or threshold with its present value may flush or not, and both are accepted.
