@@ -40,7 +40,10 @@ of the block (kept outside the repository) with one fault injected at a time, fo
 gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
 context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
 (see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that expects 7 edges,
-and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL.
+and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL. The random
+``scan_in`` fails the workload, arith, order and evict runs in the simulator on a scratch copy of the RTL that ORs
+``scan_in[5]`` into the RV field of every descriptor, and the same copy passes the workload and arith runs when
+``scan_in`` is held at 0.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -184,6 +187,11 @@ reset during a transfer   a core reset at every core cycle of a register write's
                           core then uses the new value), a ring reset at every ring cycle of it
                           under traffic (the registers return to reset, the core keeps one of
                           the two values), and both resets together at every ring cycle
+scan inputs               ``scan_in`` takes a fresh random value in every core cycle while      every run
+                          ``scan_en`` is low, so that any functional use of it shows as a
+                          mismatch against the model; this is the assertion behind the false
+                          path of mode func from ``scan_in`` (``scan_out`` has no defined value
+                          outside shift and is not checked)
 ========================= ===================================================================== ============ ============
 
 Runs
@@ -264,7 +272,7 @@ What is not covered
   never to be the victim only when its new transmission is the only one waiting and was presented at least 12 cycles
   before the event. This last check has not yet been seen to fail. With the lock of the reused record removed from the
   RTL, random seed 2 failed on readout data instead, and the stand-in of the other checks does not model it.
-- Scan is not exercised: ``scan_en`` and ``scan_in`` are held at 0.
+- Scan shift is not exercised: ``scan_en`` is held at 0, so ``scan_out`` is never checked.
 - The bank of each page is not visible at the ports, so the latency over "every bank" rests on 32 contexts whose first
   pages differ, not on a known bank map.
 

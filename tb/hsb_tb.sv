@@ -43,6 +43,7 @@ module hsb_tb;
   logic scan_en;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
+  logic [31:0] scan_state;
 
   umbrail_hsb dut (
     .core_clk      (core_clk),
@@ -561,6 +562,15 @@ module hsb_tb;
       rd_req_data <= req_current.key;
     end
   endtask
+
+  // Outside scan shift scan_in carries no data, so it takes a fresh random value every cycle and any functional use
+  // of it shows as a mismatch. It has its own generator to leave the $urandom sequence of the drivers unchanged.
+  always @(posedge core_clk) begin
+    scan_state = scan_state ^ (scan_state << 13);
+    scan_state = scan_state ^ (scan_state >> 17);
+    scan_state = scan_state ^ (scan_state << 5);
+    if (scan_en === 1'b0) scan_in <= scan_state[15:0];
+  end
 
   // ring domain
   always @(posedge ring_clk) begin
@@ -1936,6 +1946,8 @@ module hsb_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    scan_state = 32'h9e3779b9 ^ 32'(seed);
+    if (scan_state == 0) scan_state = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     // watchdog, about three times each test's length on the RTL
