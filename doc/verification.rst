@@ -118,6 +118,14 @@ filler edges              BG2 Zc 16 with Ncb 128 equal to fe, so that RV 3 start
                           filler region, with F 128 equal to fe, so that the filler region
                           starts at 0, and with Ncb 136, 8 past the filler region; BG2 Zc 2
                           F 8 Ncb 24 (L 16); every RV, one LLR per position
+RV 3 from the filler      BG2 Zc 16 F 32 Ncb 128 written in full (E 192), then a new            arith
+                          transmission of RV 3 alone, whose k0 of 96 lies in the filler region
+                          at the end of the buffer: positions 0 to 63 hold the new block and
+                          64 to 95 read 0
+second pass of a row      QPSK rows 6, 8, 14 and 16 positions longer than L (BG2 Zc 29 F 0      arith
+                          Ncb 1,329, RV 1 from k0 319), each alone on an idle stream 0: the
+                          first row comes back to its start just below a word boundary, and
+                          the copies of its second pass combine
 readout during a block    a readout requested during a 60-cycle gap of a new transmission,      order        S1
                           and of a retransmission, starts after the block's last beat and
                           returns the whole block
@@ -164,6 +172,8 @@ table write               a magnitude write while a block is bound: status pendi
                           readout misses
 own tables                whole tables programmed, new transmissions and combines with them,    ring
                           then back to the reset tables
+zero magnitude            ``mag[1]`` programmed to 0: four contexts of 2,048 LLRs of -4, read   ring
+                          back, then combined with -3; the negative code of index 1 reads 0
 row phases                every E/Qm mod 128 in steps of 16 with Qm 8, and 1, 8, 63 and 127     banks        R8
                           with other Qm, four streams in step, data exact (throughput printed)
 random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E     random       R2, R12
@@ -202,7 +212,7 @@ Plusargs                                          Cases
 ================================================= ==================================================================
 ``+test=workload``                                throughput, latency, power activity, stream 0 geometry
 ``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context, RV coverage
-                                                  per record, filler edges
+                                                  per record, filler edges, RV 3 from the filler, second pass of a row
 ``+test=order``                                   readout and binding order; fails on a known fault
 ``+test=evict``                                   eviction, timers and expiry
 ``+test=ring``                                    register ring and table updates

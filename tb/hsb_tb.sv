@@ -1223,6 +1223,24 @@ module hsb_tb;
     wait_idle();
     for (int i = 0; i < 8; i++) read(key_of(682 + i));
     wait_idle();
+
+    // RV 3 alone from k0 inside the filler region of a buffer that ends with it (fe = Ncb 128, fs 96 = L), on a
+    // context written in full before, so that positions 64 to 95 hold old codes and must read 0 as not covered
+    transmit(blk, key_of(690), 0, 0, 3, 0, 128, 0, 192, 16, 1, 32, 1);
+    wait_idle();
+    read_wait(key_of(690));
+    transmit(blk, key_of(690), 1, 3, 3, 0, 128, 0, 64, 16, 1, 32, 1);
+    wait_idle();
+    read_wait(key_of(690));
+
+    // QPSK rows 6 to 16 positions longer than L (BG2 Zc 29, F 0, Ncb 1,329, RV 1 from k0 319). The first row comes
+    // back to its start just below a word boundary and ends where the second row has not yet been, so the copies
+    // of its second pass there must combine.
+    for (int i = 0; i < 4; i++) begin
+      transmit(blk, key_of(691 + i), 0, 1, 3, 0, 1329, 0, 2 * (1329 + 6 + 2 * i + (i / 2) * 4), 29, 1, 0, 1);
+      wait_idle();
+      read_wait(key_of(691 + i));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1599,6 +1617,20 @@ module hsb_tb;
     wait_idle();
     for (int s = 0; s < 4; s++) read(key_of(50 + s));
     wait_idle();
+
+    // a zero magnitude above index 0: a negative code of that index expands to 0, in a readout and in a combine
+    mag = '{0, 0, 8, 14, 22, 34, 54, 90};
+    thr = '{0, 2, 6, 11, 18, 28, 44, 72};
+    program_tables(mag, thr);
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(190 + s), 0, 0, 2, 0, 2048, s, 2048, fit_zc(2048), 1, 0, 2, -4);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(190 + s));
+    wait_idle();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(190 + s), 0, 1, 2, 0, 2048, (s + 1) % 4, 2048, fit_zc(2048), 1, 0, 2, -3);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(190 + s));
+    wait_idle();
+
     mag = '{0, 4, 8, 14, 22, 34, 54, 90};
     thr = '{0, 2, 6, 11, 18, 28, 44, 72};
     program_tables(mag, thr);
