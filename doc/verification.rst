@@ -148,8 +148,9 @@ acceptance order          a retransmission queued behind a long block on stream 
 priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new            evict        S4
                           transmission evicts the one at 7
 request after eviction    the evicted key misses                                                evict        R4
-pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the    evict
-                          largest priority field
+pages run out             nine contexts of 13 pages and eleven of one page fill all 128 pages   evict
+                          with no event and read back exactly, then a tenth of 13 pages
+                          evicts exactly the one with the largest priority field
 eviction and request      a request for the only priority-7 context at offsets -10 to +16       evict        R4
 in one cycle              cycles from the new transmission that needs its record; either order,
                           never both
@@ -161,6 +162,12 @@ binding                   retransmitted 10 slots later; the 31st, bound among th
 expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 after two to three  evict
                           slots plus at most 64 cycles, and a context retransmitted every 1.5
                           slots survives
+eviction after expiry     slot 1,000, ``expire_slots`` 5: eighteen contexts bound first         evict
+                          expire, fourteen bound 1,500 cycles later hold 110 pages and stay;
+                          with the timers stopped these are bound again at priority 0, a new
+                          transmission of 13 pages waits in a 1,500-cycle gap, and a second
+                          one of 13 pages must bind within 1,000 cycles by evicting an idle
+                          context
 register ring             reset values and masks of all addresses 0 to 31, read-only registers, ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
@@ -260,6 +267,9 @@ What is not covered
   specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
   interface specification gives 8 edges from a request to its first beat, so the last word of a readout may leave the
   banks that long before its beat, and a binding may race a readout by two cycles.
+- The specification gives no time for an eviction. The case "eviction after expiry" holds a new transmission that
+  can evict an idle context to 1,000 cycles from presenting its first beat to binding; elsewhere only the watchdog
+  catches a binding that never comes.
 - The specification gives no time from a free to its event. An event is taken to stand for a free up to 6 cycles
   before it is seen, so a request accepted or a block started within those 6 cycles is not held against it.
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say

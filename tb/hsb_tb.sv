@@ -724,6 +724,20 @@ module hsb_tb;
     end
   endtask
 
+  task automatic wait_gap(int stream, hsb_block blk, int bound = 20000);
+    longint start;
+    start = cyc;
+    while (!(stream_block[stream] == blk && stream_gap[stream] >= 10)) begin
+      @(negedge core_clk);
+      if (cyc - start > bound) begin
+        fail($sformatf("watchdog: block %0d did not reach its gap on stream %0d", blk.id, stream));
+        dump_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
   task automatic dump_state();
     for (int s = 0; s < 4; s++)
       $display("  stream %0d: block %0d beat %0d queued %0d ready %b valid %b", s,
@@ -1424,6 +1438,16 @@ module hsb_tb;
     wait_core_ready();
     for (int i = 0; i < 9; i++) transmit(blk, key_of(310 + i), 0, 0, (i == 4) ? 6 : i % 4, 0, NCB_MAX, i % 4, 9600, BIG_ZC, 0, 0);
     wait_idle(300);
+
+    // eleven one-page contexts take the last pages, so that all 128 are in use with no eviction
+    n = event_keys.size();
+    for (int i = 0; i < 11; i++) small_context(blk, key_of(330 + i), 0, i % 6, i % 4, 1024);
+    wait_idle(300);
+    if (event_keys.size() != n) fail("pages: an event while the 128 pages were enough");
+    for (int i = 0; i < 9; i++) read(key_of(310 + i));
+    for (int i = 0; i < 11; i++) read(key_of(330 + i));
+    wait_idle(300);
+
     n = event_keys.size();
     transmit(blk, key_of(320), 0, 0, 0, 0, NCB_MAX, 1, 9600, BIG_ZC, 0, 0);
     wait_idle(100);
@@ -1538,6 +1562,72 @@ module hsb_tb;
     ring_write(REG_EXPIRE, 0);
     ring_write(REG_SLOT_LO, 0);
     ring_settle();
+
+    evict_after_expiry();
+  endtask
+
+  // Eighteen contexts bound first expire, while fourteen bound later keep 110 pages. With the timers stopped the
+  // later ones are bound again at priority 0, so that all are equal in priority and timer. A new transmission of 13
+  // pages then waits in a long gap, and a second one must evict an idle context at once rather than wait for it.
+  task automatic evict_after_expiry();
+    hsb_block blk;
+    hsb_block waiting;
+    hsb_block late;
+    hsb_block older[$];
+    longint oldest;
+    longint newest;
+    int n;
+
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 1000);
+    ring_write(REG_EXPIRE, 5);
+    ring_settle();
+    n = event_keys.size();
+    for (int i = 0; i < 18; i++) begin
+      small_context(blk, key_of(1500 + i), 0, 3, i % 4, 1024);
+      older.push_back(blk);
+      if (i % 8 == 7) wait_streams();
+    end
+    wait_idle(20);
+    oldest = older[0].t_first;
+    newest = 0;
+    foreach (older[i]) begin
+      if (older[i].t_first < oldest) oldest = older[i].t_first;
+      if (older[i].t_first > newest) newest = older[i].t_first;
+    end
+
+    // the later contexts bind once the older ones are a slot and a half old, well before they can expire
+    wait_until_cycle(newest + 1500);
+    for (int i = 0; i < 14; i++) small_context(blk, key_of(1520 + i), 0, 0, i % 4, (i < 12) ? 16384 : 14336);
+    wait_idle(20);
+    if (cyc >= oldest + 4 * 1000 - 8 || event_keys.size() != n)
+      fail("bench: the later contexts of the expiry layout did not bind before the first expiry");
+
+    while (event_keys.size() < n + 18 && cyc < newest + 5 * 1000 + 200) @(negedge core_clk);
+    if (event_keys.size() != n + 18) fail("evict after expiry: the eighteen older contexts did not all expire");
+    ring_write(REG_EXPIRE, 0);
+    ring_write(REG_SLOT_LO, 0);
+    ring_settle();
+    if (event_keys.size() != n + 18) fail("evict after expiry: a later context expired too");
+    for (int i = 0; i < 14; i++) transmit(blk, key_of(1520 + i), 0, 1, 0, 0, 1024, i % 4, 256, 16, 1, 0);
+    wait_idle(100);
+
+    transmit(waiting, key_of(1540), 0, 0, 0, 0, NCB_MAX, 0, 9600, BIG_ZC, 0, 0);
+    waiting.gap_at = 20;
+    waiting.gap_len = 1500;
+    wait_gap(0, waiting);
+    transmit(late, key_of(1541), 0, 0, 0, 0, NCB_MAX, 1, 9600, BIG_ZC, 0, 0);
+    wait_idle();
+    $display("  evict after expiry: second block presented at %0d and bound at %0d, the first's last beat at %0d",
+             late.t_present, late.t_first, waiting.t_last);
+    if (late.t_first - late.t_present > 1000)
+      fail($sformatf("evict after expiry: a new transmission waited %0d cycles while idle contexts could be evicted",
+                     late.t_first - late.t_present));
+    read(key_of(1540));
+    read(key_of(1541));
+    for (int i = 0; i < 14; i++) read(key_of(1520 + i));
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
