@@ -326,16 +326,73 @@ Surviving mutants
 -----------------
 
 The bank partition's own mutant check, which runs all twelve runs with the bank where it stands, caught 28 of 30
-mutants over all modules and 18 of 20 in control logic at commit c84aef7 (``-j 4``, 260 s). Its four survivors
-still need better tests: ``read_valid`` stuck at 1 (``rtl/hsb_bank.sv``, line 245), bit 7 of a negated magnitude
-stuck at 1 in lane 10 of the readout expansion (``rtl/hsb_bank_expand.sv``, line 18), and the reset values of
-``u_readout.rsp_valid`` and ``u_readout.r_valid`` (``rtl/hsb_bank_readout.sv``, line 36).
+mutants over all modules and 18 of 20 in control logic at commit c84aef7 (``-j 4``, 260 s). Its survivors were
+``read_valid`` stuck at 1 (``rtl/hsb_bank.sv``, line 245), bit 7 of a negated magnitude stuck at 1 in lane 10 of the
+readout expansion (``rtl/hsb_bank_expand.sv``, line 18), and the reset values of ``u_readout.rsp_valid`` and
+``u_readout.r_valid`` (``rtl/hsb_bank_readout.sv``, line 36).
 
 The stream partition's own check, also with all twelve runs, caught 28 of 30 and 19 of 20 at commit c84aef7 (``-j 4``,
 310 s), and its coverage reached 99.8% of lines and 99.7% of branches (only ``rtl/hsb_stream.sv``, line 344, is not
-reached). Its three survivors need better tests: ``rank_k0[8]`` stuck at 1 in the subtraction of line 438,
-``gl_count[2]`` inverted where a group is released (line 738), and the ``SU_START`` case match inverted in the logic of
-``wrap_16`` (line 434).
+reached). Its survivors were ``rank_k0[8]`` stuck at 1 in the subtraction of line 438, ``gl_count[2]`` inverted where
+a group is released (line 738), and the ``SU_START`` case match inverted in the logic of ``wrap_16`` (line 434).
+
+The negated magnitude, ``rank_k0[8]`` and ``gl_count[2]`` now have cases, and so have the top's survivors 7 and 17
+of the run on commit 489d118 (below). Each case was checked on a scratch copy of the RTL, kept outside the
+repository, that switches one mutant on by a plusarg, in bank 0 or stream 0 alone for the partitions' mutants as
+their checks place them. With no mutant on, all twelve runs pass on that copy, and each mutant fails its run in
+Verilator and in the simulator, with the bench of commit 242d975. The other partition survivors (``read_valid``, the
+two reset values and the ``SU_START`` match) have no new case and were not analysed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Mutant
+     - Case (run)
+     - With the mutant
+   * - bit 7 of a negated magnitude stuck at 1 in lane 10 (``rtl/hsb_bank_expand.sv``, line 18)
+     - zero magnitude (ring)
+     - a negative code whose magnitude is 0 reads -31 in lane 10 of every bank word where 0 is due, 8 errors
+   * - ``rank_k0[8]`` stuck at 1 in the subtraction of ``s0`` (``rtl/hsb_stream.sv``, line 438)
+     - RV 3 from the filler (arith)
+     - positions 64 to 95, which RV 3 does not cover, return the codes of the earlier new transmission
+   * - ``gl_count[2]`` inverted where a group is released (``rtl/hsb_stream.sv``, line 738)
+     - second pass of a row (arith)
+     - all four blocks read back wrong at beat 2, for example 13 where 22 is due at position 321, because copies of
+       the first row's second pass are stored as first copies
+   * - 7: bit 11 of ``score[4*q]`` stuck at 1 (``rtl/hsb_ctx_victim.sv``, line 52)
+     - eviction after expiry (evict)
+     - the second new transmission binds 2,120 cycles after it is presented, once the block in the gap has ended,
+       where the RTL binds it after 32
+   * - 17: bit 15 of ``~alloc_mask`` inverted (``rtl/hsb_page_alloc.sv``, line 79)
+     - pages run out (evict)
+     - with all 128 pages in use, the first 13-page context reads the last one-page context's data in its first
+       page, for example -6 where 22 is due at position 0
+
+Survivor 7. The eviction tree scores each record as its candidate flag, priority field and slot timer, and ties go to
+the lower record. The mutant sets the flag of record 16 where it enters the lower pick of its group of four, as the
+check's mutated netlist shows, so a record 16 that is free or held counts as an idle context of priority 0 and timer 0. It
+wins only when records 0 to 17 hold no idle context and every idle context has priority 0 and timer 0. The binding
+engine then waits on a victim that is not idle and does not give up, so the new transmission waits while idle
+contexts could be evicted, which the interface specification (section Binding, case 6) does not allow. Records are
+taken lowest first, so the case fills records 0 to 17 with contexts that expire, keeps fourteen later ones in records
+18 to 31, stops the timers and binds those again at priority 0, and puts a block of 13 pages into record 0 that waits
+in a 1,500-cycle gap while a second new transmission needs pages.
+
+Survivor 17. The inverted bit clears page 15 from the free map in every cycle in which it is not allocated, so page
+15 is lost from the first cycle after a reset, while the free count still holds 128. When all 128 pages are in use,
+the allocator offers the lowest page of an empty map, page 0, a second time, and the context that takes the last
+page writes over the first page of the oldest context. Only a state with every page in use shows it. The page case
+stopped at 117 pages before, and now fills all 128 and reads every context back before the eviction.
+
+A first draft of the case for ``gl_count[2]`` sent rows 1,400 + 16 i long over ``L`` = 1,332 - 3 i with RV i mod 4,
+and it passed with the mutant in the simulator, as did a sweep of ``L`` from 1,290 to 1,379 with RV 0 and rows 40
+and 45 positions longer than ``L``. It was dropped. The mutant moves the point from which a row counts as having
+covered the whole buffer by 4 positions, in every other group only. The data change only when the word that holds
+the row's return to its start ends within those 4 positions and no other row has yet written the word after it. That
+needs the first row to start 1 to 3 positions below a word boundary and the second row a few positions after it. The
+case also needs the stream idle before each block: sent back to back on stream 0, three of the four blocks passed
+with the mutant in the simulator.
 
 The sign-off command's mutant check was run with ``-j 3`` on commit 165318c and again on e657641, each time without the
 case "old data behind a waiting request" (it came later than 165318c, and was left out of a scratch copy of e657641),
