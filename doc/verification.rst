@@ -41,9 +41,11 @@ gap between two readouts, a victim chosen by the smallest priority field, an acc
 context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
 (see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that expects 7 edges,
 and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL. The random
-``scan_in`` fails the workload, arith, order and evict runs in the simulator on a scratch copy of the RTL that ORs
-``scan_in[5]`` into the RV field of every descriptor, and the same copy passes the workload and arith runs when
-``scan_in`` is held at 0.
+``scan_in`` fails the workload, arith, order and evict runs in Verilator and in the simulator on a scratch copy of the
+RTL that ORs ``scan_in[5]`` into the RV field of every descriptor, and the same copy passes the workload and arith runs
+in the simulator when ``scan_in`` is held at 0. The latency check fails on a copy whose responses leave one edge late,
+and the check that an accepted request holds its context, with its window of 6 cycles, fails in the evict run on a
+copy whose accepted requests do not hold their context.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -66,7 +68,8 @@ events                       only for live contexts, bits 31 and 30 zero; no evi
                              never of a context that a waiting new transmission clears in place, when it is the only
                              one waiting;
                              expiry only with both timer registers set and not before ``expire_slots - 1`` slots;
-                             flushes only while a table update is pending
+                             flushes only while a table update is pending; no eviction or expiry of a key whose
+                             readout returns data, from the request's acceptance until 10 cycles before its last beat
 ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
                              with the register's value, ``ring_out_valid`` and its packet held until ``ring_out_ready``
 resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
@@ -271,7 +274,9 @@ What is not covered
   can evict an idle context to 1,000 cycles from presenting its first beat to binding; elsewhere only the watchdog
   catches a binding that never comes.
 - The specification gives no time from a free to its event. An event is taken to stand for a free up to 6 cycles
-  before it is seen, so a request accepted or a block started within those 6 cycles is not held against it.
+  before it is seen, so a request accepted or a block started within those 6 cycles is not held against it, unless
+  the readout returns the context's data. That last check leaves out a key to which a block bound after the
+  acceptance, because the event may then belong to the fresh context.
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.
 - A write of a magnitude or threshold with its present value may flush or not, and both are accepted.
@@ -408,8 +413,26 @@ draw numbers its mutants differently. Its survivors are 7 (bit 11 of ``score[4*q
 ``rtl/hsb_ctx_victim.sv``, line 52), 17 (bit 15 of ``~alloc_mask`` inverted in the free-map update of
 ``rtl/hsb_page_alloc.sv``, line 79), 100 (``u_xbar.dec_count`` without its reset), 103 (``u_stream0.real_fs`` never
 loaded), 104 (``u_bank4.u_readout.r_valid`` stuck at 1) and 107 (``u_ctx_table.u_victim.victim_valid`` stuck at 1).
-The last four are the mutants of the table below under new numbers. Survivors 7 and 17 are new, have not been analysed
-and need tests. The table keeps the reasons found for the earlier run.
+The last four are the mutants of the table below under new numbers. Survivors 7 and 17 were new then, and are
+analysed above.
+
+The check ran on commit 242d975, with the readout latency of 8 and the cases above (``-j 4``, 1,127 s), and caught 29
+of 30 mutants over all modules and 16 of 20 in control logic, each with one more proved equivalent. Mutant 7 is caught
+by the evict run, and the page allocator's mutant, now number 16, by random seed 3 (and by the evict run on the
+scratch copy). The survivors are 30 (``~hold_off`` stuck at 1 where ``u_ctx_table.evict_req`` is formed,
+``rtl/hsb_ctx_table.sv``, line 524) and 100, 103, 104 and 107, the last four as in the table below.
+
+Survivor 30 lets the binding engine evict in the cycle after a request is accepted, before the request's key compare
+can hold the context. In the evict run's race sweep at offset 10, the request for the victim was accepted at cycle
+29,616, the eviction event came at 29,621, and the readout still returned the context's data, which the interface
+specification forbids (section Requests that meet, eviction against a readout). The bench let it pass, because the
+event window had been widened from 4 to 6 cycles when the events gained a register, and an event 5 cycles after an
+acceptance counted as a race. The window of 4 fails on the RTL itself, where at offset 11 an event came 4 cycles after
+the acceptance and the readout missed, which is allowed. The new check on a readout that returns data (Checks,
+events) fails on survivor 30 in the evict run on the scratch copy, in Verilator and in the simulator, and passes with
+no mutant on, as do random seeds 1 to 24 in the simulator.
+
+The table keeps the reasons found for the earlier runs.
 
 .. list-table::
    :header-rows: 1

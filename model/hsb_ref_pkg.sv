@@ -590,6 +590,13 @@ package hsb_ref_pkg;
       return 0;
     endfunction
 
+    function bit bound_since(logic [27:0] key, longint since);
+      if (!history.exists(key)) return 0;
+      foreach (history[key].states[i])
+        if (history[key].states[i].live && history[key].states[i].t_bind >= since) return 1;
+      return 0;
+    endfunction
+
     function hsb_context live_context(logic [27:0] key);
       if (!history.exists(key)) return null;
       if (history[key].current() == null) return null;

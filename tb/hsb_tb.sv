@@ -398,6 +398,7 @@ module hsb_tb;
     if (rd_rsp_last === 1'b1) begin
       r.t_last = cyc;
       r.was_miss = rd_rsp_miss;
+      check_both(r);
       model.readout_finished(r, cyc);
       last_rsp_end = cyc;
       void'(outstanding.pop_front());
@@ -409,6 +410,18 @@ module hsb_tb;
       r.candidates.delete();
       finished.push_back(r);
     end
+  endtask
+
+  // A readout that returned its context's data was served before any eviction or expiry of that context, so an
+  // event for the key from its acceptance until the readout lets the context go means that both happened. A block
+  // bound after the acceptance took a fresh context, whose event is then not told apart, and is left out.
+  task automatic check_both(hsb_request r);
+    if (r.was_miss || model.bound_since(r.key, r.t_accept - 2)) return;
+    foreach (event_keys[i])
+      if (event_keys[i] == r.key && event_reasons[i] != EVT_FLUSHED && event_cycles[i] >= r.t_accept &&
+          event_cycles[i] < r.t_last - READ_RELEASE)
+        fail($sformatf("readout of key %07h accepted at cycle %0d returned data, and the key was freed (reason %0d) at cycle %0d",
+                       r.key, r.t_accept, event_reasons[i], event_cycles[i]));
   endtask
 
   task automatic report_mismatch(hsb_request r, int b);
