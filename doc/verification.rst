@@ -432,6 +432,15 @@ the acceptance and the readout missed, which is allowed. The new check on a read
 events) fails on survivor 30 in the evict run on the scratch copy, in Verilator and in the simulator, and passes with
 no mutant on, as do random seeds 1 to 24 in the simulator.
 
+The check ran again on commit 8a576f0, with that readout check (``-j 4``, 951 s), and caught 30 of 30 mutants over all
+modules (at least 26 needed) and 16 of 20 in control logic (at least 14), each with one more proved equivalent.
+Mutants 7 and 30 are caught by the evict run and 16 by random seed 3. The twelve runs took 25 s together in Verilator
+on a scratch build of that commit. The survivors are 100, 103, 104 and 107, the mutants of the table below under new
+numbers: 100 is the lost reset of ``u_xbar.dec_count`` (101 in the table, here drawn at ``rtl/hsb_xbar.sv``, line
+256), 103 is ``u_stream0.real_fs`` never loaded (103, here drawn at line 377, the ``SU_WAIT`` match), 104 is
+``u_bank4.u_readout.r_valid`` stuck at 1 (105) and 107 is ``u_ctx_table.u_victim.victim_valid`` stuck at 1 (108,
+here at line 112). Their reasons were not analysed again on this commit.
+
 The table keeps the reasons found for the earlier runs.
 
 .. list-table::
