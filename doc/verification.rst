@@ -39,8 +39,13 @@ Data and order are checked wherever they are defined. Each check below has been 
 of the block (kept outside the repository) with one fault injected at a time, for example a readout one cycle late, a
 gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
 context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
-(see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that mixed 6 and 7 edges,
-and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL.
+(see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that expects 7 edges,
+and the cases added for survivors 17 and 27 fail with those mutants applied to a scratch copy of the RTL. The random
+``scan_in`` fails the workload, arith, order and evict runs in Verilator and in the simulator on a scratch copy of the
+RTL that ORs ``scan_in[5]`` into the RV field of every descriptor, and the same copy passes the workload and arith runs
+in the simulator when ``scan_in`` is held at 0. The latency check fails on a copy whose responses leave one edge late,
+and the check that an accepted request holds its context, with its window of 6 cycles, fails in the evict run on a
+copy whose accepted requests do not hold their context.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -50,10 +55,10 @@ readout data                 every beat equals an allowed state of the context, 
                              no block that binds after the acceptance of a request for a live context
 readout framing              ``ceil(Ncb / 128)`` beats without a gap, ``last`` on the final one, responses in the order
                              of the requests
-readout latency              6 or 7 edges from acceptance to the first beat's register on an idle block, miss
-                             included, and the same figure for every such readout of the run
-readout pipelining           a request accepted at least that many edges (7 before the first measurement) before the
-                             previous last beat starts on the next cycle
+readout latency              exactly 8 edges from acceptance to the first beat's register for every readout on an
+                             idle block, a miss included
+readout pipelining           a request accepted at least 8 edges before the previous last beat is seen starts on the
+                             next cycle
 binding order                a block binds only to a queued descriptor of its stream, never ahead of an earlier
                              descriptor of its key on another stream, never while the key's previous block is still
                              being received, and a retransmission never while its context is being read
@@ -63,7 +68,8 @@ events                       only for live contexts, bits 31 and 30 zero; no evi
                              never of a context that a waiting new transmission clears in place, when it is the only
                              one waiting;
                              expiry only with both timer registers set and not before ``expire_slots - 1`` slots;
-                             flushes only while a table update is pending
+                             flushes only while a table update is pending; no eviction or expiry of a key whose
+                             readout returns data, from the request's acceptance until 10 cycles before its last beat
 ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
                              with the register's value, ``ring_out_valid`` and its packet held until ``ring_out_ready``
 resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
@@ -115,6 +121,14 @@ filler edges              BG2 Zc 16 with Ncb 128 equal to fe, so that RV 3 start
                           filler region, with F 128 equal to fe, so that the filler region
                           starts at 0, and with Ncb 136, 8 past the filler region; BG2 Zc 2
                           F 8 Ncb 24 (L 16); every RV, one LLR per position
+RV 3 from the filler      BG2 Zc 16 F 32 Ncb 128 written in full (E 192), then a new            arith
+                          transmission of RV 3 alone, whose k0 of 96 lies in the filler region
+                          at the end of the buffer: positions 0 to 63 hold the new block and
+                          64 to 95 read 0
+second pass of a row      QPSK rows 6, 8, 14 and 16 positions longer than L (BG2 Zc 29 F 0      arith
+                          Ncb 1,329, RV 1 from k0 319), each alone on an idle stream 0: the
+                          first row comes back to its start just below a word boundary, and
+                          the copies of its second pass combine
 readout during a block    a readout requested during a 60-cycle gap of a new transmission,      order        S1
                           and of a retransmission, starts after the block's last beat and
                           returns the whole block
@@ -137,8 +151,9 @@ acceptance order          a retransmission queued behind a long block on stream 
 priority 0 against 7      all 32 records idle, one at priority 0 and one at 7; a new            evict        S4
                           transmission evicts the one at 7
 request after eviction    the evicted key misses                                                evict        R4
-pages run out             nine contexts of 13 pages, a tenth evicts exactly the one with the    evict
-                          largest priority field
+pages run out             nine contexts of 13 pages and eleven of one page fill all 128 pages   evict
+                          with no event and read back exactly, then a tenth of 13 pages
+                          evicts exactly the one with the largest priority field
 eviction and request      a request for the only priority-7 context at offsets -10 to +16       evict        R4
 in one cycle              cycles from the new transmission that needs its record; either order,
                           never both
@@ -150,6 +165,12 @@ binding                   retransmitted 10 slots later; the 31st, bound among th
 expiry                    slot 100, ``expire_slots`` 3: freed with reason 1 after two to three  evict
                           slots plus at most 64 cycles, and a context retransmitted every 1.5
                           slots survives
+eviction after expiry     slot 1,000, ``expire_slots`` 5: eighteen contexts bound first         evict
+                          expire, fourteen bound 1,500 cycles later hold 110 pages and stay;
+                          with the timers stopped these are bound again at priority 0, a new
+                          transmission of 13 pages waits in a 1,500-cycle gap, and a second
+                          one of 13 pages must bind within 1,000 cycles by evicting an idle
+                          context
 register ring             reset values and masks of all addresses 0 to 31, read-only registers, ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
@@ -161,6 +182,8 @@ table write               a magnitude write while a block is bound: status pendi
                           readout misses
 own tables                whole tables programmed, new transmissions and combines with them,    ring
                           then back to the reset tables
+zero magnitude            ``mag[1]`` programmed to 0: four contexts of 2,048 LLRs of -4, read   ring
+                          back, then combined with -3; the negative code of index 1 reads 0
 row phases                every E/Qm mod 128 in steps of 16 with Qm 8, and 1, 8, 63 and 127     banks        R8
                           with other Qm, four streams in step, data exact (throughput printed)
 random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E     random       R2, R12
@@ -184,6 +207,11 @@ reset during a transfer   a core reset at every core cycle of a register write's
                           core then uses the new value), a ring reset at every ring cycle of it
                           under traffic (the registers return to reset, the core keeps one of
                           the two values), and both resets together at every ring cycle
+scan inputs               ``scan_in`` takes a fresh random value in every core cycle while      every run
+                          ``scan_en`` is low, so that any functional use of it shows as a
+                          mismatch against the model; this is the assertion behind the false
+                          path of mode func from ``scan_in`` (``scan_out`` has no defined value
+                          outside shift and is not checked)
 ========================= ===================================================================== ============ ============
 
 Runs
@@ -194,7 +222,7 @@ Plusargs                                          Cases
 ================================================= ==================================================================
 ``+test=workload``                                throughput, latency, power activity, stream 0 geometry
 ``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context, RV coverage
-                                                  per record, filler edges
+                                                  per record, filler edges, RV 3 from the filler, second pass of a row
 ``+test=order``                                   readout and binding order; fails on a known fault
 ``+test=evict``                                   eviction, timers and expiry
 ``+test=ring``                                    register ring and table updates
@@ -233,15 +261,22 @@ What is not covered
 
 - The throughput bounds are measured and printed, not checked by the bench. The limits file holds them. Survivors 0
   and 28 change only throughput and arbitration order, so the bench does not catch them.
-- The bench accepts a readout latency of 7 edges as well as 6, as one figure for the whole run, while the readout
-  pipeline may gain a stage. The specification's limit of 8 cycles holds either.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
 - A retransmission always repeats the E, Zc, BG, F, ``Ncb`` and Qm of its new transmission. Retransmissions that
   differ are outside the specification's supported blocks and are not sent.
 - ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
 - The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
-  specification fixes. The readout is taken to hold its context until 8 cycles before its last beat.
+  specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
+  interface specification gives 8 edges from a request to its first beat, so the last word of a readout may leave the
+  banks that long before its beat, and a binding may race a readout by two cycles.
+- The specification gives no time for an eviction. The case "eviction after expiry" holds a new transmission that
+  can evict an idle context to 1,000 cycles from presenting its first beat to binding; elsewhere only the watchdog
+  catches a binding that never comes.
+- The specification gives no time from a free to its event. An event is taken to stand for a free up to 6 cycles
+  before it is seen, so a request accepted or a block started within those 6 cycles is not held against it, unless
+  the readout returns the context's data. That last check leaves out a key to which a block bound after the
+  acceptance, because the event may then belong to the fresh context.
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.
 - A write of a magnitude or threshold with its present value may flush or not, and both are accepted.
@@ -262,7 +297,7 @@ What is not covered
   never to be the victim only when its new transmission is the only one waiting and was presented at least 12 cycles
   before the event. This last check has not yet been seen to fail. With the lock of the reused record removed from the
   RTL, random seed 2 failed on readout data instead, and the stand-in of the other checks does not model it.
-- Scan is not exercised: ``scan_en`` and ``scan_in`` are held at 0.
+- Scan shift is not exercised: ``scan_en`` is held at 0, so ``scan_out`` is never checked.
 - The bank of each page is not visible at the ports, so the latency over "every bank" rests on 32 contexts whose first
   pages differ, not on a known bank map.
 
@@ -296,16 +331,73 @@ Surviving mutants
 -----------------
 
 The bank partition's own mutant check, which runs all twelve runs with the bank where it stands, caught 28 of 30
-mutants over all modules and 18 of 20 in control logic at commit c84aef7 (``-j 4``, 260 s). Its four survivors
-still need better tests: ``read_valid`` stuck at 1 (``rtl/hsb_bank.sv``, line 245), bit 7 of a negated magnitude
-stuck at 1 in lane 10 of the readout expansion (``rtl/hsb_bank_expand.sv``, line 18), and the reset values of
-``u_readout.rsp_valid`` and ``u_readout.r_valid`` (``rtl/hsb_bank_readout.sv``, line 36).
+mutants over all modules and 18 of 20 in control logic at commit c84aef7 (``-j 4``, 260 s). Its survivors were
+``read_valid`` stuck at 1 (``rtl/hsb_bank.sv``, line 245), bit 7 of a negated magnitude stuck at 1 in lane 10 of the
+readout expansion (``rtl/hsb_bank_expand.sv``, line 18), and the reset values of ``u_readout.rsp_valid`` and
+``u_readout.r_valid`` (``rtl/hsb_bank_readout.sv``, line 36).
 
 The stream partition's own check, also with all twelve runs, caught 28 of 30 and 19 of 20 at commit c84aef7 (``-j 4``,
 310 s), and its coverage reached 99.8% of lines and 99.7% of branches (only ``rtl/hsb_stream.sv``, line 344, is not
-reached). Its three survivors need better tests: ``rank_k0[8]`` stuck at 1 in the subtraction of line 438,
-``gl_count[2]`` inverted where a group is released (line 738), and the ``SU_START`` case match inverted in the logic of
-``wrap_16`` (line 434).
+reached). Its survivors were ``rank_k0[8]`` stuck at 1 in the subtraction of line 438, ``gl_count[2]`` inverted where
+a group is released (line 738), and the ``SU_START`` case match inverted in the logic of ``wrap_16`` (line 434).
+
+The negated magnitude, ``rank_k0[8]`` and ``gl_count[2]`` now have cases, and so have the top's survivors 7 and 17
+of the run on commit 489d118 (below). Each case was checked on a scratch copy of the RTL, kept outside the
+repository, that switches one mutant on by a plusarg, in bank 0 or stream 0 alone for the partitions' mutants as
+their checks place them. With no mutant on, all twelve runs pass on that copy, and each mutant fails its run in
+Verilator and in the simulator, with the bench of commit 242d975. The other partition survivors (``read_valid``, the
+two reset values and the ``SU_START`` match) have no new case and were not analysed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Mutant
+     - Case (run)
+     - With the mutant
+   * - bit 7 of a negated magnitude stuck at 1 in lane 10 (``rtl/hsb_bank_expand.sv``, line 18)
+     - zero magnitude (ring)
+     - a negative code whose magnitude is 0 reads -31 in lane 10 of every bank word where 0 is due, 8 errors
+   * - ``rank_k0[8]`` stuck at 1 in the subtraction of ``s0`` (``rtl/hsb_stream.sv``, line 438)
+     - RV 3 from the filler (arith)
+     - positions 64 to 95, which RV 3 does not cover, return the codes of the earlier new transmission
+   * - ``gl_count[2]`` inverted where a group is released (``rtl/hsb_stream.sv``, line 738)
+     - second pass of a row (arith)
+     - all four blocks read back wrong at beat 2, for example 13 where 22 is due at position 321, because copies of
+       the first row's second pass are stored as first copies
+   * - 7: bit 11 of ``score[4*q]`` stuck at 1 (``rtl/hsb_ctx_victim.sv``, line 52)
+     - eviction after expiry (evict)
+     - the second new transmission binds 2,120 cycles after it is presented, once the block in the gap has ended,
+       where the RTL binds it after 32
+   * - 17: bit 15 of ``~alloc_mask`` inverted (``rtl/hsb_page_alloc.sv``, line 79)
+     - pages run out (evict)
+     - with all 128 pages in use, the first 13-page context reads the last one-page context's data in its first
+       page, for example -6 where 22 is due at position 0
+
+Survivor 7. The eviction tree scores each record as its candidate flag, priority field and slot timer, and ties go to
+the lower record. The mutant sets the flag of record 16 where it enters the lower pick of its group of four, as the
+check's mutated netlist shows, so a record 16 that is free or held counts as an idle context of priority 0 and timer 0. It
+wins only when records 0 to 17 hold no idle context and every idle context has priority 0 and timer 0. The binding
+engine then waits on a victim that is not idle and does not give up, so the new transmission waits while idle
+contexts could be evicted, which the interface specification (section Binding, case 6) does not allow. Records are
+taken lowest first, so the case fills records 0 to 17 with contexts that expire, keeps fourteen later ones in records
+18 to 31, stops the timers and binds those again at priority 0, and puts a block of 13 pages into record 0 that waits
+in a 1,500-cycle gap while a second new transmission needs pages.
+
+Survivor 17. The inverted bit clears page 15 from the free map in every cycle in which it is not allocated, so page
+15 is lost from the first cycle after a reset, while the free count still holds 128. When all 128 pages are in use,
+the allocator offers the lowest page of an empty map, page 0, a second time, and the context that takes the last
+page writes over the first page of the oldest context. Only a state with every page in use shows it. The page case
+stopped at 117 pages before, and now fills all 128 and reads every context back before the eviction.
+
+A first draft of the case for ``gl_count[2]`` sent rows 1,400 + 16 i long over ``L`` = 1,332 - 3 i with RV i mod 4,
+and it passed with the mutant in the simulator, as did a sweep of ``L`` from 1,290 to 1,379 with RV 0 and rows 40
+and 45 positions longer than ``L``. It was dropped. The mutant moves the point from which a row counts as having
+covered the whole buffer by 4 positions, in every other group only. The data change only when the word that holds
+the row's return to its start ends within those 4 positions and no other row has yet written the word after it. That
+needs the first row to start 1 to 3 positions below a word boundary and the second row a few positions after it. The
+case also needs the stream idle before each block: sent back to back on stream 0, three of the four blocks passed
+with the mutant in the simulator.
 
 The sign-off command's mutant check was run with ``-j 3`` on commit 165318c and again on e657641, each time without the
 case "old data behind a waiting request" (it came later than 165318c, and was left out of a scratch copy of e657641),
@@ -321,8 +413,35 @@ draw numbers its mutants differently. Its survivors are 7 (bit 11 of ``score[4*q
 ``rtl/hsb_ctx_victim.sv``, line 52), 17 (bit 15 of ``~alloc_mask`` inverted in the free-map update of
 ``rtl/hsb_page_alloc.sv``, line 79), 100 (``u_xbar.dec_count`` without its reset), 103 (``u_stream0.real_fs`` never
 loaded), 104 (``u_bank4.u_readout.r_valid`` stuck at 1) and 107 (``u_ctx_table.u_victim.victim_valid`` stuck at 1).
-The last four are the mutants of the table below under new numbers. Survivors 7 and 17 are new, have not been analysed
-and need tests. The table keeps the reasons found for the earlier run.
+The last four are the mutants of the table below under new numbers. Survivors 7 and 17 were new then, and are
+analysed above.
+
+The check ran on commit 242d975, with the readout latency of 8 and the cases above (``-j 4``, 1,127 s), and caught 29
+of 30 mutants over all modules and 16 of 20 in control logic, each with one more proved equivalent. Mutant 7 is caught
+by the evict run, and the page allocator's mutant, now number 16, by random seed 3 (and by the evict run on the
+scratch copy). The survivors are 30 (``~hold_off`` stuck at 1 where ``u_ctx_table.evict_req`` is formed,
+``rtl/hsb_ctx_table.sv``, line 524) and 100, 103, 104 and 107, the last four as in the table below.
+
+Survivor 30 lets the binding engine evict in the cycle after a request is accepted, before the request's key compare
+can hold the context. In the evict run's race sweep at offset 10, the request for the victim was accepted at cycle
+29,616, the eviction event came at 29,621, and the readout still returned the context's data, which the interface
+specification forbids (section Requests that meet, eviction against a readout). The bench let it pass, because the
+event window had been widened from 4 to 6 cycles when the events gained a register, and an event 5 cycles after an
+acceptance counted as a race. The window of 4 fails on the RTL itself, where at offset 11 an event came 4 cycles after
+the acceptance and the readout missed, which is allowed. The new check on a readout that returns data (Checks,
+events) fails on survivor 30 in the evict run on the scratch copy, in Verilator and in the simulator, and passes with
+no mutant on, as do random seeds 1 to 24 in the simulator.
+
+The check ran again on commit 8a576f0, with that readout check (``-j 4``, 951 s), and caught 30 of 30 mutants over all
+modules (at least 26 needed) and 16 of 20 in control logic (at least 14), each with one more proved equivalent.
+Mutants 7 and 30 are caught by the evict run and 16 by random seed 3. The twelve runs took 25 s together in Verilator
+on a scratch build of that commit. The survivors are 100, 103, 104 and 107, the mutants of the table below under new
+numbers: 100 is the lost reset of ``u_xbar.dec_count`` (101 in the table, here drawn at ``rtl/hsb_xbar.sv``, line
+256), 103 is ``u_stream0.real_fs`` never loaded (103, here drawn at line 377, the ``SU_WAIT`` match), 104 is
+``u_bank4.u_readout.r_valid`` stuck at 1 (105) and 107 is ``u_ctx_table.u_victim.victim_valid`` stuck at 1 (108,
+here at line 112). Their reasons were not analysed again on this commit.
+
+The table keeps the reasons found for the earlier runs.
 
 .. list-table::
    :header-rows: 1

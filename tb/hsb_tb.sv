@@ -43,6 +43,7 @@ module hsb_tb;
   logic scan_en;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
+  logic [31:0] scan_state;
 
   umbrail_hsb dut (
     .core_clk      (core_clk),
@@ -131,7 +132,6 @@ module hsb_tb;
   bit check_pipeline;
   int latency_worst;
   int latency_count;
-  int latency_edges;
   longint rsp_beats;
 
   // ring packets
@@ -367,15 +367,11 @@ module hsb_tb;
       if (check_latency && last_rsp_end < r.t_accept) begin
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
-        // The interface gives 6 edges. One more pipeline stage is accepted too, but every readout of a run must
-        // show the same figure.
-        if (latency_edges < 0 && (latency == 6 || latency == 7)) latency_edges = latency;
-        if (latency != latency_edges)
-          fail($sformatf("readout latency %0d edges on an idle block, key %07h (earlier readouts %0d)", latency, r.key,
-                         latency_edges));
+        if (latency != READOUT_LATENCY)
+          fail($sformatf("readout latency %0d edges on an idle block, key %07h, expected %0d", latency, r.key,
+                         READOUT_LATENCY));
       end
-      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - ((latency_edges < 0) ? 7 : latency_edges) &&
-          cyc != last_rsp_end + 1)
+      if (check_pipeline && last_rsp_end >= 0 && r.t_accept <= last_rsp_end - READOUT_LATENCY && cyc != last_rsp_end + 1)
         fail($sformatf("readout of key %07h started %0d cycles after the previous last beat", r.key, cyc - last_rsp_end - 1));
       if (r.candidates.size() == 0) fail($sformatf("bench: no state of key %07h fits the readout window", r.key));
     end else if (last_rsp_cycle != cyc - 1) begin
@@ -402,6 +398,7 @@ module hsb_tb;
     if (rd_rsp_last === 1'b1) begin
       r.t_last = cyc;
       r.was_miss = rd_rsp_miss;
+      check_both(r);
       model.readout_finished(r, cyc);
       last_rsp_end = cyc;
       void'(outstanding.pop_front());
@@ -413,6 +410,18 @@ module hsb_tb;
       r.candidates.delete();
       finished.push_back(r);
     end
+  endtask
+
+  // A readout that returned its context's data was served before any eviction or expiry of that context, so an
+  // event for the key from its acceptance until the readout lets the context go means that both happened. A block
+  // bound after the acceptance took a fresh context, whose event is then not told apart, and is left out.
+  task automatic check_both(hsb_request r);
+    if (r.was_miss || model.bound_since(r.key, r.t_accept - 2)) return;
+    foreach (event_keys[i])
+      if (event_keys[i] == r.key && event_reasons[i] != EVT_FLUSHED && event_cycles[i] >= r.t_accept &&
+          event_cycles[i] < r.t_last - READ_RELEASE)
+        fail($sformatf("readout of key %07h accepted at cycle %0d returned data, and the key was freed (reason %0d) at cycle %0d",
+                       r.key, r.t_accept, event_reasons[i], event_cycles[i]));
   endtask
 
   task automatic report_mismatch(hsb_request r, int b);
@@ -567,6 +576,15 @@ module hsb_tb;
     end
   endtask
 
+  // Outside scan shift scan_in carries no data, so it takes a fresh random value every cycle and any functional use
+  // of it shows as a mismatch. It has its own generator to leave the $urandom sequence of the drivers unchanged.
+  always @(posedge core_clk) begin
+    scan_state = scan_state ^ (scan_state << 13);
+    scan_state = scan_state ^ (scan_state >> 17);
+    scan_state = scan_state ^ (scan_state << 5);
+    if (scan_en === 1'b0) scan_in <= scan_state[15:0];
+  end
+
   // ring domain
   always @(posedge ring_clk) begin
     bit effect;
@@ -712,6 +730,20 @@ module hsb_tb;
       @(negedge core_clk);
       if (cyc - start > bound) begin
         fail("watchdog: blocks did not drain");
+        dump_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_gap(int stream, hsb_block blk, int bound = 20000);
+    longint start;
+    start = cyc;
+    while (!(stream_block[stream] == blk && stream_gap[stream] >= 10)) begin
+      @(negedge core_clk);
+      if (cyc - start > bound) begin
+        fail($sformatf("watchdog: block %0d did not reach its gap on stream %0d", blk.id, stream));
         dump_state();
         $display("BENCH FAIL");
         $finish;
@@ -1218,6 +1250,24 @@ module hsb_tb;
     wait_idle();
     for (int i = 0; i < 8; i++) read(key_of(682 + i));
     wait_idle();
+
+    // RV 3 alone from k0 inside the filler region of a buffer that ends with it (fe = Ncb 128, fs 96 = L), on a
+    // context written in full before, so that positions 64 to 95 hold old codes and must read 0 as not covered
+    transmit(blk, key_of(690), 0, 0, 3, 0, 128, 0, 192, 16, 1, 32, 1);
+    wait_idle();
+    read_wait(key_of(690));
+    transmit(blk, key_of(690), 1, 3, 3, 0, 128, 0, 64, 16, 1, 32, 1);
+    wait_idle();
+    read_wait(key_of(690));
+
+    // QPSK rows 6 to 16 positions longer than L (BG2 Zc 29, F 0, Ncb 1,329, RV 1 from k0 319). The first row comes
+    // back to its start just below a word boundary and ends where the second row has not yet been, so the copies
+    // of its second pass there must combine.
+    for (int i = 0; i < 4; i++) begin
+      transmit(blk, key_of(691 + i), 0, 1, 3, 0, 1329, 0, 2 * (1329 + 6 + 2 * i + (i / 2) * 4), 29, 1, 0, 1);
+      wait_idle();
+      read_wait(key_of(691 + i));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1401,6 +1451,16 @@ module hsb_tb;
     wait_core_ready();
     for (int i = 0; i < 9; i++) transmit(blk, key_of(310 + i), 0, 0, (i == 4) ? 6 : i % 4, 0, NCB_MAX, i % 4, 9600, BIG_ZC, 0, 0);
     wait_idle(300);
+
+    // eleven one-page contexts take the last pages, so that all 128 are in use with no eviction
+    n = event_keys.size();
+    for (int i = 0; i < 11; i++) small_context(blk, key_of(330 + i), 0, i % 6, i % 4, 1024);
+    wait_idle(300);
+    if (event_keys.size() != n) fail("pages: an event while the 128 pages were enough");
+    for (int i = 0; i < 9; i++) read(key_of(310 + i));
+    for (int i = 0; i < 11; i++) read(key_of(330 + i));
+    wait_idle(300);
+
     n = event_keys.size();
     transmit(blk, key_of(320), 0, 0, 0, 0, NCB_MAX, 1, 9600, BIG_ZC, 0, 0);
     wait_idle(100);
@@ -1515,6 +1575,72 @@ module hsb_tb;
     ring_write(REG_EXPIRE, 0);
     ring_write(REG_SLOT_LO, 0);
     ring_settle();
+
+    evict_after_expiry();
+  endtask
+
+  // Eighteen contexts bound first expire, while fourteen bound later keep 110 pages. With the timers stopped the
+  // later ones are bound again at priority 0, so that all are equal in priority and timer. A new transmission of 13
+  // pages then waits in a long gap, and a second one must evict an idle context at once rather than wait for it.
+  task automatic evict_after_expiry();
+    hsb_block blk;
+    hsb_block waiting;
+    hsb_block late;
+    hsb_block older[$];
+    longint oldest;
+    longint newest;
+    int n;
+
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 1000);
+    ring_write(REG_EXPIRE, 5);
+    ring_settle();
+    n = event_keys.size();
+    for (int i = 0; i < 18; i++) begin
+      small_context(blk, key_of(1500 + i), 0, 3, i % 4, 1024);
+      older.push_back(blk);
+      if (i % 8 == 7) wait_streams();
+    end
+    wait_idle(20);
+    oldest = older[0].t_first;
+    newest = 0;
+    foreach (older[i]) begin
+      if (older[i].t_first < oldest) oldest = older[i].t_first;
+      if (older[i].t_first > newest) newest = older[i].t_first;
+    end
+
+    // the later contexts bind once the older ones are a slot and a half old, well before they can expire
+    wait_until_cycle(newest + 1500);
+    for (int i = 0; i < 14; i++) small_context(blk, key_of(1520 + i), 0, 0, i % 4, (i < 12) ? 16384 : 14336);
+    wait_idle(20);
+    if (cyc >= oldest + 4 * 1000 - 8 || event_keys.size() != n)
+      fail("bench: the later contexts of the expiry layout did not bind before the first expiry");
+
+    while (event_keys.size() < n + 18 && cyc < newest + 5 * 1000 + 200) @(negedge core_clk);
+    if (event_keys.size() != n + 18) fail("evict after expiry: the eighteen older contexts did not all expire");
+    ring_write(REG_EXPIRE, 0);
+    ring_write(REG_SLOT_LO, 0);
+    ring_settle();
+    if (event_keys.size() != n + 18) fail("evict after expiry: a later context expired too");
+    for (int i = 0; i < 14; i++) transmit(blk, key_of(1520 + i), 0, 1, 0, 0, 1024, i % 4, 256, 16, 1, 0);
+    wait_idle(100);
+
+    transmit(waiting, key_of(1540), 0, 0, 0, 0, NCB_MAX, 0, 9600, BIG_ZC, 0, 0);
+    waiting.gap_at = 20;
+    waiting.gap_len = 1500;
+    wait_gap(0, waiting);
+    transmit(late, key_of(1541), 0, 0, 0, 0, NCB_MAX, 1, 9600, BIG_ZC, 0, 0);
+    wait_idle();
+    $display("  evict after expiry: second block presented at %0d and bound at %0d, the first's last beat at %0d",
+             late.t_present, late.t_first, waiting.t_last);
+    if (late.t_first - late.t_present > 1000)
+      fail($sformatf("evict after expiry: a new transmission waited %0d cycles while idle contexts could be evicted",
+                     late.t_first - late.t_present));
+    read(key_of(1540));
+    read(key_of(1541));
+    for (int i = 0; i < 14; i++) read(key_of(1520 + i));
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
@@ -1594,6 +1720,20 @@ module hsb_tb;
     wait_idle();
     for (int s = 0; s < 4; s++) read(key_of(50 + s));
     wait_idle();
+
+    // a zero magnitude above index 0: a negative code of that index expands to 0, in a readout and in a combine
+    mag = '{0, 0, 8, 14, 22, 34, 54, 90};
+    thr = '{0, 2, 6, 11, 18, 28, 44, 72};
+    program_tables(mag, thr);
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(190 + s), 0, 0, 2, 0, 2048, s, 2048, fit_zc(2048), 1, 0, 2, -4);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(190 + s));
+    wait_idle();
+    for (int s = 0; s < 4; s++) transmit(blk, key_of(190 + s), 0, 1, 2, 0, 2048, (s + 1) % 4, 2048, fit_zc(2048), 1, 0, 2, -3);
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(190 + s));
+    wait_idle();
+
     mag = '{0, 4, 8, 14, 22, 34, 54, 90};
     thr = '{0, 2, 6, 11, 18, 28, 44, 72};
     program_tables(mag, thr);
@@ -1902,7 +2042,6 @@ module hsb_tb;
     last_rsp_end = -1;
     latency_worst = 0;
     latency_count = 0;
-    latency_edges = -1;
     check_latency = 0;
     check_pipeline = 0;
     core_low_edges = 0;
@@ -1942,6 +2081,8 @@ module hsb_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    scan_state = 32'h9e3779b9 ^ 32'(seed);
+    if (scan_state == 0) scan_state = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     // watchdog, about three times each test's length on the RTL
