@@ -273,9 +273,9 @@ What is not covered
 - The specification gives no time for an eviction. The case "eviction after expiry" holds a new transmission that
   can evict an idle context to 1,000 cycles from presenting its first beat to binding; elsewhere only the watchdog
   catches a binding that never comes.
-- The specification gives no time from a free to its event. An event is taken to stand for a free up to 6 cycles
-  before it is seen, so a request accepted or a block started within those 6 cycles is not held against it, unless
-  the readout returns the context's data. That last check leaves out a key to which a block bound after the
+- The specification gives no time from a free to its event. An event is taken to stand for a free up to 3 cycles
+  before it is seen (4 for a readout request, whose match reaches the idle terms a cycle late), so a block started or
+  a request accepted within that window is not held against it, unless the readout returns the context's data. That last check leaves out a key to which a block bound after the
   acceptance, because the event may then belong to the fresh context.
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.

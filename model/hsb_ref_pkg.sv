@@ -830,15 +830,14 @@ package hsb_ref_pkg;
       int held_records;
       int held_pages;
 
-      // A context that a block or a readout holds is never freed. The event may stand for a free up to RACE cycles
-      // before it is seen, so a block or request within that window may have come after the free.
+      // a context that a block or a readout holds is never freed
       if (history[key].busy_block != null)
-        if (history[key].busy_block.t_first >= 0 && history[key].busy_block.t_first <= now - RACE) return $sformatf("key %07h freed (reason %0d) while its block %0d is being received", key, reason,
+        if (history[key].busy_block.t_first >= 0 && history[key].busy_block.t_first <= now - 3) return $sformatf("key %07h freed (reason %0d) while its block %0d is being received", key, reason,
                          history[key].busy_block.id);
       foreach (requests[i]) begin
         if (requests[i].key != key || requests[i].t_accept < 0) continue;
         if (requests[i].t_first >= 0 && now >= requests[i].t_first + requests[i].expected_beats - 1 - READ_RELEASE) continue;
-        if (requests[i].t_accept <= now - RACE && c.t_hi <= requests[i].t_accept - 2)
+        if (requests[i].t_accept <= now - 4 && c.t_hi <= requests[i].t_accept - 2)
           return $sformatf("key %07h freed (reason %0d) while a readout request accepted at cycle %0d matches it", key, reason,
                            requests[i].t_accept);
       end
