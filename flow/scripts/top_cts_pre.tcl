@@ -1,7 +1,8 @@
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's blanket figure.
 set_wire_rc -clock -layer M5
 
-# A stage drives the given loads of the net that feeds it, every load by default.
+# A stage drives the given loads of the net that feeds it, every load by default. Its output net
+# is named apart from the cell, since a netlist may not use one name for both.
 proc insert_stage {net master input output name x y {loads {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -11,7 +12,7 @@ proc insert_stage {net master input output name x y {loads {}}} {
     }
   }
   set cell [odb::dbInst_create $block $master $name]
-  set driven [odb::dbNet_create $block $name]
+  set driven [odb::dbNet_create $block ${name}_out]
   $driven setSigType CLOCK
   foreach term $loads {
     $term disconnect

@@ -162,7 +162,7 @@ export TOP_CLOCK_REGISTERS = clock_registers
 export TOP_CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_L
 export TOP_CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_L
 export TOP_CLOCK_SPINE_X := $(TOP_SPINE_X)
-export CTS_ARGS = -clk_nets {$(TOP_CLOCK_REGISTERS) $(TOP_CLOCK_PARTITIONS) ring_clk} -max_skew 0 -no_timing
+export CTS_ARGS = -clk_nets {$(TOP_CLOCK_REGISTERS)_out $(TOP_CLOCK_PARTITIONS)_out ring_clk} -max_skew 0 -no_timing
 top_latency = $(shell awk '/^clock latency slow flops:/ {for (i = 1; i < NF; i++) if ($$i == "mean") \
   {sub(",", "", $$(i + 1)); print $$(i + 1)}}' $(1)/logs/abstract_slow.log 2>/dev/null)
 TOP_BANK_LATENCY := $(call top_latency,$(BANK_DIR))
@@ -176,5 +176,9 @@ export HOLD_SLACK_MARGIN = 10
 # routing; M8 and M9 carry the supply mesh only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global routing leaves about 300 gcell edges over its derated capacity, at most 5 tracks each, where
+# the strips meet, though no edge is short of real tracks. Detailed routing clears them in its first
+# iterations, so the global route goes on to it rather than stopping (run record 015).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
