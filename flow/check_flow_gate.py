@@ -66,6 +66,8 @@ def main():
             failures.append(f"illegal_macro: {' '.join(words[1:])}")
         elif kind in ("unconstrained_pin", "unconstrained_unknown"):
             failures.append(f"unconstrained_endpoint: {words[2]}")
+        elif kind == "unloaded_input":
+            values["unloaded_input"] = values.get("unloaded_input", 0) + 1
         elif kind == "exception_timed":
             values["exception_timed"] = values.get("exception_timed", 0) + 1
         elif kind == "unconstrained_listed":

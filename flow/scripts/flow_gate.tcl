@@ -89,6 +89,9 @@ if {$::env(GATE_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built $tree_built
+# A first timing pass here, so that the analysis's own notes (tied pins of a partition model) come
+# ahead of the markers and only the constraints' warnings stand between them.
+report_worst_slack -max
 puts "GATE sdc begin"
 read_sdc $::env(GATE_SDC)
 puts "GATE sdc end"
@@ -107,6 +110,13 @@ foreach line [split $unconstrained_report "\n"] {
     continue
   }
   incr listed
+  # an input port that drives nothing (a reserved bit) has no path to time
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" \
+      && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+    puts "GATE unloaded_input $pin_name"
+    continue
+  }
   set pins [get_pins -quiet $pin_name]
   if {[llength $pins] == 0} {
     set pins [get_ports -quiet $pin_name]
