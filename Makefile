@@ -28,7 +28,7 @@ stream:
 	$(FLOW) LEVEL=hsb_stream floorplan place final abstract picture
 
 top: bank stream
-	$(FLOW) LEVEL=umbrail_hsb floorplan place build/umbrail_hsb/place.png
+	$(FLOW) LEVEL=umbrail_hsb floorplan place build/umbrail_hsb/place.png final
 
 # every level through placement
 place:
@@ -79,7 +79,7 @@ ci-equivalence: ci-flow
 ci-gate: ci-flow
 	$(FLOW) LEVEL=hsb_bank STAGE=final gate
 	$(FLOW) LEVEL=hsb_stream STAGE=final gate
-	$(FLOW) LEVEL=umbrail_hsb STAGE=place gate
+	$(FLOW) LEVEL=umbrail_hsb STAGE=final gate
 	$(FLOW) gate-case
 
 # the partitions held to their floorplan and scan targets, at the start of placement and once placed
@@ -95,7 +95,7 @@ check-partition-floorplans:
 	$(PARTITION_CHECK) --level stream --config flow/hsb_stream/config.mk --stage placed --stitched --def build/hsb_stream/place.def $(CELL_LEFS)
 
 # The whole sign-off of every level and the own checks, outside CI. The partitions go first, since the
-# top needs their final views and stops at its global route for now.
+# top needs their final views.
 signoff: views
 	$(SIGNOFF) signoff/hsb_bank.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) signoff/hsb_stream.toml -j $(SIGNOFF_JOBS)
