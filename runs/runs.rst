@@ -188,3 +188,23 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 103,162 synthesized cells, 61.3% at the start, die 590.8 x 377.3 um
      - 84e89fd
+   * - ``014_top_clock_tree``
+     - umbrail_hsb
+     - clock tree (placement estimate)
+     - -82.6
+     - -30.8
+     - -65.4 (FF, llr inputs)
+     - not run
+     - not run
+     - hold buffers 1.21%; registers' mean 551.0 ps, flat latest sink 622.4 ps, skew 32.3 ps at SS
+     - 770e843
+   * - ``015_top_first_route``
+     - umbrail_hsb
+     - detailed route, GDS, whole sign-off (DRC without verdict)
+     - -76.8 flat (sign-off -64.4)
+     - -14.25 flat
+     - -38.5 flat at FF (sign-off -32.5)
+     - 268 edges over derated capacity, cleared by detailed routing
+     - 0
+     - 150,510 cells, 75.5% of rows at the end; hold buffers 2.75%
+     - 9989a5f
