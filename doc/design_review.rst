@@ -183,10 +183,10 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - serious
      - No route or clock tree of the center-strip placement stands behind the floorplan. The die grew to 590.76 x
        377.28 um, and the worst clock path from the pin at the middle of the south edge to a corner is about 673 um.
-     - Open. The trial global route leaves 1,108 tracks (run record 012). The clock tree of the same placement put the
-       top's registers at a mean arrival of 1,156.6 ps at SS, far over the 640 ps limit, so the tree's hooks must be
-       redone for this floorplan before the outline is fixed.
-     - run record 012 (global route and tree of 75e5bdd)
+     - The center-strip floorplan now has a tree (registers' mean 551.0 ps, run record 014) and a route with no router
+       violation and its GDS (run record 015). The latest sink is 644.5 ps in flat timing, 4.5 ps over, and stays open
+       with the outline.
+     - run records 014 and 015
    * - A10
      - minor
      - The plan says each bank's readout lands on the east-edge pins beside its row, but output group m comes from bank
@@ -199,8 +199,8 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - The readout change of commit c8c3106 gives 8 edges from the accepting edge to the first beat, but the
        testbench still accepted only 6 or 7, so its first latency probe fails and its back-to-back check expects a
        request 7 edges before the last beat to follow without a gap, where the RTL needs 8.
-     - The bench follows the interface specification's 8 edges for both checks.
-     - run ``workload`` (``FIGURE readout_latency_cycles``)
+     - The bench follows the interface specification's 8 edges for both checks (commit 26bbfb5).
+     - run ``workload`` (``FIGURE readout_latency_cycles`` 8 at 8a576f0)
    * - A12
      - medium
      - A retransmission waiting for a context under readout may bind 5 cycles before the readout's last beat is seen

@@ -10,20 +10,19 @@ Clock arrival at the port registers
 -----------------------------------
 
 Every port budget of ``core_clk`` counts from the mean clock arrival at our port registers, not from the clock pin.
-That mean is taken over the 919 registers that a data port reaches or that drive one (scan and reset ports left out),
+That mean is taken over the 918 registers that a data port reaches or that drive one (scan and reset ports left out),
 each at the midway between its early and late arrival from the ``core_clk`` pin, derates included. A neighbour
 balances its own registers to this figure.
 
 ====== ======================= ============================ =================================================
 Corner Mean arrival            Port registers (midway)      Source
 ====== ======================= ============================ =================================================
-SS     554.0 ps                549.1 to 560.4 ps            run record ``009_top_route``, flat timing (estimate)
-FF     349.4 ps                335.1 to 355.3 ps            run record ``009_top_route``, flat timing (estimate)
+SS     570.8 ps                562.6 to 591.2 ps            run record ``015_top_first_route``, flat timing
+FF     366.9 ps                350.7 to 378.2 ps            run record ``015_top_first_route``, flat timing
 ====== ======================= ============================ =================================================
 
-These are estimates: the top does not route yet, so they rest on top parasitics estimated from placement, with each
-partition's extracted parasitics. They must be measured again on the routed top, where the tree's wires can come out
-longer.
+These come from the first routed top (commit 9989a5f) with every level's extracted parasitics. They are estimates
+until the top signs off, because the SRAM's view is typical only and the top still misses setup and hold.
 
 The neighbours were planned at 640 ps (review finding S2). We cannot bring our mean that far, because our latest sink
 must stay within 640 ps of late insertion, and the late arrival runs about 40 ps above the midway at SS. A neighbour
