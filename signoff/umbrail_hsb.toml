@@ -64,6 +64,23 @@ from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is held at 0 in functional operation; it reaches the ring domain's scan flops with a core_clk input delay"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in carries no data outside scan shift; in func every scan flop takes its D input, since scan_en is held at 0, and the testbench drives scan_in at random in every functional run to show that nothing depends on it"
+
+# reserved bits of the interface
+[[allow]]
+what = "constant_output"
+names = ["mac_evt_data[30]", "mac_evt_data[31]"]
+reason = "bits 31:30 of the MAC event word are reserved and always 0 (interface specification, event bits)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "bits 63:53 of the descriptor are reserved, and the block ignores them (interface specification, descriptor layout)"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
