@@ -67,8 +67,20 @@ testbench before it followed the readout's 8 edges. Its items, as far as it went
     FAIL  routing      pending/*: nothing fails under the pending row umbrail_hsb:routing: remove the row
     FAIL  bench, ERROR coverage, mutants   the bench of that commit still expected 6 or 7 edges
 
-The drc item was still running on window 88 of 456 when this record was written (about 2.5 windows a minute), so
-the run has no verdict here. The testbench of 0c8d124 passes all twelve runs in Verilator, and the sign-off
+The drc item was still running on window 173 of 456 when this record was written (about 1.5 windows a minute beside
+the other runs of the machine), so the whole run has no verdict here.
+
+On the layout of 9989a5f the items that the trunk's names had stopped were run again with ``--only`` (their own out
+folders)::
+
+    PASS  rtl          6 of 6 items passed, 996 s      (compared with scan_en = 0)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   port_buffers, as above
+    PASS  structure    7 of 7 items passed   after the reserved event and descriptor bits were listed (5e6258d)
+    PASS  crossings    8 of 8 items passed   after scan_in was listed as scheme other in func (5e6258d)
+
+equiv, power and ir were not run again. The drop analysis needs the bump feed points of the new die, which c27f37e
+writes, and the banks' feed files for the new die were not written again. The testbench of 0c8d124 passes all twelve runs in Verilator, and the sign-off
 command's bench and mutant items passed on the bench of 8a576f0 (30 of 30 and 16 of 20 mutants).
 
 Open
@@ -83,4 +95,4 @@ Open
 * Insertion 644.5 ps on one held write-port register, and the partitions' latency in context (record 014).
 * The proof of the top's netlist against its RTL: the proof of the placed netlist of 84e89fd gave no answer in 2,047
   seconds at 4 threads.
-* Not run: the sign-off items above on the layout of 9989a5f, and the top's drop analysis with the new bump file.
+* Not run: equiv, power, ir and drc to a verdict on the layout of 9989a5f.
