@@ -68,7 +68,9 @@ testbench before it followed the readout's 8 edges. Its items, as far as it went
     FAIL  bench, ERROR coverage, mutants   the bench of that commit still expected 6 or 7 edges
 
 The drc item was still running on window 173 of 456 when this record was written (about 1.5 windows a minute beside
-the other runs of the machine), so the whole run has no verdict here.
+the other runs of the machine), so the whole run has no verdict here. The windows done so far hold markers of the kit's
+deck in classes such as ``V5.M6.AUX.2``, ``V7.M8.AUX.2`` and ``M4.S.5``. The command judges the classes against
+those of a stock block only at the end, so whether any of them counts was not seen.
 
 On the layout of 9989a5f the items that the trunk's names had stopped were run again with ``--only`` (their own out
 folders)::
