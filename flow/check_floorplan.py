@@ -271,7 +271,17 @@ def check_macros(report, design, masters, target, settings):
     if halo_x != halo_x or halo_y != halo_y:
         report.check("halo", False, "MACRO_ROWS_HALO_X or _Y is not set")
         return
-    keep_outs = [inflated(macro_box(component, masters, dbu), halo_x, halo_y) for component in macros.values()]
+    # The top's west band stands closer: its rows end TOP_BAND_GAP_UM west of the west column, so that
+    # the port buffers and hold cells of the streams' west pins sit beside them.
+    band_gap = float(settings.get("TOP_BAND_GAP_UM", halo_x))
+    boxes = [macro_box(component, masters, dbu) for component in macros.values()]
+    west_column = min(box[0] for box in boxes)
+    keep_outs = []
+    for box in boxes:
+        keep_out = inflated(box, halo_x, halo_y)
+        if abs(box[0] - west_column) < 1e-6:
+            keep_out = (box[0] - band_gap,) + keep_out[1:]
+        keep_outs.append(keep_out)
     intruders = []
     for name, component in design["components"].items():
         master = masters[component["master"]]
@@ -283,6 +293,7 @@ def check_macros(report, design, masters, target, settings):
             intruders.append(name)
     report.check("halo", not intruders,
                  f"{halo_x} x {halo_y} um around each macro"
+                 + (f", {band_gap} um west of the west column" if band_gap != halo_x else "")
                  + (f"; {len(intruders)} cells inside, first {intruders[0]}" if intruders else ""))
     row_intruders = []
     for site, x, y, count, step in design["rows"]:

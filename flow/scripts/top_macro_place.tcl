@@ -1,13 +1,13 @@
-# Partitions by query. The stream units stand in a column flush with the west edge of the core,
-# stream 0 at the north end beside its port pins, with channels of TOP_CHANNEL_UM. The banks
-# stand in two columns of four, TOP_WEST_UM from the core's west edge and TOP_SPINE_UM apart,
-# with channels of TOP_BANK_CHANNEL_UM, bank k in column k / 4 (west first) and row k % 4
-# (north first). Rows 1 and 2 stand TOP_CENTER_UM apart, which leaves the center strip
-# between them.
+# Partitions by query. The stream units stand in a column TOP_BAND_UM east of the core's west edge,
+# beyond the west band, stream 0 at the north end beside its port pins, with channels of
+# TOP_CHANNEL_UM. The banks stand in two columns of four, TOP_WEST_UM east of the streams and
+# TOP_SPINE_UM apart, with channels of TOP_BANK_CHANNEL_UM, bank k in column k / 4 (west first)
+# and row k % 4 (north first). Rows 1 and 2 stand TOP_CENTER_UM apart, which leaves the center
+# strip between them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set left [expr {[$core xMin] / double($dbu)}]
+set left [expr {[$core xMin] / double($dbu) + $::env(TOP_BAND_UM)}]
 set bottom [expr {[$core yMin] / double($dbu)}]
 set top [expr {[$core yMax] / double($dbu)}]
 set channel $::env(TOP_CHANNEL_UM)

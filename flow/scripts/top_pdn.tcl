@@ -1,6 +1,58 @@
 # Top grid: the stock rails and M5/M6 straps under the logic, and an M7, M8 and M9 mesh over
 # the whole core that reaches the banks' M6 supply pins through M7.
 
+# West band: beside each stream, rows from the core's west edge to TOP_BAND_GAP_UM short of the
+# stream, with a tap at each end, where tapcell had cut the rows for the streams' halo. They take
+# the llr port buffers and their hold cells beside the streams' pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_left [[$block getCoreArea] xMin]
+set band_right [expr {$band_left + round($::env(TOP_BAND_ROWS_UM) * $dbu)}]
+set column [expr {$band_left + round($::env(TOP_BAND_UM) * $dbu)}]
+set streams {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] == $column} {
+    lappend streams [list [$box yMin] [$box yMax]]
+  }
+}
+
+# one row for each row height beside a stream that the band holds no row at
+set slots [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {[$box xMin] < $band_right && [$box xMax] > $band_left} {
+    dict set slots $y taken
+  } elseif {![dict exists $slots $y]} {
+    foreach span $streams {
+      if {$y >= [lindex $span 0] && $y < [lindex $span 1]} {
+        dict set slots $y [list [$row getSite] [$row getOrient]]
+      }
+    }
+  }
+}
+
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set mirror {R0 MY MX R180}
+set band_rows 0
+dict for {y slot} $slots {
+  if {$slot eq "taken"} continue
+  lassign $slot site orient
+  set sites [expr {($band_right - $band_left) / [$site getWidth]}]
+  odb::dbRow_create $block BAND_ROW_$band_rows $site $band_left $y $orient HORIZONTAL $sites [$site getWidth]
+  set right_tap [expr {$band_left + $sites * [$site getWidth] - [$tap_master getWidth]}]
+  foreach side {Left Right} x [list $band_left $right_tap] tap_orient [list $orient [dict get $mirror $orient]] {
+    set tap [odb::dbInst_create $block $tap_master PHY_EDGE_BAND_${band_rows}_$side]
+    $tap setOrient $tap_orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus LOCKED
+  }
+  incr band_rows
+}
+utl::info FLW 953 [format "west band: %d rows of %.2f um from x %.2f um beside %d streams" $band_rows \
+  [expr {($band_right - $band_left) / double($dbu)}] [expr {$band_left / double($dbu)}] [llength $streams]]
+
 # global connections
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -8,20 +60,27 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
+# The band moves the core's west edge TOP_BAND_UM into the margin. The vertical straps' offsets grow
+# by as much, so that every strap stays where it was on the die, the banks and the bump feed points
+# see the same grid, and the band gets straps of the same lattice.
+proc die_offset {offset pitch} {
+  return [format %.3f [expr {fmod($offset + $::env(TOP_BAND_UM), $pitch)}]]
+}
+
 # standard cell grid
 define_pdn_grid -name {top} -voltage_domains {CORE}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset [die_offset 0.300 5.4]
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 
 # Over the logic and the banks alike: 0.544 um M7 straps, a pair every 10.8 um, which take 20
 # of the 169 M7 tracks in that pitch.
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset [die_offset 2.0 10.8]
 
 # Every 16 um bump pad covers an M9 strap of its own net at a pitch of 14 um per net.
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {5.4} -pitch {14.0} -offset {3.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {5.4} -pitch {14.0} -offset {3.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {5.4} -pitch {14.0} -offset [die_offset 3.0 14.0]
 
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}

@@ -11,25 +11,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The llr ports feed the stream partitions directly, 13 um away across the die margin, which has no
-# rows. Their port buffers stand in the first rows east of the streams and drag each such net round
-# the partition and back, so they are taken out again.
-set block [ord::get_db_block]
-set feedthrough {}
+# A port buffer between a port and one partition pin, such as those of the llr ports, goes to the
+# free site nearest that pin, which for the streams lies in the west band. Global placement had
+# left them in the first rows east of the streams, and each net ran round the partition and back.
+source [file dirname [info script]]/top_hold.tcl
+set moved 0
+set distance 0.0
 foreach inst [$block getInsts] {
   if {![string match input* [$inst getName]] && ![string match output* [$inst getName]]} {
     continue
   }
-  set port_side 0
-  set block_side 0
+  set pins {}
   set other 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]]} {
-      incr port_side
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
       continue
     }
     foreach far [$net getITerms] {
@@ -37,17 +33,18 @@ foreach inst [$block getInsts] {
         continue
       }
       if {[[[$far getInst] getMaster] isBlock]} {
-        incr block_side
+        lappend pins $far
       } else {
         incr other
       }
     }
   }
-  if {$port_side == 1 && $block_side == 1 && $other == 0} {
-    lappend feedthrough [$inst getName]
+  if {[llength $pins] != 1 || $other} {
+    continue
   }
+  set distance [expr {$distance + [hold_near $inst {*}[centre [[lindex $pins 0] getBBox]]]}]
+  $inst setPlacementStatus PLACED
+  incr moved
 }
-puts "port buffers between a port and one partition pin: [llength $feedthrough]"
-if {[llength $feedthrough]} {
-  remove_buffers {*}$feedthrough
-}
+utl::info FLW 954 [format "%d port buffers moved beside the partition pins that they serve, %.1f um from them on average" \
+  $moved [expr {$moved ? $distance / $moved / [$block getDbUnitsPerMicron] : 0}]]

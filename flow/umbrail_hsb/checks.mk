@@ -16,12 +16,19 @@ check-top-floorplan: $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/place.def
 	$(TOP_CHECK) --stage start --def $(TOP_BUILD)/floorplan.def $(addprefix --lef ,$(TOP_LEFS))
 	$(TOP_CHECK) --stage placed --stitched --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(TOP_LEFS))
 
-# The check must fail on a pin moved to the wrong edge, and for that reason alone.
+# The check must fail on a pin moved to the wrong edge, and for that reason alone. The west band
+# brings the halo west of the streams down to the band's gap, and a cell in that gap must still fail
+# it, while a cell in the band's rows passes.
 check-top-floorplan-case:
 	! $(TOP_CHECK) --stage placed --def tests/cases/floorplan_pin_edge/pin_on_wrong_edge.def \
 	  --lef $(TOP_PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef tests/cases/floorplan_pin_edge/partition_outlines.lef \
 	  > $(TOP_BUILD)/check_floorplan_case.log
 	grep -x "FLOORPLAN FAIL: pin_sides" $(TOP_BUILD)/check_floorplan_case.log
+	! $(TOP_CHECK) --stage placed --def tests/cases/floorplan_band_gap/cell_in_band_gap.def \
+	  --lef $(TOP_PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef $(TOP_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef tests/cases/floorplan_pin_edge/partition_outlines.lef > $(TOP_BUILD)/check_floorplan_band_case.log
+	grep -x "FLOORPLAN FAIL: halo" $(TOP_BUILD)/check_floorplan_band_case.log
+	grep -q "^FAIL halo: .*; 1 cells inside, first hold_gap$$" $(TOP_BUILD)/check_floorplan_band_case.log
 
 # bump feed points for the drop analysis, from the top's grid
 top-bumps: $(TOP_BUILD)/floorplan.def

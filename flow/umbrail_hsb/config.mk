@@ -56,9 +56,9 @@ export TOP_WEST_ROWS_UM = 18
 export TOP_SPINE_ROWS_UM = 18
 export TOP_EAST_ROWS_UM = 8
 export TOP_CENTER_ROWS_UM = 30
-# The margin between core and die holds no rows and no grid straps, so the pins and the wires that
-# run along the die's edges get it to themselves. It is a multiple of 2.16 um, the grid on which
-# the placer puts the partitions.
+# The margin between core and die holds no rows and no grid straps but the west band below, so the
+# pins and the wires that run along the die's edges get it to themselves. It is a multiple of
+# 2.16 um, the grid on which the placer puts the partitions.
 TOP_MARGIN_UM = 12.96
 TOP_STREAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(STREAM_LEF) 2>/dev/null)
 TOP_BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_LEF) 2>/dev/null)
@@ -67,6 +67,14 @@ ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH),$(TOP_BANK_HEIGHT)),)
 $(error the partition LEFs $(STREAM_LEF) and $(BANK_LEF) give no SIZE)
 endif
 top_calc = $(shell awk 'BEGIN {printf "%.3f", $(1)}')
+# West band: beside the stream column the core reaches TOP_BAND_UM into that margin, with rows of
+# TOP_BAND_ROWS_UM and taps that end TOP_BAND_GAP_UM short of the streams. They hold the llr port
+# buffers and their hold cells beside the streams' pins, where the margin had left them 14 um or
+# more away, on the far side of the halo. The gap keeps the streams' pins open to the router, and
+# 7.56 um of the margin stay a lane for the edge pins' wires.
+export TOP_BAND_ROWS_UM = 3.24
+export TOP_BAND_GAP_UM = 2.16
+export TOP_BAND_UM := $(call top_calc,$(TOP_BAND_ROWS_UM) + $(TOP_BAND_GAP_UM))
 export TOP_WEST_UM := $(call top_calc,$(TOP_STREAM_WIDTH) + 2 * $(MACRO_ROWS_HALO_X) + $(TOP_WEST_ROWS_UM))
 export TOP_SPINE_UM := $(call top_calc,$(TOP_SPINE_ROWS_UM) + 2 * $(MACRO_ROWS_HALO_X))
 export TOP_EAST_UM := $(call top_calc,$(TOP_EAST_ROWS_UM) + $(MACRO_ROWS_HALO_X))
@@ -82,7 +90,8 @@ TOP_CORE_WIDTH := $(shell awk 'BEGIN {w = $(TOP_WEST_UM) + 2 * $(TOP_BANK_WIDTH)
 TOP_DIE_WIDTH := $(call top_calc,$(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN_UM))
 TOP_DIE_HEIGHT := $(call top_calc,$(TOP_CORE_HEIGHT_UM) + 2 * $(TOP_MARGIN_UM))
 export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
-export CORE_AREA = $(TOP_MARGIN_UM) $(TOP_MARGIN_UM) $(call top_calc,$(TOP_CORE_WIDTH) + $(TOP_MARGIN_UM)) \
+export CORE_AREA = $(call top_calc,$(TOP_MARGIN_UM) - $(TOP_BAND_UM)) $(TOP_MARGIN_UM) \
+  $(call top_calc,$(TOP_CORE_WIDTH) + $(TOP_MARGIN_UM)) \
   $(call top_calc,$(TOP_CORE_HEIGHT_UM) + $(TOP_MARGIN_UM))
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
