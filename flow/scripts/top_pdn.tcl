@@ -1,9 +1,13 @@
 # Top grid: the stock rails and M5/M6 straps under the logic, and an M7, M8 and M9 mesh over
 # the whole core that reaches the banks' M6 supply pins through M7.
 
-# West band: beside each stream, rows from the core's west edge to TOP_BAND_GAP_UM short of the
-# stream, with a tap at each end, where tapcell had cut the rows for the streams' halo. They take
-# the llr port buffers and their hold cells beside the streams' pins.
+# West band: beside the span of each stream's west pins, rows from the core's west edge to
+# TOP_BAND_GAP_UM short of the stream, with a tap at each end. They take the llr port buffers and
+# their hold cells. The band must stay farther from the streams' clock pins, mid-way along their
+# north edges, than the west strip is (73.8 um). The tree builder puts its last buffer for a
+# stream in the nearest rows: a band along the whole stream, 57 um away, took the partitions'
+# tree up and down it, and one 4.32 um past the pins, 70.6 um from the clock pin of the stream
+# below, turned the whole tree to long hops. Both cost the trees 150 to 200 ps of insertion.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_left [[$block getCoreArea] xMin]
@@ -11,9 +15,17 @@ set band_right [expr {$band_left + round($::env(TOP_BAND_ROWS_UM) * $dbu)}]
 set column [expr {$band_left + round($::env(TOP_BAND_UM) * $dbu)}]
 set streams {}
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box xMin] == $column} {
-    lappend streams [list [$box yMin] [$box yMax]]
+  if {![[$inst getMaster] isBlock] || [[$inst getBBox] xMin] != $column} continue
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
+    if {[$box xMin] != $column} continue
+    if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+    if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+  }
+  if {$low ne ""} {
+    lappend streams [list $low $high]
   }
 }
 
@@ -50,7 +62,7 @@ dict for {y slot} $slots {
   }
   incr band_rows
 }
-utl::info FLW 953 [format "west band: %d rows of %.2f um from x %.2f um beside %d streams" $band_rows \
+utl::info FLW 953 [format "west band: %d rows of %.2f um from x %.2f um beside the west pins of %d streams" $band_rows \
   [expr {($band_right - $band_left) / double($dbu)}] [expr {$band_left / double($dbu)}] [llength $streams]]
 
 # global connections

@@ -67,11 +67,11 @@ ifeq ($(and $(TOP_STREAM_WIDTH),$(TOP_BANK_WIDTH),$(TOP_BANK_HEIGHT)),)
 $(error the partition LEFs $(STREAM_LEF) and $(BANK_LEF) give no SIZE)
 endif
 top_calc = $(shell awk 'BEGIN {printf "%.3f", $(1)}')
-# West band: beside the stream column the core reaches TOP_BAND_UM into that margin, with rows of
-# TOP_BAND_ROWS_UM and taps that end TOP_BAND_GAP_UM short of the streams. They hold the llr port
-# buffers and their hold cells beside the streams' pins, where the margin had left them 14 um or
-# more away, on the far side of the halo. The gap keeps the streams' pins open to the router, and
-# 7.56 um of the margin stay a lane for the edge pins' wires.
+# West band: the core reaches TOP_BAND_UM into that margin, and beside the span of each stream's
+# west pins it holds rows of TOP_BAND_ROWS_UM and taps that end TOP_BAND_GAP_UM short of the
+# stream. They hold the llr port buffers and their hold cells beside the streams' pins, where the
+# margin had left them 14 um or more away, on the far side of the halo. The gap keeps the streams'
+# pins open to the router, and 7.56 um of the margin stay a lane for the edge pins' wires.
 export TOP_BAND_ROWS_UM = 3.24
 export TOP_BAND_GAP_UM = 2.16
 export TOP_BAND_UM := $(call top_calc,$(TOP_BAND_ROWS_UM) + $(TOP_BAND_GAP_UM))
