@@ -39,7 +39,7 @@ export ADDITIONAL_GDS = $(BANK_GDS) $(STREAM_GDS)
 export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
-# Floorplan: the four stream units in a column flush with the west edge of the core, then two
+# Floorplan: the four stream units in a column at the west edge, beyond the west band, then two
 # columns of four banks with 8 um channels between rows and the spine between the columns. A
 # center strip crosses the die between bank rows 1 and 2, so that the context table and the
 # allocator sit where the spine meets it. The core ends at the banks' margins to the north and
