@@ -89,8 +89,8 @@ The worst ``llr`` ends in the sign-off run::
 
 The global route's 5,037 edges lie at the strip junctions beside the spine and at the west end of
 the center strip, none in the band. Repair at global route added 12,550 buffers and 5,572 hold
-cells there, which the baseline's route did not need. Detailed routing still cleared every marker
-in 5.9 minutes.
+cells (the baseline's counts were not read). Detailed routing still cleared every marker in 5.9
+minutes.
 
 What is left
 ------------
@@ -108,13 +108,52 @@ What is left
   global route (5,037 edges against 268) follows from that placement and was not taken apart.
 * The pending row for the electrical check (``signoff/pending``) must go, since the item passes.
 
+Outline of finding A7
+---------------------
+
+Finding A7 of the design review proposes the spine as a plain channel of at most 12 um and a taller
+center strip, for a die of about 557 x 398 um (1.40:1). We placed it on top of the band: the spine
+at 12 um with no rows, the center strip's rows at 50.4 um instead of 30, and the ``llr`` pins moved
+up with the streams (10.8 um). The die came out at 556.74 x 397.68 um. It was placed once, at 4
+threads, and not committed, since it places far worse than the baseline.
+
+========================================== ================================ ====================
+Placed, SS, estimated parasitics           baseline (run record 013)        A7 outline
+========================================== ================================ ====================
+die                                        590.8 x 377.3 um (1.57:1)        556.7 x 397.7 um (1.40:1)
+utilization at the start of placement      61.3%                            52.9%, below 58%
+worst setup slack / TNS                    -27.5 ps / -1.19 ns              -144.1 ps / -15.70 ns
+worst hold slack at FF                     +2.3 ps                          +14.0 ps
+``llr`` inputs, setup SS / hold FF         +146.5 / +29.8 ps                +119.5 / +41.2 ps
+trial global route, edges over             261                              5,528
+registers held beside partition pins       34.1 um from them on average     55.7 um
+========================================== ================================ ====================
+
+The spine's 18 um of rows went, but the center strip gained more, so the rows grew from 28,664 to
+32,729 um2 and the floorplan check fails utilization. A center strip of about 40 um of rows would
+bring it back to 60% at about 557 x 387 um (1.44:1). That was not placed, because the cause of the
+misses does not depend on it: the east banks' write pins face the spine, and with no rows there
+their port registers stand in the center strip, about 90 um from bank 4's pins, and their inputs
+see edges of up to 778 ps against the limit of 320 ps (24 pins over). The MAC event outputs
+(-144.1 ps) and the crossbar's credit paths to bank 4 (-132.5 ps) lost their rows in the spine too.
+The overflow lies in the west strip beside banks 2 and 3 and streams 2 and 3.
+
+The clock trunk would need a new way as well. It runs from the pin in the middle of the south edge
+up the spine's rows (``TOP_CLOCK_SPINE_X``, three inverter stages) to the root at the die centre.
+With a plain spine no rows lie between the south edge and the center strip, and one wire of 190 um
+from the pin had taken 185 ps with a 301 ps edge. The tree would need a few rows for two trunk
+stages in the channel, which the halo and the plain channel rule out, or the clock pin on the west
+or east edge beside the center strip, which changes the plan's pin, or a trunk up the west strip,
+about 110 um longer than the way up the spine.
+
 Not run
 -------
 
-Flat timing, the scan-shift and reset checks on the routed netlist, drc, lvs, ir and the rest of
-the sign-off. The scan chains were traced in the placed DEF by the floorplan check, and the
-floorplan, channel and SLVT checks pass on it (SLVT 12.5% of the cells). The hold cells' share
-comes from the flow's hold-area report on the final database. The trial global route of the
-baseline was not run again. The picture comes from the
-routed DEF by OpenROAD's ``save_image -area {0 196 34 234} -resolution 0.06``, with power nets
-hidden, as ``flow/scripts/save_image.tcl`` sets them.
+Flat timing, the reset check, drc, lvs, ir and the rest of the sign-off. On the placement of
+9e64f7e the floorplan, channel and SLVT checks pass (SLVT 12.5% of the cells), the floorplan check
+traces all 16 chains, and the scan shift passes through every chain of the placed netlist. The hold
+cells' share comes from the flow's hold-area report on the final database. The trial global route
+of the baseline was not run again. The A7 outline had no tree, route or second placement, and a
+center strip of 40 um was not placed. The picture comes from the routed DEF by OpenROAD's
+``save_image -area {0 196 34 234} -resolution 0.06``, with power nets hidden, as
+``flow/scripts/save_image.tcl`` sets them.
