@@ -39,14 +39,11 @@ The first band ran along the whole height of each stream. The tree builder then 
 of each stream's clock in the band, 57 um from the clock pin in the middle of the stream's north
 edge, and ran the partitions' tree up and down it. The top registers' mean arrival rose to 737.6 ps
 at SS. A band that reached 4.32 um past the pins stood 70.6 um from the clock pin of the stream
-below, nearer than the west strip (73.8 um). The builder then went over to long hops for every tree
-(path depth 16 to 19, mean arrival 787.2 ps)::
+below, nearer than the west strip (73.8 um). The builder then went over to hops of about 68 um for
+every tree, with paths 16 to 19 cells deep, and the mean arrival rose to 787.2 ps. With rows only
+beside the pins (75.0 um from the nearest clock pin) the trees came out as before, with the
+partition pins' tree at 219.4 to 249.8 ps (``tools/logs/clock_tree_017.txt``)::
 
-    [INFO CTS-0999] Among hardened blocks neighbours throw long clock wires far. The tree is built of BUFx12f_ASAP7_75t_L in hops of about 68 um; ...
-
-With rows only beside the pins (75.0 um from the nearest clock pin) the trees came out as before::
-
-    [INFO CTS-0901]  Latency 219.4 - 249.8 ps, skew 30.4 ps, largest slew at a register 69.0 ps, wire 2179 um
     [INFO FLW-0935] mean arrival of the top's registers at slow: 548.2 ps
 
 Results
