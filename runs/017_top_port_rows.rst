@@ -1,7 +1,7 @@
 Top: rows for the llr port buffers in the west margin
 =====================================================
 
-The four stream partitions stand flush with the core's west edge, and their 169 west pins each (the
+The four stream partitions stood flush with the core's west edge, and their 169 west pins each (the
 demapper's ``llr`` ports) faced the 12.96 um die margin, which held no rows. The flow therefore took
 the port buffers of these ports out again, and the hold cells of the same nets stood 14 um or more
 away, on the far side of the streams' halo. The first routed top (run record
@@ -26,8 +26,8 @@ Fix
   die.
 * The vertical straps of the grid (M5, M7, M9) are offset by the band's width, so that every strap
   stays where it was on the die. The band takes an M5 pair of the same lattice, and its M6 straps
-  run over the stream to the M7 straps, as before. The banks' feed points and the bump file are
-  unchanged.
+  run over the stream to the M7 straps, as before. The M7 and M9 straps were checked in the
+  floorplan's DEF to stand where they stood, but ``make top-bumps`` was not run again.
 * The port buffers stay. ``top_resize_pre.tcl`` moves each buffer between a port and one partition
   pin to the free site nearest that pin, which for the ``llr`` ports lies in the band (678 buffers,
   3.4 um from their pins on average). The hold repair after the tree puts its cells there too.
@@ -50,8 +50,9 @@ Results
 -------
 
 The baseline is the placement of run record ``013_top_held_registers`` (placed again at 4 threads
-at 4d33fd8, to the same setup and hold figures) and the routed layout of 9989a5f (run record 015). The new figures are
-the layout of 9e64f7e, built at 4 threads, and its sign-off run with ``--only electrical,slack``.
+at 4d33fd8, to the same setup and hold figures) and the routed layout of 9989a5f (run record 015).
+The new figures are the layout of 9e64f7e, built at 4 threads, and its sign-off run with
+``--only electrical,slack``.
 Placed timing has ideal clocks, so its ``llr`` figures do not show the hold that the tree brings.
 
 ============================================== ======================== ========================
