@@ -55,9 +55,9 @@ views: bank stream top
 ci: ci-function ci-flow ci-early ci-checks ci-gate ci-equivalence
 
 ci-function:
-	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
-	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
-	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
+	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
+	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
+	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
 
 ci-flow: top
 
