@@ -45,7 +45,11 @@ if {[info exists ::env(SYNTH_TREE_LATENCY)] && $::env(SYNTH_TREE_LATENCY) ne ""}
   set_layout_estimate -figures [list latency $::env(SYNTH_TREE_LATENCY)]
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages and their register ladder go beside the netlist for the equivalence check, which
+# pairs registers through them. Writing them leaves the netlist as it is.
+set stages [file join [file dirname $out] stages]
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 # results
 report_results > $reports/synth_results.txt
