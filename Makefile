@@ -69,11 +69,10 @@ ci-early: ci-flow
 ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans \
   check-scan check-reset-x check-slvt check-channels check-cases
 
-# The last netlist of each partition's flow proved equal to its RTL, and the check seen to fail. The
-# top's placed netlist took 3 minutes before its context table was pipelined and had no answer after
-# 20 minutes since, so its proof runs in make signoff only and stands as an open item.
+# The last netlist of every level proved equal to its RTL, and the check seen to fail on a changed
+# gate in the bank and in the top. The top's proof is guided by what its synthesis recorded.
 ci-equivalence: ci-flow
-	$(MAKE) --no-print-directory eqcheck-bank eqcheck-stream eqcheck-bank-case
+	$(MAKE) --no-print-directory eqcheck-bank eqcheck-stream eqcheck-top eqcheck-bank-case eqcheck-top-case
 
 # each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack
 ci-gate: ci-flow
@@ -101,5 +100,4 @@ signoff: views
 	$(SIGNOFF) signoff/hsb_stream.toml -j $(SIGNOFF_JOBS)
 	$(FLOW) LEVEL=umbrail_hsb cts route final
 	$(SIGNOFF) signoff/umbrail_hsb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory flat-timing checks check-cases eqcheck-bank eqcheck-stream
-	$(MAKE) --no-print-directory eqcheck LEVEL=umbrail_hsb EQ_NETLIST=build/umbrail_hsb/final.v
+	$(MAKE) --no-print-directory flat-timing checks check-cases eqcheck-bank eqcheck-stream eqcheck-top
