@@ -2,7 +2,8 @@
 //
 // A pipelined tree. The scores are registered, then the best of each group of four records, the best of each pair
 // of groups and the best of those four. The result is four cycles old, so the user checks that the victim is still
-// idle.
+// idle. Each best-of-four compares all six pairs at once and picks one-hot, and among equal scores the lowest index
+// wins, as in a tree of strict compares.
 module hsb_ctx_victim
   import hsb_pkg::*;
 (
@@ -29,15 +30,27 @@ module hsb_ctx_victim
   logic [CTX_W-1:0]   pair_ctx [QUADS/2];
   logic [SCORE_W-1:0] pair_score_q [QUADS/2];
   logic [CTX_W-1:0]   pair_ctx_q [QUADS/2];
-  logic [SCORE_W-1:0] half_score [2];
-  logic [CTX_W-1:0]   half_ctx [2];
-  logic [SCORE_W-1:0] best_score;
+  logic [3:0]         best_hot;
+  logic               best_valid;
   logic [CTX_W-1:0]   best_ctx;
 
-  logic [SCORE_W-1:0] low_score;
-  logic [SCORE_W-1:0] high_score;
-  logic               low_pick;
-  logic               high_pick;
+  logic [3:0]         quad_hot;
+
+  // one-hot winner of four: the largest score, the lowest index among equals
+  function automatic logic [3:0] best_of_four(input logic [SCORE_W-1:0] a, input logic [SCORE_W-1:0] b,
+                                              input logic [SCORE_W-1:0] c, input logic [SCORE_W-1:0] d);
+    logic ab, ac, ad, bc, bd, cd;
+    ab = b > a;
+    ac = c > a;
+    ad = d > a;
+    bc = c > b;
+    bd = d > b;
+    cd = d > c;
+    best_of_four[0] = !ab && !ac && !ad;
+    best_of_four[1] = ab && !bc && !bd;
+    best_of_four[2] = ac && bc && !cd;
+    best_of_four[3] = ad && bd && cd;
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -48,17 +61,12 @@ module hsb_ctx_victim
   // stage 1, best of four
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
-      low_pick = score[4*q+1] > score[4*q];
-      low_score = low_pick ? score[4*q+1] : score[4*q];
-      high_pick = score[4*q+3] > score[4*q+2];
-      high_score = high_pick ? score[4*q+3] : score[4*q+2];
-      if (high_score > low_score) begin
-        quad_score[q] = high_score;
-        quad_pick[q] = {1'b1, high_pick};
-      end else begin
-        quad_score[q] = low_score;
-        quad_pick[q] = {1'b0, low_pick};
+      quad_hot = best_of_four(score[4*q], score[4*q+1], score[4*q+2], score[4*q+3]);
+      quad_score[q] = '0;
+      for (int k = 0; k < 4; k++) begin
+        quad_score[q] = quad_score[q] | (score[4*q+k] & {SCORE_W{quad_hot[k]}});
       end
+      quad_pick[q] = {quad_hot[3] | quad_hot[2], quad_hot[3] | quad_hot[1]};
     end
   end
 
@@ -91,21 +99,12 @@ module hsb_ctx_victim
 
   // stage 3, best of four
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      if (pair_score_q[2*h+1] > pair_score_q[2*h]) begin
-        half_score[h] = pair_score_q[2*h+1];
-        half_ctx[h] = pair_ctx_q[2*h+1];
-      end else begin
-        half_score[h] = pair_score_q[2*h];
-        half_ctx[h] = pair_ctx_q[2*h];
-      end
-    end
-    if (half_score[1] > half_score[0]) begin
-      best_score = half_score[1];
-      best_ctx = half_ctx[1];
-    end else begin
-      best_score = half_score[0];
-      best_ctx = half_ctx[0];
+    best_hot = best_of_four(pair_score_q[0], pair_score_q[1], pair_score_q[2], pair_score_q[3]);
+    best_valid = 1'b0;
+    best_ctx = '0;
+    for (int p = 0; p < QUADS/2; p++) begin
+      best_valid = best_valid | pair_score_q[p][SCORE_W-1];
+      best_ctx = best_ctx | (pair_ctx_q[p] & {CTX_W{best_hot[p]}});
     end
   end
 
@@ -113,7 +112,7 @@ module hsb_ctx_victim
     if (!rst_n) begin
       victim_valid <= 1'b0;
     end else begin
-      victim_valid <= best_score[SCORE_W-1];
+      victim_valid <= best_valid;
     end
   end
 
