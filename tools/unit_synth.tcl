@@ -17,7 +17,7 @@ set_design_rules -same_polarity
 
 # Values that the language leaves open are fixed as the design is read, so that the words and the netlist agree.
 read_rtl -top $top -unit_per_file -undefined fixed {*}$::env(SYNTH_FILES)
-create_clock -name $::env(SYNTH_CLOCK) -period 0.69 [get_ports $::env(SYNTH_CLOCK)]
+create_clock -name $::env(SYNTH_CLOCK) -period 690 [get_ports $::env(SYNTH_CLOCK)]
 
 if {$::env(SYNTH_WORDS) ne ""} {
   synthesize -effort medium -words $::env(SYNTH_WORDS)
