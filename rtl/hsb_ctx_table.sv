@@ -838,6 +838,11 @@ module hsb_ctx_table
 
   logic                   cov_pick;
   logic [1:0]             cov_pick_stream;
+  logic [3:0]             cov_hot;
+  logic [14:0]            cov_len_of [STREAMS];
+  logic [1:0]             cov_rv_pick;
+  logic [14:0]            cov_start_pick;
+  logic [14:0]            cov_len_pick;
 
   // registered pick, written to the record in the next cycle
   logic                   cov_write;
@@ -895,12 +900,29 @@ module hsb_ctx_table
     end
   end
 
+  // Each stream's length is taken against its saved one ahead of the pick, and the pick selects one-hot: the
+  // lowest drained stream, or stream 0 when none is.
+  always_comb begin
+    cov_hot[0] = drained_q[0] | ~|drained_q[3:1];
+    cov_hot[1] = drained_q[1] & ~drained_q[0];
+    cov_hot[2] = drained_q[2] & ~|drained_q[1:0];
+    cov_hot[3] = drained_q[3] & ~|drained_q[2:0];
+    cov_rv_pick = '0;
+    cov_start_pick = '0;
+    cov_len_pick = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      cov_len_of[s] = (saved_valid[s] && saved_len[s] > dw_len[s]) ? saved_len[s] : dw_len[s];
+      cov_rv_pick = cov_rv_pick | (dw_rv[s] & {2{cov_hot[s]}});
+      cov_start_pick = cov_start_pick | (dw_start[s] & {15{cov_hot[s]}});
+      cov_len_pick = cov_len_pick | (cov_len_of[s] & {15{cov_hot[s]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     cov_stream <= cov_pick_stream;
-    cov_rv <= dw_rv[cov_pick_stream];
-    cov_start <= dw_start[cov_pick_stream];
-    cov_len <= (saved_valid[cov_pick_stream] && saved_len[cov_pick_stream] > dw_len[cov_pick_stream])
-             ? saved_len[cov_pick_stream] : dw_len[cov_pick_stream];
+    cov_rv <= cov_rv_pick;
+    cov_start <= cov_start_pick;
+    cov_len <= cov_len_pick;
   end
 
   // the old length of the block's RV is kept from binding, so the maximum needs no record read
