@@ -398,6 +398,7 @@ module hsb_ctx_table
   logic [3:0]          retx_pages;
 
   // arbiter requests from the engine
+  logic                evict_base;
   logic                evict_req;
   logic                release_req;
   logic                engine_grant;
@@ -521,9 +522,9 @@ module hsb_ctx_table
     pages_ok = reuse ? pages_reuse_q : pages_fresh_q;
     claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & ~sel_queued & record_ok & pages_ok;
     claim_ctx = reuse ? b_idx : first_free_q;
-    evict_req = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~sel_queued
-              & ~(record_ok & pages_ok)
-              & victim_valid & idle[victim_ctx];
+    evict_base = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~sel_queued
+               & ~(record_ok & pages_ok) & victim_valid;
+    evict_req = evict_base & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
     retx_pages = pages_of(o_ncb);
     commit_retx = (b_state == B_DECIDE) & ~hold_off & b_hit & r_live & ~r_bound & (r_ndi == b_ndi) & ~sel_held;
@@ -947,12 +948,14 @@ module hsb_ctx_table
   logic              exp_cand;
   logic [CTX_W-1:0]  exp_ctx;
   logic              exp_ok;
+  logic              exp_base;
   logic              exp_req;
   logic              exp_grant;
   logic              exp_load;
 
   assign exp_ok = exp_cand & idle[exp_ctx] & (expire_slots != 8'd0);
   assign exp_req = exp_ok & ~hold_off;
+  assign exp_base = exp_cand & (expire_slots != 8'd0) & ~hold_off;
   assign exp_load = ~exp_cand | exp_grant | ~exp_ok;
 
   // Each record's timer is compared every cycle, so the scan reads one registered bit. A record whose timer was
@@ -1178,10 +1181,30 @@ module hsb_ctx_table
   // later through an enable register beside each record. Until then the claimed record is not live, or, cleared in
   // place, is bound, and an old record that a new transmission leaves becomes retiring at the same edge as the new one
   // becomes live. The record's exponent is taken from the answer to the stream, so both always agree.
+  logic [CONTEXTS-1:0] claim_at;
+  logic [CONTEXTS-1:0] free_at;
   logic [CONTEXTS-1:0] claim_we;
   logic [CONTEXTS-1:0] old_we;
   logic [CONTEXTS-1:0] retx_we;
   logic [CONTEXTS-1:0] cov_we;
+
+  // Claim and freeing decoded per record
+  // Each record compares the indices that the sources hold in registers, and the late requests meet the result
+  // in the last gates, instead of the arbiter's index and its compare. An evicted or expired record is tested for
+  // idleness at its own index, which equals the test at the chosen index wherever the index selects this record.
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      claim_at[i] = claim & (reuse ? (b_idx == CTX_W'(i)) : (first_free_q == CTX_W'(i)));
+      if (retire_req) begin
+        free_at[i] = (retire_was_ctx == CTX_W'(i));
+      end else if (flush_req) begin
+        free_at[i] = (f_ptr == CTX_W'(i));
+      end else begin
+        free_at[i] = (evict_base & idle[i] & (victim_ctx == CTX_W'(i)))
+                   | (~evict_req & ~release_req & exp_base & idle[i] & (exp_ctx == CTX_W'(i)));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1191,7 +1214,7 @@ module hsb_ctx_table
       cov_we <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        claim_we[i] <= claim && claim_ctx == CTX_W'(i);
+        claim_we[i] <= claim_at[i];
         old_we[i] <= claim && !reuse && b_hit && b_idx == CTX_W'(i);
         retx_we[i] <= commit_retx && b_idx == CTX_W'(i);
         cov_we[i] <= cov_pick && dw_ctx[cov_pick_stream] == CTX_W'(i);
@@ -1209,16 +1232,16 @@ module hsb_ctx_table
         if (claim_we[i]) begin
           live[i] <= 1'b1;
           retiring[i] <= 1'b0;
-        end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
+        end else if (free_at[i]) begin
           live[i] <= 1'b0;
           retiring[i] <= 1'b0;
         end else if (old_we[i]) begin
           retiring[i] <= 1'b1;
         end
 
-        if (claim && claim_ctx == CTX_W'(i)) begin
+        if (claim_at[i]) begin
           bound[i] <= 1'b1;
-        end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
+        end else if (free_at[i]) begin
           bound[i] <= 1'b0;
         end else if (commit_retx && b_idx == CTX_W'(i)) begin
           bound[i] <= 1'b1;
