@@ -136,6 +136,7 @@ module hsb_ctx_table
 
   // readout lookup
 
+  logic [CONTEXTS-1:0]  key_hit;
   logic [CONTEXTS-1:0]  lookup_match;
   logic [CONTEXTS-1:0]  lookup_q;
   logic [CONTEXTS-1:0]  match_q;
@@ -157,7 +158,8 @@ module hsb_ctx_table
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      lookup_match[i] = rd_lookup_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
+      key_hit[i] = live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
+      lookup_match[i] = rd_lookup_valid & key_hit[i];
       queued_match[i] = rd_queued_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_queued_key);
       held[i] = (rd_active_valid & (rd_active_ctx == CTX_W'(i)))
               | (rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
@@ -182,14 +184,15 @@ module hsb_ctx_table
 
   // record read by the one-hot match: the fields that the first beat needs, with the last beat's number kept in the
   // record so that the readout controller needs no subtraction
+  // Every register that takes this read loads only while the lookup is valid, so the read leaves the valid out.
   always_comb begin
     lk_last = '0;
     lk_exp = '0;
     lk_head = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      lk_last = lk_last | (rec_last[i] & {8{lookup_match[i]}});
-      lk_exp = lk_exp | (rec_exp[i] & {2{lookup_match[i]}});
-      lk_head = lk_head | (rec_head[i] & {PAGE_W{lookup_match[i]}});
+      lk_last = lk_last | (rec_last[i] & {8{key_hit[i]}});
+      lk_exp = lk_exp | (rec_exp[i] & {2{key_hit[i]}});
+      lk_head = lk_head | (rec_head[i] & {PAGE_W{key_hit[i]}});
     end
   end
 
@@ -218,9 +221,9 @@ module hsb_ctx_table
 
   always_ff @(posedge clk) begin
     if (rd_lookup_valid) begin
-      lookup_q <= lookup_match;
-      rd_ctx <= encode(lookup_match);
-      rd_busy <= |(lookup_match & bound);
+      lookup_q <= key_hit;
+      rd_ctx <= encode(key_hit);
+      rd_busy <= |(key_hit & bound);
       rd_last <= lk_last;
       rd_exp <= lk_exp;
       rd_head_page <= lk_head;
