@@ -1097,7 +1097,12 @@ module hsb_ctx_table
     end
   end
 
-  assign retire_req = retire_was & retire_ready[retire_was_ctx];
+  // The check again compares the chosen index with the three readout indices directly, so those late inputs
+  // reach the request without the 32-way decode.
+  assign retire_req = retire_was & retiring[retire_was_ctx]
+                    & ~(rd_active_valid & (rd_active_ctx == retire_was_ctx))
+                    & ~(rd_pending_valid & (rd_pending_ctx == retire_was_ctx))
+                    & ~(rd_hit & (rd_ctx == retire_was_ctx));
 
   always_comb begin
     fr_valid = 1'b1;
