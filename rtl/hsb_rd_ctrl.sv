@@ -404,19 +404,23 @@ module hsb_rd_ctrl
   end
 
   // lane limits of the beat in stage 1: filler bounds, then per RV start, end and wrapped end
+  // An interval stays inside Ncb when start + length - Ncb is at most 0, which is the sign of start + length +
+  // ~Ncb. That sign comes from one carry chain beside the two sums, with no zero test behind them.
   always_comb begin
     logic [NCB_W-1:0] cov_end;
     logic [17:0]      cov_over;
+    logic [17:0]      cov_less;
     limit[0] = limit_mask.fs;
     limit[1] = limit_mask.fe;
     for (int rv = 0; rv < 4; rv++) begin
       cov_end = NCB_W'(limit_mask.cov_start[rv*NCB_W +: NCB_W] + limit_mask.cov_len[rv*16 +: NCB_W]);
       cov_over = 18'(limit_mask.cov_start[rv*NCB_W +: NCB_W]) + 18'(limit_mask.cov_len[rv*16 +: 16]) - 18'(limit_mask.ncb);
+      cov_less = 18'(limit_mask.cov_start[rv*NCB_W +: NCB_W]) + 18'(limit_mask.cov_len[rv*16 +: 16]) + ~18'(limit_mask.ncb);
       limit[2+rv] = limit_mask.cov_start[rv*NCB_W +: NCB_W];
       limit[6+rv] = '0;
       limit[10+rv] = '0;
       if (limit_mask.cov_valid[rv]) begin
-        if (cov_over[17] || cov_over == '0) begin
+        if (cov_less[17]) begin
           limit[6+rv] = cov_end;
         end else begin
           limit[6+rv] = limit_mask.ncb;
