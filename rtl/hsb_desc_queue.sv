@@ -45,7 +45,9 @@ module hsb_desc_queue
   logic [ENTRIES-1:0]       same_key;
   logic [3:0]               write_slot;
   logic [2:0]               count_next [STREAMS];
-  logic [STREAMS-1:0]       room_next;
+  logic [STREAMS-1:0]       room_keep;
+  logic [STREAMS-1:0]       room_add;
+  logic [STREAMS-1:0]       room_all;
 
   assign accept = desc_valid & desc_ready;
   assign write_slot = {in_stream, wr_ptr[in_stream]};
@@ -76,10 +78,19 @@ module hsb_desc_queue
   end
 
   // occupancy next cycle, the input register counted against its stream
+  // Room is worked out both without and with a descriptor accepted now for each stream, so the port's valid and
+  // stream only select among the results.
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       count_next[s] = count[s] + 3'((in_valid && in_stream == 2'(s)) ? 1 : 0) - 3'(head_pop[s] ? 1 : 0);
-      room_next[s] = (count_next[s] + 3'((accept && desc_data[DESC_STREAM_LO +: 2] == 2'(s)) ? 1 : 0)) < 3'(DEPTH);
+      room_keep[s] = count_next[s] < 3'(DEPTH);
+      room_add[s] = (count_next[s] + 3'd1) < 3'(DEPTH);
+    end
+    for (int t = 0; t < STREAMS; t++) begin
+      room_all[t] = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        room_all[t] = room_all[t] & ((s == t) ? room_add[s] : room_keep[s]);
+      end
     end
   end
 
@@ -88,7 +99,8 @@ module hsb_desc_queue
       desc_ready <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      desc_ready <= core_run & ~tables_pending & (&room_next);
+      desc_ready <= core_run & ~tables_pending
+                  & (accept ? room_all[desc_data[DESC_STREAM_LO +: 2]] : (&room_keep));
       in_valid <= accept;
     end
   end
