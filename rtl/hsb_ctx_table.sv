@@ -509,7 +509,9 @@ module hsb_ctx_table
     first_free_q <= first_free;
   end
 
-  assign sel_held = |(held & b_sel_q);
+  // The readout's two indices pick their bit of the selection, so their valid flags reach the test in two gates.
+  assign sel_held = (rd_active_valid & b_sel_q[rd_active_ctx]) | (rd_pending_valid & b_sel_q[rd_pending_ctx])
+                  | |(match_q & b_sel_q);
 
   // A request that is accepted but not yet matched protects its context by key only. A new transmission to that
   // context would take a fresh record, and the request's lookup would then find the new block, while it must
