@@ -182,3 +182,11 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
+
+# ECO after routing: timing repair on the routed top's extracted parasitics, then an incremental
+# route (flow/scripts/top_eco.tcl). The margins cover the few picoseconds between the flow's
+# timing, with the partitions as abstracts, and flat timing.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_ROUTE_ITERATIONS = 64

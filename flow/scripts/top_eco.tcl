@@ -1,0 +1,116 @@
+# Timing ECO on a routed level: repair on extracted parasitics, legalize, route again incrementally
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB_IN)
+read_sdc $::env(ECO_SDC_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+file mkdir $::env(ECO_DIR)
+set block [ord::get_db_block]
+
+# Each corner reads the SPEF on its own, since one read for both left hold at the fast corner off
+# sign-off's (see the final report hook).
+define_process_corner -ext_model_index 0 X
+proc extract_and_report {stage} {
+  set spef $::env(ECO_DIR)/$stage.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  puts [format "ECO %s: setup WNS %.1f ps, TNS %.2f ns; hold WNS %.1f ps, TNS %.3f ns" $stage \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 5 -format end -digits 1
+  }
+}
+
+# Signal nets with two or more pins and no wire, as the router left them
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
+# markers in the router's report of the violations left at its end
+proc drc_markers {report} {
+  if {![file readable $report]} {
+    utl::error FLW 960 "the router wrote no violation report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc check_routing {report} {
+  set markers [drc_markers $report]
+  set unrouted [unrouted_nets]
+  puts "ECO routing: $markers router DRC markers, [llength $unrouted] unrouted nets"
+  if {$markers > 0} {
+    utl::error FLW 961 "$markers router DRC markers left, see $report"
+  }
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 962 "[llength $unrouted] unrouted nets, such as [lrange $unrouted 0 4]"
+  }
+}
+
+# timing before
+remove_fillers
+extract_and_report before
+
+# The repairs do not place the die again, so that the incremental route takes in only the cells
+# that they add, move or resize.
+global_route -start_incremental
+
+# The hold repair pads no net that runs straight from an input port to a partition pin. Each such
+# net that misses hold gets a buffer first, in the nearest free row, which the repair can pad. Where
+# that row is so far off that the net misses setup, the buffer is taken out again. remove_buffers
+# without a name would strip every buffer of the design, the clock tree's too.
+set kept 0
+set refused 0
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  set load [get_pins [$iterm getName /]]
+  if {[get_property $load slack_min] >= $::env(ECO_HOLD_MARGIN)} continue
+  set buffer [get_full_name [insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+    -buffer_name eco_port]]
+  if {[get_property $load slack_max] >= $::env(ECO_SETUP_MARGIN)} {
+    incr kept
+  } elseif {$buffer ne ""} {
+    remove_buffers $buffer
+    incr refused
+  }
+}
+puts "ECO port buffers: $kept kept, $refused taken out again for setup"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# route the touched nets
+set drc_report $::env(ECO_DIR)/route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+check_routing $drc_report
+
+extract_and_report after
+report_design_area
+write_db $::env(ECO_DB_OUT)
