@@ -64,12 +64,13 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 to_def = DB_IN=$(abspath $(1)) DEF_OUT=$(abspath $(2)) SCRIPTS=$(abspath $(FLOW_SCRIPTS)) \
          $(PNR_TOOL) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/write_def.tcl
 
-.PHONY: synth floorplan place cts route final picture
+.PHONY: synth floorplan place cts route eco final picture
 synth: $(LEVEL_BUILD)/synth.v
 floorplan: $(LEVEL_BUILD)/floorplan.def
 place: $(LEVEL_BUILD)/place.def
 cts: $(LEVEL_BUILD)/cts.def
 route: $(LEVEL_BUILD)/route.def
+eco: $(LEVEL_BUILD)/eco.odb
 final: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.gds $(LEVEL_BUILD)/final.v
 picture: $(LEVEL_BUILD)/final.png
 
@@ -110,8 +111,21 @@ $(LEVEL_BUILD)/route.odb: $(LEVEL_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_layers.tc
 	$(ORFS) do-route
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-# final database, report and GDS
-$(LEVEL_BUILD)/final.odb: $(LEVEL_BUILD)/route.odb
+# Timing repair on the routed level's extracted parasitics and an incremental route, from the
+# router's database, which route.odb keeps
+ECO_DIR = $(abspath $(LEVEL_BUILD))/eco
+$(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(LEVEL_CONFIG)
+	rm -f $@ $@.tmp
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_DB_IN=$(abspath $<) ECO_SDC_IN=$(ORFS_RESULTS)/5_route.sdc ECO_DB_OUT=$(abspath $@).tmp \
+	  ECO_DIR=$(ECO_DIR) > $(LEVEL_BUILD)/logs/eco.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/eco.log; exit 1; }
+	mv $@.tmp $@
+	grep "^ECO " $(LEVEL_BUILD)/logs/eco.log
+
+# final database, report and GDS; the top's from its ECO, which takes the router's place
+FINAL_SOURCE = $(LEVEL_BUILD)/$(if $(filter umbrail_hsb,$(LEVEL)),eco,route).odb
+$(LEVEL_BUILD)/final.odb: $(FINAL_SOURCE)
+	cp $< $(ORFS_RESULTS)/5_route.odb
 	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
 	$(ORFS) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
