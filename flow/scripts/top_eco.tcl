@@ -58,10 +58,13 @@ proc check_routing {report} {
   set unrouted [unrouted_nets]
   puts "ECO routing: $markers router DRC markers, [llength $unrouted] unrouted nets"
   if {$markers > 0} {
-    utl::error FLW 961 "$markers router DRC markers left, see $report"
+    puts "ECO FAIL: $markers router DRC markers left, see $report"
   }
   if {[llength $unrouted] > 0} {
-    utl::error FLW 962 "[llength $unrouted] unrouted nets, such as [lrange $unrouted 0 4]"
+    puts "ECO FAIL: [llength $unrouted] unrouted nets, such as [lrange $unrouted 0 4]"
+  }
+  if {$markers > 0 || [llength $unrouted] > 0} {
+    utl::error FLW 961 "the ECO's route is not clean"
   }
 }
 
@@ -109,6 +112,11 @@ file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# The check's own case strips one net of its wire, as the router would leave an unrouted net.
+if {[env_var_exists_and_non_empty ECO_CASE_UNROUTE]} {
+  odb::dbWire_destroy [[$block findNet $::env(ECO_CASE_UNROUTE)] getWire]
+}
 check_routing $drc_report
 
 extract_and_report after
