@@ -122,6 +122,19 @@ $(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(L
 	mv $@.tmp $@
 	grep "^ECO " $(LEVEL_BUILD)/logs/eco.log
 
+# The ECO's routing check must fail on a route stopped after its first pass and on a net stripped of
+# its wire (the reset port's).
+.PHONY: eco-case
+eco-case: $(LEVEL_BUILD)/route.odb
+	! $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_case \
+	  ECO_DB_IN=$(abspath $<) ECO_SDC_IN=$(ORFS_RESULTS)/5_route.sdc ECO_DB_OUT=$(ECO_DIR)_case/eco.odb \
+	  ECO_DIR=$(ECO_DIR)_case ECO_ROUTE_ITERATIONS=0 ECO_CASE_UNROUTE=core_rst_n \
+	  > $(LEVEL_BUILD)/logs/eco_case.log 2>&1
+	grep "^ECO FAIL: [0-9]* router DRC markers" $(LEVEL_BUILD)/logs/eco_case.log
+	grep "^ECO FAIL: 1 unrouted nets, such as core_rst_n" $(LEVEL_BUILD)/logs/eco_case.log
+	test ! -e $(ECO_DIR)_case/eco.odb
+	@echo "eco case: failed as expected"
+
 # final database, report and GDS; the top's from its ECO, which takes the router's place
 FINAL_SOURCE = $(LEVEL_BUILD)/$(if $(filter umbrail_hsb,$(LEVEL)),eco,route).odb
 $(LEVEL_BUILD)/final.odb: $(FINAL_SOURCE)
