@@ -74,12 +74,14 @@ ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-
 ci-equivalence: ci-flow
 	$(MAKE) --no-print-directory eqcheck-bank eqcheck-stream eqcheck-top eqcheck-bank-case eqcheck-top-case
 
-# each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack
+# each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack; the
+# top's ECO stage seen to fail on a route with markers and a net without its wire
 ci-gate: ci-flow
 	$(FLOW) LEVEL=hsb_bank STAGE=final gate
 	$(FLOW) LEVEL=hsb_stream STAGE=final gate
 	$(FLOW) LEVEL=umbrail_hsb STAGE=final gate
 	$(FLOW) gate-case
+	$(FLOW) LEVEL=umbrail_hsb eco-case
 
 # the partitions held to their floorplan and scan targets, at the start of placement and once placed
 CELL_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
