@@ -147,14 +147,16 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
 # then each partition pin until its arrival plus the partition's own latency at SS, the mean over
 # its flops that its abstract reports, meets the mean arrival at the top's registers within
 # TOP_CLOCK_BALANCE_PS. A delay chain at the root then brings that mean to TOP_CLOCK_ARRIVAL_PS,
-# as near the neighbours' 640 ps as the insertion limit of 640 ps on the latest sink allows: in
-# flat timing the latest sink came 71 ps above the mean (run record 014_top_clock_tree).
+# as near the neighbours' 640 ps as the insertion limit of 640 ps on the latest sink allows. The
+# hook measures on placement parasitics; on the routed top the mean came 20 ps later than the
+# hook's figure and the latest sink 74 ps above the mean, 644.5 ps at an aim of 560 ps (run record
+# 015_top_first_route), so the aim is 545 ps.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK = core_clk
 export TOP_CLOCK_CORNER = slow
-export TOP_CLOCK_ARRIVAL_PS = 560
+export TOP_CLOCK_ARRIVAL_PS = 545
 export TOP_CLOCK_BALANCE_PS = 30
 export TOP_CLOCK_ROOT = clock_root
 export TOP_CLOCK_PARTITIONS = clock_partitions
