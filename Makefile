@@ -55,9 +55,9 @@ views: bank stream top
 ci: ci-function ci-flow ci-early ci-checks ci-gate ci-equivalence
 
 ci-function:
-	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
-	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
-	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
+	$(SIGNOFF) signoff/umbrail_hsb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/umbrail_hsb.function
+	$(SIGNOFF) signoff/hsb_bank.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/hsb_bank.function
+	$(SIGNOFF) signoff/hsb_stream.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/hsb_stream.function
 
 ci-flow: top
 
@@ -69,18 +69,19 @@ ci-early: ci-flow
 ci-checks: ci-flow check-top-floorplan check-top-floorplan-case check-partition-floorplans \
   check-scan check-reset-x check-slvt check-channels check-cases
 
-# The last netlist of each partition's flow proved equal to its RTL, and the check seen to fail. The
-# top's placed netlist took 3 minutes before its context table was pipelined and had no answer after
-# 20 minutes since, so its proof runs in make signoff only and stands as an open item.
+# The last netlist of every level proved equal to its RTL, and the check seen to fail on a changed
+# gate in the bank and in the top. The top's proof is guided by what its synthesis recorded.
 ci-equivalence: ci-flow
-	$(MAKE) --no-print-directory eqcheck-bank eqcheck-stream eqcheck-bank-case
+	$(MAKE) --no-print-directory eqcheck-bank eqcheck-stream eqcheck-top eqcheck-bank-case eqcheck-top-case
 
-# each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack
+# each level's last stage held to the gate: constraints, macros, supplies, routing, DRC and slack; the
+# top's ECO stage seen to fail on a route with markers and a net without its wire
 ci-gate: ci-flow
 	$(FLOW) LEVEL=hsb_bank STAGE=final gate
 	$(FLOW) LEVEL=hsb_stream STAGE=final gate
 	$(FLOW) LEVEL=umbrail_hsb STAGE=final gate
 	$(FLOW) gate-case
+	$(FLOW) LEVEL=umbrail_hsb eco-case
 
 # the partitions held to their floorplan and scan targets, at the start of placement and once placed
 CELL_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
@@ -101,5 +102,4 @@ signoff: views
 	$(SIGNOFF) signoff/hsb_stream.toml -j $(SIGNOFF_JOBS)
 	$(FLOW) LEVEL=umbrail_hsb cts route final
 	$(SIGNOFF) signoff/umbrail_hsb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory flat-timing checks check-cases eqcheck-bank eqcheck-stream
-	$(MAKE) --no-print-directory eqcheck LEVEL=umbrail_hsb EQ_NETLIST=build/umbrail_hsb/final.v
+	$(MAKE) --no-print-directory flat-timing checks check-cases eqcheck-bank eqcheck-stream eqcheck-top

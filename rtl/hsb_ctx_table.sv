@@ -136,6 +136,7 @@ module hsb_ctx_table
 
   // readout lookup
 
+  logic [CONTEXTS-1:0]  key_hit;
   logic [CONTEXTS-1:0]  lookup_match;
   logic [CONTEXTS-1:0]  lookup_q;
   logic [CONTEXTS-1:0]  match_q;
@@ -157,7 +158,8 @@ module hsb_ctx_table
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      lookup_match[i] = rd_lookup_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
+      key_hit[i] = live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
+      lookup_match[i] = rd_lookup_valid & key_hit[i];
       queued_match[i] = rd_queued_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_queued_key);
       held[i] = (rd_active_valid & (rd_active_ctx == CTX_W'(i)))
               | (rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
@@ -182,14 +184,15 @@ module hsb_ctx_table
 
   // record read by the one-hot match: the fields that the first beat needs, with the last beat's number kept in the
   // record so that the readout controller needs no subtraction
+  // Every register that takes this read loads only while the lookup is valid, so the read leaves the valid out.
   always_comb begin
     lk_last = '0;
     lk_exp = '0;
     lk_head = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      lk_last = lk_last | (rec_last[i] & {8{lookup_match[i]}});
-      lk_exp = lk_exp | (rec_exp[i] & {2{lookup_match[i]}});
-      lk_head = lk_head | (rec_head[i] & {PAGE_W{lookup_match[i]}});
+      lk_last = lk_last | (rec_last[i] & {8{key_hit[i]}});
+      lk_exp = lk_exp | (rec_exp[i] & {2{key_hit[i]}});
+      lk_head = lk_head | (rec_head[i] & {PAGE_W{key_hit[i]}});
     end
   end
 
@@ -218,9 +221,9 @@ module hsb_ctx_table
 
   always_ff @(posedge clk) begin
     if (rd_lookup_valid) begin
-      lookup_q <= lookup_match;
-      rd_ctx <= encode(lookup_match);
-      rd_busy <= |(lookup_match & bound);
+      lookup_q <= key_hit;
+      rd_ctx <= encode(key_hit);
+      rd_busy <= |(key_hit & bound);
       rd_last <= lk_last;
       rd_exp <= lk_exp;
       rd_head_page <= lk_head;
@@ -398,6 +401,7 @@ module hsb_ctx_table
   logic [3:0]          retx_pages;
 
   // arbiter requests from the engine
+  logic                evict_base;
   logic                evict_req;
   logic                release_req;
   logic                engine_grant;
@@ -505,7 +509,9 @@ module hsb_ctx_table
     first_free_q <= first_free;
   end
 
-  assign sel_held = |(held & b_sel_q);
+  // The readout's two indices pick their bit of the selection, so their valid flags reach the test in two gates.
+  assign sel_held = (rd_active_valid & b_sel_q[rd_active_ctx]) | (rd_pending_valid & b_sel_q[rd_pending_ctx])
+                  | |(match_q & b_sel_q);
 
   // A request that is accepted but not yet matched protects its context by key only. A new transmission to that
   // context would take a fresh record, and the request's lookup would then find the new block, while it must
@@ -521,9 +527,9 @@ module hsb_ctx_table
     pages_ok = reuse ? pages_reuse_q : pages_fresh_q;
     claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & ~sel_queued & record_ok & pages_ok;
     claim_ctx = reuse ? b_idx : first_free_q;
-    evict_req = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~sel_queued
-              & ~(record_ok & pages_ok)
-              & victim_valid & idle[victim_ctx];
+    evict_base = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~sel_queued
+               & ~(record_ok & pages_ok) & victim_valid;
+    evict_req = evict_base & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
     retx_pages = pages_of(o_ncb);
     commit_retx = (b_state == B_DECIDE) & ~hold_off & b_hit & r_live & ~r_bound & (r_ndi == b_ndi) & ~sel_held;
@@ -838,6 +844,11 @@ module hsb_ctx_table
 
   logic                   cov_pick;
   logic [1:0]             cov_pick_stream;
+  logic [3:0]             cov_hot;
+  logic [14:0]            cov_len_of [STREAMS];
+  logic [1:0]             cov_rv_pick;
+  logic [14:0]            cov_start_pick;
+  logic [14:0]            cov_len_pick;
 
   // registered pick, written to the record in the next cycle
   logic                   cov_write;
@@ -895,12 +906,29 @@ module hsb_ctx_table
     end
   end
 
+  // Each stream's length is taken against its saved one ahead of the pick, and the pick selects one-hot: the
+  // lowest drained stream, or stream 0 when none is.
+  always_comb begin
+    cov_hot[0] = drained_q[0] | ~|drained_q[3:1];
+    cov_hot[1] = drained_q[1] & ~drained_q[0];
+    cov_hot[2] = drained_q[2] & ~|drained_q[1:0];
+    cov_hot[3] = drained_q[3] & ~|drained_q[2:0];
+    cov_rv_pick = '0;
+    cov_start_pick = '0;
+    cov_len_pick = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      cov_len_of[s] = (saved_valid[s] && saved_len[s] > dw_len[s]) ? saved_len[s] : dw_len[s];
+      cov_rv_pick = cov_rv_pick | (dw_rv[s] & {2{cov_hot[s]}});
+      cov_start_pick = cov_start_pick | (dw_start[s] & {15{cov_hot[s]}});
+      cov_len_pick = cov_len_pick | (cov_len_of[s] & {15{cov_hot[s]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     cov_stream <= cov_pick_stream;
-    cov_rv <= dw_rv[cov_pick_stream];
-    cov_start <= dw_start[cov_pick_stream];
-    cov_len <= (saved_valid[cov_pick_stream] && saved_len[cov_pick_stream] > dw_len[cov_pick_stream])
-             ? saved_len[cov_pick_stream] : dw_len[cov_pick_stream];
+    cov_rv <= cov_rv_pick;
+    cov_start <= cov_start_pick;
+    cov_len <= cov_len_pick;
   end
 
   // the old length of the block's RV is kept from binding, so the maximum needs no record read
@@ -925,12 +953,14 @@ module hsb_ctx_table
   logic              exp_cand;
   logic [CTX_W-1:0]  exp_ctx;
   logic              exp_ok;
+  logic              exp_base;
   logic              exp_req;
   logic              exp_grant;
   logic              exp_load;
 
   assign exp_ok = exp_cand & idle[exp_ctx] & (expire_slots != 8'd0);
   assign exp_req = exp_ok & ~hold_off;
+  assign exp_base = exp_cand & (expire_slots != 8'd0) & ~hold_off;
   assign exp_load = ~exp_cand | exp_grant | ~exp_ok;
 
   // Each record's timer is compared every cycle, so the scan reads one registered bit. A record whose timer was
@@ -1069,7 +1099,12 @@ module hsb_ctx_table
     end
   end
 
-  assign retire_req = retire_was & retire_ready[retire_was_ctx];
+  // The check again compares the chosen index with the three readout indices directly, so those late inputs
+  // reach the request without the 32-way decode.
+  assign retire_req = retire_was & retiring[retire_was_ctx]
+                    & ~(rd_active_valid & (rd_active_ctx == retire_was_ctx))
+                    & ~(rd_pending_valid & (rd_pending_ctx == retire_was_ctx))
+                    & ~(rd_hit & (rd_ctx == retire_was_ctx));
 
   always_comb begin
     fr_valid = 1'b1;
@@ -1156,10 +1191,30 @@ module hsb_ctx_table
   // later through an enable register beside each record. Until then the claimed record is not live, or, cleared in
   // place, is bound, and an old record that a new transmission leaves becomes retiring at the same edge as the new one
   // becomes live. The record's exponent is taken from the answer to the stream, so both always agree.
+  logic [CONTEXTS-1:0] claim_at;
+  logic [CONTEXTS-1:0] free_at;
   logic [CONTEXTS-1:0] claim_we;
   logic [CONTEXTS-1:0] old_we;
   logic [CONTEXTS-1:0] retx_we;
   logic [CONTEXTS-1:0] cov_we;
+
+  // Claim and freeing decoded per record
+  // Each record compares the indices that the sources hold in registers, and the late requests meet the result
+  // in the last gates, instead of the arbiter's index and its compare. An evicted or expired record is tested for
+  // idleness at its own index, which equals the test at the chosen index wherever the index selects this record.
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      claim_at[i] = claim & (reuse ? (b_idx == CTX_W'(i)) : (first_free_q == CTX_W'(i)));
+      if (retire_req) begin
+        free_at[i] = (retire_was_ctx == CTX_W'(i));
+      end else if (flush_req) begin
+        free_at[i] = (f_ptr == CTX_W'(i));
+      end else begin
+        free_at[i] = (evict_base & idle[i] & (victim_ctx == CTX_W'(i)))
+                   | (~evict_req & ~release_req & exp_base & idle[i] & (exp_ctx == CTX_W'(i)));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1169,7 +1224,7 @@ module hsb_ctx_table
       cov_we <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        claim_we[i] <= claim && claim_ctx == CTX_W'(i);
+        claim_we[i] <= claim_at[i];
         old_we[i] <= claim && !reuse && b_hit && b_idx == CTX_W'(i);
         retx_we[i] <= commit_retx && b_idx == CTX_W'(i);
         cov_we[i] <= cov_pick && dw_ctx[cov_pick_stream] == CTX_W'(i);
@@ -1187,16 +1242,16 @@ module hsb_ctx_table
         if (claim_we[i]) begin
           live[i] <= 1'b1;
           retiring[i] <= 1'b0;
-        end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
+        end else if (free_at[i]) begin
           live[i] <= 1'b0;
           retiring[i] <= 1'b0;
         end else if (old_we[i]) begin
           retiring[i] <= 1'b1;
         end
 
-        if (claim && claim_ctx == CTX_W'(i)) begin
+        if (claim_at[i]) begin
           bound[i] <= 1'b1;
-        end else if (fr_valid && fr_kill && fr_ctx == CTX_W'(i)) begin
+        end else if (free_at[i]) begin
           bound[i] <= 1'b0;
         end else if (commit_retx && b_idx == CTX_W'(i)) begin
           bound[i] <= 1'b1;
