@@ -79,3 +79,8 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export ROUTE_BLOCKAGES = {M6 0 24 167.94 60.34}
 export ABSTRACT_BAND_LAYERS = M6
+
+# The abstract publishes its clock latency with this edge on the clock pin, in ps for each corner:
+# the edge at the partition's first clock buffer in the routed top, 27 to 35 ps at SS and 23 to 33
+# ps at FF where the pin's driver stands across a channel (run record 019_top_clock_study).
+export ABSTRACT_CLOCK_TRANSITION = slow 31 typ 30 fast 28

@@ -36,8 +36,6 @@ set ::clock_tree_built 1
 source $abstract_sdc
 set_propagated_clock [all_clocks]
 
-source [file join [file dirname [info script]] clock_latency.tcl]
-report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -49,3 +47,18 @@ if {$view_corner eq "slow"} {
     source [file join [file dirname [info script]] abstract_bands.tcl]
   }
 }
+
+# The published latency is measured with the edge that the top delivers to the clock pin, not an
+# ideal one. The model above is written first, so that its arcs are those of earlier abstracts.
+set transitions [expr {[info exists ::env(ABSTRACT_CLOCK_TRANSITION)] ? $::env(ABSTRACT_CLOCK_TRANSITION) : {}}]
+if {[llength $transitions] % 2 || ![dict exists $transitions $view_corner]} {
+  utl::error FLW 983 "ABSTRACT_CLOCK_TRANSITION gives no clock edge for $view_corner: '$transitions'"
+}
+set transition [dict get $transitions $view_corner]
+foreach clock [all_clocks] {
+  set_input_transition $transition [get_property $clock sources]
+}
+puts "clock port transition $view_corner: $transition ps"
+
+source [file join [file dirname [info script]] clock_latency.tcl]
+report_clock_latency
