@@ -208,6 +208,26 @@ foreach clock [all_clocks] {
   if {[get_name $clock] ne $::top_clock} { report_clock_spread [get_name $clock] balanced }
 }
 
+# The trunk gets the spacing rule that the builder gave the trees below it. Without it the router
+# laid the same trunk wire at 93 um in one route and 119 um in another, and the root came 26 ps
+# later.
+set rule [[$block findNet $::env(TOP_CLOCK_REGISTERS)_out] getNonDefaultRule]
+if {$rule eq "NULL"} {
+  utl::warn FLW 984 "the builder gave $::env(TOP_CLOCK_REGISTERS)_out no spacing rule; the trunk keeps the default"
+} else {
+  set trunk_nets {}
+  foreach cell [$block getInsts] {
+    if {![regexp "^(clock_trunk_\\d+|clock_delay\\d*|$::env(TOP_CLOCK_ROOT))\$" [$cell getName]]} continue
+    foreach term [$cell getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || !([$term isInputSignal] || [$term isOutputSignal])} continue
+      if {[lsearch -exact $trunk_nets $net] < 0} { lappend trunk_nets $net }
+    }
+  }
+  foreach net $trunk_nets { $net setNonDefaultRule $rule }
+  utl::info FLW 985 "spacing rule [$rule getName] on [llength $trunk_nets] trunk nets"
+}
+
 # Port budgets follow the built tree: read the constraints again with the tree counted, then
 # repair against them. The tree's cells stay as they are, since the builder ran without a skew
 # limit (-max_skew 0), and the trunk and the delay cells are kept untouched.

@@ -154,12 +154,13 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
 # own TOP_CLOCK_BRANCH_CELL roots, and gets no skew limit (-max_skew 0), so that the repair after
 # it keeps the trees as the hook leaves them. The hook delays the earlier tree to the later one,
 # then each partition pin until its arrival plus the partition's own latency at SS, the mean over
-# its flops that its abstract reports, meets the mean arrival at the top's registers within
-# TOP_CLOCK_BALANCE_PS. A delay chain at the root then brings that mean to TOP_CLOCK_ARRIVAL_PS,
-# as near the neighbours' 640 ps as the insertion limit of 640 ps on the latest sink allows. The
-# hook measures on placement parasitics; on the routed top the mean came 20 ps later than the
-# hook's figure and the latest sink 74 ps above the mean, 644.5 ps at an aim of 560 ps (run record
-# 015_top_first_route), so the aim is 545 ps.
+# its flops that its abstract reports with the edge that the top delivers, meets the mean arrival
+# at the top's registers within TOP_CLOCK_BALANCE_PS. A delay chain at the root then brings that
+# mean to TOP_CLOCK_ARRIVAL_PS, as near the neighbours' 640 ps as the insertion limit of 640 ps on
+# the latest sink allows. The hook measures on placement parasitics, where the balance with the
+# streams' pins already puts the mean at 558 ps, above the aim, so the root gets no delay. Routed,
+# with the trunk under the builder's spacing rule, the mean came 4 ps under the hook's figure and
+# the latest sink 74 ps above the mean, at 628.5 ps (run record 019_top_clock_study).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
