@@ -131,7 +131,7 @@ report_tree_arrivals $::top_clock built
 # of the two sets the point: delay cells ahead of the other tree's own root bring its latest
 # partition pin, or the registers' mean, to it. The partition pins then come early by their
 # differences, and the builder's balance by the abstracts' clock tree arcs, which lie 9 to 15 ps
-# above the published latency with a sharp edge and more with a slow one, adds to that.
+# above the latency with an ideal edge and more with a slow one, adds to that.
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -167,7 +167,7 @@ if {$latest > 0} {
 
 # Each pin is then delayed until its arrival plus the published latency meets the mean arrival of
 # the top's registers. The delays go ahead of the pin's own driver, which stays in the row nearest
-# the pin, because the partition's latency was measured with a sharp edge at its pin. A pin that
+# the pin, because the partition's latency was measured with the edge of such a driver. A pin that
 # arrives late is only reported: moving its driver up the tree puts a long unbuffered wire on a
 # net of the upper tree and makes it later still, and it slows every register on that net.
 set top_mean [top_mean_arrival]
