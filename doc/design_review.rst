@@ -170,9 +170,11 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - medium
      - The die with the center strip is 590.76 x 377.28 um, 1.57:1 against about 1.4:1. At this width 1.4:1 needs a
        height of 422 um, at this height a width of 528 um.
-     - Open, as A2. Proposed: the spine as a plain 12 um channel and a center strip of 50.4 um, for a die of about
-       557 x 398 um (1.40:1) at 58.7% utilization.
-     - floorplan check (outline row in the open items)
+     - Open, as A2. The proposal (the spine as a plain 12 um channel and a center strip of 50.4 um, 556.7 x 397.7 um,
+       1.40:1) was placed once and places far worse: 52.9% utilization, -144.1 ps and 5,528 edges over in the trial
+       global route, because the east banks' write registers and the MAC outputs lose their rows in the spine and the
+       clock trunk loses its way up the spine. Not kept.
+     - floorplan check (outline row in the open items); run record ``017_top_port_rows``
    * - A8
      - minor
      - The plan said the north and south edges have no rows, but 4.7 um of rows remain above and below the stream
