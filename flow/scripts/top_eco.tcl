@@ -100,8 +100,27 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "ECO port buffers: $kept kept, $refused taken out again for setup"
 
+# Every port that switches needs a buffer of its own. The repairs before the tree may take one out
+# for setup (desc_valid on the layout of 5cd2fe1), so each port net that reaches anything but one
+# buffer gets one back here, ahead of the repairs, which then see it. Outputs tied to a constant
+# do not switch and keep their tie cell.
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [string match BUF* [$master getName]]} continue
+  if {[llength $iterms] == 1 && [string match TIE* [$master getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name eco_port_restore
+  lappend restored [$bterm getName]
+}
+puts "ECO port buffers restored: [llength $restored] [lrange $restored 0 9]"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again
+
 detailed_placement
 check_placement
 global_route -end_incremental
