@@ -131,7 +131,7 @@ report_tree_arrivals $::top_clock built
 # of the two sets the point: delay cells ahead of the other tree's own root bring its latest
 # partition pin, or the registers' mean, to it. The partition pins then come early by their
 # differences, and the builder's balance by the abstracts' clock tree arcs, which lie 9 to 15 ps
-# above the published latency with a sharp edge and more with a slow one, adds to that.
+# above the latency with an ideal edge and more with a slow one, adds to that.
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -167,7 +167,7 @@ if {$latest > 0} {
 
 # Each pin is then delayed until its arrival plus the published latency meets the mean arrival of
 # the top's registers. The delays go ahead of the pin's own driver, which stays in the row nearest
-# the pin, because the partition's latency was measured with a sharp edge at its pin. A pin that
+# the pin, because the partition's latency was measured with the edge of such a driver. A pin that
 # arrives late is only reported: moving its driver up the tree puts a long unbuffered wire on a
 # net of the upper tree and makes it later still, and it slows every register on that net.
 set top_mean [top_mean_arrival]
@@ -206,6 +206,26 @@ utl::info FLW 942 [format "root delay %.1f ps in %d cells; mean arrival of the t
 report_tree_arrivals $::top_clock balanced
 foreach clock [all_clocks] {
   if {[get_name $clock] ne $::top_clock} { report_clock_spread [get_name $clock] balanced }
+}
+
+# The trunk gets the spacing rule that the builder gave the trees below it. Without it the router
+# laid the same trunk wire at 93 um in one route and 119 um in another, and the root came 26 ps
+# later.
+set rule [[$block findNet $::env(TOP_CLOCK_REGISTERS)_out] getNonDefaultRule]
+if {$rule eq "NULL"} {
+  utl::warn FLW 984 "the builder gave $::env(TOP_CLOCK_REGISTERS)_out no spacing rule; the trunk keeps the default"
+} else {
+  set trunk_nets {}
+  foreach cell [$block getInsts] {
+    if {![regexp "^(clock_trunk_\\d+|clock_delay\\d*|$::env(TOP_CLOCK_ROOT))\$" [$cell getName]]} continue
+    foreach term [$cell getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || !([$term isInputSignal] || [$term isOutputSignal])} continue
+      if {[lsearch -exact $trunk_nets $net] < 0} { lappend trunk_nets $net }
+    }
+  }
+  foreach net $trunk_nets { $net setNonDefaultRule $rule }
+  utl::info FLW 985 "spacing rule [$rule getName] on [llength $trunk_nets] trunk nets"
 }
 
 # Port budgets follow the built tree: read the constraints again with the tree counted, then
