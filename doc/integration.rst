@@ -17,18 +17,19 @@ balances its own registers to this figure.
 ====== ======================= ============================ =================================================
 Corner Mean arrival            Port registers (midway)      Source
 ====== ======================= ============================ =================================================
-SS     570.8 ps                562.6 to 591.2 ps            run record ``015_top_first_route``, flat timing
-FF     366.9 ps                350.7 to 378.2 ps            run record ``015_top_first_route``, flat timing
+SS     544.3 ps                536.0 to 566.8 ps            run record ``019_top_clock_study``, flat timing
+FF     351.0 ps                341.5 to 371.1 ps            run record ``019_top_clock_study``, flat timing
 ====== ======================= ============================ =================================================
 
-These come from the first routed top (commit 9989a5f) with every level's extracted parasitics. They are estimates
-until the top signs off, because the SRAM's view is typical only and the top still misses setup and hold.
+These come from the routed top of commit 28e873b (restructured context table, rows for the demapper ports' buffers,
+ECO stage, the trunk under a spacing rule) with every level's extracted parasitics. They are estimates until the top
+signs off, because the SRAM's view is typical only and the top still misses setup.
 
 The neighbours were planned at 640 ps (review finding S2). We cannot bring our mean that far, because our latest sink
-must stay within 640 ps of late insertion, and the late arrival runs about 40 ps above the midway at SS. A neighbour
-balanced to 640 ps would take the difference, 86 ps at SS, off each of our input budgets and add it to the hold that
-each of our outputs needs, while one balanced to the figure above loses nothing. S2 stays open until the neighbours
-confirm which figure they follow.
+must stay within 640 ps of late insertion, and on this layout it runs 74 ps above the top registers' mean (628.5
+against 554.1 ps). A neighbour balanced to 640 ps would take the difference, 96 ps at SS, off each of our input
+budgets and add it to the hold that each of our outputs needs, while one balanced to the figure above loses nothing.
+S2 stays open until the neighbours confirm which figure they follow.
 
 ``ring_clk`` ports count from the mean arrival of the ring registers in the same way. That arrival has not been
 measured yet.
@@ -60,24 +61,23 @@ Partition latency
 -----------------
 
 Each partition has its own tree, with one latency figure for all its instances: the mean over its flops of the midway
-arrival from its clock pin, as its abstract measures it with a sharp edge at the pin. The top tree delays each
-instance's clock pin so that the pin's arrival plus this figure meets the mean arrival of the top's registers.
+arrival from its clock pin, as its abstract measures it with the edge that the top delivers at the pin (31 ps at SS,
+30 ps at TT and 28 ps at FF). The top tree delays each instance's clock pin so that the pin's arrival plus this figure
+meets the mean arrival of the top's registers.
 
 ============== ============================== ========== ========== ==========
 Partition      Instances                      SS         TT         FF
 ============== ============================== ========== ========== ==========
-``hsb_bank``   ``u_bank0`` to ``u_bank7``     149.9 ps   110.9 ps   89.1 ps
-``hsb_stream`` ``u_stream0`` to ``u_stream3`` 131.1 ps   98.5 ps    80.6 ps
+``hsb_bank``   ``u_bank0`` to ``u_bank7``     158.5 ps   118.0 ps   94.7 ps
+``hsb_stream`` ``u_stream0`` to ``u_stream3`` 139.7 ps   105.5 ps   85.9 ps
 ============== ============================== ========== ========== ==========
 
-The figures come from the partitions' abstracts of the build at commit c8b748a (the bank with its M6 band, the
-registered stream with its 2.7 um M5 straps). Run record ``009_top_route`` balanced the tree against the earlier
-figures of the build at cdedf66 (149.0 and 113.3 ps at SS). Flat timing holds each instance's latency in
-context to its figure within 10 ps, and its pin arrival plus latency to the top's mean within 30 ps. In run record
-``009_top_route`` the balance holds for every instance, but only ``u_bank0`` and ``u_bank4`` keep their latency within
-10 ps. The other ten clock pins sit 57 to 73 um from the nearest row, across channels without rows, so their edges
-are slow, and the banks' latency rises to 175 to 179 ps and the streams' to 137 to 138 ps at SS. A clock pin on the
-corner of the partition edge nearest a strip, or a driver site in the channel, would restore the figure.
+The figures come from the partitions' abstracts of commit 28e873b (run record ``019_top_clock_study``). Their timing
+models are the same as before, and only the published figure moved, by 8.6 ps, from the figures that assumed a sharp
+edge (149.9 and 131.1 ps at SS). Flat timing holds each instance's latency in context to its figure within 10 ps, and
+its pin arrival plus latency to the top's mean within 30 ps. On the routed top of 28e873b every instance holds its
+latency at SS and FF, and every instance but ``u_bank5`` (31.2 ps early at SS) holds the balance. The edge of 31 ps is
+what the top delivers at each partition's first clock buffer, where the pin's driver stands across a channel.
 
 Partition budgets
 -----------------

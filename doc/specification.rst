@@ -352,17 +352,18 @@ uncertainty, about 250 ps, from pin to flop and flop to pin.
 Clock, power and test
 ---------------------
 
-``core_clk`` enters at the middle of the south edge and runs up the spine through a trunk of four inverters to a root
-at the die center. Each bank and stream partition has its own tree, with one latency figure for all its instances
-(149.9 ps for the bank and 131.1 ps for the stream at SS), and SRAM clock pins hang on the bank's register tree. Below
-the root the top has one tree for the twelve partition clock pins and one for its own registers, with the difference
-between them as a delay chain ahead of the registers' tree, where both ends of a path between the two share it. Each
-partition pin is delayed so that its arrival plus the partition's latency equals the mean arrival at the top's
-registers (run record ``014_top_clock_tree``). The latest sink must stay within 640 ps of late insertion, which runs
-about 70 ps above the mean at SS, so the mean stays near 570 ps and cannot reach the neighbours' 640 ps. The
-integration notes publish it instead (section "Clock arrival at the port registers"). Skew is held within 120 ps,
-counted across both levels. On the first routed top it came to 51.3 ps at SS, and the latest sink to 644.5 ps, 4.5 ps
-over (run record ``015_top_first_route``).
+``core_clk`` enters at the middle of the south edge and runs up the spine through a trunk of four inverters, whose
+wires take a double-spacing rule, to a root at the die center. Each bank and stream partition has its own tree, with
+one latency figure for all its instances (158.5 ps for the bank and 139.7 ps for the stream at SS, with the edge that
+the top delivers at the pin), and SRAM clock pins hang on the bank's register tree. Below the root the top has one
+tree for the twelve partition clock pins and one for its own registers, with the difference between them as a delay
+chain ahead of the registers' tree, where both ends of a path between the two share it. Each partition pin is delayed
+so that its arrival plus the partition's latency equals the mean arrival at the top's registers (run record
+``014_top_clock_tree``). The latest sink must stay within 640 ps of late insertion, which runs about 75 ps above the
+mean at SS, so the mean stays near 555 ps and cannot reach the neighbours' 640 ps. The integration notes publish it
+instead (section "Clock arrival at the port registers"). Skew is held within 120 ps, counted across both levels. On
+the routed top of commit 28e873b it came to 65.8 ps at SS, and the latest sink to 628.5 ps (run record
+``019_top_clock_study``).
 
 The bank grid uses M1 and M2 rails, M5 straps at a 2.7 um pitch and M6 straps at 5.4 um, with M5 straps over each
 macro to its M4 supply pins. The M6 straps are the bank's supply pins. The top adds an M8 and M9 mesh joined to the

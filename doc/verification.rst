@@ -235,12 +235,12 @@ Plusargs                                          Cases
 ``+test=reset +seed=7 +verilator+rand+reset+2``   resets from a random start state
 ================================================= ==================================================================
 
-The sign-off command's coverage check reaches 99.39% of the RTL's lines and 98.49% of its branches over the twelve
-runs (at e657641, with the failing case of the order run left out of a scratch copy, because the check needs every run
-to pass). What stays uncovered is in the context table: races of the freeing arbiter, the unused state codes, the
-engine giving up when no victim is valid (see survivor 108) and a coverage length shorter than the saved one, which
-the fixed E of a context rules out. The partitions' own configurations run the workload alone, with the unit where it
-stands in the top, and reach 100% and 100% for the bank and 97.5% and 95.5% for the stream (at 39ef9c9).
+The sign-off command's coverage check reaches 99.64% of the RTL's lines and 98.81% of its branches over the twelve
+runs (at 28e873b, in the CI's function step, which now runs it at every level). What stays uncovered is in the context
+table: races of the freeing arbiter, the unused state codes, the engine giving up when no victim is valid (see
+survivor 108) and a coverage length shorter than the saved one, which the fixed E of a context rules out. The
+partitions' own configurations run the testbench with the unit where it stands in the top, and reach 100% and 100% for
+the bank and 99.8% and 99.7% for the stream (at 8c192af, whole sign-off runs of record ``020_signoff_all_levels``).
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
