@@ -1,2 +1,2 @@
-# The NAND of desc_valid and desc_ready in the descriptor queue becomes a NOR; the equivalence check must fail.
-s/^ NAND2\(x[0-9a-z]*_ASAP7_75t_[A-Z]* _130830_ (\.A(\)/ NOR2\1/
+# The AOI21 that feeds the descriptor queue's desc_ready register becomes an OAI21; the equivalence check must fail.
+s/^ AOI21\(x[0-9a-z]*_ASAP7_75t_[A-Z]* _165160_ (\.A1(\)/ OAI21\1/
