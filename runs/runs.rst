@@ -208,3 +208,63 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0
      - 150,510 cells, 75.5% of rows at the end; hold buffers 2.75%
      - 9989a5f
+   * - ``016_top_eco``
+     - umbrail_hsb
+     - ECO on the routed database, GDS
+     - -46.0 flat (sign-off -43.8)
+     - -12.05 flat
+     - -40.2 flat at FF (sign-off -49.3, llr inputs)
+     - as record 015
+     - 0
+     - 134,846 um2 of cells; hold buffers 3.49%
+     - 005e312
+   * - ``017_top_port_rows``
+     - umbrail_hsb
+     - detailed route, GDS, sign-off slack and electrical
+     - -121.2 (sign-off)
+     - -0.45 placed
+     - -23.5 at FF (sign-off, llr inputs)
+     - 507 edges in the trial global route, 5,037 after repair
+     - 0
+     - hold cells 3.65%; port_buffers passes
+     - 9e64f7e
+   * - ``018_top_closure``
+     - umbrail_hsb
+     - placement (restructured RTL, floorplan of record 013)
+     - +1.0
+     - 0
+     - +2.4 at FF
+     - not run
+     - not run
+     - 103,561 synthesized cells
+     - 87ac689
+   * - ``018_top_closure``
+     - umbrail_hsb
+     - ECO, GDS, sign-off through its timing items
+     - -79.4 flat (sign-off -64.1)
+     - -24.38 flat
+     - -8.4 flat at FF (sign-off met)
+     - see record 017
+     - 0
+     - hold buffers 3.73%; port_buffers passes
+     - 8c192af
+   * - ``019_top_clock_study``
+     - umbrail_hsb
+     - detailed route, ECO, GDS (flat timing)
+     - -55.6 flat
+     - -16.68 flat
+     - -3.5 flat at FF (rd_rsp_data outputs)
+     - 407 edges at the last pass, cleared by detailed routing
+     - 0
+     - hold buffers 2.96%; latest sink 628.5 ps, skew 65.8 ps, u_bank5 balance -31.2 ps
+     - c9fcae6 (layout of 28e873b)
+   * - ``020_signoff_all_levels``
+     - all
+     - whole sign-off of every level
+     - -54.6 sign-off (top)
+     - 
+     - -0.14 sign-off at FF (top)
+     - 
+     - 0 (sign-off DRC passes)
+     - hsb_bank and hsb_stream SIGNOFF PASS; top drop 5.11% and 7.56% with the partitions' power
+     - 28e873b
