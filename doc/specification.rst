@@ -295,15 +295,41 @@ on a 2.16 um grid, so their channels are 9.72 um.
 Utilization counts standard cells and taps over the core less macros and halos, at the start of placement: 62% in the
 bank and 60% in the top.
 
-The partitions came out at 167.9 x 60.3 um (bank) and 114.9 x 70.2 um (stream), and the top's own 103,200 cells
-(commit e0d9220, with the readout's register stages) need about 28,000 um2 of rows at 60%. Rows stop 14 um beside
-every partition and 16 um above and below it, and that margin holds wires only. The rows are 18 um wide in the west
-strip and the spine and 8 um in the east strip, and a center strip of 30 um of rows crosses the die between bank rows 1
-and 2. The core ends at the margins above bank row 0 and below bank row 3, so the north and south strips are gone, and
-only 4.7 um of rows remain above and below the stream column, which is shorter than the bank column.
-Between core and die lie 12.96 um with no rows and no grid straps, for the edge pins and the wires along the edges. The
-die is therefore 590.8 x 377.3 um (1.57:1), at 61.3% utilization when placement starts (commit 84e89fd). The outline is fixed at RTL
-freeze.
+Die size
+~~~~~~~~
+
+The outline follows from the partitions' outlines, the top's own cell area and the wire margins. The partitions came
+out at 167.94 x 60.34 um (bank, 61.5% utilization) and 114.94 x 70.20 um (stream, 63.0%). The top's own cells take
+17,400 um2 as placement starts, so at 60% they need about 29,000 um2 of rows. Rows stop 14 um beside every partition
+and 16 um above and below it, and that margin holds wires only (see below). Between core and die lie 12.96 um with no
+rows and no grid straps, for the edge pins and the wires along the edges.
+
+Across the die these fixed parts add up to 546.7 um: the two edge margins (25.9 um), the stream column (114.9 um),
+the two bank columns (335.9 um) and the five margins beside partitions (70 um). Up the die, the four bank rows with
+their two 8 um channels and the margins above and below each pair of rows add up to 347.3 um. The rows then set the
+rest, and they can go in two ways.
+
+=========================================== ============================= =============================
+                                            rows in four strips (built)   review finding A7
+=========================================== ============================= =============================
+rows: west strip, spine, east strip         18, 18 and 8 um               18 um, a 12 um plain channel,
+                                                                          8 um
+rows: center strip                          30 um                         about 40 um
+die, width x height                         590.76 x 377.28 um            about 557 x 387 um
+aspect ratio                                1.57:1                        1.44:1
+area                                        222,880 um2                   about 215,600 um2
+rows / utilization as placement starts      28,664 um2 / 60.7%            about 29,000 um2 / 60%
+=========================================== ============================= =============================
+
+The second column puts every write port of the east banks, the MAC event registers and the crossbar's credit logic of
+bank 4 in the center strip, up to 90 um from their pins, and the clock trunk loses the spine's rows. Placed once with
+a 50.4 um strip (556.7 x 397.7 um, 1.40:1, 52.9%), it missed setup by 144.1 ps against 27.5 ps for the first column,
+and global routing overflowed on 5,528 edges against 261 (run record ``017_top_port_rows``). We therefore build the
+first column. The outline is fixed at RTL freeze at 590.76 x 377.28 um (222,880 um2), which misses the requirement of
+about 1.4:1. At this width 1.4:1 needs 422 um of height, and 45 um more of rows across the die (about 25,000 um2)
+would bring the top to about 32%. An outline near 1.4:1 at 60% needs the second column with its port registers given
+rows beside the east banks' pins, or a bank of another shape (its eight SRAMs in two rows of pairs), which changes the
+partition.
 
 The context table, the allocator and the descriptor queue are placed where the spine crosses the center strip. The
 earlier floorplan had its rows in thin strips round the die (north, south, west, spine and east), and the placer spread
@@ -334,12 +360,6 @@ bank keeps M6 in its lowest 24 um and leaves the 35 um above it to the top. The 
 top has all of M6 over a stream, and its 535 east-edge pins are spread over the whole edge on M2 and M4. The
 stream's flow takes these settings since commit c8b748a, and its sign-off setup (+15.2 ps), hold (+6.2 ps),
 drop and routing checks still pass.
-
-The top does not route yet. Its global route stage now completes, with 1,147 tracks over the router's derated capacity
-on about 2% of the die, though every gcell edge still has free tracks. The worst of it lies at the east mouth of the
-channel between streams 0 and 1. Detailed routing has not been run on it (run record ``011_top_congestion``). With the
-pipelined top's 101,000 cells and the wider strips, a trial global route of the placement of commit 4509ce1 leaves
-15,839 tracks of overflow with 7.6% of the die above capacity.
 
 Port budgets
 ------------
