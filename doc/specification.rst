@@ -306,30 +306,32 @@ rows and no grid straps, for the edge pins and the wires along the edges.
 
 Across the die these fixed parts add up to 546.7 um: the two edge margins (25.9 um), the stream column (114.9 um),
 the two bank columns (335.9 um) and the five margins beside partitions (70 um). Up the die, the four bank rows with
-their two 8 um channels and the margins above and below each pair of rows add up to 347.3 um. The rows then set the
-rest, and they can go in two ways.
+their two 8 um channels and the margins above and below each pair of rows add up to 347.3 um. The rows set the rest.
+Every um of rows taken from a vertical strip narrows the die by 1 um and, to keep the row area, adds about 0.7 um to
+the center strip, so a die near 1.4:1 needs most of the vertical strips' 44 um moved into the center strip.
 
-=========================================== ============================= =============================
-                                            rows in four strips (built)   review finding A7
-=========================================== ============================= =============================
-rows: west strip, spine, east strip         18, 18 and 8 um               18 um, a 12 um plain channel,
-                                                                          8 um
-rows: center strip                          30 um                         about 40 um
-die, width x height                         590.76 x 377.28 um            about 557 x 387 um
-aspect ratio                                1.57:1                        1.44:1
-area                                        222,880 um2                   about 215,600 um2
-rows / utilization as placement starts      28,664 um2 / 60.7%            about 29,000 um2 / 60%
-=========================================== ============================= =============================
+=========================================== ==================== ==================== ====================
+                                            built                review finding A7    rows moved
+=========================================== ==================== ==================== ====================
+rows: west strip, spine, east strip         18, 18 and 8 um      18 um, a 12 um       8, 8 and 8 um
+                                                                 plain channel, 8 um
+rows: center strip                          30 um                50.4 um              46 um
+die, width x height                         590.76 x 377.28 um   556.74 x 397.68 um   570.67 x 393.28 um
+aspect ratio                                1.57:1               1.40:1               1.45:1
+utilization as placement starts             60.7%                52.9%                57.2%
+placed setup at SS, worst / total           -0.7 ps / -0.7 ns    -144.1 ps / -15.7 ns -291.1 ps / -7.7 ns
+the built outline, same netlist and flow                         -27.5 ps / -1.2 ns   -0.7 ps / -0.7 ns
+=========================================== ==================== ==================== ====================
 
-The second column puts every write port of the east banks, the MAC event registers and the crossbar's credit logic of
-bank 4 in the center strip, up to 90 um from their pins, and the clock trunk loses the spine's rows. Placed once with
-a 50.4 um strip (556.7 x 397.7 um, 1.40:1, 52.9%), it missed setup by 144.1 ps against 27.5 ps for the first column,
-and global routing overflowed on 5,528 edges against 261 (run record ``017_top_port_rows``). We therefore build the
-first column. The outline is fixed at RTL freeze at 590.76 x 377.28 um (222,880 um2), which misses the requirement of
-about 1.4:1. At this width 1.4:1 needs 422 um of height, and 45 um more of rows across the die (about 25,000 um2)
-would bring the top to about 32%. An outline near 1.4:1 at 60% needs the second column with its port registers given
-rows beside the east banks' pins, or a bank of another shape (its eight SRAMs in two rows of pairs), which changes the
-partition.
+Both smaller outlines were placed once. The A7 outline puts every write port of the east banks, the MAC event
+registers and the crossbar's credit logic of bank 4 in the center strip, up to 90 um from their pins, the clock trunk
+loses the spine's rows, and global routing overflowed on 5,528 edges against 261 (run record ``017_top_port_rows``).
+With 8 um of rows in each vertical strip the same registers stand in rows too thin for them, and the worst ends are the
+MAC event outputs, the core's table copies, the east ports' write data and the crossbar's credits (run record
+``022_top_outline_study``). We therefore build the first column. The outline is fixed at RTL freeze at 590.76 x
+377.28 um (222,880 um2), which misses the requirement of about 1.4:1. At this width 1.4:1 needs 422 um of height, and
+45 um more of rows across the die (about 25,000 um2) would bring the top to about 32%. An outline near 1.4:1 at 60%
+needs a bank of another shape (its eight SRAMs in two rows of pairs), which changes the partition.
 
 The context table, the allocator and the descriptor queue are placed where the spine crosses the center strip. The
 earlier floorplan had its rows in thin strips round the die (north, south, west, spine and east), and the placer spread

@@ -268,3 +268,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0 (sign-off DRC passes)
      - hsb_bank and hsb_stream SIGNOFF PASS; top drop 5.11% and 7.56% with the partitions' power
      - 28e873b
+   * - ``022_top_outline_study``
+     - umbrail_hsb
+     - placement, outline 570.67 x 393.28 um (1.45:1)
+     - -291.1 placed (estimate)
+     - -7.66 placed
+     - +9.2 placed at FF
+     - 
+     - 
+     - utilization 57.2%; not kept
+     - RTL freeze netlist, floorplan override on the command line
