@@ -1,5 +1,6 @@
 # Own checks that the sign-off command does not make: scan shift, reset from unknown, hold-buffer
-# area, SLVT share and channel widths, each with a failing case. make -k checks check-cases
+# area, SLVT share, channel widths and the top's static drop with the partitions' power spread over
+# their pins, each with a failing case. make -k checks check-cases
 
 CHECK_BUILD = build/checks
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -21,9 +22,9 @@ SRAM_MODEL = tb/macros/fakeram_256x64.v
         check-hold-area check-slvt check-channels check-scan-case check-reset-x-case check-hold-area-case \
         check-slvt-case check-channels-case check-utilization-case
 
-checks: check-scan check-reset-x check-hold-area check-slvt check-channels
+checks: check-scan check-reset-x check-hold-area check-slvt check-channels check-ir-spread
 check-cases: check-scan-case check-reset-x-case check-hold-area-case check-slvt-case check-channels-case \
-             check-utilization-case
+             check-utilization-case check-ir-spread-case
 
 # the last verdict line of a log: $(call verdict,WORD,LOG), right after the command that wrote LOG
 verdict = status=$$?; last=$$(grep -E "^$(1) (PASS|FAIL)" $(2) | tail -1); \
@@ -144,3 +145,52 @@ check-utilization-case:
 	  --def tests/cases/utilization/crowded_rows.def --lef $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) \
 	  > $(CHECK_BUILD)/utilization_case.log
 	grep -x "FLOORPLAN FAIL: utilization" $(CHECK_BUILD)/utilization_case.log
+
+# Static drop of the top, at most 2.5% on either rail, with each partition instance's power spread
+# over pieces of its supply pins (flow/scripts/ir_spread.tcl). It runs in OpenROAD, whose solver
+# the sign-off's drop item uses, so that the one change from that item is the spread. The router's
+# own solver shares a macro pin's current over its shapes by itself, so it cannot show the item's
+# figures with whole pins. Partitions count at their own runs' power in runs/signoff.csv, and the
+# top's own cells at IR_TOP_MW, shared as the sign-off's power item shares them (IR_CELL_POWER).
+# IR_TOP_MW is that item's 541.8 mW on the layout of 28e873b less the eight banks' 55.7 mW, since
+# the streams' Liberty views carry no power. Without IR_CELL_POWER the shares come from the typical
+# corner at an input activity of 0.1.
+IR_BUILD = $(CHECK_BUILD)/ir_spread
+IR_TOOL = openroad -no_splash -threads $(CHECK_THREADS) -exit
+IR_LAYOUT ?= build/umbrail_hsb/final.def
+IR_CELL_POWER ?= build/signoff/umbrail_hsb/power/instances.tsv
+IR_TOP_MW = 96.32
+IR_PIECE_UM = 2.7
+ir_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+IR_PARTITIONS = hsb_bank build/hsb_bank/hsb_bank.lef $(call ir_power,hsb_bank) \
+                hsb_stream build/hsb_stream/hsb_stream.lef $(call ir_power,hsb_stream)
+IR_SETTINGS = IR_DEF=$(IR_LAYOUT) IR_TECH_LEF=$(CHECK_TECH_LEF) \
+  IR_CELL_LEFS="$(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)" \
+  IR_LIBS="$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*" \
+  IR_SETRC=$(CHECK_PLATFORM)/setRC.tcl IR_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+  IR_SUPPLY=0.7 IR_LIMIT_PCT=2.5 IR_SOURCE_UM=1.6 IR_TOP_MW=$(IR_TOP_MW) IR_PARTITIONS="$(IR_PARTITIONS)"
+
+# $(call ir_run,NAME,SETTINGS): one run into $(IR_BUILD)/NAME, with its drop lines and verdict
+ir_run = mkdir -p $(IR_BUILD)/$(1); \
+  $(IR_SETTINGS) IR_OUT=$(IR_BUILD)/$(1) $(2) $(IR_TOOL) flow/scripts/ir_spread.tcl > $(IR_BUILD)/$(1).log 2>&1; \
+  status=$$?; grep -E "^drop " $(IR_BUILD)/$(1).log; (exit $$status); $(call verdict,IR SPREAD,$(IR_BUILD)/$(1).log)
+
+.PHONY: check-ir-spread check-ir-spread-whole check-ir-spread-case
+check-ir-spread: $(IR_LAYOUT)
+	@echo "static drop, partitions spread over their pins"
+	@$(call ir_run,spread,IR_BUMPS=signoff/umbrail_hsb.bumps.toml IR_PIECE_UM=$(IR_PIECE_UM) IR_CELL_POWER=$(IR_CELL_POWER))
+
+# The same with the partitions' pins whole, which sets the check up as the sign-off's item: each
+# partition is loaded at the centre of its pin rectangles, and the check must fail as that item did.
+check-ir-spread-whole: $(IR_LAYOUT)
+	@echo "static drop, partitions' pins whole"
+	@! ( $(call ir_run,whole,IR_BUMPS=signoff/umbrail_hsb.bumps.toml IR_PIECE_UM=0 IR_CELL_POWER=$(IR_CELL_POWER)) )
+	grep -E "^drop VDD: .* at u_bank[0-9] " $(IR_BUILD)/whole.log
+	grep -E "^drop VSS: .* at u_bank[0-9] " $(IR_BUILD)/whole.log
+
+# Fed from the bumps of the die's centre column alone, the spread layout must fail on both rails.
+# The case shares the top's power by activity, so that it needs no sign-off run.
+check-ir-spread-case: $(IR_LAYOUT)
+	@echo "static drop, failing case"
+	@! ( $(call ir_run,case,IR_BUMPS=tests/cases/ir_spread/centre_column.bumps.toml IR_PIECE_UM=$(IR_PIECE_UM) IR_CELL_POWER=) )
+	grep -E "^IR SPREAD FAIL: VDD [0-9.]+%, VSS [0-9.]+% against 2.5%$$" $(IR_BUILD)/case.log
