@@ -154,7 +154,8 @@ check-utilization-case:
 # top's own cells at IR_TOP_MW, shared as the sign-off's power item shares them (IR_CELL_POWER).
 # IR_TOP_MW is that item's 541.8 mW on the layout of 28e873b less the eight banks' 55.7 mW, since
 # the streams' Liberty views carry no power. Without IR_CELL_POWER the shares come from the typical
-# corner at an input activity of 0.1.
+# corner at an input activity of 0.1. Each bump feed point is a source of 0.2 um, which takes the
+# solver's nearest M9 node alone, as 0.02 um does.
 IR_BUILD = $(CHECK_BUILD)/ir_spread
 IR_TOOL = openroad -no_splash -threads $(CHECK_THREADS) -exit
 IR_LAYOUT ?= build/umbrail_hsb/final.def
@@ -168,7 +169,7 @@ IR_SETTINGS = IR_DEF=$(IR_LAYOUT) IR_TECH_LEF=$(CHECK_TECH_LEF) \
   IR_CELL_LEFS="$(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)" \
   IR_LIBS="$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*" \
   IR_SETRC=$(CHECK_PLATFORM)/setRC.tcl IR_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
-  IR_SUPPLY=0.7 IR_LIMIT_PCT=2.5 IR_SOURCE_UM=1.6 IR_TOP_MW=$(IR_TOP_MW) IR_PARTITIONS="$(IR_PARTITIONS)"
+  IR_SUPPLY=0.7 IR_LIMIT_PCT=2.5 IR_SOURCE_UM=0.2 IR_TOP_MW=$(IR_TOP_MW) IR_PARTITIONS="$(IR_PARTITIONS)"
 
 # $(call ir_run,NAME,SETTINGS): one run into $(IR_BUILD)/NAME, with its drop lines and verdict
 ir_run = mkdir -p $(IR_BUILD)/$(1); \
