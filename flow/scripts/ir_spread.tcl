@@ -3,7 +3,7 @@
 # The solver joins all shapes of a macro's supply pin in one node and loads the net there, so a
 # partition whose cells draw all along its M6 pin rectangles is charged at the centre of each
 # rectangle. We read each partition's LEF with its VDD and VSS rectangles cut into short pieces
-# that overlap by OVERLAP_UM, each piece a supply pin of its own, and join every piece to its net.
+# that overlap by 0.2 um, each piece a supply pin of its own, and join every piece to its net.
 # The instance's current is then shared over the pieces, one load every IR_PIECE_UM along the pin.
 # IR_PIECE_UM = 0 keeps the partitions' own LEFs.
 
@@ -115,6 +115,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$piece_um > 0} {
+  if {$joined == 0} {
+    fail "no supply piece of a partition in the layout"
+  }
   puts "$joined supply pieces of partitions joined to their nets"
 }
 
@@ -130,7 +133,7 @@ foreach line [split [read [open [need_file $::env(IR_SETRC)]]] \n] {
 set rules [read [open [need_file $::env(IR_RULES)]]]
 foreach layer {M8 M9} {
   set index [string range $layer 1 end]
-  if {![regexp "Metal $index RESOVER 0\\s+DIST count \\d+ width (\\S+)\\s+\\S+ \\S+ \\S+ (\\S+)" $rules -> width value]} {
+  if {![regexp "Metal $index RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $rules -> value]} {
     fail "no resistance of $layer in $::env(IR_RULES)"
   }
   dict set resistance $layer [list layer $value rules]
