@@ -151,11 +151,11 @@ check-utilization-case:
 # the sign-off's drop item uses, so that the one change from that item is the spread. The router's
 # own solver shares a macro pin's current over its shapes by itself, so it cannot show the item's
 # figures with whole pins. Partitions count at their own runs' power in runs/signoff.csv, and the
-# top's own cells at IR_TOP_MW, shared as the sign-off's power item shares them (IR_CELL_POWER).
-# IR_TOP_MW is that item's 541.8 mW on the layout of 28e873b less the eight banks' 55.7 mW, since
-# the streams' Liberty views carry no power. Without IR_CELL_POWER the shares come from the typical
-# corner at an input activity of 0.1. Each bump feed point is a source of 0.2 um, which takes the
-# solver's nearest M9 node alone, as 0.02 um does.
+# top's own cells as the sign-off's power item counts them (IR_CELL_POWER, from its workload). The
+# streams' Liberty views carry no power, so that item counts them only once their own runs have
+# passed. Without IR_CELL_POWER the top's cells share IR_TOP_MW, the top's own power on the layout of
+# 28e873b, by their power at the typical corner at an input activity of 0.1. Each bump feed point is
+# a source of 0.2 um, which takes the solver's nearest M9 node alone, as 0.02 um does.
 IR_BUILD = $(CHECK_BUILD)/ir_spread
 IR_TOOL = openroad -no_splash -threads $(CHECK_THREADS) -exit
 IR_LAYOUT ?= build/umbrail_hsb/final.def

@@ -153,9 +153,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   puts [format "resistance %s: %.4f ohm (%s)" $layer $ohms $source]
 }
 
-# Power of the top's own cells, scaled to IR_TOP_MW: each cell's share comes from IR_CELL_POWER,
-# the table of instances that the sign-off's power item writes from its workload, or without it
-# from the typical corner at an input activity of 0.1 with the clocks at their periods.
+# Power of the top's own cells: each cell's figure from IR_CELL_POWER, the table of instances that
+# the sign-off's power item writes from its workload, or without it a share of IR_TOP_MW taken from
+# the typical corner at an input activity of 0.1 with the clocks at their periods.
 set own_w 0.0
 set own {}
 set partitions {}
@@ -192,6 +192,7 @@ if {[info exists ::env(IR_CELL_POWER)] && $::env(IR_CELL_POWER) ne ""} {
   }
   close $file
   set activity "the sign-off's workload"
+  set top_mw [expr {$own_w * 1000.0}]
 } else {
   if {![info exists ::env(IR_LIBS)] || $::env(IR_LIBS) eq ""} {
     fail "IR_LIBS is not set"
@@ -219,22 +220,23 @@ if {[info exists ::env(IR_CELL_POWER)] && $::env(IR_CELL_POWER) ne ""} {
     }
   }
   set activity "input activity 0.1"
+  set top_mw $::env(IR_TOP_MW)
 }
 if {$own_w <= 0} {
   fail "no power found for the top's own cells"
 }
-set scale [expr {$::env(IR_TOP_MW) / 1000.0 / $own_w}]
+set scale [expr {$top_mw / 1000.0 / $own_w}]
 foreach {name watts} $own {
   set_pdnsim_inst_power -inst $name -power [expr {$watts * $scale}]
 }
-set total_mw $::env(IR_TOP_MW)
+set total_mw $top_mw
 foreach {name master} $partitions {
   set power_mw [dict get $partition_mw $master]
   set_pdnsim_inst_power -inst $name -power [expr {$power_mw / 1000.0}]
   set total_mw [expr {$total_mw + $power_mw}]
 }
 puts [format "power: top's own cells %.2f mW (%.2f mW from %s), %d partitions, %.1f mW in all" \
-  $::env(IR_TOP_MW) [expr {$own_w * 1000}] $activity [expr {[llength $partitions] / 2}] $total_mw]
+  $top_mw [expr {$own_w * 1000}] $activity [expr {[llength $partitions] / 2}] $total_mw]
 
 # bump feed points on M9, one source file per net
 set supply $::env(IR_SUPPLY)
