@@ -278,3 +278,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 
      - utilization 57.2%; not kept
      - RTL freeze netlist, floorplan override on the command line
+   * - ``023_top_drop_spread``
+     - umbrail_hsb
+     - static drop of the routed top, own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 634.2 mW; 1.61% VDD, 1.84% VSS spread (item: 5.11%, 7.56%)
+     - b0b7d5b (layout of 28e873b)
