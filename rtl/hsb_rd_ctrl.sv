@@ -238,10 +238,31 @@ module hsb_rd_ctrl
         head_key <= rd_req_data;
       end
     end
-    if (accept) begin
+    if (rd_req_ready) begin
       tail_key <= rd_req_data;
     end
   end
+
+  // The tail's key loads whenever the port is ready, without the request's valid, which is late from the port and
+  // fans out to every key bit. Ready is registered from fewer than two waiting entries, and a valid tail always has
+  // a valid head, so the tail is empty in every cycle that ready is high and a key loaded without a request is never
+  // read. The check starts with the first reset, since a random start state may show both high.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && rd_req_ready) begin
+      assert (!tail_valid)
+        else $error("readout controller: request port ready with the tail of the queue full");
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (head_to_pending) begin
