@@ -2,7 +2,8 @@
 # loads are partition pins or ports is a stage between far ends, which the placer is free to put
 # anywhere along its path, and it had left the write port of bank 7 in the west strip, 430 um from
 # the bank's pins. Such registers are held FIRM on the free sites nearest their loads and set free
-# again before the repair.
+# again before the repair. A register that an input port drives through buffers alone is the same
+# kind of stage seen from the other end, and is held beside its port's pin.
 
 # blocked site ranges of each row, by the row's lower edge: taps and anything else already fixed
 proc row_taken {y} {
@@ -163,10 +164,58 @@ proc hold_near {inst x y} {
   return $cost
 }
 
-# every register that serves only the pins of partitions (kind block) or ports (kind port)
+# registers whose D input an input port drives through at most three buffers or inverters, each
+# with the centre of its port's pin
+proc input_registers {} {
+  set registers {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL"} continue
+    set nets [list [$term getNet]]
+    for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isSequential]} {
+            # The first stage of a synchronizer stays beside its second.
+            if {[[$iterm getMTerm] getName] eq "D" && ![string match *sync*meta* [$inst getName]]} {
+              dict set registers [$inst getName] [list $inst [centre [$term getBBox]]]
+            }
+            continue
+          }
+          if {$level == 3} continue
+          if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
+
+# every register that serves only the pins of partitions (kind block) or ports (kind port), or
+# that an input port feeds through buffers (kind input)
 proc hold_registers {kind} {
   set block [ord::get_db_block]
   set registers {}
+  if {$kind eq "input"} {
+    set held 0
+    set distance 0.0
+    dict for {name entry} [input_registers] {
+      lassign $entry register point
+      if {[$register getPlacementStatus] ni {PLACED UNPLACED NONE}} continue
+      set distance [expr {$distance + [hold_near $register {*}$point]}]
+      incr held
+    }
+    utl::info FLW 956 [format "%d registers held beside the input pins that feed them, %.1f um from them on average" \
+      $held [expr {$held ? $distance / $held / [$block getDbUnitsPerMicron] : 0}]]
+    return
+  }
   if {$kind eq "block"} {
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} continue
