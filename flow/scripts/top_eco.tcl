@@ -24,6 +24,10 @@ proc extract_and_report {stage} {
   puts [format "ECO %s: setup WNS %.1f ps, TNS %.2f ns; hold WNS %.1f ps, TNS %.3f ns" $stage \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  unset_case_analysis [get_ports scan_en]
+  puts [format "ECO %s, scan_en free: %d pins over their slew limit, %d over their capacitance limit" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports scan_en]
   foreach corner $::env(CORNERS) {
     report_checks -path_delay min_max -scenes $corner -group_path_count 5 -format end -digits 1
   }
@@ -76,6 +80,59 @@ extract_and_report before
 # that they add, move or resize.
 global_route -start_incremental
 
+# The repair at global routing pads the input ports into the partitions on estimated wires, and
+# routed, the llr valid ports kept 6 to 15 ps of hold over the margin at the fast corner while they
+# missed setup by 60 to 90 ps at the slow one. Where such a path misses setup, its hold cells are
+# taken out from the port's end as long as their delay at the fast corner fits in the hold above
+# the margin. The last cell before the pin stays, as the port's buffer.
+set trimmed {}
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL"} continue
+  set cells {}
+  set load ""
+  while {$load eq ""} {
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend iterms $iterm }
+    }
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] > 1} break
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set load [get_pins [$iterm getName /]]
+      break
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {$load eq "" || [llength $cells] < 2} continue
+  if {[get_property $load slack_max] >= $::env(ECO_SETUP_MARGIN)} continue
+  set spare [expr {[get_property $load slack_min] - $::env(ECO_HOLD_MARGIN)}]
+  set names {}
+  foreach inst [lrange $cells 0 end-1] next [lrange $cells 1 end] {
+    if {![string match hold* [$inst getName]]} continue
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins [$next getName]/A] arrival_min_$edge] \
+        - [get_property [get_pins [$inst getName]/A] arrival_min_$edge])}]
+    }
+    if {$delay > $spare} break
+    set spare [expr {$spare - $delay}]
+    lappend names [$inst getName]
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    set gone 0
+    foreach name $names {
+      if {[$block findInst $name] eq "NULL"} { incr gone }
+    }
+    lappend trimmed [get_full_name $port]:$gone
+  }
+}
+puts "ECO hold cells trimmed on port paths that miss setup: [llength $trimmed] ports, [lrange $trimmed 0 9]"
+
 # The hold repair pads no net that runs straight from an input port to a partition pin. Each such
 # net that misses hold gets a buffer first, in the nearest free row, which the repair can pad. Where
 # that row is so far off that the net misses setup, the buffer is taken out again. remove_buffers
@@ -117,6 +174,14 @@ foreach bterm [$block getBTerms] {
   lappend restored [$bterm getName]
 }
 puts "ECO port buffers restored: [llength $restored] [lrange $restored 0 9]"
+
+# The repairs after the tree can leave a driver too weak for its loads on the scan enable's tree
+# (a BUFx2 drove eight BUFx12f in one layout, 388 ps of slew at SS against 320). The functional
+# constraints hold scan_en at 0, so the timer sees no slew there, though scan shift needs it. The
+# slew and load repair runs with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again
