@@ -26,10 +26,11 @@ checks: check-scan check-reset-x check-hold-area check-slvt check-channels check
 check-cases: check-scan-case check-reset-x-case check-hold-area-case check-slvt-case check-channels-case \
              check-utilization-case check-ir-spread-case
 
-# the last verdict line of a log: $(call verdict,WORD,LOG), right after the command that wrote LOG
+# the last verdict line of a log, with or without its figures after a colon: $(call verdict,WORD,LOG),
+# right after the command that wrote LOG
 verdict = status=$$?; last=$$(grep -E "^$(1) (PASS|FAIL)" $(2) | tail -1); \
   echo "$${last:-$(1) FAIL: no verdict in $(2)} (exit $$status)"; \
-  [ $$status -eq 0 ] && [ "$$last" = "$(1) PASS" ] || { grep -m 5 -E "^ERROR|error" $(2); false; }
+  [ $$status -eq 0 ] && [ "$${last%%:*}" = "$(1) PASS" ] || { grep -m 5 -E "^ERROR|error" $(2); false; }
 
 # cell models in the netlists' flavours
 CELL_MODELS = $(CHECK_BUILD)/asap7_cells.v

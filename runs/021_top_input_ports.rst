@@ -187,11 +187,10 @@ Checks of this run
   three waiting entries, in the order, workload and random (seed 2) runs.
 * The routed netlist of e41cb3a is proved equal to its RTL by the top's equivalence target (exit 0). ``make -n``
   showed first that the rule rebuilds nothing but the reference and the proof.
-* The top's equivalence case failed at its own set-up and was not seen to fail as it must. Its
-  edit names the AOI21 ``_165160_``, which this synthesis does not have (``desc_ready``'s register is now fed by the
-  AND3 ``_171049_``), so it changes no line and the rule stops at its count of changed lines. The case needs its gate
-  named again. A copy of the proof outside the repository with that AND3 made an OR3 ended not equivalent at
-  ``desc_ready``, as the case expects.
+* The top's equivalence case first failed at its own set-up: its edit named the AOI21 ``_165160_``, which this
+  synthesis does not have, so it changed no line and the rule stopped at its count of changed lines. ``desc_ready``'s
+  register is now fed by the AND3 ``_171049_``, and with the case's edit turning that gate into an OR3 (defa3fc) the
+  case ends not equivalent at ``desc_ready``, as it must.
 * The flow gate on the final stage passes, and the ECO's case fails on both faults as it must::
 
       umbrail_hsb: macros 12, supply_pins 469614, routed_nets 148497, unloaded_input 11, exception_timed 3,

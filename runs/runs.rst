@@ -268,6 +268,16 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0 (sign-off DRC passes)
      - hsb_bank and hsb_stream SIGNOFF PASS; top drop 5.11% and 7.56% with the partitions' power
      - 28e873b
+   * - ``021_top_input_ports``
+     - umbrail_hsb
+     - GDS after ECO; sign-off slack, electrical, clocks
+     - -67.5 sign-off (-70.2 flat)
+     - -6.716 sign-off
+     - +3.9 sign-off at FF (-0.3 flat)
+     - 281 edges
+     - 0
+     - 154,666 cells, hold cells 3.50%; 53 input registers held, 17.0 um from their pins
+     - e41cb3a
    * - ``022_top_outline_study``
      - umbrail_hsb
      - placement, outline 570.67 x 393.28 um (1.45:1)
@@ -277,7 +287,7 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 
      - 
      - utilization 57.2%; not kept
-     - RTL freeze netlist, floorplan override on the command line
+     - b9d9d36, floorplan settings on the command line
    * - ``023_top_drop_spread``
      - umbrail_hsb
      - static drop of the routed top, own check
