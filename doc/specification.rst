@@ -423,3 +423,22 @@ that comes nearest the planned total, so the whole design is smaller than first 
 
 The top must stay under about 105,000 synthesized cells of its own, which is what the sign-off command can run on
 this machine.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 983d5bd, and the outline with it at 590.76 x 377.28 um (222,880 um2, section "Die
+size"). The last change before the freeze takes the request valid off the readout controller's tail key, which now
+loads whenever the request port is ready, since the tail is empty in every such cycle (run record
+``021_top_input_ports``). From here on the RTL changes only by ECO: a patch in ``eco/`` that make applies to a copy,
+a script on the routed database and a sign-off configuration of its own with the same limits. The floorplan within
+the fixed outline, the clock and the closure scripts go on changing until sign-off.
+
+=============== ======================= ==========================
+Level           Synthesized cells       Outline
+=============== ======================= ==========================
+``hsb_bank``    11,053                  167.94 x 60.34 um
+``hsb_stream``  29,281                  114.94 x 70.20 um
+``umbrail_hsb`` 102,946 of its own      590.76 x 377.28 um
+=============== ======================= ==========================
+
