@@ -171,11 +171,14 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
      - medium
      - The die with the center strip is 590.76 x 377.28 um, 1.57:1 against about 1.4:1. At this width 1.4:1 needs a
        height of 422 um, at this height a width of 528 um.
-     - Open, as A2. The proposal (the spine as a plain 12 um channel and a center strip of 50.4 um, 556.7 x 397.7 um,
-       1.40:1) was placed once and places far worse: 52.9% utilization, -144.1 ps and 5,528 edges over in the trial
-       global route, because the east banks' write registers and the MAC outputs lose their rows in the spine and the
-       clock trunk loses its way up the spine. Not kept.
-     - floorplan check (outline row in the open items); run record ``017_top_port_rows``
+     - Not met. The proposal (the spine as a plain 12 um channel and a center strip of 50.4 um, 556.7 x 397.7 um,
+       1.40:1) placed at -144.1 ps with 5,528 edges over in the trial global route, because the east banks' write
+       registers and the MAC outputs lose their rows in the spine and the clock trunk loses its way up the spine. With
+       8 um of rows left in the west strip and the spine and the rest in a 46 um center strip (570.67 x 393.28 um,
+       1.45:1) the same registers had too few rows and it placed at -291.1 ps. The outline is fixed at RTL freeze
+       (983d5bd) at 590.76 x 377.28 um, 1.57:1, and the plan derives it (Die size).
+     - floorplan check (outline row in the open items); run records ``017_top_port_rows`` and
+       ``022_top_outline_study``
    * - A8
      - minor
      - The plan said the north and south edges have no rows, but 4.7 um of rows remain above and below the stream
