@@ -17,17 +17,17 @@ balances its own registers to this figure.
 ====== ======================= ============================ =================================================
 Corner Mean arrival            Port registers (midway)      Source
 ====== ======================= ============================ =================================================
-SS     544.3 ps                536.0 to 566.8 ps            run record ``019_top_clock_study``, flat timing
-FF     351.0 ps                341.5 to 371.1 ps            run record ``019_top_clock_study``, flat timing
+SS     561.8 ps                553.3 to 571.3 ps            run record ``021_top_input_ports``, flat timing
+FF     356.9 ps                351.1 to 362.0 ps            run record ``021_top_input_ports``, flat timing
 ====== ======================= ============================ =================================================
 
-These come from the routed top of commit 28e873b (restructured context table, rows for the demapper ports' buffers,
-ECO stage, the trunk under a spacing rule) with every level's extracted parasitics. They are estimates until the top
-signs off, because the SRAM's view is typical only and the top still misses setup.
+These come from the routed top of commit 983d5bd, the RTL freeze (input registers held beside their pins, and the ECO
+stage's hold trim on the ports into the partitions), with every level's extracted parasitics. They are estimates
+until the top signs off, because the SRAM's view is typical only and the top still misses setup.
 
 The neighbours were planned at 640 ps (review finding S2). We cannot bring our mean that far, because our latest sink
-must stay within 640 ps of late insertion, and on this layout it runs 74 ps above the top registers' mean (628.5
-against 554.1 ps). A neighbour balanced to 640 ps would take the difference, 96 ps at SS, off each of our input
+must stay within 640 ps of late insertion, and on this layout it runs 70 ps above the top registers' mean (635.9
+against 566.1 ps). A neighbour balanced to 640 ps would take the difference, 78 ps at SS, off each of our input
 budgets and add it to the hold that each of our outputs needs, while one balanced to the figure above loses nothing.
 S2 stays open until the neighbours confirm which figure they follow.
 
@@ -75,8 +75,9 @@ Partition      Instances                      SS         TT         FF
 The figures come from the partitions' abstracts of commit 28e873b (run record ``019_top_clock_study``). Their timing
 models are the same as before, and only the published figure moved, by 8.6 ps, from the figures that assumed a sharp
 edge (149.9 and 131.1 ps at SS). Flat timing holds each instance's latency in context to its figure within 10 ps, and
-its pin arrival plus latency to the top's mean within 30 ps. On the routed top of 28e873b every instance holds its
-latency at SS and FF, and every instance but ``u_bank5`` (31.2 ps early at SS) holds the balance. The edge of 31 ps is
+its pin arrival plus latency to the top's mean within 30 ps. On the routed top of 983d5bd every instance holds the
+balance (the worst is ``u_bank5``, 20.6 ps early at SS), and every instance but ``u_bank7`` holds its latency:
+``u_bank7`` reads 168.9 ps at SS, 0.4 ps beyond the tolerance (run record ``021_top_input_ports``). The edge of 31 ps is
 what the top delivers at each partition's first clock buffer, where the pin's driver stands across a channel.
 
 Partition budgets
