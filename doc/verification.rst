@@ -236,8 +236,8 @@ Plusargs                                          Cases
 ================================================= ==================================================================
 
 The sign-off command's coverage check reaches 99.64% of the RTL's lines and 98.81% of its branches over the twelve
-runs (at 28e873b, in the CI's function step, which now runs it at every level). What stays uncovered is in the context
-table: races of the freeing arbiter, the unused state codes, the engine giving up when no victim is valid (see
+runs, at 28e873b and again in the whole sign-off of the RTL freeze (983d5bd), and the CI's function step runs the
+check at every level. What stays uncovered is in the context table: races of the freeing arbiter, the unused state codes, the engine giving up when no victim is valid (see
 survivor 108) and a coverage length shorter than the saved one, which the fixed E of a context rules out. The
 partitions' own configurations run the testbench with the unit where it stands in the top, and reach 100% and 100% for
 the bank and 99.8% and 99.7% for the stream (at 8c192af, whole sign-off runs of record ``020_signoff_all_levels``).

@@ -298,3 +298,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 
      - 634.2 mW; 1.61% VDD, 1.84% VSS spread (item: 5.11%, 7.56%)
      - b0b7d5b (layout of 28e873b)
+   * - ``024_signoff_freeze``
+     - all
+     - whole sign-off of every level at the RTL freeze
+     - -67.5 sign-off (top)
+     - -6.716 sign-off (top)
+     - +3.9 sign-off at FF (top)
+     - 
+     - 0 (sign-off DRC passes)
+     - hsb_bank and hsb_stream SIGNOFF PASS; top SIGNOFF OPEN (slack, ir), 633.4 mW
+     - 983d5bd
