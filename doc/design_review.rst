@@ -142,8 +142,9 @@ it. The runs are those of the top-level testbench (``doc/verification.rst``).
        so a boundary path that meets both budgets needs about 760 ps in flat timing.
      - Open. Proposed: split 600 ps (690 less uncertainty, 40 ps skew and 30 ps OCV), 360 ps to the top and 240 ps to the
        partition, for both partitions, with a hold budget at FF.
-     - flat timing (run record 009 shows the top's boundary paths failing at placement); the routed top of 28e873b
-       misses setup at sign-off on its input ports first, by 41 to 55 ps (run record ``020_signoff_all_levels``)
+     - flat timing (run record 009 shows the top's boundary paths failing at placement); the routed top of the RTL
+       freeze misses setup at sign-off on the ``llr`` valid ports first, by 56.6 to 67.5 ps, where the hold cells for
+       FF cost the setup (run records ``021_top_input_ports`` and ``024_signoff_freeze``)
    * - A4
      - serious
      - Each block still stalls its input at the start: about 4 cycles with Qm 2, 4 and 8 and 22 with 64QAM, while the
