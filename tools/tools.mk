@@ -7,6 +7,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SYNTH_TOOL = gatesyn
 PNR_TOOL = /usr/local/bin/laypnr
 PICTURE_TOOL = openroad
+# the router's own settings for the top, which its hooks source (see the file)
+ROUTER_SETTINGS = tools/router_settings.tcl
 PYTHON = python3
 THREADS = 8
 
@@ -44,7 +46,7 @@ ORFS_WORK = $(abspath $(LEVEL_BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
-       OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+       OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS)) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 FLOW_SCRIPTS = flow/scripts
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl macro_place.tcl pdn.tcl)
@@ -54,7 +56,7 @@ ifeq ($(LEVEL),umbrail_hsb)
 FLOORPLAN_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_macro_place.tcl top_pdn.tcl)
 PLACE_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_hold.tcl top_place_skip_io_post.tcl top_scan_stitch.tcl \
   top_global_place_pre.tcl top_resize_pre.tcl top_resize_post.tcl)
-CTS_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl top_cts_report.tcl)
+CTS_HOOKS += $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl top_cts_report.tcl) $(ROUTER_SETTINGS)
 endif
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -115,7 +117,7 @@ $(LEVEL_BUILD)/route.odb: $(LEVEL_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_layers.tc
 # Timing repair on the routed level's extracted parasitics and an incremental route, from the
 # router's database, which route.odb keeps
 ECO_DIR = $(abspath $(LEVEL_BUILD))/eco
-$(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(LEVEL_CONFIG)
+$(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(LEVEL_CONFIG) $(ROUTER_SETTINGS)
 	rm -f $@ $@.tmp
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DB_IN=$(abspath $<) ECO_SDC_IN=$(abspath $(LEVEL_SDC)) ECO_DB_OUT=$(abspath $@).tmp \
