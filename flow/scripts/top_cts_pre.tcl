@@ -1,3 +1,10 @@
+# The router's own settings (ROUTER_SETTINGS_TCL, from the make rules), kept in the database from
+# here on; the file gives each one's reason.
+if {![info exists ::env(ROUTER_SETTINGS_TCL)] || ![file readable $::env(ROUTER_SETTINGS_TCL)]} {
+  utl::error FLW 903 "ROUTER_SETTINGS_TCL names no readable file"
+}
+source $::env(ROUTER_SETTINGS_TCL)
+
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's blanket figure.
 set_wire_rc -clock -layer M5
 

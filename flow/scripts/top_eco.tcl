@@ -7,6 +7,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 file mkdir $::env(ECO_DIR)
+# The router's own settings (ROUTER_SETTINGS_TCL, from the make rules), which the routed database
+# keeps already, read again so that they hold whatever stage the database comes from; the file
+# gives each one's reason.
+if {![info exists ::env(ROUTER_SETTINGS_TCL)] || ![file readable $::env(ROUTER_SETTINGS_TCL)]} {
+  utl::error FLW 904 "ROUTER_SETTINGS_TCL names no readable file"
+}
+source $::env(ROUTER_SETTINGS_TCL)
 set block [ord::get_db_block]
 
 # Each corner reads the SPEF on its own, since one read for both left hold at the fast corner off
