@@ -9,8 +9,12 @@ PNR_TOOL = /usr/local/bin/laypnr
 PICTURE_TOOL = openroad
 # the router's own settings for the top, which its hooks source (see the file)
 ROUTER_SETTINGS = tools/router_settings.tcl
+# the ECO's clock tree step on the routed top, in the router's own command (see the file)
+ROUTER_ECO_TREE = tools/router_eco_tree.tcl
 PYTHON = python3
-THREADS = 8
+# Threads of each level's layout steps, pinned, since a run repeats exactly only at the same count:
+# 4 for a partition and 8 for the top, in a build and in CI alike.
+THREADS = $(if $(filter umbrail_hsb,$(LEVEL)),8,4)
 
 # level
 LEVEL ?= hsb_bank
@@ -47,6 +51,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
        OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS)) \
+       ROUTER_ECO_TREE_TCL=$(abspath $(ROUTER_ECO_TREE)) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 FLOW_SCRIPTS = flow/scripts
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl macro_place.tcl pdn.tcl)
@@ -117,7 +122,8 @@ $(LEVEL_BUILD)/route.odb: $(LEVEL_BUILD)/cts.odb $(FLOW_SCRIPTS)/route_layers.tc
 # Timing repair on the routed level's extracted parasitics and an incremental route, from the
 # router's database, which route.odb keeps
 ECO_DIR = $(abspath $(LEVEL_BUILD))/eco
-$(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(LEVEL_CONFIG) $(ROUTER_SETTINGS)
+$(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(LEVEL_CONFIG) $(ROUTER_SETTINGS) \
+  $(ROUTER_ECO_TREE)
 	rm -f $@ $@.tmp
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DB_IN=$(abspath $<) ECO_SDC_IN=$(abspath $(LEVEL_SDC)) ECO_DB_OUT=$(abspath $@).tmp \
