@@ -93,6 +93,18 @@ proc check_routing {report} {
 remove_fillers
 extract_and_report before
 
+# The clock trees, balanced on estimated wires, are evened out on the routed ones first, by the
+# router's own step in ROUTER_ECO_TREE_TCL, when ECO_TREE_MAX_SKEW gives a limit. The repairs
+# below then work on the trees as they will stay.
+if {[env_var_exists_and_non_empty ECO_TREE_MAX_SKEW]} {
+  if {![info exists ::env(ROUTER_ECO_TREE_TCL)] || ![file readable $::env(ROUTER_ECO_TREE_TCL)]} {
+    utl::error FLW 905 "ROUTER_ECO_TREE_TCL names no readable file"
+  }
+  source $::env(ROUTER_ECO_TREE_TCL)
+  remove_fillers
+  extract_and_report tree
+}
+
 # The repairs do not place the die again, so that the incremental route takes in only the cells
 # that they add, move or resize.
 global_route -start_incremental
