@@ -26,15 +26,19 @@ set budget [expr {0.6 * $period}]
 # At the top these inputs come straight from the die's edge with no delay at hold, and the top
 # clocks us up to 76 ps later against them than our own run sees. Valid and first keep 30 ps of
 # that hold delay here, which their shortest paths have room for without touching the longest.
+# The top times valid, first and ready from the demapper's 640 ps, a few tens of picoseconds after
+# our registers, so these three keep 64% of the period at the top's side, tighter than the 60%
+# of the budget: at 60% the valid inputs missed setup at the top by 6.0 to 10.7 ps at sign-off
+# and llr_ready by 2.2 ps in flat timing (run record 032_top_noise_cures).
 set llr_control [get_ports {llr_valid llr_first}]
-set_input_delay {*}$outside -max $budget $llr_control
+set_input_delay {*}$outside -max [expr {0.64 * $period}] $llr_control
 set_input_delay {*}$outside -min -30 $llr_control
 # Data and geometry bits go straight to one register each, where a hold delay here would cost the
 # top more setup than its own hold cells do, so they keep the plain budget.
 set llr_in [get_ports {llr_data[*] llr_geom[*]}]
 set_input_delay {*}$outside -max $budget $llr_in
 set_input_delay {*}$outside -min 0 $llr_in
-set_output_delay {*}$outside -max $budget [get_ports llr_ready]
+set_output_delay {*}$outside -max [expr {0.64 * $period}] [get_ports llr_ready]
 set_output_delay {*}$outside -min 0 [get_ports llr_ready]
 
 # context table, east edge

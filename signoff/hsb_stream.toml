@@ -27,17 +27,23 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # Valid and first keep a hold reserve of 30 ps, which the top's clock spread needs and the
-# stream's own run does not see. The grant, reset and run inputs leave the top the share that its
+# stream's own run does not see. Valid, first and ready leave the top 64% of the period, since the
+# top times them from the demapper's 640 ps. The grant, reset and run inputs leave the top the share that its
 # wires to them take.
 [[timing.port]]
 name = ["llr_valid", "llr_first"]
 modes = ["func"]
-input_pct = [-4.3, 60.0]
+input_pct = [-4.3, 64.0]
 
 [[timing.port]]
 name = ["llr_valid", "llr_first"]
 modes = ["scan_shift"]
 input_pct = [-0.2, 60.0]
+
+[[timing.port]]
+name = ["llr_ready"]
+modes = ["func"]
+output_pct = [0.0, 64.0]
 
 [[timing.port]]
 name = ["req_grant*"]
