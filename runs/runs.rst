@@ -411,3 +411,24 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 103,526 synthesized cells of its own; hold buffers 5.38%; latest sink 635.1 ps, skew 57.8 ps; drop 2.41% /
        2.47% at sign-off, 0.77% / 0.73% own check; 633.25 mW; SIGNOFF FAIL: slack (listed) and electrical (listed since), 27 items pass
      - def7847
+   * - ``032_top_noise_cures``
+     - umbrail_hsb
+     - trials E1, E3, E4 on the closing netlist: routed through the ECO and final, flat timing; E3 sign-off slack and
+       electrical only
+     - -9.5 after the ECO (E4), -34.1 flat (E4); -13.7 at sign-off (E3)
+     - -0.22 after the ECO (E4); -0.056 at sign-off (E3)
+     - +5.1 flat at FF (E4); -2.6 at sign-off (E3)
+     - 
+     - 0
+     - 636 buffers in the global route's repair against 23,438; latest sink 633.0 ps, skew 38.0 ps (E4)
+     - 1b90b20 with the change named in the record
+   * - ``032_top_noise_cures``
+     - hsb_stream
+     - trials S1, S2 (valid, first and ready at 64%): GDS, abstract, sign-off slack and electrical only
+     - +9.1 (sign-off, S2)
+     - 0
+     - +5.6 (sign-off, S2)
+     - 
+     - 0
+     - published latency 124.2 ps at SS (S2)
+     - 1b90b20 with the change named in the record
