@@ -4,7 +4,9 @@
 SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW = $(MAKE) --no-print-directory -f tools/tools.mk
+# One job inside each level: the stock flow runs its stages as goals of one make call, which must
+# not run side by side. Levels may still run side by side (make -j2 bank stream).
+FLOW = $(MAKE) --no-print-directory -j1 -f tools/tools.mk
 SIGNOFF = signoff run
 SIGNOFF_JOBS ?= 4
 CI = build/ci
