@@ -5,6 +5,3 @@
 source [file dirname [info script]]/top_hold.tcl
 hold_registers port
 hold_registers input
-if {[env_var_exists_and_non_empty TOP_PORT_REGISTERS]} {
-  hold_registers named
-}

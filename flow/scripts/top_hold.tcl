@@ -198,70 +198,11 @@ proc input_registers {} {
   return $registers
 }
 
-# Centre of the output ports that a register's output reaches through buffers and inverters, its
-# other loads left aside; empty if it reaches none.
-proc port_centre {register} {
-  set x 0
-  set y 0
-  set count 0
-  set nets {}
-  foreach iterm [$register getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
-  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach term [$net getBTerms] {
-        lassign [centre [$term getBBox]] tx ty
-        incr x $tx
-        incr y $ty
-        incr count
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-        }
-      }
-    }
-    set nets $next
-  }
-  if {!$count} { return {} }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
 # every register that serves only the pins of partitions (kind block) or ports (kind port), or
-# that an input port feeds through buffers (kind input), or whose name matches a pattern of
-# TOP_PORT_REGISTERS (kind named), which is held beside the output ports that it drives whatever
-# else it drives
+# that an input port feeds through buffers (kind input)
 proc hold_registers {kind} {
   set block [ord::get_db_block]
   set registers {}
-  if {$kind eq "named"} {
-    set held 0
-    set distance 0.0
-    foreach pattern $::env(TOP_PORT_REGISTERS) {
-      set matched 0
-      foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-        incr matched
-        set point [port_centre $inst]
-        if {![llength $point]} {
-          utl::error FLW 906 "[$inst getName] drives no output port"
-        }
-        set distance [expr {$distance + [hold_near $inst {*}$point]}]
-        incr held
-      }
-      if {!$matched} {
-        utl::error FLW 907 "no register matches $pattern of TOP_PORT_REGISTERS"
-      }
-    }
-    utl::info FLW 908 [format "%d named registers held beside the output pins that they drive, %.1f um from them on average" \
-      $held [expr {$held ? $distance / $held / [$block getDbUnitsPerMicron] : 0}]]
-    return
-  }
   if {$kind eq "input"} {
     set held 0
     set distance 0.0

@@ -168,12 +168,6 @@ export TOP_SCAN_CHAINS = {scan_in[0] scan_out[0] u_bank0} {scan_in[1] scan_out[1
   {scan_in[12] scan_out[12] core_clk} {scan_in[13] scan_out[13] core_clk} \
   {scan_in[14] scan_out[14] core_clk} {scan_in[15] scan_out[15] ring_clk}
 export TOP_SCAN_SYNC_FIRST = *sync*meta*
-# The descriptor queue's ready register drives the desc_ready port and the queue's own accept
-# logic, so the rule for port registers passes it by. Left to the placer it stood in the center
-# strip, 170 um from its pin at the north edge, and in flat timing at SS its output missed by 34.1
-# ps while the desc_data input into it kept 0.3 ps (run record 032_top_noise_cures). It is held
-# beside its pin for the global placement, which then draws its input logic north as well.
-export TOP_PORT_REGISTERS = u_desc_queue.desc_ready*
 
 # pins by interface, placed against the first placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
