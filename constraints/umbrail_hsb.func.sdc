@@ -98,11 +98,11 @@ puts [format "neighbour offsets: %.1f ps later, %.1f ps earlier than the referen
 set neighbour_input_max [expr {$neighbour_later}]
 set neighbour_input_min [expr {-$neighbour_earlier}]
 set neighbour_output_max [expr {$neighbour_earlier}]
-# The decoder's late capture is not yet taken into the outputs' hold. At about 25 ps at FF it took
-# some 2,500 hold cells on the 771 response outputs at the east end of the center strip, where the
-# third outline leaves too little room, and detailed routing stalled near 3,000 violations. The
-# outputs keep the locked least delay of 0 until the gather has room for that delay.
-set neighbour_output_min 0.0
+# The decoder's late capture is taken into the outputs' hold: their least delay falls by the gap.
+# Run record 031 left it out, because its hold cells stalled detailed routing at the east end of
+# the center strip while the router also buffered every net over the partitions for sharper edges
+# (run record 033).
+set neighbour_output_min [expr {-$neighbour_later}]
 
 # demapper streams, west
 set llr_in [get_ports {llr*_valid llr*_first llr*_data[*] llr*_geom[*]}]
