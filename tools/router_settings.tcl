@@ -1,7 +1,7 @@
 # Settings of laypnr's own for the top's layout, outside OpenROAD's commands. The top's tree hook
 # (flow/scripts/top_cts_pre.tcl) and its ECO (flow/scripts/top_eco.tcl) source this file through
-# ROUTER_SETTINGS_TCL, which tools/tools.mk passes to every stage. The setting is kept in the
-# database, so the global route and the detailed route that follow the tree keep it too.
+# ROUTER_SETTINGS_TCL, which tools/tools.mk passes to every stage. The settings are kept in the
+# database, so the global route and the detailed route that follow the tree keep them too.
 #
 # set_signoff_parts -noise_cures 0: laypnr's repairs buffer nets into or over hardened blocks for
 # sharper edges against crosstalk, which no limit of the sign-off asks for (its timing has no
@@ -12,3 +12,11 @@
 # to -284.6 ps. With the cures off from the tree on, on the same placement, the global route's
 # repair inserted 636 buffers and the ECO ended at -13.1 ps (run record 032_top_noise_cures).
 set_signoff_parts -noise_cures 0
+
+# set_opt_config -area_per_period 10: the price of speed in the repairs, as a percentage of area for
+# 1% of the period (default 1.2). At the default the ECO's setup repair stopped with 33.9% of the
+# rows free, and told that further steps gained less than that price (RSZ-9933). The top's rows
+# start at 60% and its area has no limit of its own beyond that start, so the repairs from the tree
+# on may spend more on setup. On one placement the ECO then ended at -29.1 ps against -32.9 ps, and
+# flat timing met the insertion limit and every partition's latency (run record 033).
+set_opt_config -area_per_period 10
