@@ -215,6 +215,13 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again
 
+# The hold cells can leave a slow edge behind them: on one layout a bank port's register saw 321.2
+# ps at SS against the limit of 320 after the hold repair (run record 033). The slew and load
+# repair runs once more, again with the scan enable free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement
 global_route -end_incremental
