@@ -21,18 +21,18 @@ hsb_stream,bench_cycles,21007
 hsb_stream,bench_readout_latency_cycles,8
 hsb_stream,bench_readout_llrs_per_cycle,128
 hsb_stream,bench_retransmission_llrs_per_cycle,62.44
-hsb_stream,cell_area_um2,5306.77
+hsb_stream,cell_area_um2,5239.53
 hsb_stream,core_area_um2,7794.64
 hsb_stream,die_area_um2,8182.35
 hsb_stream,excepted_endpoints,0
 hsb_stream,exceptions,1
-hsb_stream,hold_slack_ns,0.007587
+hsb_stream,hold_slack_ns,0.005598
 hsb_stream,period_ns,0.69
-hsb_stream,power_mw,23.355
-hsb_stream,setup_slack_ns,0.010549
-hsb_stream,synth_cells,29225
+hsb_stream,power_mw,23.2961
+hsb_stream,setup_slack_ns,0.009127
+hsb_stream,synth_cells,29258
 hsb_stream,timed_endpoints,35624
-hsb_stream,wire_length_um,252889
+hsb_stream,wire_length_um,254465
 umbrail_hsb,bench_combine_llrs_per_cycle,63.6
 umbrail_hsb,bench_cycles,21007
 umbrail_hsb,bench_readout_latency_cycles,8
