@@ -637,10 +637,11 @@ output hold   captures at its late edge   minimum delay falls by neighbour late 
 The moves count from the reference, so they stay near 26 ps at SS wherever the port registers are. On the outline of
 the RTL freeze a tree of their own brought the port registers as near the neighbours' edge as the insertion limit
 allows, so that the port paths won back most of what the moves take. The third outline keeps them on the registers'
-tree (section "Clock, power and test"), so the inputs carry the whole move. The outputs' hold does not yet take the
-decoder's late edge: at about 25 ps at FF it needed some 2,500 hold cells on the 771 response outputs at the east end
-of the center strip, and detailed routing stalled there. The outputs keep the locked least delay of 0, and the open
-items list it.
+tree (section "Clock, power and test"), so the inputs carry the whole move. The outputs' hold takes the decoder's
+late edge as well. On the layout of run record 031 that move, about 25 ps at FF, needed some 2,500 hold cells on the
+771 response outputs at the east end of the center strip, and detailed routing stalled there, while the router also
+buffered every net over the partitions for sharper edges. Without that buffering the same move routed with no
+violation (run record 033).
 
 The partition budget, one set for all instances of a partition, gives the top 60% of the period on an input or
 output (414 ps) and leaves the partition 276 ps less its 20 ps uncertainty, about 250 ps, from pin to flop and flop
