@@ -215,11 +215,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again
 
-# The hold cells can leave a slow edge behind them: on one layout a bank port's register saw 321.2
-# ps at SS against the limit of 320 after the hold repair (run record 033). The slew and load
-# repair runs once more, again with the scan enable free.
+# The hold cells can leave a slow edge behind them, so the slew and load repair runs once more,
+# again with the scan enable free. It judges the wires that the route adds or moves by estimate:
+# on one layout a bank port's register passed there and then saw 321.2 ps at SS against the limit
+# of 320 once routed and extracted (run record 033), so this repair keeps a margin below the limits.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -290,6 +290,8 @@ export ECO_HOLD_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export ECO_ROUTE_ITERATIONS = 64
 export ECO_ROUTE_CALLS = 3
+# margin (%) below the slew and capacitance limits in the ECO's last slew and load repair
+export ECO_SLEW_MARGIN = 5
 # The registers' tree, even on estimated wires, spread over 50 ps routed; the ECO evens it out to
 # this skew (ps) before its repairs.
 export ECO_TREE_MAX_SKEW = 25
