@@ -371,6 +371,8 @@ foreach result $port_results {
   puts [format "port %s %s: %.1f ps, %s, limit %s ps" $check $corner $slack $where $::env(FLAT_PORT_MARGIN)]
   verdict "port $check $corner" [expr {$slack >= $::env(FLAT_PORT_MARGIN)}]
 }
+puts [format "setup %s: WNS %.1f ps, limit 0 ps" $corner $setup_wns]
+verdict "setup $corner" [expr {$setup_wns >= 0}]
 puts [format "hold %s: WNS %.1f ps, limit 0 ps" $corner $hold_wns]
 verdict "hold $corner" [expr {$hold_wns >= 0}]
 puts "unannotated drivers $corner: [llength $unannotated], limit $::env(FLAT_MAX_UNANNOTATED)"
