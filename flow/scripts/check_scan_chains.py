@@ -178,7 +178,8 @@ class Tracer:
             return ("flop", "QN", True)
         if re.match(r"^(BUF|HB)", master) and pin == "A":
             return ("repeater", "Y", False)
-        if master.startswith("INV") and pin == "A":
+        # the repairs also use the clock inverters (CKINVDC) on data nets
+        if re.match(r"^(INV|CKINVDC)", master) and pin == "A":
             return ("repeater", "Y", True)
         return (None, None, None)
 
