@@ -192,10 +192,12 @@ check-partition-floorplans:
 	$(PARTITION_CHECK) --level stream --config flow/hsb_stream/config.mk --stage placed --stitched --def build/hsb_stream/place.def $(CELL_LEFS)
 
 # The whole sign-off of every level and the own checks, outside CI. The partitions go first, since the
-# top needs their final views.
+# top needs their final views. The own checks read the routed top here, where CI reads it as placed,
+# and each of them runs even when one before it fails.
+ROUTED_TOP = TOP_NETLIST=build/umbrail_hsb/final.v TOP_LAYOUT=build/umbrail_hsb/final
 signoff: views
 	$(SIGNOFF) signoff/hsb_bank.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) signoff/hsb_stream.toml -j $(SIGNOFF_JOBS)
 	$(FLOW) LEVEL=umbrail_hsb cts route final
 	$(SIGNOFF) signoff/umbrail_hsb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory flat-timing checks check-cases equiv-bank equiv-stream equiv-top
+	$(MAKE) --no-print-directory -k flat-timing checks check-cases equiv-bank equiv-stream equiv-top $(ROUTED_TOP)
