@@ -312,10 +312,10 @@ What is not covered
   RTL, random seed 2 failed on readout data instead, and the stand-in of the other checks does not model it.
 - Scan shift is not exercised: ``scan_en`` is held at 0, so ``scan_out`` is never checked.
 - The bank of each page is not visible at the ports, so the latency over "every bank" rests on 32 contexts whose first
+  pages differ, not on a known bank map.
 - A register that is never loaded after reset shows only through its start value. Only one run starts from a random
   state, so the case "filler from the start" catches a filler start that is never loaded for about 23% of start
   values (see survivor 103), and the mutant check, which starts from all ones, sees such a fault only in that run.
-  pages differ, not on a known bank map.
 
 Known faults
 ------------
@@ -342,6 +342,15 @@ of the order run showed a third.
   matched request names now goes back to its queue until the request has matched (interface specification, section
   Binding), and the order run passes. Seeds 1 to 40 of ``+test=random`` pass at e657641 in the simulator, so the
   random mixes do not reach this order.
+
+In the simulator, every run of the bench on commit a095e92 ends with ``BENCH PASS`` but exits with an error, so
+``make bench`` stops after the workload run. The RTL's own assertion on the readout controller's stage 3 limits
+(``rtl/hsb_rd_ctrl.sv``, line 488) fails from 544 times in the ring run to 8,535 times in random seed 5. On a scratch
+copy that prints both sides of the compare, the two sides agree bit for bit in all 544 failures of the ring run. Only
+the start of an RV interval that is not valid (limits 3 to 5) is unknown, on both sides, and ``==`` then gives an
+unknown result, which fails the assertion in four-state simulation. The readouts of all twelve runs match the model,
+and Verilator, which leaves the assertions out of the bench's build, passes all twelve runs. The assertion is part of
+the RTL and was not changed here, so the bench does not pass in the simulator until it is.
 
 Surviving mutants
 -----------------
