@@ -316,6 +316,9 @@ What is not covered
 - A register that is never loaded after reset shows only through its start value. Only one run starts from a random
   state, so the case "filler from the start" catches a filler start that is never loaded for about 23% of start
   values (see survivor 103), and the mutant check, which starts from all ones, sees such a fault only in that run.
+- Survivors 100, 104 and 107 of the top's mutant check change no output under the inputs that the interface
+  specification allows, and 103 changes none from the all-ones start (see Surviving mutants). No case can catch them,
+  and they stay survivors of the check's control-logic draw.
 
 Known faults
 ------------
@@ -534,6 +537,75 @@ modules (100%, at least 85% needed) and 17 of 20 in control logic (85%, at least
 equivalent. Its random-start run caught 103, with the first mismatch at beat 29 of key 42a04ed (position 3,836 reads
 -23 where -9 is due), so its build starts ``real_fs`` below fs. A build that started it at 7,664 or above would let
 the mutant survive again. Survivors 100, 104 and 107 remain, for the reasons in the table.
+
+The top's mutant check on commit a095e92 leaves 100, 103, 104 and 107 in control logic, the four survivors of the
+table below, now drawn at ``rtl/hsb_xbar.sv``, line 288, ``rtl/hsb_stream.sv``, line 377, ``rtl/hsb_bank_readout.sv``,
+line 35, and ``rtl/hsb_ctx_victim.sv``, line 158. The check reads the RTL without assertions and starts its registers
+from all ones, apart from the random-start run. Each survivor was analysed again from the RTL of that commit and from
+the interface specification. None of them changes an output under the inputs that the specification allows, from that
+start, so no bench case was added for them and the four remain survivors of the check.
+
+Survivor 100. The mutant holds the core reset high in the reset of ``dec_count`` alone, so the counts take
+``dec_sum`` in a reset as in any other cycle. ``dec_valid`` is cleared at the first edge of a reset, so ``dec_sum``
+is 0 from the second edge on, and the counts hold 0 after the last edge as they do without the mutant. The word
+counts that they feed are reset at every edge of the reset. A bank credit that comes in the first cycle of a reset,
+while the banks' reset copies still lag by one edge, is dropped with ``dec_valid``. The core reset is low for as many
+edges as the pin, because the synchronizer has no asynchronous path, and the interface specification (section
+Resets) asks for at least 8 with the clock running. Only a pin held low across a single edge would leave a count
+behind, and the bench does not send one, since the specification does not allow it.
+
+Survivor 103. The mutant drops the ``SU_WAIT`` match from the load of ``real_fs`` in stream 0, so the register keeps
+its start value. From all ones that is 32,767, which the issue stage compares as word 2,047, lane 15. That lies above
+the largest ``Ncb`` of 25,344, so the filler region of stream 0 is empty for every block. The region only decides, for
+each lane that a combine writes, whether the lane's old value is added. A stream never writes a filler position,
+because ``P(k)`` skips the region, and the bank keeps every lane outside the write mask, so an empty region changes no
+stored code. From all ones the mutant is therefore equivalent for every input. The case "filler from the start"
+catches it from start values below 7,664, as shown above, so the check's random-start run cannot have started the
+register below that value on this commit. No case can do much better, because a start value at or above a block's
+``fs`` leaves no written position of that block inside the region, and no supported block with filler has its ``fs``
+above 7,679.
+
+Survivor 104. With ``r_valid`` stuck at 1, bank 4's O stage and response register load in every cycle. ``r_exp`` and
+``r_mask`` change only when a request comes, and O takes them in the next cycle with or without the mutant, so
+``o_exp`` and ``o_mask`` agree in every cycle. The response register then follows the stored word in cycles where it
+held its value before. The gather uses a bank's response only in the lanes of the beat mask, one edge after the
+register was loaded for that beat, since a readout owns the bank's port and every beat that is not a miss reads all
+eight banks. The mask is 0 outside a beat and in a miss. The bank's ``rsp_valid`` is not used at the top. So
+``rd_rsp_data`` is the same in every cycle, and only the activity of the clock gates changes.
+
+Survivor 107. The victim flag is read only in the binding engine's check state, when a new transmission finds
+neither a free record nor enough pages, to choose between an eviction and giving up. Without the mutant the flag is 1
+in every such cycle. A stream binds its next block only after the coverage of its last one is written, so the other
+three streams hold at most three bound contexts. Readouts hold at most three more, the one being sent and two
+waiting, because ``rd_req_ready`` falls once two wait. With the record that the engine locks, at most seven contexts
+are not idle, and they hold at most 91 pages. Room runs out only with all 32 records live or with more than 115 pages
+held by other contexts, since a block needs at most 13 pages and its own count as free when it clears a context in
+place. Some live context is then idle. The flag is five cycles old when it is read. In those cycles no record or page
+is taken, because only the engine takes them and it spends seven cycles on a block before the check. A record freed in
+that time has either had its pages counted already or still holds the engine through ``release_busy``. So room was
+short, and some context idle, when the flag was formed. The give-up branch stays uncovered for the same reason.
+
+The four mutants were put into a scratch copy of the RTL of commit a095e92, kept outside the repository, each switched
+on by a plusarg in the instance that the check names. The copy was built in Verilator with the assertions left out and
+started from all ones (``+verilator+rand+reset+1``), and it printed every change of the top's outputs, sampled at each
+falling edge of ``core_clk``. With the bench of commit a095e92, all twelve runs pass with no mutant on and with each
+of the four, and each mutant's output traces equal those without a mutant in every cycle. The same holds for 54 runs
+in all (random seeds 1 to 24, reset and reset sweep seeds 1 to 8, evict seeds 1 to 4, order seeds 1 to 3, banks, arith
+and workload seeds 1 and 2, and the ring run, 1.87 million cycles), and for the twelve runs from a random start
+(``+verilator+rand+reset+2``, seed 11) with 100, 104 and 107. Monitors in the copy showed the states that the
+arguments rest on. Over the 54 runs, 944 core resets ended with ``dec_sum`` at 0 in every context, and the victim flag
+was read in 1,123 cycles of 40 runs and was 1 in all of them, with 813 evictions started. The twelve runs of the list
+give 149 resets and 182 reads. From a zero start (``+verilator+rand+reset+0``) survivor 103 fails the reset runs, with
+seeds 1 and 7, and the workload run on the bench's own checks, as before:
+
+.. code-block:: text
+
+   readout of key 42a04ed accepted at 1491, beat 0: miss 0 last 0, 1 candidate states
+     lane 0 (position 0): seen -14 expected 8
+   BENCH ERROR at cycle 1500 (1035000): readout of key 42a04ed does not match any allowed state at beat 0
+
+Without a mutant those runs pass from a zero start. The mutants were not run in the simulator, and the check itself was
+not run again on this commit.
 
 The table gives the reasons found for each survivor, with the numbers of the freeze's run for the last four.
 
