@@ -604,8 +604,9 @@ seeds 1 and 7, and the workload run on the bench's own checks, as before:
      lane 0 (position 0): seen -14 expected 8
    BENCH ERROR at cycle 1500 (1035000): readout of key 42a04ed does not match any allowed state at beat 0
 
-Without a mutant those runs pass from a zero start. The mutants were not run in the simulator, and the check itself was
-not run again on this commit.
+Without a mutant those runs pass from a zero start. In the simulator, from its unknown start and with the assertions
+left out, the twelve runs pass with no mutant on and with each of the four, and the output traces agree in every
+cycle there as well. The check itself was not run again on this commit.
 
 The table gives the reasons found for each survivor, with the numbers of the freeze's run for the last four.
 
