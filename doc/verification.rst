@@ -346,14 +346,14 @@ of the order run showed a third.
   Binding), and the order run passes. Seeds 1 to 40 of ``+test=random`` pass at e657641 in the simulator, so the
   random mixes do not reach this order.
 
-In the simulator, every run of the bench on commit a095e92 ends with ``BENCH PASS`` but exits with an error, so
-``make bench`` stops after the workload run. The RTL's own assertion on the readout controller's stage 3 limits
-(``rtl/hsb_rd_ctrl.sv``, line 488) fails from 544 times in the ring run to 8,535 times in random seed 5. On a scratch
-copy that prints both sides of the compare, the two sides agree bit for bit in all 544 failures of the ring run. Only
-the start of an RV interval that is not valid (limits 3 to 5) is unknown, on both sides, and ``==`` then gives an
-unknown result, which fails the assertion in four-state simulation. The readouts of all twelve runs match the model,
-and Verilator, which leaves the assertions out of the bench's build, passes all twelve runs. The assertion is part of
-the RTL and was not changed here, so the bench does not pass in the simulator until it is.
+In the simulator, every run of the bench on commit a095e92 ended with ``BENCH PASS`` but exited with an error, so
+``make bench`` stopped after the workload run. The RTL's own assertion on the readout controller's stage 3 limits
+(``rtl/hsb_rd_ctrl.sv``) failed from 544 times in the ring run to 8,535 times in random seed 5. On a scratch copy that
+printed both sides of the compare, the two sides agreed bit for bit in all 544 failures of the ring run. Only the
+start of an RV interval that is not valid (limits 3 to 5) was unknown, on both sides, and ``==`` then gives an unknown
+result, which fails the assertion in four-state simulation. Verilator, which leaves the assertions out of the bench's
+build, passed all twelve runs. The assertion now compares exactly (``===``), and all twelve runs pass in the simulator
+(``make bench``). The assertion lies outside synthesis, and the top's synthesized netlist is the same as before.
 
 Surviving mutants
 -----------------

@@ -484,7 +484,9 @@ module hsb_rd_ctrl
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && stage3_use) begin
-      assert (bounds_limits(stage3_bounds) == check_limit[3])
+      // An RV interval that is not valid has an unknown start on both sides in four-state simulation, so the
+      // compare is exact.
+      assert (bounds_limits(stage3_bounds) === check_limit[3])
         else $error("readout controller: the limits of stage 3 differ from those of its stage 1 fields");
     end
   end
