@@ -432,3 +432,26 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0
      - published latency 124.2 ps at SS (S2)
      - 1b90b20 with the change named in the record
+   * - ``033_closing_decoder_hold``
+     - umbrail_hsb
+     - trials RC1, R2, P1, P2 and RC4 through the ECO and final with flat timing; RC5 and a clean build of a095e92
+       (the same layout) through GDS, views, flat timing, the own checks and the whole sign-off with ``--record``
+     - -29.1 flat, -23.4 sign-off (RC5); -102.7 after the ECO (RC1)
+     - -1.68 flat, -0.545 sign-off (RC5)
+     - +1.7 flat at FF, -4.4 sign-off at FF (RC5)
+     - 
+     - 0
+     - hold buffers 5.15%; latest sink 611.4 ps, skew 39.1 ps; drop 2.41% /
+       2.47% at sign-off, 0.77% / 0.71% own check; 630.30 mW; SIGNOFF OPEN: slack (listed), 28 items pass
+     - a095e92
+   * - ``033_closing_decoder_hold``
+     - hsb_bank, hsb_stream
+     - build of 0943b45, whose layouts equal those of a clean build of a095e92: GDS, abstract, whole sign-off with
+       ``--release``
+     - +24.2 bank, +9.1 stream (sign-off)
+     - 0
+     - +7.9 bank, +5.6 stream (sign-off)
+     - 
+     - 0
+     - SIGNOFF PASS at both, with the release bars; published latency 145.4 and 124.2 ps at SS
+     - a095e92

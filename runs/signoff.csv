@@ -38,16 +38,16 @@ umbrail_hsb,bench_cycles,21007
 umbrail_hsb,bench_readout_latency_cycles,8
 umbrail_hsb,bench_readout_llrs_per_cycle,128
 umbrail_hsb,bench_retransmission_llrs_per_cycle,62.44
-umbrail_hsb,cell_area_um2,22186.2
+umbrail_hsb,cell_area_um2,20532.1
 umbrail_hsb,core_area_um2,191881
 umbrail_hsb,die_area_um2,213595
 umbrail_hsb,excepted_endpoints,1060
 umbrail_hsb,exceptions,16
-umbrail_hsb,hold_slack_ns,0.005733
+umbrail_hsb,hold_slack_ns,-0.004419
 umbrail_hsb,max_delays_ns,10.69
 umbrail_hsb,period_ns,0.69
-umbrail_hsb,power_mw,633.248
-umbrail_hsb,setup_slack_ns,-0.28498
-umbrail_hsb,synth_cells,103445
+umbrail_hsb,power_mw,630.304
+umbrail_hsb,setup_slack_ns,-0.023392
+umbrail_hsb,synth_cells,103612
 umbrail_hsb,timed_endpoints,118024
-umbrail_hsb,wire_length_um,2.61356e+06
+umbrail_hsb,wire_length_um,2.39723e+06
