@@ -9,8 +9,8 @@ levels, insertion delay and skew for every instance, and power and static drop. 
 interface specification, and the plan is in the specification.
 
 Every figure here names the run it comes from. The layouts are those of the closing run on the third outline (run
-record ``031_closing_third_outline``: the top of def7847, both partitions of 7487e22). Both partitions sign off, the top
-does not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
+record ``033_closing_decoder_hold``), built from a clean checkout of a095e92. Both partitions sign off, the top does
+not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
 
 Hand-off views
 --------------
@@ -54,12 +54,12 @@ the pin's arrival plus this figure meets the mean arrival of the top's own regis
 Partition      Instances                      Figure                    SS       TT       FF
 ============== ============================== ========================= ======== ======== ========
 ``hsb_bank``   ``u_bank0`` to ``u_bank7``     latency, flops            145.4 ps 108.2 ps 86.9 ps
-``hsb_stream`` ``u_stream0`` to ``u_stream3`` latency, flops            126.4 ps 97.7 ps  82.0 ps
+``hsb_stream`` ``u_stream0`` to ``u_stream3`` latency, flops            124.2 ps 96.1 ps  80.9 ps
 both                                          edge at the clock pin     31 ps    30 ps    28 ps
 ============== ============================== ========================= ======== ======== ========
 
-The figures are those of the abstracts of the closing run's partitions, built on commit 7487e22 in the third
-outline's shapes (run record ``031_closing_third_outline``). The edge is what the top delivers at each partition's first clock
+The figures are those of the abstracts of the closing run's partitions, built on commit a095e92 in the third
+outline's shapes (run record ``033_closing_decoder_hold``). The edge is what the top delivers at each partition's first clock
 buffer, where the pin's driver stands across a channel, and it moved the published figure by 8.6 ps at SS against an
 ideal edge. The models are written before the edge is applied, so only the published figure depends on it.
 
@@ -96,18 +96,24 @@ demapper's and decoder's registers.
 ====== ============ ========================= ============================================================
 Corner Mean arrival Port registers (midway)   Source
 ====== ============ ========================= ============================================================
-SS     553.8 ps     539.3 to 560.3 ps         flat timing, layout of def7847 (run record ``031_closing_third_outline``)
-FF     361.1 ps     345.1 to 369.6 ps         flat timing, layout of def7847 (run record ``031_closing_third_outline``)
+SS     557.3 ps     553.5 to 560.9 ps         flat timing, layout of a095e92 (run record ``033_closing_decoder_hold``)
+FF     357.5 ps     344.4 to 362.5 ps         flat timing, layout of a095e92 (run record ``033_closing_decoder_hold``)
 ====== ============ ========================= ============================================================
 
-Our latest sink must stay within 640 ps of late insertion, and on this layout it runs 74 ps above the top registers'
-mean (635.1 against 560.8 ps), so the mean cannot simply be raised to 640 ps. On the outline of the RTL freeze a
-tree of their own brought the port registers to 627.1 to 634.8 ps late (run record ``026_top_ports_640``); the third
-outline has no room for it (run record ``031_closing_third_outline``). ``ring_clk`` ports count from the mean arrival of
-the ring registers in the same way, which has not been measured yet.
+The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 581.5 to
+611.3 ps late at SS (mean 599.6 ps), so the latest stands 28.7 ps under the neighbours' 640 ps, and from 375.6 to
+395.5 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
+their own brought them to 627.1 to 634.8 ps late (run record ``026_top_ports_640``), but on the third outline such a
+tree padded the gather with hold cells until routing stalled (run record ``031_closing_third_outline``).
+``ring_clk`` ports count from the mean arrival of the ring registers in the same way, which has not been measured
+yet.
 
 A budget is the time that the outside may take, after the mean arrival, to launch into an input or to capture from an
-output. The rest of the period, less the 20 ps setup uncertainty, is ours. The least delay outside is 0 on every port.
+output. The rest of the period, less the 20 ps setup uncertainty, is ours. The least delay outside is 0 on every port
+but the outputs to the demapper and the decoder (``llr*_ready``, ``rd_req_ready`` and ``rd_rsp_*``). Those neighbours
+capture at their own late edge, so an output must hold until that edge, and its least delay is minus the gap between
+that edge and our reference register's late arrival. In the top's sign-off of a095e92 the gap is 41.1 ps at SS, 31.3
+ps at TT and 35.4 ps at FF.
 
 =================================== ====== ============ =============================
 Ports                               Edge   Direction    Budget outside
@@ -131,8 +137,8 @@ Flat timing across both levels
 ``make flat-timing`` times the routed top with every partition instance as its own routed netlist and extracted
 parasitics, at SS and at FF, each in a session of its own, with the top's functional constraints. Unlike the top's
 sign-off, which times the partitions through their Liberty views, it sees every path inside a partition in its real
-clock context. The figures below are from the flat run on the closing run's layouts (top of def7847, partitions of 7487e22, run
-record ``031_closing_third_outline``).
+clock context. The figures below are from the flat run on the closing run's layouts (every level of a095e92, run record
+``033_closing_decoder_hold``).
 
 .. flat-tables: summary
 
@@ -148,14 +154,14 @@ record ``031_closing_third_outline``).
      - Hold WNS
      - Hold TNS
    * - SS
-     - -301.0 ps
-     - -66.07 ns
-     - 19.7 ps
+     - -29.1 ps
+     - -1.68 ns
+     - 20.9 ps
      - 0.000 ns
    * - FF
-     - 7.5 ps
+     - 116.4 ps
      - 0.00 ns
-     - 7.8 ps
+     - 1.7 ps
      - 0.000 ns
 
 .. flat-tables: end
@@ -177,45 +183,45 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - 0.1 ps
-     - ``rd_req_data[2]`` to ``u_rd_ctrl.head_key[2]$_DFFE_PP_/D``
-     - 114.3 ps
-     - ``desc_valid`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
+     - -11.4 ps
+     - ``desc_data[52]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
+     - 116.4 ps
+     - ``desc_data[51]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
    * - input to partition register
-     - -27.3 ps
-     - ``llr0_valid`` to ``u_stream0/accept_left[10]$_DFFE_PP_/D``
-     - 137.2 ps
-     - ``llr2_valid`` to ``u_stream2/accept_left[5]$_DFFE_PP_/D``
+     - -16.7 ps
+     - ``llr3_valid`` to ``u_stream3/accept_left[11]$_DFFE_PP_/D``
+     - 135.0 ps
+     - ``llr3_valid`` to ``u_stream3/accept_left[5]$_DFFE_PP_/D``
    * - top register to top register
-     - -301.0 ps
-     - ``u_ctx_table.b_sel_q[26]$_DFFE_PP_/QN`` to ``u_ctx_table.group_q[3][44]$_DFFE_PP_/D``
-     - 7.5 ps
-     - ``u_ctx_table.b_sel_q[26]$_DFFE_PP_/QN`` to ``u_ctx_table.group_q[3][44]$_DFFE_PP_/D``
+     - -29.1 ps
+     - ``u_ctx_table.b_walk[1]$_DFFE_PP_/QN`` to ``u_ctx_table.o_pages[16]$_DFFE_PP_/D``
+     - 243.8 ps
+     - ``u_rd_ctrl.gen_page[3]$_DFFE_PP_/QN`` to ``u_rd_ctrl.next_page[5]$_DFF_P_/D``
    * - top register to partition register
-     - -70.8 ps
-     - ``u_xbar.slot_valid[3][1]$_DFFE_PP_/QN`` to ``u_stream3/u_issue.out_hot[1]$_SDFF_PP0_/D``
-     - 196.9 ps
-     - ``u_xbar.slot_valid[2][1]$_DFFE_PP_/QN`` to ``u_stream2/u_issue.win_valid[1]$_SDFF_PP0_/D``
+     - 0.1 ps
+     - ``u_xbar.slot_valid[1][4]$_DFFE_PP_/QN`` to ``u_stream1/u_issue.win_valid[2]$_SDFF_PP0_/D``
+     - 263.4 ps
+     - ``u_xbar.slot_valid[2][0]$_DFFE_PP_/QN`` to ``u_stream3/u_issue.win_valid[2]$_SDFF_PP0_/D``
    * - partition register to top register
-     - -135.7 ps
-     - ``u_stream3/u_issue.out_word[70]$_DFF_P_/QN`` to ``u_xbar.slot_word[3][4][70]$_DFFE_PP_/D``
-     - 129.4 ps
-     - ``u_stream3/u_issue.out_word[70]$_DFF_P_/QN`` to ``u_xbar.slot_word[3][4][70]$_DFFE_PP_/D``
+     - -16.5 ps
+     - ``u_bank4/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[4]$_DFF_P_/D``
+     - 237.3 ps
+     - ``u_stream0/u_issue.out_word[142]$_DFF_P_/QN`` to ``u_xbar.slot_word[0][1][142]$_DFFE_PP_/D``
    * - partition register to partition register
-     - 9.5 ps
-     - ``u_stream3/u_div_r.held[1]$_DFFE_PP_/QN`` to ``u_stream3/u_div_r.partial[5]$_DFFE_PP_/D``
-     - 288.1 ps
-     - ``u_stream1/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream1/u_div_r.partial[3]$_DFFE_PP_/D``
+     - 17.5 ps
+     - ``u_bank7/stored_word[42]$_DFF_P_/QN`` to ``u_bank7/u_combine.c2_lane[80]$_DFF_P_/D``
+     - 294.7 ps
+     - ``u_stream3/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream3/u_div_r.partial[1]$_DFFE_PP_/D``
    * - top register to output
-     - -73.1 ps
+     - -20.3 ps
      - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
-     - 90.0 ps
+     - 121.4 ps
      - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
    * - partition register to output
-     - -26.6 ps
-     - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
-     - 160.2 ps
-     - ``u_stream2/llr_ready$_SDFF_PP0_/QN`` to ``llr2_ready``
+     - 31.3 ps
+     - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
+     - 166.6 ps
+     - ``u_stream3/llr_ready$_SDFF_PP0_/QN`` to ``llr3_ready``
    * - input to output
      - -
      - no path
@@ -238,45 +244,45 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - 19.7 ps
-     - ``rd_req_data[21]`` to ``u_rd_ctrl.head_key[21]$_DFFE_PP_/D``
-     - 14.8 ps
-     - ``rd_req_valid`` to ``u_rd_ctrl.rd_req_ready$_DFF_P_/D``
+     - 35.8 ps
+     - ``rd_req_valid`` to ``u_rd_ctrl.tail_valid$_DFF_P_/D``
+     - 5.7 ps
+     - ``rd_req_data[20]`` to ``u_rd_ctrl.head_key[20]$_DFFE_PP_/D``
    * - input to partition register
-     - 40.2 ps
-     - ``llr1_valid`` to ``u_stream1/llr_ready$_SDFF_PP0_/D``
-     - 8.6 ps
-     - ``llr3_data[10]`` to ``u_stream3/in_data[10]$_DFFE_PP_/D``
+     - 32.9 ps
+     - ``llr2_valid`` to ``u_stream2/accept_left[5]$_DFFE_PP_/D``
+     - 1.7 ps
+     - ``llr0_data[34]`` to ``u_stream0/in_data[34]$_DFFE_PP_/D``
    * - top register to top register
-     - 29.0 ps
-     - ``u_ctx_table.bind_len[51]$_DFF_P_/QN`` to ``u_ctx_table.bind_len[48]$_DFF_P_/SI``
-     - 10.1 ps
-     - ``g_east_port[6].u_port.out_data[83]$_DFF_P_/QN`` to ``g_east_port[6].u_port.out_data[75]$_DFF_P_/SI``
+     - 22.5 ps
+     - ``u_ctx_table.group_q[2][4]$_DFFE_PP_/QN`` to ``u_ctx_table.rec_cov_start[31][17]$_DFFE_PP_/SI``
+     - 10.6 ps
+     - ``u_xbar.bank_wr_data[142]$_DFF_P_/QN`` to ``u_xbar.bank_wr_data[141]$_DFF_P_/SI``
    * - top register to partition register
-     - 82.5 ps
-     - ``u_core_regs.cfg_thresh[200]$_DFF_P_/QN`` to ``u_bank4/thresh_table[4]$_DFF_P_/D``
-     - 31.2 ps
-     - ``u_core_regs.cfg_thresh[51]$_DFF_P_/QN`` to ``u_bank1/thresh_table[2]$_DFF_P_/D``
+     - 105.4 ps
+     - ``u_core_regs.cfg_thresh[291]$_DFF_P_/QN`` to ``u_bank5/thresh_table[46]$_DFF_P_/D``
+     - 43.9 ps
+     - ``u_core_regs.cfg_expand[84]$_DFF_P_/QN`` to ``u_bank1/magnitude_table[28]$_DFF_P_/D``
    * - partition register to top register
-     - 64.3 ps
-     - ``u_stream0/bind_geom[30]$_DFFE_PP_/QN`` to ``u_ctx_table.geom_q[30]$_DFF_P_/D``
-     - 24.8 ps
-     - ``u_stream0/u_issue.out_word[70]$_DFF_P_/QN`` to ``u_xbar.slot_word[0][1][70]$_DFFE_PP_/D``
+     - 41.6 ps
+     - ``u_stream0/blk_ctx[4]$_DFFE_PP_/QN`` to ``u_ctx_table.done_ctx_q[4]$_DFF_P_/D``
+     - 21.7 ps
+     - ``u_stream3/u_issue.out_word[57]$_DFF_P_/QN`` to ``u_xbar.slot_word[3][0][57]$_DFFE_PP_/D``
    * - partition register to partition register
      - 20.9 ps
-     - ``u_bank1/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank1/u_readout.o_mask[0]$_DFF_P_/SI``
-     - 7.8 ps
-     - ``u_stream1/u_align.queue[1][69]$_DFFE_PP_/QN`` to ``u_stream1/u_align.ring_data[4][30]$_DFFE_PP_/SI``
+     - ``u_bank3/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank3/u_readout.o_mask[0]$_DFF_P_/SI``
+     - 7.9 ps
+     - ``u_bank0/wr_in_request[9]$_DFF_P_/QN`` to ``u_bank0/wr_in_request[145]$_DFF_P_/SI``
    * - top register to output
-     - 100.3 ps
-     - ``u_gather.rd_rsp_data[441]$_DFF_P_/QN`` to ``rd_rsp_data[441]``
-     - 27.6 ps
-     - ``u_gather.rd_rsp_data[441]$_DFF_P_/QN`` to ``rd_rsp_data[441]``
+     - 54.1 ps
+     - ``u_ctx_table.mac_word[18]$_DFF_P_/QN`` to ``mac_evt_data[18]``
+     - 16.7 ps
+     - ``u_ctx_table.mac_word[18]$_DFF_P_/QN`` to ``mac_evt_data[18]``
    * - partition register to output
-     - 164.2 ps
-     - ``u_stream3/u_issue.slot_busy[5]$_SDFF_PP0_/QN`` to ``scan_out[11]``
-     - 93.6 ps
-     - ``u_stream3/u_issue.slot_busy[5]$_SDFF_PP0_/QN`` to ``scan_out[11]``
+     - 137.8 ps
+     - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
+     - 60.2 ps
+     - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
    * - input to output
      - -
      - no path
@@ -285,10 +291,11 @@ instance. The tables give the worst path of each class, with its slack.
 
 .. flat-tables: end
 
-Setup at SS is missed in six classes. The worst are the context table's inner paths (-301.0 ps), the streams' words
-into the crossbar's slots (-135.7 ps), ``desc_ready`` (-73.1 ps) and the crossbar into the streams (-70.8 ps). The
-``llr`` valid inputs, the worst class on the freeze's layout, miss by 27.3 ps. Hold is met at SS and FF. The setup
-miss is listed as an open item, with its cause as far as it is known (run record ``031_closing_third_outline``).
+Setup at SS is missed in five classes, by 11.4 to 29.1 ps. The worst is the context table's walk of the page chain
+(-29.1 ps), a read of 128 chain links whose depth the RTL must cut. The ``desc_ready`` output (-20.3 ps), the ``llr``
+valid inputs into the streams (-16.7 ps), the banks' write credits into the crossbar (-16.5 ps) and the descriptor
+inputs into ``desc_ready`` (-11.4 ps) follow, each a register far from its pin or partition. Hold is met at SS and FF.
+The setup miss is listed as an open item with its causes (run record ``033_closing_decoder_hold``).
 
 Insertion delay and skew per instance
 -------------------------------------
@@ -318,115 +325,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 560.8 ps
+     - 557.3 ps
      - 26,675
-     - 586.1 ps
-     - 635.1 ps
-     - 49.0 ps
+     - 596.5 ps
+     - 608.9 ps
+     - 12.5 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 410.0 ps
-     - 147.4 ps
+     - 390.5 ps
+     - 148.9 ps
      - 2,740
-     - 591.2 ps
-     - 616.9 ps
-     - 25.7 ps
+     - 572.3 ps
+     - 598.0 ps
+     - 25.6 ps
    * - ``u_bank1``
      - ``core_clk``
-     - 413.6 ps
-     - 148.0 ps
+     - 399.4 ps
+     - 149.8 ps
      - 2,740
-     - 595.6 ps
-     - 621.3 ps
-     - 25.7 ps
+     - 583.1 ps
+     - 608.7 ps
+     - 25.6 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 410.8 ps
-     - 147.3 ps
+     - 399.5 ps
+     - 149.2 ps
      - 2,740
-     - 591.9 ps
-     - 617.6 ps
+     - 582.0 ps
+     - 607.6 ps
      - 25.7 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 408.9 ps
-     - 147.3 ps
+     - 398.2 ps
+     - 150.9 ps
      - 2,740
-     - 589.8 ps
-     - 615.5 ps
-     - 25.7 ps
+     - 582.4 ps
+     - 608.0 ps
+     - 25.6 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 414.6 ps
-     - 147.5 ps
+     - 397.0 ps
+     - 150.3 ps
      - 2,740
-     - 596.1 ps
-     - 621.8 ps
+     - 580.5 ps
+     - 606.2 ps
      - 25.7 ps
    * - ``u_bank5``
      - ``core_clk``
-     - 411.6 ps
-     - 147.7 ps
+     - 403.0 ps
+     - 148.7 ps
      - 2,740
-     - 593.1 ps
-     - 618.8 ps
+     - 585.2 ps
+     - 610.8 ps
      - 25.7 ps
    * - ``u_bank6``
      - ``core_clk``
-     - 404.5 ps
-     - 147.4 ps
+     - 397.3 ps
+     - 150.0 ps
      - 2,740
-     - 584.8 ps
-     - 610.4 ps
+     - 580.5 ps
+     - 606.2 ps
      - 25.7 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 404.9 ps
-     - 147.3 ps
+     - 398.8 ps
+     - 149.0 ps
      - 2,740
-     - 585.1 ps
-     - 610.8 ps
+     - 581.1 ps
+     - 606.7 ps
      - 25.7 ps
    * - ``u_stream0``
      - ``clk``
-     - 410.6 ps
-     - 132.9 ps
+     - 416.3 ps
+     - 131.2 ps
      - 7,020
-     - 582.1 ps
-     - 591.6 ps
-     - 9.4 ps
+     - 586.6 ps
+     - 596.9 ps
+     - 10.3 ps
    * - ``u_stream1``
      - ``clk``
-     - 412.5 ps
-     - 132.8 ps
+     - 409.4 ps
+     - 130.8 ps
      - 7,020
-     - 583.7 ps
-     - 593.1 ps
-     - 9.4 ps
+     - 579.4 ps
+     - 589.7 ps
+     - 10.3 ps
    * - ``u_stream2``
      - ``clk``
-     - 405.9 ps
-     - 133.0 ps
+     - 423.1 ps
+     - 132.8 ps
      - 7,020
-     - 577.3 ps
-     - 586.7 ps
-     - 9.4 ps
+     - 595.1 ps
+     - 605.4 ps
+     - 10.3 ps
    * - ``u_stream3``
      - ``clk``
-     - 409.5 ps
-     - 134.0 ps
+     - 427.2 ps
+     - 134.2 ps
      - 7,020
-     - 582.3 ps
-     - 591.7 ps
-     - 9.4 ps
+     - 601.1 ps
+     - 611.4 ps
+     - 10.3 ps
    * - both levels
      - 
      - 
      - 
      - 76,675
-     - 577.3 ps
-     - 635.1 ps
-     - 57.8 ps
+     - 572.3 ps
+     - 611.4 ps
+     - 39.1 ps
 
 .. flat-tables: end
 
@@ -449,115 +456,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 363.0 ps
+     - 351.4 ps
      - 26,675
-     - 374.6 ps
-     - 417.8 ps
-     - 43.2 ps
+     - 362.5 ps
+     - 398.0 ps
+     - 35.6 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 269.3 ps
-     - 89.5 ps
+     - 245.6 ps
+     - 90.0 ps
      - 2,740
-     - 377.8 ps
-     - 398.1 ps
+     - 353.8 ps
+     - 374.1 ps
      - 20.4 ps
    * - ``u_bank1``
      - ``core_clk``
-     - 272.5 ps
-     - 90.0 ps
+     - 255.5 ps
+     - 91.2 ps
      - 2,740
-     - 381.7 ps
-     - 402.1 ps
-     - 20.4 ps
+     - 365.7 ps
+     - 386.0 ps
+     - 20.3 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 269.8 ps
-     - 89.4 ps
+     - 254.8 ps
+     - 90.2 ps
      - 2,740
-     - 378.2 ps
-     - 398.6 ps
+     - 363.6 ps
+     - 383.9 ps
      - 20.4 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 273.6 ps
-     - 89.4 ps
+     - 253.8 ps
+     - 92.0 ps
      - 2,740
-     - 382.1 ps
-     - 402.5 ps
-     - 20.4 ps
+     - 364.4 ps
+     - 384.7 ps
+     - 20.3 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 278.5 ps
-     - 89.6 ps
+     - 253.8 ps
+     - 91.4 ps
      - 2,740
-     - 387.5 ps
-     - 407.9 ps
-     - 20.4 ps
+     - 363.8 ps
+     - 384.1 ps
+     - 20.3 ps
    * - ``u_bank5``
      - ``core_clk``
-     - 275.7 ps
+     - 258.1 ps
      - 89.7 ps
      - 2,740
-     - 384.7 ps
-     - 405.1 ps
+     - 366.5 ps
+     - 386.9 ps
      - 20.4 ps
    * - ``u_bank6``
      - ``core_clk``
-     - 264.0 ps
-     - 89.5 ps
+     - 254.1 ps
+     - 91.1 ps
      - 2,740
-     - 371.7 ps
-     - 392.1 ps
-     - 20.4 ps
+     - 363.8 ps
+     - 384.1 ps
+     - 20.3 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 264.3 ps
-     - 89.5 ps
+     - 255.3 ps
+     - 90.0 ps
      - 2,740
-     - 372.0 ps
-     - 392.4 ps
+     - 363.9 ps
+     - 384.2 ps
      - 20.4 ps
    * - ``u_stream0``
      - ``clk``
-     - 271.5 ps
-     - 88.4 ps
+     - 270.4 ps
+     - 87.4 ps
      - 7,020
-     - 383.2 ps
-     - 394.1 ps
-     - 11.0 ps
+     - 381.3 ps
+     - 391.1 ps
+     - 9.8 ps
    * - ``u_stream1``
      - ``clk``
-     - 271.2 ps
-     - 88.3 ps
+     - 263.1 ps
+     - 87.5 ps
      - 7,020
-     - 382.7 ps
-     - 393.7 ps
-     - 11.0 ps
+     - 373.8 ps
+     - 383.6 ps
+     - 9.8 ps
    * - ``u_stream2``
      - ``clk``
-     - 268.9 ps
-     - 88.5 ps
+     - 266.9 ps
+     - 88.6 ps
      - 7,020
-     - 380.8 ps
-     - 391.8 ps
-     - 11.0 ps
+     - 378.9 ps
+     - 388.7 ps
+     - 9.8 ps
    * - ``u_stream3``
      - ``clk``
-     - 272.3 ps
-     - 89.3 ps
+     - 271.8 ps
+     - 90.2 ps
      - 7,020
-     - 385.4 ps
-     - 396.4 ps
-     - 11.0 ps
+     - 385.8 ps
+     - 395.7 ps
+     - 9.8 ps
    * - both levels
      - 
      - 
      - 
      - 76,675
-     - 371.7 ps
-     - 417.8 ps
-     - 46.1 ps
+     - 353.8 ps
+     - 398.0 ps
+     - 44.3 ps
 
 .. flat-tables: end
 
@@ -585,17 +592,17 @@ the top, because the drops add.
      - 55.55 mW
      - 0.38%
      - 0.40%
-     - sign-off of the closing run (run record ``031_closing_third_outline``)
+     - sign-off of the closing run (run record ``033_closing_decoder_hold``)
    * - ``hsb_stream``
-     - 23.35 mW
-     - 0.30%
+     - 23.30 mW
+     - 0.28%
      - 0.31%
-     - sign-off of the closing run (run record ``031_closing_third_outline``)
+     - sign-off of the closing run (run record ``033_closing_decoder_hold``)
    * - ``umbrail_hsb``
-     - 633.25 mW in all, each partition at its own run's power
+     - 630.30 mW in all, each partition at its own run's power
      - 2.41%
      - 2.47%
-     - sign-off of the closing run; ``make check-ir-spread`` reads 0.77% and 0.73% on the same layout
+     - sign-off of the closing run; ``make check-ir-spread`` reads 0.77% and 0.71% on the same layout
 
 The top's drop item loads each partition at the centre column of its pins, a current that no partition draws (run
 record ``023_top_drop_spread``). With the third outline's grid it still passes, and our own check, which spreads each
