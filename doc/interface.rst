@@ -8,8 +8,9 @@ reads a context back as 6-bit LLRs, 128 per beat. This document gives what is se
 fully enough to verify the block from it. The reference model (``model/``) follows it to the bit.
 
 All ports are synchronous to ``core_clk`` except the ring ports and ``ring_rst_n``, which belong to ``ring_clk``.
-A transfer on a valid/ready port happens at a rising edge where both are high. Every ready output comes from a
-register, so it never depends on the same cycle's valid or data.
+A transfer on a valid/ready port happens at a rising edge where both are high. A sender holds valid and its data
+unchanged from the cycle it raises valid until the transfer. Every ready output comes from a register, so it never
+depends on the same cycle's valid or data.
 
 Ports
 -----
@@ -95,9 +96,10 @@ defined otherwise.
 - ``E`` is a multiple of ``Qm`` and at least 16 ``Qm``. ``E`` is below 2\ :sup:`18`.
 - ``K = 22 Zc`` for BG1 and ``10 Zc`` for BG2. The filler region is the positions ``fs = K - 2 Zc - F`` up to
   ``fe = K - 2 Zc`` (exclusive), and ``fe`` is at most ``Ncb``.
+- ``F`` is at most ``K - 2 Zc``, and ``Ncb`` is at most ``N`` (66 Zc for BG1, 50 Zc for BG2).
 - ``L = Ncb - F`` is at least 16. ``Ncb`` is at most 25,344 (13 pages of 2,048 LLRs) and at least 16.
-- The geometry and ``Ncb`` of a retransmission are those of its new transmission. The block keeps the stored values
-  and ignores the ones that come with a retransmission.
+- A retransmission is framed and de-interleaved with its own ``E`` and ``Qm``. The ``Ncb``, ``Zc``, BG and ``F`` that
+  come with it are ignored, and the stored ones are used.
 
 Code blocks on a stream
 -----------------------
@@ -159,21 +161,24 @@ A context is keyed by (source ID, destination ID, HARQ process) and holds one ci
 
 A position holds data when it lies below ``Ncb``, outside the filler region, and was written by a block of the context
 whose coverage has been recorded since its last new transmission. The coverage of a block is the set of positions
-``P(k)`` for ``k`` below ``E``. It is recorded once all its LLRs have reached the banks, which is some cycles after its
-last beat was accepted.
+``P(k)`` for ``k`` below ``E``. It is recorded once all its LLRs have reached the banks. The delay from a block's last
+beat to its coverage record is free.
 
-Binding. Each accepted descriptor waits in the queue of the stream that it names (four entries a stream). The next code
-block that starts on a stream binds to the oldest descriptor in that stream's queue, and ``llrN_ready`` stays low until
-it is bound. A binding waits while
+Binding. Each accepted descriptor waits in the queue of the stream that it names (four entries a stream). A block binds
+once its first beat is offered (``llrN_valid`` and ``llrN_first`` high), to the oldest descriptor in its stream's queue,
+and ``llrN_ready`` stays low until it is bound. A binding waits while
 
 1. no descriptor for the stream is queued,
 2. an earlier accepted descriptor with the same key is still queued on another stream,
 3. a block with the same key is bound and its coverage is not yet recorded,
 4. it is a retransmission of a context that is being read,
-5. it is a new transmission of a context whose key an accepted readout request names that has not yet been matched
-   (a request waiting in the queue behind another),
+5. it is a new transmission of a key that an accepted readout request names that has not yet been matched, whether
+   or not the key has a context (a request waiting in the queue behind another, for example),
 6. it needs a record or pages, none are free and no context is idle,
 7. a table update is pending (see the ring registers).
+
+A request is matched once it is the oldest request that has not started and its lookup has found its context, with
+no block in flight, or none.
 
 At binding the key is matched against the live contexts. A match with an equal NDI is a retransmission: the block
 combines into the context, and the context's priority becomes the descriptor's. Anything else is a new transmission:
@@ -189,7 +194,10 @@ recorded, is being read, or matches a readout request that has been accepted and
 one event with reason 0.
 
 Expiry. Slot timers count slot ticks, one every ``slot_cycles`` core cycles, and stop at 255. An idle context whose timer
-reaches ``expire_slots`` (when that register is not 0) is freed within 64 cycles, with an event of reason 1.
+is at least ``expire_slots`` (when that register is not 0) is freed within 64 cycles, with an event of reason 1.
+
+An event leaves three cycles after its context is freed, so a request accepted after the event misses unless a block
+of the key has bound since.
 
 ``desc_ready`` is high while every stream's queue has a free entry and no table update is pending.
 
@@ -208,17 +216,23 @@ combine from then on, because the banks have read every word of the readout befo
 A readout of a context that is bound to a block whose coverage is not yet recorded waits until it is recorded. A readout
 returns the data of every block whose coverage was recorded before the readout started, and none of a later block.
 
-Latency. On an idle block, a request accepted at edge ``t`` gives its first beat in the register that is updated at edge
-``t + 8``, so ``rd_rsp_valid`` is seen high at edge ``t + 9``. The figure ``readout_latency_cycles`` is this 8, for a miss
-too. Requests are pipelined: while one readout is sending, ``rd_req_ready`` stays high until two more requests wait, and
-a request accepted at least 8 edges before the current readout's last beat starts on the next cycle.
+Latency. When no earlier readout waits or sends and the context has no bound block whose coverage is unrecorded,
+whatever the write traffic, a request accepted at edge ``t`` gives its first beat in the register that is updated at
+edge ``t + 8``, so ``rd_rsp_valid`` is seen high at edge ``t + 9``. The figure ``readout_latency_cycles`` is this 8, for
+a miss too. ``rd_req_ready`` is high while fewer than two accepted requests wait to start. A readout starts when its
+first beat's address goes to the banks, two edges after its acceptance at the earliest. If ``rd_rsp_last`` of the
+current readout is seen high at edge ``L``, a request accepted at edge ``L - 8`` or earlier gives its first beat at edge
+``L + 1``, also where either readout is a single beat or a miss.
+
+Lane count. The figures above are those of the built design, whose sizing parameter ``LANES`` is 16. With ``LANES`` at
+8, ``rd_rsp_data`` is 384 bits, a beat carries 64 positions, a readout is ``ceil(Ncb / 64)`` beats, the buffer holds 64
+pages of 2,048 LLRs, and ``combine_llrs_per_cycle`` and ``readout_llrs_per_cycle`` are half their values at 16 lanes.
 
 Register ring
 -------------
 
 The node sits in the chip's register ring on ``ring_clk``. Every packet that it accepts leaves on ``ring_out`` in the
-same order, one or more cycles later, after any change below. ``ring_out_valid`` holds with the packet until
-``ring_out_ready`` is high.
+same order, one or more cycles later, after any change below.
 
 ============= ========= ========================================================
 Packet bits   Field     Notes
@@ -251,28 +265,34 @@ The reset magnitudes are 0, 4, 8, 14, 22, 34, 54 and 90, and the reset threshold
 While the node transfers a write to the core domain, ``ring_in_ready`` is low. The core then uses the new timer and
 exponent values within 32 core cycles. A new exponent applies to the next new transmission.
 
-A write to a magnitude or a threshold would change the meaning of codes already stored, so the core applies it only to an
-empty buffer. It raises the pending bit, stops accepting descriptors and readout requests and stops binding, lets bound
-blocks and started readouts finish, frees every live context with an event of reason 2, applies the tables and resumes.
+New magnitudes or thresholds would change the meaning of codes already stored, so the core applies them only to an
+empty buffer. A write that leaves the tables as they are starts no update. Every write transfers all registers, so any
+write that brings tables other than those in use starts a table update, whichever register it writes, such as the
+first write after a ring reset when the tables in use had been programmed. In an update the core raises the pending
+bit, stops accepting descriptors and readout requests and stops binding, lets bound blocks finish and every accepted
+readout request complete, frees every live context with an event of reason 2, applies the tables and resumes.
 
 Resets
 ------
 
 Each reset is asynchronous at its pin and takes effect at the third rising edge of its own clock after the pin falls.
-Transfers before that edge complete as usual. From that edge, until the domain is ready again, every ready and valid
-output of the domain is low. Each reset must be held low for at least 8 cycles of its own clock, with that clock
-running.
+Transfers before that edge complete as usual, and a transfer into the domain at the third edge is dropped by the
+reset. Every ready and valid output of the domain is low from the fourth edge until the domain is ready again. Each
+reset must be held low for at least 8 cycles of its own clock, with that clock running.
 
 A core reset frees every context without events, empties the queues, drops blocks and readouts in progress, and
-leaves the stored codes unreadable. After it ends, the core reloads its copies of the ring registers from the ring
-domain before ``desc_ready``, ``llrN_ready`` or ``rd_req_ready`` rises. While ``ring_rst_n`` is low the core takes
-no transfer, so at power-up it waits for the ring's pin to rise and the ring domain to send its registers, whichever
-reset ends first. A code block whose beats had started before the reset must be sent again from its first beat.
+leaves the stored codes unreadable. A code block whose beats had started before the reset must be sent again from its
+first beat. After a core reset the core takes no transfer until ``ring_rst_n`` is high and the ring domain has sent its
+registers, so at power-up it waits for both resets to end, whichever ends first.
+
+During a core reset alone the ring goes on. The ring node passes every packet in order, and writes to its registers
+take effect in the ring domain. The core reloads its copies from the ring domain when its reset ends, before any of
+its ready outputs rises.
 
 A ring reset returns the ring registers to their reset values, drops the packet held in the node and holds
-``ring_in_ready`` and ``ring_out_valid`` low. The core domain keeps the values it was using and goes on. Because the
-next write transfers every register, software rewrites the registers it had changed after a ring reset. A write
-accepted just before a ring reset may or may not reach the core.
+``ring_in_ready`` and ``ring_out_valid`` low. The core domain keeps the values it was using and goes on. Software
+rewrites the registers it had changed after a ring reset, since the next write brings the others at their reset values.
+A write accepted just before a ring reset may or may not reach the core.
 
 Both resets together act as each one alone.
 
