@@ -63,23 +63,30 @@ outline's shapes (run record ``033_closing_decoder_hold``). The edge is what the
 buffer, where the pin's driver stands across a channel, and it moved the published figure by 8.6 ps at SS against an
 ideal edge. The models are written before the edge is applied, so only the published figure depends on it.
 
-One set of port budgets serves all instances of a partition. The top keeps 60% of the period on an input or output of
-a bank or stream partition, and the partition keeps the rest less its 20 ps setup uncertainty. The partition counts
-from the mean arrival inside it and the top from its own, and the balance above makes the two equal. A few ports
-differ. The top keeps 66% to 75% on the stream's ``req_grant``, ``rst_n`` and ``core_run`` and on the bank's
-``rsp_*`` and ``wr_credit``. The stream's ``llr_valid`` and ``llr_first``, the bank's ``rsp_*`` and its ``scan_in``
-carry a hold reserve of 30, 40 and 25 ps, a negative least delay that the partition's own hold repair pads, so that
-the top needs fewer hold cells at those pins. The specification (section "Port budgets") gives each with its reason.
+One set of port budgets serves all instances of a partition. The top keeps 60% of the period on most inputs and
+outputs of a bank or stream partition, and the partition keeps the rest less its 20 ps setup uncertainty. The
+partition counts from the mean arrival inside it and the top from its own, and the balance above makes the two equal.
+The table gives each group of pins with its share in ``func``. In ``scan_shift`` every pin keeps its share, except
+the stream's ``llr_valid``, ``llr_first`` and ``llr_ready``, which keep 60% there. The stream's ``llr_valid`` and
+``llr_first``, the bank's ``rsp_*`` and its ``scan_in`` carry a hold reserve of 30, 40 and 25 ps, a negative least
+delay that the partition's own hold repair pads, so that the top needs fewer hold cells at those pins. The
+specification (section "Port budgets") gives each with its reason.
 
-============== ============================================================== ================ ==================
-Partition      Pins                                                           Top's share      Partition's share
-============== ============================================================== ================ ==================
-``hsb_bank``   write port (``wr_*``), read port (``rd_*``, ``rsp_*``),        414 ps           256 ps
-               ``wr_credit``, ``rst_n``, ``cfg_*``, scan
-``hsb_stream`` ``llr_*``, bind and done (``bind_*``, ``done_*``), request     414 ps           256 ps
-               (``req_*``), ``rst_n``, ``core_run``, scan
-both           every pin in ``scan_shift`` (10 ns period)                     6,000 ps         3,980 ps
-============== ============================================================== ================ ==================
+============== ============================================================ ===== ========== ==========
+Partition      Pins                                                         Share Top        Partition
+============== ============================================================ ===== ========== ==========
+``hsb_bank``   write port (``wr_*`` other than ``wr_credit``), read port    60%   414 ps     256 ps
+               (``rd_*``), ``rst_n``, ``cfg_*``, scan
+``hsb_bank``   ``rsp_*``                                                    66%   455.4 ps   214.6 ps
+``hsb_bank``   ``wr_credit``                                                75%   517.5 ps   152.5 ps
+``hsb_stream`` ``llr_data``, ``llr_geom``, bind and done (``bind_*``,       60%   414 ps     256 ps
+               ``done_*``), request (``req_*`` other than ``req_grant``),
+               scan
+``hsb_stream`` ``llr_valid``, ``llr_first``, ``llr_ready``                  64%   441.6 ps   228.4 ps
+``hsb_stream`` ``req_grant``                                                68%   469.2 ps   200.8 ps
+``hsb_stream`` ``rst_n``, ``core_run``                                      75%   517.5 ps   152.5 ps
+both           the pins at 60% in ``scan_shift`` (10 ns period)             60%   6,000 ps   3,980 ps
+============== ============================================================ ===== ========== ==========
 
 Clock arrival at the port registers
 -----------------------------------
@@ -138,7 +145,9 @@ Flat timing across both levels
 parasitics, at SS and at FF, each in a session of its own, with the top's functional constraints. Unlike the top's
 sign-off, which times the partitions through their Liberty views, it sees every path inside a partition in its real
 clock context. The figures below are from the flat run on the closing run's layouts (every level of a095e92, run record
-``033_closing_decoder_hold``).
+``033_closing_decoder_hold``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
+buffering of nets into and over the partitions against crosstalk is turned off on the top from the clock tree on, so
+coupling on the long wires over the partitions is not covered and is left to chip integration.
 
 .. flat-tables: summary
 

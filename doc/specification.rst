@@ -646,7 +646,7 @@ violation (run record 033).
 The partition budget, one set for all instances of a partition, gives the top 60% of the period on an input or
 output (414 ps) and leaves the partition 276 ps less its 20 ps uncertainty, about 250 ps, from pin to flop and flop
 to pin. The ports in the table below differ. Their figures come from the routed top of 983d5bd (run record
-``030_partition_hold_reserve``).
+``030_partition_hold_reserve``) unless a row names another run.
 
 A partition's own run sees only its own clock tree. At the top the clock reaches a partition through about 550 ps of
 tree at SS and 360 ps at FF, and the 5% derates on the part that the two ends do not share open a hold window that the
@@ -677,9 +677,16 @@ takes (on ``wr_credit`` 523 ps, so the bank keeps 75% for the top).
    * - stream
      - ``llr_valid``, ``llr_first``
      - -30 ps
-     - 60%
+     - 64% (60% in ``scan_shift``)
      - the top lacks up to 57 ps of hold at FF here, and 30 ps is what the short paths to ``accept_left``,
-       ``in_valid``, ``bind_req`` and ``state`` have room for
+       ``in_valid``, ``bind_req`` and ``state`` have room for. The top times these pins from the demapper's 640 ps,
+       and at 60% the valid inputs missed setup there by up to 10.7 ps (run record ``032_top_noise_cures``)
+   * - stream
+     - ``llr_ready``
+     - 0
+     - 64% (60% in ``scan_shift``)
+     - the top times it to the demapper's 640 ps, and at 60% it missed setup in flat timing by 2.2 ps (run record
+       ``032_top_noise_cures``)
    * - stream
      - ``req_grant``
      - 0
