@@ -104,7 +104,22 @@ min = 127.0
 figure = "bench_readout_latency_cycles"
 max = 8
 
-# the outline fixed at RTL freeze, 590.76 x 377.28 um at 60% starting utilization
+# the outline fixed at RTL freeze, 590.76 x 377.28 um at 60% starting utilization: the block must fit the
+# rectangle that chip integration reserved then, and be about 1.4:1
 [[goal]]
 figure = "die_area_um2"
 max = 223000
+
+[[goal]]
+figure = "die_width_um"
+max = 590.76
+
+[[goal]]
+figure = "die_height_um"
+max = 377.28
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.3
+max = 1.5
