@@ -6,7 +6,7 @@ recomputing its budgets. Later cases from a second reading of the plan are enter
 change A1 was reviewed in the same way once the plan described it, which gave A2 to A6. The center strip of the top's
 floorplan was reviewed from the requirements and the plan's floorplan section, which gave A7 to A10. The proposal of a
 third outline (section "Die size") was reviewed from the requirements and the plan alone, which gave C1, U1
-and L1 and three minor mismatches of figures. The plan now gives the stream's width as 114.86 um and its east edge
+and L1 and three minor mismatches of figures, and L2 holds that outline against the rectangle fixed at the RTL freeze. The plan now gives the stream's width as 114.86 um and its east edge
 as 534 pins throughout. The built outline's 60.7% is the figure of run record 022 and its 60.5% that of the RTL
 freeze's floorplan. Each row gives the failing case, its severity, the fix now in the plan or the interface
 specification, and the test or run that covers it. The runs are those of the top-level testbench
@@ -273,7 +273,15 @@ specification, and the test or run that covers it. The runs are those of the top
    * - L1
      - medium
      - Adopting the third outline changes the outline that was fixed at the RTL freeze.
-     - The plan says so. The specification's limit for the top holds only a die-area goal of at most 223,000 um2,
-       which the third outline meets at 213,593 um2. The third outline is the flow's default, and ``OUTLINE=built``
-       still builds the first.
+     - The plan says so. The third outline is the flow's default, and ``OUTLINE=built`` still builds the first.
      - the plan (Die size); run records 027 and 028
+   * - L2
+     - serious
+     - The third outline as first built, 543.46 x 393.03 um, is 15.75 um taller than the rectangle of 590.76 x 377.28
+       um that chip integration reserved at the RTL freeze, so that rectangle does not hold it. The frozen rectangle
+       itself is 1.57:1, outside the 1.3 to 1.5 that about 1.4:1 allows.
+     - The specification's limit for the top holds the frozen width and height as upper bounds, the die-area goal of
+       at most 223,000 um2 and a ratio of 1.3 to 1.5. The north and south margins between core and die go from
+       12.96 to 4.32 um, since the banks' 18 um margins already give the edges' wires a lane, and the die becomes
+       543.46 x 375.75 um (1.45:1, 204,205 um2), with the same rows and cells as before.
+     - sign-off's die goals; floorplan and routed top of run record ``034_top_outline_fit``

@@ -372,21 +372,24 @@ Die size
 The outline follows from the partitions' outlines, the top's own cell area and the wire margins. Rows stop 14 um
 beside every partition and 18 um above and below it, and that margin holds wires only (see below). Every bank pin
 opens onto a margin of the center strip (3,304 pins), and the write data to the far columns and the readout to the
-gather run along it, so this is where the extra width is wanted. Between core and die lie 12.96 um with no rows and no
-grid straps, for the edge pins and the wires along the edges.
+gather run along it, so this is where the extra width is wanted. Between core and die lie 12.96 um on the west and
+east and 4.32 um on the north and south, with no rows and no grid straps, for the edge pins and the wires along the
+edges. The banks' own margins of 18 um give the north and south edges' wires their lane.
 
 Across the die, the two core margins (25.92 um), the stream column (99.04 um), the margins on both sides of the west
 strip (28 um), its rows (18 um), four bank columns (340.42 um), three channels (24 um) and the east margin (8 um) add
 up to 543.37 um, which the core's rounding to whole pairs of sites makes 543.46 um. Up the die, the core margins, two
 bank rows (231.66 um), four margins of 18 um, the north and south rows (5.4 um) and the center strip's rows (58.05 um)
-make 393.03 um. The top's cells take 17,237 um2 as placement starts. The west strip gives 6,580 um2, the center strip
+make 375.75 um. The top's cells take 17,237 um2 as placement starts. The west strip gives 6,580 um2, the center strip
 east of it 22,332 um2, the west band 378 um2 and the north island 194 um2, 29,484 um2 in all, which puts the cells at
 58.5%, or 59.6% of the west and center strips alone. The stream's width follows from its cells at 62%, and its
 height lets four streams with channels on the placer's 2.16 um pitch stand within the core. The bank is 2 x 41.44 um
 of pairs wide, and its height follows from its rows at 62%.
 
-The die is 543.46 x 393.03 um (1.38:1, 213,593 um2). The requirements ask for a rectangle of about 1.4:1, and the
-specification's limit for the top holds a die-area goal of at most 223,000 um2.
+The die is 543.46 x 375.75 um (1.45:1, 204,205 um2). The requirements ask for a rectangle of about 1.4:1, fixed at
+the RTL freeze, and the specification's limit for the top holds the frozen rectangle's width (590.76 um) and height
+(377.28 um) as upper bounds, a ratio of 1.3 to 1.5 and a die area of at most 223,000 um2. The third outline was first
+built with 12.96 um between core and die on every side, 543.46 x 393.03 um, which did not fit the frozen height.
 
 The RTL freeze fixed a first outline of 590.76 x 377.28 um (1.57:1), with the bank 167.94 um wide and its SRAMs in one
 row, and the banks in two columns of four beside a spine. Two attempts near 1.4:1 that kept those shapes and only moved
@@ -410,11 +413,11 @@ margins beside, above and below partitions   14 um, 16 um                   14 u
 rows: west strip, spine, east strip          18, 18 and 8 um                18 um, none, none
 rows: center strip                           30 um                          58.05 um (215 rows)
 rows: north and south edges                  none                           west strip ends, one island
-core to die                                  12.96 um                       12.96 um
+core to die                                  12.96 um                       12.96 um, 4.32 um north and south
 top rows, utilization as placement starts    28,664 um2, 60.5%              29,484 um2, 58.5%
-die, width x height                          590.76 x 377.28 um             543.46 x 393.03 um
-aspect ratio                                 1.57:1                         1.38:1
-die area                                     222,880 um2                    213,593 um2
+die, width x height                          590.76 x 377.28 um             543.46 x 375.75 um
+aspect ratio                                 1.57:1                         1.45:1
+die area                                     222,880 um2                    204,205 um2
 ============================================ ============================== ==============================
 
 Placement and routing
@@ -475,7 +478,8 @@ descriptor pins to the descriptor queue        188 um, rows all the way         
 clock port to the root                         328 um, four stages in rows      293 um, four stages in rows
 ============================================== ================================ ================================
 
-The top has 414 ps on every bank input and output. The farthest bank's lanes reach the gather over 28 um less than
+The top has 414 ps on most bank inputs and outputs, 455.4 ps on ``rsp_*`` and 517.5 ps on ``wr_credit`` (see Port
+budgets). The farthest bank's lanes reach the gather over 28 um less than
 in the first outline and the farthest read register is 44 um nearer the context table, so the readout keeps its 8
 edges with a little more room. Banks 2 and 3 have no port register and stand 169 um from the crossbar, which is less
 than bank 0 saw in the first outline. The request register is 40 um farther from the context table, because the die
@@ -805,7 +809,7 @@ Level           Synthesized cells       Outline at the freeze      Outline now
 =============== ======================= ========================== ==========================
 ``hsb_bank``    11,053                  167.94 x 60.34 um          85.10 x 115.83 um
 ``hsb_stream``  29,281                  114.86 x 70.20 um          99.04 x 82.62 um
-``umbrail_hsb`` 102,946 of its own      590.76 x 377.28 um         543.46 x 393.03 um
+``umbrail_hsb`` 102,946 of its own      590.76 x 377.28 um         543.46 x 375.75 um
 =============== ======================= ========================== ==========================
 
 Changes after the freeze

@@ -81,8 +81,15 @@ export TOP_CENTER_ROWS_UM = 30
 endif
 # The margin between core and die holds no rows and no grid straps but the west band below, so the
 # pins and the wires that run along the die's edges get it to themselves. It is a multiple of
-# 2.16 um, the grid on which the placer puts the partitions.
+# 2.16 um, the grid on which the placer puts the partitions. In the third outline the north and
+# south margins are TOP_EDGE_MARGIN_UM, since the banks' margins of 18 um already give the edges'
+# wires a lane there, and the die then fits the height of the outline fixed at RTL freeze.
 TOP_MARGIN_UM = 12.96
+ifeq ($(OUTLINE),third)
+TOP_EDGE_MARGIN_UM = 4.32
+else
+TOP_EDGE_MARGIN_UM = $(TOP_MARGIN_UM)
+endif
 TOP_STREAM_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(STREAM_LEF) 2>/dev/null)
 TOP_STREAM_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(STREAM_LEF) 2>/dev/null)
 TOP_BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_LEF) 2>/dev/null)
@@ -124,11 +131,11 @@ endif
 TOP_CORE_WIDTH := $(shell awk 'BEGIN {w = $(TOP_WEST_UM) + $(TOP_BANKS_UM) + $(TOP_EAST_UM); \
   n = int(w / 0.108); if (n * 0.108 < w) n++; printf "%.3f", n * 0.108}')
 TOP_DIE_WIDTH := $(call top_calc,$(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN_UM))
-TOP_DIE_HEIGHT := $(call top_calc,$(TOP_CORE_HEIGHT_UM) + 2 * $(TOP_MARGIN_UM))
+TOP_DIE_HEIGHT := $(call top_calc,$(TOP_CORE_HEIGHT_UM) + 2 * $(TOP_EDGE_MARGIN_UM))
 export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
-export CORE_AREA = $(call top_calc,$(TOP_MARGIN_UM) - $(TOP_BAND_UM)) $(TOP_MARGIN_UM) \
+export CORE_AREA = $(call top_calc,$(TOP_MARGIN_UM) - $(TOP_BAND_UM)) $(TOP_EDGE_MARGIN_UM) \
   $(call top_calc,$(TOP_CORE_WIDTH) + $(TOP_MARGIN_UM)) \
-  $(call top_calc,$(TOP_CORE_HEIGHT_UM) + $(TOP_MARGIN_UM))
+  $(call top_calc,$(TOP_CORE_HEIGHT_UM) + $(TOP_EDGE_MARGIN_UM))
 TOP_CENTER_X := $(call top_calc,$(TOP_DIE_WIDTH) / 2)
 TOP_CENTER_Y := $(call top_calc,$(TOP_DIE_HEIGHT) / 2)
 # the west strip's rows, from the streams' margin to the first bank column's
@@ -184,7 +191,7 @@ ifeq ($(OUTLINE),third)
 # descriptor queue and the context table.
 TOP_CLOCK_X := $(call top_calc,$(TOP_WEST_STRIP_X) + $(TOP_WEST_ROWS_UM) / 2 - 1)
 TOP_STREAM_STEP := $(call top_calc,int(($(TOP_STREAM_HEIGHT) + $(TOP_CHANNEL_UM)) / 2.16 + 1 - 1e-6) * 2.16)
-TOP_STREAM_START := $(call top_calc,int(($(TOP_MARGIN_UM) + $(TOP_CORE_HEIGHT_UM) - ($(TOP_CORE_HEIGHT_UM) \
+TOP_STREAM_START := $(call top_calc,int(($(TOP_EDGE_MARGIN_UM) + $(TOP_CORE_HEIGHT_UM) - ($(TOP_CORE_HEIGHT_UM) \
   - 3 * $(TOP_STREAM_STEP) - $(TOP_STREAM_HEIGHT)) / 2 - $(TOP_STREAM_HEIGHT)) / 2.16) * 2.16)
 top_llr = $(if $(1),{left $(call top_calc,$(TOP_STREAM_START) - $(1) * $(TOP_STREAM_STEP) + 8) \
   $(call top_calc,$(TOP_STREAM_START) - $(1) * $(TOP_STREAM_STEP) + 62) {llr$(1)_*}})
@@ -270,6 +277,10 @@ ifeq ($(and $(TOP_BANK_LATENCY),$(TOP_STREAM_LATENCY)),)
 $(error the partitions' abstract logs in $(BANK_DIR)/logs and $(STREAM_DIR)/logs give no clock latency)
 endif
 export TOP_PARTITION_LATENCY = {hsb_bank $(TOP_BANK_LATENCY)} {hsb_stream $(TOP_STREAM_LATENCY)}
+# The banks are balanced 10 ps before the top's mean, within the 30 ps that the balance allows. Their
+# own spread of 25 ps puts the latest sink of the die in a bank, while the streams and the top's
+# port registers, whose setup counts from the neighbours' 640 ps, want the mean as late as it is.
+export TOP_PARTITION_OFFSET = {hsb_bank -10}
 export HOLD_SLACK_MARGIN = 10
 
 # routing; M8 and M9 carry the supply mesh only
