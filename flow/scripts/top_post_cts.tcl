@@ -133,6 +133,9 @@ report_tree_arrivals $::top_clock built
 # differences, and the builder's balance by the abstracts' clock tree arcs, which lie 9 to 15 ps
 # above the latency with an ideal edge and more with a slow one, adds to that.
 set latencies [join $::env(TOP_PARTITION_LATENCY)]
+# A partition listed in TOP_PARTITION_OFFSET is balanced that many picoseconds after the mean, or
+# before it if negative, as if its latency were that much shorter or longer.
+set offsets [expr {[info exists ::env(TOP_PARTITION_OFFSET)] ? [join $::env(TOP_PARTITION_OFFSET)] : {}}]
 set partitions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -140,7 +143,9 @@ foreach inst [$block getInsts] {
   if {![dict exists $latencies $module]} {
     utl::error FLW 936 "no clock latency given for $module ([$inst getName])"
   }
-  lappend partitions [list $inst [partition_clock_pin $inst $::top_clock] [dict get $latencies $module]]
+  set shift [expr {[dict exists $offsets $module] ? [dict get $offsets $module] : 0.0}]
+  lappend partitions [list $inst [partition_clock_pin $inst $::top_clock] \
+    [expr {[dict get $latencies $module] - $shift}]]
 }
 set top_mean [top_mean_arrival]
 set latest -1e30
