@@ -69,6 +69,7 @@
       "+test=order",
       "+test=evict",
       "+test=ring",
+      "+test=ring_core_reset",
       "+test=banks",
       "+test=random +seed=2",
       "+test=random +seed=3",

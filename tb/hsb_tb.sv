@@ -2112,6 +2112,91 @@ module hsb_tb;
     check_ring_values();
   endtask
 
+  // the ring during a held core reset: every packet passes and writes reach the core at its release
+  task automatic run_ring_core_reset();
+    hsb_block blk;
+    hsb_block sent[$];
+    logic [15:0] value;
+    longint newest;
+    int left;
+    int n;
+
+    // a slot of 500 cycles, so that the expiry written during the reset shows
+    ring_out_stall_pct = 0;
+    ring_write(REG_SLOT_LO, 500);
+    ring_settle();
+    @(posedge core_clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b0;
+    wait (core_held);
+    @(negedge ring_clk);
+    ring_send_queue.push_back(ring_packet(CMD_WRITE, 8'h11, REG_EXPIRE, 16'h1234));
+    for (int i = 1; i <= 4; i++) begin
+      ring_send_queue.push_back(ring_packet(CMD_WRITE, NODE_ID, REG_EXPIRE, i));
+      ring_send_queue.push_back(ring_packet(CMD_READ, 8'h11, REG_EXPIRE, 0));
+    end
+    ring_send_queue.push_back(ring_packet(CMD_WRITE, NODE_ID, REG_EXPONENT, 16'h00e4));
+    ring_send_queue.push_back(ring_packet(CMD_READ, NODE_ID, REG_EXPIRE, 0));
+    ring_send_queue.push_back(ring_packet(CMD_READ, NODE_ID, REG_EXPIRE, 0));
+    wait_cycles(3000);
+    left = 12 - ring_send_queue.size() - ring_busy - ring_expect.size();
+    if (left != 12) fail($sformatf("%0d of 12 ring packets left the node during a core reset", left));
+
+    // release: the core reloads expire_slots 4 and exponent table 0xe4 before its readys rise
+    @(posedge core_clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    ring_idle();
+    ring_read(REG_EXPIRE, value);
+    if (value !== 16'h0004) fail($sformatf("expire_slots reads %04h after the core reset", value));
+    n = event_keys.size();
+    for (int s = 0; s < 4; s++) begin
+      transmit(blk, key_of(200 + s), 0, 0, 2, s, 2048, s, e_of(s, 2048), fit_zc(2048), 1, 0);
+      sent.push_back(blk);
+    end
+    wait_idle();
+    for (int s = 0; s < 4; s++) read(key_of(200 + s));
+    wait_idle();
+
+    // every context expires within four slots and 64 cycles of its binding
+    newest = 0;
+    foreach (sent[i]) if (sent[i].t_first > newest) newest = sent[i].t_first;
+    while (event_keys.size() < n + 4 && cyc < newest + 4 * 500 + 64) @(negedge core_clk);
+    if (event_keys.size() != n + 4) fail($sformatf("%0d of 4 contexts expired after the core reset", event_keys.size() - n));
+    for (int i = n; i < event_keys.size(); i++)
+      if (event_reasons[i] != EVT_EXPIRED) fail($sformatf("event of reason %0d after the core reset", event_reasons[i]));
+    ring_write(REG_SLOT_LO, 0);
+    ring_settle();
+
+    // a write offered in each core cycle from the fall of a short core reset until after the core is up
+    for (int offset = 0; offset < 48; offset++) begin
+      fork
+        core_reset(8);
+        begin
+          wait (core_rst_n === 1'b0);
+          repeat (offset) @(negedge core_clk);
+          ring_write(REG_EXPONENT, (offset % 2) ? 16'h00c0 : 16'h0000, 0);
+        end
+      join
+      first_cycle_access(220 + 2 * offset, 3, 512);
+      wait_idle(8);
+      ring_idle();
+    end
+
+    // two writes, the core reset in each core cycle of the first one's transfer
+    for (int offset = 0; offset < 72; offset++) begin
+      ring_write(REG_EXPONENT, 16'h0040, 0);
+      ring_write(REG_EXPONENT, (offset % 2) ? 16'h00c0 : 16'h0080, 0);
+      while (!ring_xfer_pending) @(negedge core_clk);
+      repeat (offset) @(negedge core_clk);
+      core_reset(8);
+      first_cycle_access(320 + 2 * offset, 3, 512);
+      wait_idle(8);
+      ring_idle();
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // main
 
@@ -2203,6 +2288,7 @@ module hsb_tb;
       end
       "reset": run_reset();
       "reset_sweep": run_reset_sweep();
+      "ring_core_reset": run_ring_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
