@@ -18,6 +18,7 @@ module hsb_core_regs
   input  logic [THRESH_W-1:0] xfer_thresh,
   output logic                xfer_ack,
   output logic                core_reload,
+  output logic                core_up,
   input  logic                flush_done,
   output logic                core_run,
   output logic                core_run_top,
@@ -105,6 +106,15 @@ module hsb_core_regs
     if (capture) begin
       staged_expand <= xfer_expand;
       staged_thresh <= xfer_thresh;
+    end
+  end
+
+  // up flag for the ring
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
     end
   end
 

@@ -3,7 +3,8 @@
 // node updates its register and passes on, a read leaves as a read response, and any other packet passes unchanged.
 // After a write, or while the core asks for a reload, every register is copied into the transfer copy and offered
 // to the core with a four-phase request and acknowledge. The copy has no reset, so a ring reset in the middle of a
-// handshake never shows the core a half-changed value.
+// handshake never shows the core a half-changed value. While the core is in reset its acknowledge never comes, so
+// the request drops as soon as we see the core's up flag low, and the core reloads every register once it is up.
 module hsb_ring_node
   import hsb_pkg::*;
 (
@@ -19,6 +20,7 @@ module hsb_ring_node
   input  logic                xfer_ack,
   input  logic                core_reload,
   input  logic                core_pending,
+  input  logic                core_up,
   output logic [23:0]         xfer_slot_cycles,
   output logic [7:0]          xfer_expire_slots,
   output logic [7:0]          xfer_exp_table,
@@ -51,6 +53,7 @@ module hsb_ring_node
   logic ack_sync;
   logic reload_sync;
   logic pending_sync;
+  logic up_sync;
   logic busy;
   logic start;
 
@@ -86,6 +89,13 @@ module hsb_ring_node
     .rst_n (rst_n),
     .d     (core_pending),
     .q     (pending_sync)
+  );
+
+  hsb_sync u_up_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_n),
+    .d     (core_up),
+    .q     (up_sync)
   );
 
   assign command = in_data[35:32];
@@ -200,6 +210,9 @@ module hsb_ring_node
   end
 
   // handshake: copy, settle one cycle, then request until acknowledged
+  // A request dropped for a core reset may still be taken by the core as its reset ends. That capture and its
+  // acknowledge are over within three core cycles of the drop (2.1 ns), and the next copy and request come two
+  // and three ring cycles after it (8 and 12 ns), so neither disturbs them.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       copy_now <= 1'b0;
@@ -208,7 +221,7 @@ module hsb_ring_node
     end else begin
       copy_now <= start || (move && write_ours);
       copy_settle <= copy_now;
-      xfer_req <= copy_settle || (xfer_req && !ack_sync);
+      xfer_req <= up_sync && (copy_settle || (xfer_req && !ack_sync));
     end
   end
 

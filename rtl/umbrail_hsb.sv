@@ -60,6 +60,7 @@ module umbrail_hsb
   logic                xfer_req;
   logic                xfer_ack;
   logic                core_reload;
+  logic                core_up;
   logic [23:0]         xfer_slot_cycles;
   logic [7:0]          xfer_expire_slots;
   logic [7:0]          xfer_exp_table;
@@ -222,6 +223,7 @@ module umbrail_hsb
     .xfer_ack          (xfer_ack),
     .core_reload       (core_reload),
     .core_pending      (tables_pending),
+    .core_up           (core_up),
     .xfer_slot_cycles  (xfer_slot_cycles),
     .xfer_expire_slots (xfer_expire_slots),
     .xfer_exp_table    (xfer_exp_table),
@@ -241,6 +243,7 @@ module umbrail_hsb
     .xfer_thresh       (xfer_thresh),
     .xfer_ack          (xfer_ack),
     .core_reload       (core_reload),
+    .core_up           (core_up),
     .flush_done        (flush_done),
     .core_run          (core_run),
     .core_run_top      (core_run_top),
