@@ -48,15 +48,15 @@ reason = "asynchronous pin, two-flop synchronizer in the ring domain"
 # ring handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.xfer_req", "u_core_regs.xfer_ack", "u_core_regs.core_reload", "u_core_regs.tables_pending"]
+from = ["u_ring_node.xfer_req", "u_core_regs.xfer_ack", "u_core_regs.core_reload", "u_core_regs.tables_pending", "u_core_regs.core_up"]
 modes = ["func"]
-reason = "request and acknowledge of the four-phase register transfer, the core's reload request and its pending bit, each through a two-flop synchronizer"
+reason = "request and acknowledge of the four-phase register transfer, the core's reload request, its pending bit and its up flag, which is low while the core is in reset, each a flop output through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.xfer_slot_cycles", "u_ring_node.xfer_expire_slots", "u_ring_node.xfer_exp_table", "u_ring_node.xfer_expand", "u_ring_node.xfer_thresh"]
 modes = ["func"]
-reason = "the transfer copy is held from before the request until after the acknowledge, and the core captures it on the synchronized request"
+reason = "the transfer copy is held from before the request until after the acknowledge, and the core captures it on the synchronized request. A request that the ring drops for a core reset can be captured only within three core cycles of the drop, and the copy changes two ring cycles (8 ns) after it at the earliest"
 
 [[crossing]]
 scheme = "static"
