@@ -1026,6 +1026,8 @@ module hsb_tb;
     longint first_beat;
     longint last_beat;
     real figure;
+    real long_figure;
+    real short_figure;
     int e_len;
     int ncb;
 
@@ -1068,9 +1070,9 @@ module hsb_tb;
     last_beat = reads[reads.size() - 1].t_last;
     count = 0;
     foreach (reads[i]) count += reads[i].beats_seen * BEAT_LANES;
-    figure = real'(count) / real'(last_beat - first_beat + 1);
-    $display("FIGURE readout_llrs_per_cycle %0.2f", figure);
-    $display("  readout window %0d..%0d: %0d beats", first_beat, last_beat, count / BEAT_LANES);
+    long_figure = real'(count) / real'(last_beat - first_beat + 1);
+    $display("  readout window %0d..%0d: %0d beats, %0.2f LLRs per cycle", first_beat, last_beat, count / BEAT_LANES,
+             long_figure);
 
     // latency on an idle block, over contexts whose first pages spread over the banks and macros
     for (int i = 0; i < 24; i++) begin
@@ -1103,6 +1105,26 @@ module hsb_tb;
     wait_idle();
     for (int i = 0; i < 8; i++) read(key_of(130 + i));
     wait_idle(16);
+
+    // back-to-back readouts of one-beat contexts: 64 requests over eight contexts of Ncb 128, valid held high
+    for (int i = 0; i < 8; i++) transmit(blk, key_of(150 + i), 0, 0, rnd(0, 7), 0, 128, i % 4, 128, fit_zc(128), 1, 0);
+    wait_idle();
+    check_pipeline = 1;
+    reads.delete();
+    for (int i = 0; i < 64; i++) reads.push_back(read_handle(key_of(150 + i % 8)));
+    wait_idle(16);
+    check_pipeline = 0;
+    first_beat = reads[0].t_first;
+    last_beat = reads[reads.size() - 1].t_last;
+    count = 0;
+    foreach (reads[i]) count += reads[i].beats_seen * BEAT_LANES;
+    short_figure = real'(count) / real'(last_beat - first_beat + 1);
+    $display("  one-beat readout window %0d..%0d: %0d beats, %0.2f LLRs per cycle", first_beat, last_beat,
+             count / BEAT_LANES, short_figure);
+    if (short_figure < 127.0)
+      fail($sformatf("back-to-back readouts of one-beat contexts give %0.2f LLRs per cycle", short_figure));
+    if (short_figure < long_figure) long_figure = short_figure;
+    $display("FIGURE readout_llrs_per_cycle %0.2f", long_figure);
   endtask
 
   // window inside the blocks of one round, where every stream is mid-block
@@ -1406,6 +1428,39 @@ module hsb_tb;
       wait_idle(rnd(0, 40));
     end
     read_wait(key);
+
+    // a one-beat readout that waits for its block's coverage, then a request accepted right behind it: the second
+    // readout starts on the cycle after the first one's last beat
+    key = key_of(27);
+    other = key_of(28);
+    transmit(blk, other, 0, 0, 2, 0, 128, 1, 128, fit_zc(128), 1, 0);
+    wait_idle();
+    transmit(blk, key, 0, 0, 2, 0, 128, 0, 512, fit_zc(128), 1, 0);
+    blk.gap_at = 10;
+    blk.gap_len = 60;
+    while (!(stream_block[0] == blk && stream_gap[0] >= 10)) @(negedge core_clk);
+    check_pipeline = 1;
+    r = read_handle(key);
+    during = read_handle(other);
+    wait_idle();
+    check_pipeline = 0;
+    if (r.t_first <= blk.t_last) fail("a one-beat readout started before its block's last beat");
+    if (during.t_first != r.t_last + 1)
+      fail($sformatf("readout accepted at %0d behind a one-beat readout ending at %0d started at %0d", during.t_accept,
+                     r.t_last, during.t_first));
+    // the same with a miss behind it
+    transmit(blk, key, 0, 1, 2, 0, 128, 2, 512, fit_zc(128), 1, 0);
+    blk.gap_at = 10;
+    blk.gap_len = 60;
+    while (!(stream_block[2] == blk && stream_gap[2] >= 10)) @(negedge core_clk);
+    check_pipeline = 1;
+    r = read_handle(key);
+    during = read_handle(key_of(998));
+    wait_idle();
+    check_pipeline = 0;
+    if (during.t_first != r.t_last + 1)
+      fail($sformatf("miss accepted at %0d behind a one-beat readout ending at %0d started at %0d", during.t_accept,
+                     r.t_last, during.t_first));
   endtask
 
   // ------------------------------------------------------------------
