@@ -1,11 +1,12 @@
 // Readout controller: request queue, lookup, beat generator and the lane-mask pipeline.
-// Requests wait in a two-entry queue whose head is looked up in the context table every cycle until the answer is
-// final (a miss, or a hit on a context with no block in flight). A final answer starts at once when the generator is
-// free, so the first beat reaches the read registers beside the banks at edge 2, or waits in the pending slot and
-// starts right after the current readout's last beat. Each beat reads address {page, beat % 16} in every bank and
-// walks the page chain through the allocator's link port. The lane mask of a beat (inside the coverage, outside the
-// filler) is computed in the cycles that the banks take and meets the bank data in the gather, together with the bank
-// hash and the last and miss flags.
+// Requests wait in a three-entry queue. The head is looked up in the context table until its answer is final (a miss,
+// or a hit on a context with no block in flight), and in each cycle that the head's answer is in hand the request
+// behind it is looked up instead, so that it has its answer when the head leaves. A final answer starts at once when
+// the generator is free, so the first beat reaches the read registers beside the banks at edge 2, or waits in the
+// pending slot and starts right after the current readout's last beat. Each beat reads address {page, beat within the
+// page} in every bank and walks the page chain through the allocator's link port. The lane mask of a beat (inside the
+// coverage, outside the filler) is computed in the cycles that the banks take and meets the bank data in the gather,
+// together with the bank hash and the last and miss flags.
 module hsb_rd_ctrl
   import hsb_pkg::*;
 (
@@ -101,9 +102,11 @@ module hsb_rd_ctrl
     logic [3:0][NCB_W-1:0]   over;
   } bounds_t;
 
-  // request queue, head looked up
+  // request queue: head, second and tail
   logic             head_valid;
   logic [KEY_W-1:0] head_key;
+  logic             second_valid;
+  logic [KEY_W-1:0] second_key;
   logic             tail_valid;
   logic [KEY_W-1:0] tail_key;
   logic             answer_ok;
@@ -112,9 +115,12 @@ module hsb_rd_ctrl
   logic             head_leave;
   logic             head_to_pending;
   logic             head_valid_next;
+  logic             second_valid_next;
   logic             tail_valid_next;
   logic             pending_valid_next;
-  logic [1:0]       waiting_next;
+  logic             answer_ok_next;
+  logic [KEY_W-1:0] head_key_next;
+  logic [KEY_W-1:0] second_key_next;
   record_t          answer;
 
   // pending slot
@@ -198,13 +204,6 @@ module hsb_rd_ctrl
   assign answer_mask.cov_start = rd_cov_start;
   assign answer_mask.cov_len = rd_cov_len;
 
-  assign rd_lookup_valid = head_valid;
-  assign rd_lookup_key = head_key;
-
-  // the request behind the head is not looked up, so its key is offered for protection only
-  assign rd_queued_valid = tail_valid;
-  assign rd_queued_key = tail_key;
-
   // the pending slot is older than the head
   assign head_final = answer_ok && (!rd_hit || !rd_busy);
   assign start_valid = pending_valid || head_final;
@@ -222,45 +221,81 @@ module hsb_rd_ctrl
 
   // queue
   assign accept = rd_req_valid && rd_req_ready;
-  assign head_valid_next = (head_valid && !head_leave) || tail_valid || accept;
-  assign tail_valid_next = head_valid_next && ((tail_valid && !head_leave) || (accept && (tail_valid || (head_valid && !head_leave))));
-  assign waiting_next = 2'(head_valid_next) + 2'(tail_valid_next) + 2'(pending_valid_next);
+  assign head_valid_next = (head_valid && !head_leave) || second_valid || accept;
+  assign second_valid_next = head_leave ? tail_valid || (second_valid && accept)
+                                        : second_valid || (head_valid && accept);
+  assign tail_valid_next = !head_leave && (tail_valid || (second_valid && accept));
+
+  // The answer in the next cycle is the head's when the head was looked up and stays, or when the request behind it
+  // was looked up and moves up. Whenever the head's answer is in hand, the lookup goes to the request behind it.
+  assign answer_ok_next = answer_ok ? second_valid && head_leave : head_valid && !head_leave;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_accepted <= 1'b0;
       head_valid <= 1'b0;
+      second_valid <= 1'b0;
       tail_valid <= 1'b0;
       answer_ok <= 1'b0;
       pending_valid <= 1'b0;
       rd_req_ready <= 1'b0;
+      rd_lookup_valid <= 1'b0;
+      rd_queued_valid <= 1'b0;
     end else begin
-      rd_accepted <= accept;
+      rd_accepted <= accept || tail_valid;
       head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
       tail_valid <= tail_valid_next;
-      answer_ok <= head_valid && !head_leave;
+      answer_ok <= answer_ok_next;
       pending_valid <= pending_valid_next;
-      rd_req_ready <= core_run && !tables_pending && waiting_next < 2'd2;
+      rd_req_ready <= core_run && !tables_pending && !tail_valid_next && !(second_valid_next && pending_valid_next);
+      rd_lookup_valid <= answer_ok ? !head_leave || tail_valid || accept : second_valid || accept;
+      rd_queued_valid <= answer_ok ? second_valid || (!head_leave && accept) : head_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    head_key_next = head_key;
     if (!head_valid || head_leave) begin
-      if (tail_valid) begin
-        head_key <= tail_key;
-      end else begin
-        head_key <= rd_req_data;
-      end
+      head_key_next = second_valid ? second_key : rd_req_data;
     end
+    second_key_next = second_key;
+    if (!second_valid || head_leave) begin
+      second_key_next = tail_valid ? tail_key : rd_req_data;
+    end
+  end
+
+  // The table compares the key of the next cycle's lookup and the other key of the head and second entries, both
+  // from registers of their own. Their inputs are those of the head and second keys in the next cycle, written so
+  // that head_leave only picks at the end. The tail has no compare, so rd_accepted stays high while it waits, which
+  // holds off every freeing and claim in the table as for a request just accepted.
+  logic [KEY_W-1:0] leave_lookup_key;
+  logic [KEY_W-1:0] second_or_port_key;
+
+  assign leave_lookup_key = tail_valid ? tail_key : rd_req_data;
+  assign second_or_port_key = second_valid ? second_key : rd_req_data;
+
+  always_ff @(posedge clk) begin
+    head_key <= head_key_next;
+    second_key <= second_key_next;
     if (rd_req_ready) begin
       tail_key <= rd_req_data;
     end
+    if (!answer_ok) begin
+      rd_lookup_key <= second_or_port_key;
+    end else if (head_leave) begin
+      rd_lookup_key <= leave_lookup_key;
+    end else begin
+      rd_lookup_key <= head_key;
+    end
+    rd_queued_key <= answer_ok ? second_or_port_key : head_key;
   end
 
   // The tail's key loads whenever the port is ready, without the request's valid, which is late from the port and
-  // fans out to every key bit. Ready is registered from fewer than two waiting entries, and a valid tail always has
-  // a valid head, so the tail is empty in every cycle that ready is high and a key loaded without a request is never
-  // read. The check starts with the first reset, since a random start state may show both high.
+  // fans out to every key bit. Ready is registered from fewer than three waiting entries, the pending slot counted,
+  // and a valid tail always has a valid head and second, so the tail is empty in every cycle that ready is high and a
+  // key loaded without a request is never read. The check starts with the first reset, since a random start state
+  // may show both high.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
@@ -375,7 +410,7 @@ module hsb_rd_ctrl
         col_pending_valid[col] <= 1'b0;
         col_gen_active[col] <= 1'b0;
       end else begin
-        col_answer_ok[col] <= head_valid && !head_leave;
+        col_answer_ok[col] <= answer_ok_next;
         col_pending_valid[col] <= pending_valid_next;
         if (take) begin
           col_gen_active[col] <= gen_active || start_last != '0;
