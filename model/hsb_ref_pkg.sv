@@ -2,10 +2,19 @@
 package hsb_ref_pkg;
 
   localparam int PAGE_LLRS = 2048;
-  localparam int PAGES = 128;
+
+  // lanes per bank word, as the RTL is built
+`ifdef HSB_LANES_8
+  localparam int LANES = 8;
+`else
+  localparam int LANES = 16;
+`endif
+  localparam int PAGES = 8 * LANES;
+
   localparam int RECORDS = 32;
   localparam int NCB_MAX = 25344;
-  localparam int BEAT_LANES = 128;
+  localparam int BEAT_LANES = 8 * LANES;
+  localparam int BEAT_W = 6 * BEAT_LANES;
   localparam int STREAM_LANES = 16;
   localparam int QUEUE_DEPTH = 4;
   localparam logic [7:0] NODE_ID = 8'h2a;
@@ -317,8 +326,8 @@ package hsb_ref_pkg;
       return live ? beats_of(ncb) : 1;
     endfunction
 
-    function logic [767:0] beat(int b);
-      logic [767:0] word;
+    function logic [BEAT_W-1:0] beat(int b);
+      logic [BEAT_W-1:0] word;
       int v;
       for (int lane = 0; lane < BEAT_LANES; lane++) begin
         v = lane_value(BEAT_LANES * b + lane);

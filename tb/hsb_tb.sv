@@ -31,7 +31,7 @@ module hsb_tb;
   wire rd_rsp_valid;
   wire rd_rsp_last;
   wire rd_rsp_miss;
-  wire [767:0] rd_rsp_data;
+  wire [BEAT_W-1:0] rd_rsp_data;
 
   // ring and scan
   logic ring_in_valid;
@@ -342,7 +342,7 @@ module hsb_tb;
     hsb_request r;
     hsb_context keep[$];
     hsb_context c;
-    logic [767:0] expected;
+    logic [BEAT_W-1:0] expected;
     int b;
     int latency;
     if (rd_rsp_valid !== 1'b1) return;
@@ -426,7 +426,7 @@ module hsb_tb;
 
   task automatic report_mismatch(hsb_request r, int b);
     hsb_context c;
-    logic [767:0] expected;
+    logic [BEAT_W-1:0] expected;
     int shown;
     c = r.candidates[r.candidates.size() - 1];
     $display("  readout of key %07h accepted at %0d, beat %0d: miss %b last %b, %0d candidate states", r.key, r.t_accept, b,
@@ -1153,6 +1153,18 @@ module hsb_tb;
     if (r.t_first < 0) return;
     if (r.was_miss != miss) fail($sformatf("latency readout of key %07h: miss %b", key, r.was_miss));
     $display("  latency key %07h: %0d edges%s", key, r.t_first - r.t_accept - 1, miss ? ", miss" : "");
+  endtask
+
+  // one fully written context, read once: BG2, Zc 64, F 0, QPSK, E = Ncb = 1,024
+  task automatic run_lanes();
+    hsb_block blk;
+    hsb_request r;
+    transmit(blk, key_of(40), 0, 0, 2, 0, 1024, 0, 1024, 64, 1, 0, 1);
+    wait_idle();
+    r = read_handle(key_of(40));
+    wait_idle(16);
+    if (r.beats_seen != (1024 + BEAT_LANES - 1) / BEAT_LANES)
+      fail($sformatf("readout of Ncb 1,024 gave %0d beats of %0d lanes", r.beats_seen, BEAT_LANES));
   endtask
 
   // ------------------------------------------------------------------
@@ -2251,6 +2263,7 @@ module hsb_tb;
       "evict": run_evict();
       "ring": run_ring();
       "banks": run_banks();
+      "lanes": run_lanes();
       "random": begin
         run_random(60, 30, 16);
         run_random(60, 40, 28);
