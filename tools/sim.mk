@@ -1,5 +1,6 @@
-# The testbench in the simulator (Poppy, four-state) and in Verilator, make bench and make bench-verilator,
-# and the simulator and router commands of the own checks in flow/checks.mk.
+# The testbench in the simulator (Poppy, four-state) and in Verilator, make bench and make bench-verilator, the
+# simulator's bench at 8 lanes, make bench-lanes8, and the simulator and router commands of the own checks in
+# flow/checks.mk.
 
 SIM_TOOL = poppy
 SIM_BUILD = build/bench
@@ -14,7 +15,7 @@ bench:
 	mkdir -p $(SIM_BUILD)
 	for run in $(SIM_RUNS); do \
 	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
-	  $(SIM_TOOL) sim $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --top hsb_tb --seed $$seed \
+	  $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --top hsb_tb --seed $$seed \
 	    +test=$$test +seed=$$seed $(SIM_PERIOD) > $(SIM_BUILD)/$$test.$$seed.log 2>&1; \
 	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(SIM_BUILD)/$$test.$$seed.log | tail -1); \
 	  echo "$$test seed $$seed: $${last:-no verdict} (exit $$status)"; \
@@ -23,7 +24,7 @@ bench:
 
 bench-verilator:
 	mkdir -p $(SIM_BUILD)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -O3 -CFLAGS -O2 \
+	verilator --binary -j $(CHECK_THREADS) --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -O3 -CFLAGS -O2 \
 	  --Mdir $(SIM_BUILD)/verilator $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --top-module hsb_tb -o sim > $(SIM_BUILD)/verilator.log 2>&1
 	for run in $(SIM_RUNS); do \
 	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
@@ -31,6 +32,25 @@ bench-verilator:
 	  last=$$(grep -E "BENCH (PASS|FAIL)" $(SIM_BUILD)/$$test.$$seed.verilator.log | tail -1); \
 	  echo "$$test seed $$seed: $${last:-no verdict}"; [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
+
+# The bench at 8 lanes: RTL, model and bench built with HSB_LANES_8 and the 256x32 macro, on the runs whose layouts
+# do not assume 128 pages. Every run goes, and the target fails if any one does.
+LANES8_BUILD = build/bench_lanes8
+LANES8_MODELS = tb/macros/fakeram7_256x32.v tb/cells/ICGx1_ASAP7_75t_L.v
+LANES8_RUNS = lanes arith order banks random:2 reset
+
+.PHONY: bench-lanes8
+bench-lanes8:
+	mkdir -p $(LANES8_BUILD)
+	failed=0; for run in $(LANES8_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	  $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -D HSB_LANES_8 $(SIM_RTL) \
+	    $(LANES8_MODELS) $(SIM_BENCH) --top hsb_tb --seed $$seed +test=$$test +seed=$$seed $(SIM_PERIOD) \
+	    > $(LANES8_BUILD)/$$test.$$seed.log 2>&1; \
+	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(LANES8_BUILD)/$$test.$$seed.log | tail -1); \
+	  echo "8 lanes, $$test seed $$seed: $${last:-no verdict} (exit $$status)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; [ $$failed -eq 0 ]
 
 # Runs of the own checks in flow/checks.mk: four states, no timing, from an unknown start.
 CHECK_THREADS ?= 3
