@@ -62,7 +62,7 @@ module hsb_ctx_table
   output logic                        rd_hit,
   output logic [CTX_W-1:0]            rd_ctx,
   output logic                        rd_busy,
-  output logic [7:0]                  rd_last,
+  output logic [LAST_W-1:0]           rd_last,
   output logic [NCB_W-1:0]            rd_ncb,
   output logic [14:0]                 rd_fs,
   output logic [14:0]                 rd_fe,
@@ -124,7 +124,7 @@ module hsb_ctx_table
   logic [7:0]           rec_timer [CONTEXTS];
   logic [NCB_W-1:0]     rec_ncb [CONTEXTS];
   logic [3:0]           rec_pages [CONTEXTS];
-  logic [7:0]           rec_last [CONTEXTS];
+  logic [LAST_W-1:0]    rec_last [CONTEXTS];
   logic [8:0]           rec_zc [CONTEXTS];
   logic [14:0]          rec_fs [CONTEXTS];
   logic [14:0]          rec_fe [CONTEXTS];
@@ -147,7 +147,7 @@ module hsb_ctx_table
   logic [CONTEXTS-1:0]  lock;
 
   logic [NCB_W-1:0]     lk_ncb;
-  logic [7:0]           lk_last;
+  logic [LAST_W-1:0]    lk_last;
   logic [14:0]          lk_fs;
   logic [14:0]          lk_fe;
   logic [1:0]           lk_exp;
@@ -190,7 +190,7 @@ module hsb_ctx_table
     lk_exp = '0;
     lk_head = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      lk_last = lk_last | (rec_last[i] & {8{key_hit[i]}});
+      lk_last = lk_last | (rec_last[i] & {LAST_W{key_hit[i]}});
       lk_exp = lk_exp | (rec_exp[i] & {2{key_hit[i]}});
       lk_head = lk_head | (rec_head[i] & {PAGE_W{key_hit[i]}});
     end
@@ -371,7 +371,7 @@ module hsb_ctx_table
   logic [14:0]         b_fe;
   logic [14:0]         b_fs;
   logic [3:0]          b_need;
-  logic [7:0]          b_last;
+  logic [LAST_W-1:0]   b_last;
 
   // matched record
   logic                b_hit;
@@ -735,7 +735,7 @@ module hsb_ctx_table
         b_geom_f <= pick_f;
         b_fe <= pick_bg ? {3'd0, pick_zc, 3'd0} : ({2'd0, pick_zc, 4'd0} + {4'd0, pick_zc, 2'd0});
         b_need <= pages_of(b_desc_ncb);
-        b_last <= 8'((b_desc_ncb - NCB_W'(1)) >> 7);
+        b_last <= LAST_W'((b_desc_ncb - NCB_W'(1)) >> BEAT_LANE_W);
       end
       B_SELECT: begin
         b_hit <= |bind_match_q;

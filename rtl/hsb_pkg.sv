@@ -1,8 +1,12 @@
 // Umbrail-HSB sizes, field positions and the bank map
 package hsb_pkg;
 
-  // lanes per bank word, 8 or 16
+  // lanes per bank word, 16, or 8 in a build that defines HSB_LANES_8
+`ifdef HSB_LANES_8
+  localparam int LANES = 8;
+`else
   localparam int LANES = 16;
+`endif
 
   // storage
   localparam int BANKS = 8;
@@ -33,6 +37,11 @@ package hsb_pkg;
   localparam int KEY_W = 28;
   localparam int NCB_W = 15;
   localparam int MAX_CHAIN = 13;
+
+  // readout beat: one word of every bank, and the number of its last beat
+  localparam int BEAT_LANES = BANKS * LANES;
+  localparam int BEAT_LANE_W = $clog2(BEAT_LANES);
+  localparam int LAST_W = NCB_W - BEAT_LANE_W;
 
   // scan chains: 0 to 7 run through the banks, 8 to 14 the top's core domain, 15 the ring domain
   localparam int SCAN_CHAINS = 16;

@@ -29,7 +29,7 @@ module hsb_rd_ctrl
   input  logic                   rd_hit,
   input  logic [CTX_W-1:0]       rd_ctx,
   input  logic                   rd_busy,
-  input  logic [7:0]             rd_last,
+  input  logic [LAST_W-1:0]      rd_last,
   input  logic [NCB_W-1:0]       rd_ncb,
   input  logic [NCB_W-1:0]       rd_fs,
   input  logic [NCB_W-1:0]       rd_fe,
@@ -66,9 +66,9 @@ module hsb_rd_ctrl
   output logic [BANKS*LANES-1:0] beat_mask
 );
 
-  localparam int BEAT_W = 8;
+  localparam int BEAT_W = LAST_W;
   localparam int LIMITS = 14;
-  localparam int BEAT_LANES = BANKS * LANES;
+  localparam int LOW_W = BEAT_LANE_W;
 
   // readout record: miss, context, last beat, exponent, head page
   typedef struct packed {
@@ -154,7 +154,7 @@ module hsb_rd_ctrl
   // mask limits of the issued beat
   logic [LIMITS-1:0]       limit_below;
   logic [LIMITS-1:0]       limit_within;
-  logic [LIMITS*7-1:0]     limit_low;
+  logic [LIMITS*LOW_W-1:0] limit_low;
 
   // delay line: stages 1 and 2 hold the beat and its mask fields, stage 3 the sums of the limits, stage 4 each limit
   // against the beat, stage 5 the mask and stage 6 the mask on its way to the gather
@@ -171,7 +171,7 @@ module hsb_rd_ctrl
   bounds_t                 stage3_bounds;
   logic [LIMITS-1:0]       stage4_below;
   logic [LIMITS-1:0]       stage4_within;
-  logic [LIMITS*7-1:0]     stage4_low;
+  logic [LIMITS*LOW_W-1:0] stage4_low;
   logic [BEAT_LANES-1:0]   mask_next;
   logic [BEAT_LANES-1:0]   stage5_mask;
   logic [BEAT_LANES-1:0]   stage6_mask;
@@ -369,7 +369,7 @@ module hsb_rd_ctrl
     end else if (gen_active) begin
       gen_beat <= gen_beat + BEAT_W'(1);
       at_last <= gen_beat + BEAT_W'(1) == gen_last_beat;
-      if (gen_beat[3:0] == 4'hf) begin
+      if (gen_beat[GROUP_W-1:0] == '1) begin
         gen_page <= next_page;
       end
     end
@@ -400,7 +400,7 @@ module hsb_rd_ctrl
   logic [1:0]                  col_gen_active;
   logic [1:0]                  col_gen_miss;
   logic [1:0][PAGE_W-1:0]      col_gen_page;
-  logic [1:0][3:0]             col_gen_beat;
+  logic [1:0][GROUP_W-1:0]     col_gen_beat;
   logic [1:0][1:0]             col_gen_exp;
 
   always_ff @(posedge clk) begin
@@ -427,10 +427,10 @@ module hsb_rd_ctrl
         col_gen_miss[col] <= start_rec.miss;
         col_gen_exp[col] <= start_rec.exp;
         col_gen_page[col] <= start_rec.head;
-        col_gen_beat[col] <= gen_active ? 4'd0 : 4'd1;
+        col_gen_beat[col] <= gen_active ? GROUP_W'(0) : GROUP_W'(1);
       end else if (gen_active) begin
-        col_gen_beat[col] <= gen_beat[3:0] + 4'd1;
-        if (gen_beat[3:0] == 4'hf) begin
+        col_gen_beat[col] <= gen_beat[GROUP_W-1:0] + GROUP_W'(1);
+        if (gen_beat[GROUP_W-1:0] == '1) begin
           col_gen_page[col] <= next_page;
         end
       end
@@ -449,11 +449,11 @@ module hsb_rd_ctrl
         col_rd_exp[col] = col_gen_exp[col];
       end else if (col_pending_valid[col]) begin
         col_rd_valid[col] = !col_pending_miss[col];
-        col_rd_addr[col] = {col_pending_head[col], 4'd0};
+        col_rd_addr[col] = {col_pending_head[col], GROUP_W'(0)};
         col_rd_exp[col] = col_pending_exp[col];
       end else begin
         col_rd_valid[col] = col_answer_ok[col] && rd_col_go[col];
-        col_rd_addr[col] = {rd_col_head[col], 4'd0};
+        col_rd_addr[col] = {rd_col_head[col], GROUP_W'(0)};
         col_rd_exp[col] = rd_col_exp[col];
       end
     end
@@ -530,11 +530,11 @@ module hsb_rd_ctrl
   // each limit against the beat: all lanes below it, or the beat holds it
   // The beat is compared with every sum at once, and the registered flags of each interval pick among the results.
   function automatic logic beat_below(input logic [NCB_W-1:0] limit_value);
-    beat_below = stage3_use && stage3_beat < limit_value[NCB_W-1:7];
+    beat_below = stage3_use && stage3_beat < limit_value[NCB_W-1:BEAT_LANE_W];
   endfunction
 
   function automatic logic beat_within(input logic [NCB_W-1:0] limit_value);
-    beat_within = stage3_use && stage3_beat == BEAT_W'(limit_value[NCB_W-1:7]);
+    beat_within = stage3_use && stage3_beat == BEAT_W'(limit_value[NCB_W-1:BEAT_LANE_W]);
   endfunction
 
   always_comb begin
@@ -542,35 +542,35 @@ module hsb_rd_ctrl
     zero_within = stage3_use && stage3_beat == '0;
     limit_below[0] = beat_below(stage3_bounds.fs);
     limit_within[0] = beat_within(stage3_bounds.fs);
-    limit_low[0 +: 7] = stage3_bounds.fs[6:0];
+    limit_low[0 +: LOW_W] = stage3_bounds.fs[LOW_W-1:0];
     limit_below[1] = beat_below(stage3_bounds.fe);
     limit_within[1] = beat_within(stage3_bounds.fe);
-    limit_low[7 +: 7] = stage3_bounds.fe[6:0];
+    limit_low[LOW_W +: LOW_W] = stage3_bounds.fe[LOW_W-1:0];
     for (int rv = 0; rv < 4; rv++) begin
       limit_below[2+rv] = beat_below(stage3_bounds.start[rv]);
       limit_within[2+rv] = beat_within(stage3_bounds.start[rv]);
-      limit_low[(2+rv)*7 +: 7] = stage3_bounds.start[rv][6:0];
+      limit_low[(2+rv)*LOW_W +: LOW_W] = stage3_bounds.start[rv][LOW_W-1:0];
       if (stage3_bounds.inner[rv]) begin
         limit_below[6+rv] = beat_below(stage3_bounds.stop[rv]);
         limit_within[6+rv] = beat_within(stage3_bounds.stop[rv]);
-        limit_low[(6+rv)*7 +: 7] = stage3_bounds.stop[rv][6:0];
+        limit_low[(6+rv)*LOW_W +: LOW_W] = stage3_bounds.stop[rv][LOW_W-1:0];
       end else if (stage3_bounds.wraps[rv]) begin
         limit_below[6+rv] = beat_below(stage3_bounds.ncb);
         limit_within[6+rv] = beat_within(stage3_bounds.ncb);
-        limit_low[(6+rv)*7 +: 7] = stage3_bounds.ncb[6:0];
+        limit_low[(6+rv)*LOW_W +: LOW_W] = stage3_bounds.ncb[LOW_W-1:0];
       end else begin
         limit_below[6+rv] = 1'b0;
         limit_within[6+rv] = zero_within;
-        limit_low[(6+rv)*7 +: 7] = '0;
+        limit_low[(6+rv)*LOW_W +: LOW_W] = '0;
       end
       if (stage3_bounds.wraps[rv]) begin
         limit_below[10+rv] = beat_below(stage3_bounds.over[rv]);
         limit_within[10+rv] = beat_within(stage3_bounds.over[rv]);
-        limit_low[(10+rv)*7 +: 7] = stage3_bounds.over[rv][6:0];
+        limit_low[(10+rv)*LOW_W +: LOW_W] = stage3_bounds.over[rv][LOW_W-1:0];
       end else begin
         limit_below[10+rv] = 1'b0;
         limit_within[10+rv] = zero_within;
-        limit_low[(10+rv)*7 +: 7] = '0;
+        limit_low[(10+rv)*LOW_W +: LOW_W] = '0;
       end
     end
   end
@@ -581,7 +581,7 @@ module hsb_rd_ctrl
     logic              covered;
     for (int lane = 0; lane < BEAT_LANES; lane++) begin
       for (int index = 0; index < LIMITS; index++) begin
-        below[index] = stage4_below[index] || (stage4_within[index] && 7'(lane) < stage4_low[index*7 +: 7]);
+        below[index] = stage4_below[index] || (stage4_within[index] && LOW_W'(lane) < stage4_low[index*LOW_W +: LOW_W]);
       end
       covered = 1'b0;
       for (int rv = 0; rv < 4; rv++) begin
@@ -608,7 +608,7 @@ module hsb_rd_ctrl
   always_ff @(posedge clk) begin
     stage_last[1] <= issue_last;
     stage_miss[1] <= issue_rec.miss;
-    stage_hash[1] <= bank_hash(issue_beat[3:0], issue_page);
+    stage_hash[1] <= bank_hash(issue_beat[GROUP_W-1:0], issue_page);
     stage1_use <= issue && !issue_rec.miss;
     stage1_beat <= issue_beat;
     stage2_use <= stage1_use;

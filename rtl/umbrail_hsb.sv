@@ -163,7 +163,7 @@ module umbrail_hsb
   logic               rd_hit;
   logic [CTX_W-1:0]   rd_ctx;
   logic               rd_busy;
-  logic [7:0]         rd_last;
+  logic [LAST_W-1:0]  rd_last;
   logic [NCB_W-1:0]   rd_ncb;
   logic [NCB_W-1:0]   rd_fs;
   logic [NCB_W-1:0]   rd_fe;
