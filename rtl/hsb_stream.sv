@@ -44,9 +44,9 @@ module hsb_stream
   output logic                        req_valid,
   output logic [2:0]                  req_bank,
   output logic [BANK_ADDR_W-1:0]      req_addr,
-  output logic [15:0]                 req_mask,
-  output logic [15:0]                 req_old,
-  output logic [127:0]                req_data,
+  output logic [LANES-1:0]            req_mask,
+  output logic [LANES-1:0]            req_old,
+  output logic [LANES*LLR_W-1:0]      req_data,
   output logic [CTX_W-1:0]            req_ctx,
   output logic [1:0]                  req_exp,
   input  logic [7:0]                  req_grant

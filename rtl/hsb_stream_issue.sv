@@ -34,9 +34,9 @@ module hsb_stream_issue
   output logic                        busy,
   output logic [2:0]                  req_bank,
   output logic [BANK_ADDR_W-1:0]      req_addr,
-  output logic [15:0]                 req_mask,
-  output logic [15:0]                 req_old,
-  output logic [127:0]                req_data,
+  output logic [LANES-1:0]            req_mask,
+  output logic [LANES-1:0]            req_old,
+  output logic [LANES*LLR_W-1:0]      req_data,
   input  logic [7:0]                  req_grant
 );
 
@@ -76,14 +76,16 @@ module hsb_stream_issue
     end
   end
 
-  // bank address
-  logic [3:0]        head_chain;
-  logic [PAGE_W-1:0] head_page;
-  logic [3:0]        head_group;
-  logic [2:0]        head_bank;
+  // bank address; at 8 lanes, that of the word's low half
+  logic [3:0]         head_chain;
+  logic [PAGE_W-1:0]  head_page;
+  logic [GROUP_W-1:0] head_group;
+  logic [2:0]         head_low;
+  logic [2:0]         head_bank;
 
   assign head_chain = head_word[10:7];
-  assign head_group = head_word[6:3];
+  assign head_group = head_word[6 -: GROUP_W];
+  assign head_low = 3'(head_word << (GROUP_W - 4));
 
   always_comb begin
     head_page = '0;
@@ -94,7 +96,7 @@ module hsb_stream_issue
     end
   end
 
-  assign head_bank = head_word[2:0] ^ bank_hash(head_group, head_page);
+  assign head_bank = head_low ^ bank_hash(head_group, head_page);
 
   // comparison register
   logic          v_valid;
@@ -142,7 +144,7 @@ module hsb_stream_issue
   // is empty with no word of ours on its way to it, else the oldest word, which may also take a slot that the
   // crossbar grants in this cycle. The grant arrives late, so it only decides whether the candidate goes.
   localparam int WIN = 4;
-  localparam int WW = BANK_ADDR_W + 16 + 16 + 128;
+  localparam int WW = BANK_ADDR_W + 2 * LANES + LANES * LLR_W;
 
   logic [WIN-1:0] win_valid;
   logic [2:0]     win_bank [WIN];
@@ -213,10 +215,42 @@ module hsb_stream_issue
 
   assign send = ((cand_hot & ~out_hot & (~slot_busy | req_grant)) != '0);
 
+  // At 8 lanes a word goes into the window as two bank words, the low half first. The high half's bank differs from
+  // the low half's in bit 0, and a half with no lane to write is left out.
+  logic          v_high;
+  logic          v_load;
+  logic          v_step;
+  logic          v_last;
+  logic [WW-1:0] v_word;
+
+  if (LANES == 16) begin : g_whole
+    assign v_high = 1'b0;
+    assign v_load = 1'b1;
+    assign v_last = 1'b1;
+    assign v_word = {v_addr, v_mask, v_old, v_data};
+  end else begin : g_halves
+    logic high_done;
+
+    assign v_high = high_done || v_mask[7:0] == '0;
+    assign v_load = !v_high || v_mask[15:8] != '0;
+    assign v_last = v_high || v_mask[15:8] == '0;
+    assign v_word = v_high ? {v_addr, v_mask[15:8], v_old[15:8], v_data[127:64]}
+                           : {v_addr, v_mask[7:0], v_old[7:0], v_data[63:0]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        high_done <= 1'b0;
+      end else if (v_step) begin
+        high_done <= !v_last;
+      end
+    end
+  end
+
   // a new word takes a free entry, else the entry of a spare word, which leaves for certain
   assign win_free = ~win_valid;
-  assign win_take = v_valid && ((win_free != '0) || spare_any);
-  assign v_stall = v_valid && !win_take;
+  assign win_take = v_valid && v_load && ((win_free != '0) || spare_any);
+  assign v_step = v_valid && (!v_load || (win_free != '0) || spare_any);
+  assign v_stall = v_valid && !(v_step && v_last);
 
   always_comb begin
     for (int i = 0; i < WIN; i++) begin
@@ -242,9 +276,9 @@ module hsb_stream_issue
   always_ff @(posedge clk) begin
     for (int i = 0; i < WIN; i++) begin
       if (win_load[i]) begin
-        win_bank[i] <= v_bank;
-        win_hot[i] <= 8'(1) << v_bank;
-        win_word[i] <= {v_addr, v_mask, v_old, v_data};
+        win_bank[i] <= v_bank ^ {2'b00, v_high};
+        win_hot[i] <= 8'(1) << (v_bank ^ {2'b00, v_high});
+        win_word[i] <= v_word;
       end
       for (int j = 0; j < WIN; j++) begin
         if (win_load[i]) begin
