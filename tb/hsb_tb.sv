@@ -1125,6 +1125,21 @@ module hsb_tb;
       fail($sformatf("back-to-back readouts of one-beat contexts give %0.2f LLRs per cycle", short_figure));
     if (short_figure < long_figure) long_figure = short_figure;
     $display("FIGURE readout_llrs_per_cycle %0.2f", long_figure);
+
+    // back-to-back readouts of one to five beats and misses in random order, each starting right after the last
+    for (int i = 0; i < 4; i++)
+      transmit(blk, key_of(160 + i), 0, 0, 3, 0, 128 * (i + 2), i % 4, 128 * (i + 2), fit_zc(128 * (i + 2)), 1, 0);
+    wait_idle();
+    check_pipeline = 1;
+    for (int i = 0; i < 200; i++) begin
+      int pick;
+      pick = rnd(0, 13);
+      if (pick < 8) read(key_of(150 + pick));
+      else if (pick < 12) read(key_of(160 + pick - 8));
+      else read(key_of(990 + pick));
+    end
+    wait_idle(16);
+    check_pipeline = 0;
   endtask
 
   // window inside the blocks of one round, where every stream is mid-block
