@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=arith",
       "+test=order",
+      "+test=bind_wait",
       "+test=evict",
       "+test=ring",
       "+test=banks",

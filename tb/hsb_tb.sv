@@ -1409,6 +1409,81 @@ module hsb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // new transmissions of a key that a waiting readout request names
+
+  // The request for a key with no context is accepted behind another request, then a new transmission of the key is
+  // offered at once. The block must wait until the request is matched, so the readout is a miss and the block binds
+  // only after the request ahead has started, which is no later than its first beat less the readout latency.
+  task automatic bind_behind(hsb_request ahead, hsb_request r, logic [27:0] key, string where);
+    hsb_block late;
+    hsb_context none;
+    hsb_request again;
+
+    while (r.t_accept < 0) @(negedge core_clk);
+    transmit(late, key, 0, 0, 2, 1, 300, 3, 400, 20, 1, 0);
+    none = new();
+    none.key = key;
+    r.pinned = none;
+    wait_idle();
+    $display("  %s: request accepted at %0d, the one ahead from %0d, miss %b in %0d beats from %0d, block bound at %0d",
+             where, r.t_accept, ahead.t_first, r.was_miss, r.beats_seen, r.t_first, late.t_first);
+    if (!r.was_miss || r.beats_seen != 1)
+      fail($sformatf("%s: readout of key %07h with no context returned %0d beats, miss %b", where, key, r.beats_seen,
+                     r.was_miss));
+    if (late.t_first <= ahead.t_first - READOUT_LATENCY)
+      fail($sformatf("%s: new transmission of key %07h bound at %0d, before the request ahead started (first beat %0d)",
+                     where, key, late.t_first, ahead.t_first));
+
+    // the next readout returns the new block
+    again = read_handle(key);
+    again.pinned = model.live_context(key);
+    wait_idle();
+    if (again.was_miss || again.beats_seen != 3)
+      fail($sformatf("%s: later readout of key %07h returned %0d beats, miss %b", where, key, again.beats_seen,
+                     again.was_miss));
+  endtask
+
+  task automatic run_bind_wait();
+    hsb_block blk;
+    hsb_request ahead;
+    hsb_request r;
+    logic [27:0] a;
+    logic [27:0] b;
+    logic [27:0] c;
+
+    // at the queue head behind the pending slot, while two long readouts go on
+    a = key_of(40);
+    b = key_of(41);
+    c = key_of(42);
+    transmit(blk, a, 0, 0, 2, 0, 25344, 0, 25344, BIG_ZC, 0, 0);
+    transmit(blk, b, 0, 0, 2, 0, 25344, 1, 25344, BIG_ZC, 0, 0);
+    wait_idle();
+    read(a);
+    ahead = read_handle(b);
+    r = read_handle(key_of(43));
+    bind_behind(ahead, r, key_of(43), "behind the pending slot");
+
+    // in the tail, behind a request that waits for a block in a gap
+    transmit(blk, c, 0, 0, 2, 0, 4096, 0, 4096, BIG_ZC / 4, 0, 0);
+    blk.gap_at = 240;
+    blk.gap_len = 300;
+    wait_gap(0, blk);
+    ahead = read_handle(c);
+    r = read_handle(key_of(44));
+    bind_behind(ahead, r, key_of(44), "in the tail");
+
+    // third, in the tail behind a sending readout and a request that waits for a block in a gap
+    transmit(blk, c, 1, 0, 2, 0, 4096, 0, 4096, BIG_ZC / 4, 0, 0);
+    blk.gap_at = 240;
+    blk.gap_len = 300;
+    wait_gap(0, blk);
+    read(a);
+    ahead = read_handle(c);
+    r = read_handle(key_of(45));
+    bind_behind(ahead, r, key_of(45), "third");
+  endtask
+
+  // ------------------------------------------------------------------
   // eviction and expiry
 
   // fill every record with idle one-page contexts; priorities from the list, the rest at 3
@@ -2193,6 +2268,7 @@ module hsb_tb;
       end
       "arith": run_arith();
       "order": run_order();
+      "bind_wait": run_bind_wait();
       "evict": run_evict();
       "ring": run_ring();
       "banks": run_banks();
