@@ -534,21 +534,28 @@ module hsb_ctx_table
   assign sel_held = (rd_active_valid & b_sel_q[rd_active_ctx]) | (rd_pending_valid & b_sel_q[rd_pending_ctx])
                   | |(match_q & b_sel_q);
 
-  // A request that is accepted but not yet matched protects its context by key only. A new transmission to that
-  // context would take a fresh record, and the request's lookup would then find the new block, while it must
-  // return the data of its acceptance. Such a binding goes back to the queue and is tried again once the request
-  // has matched and holds the record by index.
-  logic sel_queued;
+  // A request in the readout queue has not been matched yet. Its lookup would find a block that binds now, while it
+  // must return its key's context as it was at the acceptance, or a miss, and the key may have no record to hold.
+  // So a binding whose key equals the key at the queue's head or tail gives up and is tried again once the request
+  // has left for the pending slot or the generator. The compare is registered, and hold_off covers the cycle after
+  // an acceptance.
+  logic key_queued;
 
-  assign sel_queued = b_hit & |(match_q & b_sel_q);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_queued <= 1'b0;
+    end else begin
+      key_queued <= (rd_lookup_valid & (rd_lookup_key == b_key)) | (rd_queued_valid & (rd_queued_key == b_key));
+    end
+  end
 
   always_comb begin
     reuse = b_hit & ~sel_held;
     record_ok = reuse | record_free_q;
     pages_ok = reuse ? pages_reuse_q : pages_fresh_q;
-    claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & ~sel_queued & record_ok & pages_ok;
+    claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & ~key_queued & record_ok & pages_ok;
     claim_ctx = reuse ? b_idx : first_free_q;
-    evict_base = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~sel_queued
+    evict_base = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~key_queued
                & ~(record_ok & pages_ok) & victim_valid;
     evict_req = evict_base & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
@@ -613,7 +620,7 @@ module hsb_ctx_table
           if (claim) begin
             b_lock <= 1'b0;
             b_state <= reuse ? B_RELEASE : B_ALLOC;
-          end else if (tables_pending || (check_q && !hold_off && (sel_queued || (!release_busy && !victim_valid)))) begin
+          end else if (tables_pending || (check_q && !hold_off && (key_queued || (!release_busy && !victim_valid)))) begin
             b_lock <= 1'b0;
             b_turn <= b_stream + 2'd1;
             b_state <= B_IDLE;
