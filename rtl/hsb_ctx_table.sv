@@ -538,14 +538,22 @@ module hsb_ctx_table
   // must return its key's context as it was at the acceptance, or a miss, and the key may have no record to hold.
   // So a binding whose key equals the key at the queue's head or tail gives up and is tried again once the request
   // has left for the pending slot or the generator. The compare is registered, and hold_off covers the cycle after
-  // an acceptance.
-  logic key_queued;
+  // an acceptance. It takes its own copy of the key, which keeps its load off b_key.
+  logic [KEY_W-1:0] b_queue_key;
+  logic             key_queued;
+
+  always_ff @(posedge clk) begin
+    if (b_state == B_LOAD) begin
+      b_queue_key <= head_q[b_stream][KEY_W-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_queued <= 1'b0;
     end else begin
-      key_queued <= (rd_lookup_valid & (rd_lookup_key == b_key)) | (rd_queued_valid & (rd_queued_key == b_key));
+      key_queued <= (rd_lookup_valid & (rd_lookup_key == b_queue_key))
+                  | (rd_queued_valid & (rd_queued_key == b_queue_key));
     end
   end
 
