@@ -1412,8 +1412,9 @@ module hsb_tb;
   // new transmissions of a key that a waiting readout request names
 
   // The request for a key with no context is accepted behind another request, then a new transmission of the key is
-  // offered at once. The block must wait until the request is matched, so the readout is a miss and the block binds
-  // only after the request ahead has started, which is no later than its first beat less the readout latency.
+  // offered at once. The block must wait until the request is matched, so the readout is a miss and the block's
+  // first beat is taken no earlier than the start of the request ahead, whose first address goes to the banks 7
+  // cycles before its first beat.
   task automatic bind_behind(hsb_request ahead, hsb_request r, logic [27:0] key, string where);
     hsb_block late;
     hsb_context none;
@@ -1430,7 +1431,7 @@ module hsb_tb;
     if (!r.was_miss || r.beats_seen != 1)
       fail($sformatf("%s: readout of key %07h with no context returned %0d beats, miss %b", where, key, r.beats_seen,
                      r.was_miss));
-    if (late.t_first <= ahead.t_first - READOUT_LATENCY)
+    if (late.t_first < ahead.t_first - 7)
       fail($sformatf("%s: new transmission of key %07h bound at %0d, before the request ahead started (first beat %0d)",
                      where, key, late.t_first, ahead.t_first));
 
