@@ -67,10 +67,8 @@
       "+test=workload",
       "+test=arith",
       "+test=order",
-      "+test=bind_wait",
       "+test=evict",
       "+test=ring",
-      "+test=ring_core_reset",
       "+test=banks",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -2435,10 +2435,21 @@ module hsb_tb;
         run_workload();
       end
       "arith": run_arith();
-      "order": run_order();
-      "bind_wait": run_bind_wait();
+      "order": begin
+        run_order();
+        wait_idle(100);
+        run_bind_wait();
+      end
       "evict": run_evict();
-      "ring": run_ring();
+      "ring": begin
+        run_ring();
+        wait_idle(100);
+        ring_idle();
+        both_reset(8);
+        wait_core_ready();
+        while (ring_held || ring_in_ready !== 1'b1) @(negedge ring_clk);
+        run_ring_core_reset();
+      end
       "banks": run_banks();
       "lanes": run_lanes();
       "random": begin
@@ -2448,7 +2459,6 @@ module hsb_tb;
       end
       "reset": run_reset();
       "reset_sweep": run_reset_sweep();
-      "ring_core_reset": run_ring_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
