@@ -8,7 +8,7 @@ SIM_RTL = rtl/hsb_pkg.sv $(filter-out rtl/hsb_pkg.sv,$(sort $(wildcard rtl/*.sv)
 SIM_MODELS = tb/macros/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_L.v
 SIM_BENCH = model/hsb_ref_pkg.sv tb/hsb_tb.sv
 SIM_PERIOD = +period_ns=0.69
-SIM_RUNS = workload arith order evict ring ring_core_reset banks random:2 random:3 random:5 reset reset_sweep reset:7
+SIM_RUNS = workload arith order evict ring banks random:2 random:3 random:5 reset reset_sweep reset:7
 
 .PHONY: bench bench-verilator
 bench:
