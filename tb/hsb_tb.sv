@@ -1828,6 +1828,7 @@ module hsb_tb;
     int e_len;
     longint start;
     longint stop;
+    run_combine_rates();
     residues = '{0, 16, 32, 48, 64, 80, 96, 112, 8, 1, 63, 127, 0, 64};
     foreach (residues[i]) begin
       qm_code = (i < 8) ? 3 : i % 4;
@@ -1845,6 +1846,80 @@ module hsb_tb;
       for (int s = 0; s < 4; s++) read(key_of(60 + s));
       wait_idle(8);
     end
+  endtask
+
+  // R8 at each Qm: four new transmissions of BG1, Zc 384, F 0, RV 0, Ncb = E = 25,344, all of one Qm. The
+  // descriptors are accepted first, then the four blocks start together with valid held high. The rate is the best
+  // window of at least 1,000 cycles while every stream is inside its block.
+  localparam int RATE_WINDOW = 1000;
+  localparam real RATE_MIN = 63.5;
+
+  task automatic run_combine_rates();
+    hsb_block blocks[4];
+    longint lo;
+    longint hi;
+    int span;
+    int per_cycle[];
+    longint sum[];
+    real best;
+    real rate;
+    real worst;
+    int worst_qm;
+    worst = 1.0e9;
+    worst_qm = 0;
+    for (int q = 3; q >= 0; q--) begin
+      for (int s = 0; s < 4; s++) begin
+        transmit(blocks[s], key_of(70 + s), q % 2, 0, 2, q, 25344, s, 25344, BIG_ZC, 0, 0);
+        blocks[s].hold = 1;
+      end
+      while (desc_queue.size() != 0 || desc_current != null) @(negedge core_clk);
+      wait_cycles(4);
+      beat_log.delete();
+      log_beats = 1;
+      for (int s = 0; s < 4; s++) blocks[s].hold = 0;
+      wait_streams();
+      log_beats = 0;
+
+      // per-cycle LLRs and their running sums over the span where all four blocks are in progress
+      lo = 0;
+      hi = 64'h7fffffffffffffff;
+      for (int s = 0; s < 4; s++) begin
+        if (blocks[s].t_first > lo) lo = blocks[s].t_first;
+        if (blocks[s].t_last < hi) hi = blocks[s].t_last;
+      end
+      span = int'(hi - lo + 1);
+      if (span < RATE_WINDOW) begin
+        fail($sformatf("combine at Qm %0d: the four blocks overlap for only %0d cycles", qm_of(q), span));
+        span = RATE_WINDOW;
+      end
+      per_cycle = new[span];
+      sum = new[span + 1];
+      foreach (per_cycle[i]) per_cycle[i] = 0;
+      foreach (beat_log[i])
+        if (beat_log[i] >= lo && beat_log[i] <= hi) per_cycle[beat_log[i] - lo] += STREAM_LANES;
+      sum[0] = 0;
+      foreach (per_cycle[i]) sum[i + 1] = sum[i] + per_cycle[i];
+
+      // best window of at least RATE_WINDOW cycles
+      best = 0.0;
+      for (int a = 0; a + RATE_WINDOW <= span; a++)
+        for (int b = a + RATE_WINDOW; b <= span; b++) begin
+          rate = real'(sum[b] - sum[a]) / real'(b - a);
+          if (rate > best) best = rate;
+        end
+      $display("  combine Qm %0d: %0.2f LLRs per cycle, best window of %0d cycles or more in %0d..%0d", qm_of(q),
+               best, RATE_WINDOW, lo, hi);
+      if (best < worst) begin
+        worst = best;
+        worst_qm = qm_of(q);
+      end
+      if (best < RATE_MIN)
+        fail($sformatf("combine rate at Qm %0d is %0.2f LLRs per cycle, below %0.1f", qm_of(q), best, RATE_MIN));
+
+      for (int s = 0; s < 4; s++) read(key_of(70 + s));
+      wait_idle(8);
+    end
+    $display("  combine rate over Qm 2 to 8: worst %0.2f LLRs per cycle at Qm %0d", worst, worst_qm);
   endtask
 
   // ------------------------------------------------------------------
