@@ -141,7 +141,10 @@ module hsb_stream_issue
   // crossbar takes every word that we send. The candidate comes from our own flops: the oldest word whose slot
   // is empty with no word of ours on its way to it, else the oldest word, which may also take a slot that the
   // crossbar grants in this cycle. The grant arrives late, so it only decides whether the candidate goes.
-  localparam int WIN = 4;
+  // Six entries are needed for full rate at Qm 8, where a stream can send only every second cycle to a bank and
+  // successive rows often share one. The same-bank half of the age matrix is kept in flops, so the wider window
+  // adds no compare ahead of the candidate.
+  localparam int WIN = 6;
   localparam int WW = BANK_ADDR_W + 16 + 16 + 128;
 
   logic [WIN-1:0] win_valid;
@@ -149,6 +152,7 @@ module hsb_stream_issue
   logic [7:0]     win_hot [WIN];
   logic [WW-1:0]  win_word [WIN];
   logic [WIN-1:0] win_older [WIN];
+  logic [WIN-1:0] win_before [WIN];
   logic [WIN-1:0] win_free;
   logic [WIN-1:0] win_load;
   logic [WIN-1:0] win_first;
@@ -175,9 +179,9 @@ module hsb_stream_issue
       for (int j = 0; j < WIN; j++) begin
         if (j != i && win_older[i][j] && win_valid[j]) begin
           win_first[i] = 1'b0;
-          if (win_bank[j] == win_bank[i]) begin
-            win_idle[i] = 1'b0;
-          end
+        end
+        if (j != i && win_before[i][j] && win_valid[j]) begin
+          win_idle[i] = 1'b0;
         end
       end
     end
@@ -249,8 +253,10 @@ module hsb_stream_issue
       for (int j = 0; j < WIN; j++) begin
         if (win_load[i]) begin
           win_older[i][j] <= (j != i);
+          win_before[i][j] <= (j != i) && (win_bank[j] == v_bank);
         end else if (win_load[j]) begin
           win_older[i][j] <= 1'b0;
+          win_before[i][j] <= 1'b0;
         end
       end
     end
