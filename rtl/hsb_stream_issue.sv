@@ -141,9 +141,9 @@ module hsb_stream_issue
   // crossbar takes every word that we send. The candidate comes from our own flops: the oldest word whose slot
   // is empty with no word of ours on its way to it, else the oldest word, which may also take a slot that the
   // crossbar grants in this cycle. The grant arrives late, so it only decides whether the candidate goes.
-  // Six entries are needed for full rate at Qm 8, where a stream can send only every second cycle to a bank and
-  // successive rows often share one. The same-bank half of the age matrix is kept in flops, so the wider window
-  // adds no compare ahead of the candidate.
+  // Six entries keep the combine rate at Qm 8, where a stream can send only every second cycle to a bank and
+  // successive rows often share one. The same-bank part of the age matrix is kept in flops, so the wider window
+  // adds no bank compare ahead of the candidate.
   localparam int WIN = 6;
   localparam int WW = BANK_ADDR_W + 16 + 16 + 128;
 
@@ -217,14 +217,15 @@ module hsb_stream_issue
 
   assign send = ((cand_hot & ~out_hot & (~slot_busy | req_grant)) != '0);
 
-  // a new word takes a free entry, else the entry of a spare word, which leaves for certain
+  // A new word takes the first free entry. Only our own valids decide that, so the stall and the entries' load
+  // enables stay off the candidate logic.
   assign win_free = ~win_valid;
-  assign win_take = v_valid && ((win_free != '0) || spare_any);
+  assign win_take = v_valid && (win_free != '0);
   assign v_stall = v_valid && !win_take;
 
   always_comb begin
     for (int i = 0; i < WIN; i++) begin
-      win_load[i] = win_take && ((win_free != '0) ? win_free[i] : win_spare[i]);
+      win_load[i] = win_take && win_free[i];
       for (int j = 0; j < i; j++) begin
         if (win_free[j]) begin
           win_load[i] = 1'b0;
