@@ -1919,6 +1919,8 @@ module hsb_tb;
       for (int s = 0; s < 4; s++) read(key_of(70 + s));
       wait_idle(8);
     end
+    // The limits read the workload's figure, so this worst over Qm shows as the least over the runs
+    $display("FIGURE combine_llrs_per_cycle %0.2f", worst);
     $display("  combine rate over Qm 2 to 8: worst %0.2f LLRs per cycle at Qm %0d", worst, worst_qm);
   endtask
 
