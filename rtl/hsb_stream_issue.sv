@@ -143,7 +143,10 @@ module hsb_stream_issue
   // crossbar takes every word that we send. The candidate comes from our own flops: the oldest word whose slot
   // is empty with no word of ours on its way to it, else the oldest word, which may also take a slot that the
   // crossbar grants in this cycle. The grant arrives late, so it only decides whether the candidate goes.
-  localparam int WIN = 4;
+  // Six entries keep the combine rate at Qm 8, where a stream can send only every second cycle to a bank and
+  // successive rows often share one. The same-bank part of the age matrix is kept in flops, so the wider window
+  // adds no bank compare ahead of the candidate.
+  localparam int WIN = 6;
   localparam int WW = BANK_ADDR_W + 2 * LANES + LANES * LLR_W;
 
   logic [WIN-1:0] win_valid;
@@ -151,6 +154,7 @@ module hsb_stream_issue
   logic [7:0]     win_hot [WIN];
   logic [WW-1:0]  win_word [WIN];
   logic [WIN-1:0] win_older [WIN];
+  logic [WIN-1:0] win_before [WIN];
   logic [WIN-1:0] win_free;
   logic [WIN-1:0] win_load;
   logic [WIN-1:0] win_first;
@@ -177,9 +181,9 @@ module hsb_stream_issue
       for (int j = 0; j < WIN; j++) begin
         if (j != i && win_older[i][j] && win_valid[j]) begin
           win_first[i] = 1'b0;
-          if (win_bank[j] == win_bank[i]) begin
-            win_idle[i] = 1'b0;
-          end
+        end
+        if (j != i && win_before[i][j] && win_valid[j]) begin
+          win_idle[i] = 1'b0;
         end
       end
     end
@@ -246,15 +250,19 @@ module hsb_stream_issue
     end
   end
 
-  // a new word takes a free entry, else the entry of a spare word, which leaves for certain
+  // A new word takes the first free entry. Only our own valids decide that, so the stall and the entries' load
+  // enables stay off the candidate logic.
+  logic [2:0] v_entry_bank;
+
+  assign v_entry_bank = v_bank ^ {2'b00, v_high};
   assign win_free = ~win_valid;
-  assign win_take = v_valid && v_load && ((win_free != '0) || spare_any);
-  assign v_step = v_valid && (!v_load || (win_free != '0) || spare_any);
+  assign win_take = v_valid && v_load && (win_free != '0);
+  assign v_step = v_valid && (!v_load || (win_free != '0));
   assign v_stall = v_valid && !(v_step && v_last);
 
   always_comb begin
     for (int i = 0; i < WIN; i++) begin
-      win_load[i] = win_take && ((win_free != '0) ? win_free[i] : win_spare[i]);
+      win_load[i] = win_take && win_free[i];
       for (int j = 0; j < i; j++) begin
         if (win_free[j]) begin
           win_load[i] = 1'b0;
@@ -276,15 +284,17 @@ module hsb_stream_issue
   always_ff @(posedge clk) begin
     for (int i = 0; i < WIN; i++) begin
       if (win_load[i]) begin
-        win_bank[i] <= v_bank ^ {2'b00, v_high};
-        win_hot[i] <= 8'(1) << (v_bank ^ {2'b00, v_high});
+        win_bank[i] <= v_entry_bank;
+        win_hot[i] <= 8'(1) << v_entry_bank;
         win_word[i] <= v_word;
       end
       for (int j = 0; j < WIN; j++) begin
         if (win_load[i]) begin
           win_older[i][j] <= (j != i);
+          win_before[i][j] <= (j != i) && (win_bank[j] == v_entry_bank);
         end else if (win_load[j]) begin
           win_older[i][j] <= 1'b0;
+          win_before[i][j] <= 1'b0;
         end
       end
     end
