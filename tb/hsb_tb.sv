@@ -1521,7 +1521,7 @@ module hsb_tb;
     again = read_handle(key);
     again.pinned = model.live_context(key);
     wait_idle();
-    if (again.was_miss || again.beats_seen != 3)
+    if (again.was_miss || again.beats_seen != (300 + BEAT_LANES - 1) / BEAT_LANES)
       fail($sformatf("%s: later readout of key %07h returned %0d beats, miss %b", where, key, again.beats_seen,
                      again.was_miss));
   endtask
@@ -2010,6 +2010,7 @@ module hsb_tb;
   // descriptors are accepted first, then the four blocks start together with valid held high. The rate is the best
   // window of at least 1,000 cycles while every stream is inside its block.
   localparam int RATE_WINDOW = 1000;
+  // The bound is the built design's, at 16 lanes. A build at 8 lanes prints its rates and does not judge them.
   localparam real RATE_MIN = 63.5;
 
   task automatic run_combine_rates();
@@ -2071,7 +2072,7 @@ module hsb_tb;
         worst = best;
         worst_qm = qm_of(q);
       end
-      if (best < RATE_MIN)
+      if (LANES == 16 && best < RATE_MIN)
         fail($sformatf("combine rate at Qm %0d is %0.2f LLRs per cycle, below %0.1f", qm_of(q), best, RATE_MIN));
 
       for (int s = 0; s < 4; s++) read(key_of(70 + s));
