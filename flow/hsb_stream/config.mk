@@ -27,15 +27,16 @@ export SKIP_REPORT_METRICS = 1
 # Outline: third or built, as in the bank's configuration.
 export OUTLINE ?= third
 
-# Floorplan: no macros. The die is as wide as 62% utilization of the rows needs: the 29,281
-# synthesized cells take 4,832 um2 with the scan flops and taps. Built, it is 70.2 um tall, so
-# that four copies with 8 um channels stack in about 305 um of the top's west strip, and 252 rows
-# of 112.70 um hold 7,668 um2 (63%). In the third outline it is 82.62 um tall, so that four copies
+# Floorplan: no macros. The die is as wide as 62% utilization of the rows needs. Built, it is 70.2
+# um tall, so that four copies with 8 um channels stack in about 305 um of the top's west strip, and
+# 252 rows of 112.70 um hold 7,668 um2 (63% of the 29,281 synthesized cells of the RTL freeze, 4,832
+# um2 with the scan flops and taps). In the third outline it is 82.62 um tall, so that four copies
 # with channels of 8.10 um, on the 2.16 um grid of the top's placer, stand within the height of two
-# bank rows and the center strip, and 298 rows of 96.88 um hold 7,795 um2 (62%).
+# bank rows and the center strip. The issue window of six words brings the cells to 5,087 um2 with
+# the scan flops and taps, and 298 rows of 102.06 um (945 sites) hold 8,212 um2 (62%).
 ifeq ($(OUTLINE),third)
-export DIE_AREA = 0 0 99.036 82.62
-export CORE_AREA = 1.08 1.08 97.956 81.54
+export DIE_AREA = 0 0 104.22 82.62
+export CORE_AREA = 1.08 1.08 103.14 81.54
 else ifeq ($(OUTLINE),built)
 export DIE_AREA = 0 0 114.858 70.2
 export CORE_AREA = 1.08 1.08 113.778 69.12
