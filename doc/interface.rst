@@ -219,14 +219,15 @@ returns the data of every block whose coverage was recorded before the readout s
 Latency. When no earlier readout waits or sends and the context has no bound block whose coverage is unrecorded,
 whatever the write traffic, a request accepted at edge ``t`` gives its first beat in the register that is updated at
 edge ``t + 8``, so ``rd_rsp_valid`` is seen high at edge ``t + 9``. The figure ``readout_latency_cycles`` is this 8, for
-a miss too. ``rd_req_ready`` is high while fewer than two accepted requests wait to start. A readout starts when its
+a miss too. ``rd_req_ready`` is high while fewer than three accepted requests wait to start, so a request can be
+accepted in every cycle. A readout starts when its
 first beat's address goes to the banks, two edges after its acceptance at the earliest. If ``rd_rsp_last`` of the
 current readout is seen high at edge ``L``, a request accepted at edge ``L - 8`` or earlier gives its first beat at edge
-``L + 1``, also where either readout is a single beat or a miss.
+``L + 1``, also where either readout is a single beat or a miss, unless its own context waits for a block's coverage.
 
 Lane count. The figures above are those of the built design, whose sizing parameter ``LANES`` is 16. With ``LANES`` at
-8, ``rd_rsp_data`` is 384 bits, a beat carries 64 positions, a readout is ``ceil(Ncb / 64)`` beats, the buffer holds 64
-pages of 2,048 LLRs, and ``combine_llrs_per_cycle`` and ``readout_llrs_per_cycle`` are half their values at 16 lanes.
+8, ``rd_rsp_data`` is 384 bits, a beat carries 64 positions (position ``64 b + l`` in lane ``l`` of beat ``b``), a
+readout is ``ceil(Ncb / 64)`` beats, the buffer holds 64 pages of 2,048 LLRs (32 beats each), and ``combine_llrs_per_cycle`` and ``readout_llrs_per_cycle`` are half their values at 16 lanes.
 
 Register ring
 -------------
@@ -285,9 +286,11 @@ leaves the stored codes unreadable. A code block whose beats had started before 
 first beat. After a core reset the core takes no transfer until ``ring_rst_n`` is high and the ring domain has sent its
 registers, so at power-up it waits for both resets to end, whichever ends first.
 
-During a core reset alone the ring goes on. The ring node passes every packet in order, and writes to its registers
-take effect in the ring domain. The core reloads its copies from the ring domain when its reset ends, before any of
-its ready outputs rises.
+During a core reset alone the ring goes on. From at most five ring cycles after the core reset takes effect, the
+node passes every packet in order, and a write to its registers changes them in the ring domain without a transfer to
+the core, so ``ring_in_ready`` is low for three cycles more than after other packets. A transfer under way when the
+core reset takes effect is dropped. When the reset ends, the core reloads every register, with every write that the
+node accepted before ``core_rst_n`` rose, before ``desc_ready``, ``llrN_ready`` or ``rd_req_ready`` rises.
 
 A ring reset returns the ring registers to their reset values, drops the packet held in the node and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. The core domain keeps the values it was using and goes on. Software

@@ -846,5 +846,30 @@ eviction choice     scores to the best of each group,      the compares within e
 =================== ====================================== ==================================================
 
 With all of these, the top synthesizes to 103,782 cells, 27,051 of them registers, against 102,946 and 26,833 at the
-freeze (synthesis of commit 38588a6). The changes were checked by synthesis and the bench only. Their effect on the
-routed top is open until the top is placed and routed again.
+freeze (synthesis of commit 38588a6). Every routed top since then carries them.
+
+Corrections of function after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below mends a fault found by driving the block at its ports against the interface specification. Each
+has a case in the testbench that fails without it (``doc/verification.rst``, Runs).
+
+=================== ====================================== ==================================================
+Unit                Fault                                  Change
+=================== ====================================== ==================================================
+context table       a new transmission of a key with no    the binding compares its key with the keys of the
+                    context bound while that key's         two oldest waiting requests, registered, whether
+                    request waited behind another          or not a record holds it; a third waiting request
+                                                           holds off claims as a request just accepted does
+ring node, core     a write to the node during a core      the core's up flag crosses to the ring domain, and
+registers           reset alone stopped the ring until     the node raises no transfer while the core is in
+                    the reset ended                        reset and drops one that waits; the core reloads
+                                                           every register when its reset ends
+readout controller  a readout after a one-beat readout     the request behind the head is looked up while
+                    started a cycle late                   the head's answer is in hand, and the queue holds
+                                                           three requests
+readout controller, at ``LANES`` = 8 the readout took a    the beat, its lane bits, the beat within a page,
+context table,      beat as 128 positions and a page as    the last beat and the first address follow LANES,
+stream issue        16 beats                               and a stream sends each 16-lane word as two 8-lane
+                                                           bank words
+=================== ====================================== ==================================================

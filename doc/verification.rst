@@ -231,13 +231,20 @@ Runs
 ================================================= ==================================================================
 Plusargs                                          Cases
 ================================================= ==================================================================
-``+test=workload``                                throughput, latency, power activity, stream 0 geometry
+``+test=workload``                                throughput, latency, power activity, stream 0 geometry,
+                                                  back-to-back one-beat readouts and a mix of one- to five-beat
+                                                  readouts and misses, each starting on the cycle after the last beat
 ``+test=arith``                                   codes, wrapping blocks, filler and RV, missing context, RV coverage
                                                   per record, filler edges, RV 3 from the filler, second pass of a row
-``+test=order``                                   readout and binding order; fails on a known fault
+``+test=order``                                   readout and binding order, a request behind a one-beat readout
+                                                  that waits for its block, a new transmission of a key without a
+                                                  context while its request waits behind another; fails on a known
+                                                  fault
 ``+test=evict``                                   eviction, timers and expiry, slot lengths of 1 and 2
-``+test=ring``                                    register ring and table updates
-``+test=banks``                                   row phases with four streams in step
+``+test=ring``                                    register ring and table updates, the ring during a held core
+                                                  reset
+``+test=banks``                                   row phases with four streams in step, the combine rate at each Qm
+                                                  with all four streams alike
 ``+test=random +seed=2``                          random mix
 ``+test=random +seed=3``                          random mix
 ``+test=random +seed=5``                          random mix
@@ -254,6 +261,12 @@ engine giving up when no victim is valid (see survivor 107) and a coverage lengt
 fixed E of a context rules out. The partitions' own configurations run the testbench with the unit where it stands in
 the top, and reach 100% and 100% for the bank and 99.8% and 99.7% for the stream (at 8c192af, whole sign-off runs of
 record ``020_signoff_all_levels``).
+
+The bench has the twelve runs that the sign-off allows, so new cases join the run whose subject they share.
+``make bench-lanes8`` builds the RTL and the bench at 8 lanes (``HSB_LANES_8``) with the 256x32 macro's model and runs
+``lanes`` (one fully written context of BG2, Zc 64, QPSK, E = Ncb = 1,024, read back position by position), ``arith``,
+``order``, ``banks``, ``random`` with seed 2 and ``reset`` in the simulator. The workload and ``evict`` runs place
+contexts for 128 pages and do not run at 8 lanes.
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
@@ -272,11 +285,24 @@ To build and run one case by hand with Verilator, from the repository root:
 What is not covered
 -------------------
 
-- The throughput bounds are measured and printed, not checked by the bench. The limits file holds them. Survivors 0
+- The workload's throughput figures are measured and printed, and the limits file holds their bounds. The bench
+  itself fails on the combine rate of the ``banks`` run below 63.5 at any Qm and on a readout that does not start on
+  the cycle after the one before it. Survivors 0
   and 28 change only throughput and arbitration order, so the bench does not catch them.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
-- A retransmission always repeats the E, Zc, BG, F, ``Ncb`` and Qm of its new transmission. Retransmissions that
+- For a request accepted while its key has no context, the reference model accepts either a miss or the data of a
+  block that binds later, so only the binding case of the ``order`` run, which fixes the expected miss, catches a
+  binding that does not wait for such a request.
+- A third waiting readout request has no key compare in the context table. While it waits, the table holds off every
+  claim, eviction and expiry, as for a request just accepted. The bench sees this in the random runs (a few hundred to
+  two thousand cycles a run) and checks only that nothing is lost, not how long bindings wait.
+- The register transfer after a core reset is safe only while two ring cycles last longer than three core cycles
+  (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
+  for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
+  raised.
+- At 8 lanes the workload's combine rate reads 31.71, just under half the 16-lane bound (31.75), and the 8-lane runs
+  do not check it. Retransmissions that
   differ are outside the specification's supported blocks and are not sent.
 - ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
 - The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
