@@ -283,5 +283,6 @@ specification, and the test or run that covers it. The runs are those of the top
      - The specification's limit for the top holds the frozen width and height as upper bounds, the die-area goal of
        at most 223,000 um2 and a ratio of 1.3 to 1.5. The north and south margins between core and die go from
        12.96 to 4.32 um, since the banks' 18 um margins already give the edges' wires a lane, and the die becomes
-       543.46 x 375.75 um (1.45:1, 204,205 um2), with the same rows and cells as before.
+       543.46 x 375.75 um (1.45:1, 204,205 um2), with the same rows as before, and 548.64 x 375.75 um (1.46:1) once
+       the stream widens for its issue window of six words.
      - sign-off's die goals; floorplan and routed top of run record ``034_top_outline_fit``

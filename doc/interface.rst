@@ -340,7 +340,8 @@ Figure                                    Definition
 ========================================= ==========================================================================
 ``combine_llrs_per_cycle``                LLRs accepted on the four streams per cycle, over a window of at least
                                           1,000 cycles inside code blocks, four streams saturating with new
-                                          transmissions that give no partial words
+                                          transmissions that give no partial words, at any Qm, the same on all
+                                          four streams or not
 ``readout_llrs_per_cycle``                LLRs delivered per cycle over a window of back-to-back readout requests
 ``readout_latency_cycles``                as defined under Readout, the worst over the eight banks
 ========================================= ==========================================================================

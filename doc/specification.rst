@@ -169,11 +169,14 @@ exactly when it has a credit and a full slot, so the bank's write valid, its cre
 for the round robin. The wide word select takes its grant from copies of the slots' valids and of the last grant.
 
 A word may go to the output register only if its slot will be empty when the word arrives there, one cycle later. The
-stream's issue window holds four words, and each cycle it offers one candidate chosen from its own flops: the oldest
+stream's issue window holds six words, and a word from the head enters only a free entry, so that the stall and the
+entries' load enables come from the window's own valids. Each cycle it offers one candidate chosen from its own flops:
+the oldest
 word whose slot is empty with no word of the stream on its way to it, or else the oldest word, which may also take a
 slot that is granted in the same cycle. The grant then only decides whether the candidate leaves, so no stream input
 reaches a stream output and the grant passes through a few gates to the window's flops. A stream can send one word every
-two cycles to each bank.
+two cycles to each bank. With Qm 8 successive rows of a stream often share a bank, and a window of four words filled up
+and lost input cycles, which held the combine rate to 63.2 LLRs a cycle with all four streams at Qm 8.
 
 The stream raises its coverage report once its window, output register and copy of the slots are all empty, four cycles
 after the grant of its last word. The crossbar's count of the context includes that word from the cycle before, so the
@@ -361,8 +364,8 @@ um over each macro down to its M4 supply stripes, which gives 21 M6 pins per rai
 within 1 um of each SRAM, so that the strip's first rows and the channel rows have straps of their own (section
 "Clock, power and test").
 
-The stream has no macros. Its 29,281 synthesized cells take 4,832 um2 with the scan flops and taps, and its outline of
-99.04 x 82.62 um holds them at 62.0% of 298 rows. Its signals stop at M5, so the top has all of M6 over a stream. Its
+The stream has no macros. With its issue window of six words its cells take 5,092 um2 with the scan flops and taps,
+and its outline of 104.22 x 82.62 um holds them at 62.0% of 298 rows. Its signals stop at M5, so the top has all of M6 over a stream. Its
 534 east-edge pins are spread over the whole edge on M2 and M4, since packed into two spans they overflowed the strip
 beside it.
 
@@ -376,9 +379,9 @@ gather run along it, so this is where the extra width is wanted. Between core an
 east and 4.32 um on the north and south, with no rows and no grid straps, for the edge pins and the wires along the
 edges. The banks' own margins of 18 um give the north and south edges' wires their lane.
 
-Across the die, the two core margins (25.92 um), the stream column (99.04 um), the margins on both sides of the west
+Across the die, the two core margins (25.92 um), the stream column (104.22 um), the margins on both sides of the west
 strip (28 um), its rows (18 um), four bank columns (340.42 um), three channels (24 um) and the east margin (8 um) add
-up to 543.37 um, which the core's rounding to whole pairs of sites makes 543.46 um. Up the die, the core margins, two
+up to 548.56 um, which the core's rounding to whole pairs of sites makes 548.64 um. Up the die, the core margins, two
 bank rows (231.66 um), four margins of 18 um, the north and south rows (5.4 um) and the center strip's rows (58.05 um)
 make 375.75 um. The top's cells take 17,237 um2 as placement starts. The west strip gives 6,580 um2, the center strip
 east of it 22,332 um2, the west band 378 um2 and the north island 194 um2, 29,484 um2 in all, which puts the cells at
@@ -386,7 +389,7 @@ east of it 22,332 um2, the west band 378 um2 and the north island 194 um2, 29,48
 height lets four streams with channels on the placer's 2.16 um pitch stand within the core. The bank is 2 x 41.44 um
 of pairs wide, and its height follows from its rows at 62%.
 
-The die is 543.46 x 375.75 um (1.45:1, 204,205 um2). The requirements ask for a rectangle of about 1.4:1, fixed at
+The die is 548.64 x 375.75 um (1.46:1, 206,152 um2). The requirements ask for a rectangle of about 1.4:1, fixed at
 the RTL freeze, and the specification's limit for the top holds the frozen rectangle's width (590.76 um) and height
 (377.28 um) as upper bounds, a ratio of 1.3 to 1.5 and a die area of at most 223,000 um2. The third outline was first
 built with 12.96 um between core and die on every side, 543.46 x 393.03 um, which did not fit the frozen height.
@@ -405,7 +408,7 @@ still builds the first outline with ``OUTLINE`` set to ``built``.
 bank outline                                 167.94 x 60.34 um              85.10 x 115.83 um
 bank SRAMs                                   four pairs in one row          two rows of two pairs
 bank rows, utilization as placement starts   2,981 um2, 61.5%               2,963 um2, 62.0%
-stream outline                               114.86 x 70.20 um (1.64:1)     99.04 x 82.62 um (1.20:1)
+stream outline                               114.86 x 70.20 um (1.64:1)     104.22 x 82.62 um (1.26:1)
 stream rows, utilization                     7,668 um2, 63.0%               7,795 um2, 62.0%
 bank arrangement                             two columns of four            four columns of two
 plain channels                               banks 8 um, streams 9.72 um    banks 8 um, streams 8.10 um
@@ -415,9 +418,9 @@ rows: center strip                           30 um                          58.0
 rows: north and south edges                  none                           west strip ends, one island
 core to die                                  12.96 um                       12.96 um, 4.32 um north and south
 top rows, utilization as placement starts    28,664 um2, 60.5%              29,484 um2, 58.5%
-die, width x height                          590.76 x 377.28 um             543.46 x 375.75 um
-aspect ratio                                 1.57:1                         1.45:1
-die area                                     222,880 um2                    204,205 um2
+die, width x height                          590.76 x 377.28 um             548.64 x 375.75 um
+aspect ratio                                 1.57:1                         1.46:1
+die area                                     222,880 um2                    206,152 um2
 ============================================ ============================== ==============================
 
 Placement and routing
@@ -557,7 +560,7 @@ are those that ``third`` selects.
    * - ``flow/scripts/macro_place.tcl``
      - Pairs in ``MACRO_ROWS`` rows, the lower row in R180 and MX, ``MACRO_ROW_GAP`` above its real top edge.
    * - ``flow/hsb_stream/config.mk``
-     - ``DIE_AREA`` of 99.036 x 82.62 um. ``PIN_SIDES`` takes the east pins to 81 um and the clock and control
+     - ``DIE_AREA`` of 104.22 x 82.62 um. ``PIN_SIDES`` takes the east pins to 81 um and the clock and control
        pins to x 56 to 70 um.
    * - ``flow/umbrail_hsb/config.mk``
      - ``MACRO_ROWS_HALO_Y`` of 18, ``TOP_BANK_COLUMNS`` of 4, ``TOP_CENTER_ROWS_UM`` of 58.05 and ``TOP_EAST_UM``
@@ -808,8 +811,8 @@ cause. The floorplan, the clock and the closure scripts go on changing until sig
 Level           Synthesized cells       Outline at the freeze      Outline now
 =============== ======================= ========================== ==========================
 ``hsb_bank``    11,053                  167.94 x 60.34 um          85.10 x 115.83 um
-``hsb_stream``  29,281                  114.86 x 70.20 um          99.04 x 82.62 um
-``umbrail_hsb`` 102,946 of its own      590.76 x 377.28 um         543.46 x 375.75 um
+``hsb_stream``  29,281                  114.86 x 70.20 um          104.22 x 82.62 um
+``umbrail_hsb`` 102,946 of its own      590.76 x 377.28 um         548.64 x 375.75 um
 =============== ======================= ========================== ==========================
 
 Changes after the freeze
