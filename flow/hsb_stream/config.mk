@@ -78,6 +78,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # worse than the block alone.
 export HOLD_SLACK_MARGIN = 5
 
+# ECO after routing, as at the top (flow/scripts/top_eco.tcl): repair on the extracted parasitics
+# and an incremental route. With the issue window of six words, the repair at global routing left
+# llr_valid into accept_left[4] 1.3 ps short of hold at FF on the routed parasitics, where that input
+# also feeds paths with 6.7 ps of setup to spare.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_ROUTE_ITERATIONS = 64
+export ECO_ROUTE_CALLS = 3
+export ECO_SLEW_MARGIN = 5
+
 # Routing. Signals stay on M5 and below, so that the abstract blocks M6 only over the supply
 # straps and the top routes across the stream on M6 (run record 011_top_congestion).
 export MAX_ROUTING_LAYER = M6
