@@ -144,8 +144,10 @@ eco-case: $(LEVEL_BUILD)/route.odb
 	test ! -e $(ECO_DIR)_case/eco.odb
 	@echo "eco case: failed as expected"
 
-# final database, report and GDS; the top's from its ECO, which takes the router's place
-FINAL_SOURCE = $(LEVEL_BUILD)/$(if $(filter umbrail_hsb,$(LEVEL)),eco,route).odb
+# final database, report and GDS; those of the levels in ECO_LEVELS from their ECO, which takes the
+# router's place
+ECO_LEVELS = umbrail_hsb hsb_stream
+FINAL_SOURCE = $(LEVEL_BUILD)/$(if $(filter $(ECO_LEVELS),$(LEVEL)),eco,route).odb
 $(LEVEL_BUILD)/final.odb: $(FINAL_SOURCE)
 	cp $< $(ORFS_RESULTS)/5_route.odb
 	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
