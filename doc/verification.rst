@@ -270,7 +270,9 @@ contexts for 128 pages and do not run at 8 lanes.
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
-``retransmission_llrs_per_cycle``, ``readout_llrs_per_cycle`` and ``readout_latency_cycles``. ``+trace`` prints every
+``retransmission_llrs_per_cycle``, ``readout_llrs_per_cycle`` and ``readout_latency_cycles``. The ``banks`` run
+prints ``combine_llrs_per_cycle`` too, as the worst over the four Qm, which the sign-off reads as
+``bench_min_combine_llrs_per_cycle``. ``+trace`` prints every
 descriptor, binding, last beat, event and readout start, which helps to follow a failure.
 
 To build and run one case by hand with Verilator, from the repository root:
@@ -383,6 +385,12 @@ build, passed all twelve runs. The assertion now compares exactly (``===``), and
 
 Surviving mutants
 -----------------
+
+The top's mutant check in the CI run of commit 6429bd0, with the five corrections of function and their cases
+(``-j 4``, 1,165 s), caught 30 of 30 mutants over all modules and 16 of 20 in control logic, with one more proved
+equivalent. Its survivors are 100, 103, 104 and 107, at ``rtl/hsb_xbar.sv``, line 288, ``rtl/hsb_stream.sv``, line
+377, ``rtl/hsb_bank_readout.sv``, line 35, and ``rtl/hsb_ctx_victim.sv``, line 158, the mutants of the table below,
+which were not analysed again on this commit. The sections below keep the earlier runs.
 
 The bank partition's own mutant check, which runs all twelve runs with the bank where it stands, caught 28 of 30
 mutants over all modules and 18 of 20 in control logic at commit c84aef7 (``-j 4``, 260 s). Its survivors were
