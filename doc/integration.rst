@@ -8,8 +8,8 @@ figures below: the partition abstracts, the clock arrival that the port budgets 
 levels, insertion delay and skew for every instance, and power and static drop. Ports and protocols are in the
 interface specification, and the plan is in the specification.
 
-Every figure here names the run it comes from. The layouts are those of the closing run on the third outline (run
-record ``033_closing_decoder_hold``), built from a clean checkout of a095e92. Both partitions sign off, the top does
+Every figure here names the run it comes from. The layouts are those of run F3 on the third outline as it fits the
+rectangle fixed at the RTL freeze (run record ``034_top_outline_fit``), built from commit c829cec. Both partitions sign off, the top does
 not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
 
 Hand-off views
@@ -54,12 +54,11 @@ the pin's arrival plus this figure meets the mean arrival of the top's own regis
 Partition      Instances                      Figure                    SS       TT       FF
 ============== ============================== ========================= ======== ======== ========
 ``hsb_bank``   ``u_bank0`` to ``u_bank7``     latency, flops            145.4 ps 108.2 ps 86.9 ps
-``hsb_stream`` ``u_stream0`` to ``u_stream3`` latency, flops            124.2 ps 96.1 ps  80.9 ps
+``hsb_stream`` ``u_stream0`` to ``u_stream3`` latency, flops            129.3 ps 99.6 ps  83.4 ps
 both                                          edge at the clock pin     31 ps    30 ps    28 ps
 ============== ============================== ========================= ======== ======== ========
 
-The figures are those of the abstracts of the closing run's partitions, built on commit a095e92 in the third
-outline's shapes (run record ``033_closing_decoder_hold``). The edge is what the top delivers at each partition's first clock
+The figures are those of the abstracts of F3's partitions (run record ``034_top_outline_fit``). The edge is what the top delivers at each partition's first clock
 buffer, where the pin's driver stands across a channel, and it moved the published figure by 8.6 ps at SS against an
 ideal edge. The models are written before the edge is applied, so only the published figure depends on it.
 
@@ -103,13 +102,13 @@ demapper's and decoder's registers.
 ====== ============ ========================= ============================================================
 Corner Mean arrival Port registers (midway)   Source
 ====== ============ ========================= ============================================================
-SS     557.3 ps     553.5 to 560.9 ps         flat timing, layout of a095e92 (run record ``033_closing_decoder_hold``)
-FF     357.5 ps     344.4 to 362.5 ps         flat timing, layout of a095e92 (run record ``033_closing_decoder_hold``)
+SS     569.6 ps     560.9 to 577.8 ps         flat timing, layout of F3 (run record ``034_top_outline_fit``)
+FF     367.3 ps     357.6 to 376.9 ps         flat timing, layout of F3 (run record ``034_top_outline_fit``)
 ====== ============ ========================= ============================================================
 
-The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 581.5 to
-611.3 ps late at SS (mean 599.6 ps), so the latest stands 28.7 ps under the neighbours' 640 ps, and from 375.6 to
-395.5 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
+The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 606.0 to
+628.3 ps late at SS (mean 617.8 ps), so the latest stands 11.7 ps under the neighbours' 640 ps, and from 385.6 to
+407.1 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
 their own brought them to 627.1 to 634.8 ps late (run record ``026_top_ports_640``), but on the third outline such a
 tree padded the gather with hold cells until routing stalled (run record ``031_closing_third_outline``).
 ``ring_clk`` ports count from the mean arrival of the ring registers in the same way, which has not been measured
@@ -144,8 +143,7 @@ Flat timing across both levels
 ``make flat-timing`` times the routed top with every partition instance as its own routed netlist and extracted
 parasitics, at SS and at FF, each in a session of its own, with the top's functional constraints. Unlike the top's
 sign-off, which times the partitions through their Liberty views, it sees every path inside a partition in its real
-clock context. The figures below are from the flat run on the closing run's layouts (every level of a095e92, run record
-``033_closing_decoder_hold``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
+clock context. The figures below are from the flat run on F3's layouts (run record ``034_top_outline_fit``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
 buffering of nets into and over the partitions against crosstalk is turned off on the top from the clock tree on, so
 coupling on the long wires over the partitions is not covered and is left to chip integration.
 
@@ -163,14 +161,14 @@ coupling on the long wires over the partitions is not covered and is left to chi
      - Hold WNS
      - Hold TNS
    * - SS
-     - -29.1 ps
-     - -1.68 ns
-     - 20.9 ps
+     - -22.3 ps
+     - -3.23 ns
+     - 20.8 ps
      - 0.000 ns
    * - FF
-     - 116.4 ps
+     - 111.4 ps
      - 0.00 ns
-     - 1.7 ps
+     - 7.9 ps
      - 0.000 ns
 
 .. flat-tables: end
@@ -192,45 +190,45 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - -11.4 ps
-     - ``desc_data[52]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
-     - 116.4 ps
+     - -22.3 ps
+     - ``rd_req_data[18]`` to ``u_rd_ctrl.rd_lookup_key[18]$_DFF_P_/D``
+     - 111.4 ps
      - ``desc_data[51]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
    * - input to partition register
-     - -16.7 ps
-     - ``llr3_valid`` to ``u_stream3/accept_left[11]$_DFFE_PP_/D``
-     - 135.0 ps
-     - ``llr3_valid`` to ``u_stream3/accept_left[5]$_DFFE_PP_/D``
+     - -14.1 ps
+     - ``llr3_valid`` to ``u_stream3/accept_left[12]$_DFFE_PP_/D``
+     - 133.0 ps
+     - ``llr1_valid`` to ``u_stream1/accept_left[12]$_DFFE_PP_/D``
    * - top register to top register
-     - -29.1 ps
-     - ``u_ctx_table.b_walk[1]$_DFFE_PP_/QN`` to ``u_ctx_table.o_pages[16]$_DFFE_PP_/D``
-     - 243.8 ps
-     - ``u_rd_ctrl.gen_page[3]$_DFFE_PP_/QN`` to ``u_rd_ctrl.next_page[5]$_DFF_P_/D``
+     - -21.7 ps
+     - ``u_page_alloc.alloc_page[1]$_DFF_P_/QN`` to ``u_page_alloc.alloc_page[0]$_DFF_P_/D``
+     - 231.1 ps
+     - ``u_xbar.credit_ok[3]$_DFF_P_/QN`` to ``u_xbar.bank_wr_op[3]$_DFF_P_/D``
    * - top register to partition register
-     - 0.1 ps
-     - ``u_xbar.slot_valid[1][4]$_DFFE_PP_/QN`` to ``u_stream1/u_issue.win_valid[2]$_SDFF_PP0_/D``
-     - 263.4 ps
-     - ``u_xbar.slot_valid[2][0]$_DFFE_PP_/QN`` to ``u_stream3/u_issue.win_valid[2]$_SDFF_PP0_/D``
+     - 3.9 ps
+     - ``u_xbar.slot_valid[1][1]$_DFFE_PP_/QN`` to ``u_stream2/u_issue.out_hot[1]$_SDFF_PP0_/D``
+     - 261.1 ps
+     - ``u_xbar.slot_valid[0][6]$_DFFE_PP_/QN`` to ``u_stream0/u_issue.win_valid[1]$_SDFF_PP0_/D``
    * - partition register to top register
-     - -16.5 ps
-     - ``u_bank4/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[4]$_DFF_P_/D``
-     - 237.3 ps
-     - ``u_stream0/u_issue.out_word[142]$_DFF_P_/QN`` to ``u_xbar.slot_word[0][1][142]$_DFFE_PP_/D``
+     - -6.3 ps
+     - ``u_bank6/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[6]$_DFF_P_/D``
+     - 203.6 ps
+     - ``u_stream0/bind_req$_DFFE_PP_/QN`` to ``u_ctx_table.req_q[0]$_DFF_P_/D``
    * - partition register to partition register
-     - 17.5 ps
-     - ``u_bank7/stored_word[42]$_DFF_P_/QN`` to ``u_bank7/u_combine.c2_lane[80]$_DFF_P_/D``
-     - 294.7 ps
-     - ``u_stream3/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream3/u_div_r.partial[1]$_DFFE_PP_/D``
+     - 10.4 ps
+     - ``u_stream2/blk_cov_len[16]$_DFFE_PP_/QN`` to ``u_stream2/cov_sum[1][15]$_DFFE_PP_/D``
+     - 289.6 ps
+     - ``u_stream1/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream1/u_div_r.partial[2]$_DFFE_PP_/D``
    * - top register to output
-     - -20.3 ps
+     - -15.7 ps
      - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
-     - 121.4 ps
+     - 126.5 ps
      - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
    * - partition register to output
-     - 31.3 ps
+     - 82.6 ps
      - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
-     - 166.6 ps
-     - ``u_stream3/llr_ready$_SDFF_PP0_/QN`` to ``llr3_ready``
+     - 211.1 ps
+     - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
    * - input to output
      - -
      - no path
@@ -253,44 +251,44 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - 35.8 ps
-     - ``rd_req_valid`` to ``u_rd_ctrl.tail_valid$_DFF_P_/D``
-     - 5.7 ps
-     - ``rd_req_data[20]`` to ``u_rd_ctrl.head_key[20]$_DFFE_PP_/D``
+     - 32.5 ps
+     - ``rd_req_data[0]`` to ``u_rd_ctrl.second_key[0]$_DFFE_PP_/D``
+     - 12.8 ps
+     - ``rd_req_data[0]`` to ``u_rd_ctrl.second_key[0]$_DFFE_PP_/D``
    * - input to partition register
-     - 32.9 ps
-     - ``llr2_valid`` to ``u_stream2/accept_left[5]$_DFFE_PP_/D``
-     - 1.7 ps
-     - ``llr0_data[34]`` to ``u_stream0/in_data[34]$_DFFE_PP_/D``
+     - 40.7 ps
+     - ``llr0_valid`` to ``u_stream0/accept_left[12]$_DFFE_PP_/D``
+     - 13.6 ps
+     - ``llr1_geom[22]`` to ``u_stream1/bind_geom[22]$_DFFE_PP_/D``
    * - top register to top register
-     - 22.5 ps
-     - ``u_ctx_table.group_q[2][4]$_DFFE_PP_/QN`` to ``u_ctx_table.rec_cov_start[31][17]$_DFFE_PP_/SI``
-     - 10.6 ps
-     - ``u_xbar.bank_wr_data[142]$_DFF_P_/QN`` to ``u_xbar.bank_wr_data[141]$_DFF_P_/SI``
+     - 29.4 ps
+     - ``u_rd_ctrl.stage4_low[80]$_DFF_P_/QN`` to ``u_ctx_table.rec_fe[20][0]$_DFFE_PP_/SI``
+     - 10.1 ps
+     - ``u_rd_ctrl.stage2_mask[17]$_DFF_P_/QN`` to ``u_ctx_table.rec_fs[16][4]$_DFFE_PP_/SI``
    * - top register to partition register
-     - 105.4 ps
-     - ``u_core_regs.cfg_thresh[291]$_DFF_P_/QN`` to ``u_bank5/thresh_table[46]$_DFF_P_/D``
-     - 43.9 ps
-     - ``u_core_regs.cfg_expand[84]$_DFF_P_/QN`` to ``u_bank1/magnitude_table[28]$_DFF_P_/D``
+     - 99.8 ps
+     - ``u_core_regs.cfg_expand[387]$_DFF_P_/QN`` to ``u_bank6/magnitude_table[51]$_DFF_P_/D``
+     - 45.0 ps
+     - ``u_core_regs.cfg_thresh[20]$_DFF_P_/QN`` to ``u_bank0/thresh_table[20]$_DFF_P_/D``
    * - partition register to top register
-     - 41.6 ps
-     - ``u_stream0/blk_ctx[4]$_DFFE_PP_/QN`` to ``u_ctx_table.done_ctx_q[4]$_DFF_P_/D``
-     - 21.7 ps
-     - ``u_stream3/u_issue.out_word[57]$_DFF_P_/QN`` to ``u_xbar.slot_word[3][0][57]$_DFFE_PP_/D``
+     - 74.6 ps
+     - ``u_bank6/u_readout.rsp_data[78]$_DFF_P_/QN`` to ``u_gather.bank_data[654]$_DFF_P_/D``
+     - 22.3 ps
+     - ``u_bank6/u_readout.rsp_data[48]$_DFF_P_/QN`` to ``u_gather.bank_data[624]$_DFF_P_/D``
    * - partition register to partition register
-     - 20.9 ps
-     - ``u_bank3/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank3/u_readout.o_mask[0]$_DFF_P_/SI``
+     - 20.8 ps
+     - ``u_bank2/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank2/u_readout.o_mask[0]$_DFF_P_/SI``
      - 7.9 ps
-     - ``u_bank0/wr_in_request[9]$_DFF_P_/QN`` to ``u_bank0/wr_in_request[145]$_DFF_P_/SI``
+     - ``u_bank1/wr_in_request[9]$_DFF_P_/QN`` to ``u_bank1/wr_in_request[145]$_DFF_P_/SI``
    * - top register to output
-     - 54.1 ps
-     - ``u_ctx_table.mac_word[18]$_DFF_P_/QN`` to ``mac_evt_data[18]``
-     - 16.7 ps
-     - ``u_ctx_table.mac_word[18]$_DFF_P_/QN`` to ``mac_evt_data[18]``
+     - 40.8 ps
+     - ``u_ctx_table.mac_word[0]$_DFF_P_/QN`` to ``mac_evt_data[0]``
+     - 20.3 ps
+     - ``u_ctx_table.mac_word[0]$_DFF_P_/QN`` to ``mac_evt_data[0]``
    * - partition register to output
-     - 137.8 ps
-     - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
-     - 60.2 ps
+     - 117.8 ps
+     - ``u_stream2/llr_ready$_SDFF_PP0_/QN`` to ``llr2_ready``
+     - 50.2 ps
      - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
    * - input to output
      - -
@@ -300,11 +298,12 @@ instance. The tables give the worst path of each class, with its slack.
 
 .. flat-tables: end
 
-Setup at SS is missed in five classes, by 11.4 to 29.1 ps. The worst is the context table's walk of the page chain
-(-29.1 ps), a read of 128 chain links whose depth the RTL must cut. The ``desc_ready`` output (-20.3 ps), the ``llr``
-valid inputs into the streams (-16.7 ps), the banks' write credits into the crossbar (-16.5 ps) and the descriptor
-inputs into ``desc_ready`` (-11.4 ps) follow, each a register far from its pin or partition. Hold is met at SS and FF.
-The setup miss is listed as an open item with its causes (run record ``033_closing_decoder_hold``).
+Setup at SS is missed in five classes, by 6.3 to 22.3 ps. The worst is the readout request's key into the readout
+controller's lookup register (-22.3 ps), an input that the queue of three selects by its late leave signal, then
+the allocator's own page register (-21.7 ps), the ``desc_ready`` output (-15.7 ps), the ``llr`` valid inputs into the
+streams (-14.1 ps) and the banks' write credits into the crossbar (-6.3 ps). The context table's walk of the page
+chain, a read of 128 chain links whose depth the RTL must cut, led at -35.6 ps on the layout before (F2). Hold is met
+at SS and FF. The setup miss is listed as an open item with its causes (run record ``034_top_outline_fit``).
 
 Insertion delay and skew per instance
 -------------------------------------
@@ -334,115 +333,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 557.3 ps
-     - 26,675
-     - 596.5 ps
-     - 608.9 ps
-     - 12.5 ps
+     - 565.9 ps
+     - 26,792
+     - 605.4 ps
+     - 625.2 ps
+     - 19.7 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 390.5 ps
-     - 148.9 ps
+     - 423.5 ps
+     - 149.8 ps
      - 2,740
-     - 572.3 ps
-     - 598.0 ps
+     - 606.8 ps
+     - 632.4 ps
      - 25.6 ps
    * - ``u_bank1``
      - ``core_clk``
-     - 399.4 ps
-     - 149.8 ps
+     - 422.7 ps
+     - 149.4 ps
      - 2,740
-     - 583.1 ps
-     - 608.7 ps
+     - 605.5 ps
+     - 631.1 ps
      - 25.6 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 399.5 ps
-     - 149.2 ps
+     - 419.1 ps
+     - 153.0 ps
      - 2,740
-     - 582.0 ps
-     - 607.6 ps
-     - 25.7 ps
+     - 605.7 ps
+     - 631.2 ps
+     - 25.4 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 398.2 ps
-     - 150.9 ps
+     - 421.6 ps
+     - 149.4 ps
      - 2,740
-     - 582.4 ps
-     - 608.0 ps
+     - 604.4 ps
+     - 630.1 ps
      - 25.6 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 397.0 ps
-     - 150.3 ps
-     - 2,740
-     - 580.5 ps
-     - 606.2 ps
-     - 25.7 ps
-   * - ``u_bank5``
-     - ``core_clk``
-     - 403.0 ps
-     - 148.7 ps
-     - 2,740
-     - 585.2 ps
-     - 610.8 ps
-     - 25.7 ps
-   * - ``u_bank6``
-     - ``core_clk``
-     - 397.3 ps
+     - 417.9 ps
      - 150.0 ps
      - 2,740
-     - 580.5 ps
-     - 606.2 ps
-     - 25.7 ps
+     - 601.1 ps
+     - 626.7 ps
+     - 25.6 ps
+   * - ``u_bank5``
+     - ``core_clk``
+     - 418.3 ps
+     - 150.7 ps
+     - 2,740
+     - 602.4 ps
+     - 627.9 ps
+     - 25.6 ps
+   * - ``u_bank6``
+     - ``core_clk``
+     - 419.3 ps
+     - 150.6 ps
+     - 2,740
+     - 603.2 ps
+     - 628.8 ps
+     - 25.6 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 398.8 ps
-     - 149.0 ps
+     - 419.7 ps
+     - 150.5 ps
      - 2,740
-     - 581.1 ps
-     - 606.7 ps
-     - 25.7 ps
+     - 603.6 ps
+     - 629.2 ps
+     - 25.6 ps
    * - ``u_stream0``
      - ``clk``
-     - 416.3 ps
-     - 131.2 ps
-     - 7,020
-     - 586.6 ps
-     - 596.9 ps
-     - 10.3 ps
+     - 438.4 ps
+     - 136.2 ps
+     - 7,434
+     - 614.0 ps
+     - 624.7 ps
+     - 10.7 ps
    * - ``u_stream1``
      - ``clk``
-     - 409.4 ps
-     - 130.8 ps
-     - 7,020
-     - 579.4 ps
-     - 589.7 ps
-     - 10.3 ps
+     - 441.0 ps
+     - 137.2 ps
+     - 7,434
+     - 617.6 ps
+     - 628.4 ps
+     - 10.7 ps
    * - ``u_stream2``
      - ``clk``
-     - 423.1 ps
-     - 132.8 ps
-     - 7,020
-     - 595.1 ps
-     - 605.4 ps
-     - 10.3 ps
+     - 434.1 ps
+     - 136.4 ps
+     - 7,434
+     - 609.6 ps
+     - 620.3 ps
+     - 10.7 ps
    * - ``u_stream3``
      - ``clk``
-     - 427.2 ps
-     - 134.2 ps
-     - 7,020
-     - 601.1 ps
-     - 611.4 ps
-     - 10.3 ps
+     - 437.0 ps
+     - 139.3 ps
+     - 7,434
+     - 615.8 ps
+     - 626.5 ps
+     - 10.7 ps
    * - both levels
      - 
      - 
      - 
-     - 76,675
-     - 572.3 ps
-     - 611.4 ps
-     - 39.1 ps
+     - 78,448
+     - 601.1 ps
+     - 632.4 ps
+     - 31.3 ps
 
 .. flat-tables: end
 
@@ -465,115 +464,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 351.4 ps
-     - 26,675
-     - 362.5 ps
-     - 398.0 ps
-     - 35.6 ps
+     - 361.9 ps
+     - 26,792
+     - 382.0 ps
+     - 407.1 ps
+     - 25.1 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 245.6 ps
-     - 90.0 ps
+     - 273.8 ps
+     - 90.5 ps
      - 2,740
-     - 353.8 ps
-     - 374.1 ps
-     - 20.4 ps
+     - 383.1 ps
+     - 403.4 ps
+     - 20.3 ps
    * - ``u_bank1``
      - ``core_clk``
-     - 255.5 ps
-     - 91.2 ps
+     - 266.9 ps
+     - 90.2 ps
      - 2,740
-     - 365.7 ps
-     - 386.0 ps
+     - 375.4 ps
+     - 395.7 ps
      - 20.3 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 254.8 ps
-     - 90.2 ps
+     - 270.2 ps
+     - 93.8 ps
      - 2,740
-     - 363.6 ps
-     - 383.9 ps
-     - 20.4 ps
+     - 382.9 ps
+     - 403.2 ps
+     - 20.2 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 253.8 ps
-     - 92.0 ps
+     - 272.1 ps
+     - 90.1 ps
      - 2,740
-     - 364.4 ps
-     - 384.7 ps
+     - 381.0 ps
+     - 401.3 ps
      - 20.3 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 253.8 ps
-     - 91.4 ps
+     - 266.0 ps
+     - 90.5 ps
      - 2,740
-     - 363.8 ps
-     - 384.1 ps
+     - 375.0 ps
+     - 395.3 ps
      - 20.3 ps
    * - ``u_bank5``
      - ``core_clk``
-     - 258.1 ps
-     - 89.7 ps
+     - 266.5 ps
+     - 91.3 ps
      - 2,740
-     - 366.5 ps
-     - 386.9 ps
-     - 20.4 ps
+     - 376.3 ps
+     - 396.6 ps
+     - 20.3 ps
    * - ``u_bank6``
      - ``core_clk``
-     - 254.1 ps
-     - 91.1 ps
+     - 267.7 ps
+     - 91.2 ps
      - 2,740
-     - 363.8 ps
-     - 384.1 ps
+     - 377.6 ps
+     - 397.8 ps
      - 20.3 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 255.3 ps
-     - 90.0 ps
+     - 268.1 ps
+     - 91.1 ps
      - 2,740
-     - 363.9 ps
-     - 384.2 ps
-     - 20.4 ps
+     - 377.9 ps
+     - 398.1 ps
+     - 20.3 ps
    * - ``u_stream0``
      - ``clk``
-     - 270.4 ps
-     - 87.4 ps
-     - 7,020
-     - 381.3 ps
-     - 391.1 ps
-     - 9.8 ps
+     - 275.8 ps
+     - 89.4 ps
+     - 7,434
+     - 386.9 ps
+     - 398.9 ps
+     - 11.9 ps
    * - ``u_stream1``
      - ``clk``
-     - 263.1 ps
-     - 87.5 ps
-     - 7,020
-     - 373.8 ps
-     - 383.6 ps
-     - 9.8 ps
+     - 277.6 ps
+     - 90.1 ps
+     - 7,434
+     - 389.6 ps
+     - 401.5 ps
+     - 11.9 ps
    * - ``u_stream2``
      - ``clk``
-     - 266.9 ps
-     - 88.6 ps
-     - 7,020
-     - 378.9 ps
-     - 388.7 ps
-     - 9.8 ps
+     - 275.5 ps
+     - 89.5 ps
+     - 7,434
+     - 386.8 ps
+     - 398.7 ps
+     - 11.9 ps
    * - ``u_stream3``
      - ``clk``
-     - 271.8 ps
-     - 90.2 ps
-     - 7,020
-     - 385.8 ps
-     - 395.7 ps
-     - 9.8 ps
+     - 278.6 ps
+     - 92.3 ps
+     - 7,434
+     - 393.2 ps
+     - 405.1 ps
+     - 11.9 ps
    * - both levels
      - 
      - 
      - 
-     - 76,675
-     - 353.8 ps
-     - 398.0 ps
-     - 44.3 ps
+     - 78,448
+     - 375.0 ps
+     - 407.1 ps
+     - 32.1 ps
 
 .. flat-tables: end
 

@@ -875,4 +875,7 @@ readout controller, at ``LANES`` = 8 the readout took a    the beat, its lane bi
 context table,      beat as 128 positions and a page as    the last beat and the first address follow LANES,
 stream issue        16 beats                               and a stream sends each 16-lane word as two 8-lane
                                                            bank words
+stream issue        the combine rate with all four         the issue window holds six words, and a new word
+                    streams at Qm 8 or Qm 4 was 63.2 and   enters only a free entry, so the stream grows to
+                    63.4 LLRs a cycle, under the figure    104.22 um to start placement at 62%
 =================== ====================================== ==================================================
