@@ -455,3 +455,26 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0
      - SIGNOFF PASS at both, with the release bars; published latency 145.4 and 124.2 ps at SS
      - a095e92
+   * - ``034_top_outline_fit``
+     - umbrail_hsb
+     - A, B and C on the RTL of 83fc603 through the ECO and final with flat timing; F1 and F2 from synthesis
+       through final with flat timing; F3 through GDS, views, flat timing, the own checks and the whole sign-off with
+       ``--record``
+     - -22.3 flat, -22.8 sign-off (F3); -35.6 flat (F2); -11.6 flat (A, latest sink over 640 ps)
+     - -3.23 flat, -1.141 sign-off (F3)
+     - +7.9 flat at FF, +8.8 sign-off at FF (F3)
+     - 
+     - 0
+     - die 548.64 x 375.75 um; hold buffers 3.63%; latest sink 632.4 ps, skew 31.3 ps; drop 2.52% / 2.51% at
+       sign-off, 0.62% / 0.71% own check; 639.06 mW; SIGNOFF FAIL: ir (listed as a fault of the command after the run), slack open, 27 items pass, goals and levels among them
+     - c829cec
+   * - ``034_top_outline_fit``
+     - hsb_bank, hsb_stream
+     - F3's partitions (the stream with its ECO after routing): GDS, abstract, whole sign-off with ``--record``
+     - +24.2 bank, +7.5 stream (sign-off)
+     - 0
+     - +7.9 bank, +9.1 stream (sign-off)
+     - 
+     - 0
+     - SIGNOFF PASS at both; published latency 145.4 and 129.3 ps at SS; stream 104.22 x 82.62 um
+     - c829cec
