@@ -118,8 +118,8 @@ A budget is the time that the outside may take, after the mean arrival, to launc
 output. The rest of the period, less the 20 ps setup uncertainty, is ours. The least delay outside is 0 on every port
 but the outputs to the demapper and the decoder (``llr*_ready``, ``rd_req_ready`` and ``rd_rsp_*``). Those neighbours
 capture at their own late edge, so an output must hold until that edge, and its least delay is minus the gap between
-that edge and our reference register's late arrival. In the top's sign-off of a095e92 the gap is 41.1 ps at SS, 31.3
-ps at TT and 35.4 ps at FF.
+that edge and our reference register's late arrival. In the top's sign-off of F3 the gap is 31.6 ps at SS, 22.7 ps
+at TT and 24.6 ps at FF.
 
 =================================== ====== ============ =============================
 Ports                               Edge   Direction    Budget outside
@@ -597,24 +597,25 @@ the top, because the drops add.
      - Drop on VSS
      - Source
    * - ``hsb_bank``
-     - 55.55 mW
+     - 55.56 mW
      - 0.38%
-     - 0.40%
-     - sign-off of the closing run (run record ``033_closing_decoder_hold``)
+     - 0.38%
+     - sign-off of F3 (run record ``034_top_outline_fit``)
    * - ``hsb_stream``
-     - 23.30 mW
-     - 0.28%
+     - 24.42 mW
+     - 0.32%
      - 0.31%
-     - sign-off of the closing run (run record ``033_closing_decoder_hold``)
+     - sign-off of F3 (run record ``034_top_outline_fit``)
    * - ``umbrail_hsb``
-     - 630.30 mW in all, each partition at its own run's power
-     - 2.41%
-     - 2.47%
-     - sign-off of the closing run; ``make check-ir-spread`` reads 0.77% and 0.71% on the same layout
+     - 639.06 mW in all, each partition at its own run's power
+     - 2.52%
+     - 2.51%
+     - sign-off of F3, over the 2.5% limit as the item loads the partitions; ``make check-ir-spread`` reads 0.62%
+       and 0.71% on the same layout
 
 The top's drop item loads each partition at the centre column of its pins, a current that no partition draws (run
-record ``023_top_drop_spread``). With the third outline's grid it still passes, and our own check, which spreads each
-partition's power over pieces of its supply pins, reads about a third of it. The partitions' drop lies inside them
+record ``023_top_drop_spread``). On the die of 375.75 um it reads just over the top's 2.5%, and our own check, which
+spreads each partition's power over pieces of its supply pins, reads about a quarter of it. The partitions' drop lies inside them
 and adds to the top's.
 
 Building the views

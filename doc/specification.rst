@@ -383,9 +383,10 @@ Across the die, the two core margins (25.92 um), the stream column (104.22 um), 
 strip (28 um), its rows (18 um), four bank columns (340.42 um), three channels (24 um) and the east margin (8 um) add
 up to 548.56 um, which the core's rounding to whole pairs of sites makes 548.64 um. Up the die, the core margins, two
 bank rows (231.66 um), four margins of 18 um, the north and south rows (5.4 um) and the center strip's rows (58.05 um)
-make 375.75 um. The top's cells take 17,237 um2 as placement starts. The west strip gives 6,580 um2, the center strip
-east of it 22,332 um2, the west band 378 um2 and the north island 194 um2, 29,484 um2 in all, which puts the cells at
-58.5%, or 59.6% of the west and center strips alone. The stream's width follows from its cells at 62%, and its
+make 375.75 um. The rows of the west strip, the center strip east of it, the west band and the north island hold
+29,803 um2, and the top's cells take 17,380 um2 of them as placement starts, 58.3% (run record
+``034_top_outline_fit``). On the first build of the third outline the west strip gave 6,580 um2, the center strip
+22,332 um2, the west band 378 um2 and the north island 194 um2. The stream's width follows from its cells at 62%, and its
 height lets four streams with channels on the placer's 2.16 um pitch stand within the core. The bank is 2 x 41.44 um
 of pairs wide, and its height follows from its rows at 62%.
 

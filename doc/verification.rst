@@ -260,7 +260,10 @@ at every level. What stays uncovered is in the context table: races of the freei
 engine giving up when no victim is valid (see survivor 107) and a coverage length shorter than the saved one, which the
 fixed E of a context rules out. The partitions' own configurations run the testbench with the unit where it stands in
 the top, and reach 100% and 100% for the bank and 99.8% and 99.7% for the stream (at 8c192af, whole sign-off runs of
-record ``020_signoff_all_levels``).
+record ``020_signoff_all_levels``). In the top's whole sign-off of commit c829cec the coverage item passes with 10
+points left: nine in the context table (the same races, state codes and saved lengths, and the exponent loads and
+flush grants that wait on the engine) and the default case of the stream's state machine (``rtl/hsb_stream.sv``, line
+344).
 
 The bench has the twelve runs that the sign-off allows, so new cases join the run whose subject they share.
 ``make bench-lanes8`` builds the RTL and the bench at 8 lanes (``HSB_LANES_8``) with the 256x32 macro's model and runs
