@@ -157,13 +157,13 @@ with the pins whole, which mirrors the item, reads 2.48% and 2.47%, 0.04% under 
 ``make checks`` or CI. The drop item was added to ``signoff/pending`` as a fault of the command after the whole run
 had read that list, so the whole run ends SIGNOFF FAIL on it; a run of that item alone with the row in place
 (``--only ir``) is below. The goals item passes the die's width, height, ratio and area (548.64 x 375.75 um, 1.46:1).
+The own checks on the routed top (scan shift through all 16 chains, the reset from an unknown state, hold area, SLVT share, channels) pass, and the CI run of ef78c22 on a clean clone
+(21 steps, 1,430 s), whose layouts equal F3's byte for byte, proves all three levels equal to their RTL.
 
 .. code-block:: text
 
     OPEN  ir           0 of 2 items passed, 1151 s
-    SIGNOFF PARTIAL umbrail_hsb (not signed off): 0 passed; open: ir; not run: ... The own checks on the routed top (scan shift through all 16 chains, the
-reset from an unknown state, hold area, SLVT share, channels) pass, and the CI run of ef78c22 on a clean clone
-(21 steps, 1,430 s), whose layouts equal F3's byte for byte, proves all three levels equal to their RTL.
+    SIGNOFF PARTIAL umbrail_hsb (not signed off): 0 passed; open: ir; not run: ...
 
 What was not run
 ----------------
