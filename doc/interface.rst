@@ -94,6 +94,7 @@ The block serves one LDPC code block per context. A code block must satisfy the 
 defined otherwise.
 
 - ``E`` is a multiple of ``Qm`` and at least 16 ``Qm``. ``E`` is below 2\ :sup:`18`.
+- ``Zc`` is at most 384.
 - ``K = 22 Zc`` for BG1 and ``10 Zc`` for BG2. The filler region is the positions ``fs = K - 2 Zc - F`` up to
   ``fe = K - 2 Zc`` (exclusive), and ``fe`` is at most ``Ncb``.
 - ``F`` is at most ``K - 2 Zc``, and ``Ncb`` is at most ``N`` (66 Zc for BG1, 50 Zc for BG2).

@@ -175,8 +175,7 @@ the oldest
 word whose slot is empty with no word of the stream on its way to it, or else the oldest word, which may also take a
 slot that is granted in the same cycle. The grant then only decides whether the candidate leaves, so no stream input
 reaches a stream output and the grant passes through a few gates to the window's flops. A stream can send one word every
-two cycles to each bank. With Qm 8 successive rows of a stream often share a bank, and a window of four words filled up
-and lost input cycles, which held the combine rate to 63.2 LLRs a cycle with all four streams at Qm 8.
+two cycles to each bank.
 
 The stream raises its coverage report once its window, output register and copy of the slots are all empty, four cycles
 after the grant of its last word. The crossbar's count of the context includes that word from the cycle before, so the
@@ -385,15 +384,13 @@ up to 548.56 um, which the core's rounding to whole pairs of sites makes 548.64 
 bank rows (231.66 um), four margins of 18 um, the north and south rows (5.4 um) and the center strip's rows (58.05 um)
 make 375.75 um. The rows of the west strip, the center strip east of it, the west band and the north island hold
 29,803 um2, and the top's cells take 17,380 um2 of them as placement starts, 58.3% (run record
-``034_top_outline_fit``). On the first build of the third outline the west strip gave 6,580 um2, the center strip
-22,332 um2, the west band 378 um2 and the north island 194 um2. The stream's width follows from its cells at 62%, and its
+``034_top_outline_fit``). The stream's width follows from its cells at 62%, and its
 height lets four streams with channels on the placer's 2.16 um pitch stand within the core. The bank is 2 x 41.44 um
 of pairs wide, and its height follows from its rows at 62%.
 
 The die is 548.64 x 375.75 um (1.46:1, 206,152 um2). The requirements ask for a rectangle of about 1.4:1, fixed at
 the RTL freeze, and the specification's limit for the top holds the frozen rectangle's width (590.76 um) and height
-(377.28 um) as upper bounds, a ratio of 1.3 to 1.5 and a die area of at most 223,000 um2. The third outline was first
-built with 12.96 um between core and die on every side, 543.46 x 393.03 um, which did not fit the frozen height.
+(377.28 um) as upper bounds, a ratio of 1.3 to 1.5 and a die area of at most 223,000 um2.
 
 The RTL freeze fixed a first outline of 590.76 x 377.28 um (1.57:1), with the bank 167.94 um wide and its SRAMs in one
 row, and the banks in two columns of four beside a spine. Two attempts near 1.4:1 that kept those shapes and only moved
@@ -801,12 +798,11 @@ this machine.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 983d5bd. The outline fixed with it, 590.76 x 377.28 um, has since been replaced by the
-third outline (section "Die size"), which changes the partitions' shapes and not their logic. The last change before
-the freeze takes the request valid off the readout controller's tail key, which now loads whenever the request port is
-ready, since the tail is empty in every such cycle (run record ``021_top_input_ports``). From here on the RTL changes
-only where a report, a review finding or a failing test calls for it, and each such change is listed below with its
-cause. The floorplan, the clock and the closure scripts go on changing until sign-off.
+The RTL is frozen at commit 983d5bd, together with an outline of 590.76 x 377.28 um. The present outline is the
+third (section "Die size"), which changes the partitions' shapes and not their logic. Past the freeze the RTL changes
+only where a timing report, a review finding or a failing test calls for it. The timing changes are listed below. Each
+correction of function has its failing case in the testbench (``doc/verification.rst``, Runs) and its run record.
+The floorplan, the clock and the closure scripts go on changing until sign-off.
 
 =============== ======================= ========================== ==========================
 Level           Synthesized cells       Outline at the freeze      Outline now
@@ -851,32 +847,3 @@ eviction choice     scores to the best of each group,      the compares within e
 
 With all of these, the top synthesizes to 103,782 cells, 27,051 of them registers, against 102,946 and 26,833 at the
 freeze (synthesis of commit 38588a6). Every routed top since then carries them.
-
-Corrections of function after the freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each change below mends a fault found by driving the block at its ports against the interface specification. Each
-has a case in the testbench that fails without it (``doc/verification.rst``, Runs).
-
-=================== ====================================== ==================================================
-Unit                Fault                                  Change
-=================== ====================================== ==================================================
-context table       a new transmission of a key with no    the binding compares its key with the keys of the
-                    context bound while that key's         two oldest waiting requests, registered, whether
-                    request waited behind another          or not a record holds it; a third waiting request
-                                                           holds off claims as a request just accepted does
-ring node, core     a write to the node during a core      the core's up flag crosses to the ring domain, and
-registers           reset alone stopped the ring until     the node raises no transfer while the core is in
-                    the reset ended                        reset and drops one that waits; the core reloads
-                                                           every register when its reset ends
-readout controller  a readout after a one-beat readout     the request behind the head is looked up while
-                    started a cycle late                   the head's answer is in hand, and the queue holds
-                                                           three requests
-readout controller, at ``LANES`` = 8 the readout took a    the beat, its lane bits, the beat within a page,
-context table,      beat as 128 positions and a page as    the last beat and the first address follow LANES,
-stream issue        16 beats                               and a stream sends each 16-lane word as two 8-lane
-                                                           bank words
-stream issue        the combine rate with all four         the issue window holds six words, and a new word
-                    streams at Qm 8 or Qm 4 was 63.2 and   enters only a free entry, so the stream grows to
-                    63.4 LLRs a cycle, under the figure    104.22 um to start placement at 62%
-=================== ====================================== ==================================================
