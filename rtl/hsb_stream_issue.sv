@@ -146,7 +146,9 @@ module hsb_stream_issue
   // Six entries keep the combine rate at Qm 8, where a stream can send only every second cycle to a bank and
   // successive rows often share one. The same-bank part of the age matrix is kept in flops, so the wider window
   // adds no bank compare ahead of the candidate.
-  localparam int WIN = 6;
+  // At 8 lanes every word takes two entries on a bank pair, so the window has twelve to look as far ahead in rows.
+  // With six, rows that crowd onto one pair (Qm 6, Ncb = E = 25,344) stalled the stream in about 2% of cycles.
+  localparam int WIN = (LANES == 16) ? 6 : 12;
   localparam int WW = BANK_ADDR_W + 2 * LANES + LANES * LLR_W;
 
   logic [WIN-1:0] win_valid;
