@@ -478,3 +478,13 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0
      - SIGNOFF PASS at both; published latency 145.4 and 129.3 ps at SS; stream 104.22 x 82.62 um
      - c829cec
+   * - ``035_lanes8_combine``
+     - hsb_stream at 8 lanes
+     - simulation of the ``banks`` run at 8 and 16 lanes; synthesis of the stream alone at 8 lanes
+     - +5 (estimate, 8 lanes)
+     - 
+     - not run
+     - not run
+     - not run
+     - 32,119 synthesized cells at 8 lanes (29,096 with six entries); the 16-lane netlist unchanged
+     - 16c1686
