@@ -178,6 +178,15 @@ reaches a stream output and the grant passes through a few gates to the window's
 two cycles to each bank. With Qm 8 successive rows of a stream often share a bank, and a window of four words filled up
 and lost input cycles, which held the combine rate to 63.2 LLRs a cycle with all four streams at Qm 8.
 
+At 8 lanes a stream sends each 16-lane word as two bank words, the low half first, to a bank and its neighbour (banks
+``2i`` and ``2i + 1``). A stream then needs one send in every cycle to carry half the 16-lane rate, so a cycle without a
+send is lost for good, and every row word lands on one of four bank pairs instead of one of eight banks. The window
+therefore holds twelve 8-lane words at 8 lanes, which looks as far ahead in rows as six words do at 16 lanes. With six
+8-lane words the banks run's combine rate at Qm 6 was 31.52 LLRs a cycle. There, with Ncb = E = 25,344, each row
+starts 4,224 positions (two pages and two 8-lane groups) after the one before, so the row's page and group bits cancel
+in the bank hash and 31% of the row words fell on the pair of both words before them. The window then held words for
+two banks only, and every lost grant cost a send (run record "Combine rate at 8 lanes", section "Cause").
+
 The stream raises its coverage report once its window, output register and copy of the slots are all empty, four cycles
 after the grant of its last word. The crossbar's count of the context includes that word from the cycle before, so the
 context table, which records the coverage only at a zero count, never records it while a word of the block is still on
@@ -879,4 +888,11 @@ stream issue        16 beats                               and a stream sends ea
 stream issue        the combine rate with all four         the issue window holds six words, and a new word
                     streams at Qm 8 or Qm 4 was 63.2 and   enters only a free entry, so the stream grows to
                     63.4 LLRs a cycle, under the figure    104.22 um to start placement at 62%
+stream issue        at ``LANES`` = 8 the combine rate      at 8 lanes the issue window holds twelve 8-lane
+                    with all four streams at Qm 6 was      words, and at 16 lanes it keeps six, with the
+                    31.52 LLRs a cycle, under half the     same netlist
+                    16-lane bound
 =================== ====================================== ==================================================
+
+The last row is the exception to that rule. The ``banks`` run prints its combine rates at 8 lanes but judges them only
+at 16 lanes, so no run fails without the twelve-word window.

@@ -306,9 +306,12 @@ What is not covered
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
   raised.
-- At 8 lanes the workload's combine rate reads 31.71, just under half the 16-lane bound (31.75), and the 8-lane runs
-  do not check it. Retransmissions that
-  differ are outside the specification's supported blocks and are not sent.
+- At 8 lanes the ``banks`` run prints combine rates of 32.16, 32.06, 32.08 and 32.10 LLRs a cycle at Qm 8, 6, 4 and 2
+  (``make bench-lanes8`` at 16c1686), over half the 16-lane bound (31.75), but the 8-lane runs do not judge them.
+- The bench's combine case has one E. A sweep of E at Ncb 25,344 on a copy of the bench (run record "Combine rate at 8
+  lanes", section "Sweep of E") found a block inside the figure's definition that the 16-lane design misses. Four streams at
+  Qm 6 with E = 23,040 give 61.75 LLRs a cycle, against 63.5, and no run of the bench sends that block.
+- Retransmissions that differ are outside the specification's supported blocks and are not sent.
 - ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
 - The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
   specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
