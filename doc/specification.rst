@@ -177,6 +177,15 @@ slot that is granted in the same cycle. The grant then only decides whether the 
 reaches a stream output and the grant passes through a few gates to the window's flops. A stream can send one word every
 two cycles to each bank.
 
+At 8 lanes a stream sends each 16-lane word as two bank words, the low half first, to a bank and its neighbour (banks
+``2i`` and ``2i + 1``). A stream then needs one send in every cycle to carry half the 16-lane rate, so a cycle without a
+send is lost for good, and every row word lands on one of four bank pairs instead of one of eight banks. The window
+therefore holds twelve 8-lane words at 8 lanes, which looks as far ahead in rows as six words do at 16 lanes. The
+hardest case is a row stride that is a multiple of 2,112 positions. With Ncb = E = 25,344 at Qm 6, for example, each row
+starts 4,224 positions (two pages and two 8-lane groups) after the one before, so the row's page and group bits cancel
+in the bank hash and 31% of the row words fall on the pair of both words before them (run record "Combine rate at 8
+lanes", section "Cause").
+
 The stream raises its coverage report once its window, output register and copy of the slots are all empty, four cycles
 after the grant of its last word. The crossbar's count of the context includes that word from the cycle before, so the
 context table, which records the coverage only at a zero count, never records it while a word of the block is still on
