@@ -76,6 +76,8 @@ ring                         every accepted packet leaves in order and unchanged
 resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
                              after a core reset no context survives and the core uses the reloaded ring registers; a
                              core ready never rises while the ring domain is in reset
+combine rate                 in the ``banks`` run, the best window of at least 1,000 cycles at each Qm reaches 63.5
+                             LLRs a cycle, and 31.75 in the 8-lane build
 known outputs                no ready or valid output unknown once the domain's first reset has taken effect
 watchdog                     a run stops with ``BENCH FAIL`` when traffic does not drain or the cycle limit is passed
 ============================ =======================================================================================
@@ -269,7 +271,8 @@ The bench has the twelve runs that the sign-off allows, so new cases join the ru
 ``make bench-lanes8`` builds the RTL and the bench at 8 lanes (``HSB_LANES_8``) with the 256x32 macro's model and runs
 ``lanes`` (one fully written context of BG2, Zc 64, QPSK, E = Ncb = 1,024, read back position by position), ``arith``,
 ``order``, ``banks``, ``random`` with seed 2 and ``reset`` in the simulator. The workload and ``evict`` runs place
-contexts for 128 pages and do not run at 8 lanes.
+contexts for 128 pages and do not run at 8 lanes. The interface specification (section Lane count) halves the combine
+figure at 8 lanes, so there the ``banks`` run fails on a rate below 31.75 at any Qm.
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
@@ -291,8 +294,8 @@ What is not covered
 -------------------
 
 - The workload's throughput figures are measured and printed, and the limits file holds their bounds. The bench
-  itself fails on the combine rate of the ``banks`` run below 63.5 at any Qm and on a readout that does not start on
-  the cycle after the one before it. Survivors 0
+  itself fails on the combine rate of the ``banks`` run below 63.5 at any Qm (31.75 at 8 lanes) and on a readout
+  that does not start on the cycle after the one before it. Survivors 0
   and 28 change only throughput and arbitration order, so the bench does not catch them.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
@@ -306,9 +309,9 @@ What is not covered
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
   raised.
-- At 8 lanes the workload's combine rate reads 31.71, just under half the 16-lane bound (31.75), and the 8-lane runs
-  do not check it. Retransmissions that
-  differ are outside the specification's supported blocks and are not sent.
+- The workload run does not run at 8 lanes, so only the ``banks`` run judges the 8-lane combine rate, with all four
+  streams at one Qm.
+- Retransmissions that differ are outside the specification's supported blocks and are not sent.
 - ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
 - The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
   specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
@@ -376,6 +379,12 @@ of the order run showed a third.
   matched request names now goes back to its queue until the request has matched (interface specification, section
   Binding), and the order run passes. Seeds 1 to 40 of ``+test=random`` pass at e657641 in the simulator, so the
   random mixes do not reach this order.
+
+The faults below are open. Their cases stay in the runs and fail on the present RTL.
+
+- At 8 lanes the combine rate misses half the 16-lane bound at Qm 6. The ``banks`` run of ``make bench-lanes8`` reads
+  32.11 LLRs a cycle at Qm 8, 31.52 at Qm 6, 31.96 at Qm 4 and 32.10 at Qm 2, and fails with
+  ``combine rate at Qm 6 is 31.52 LLRs per cycle, below 31.75 at 8 lanes``.
 
 In the simulator, every run of the bench on commit a095e92 ended with ``BENCH PASS`` but exited with an error, so
 ``make bench`` stopped after the workload run. The RTL's own assertion on the readout controller's stage 3 limits

@@ -2010,8 +2010,8 @@ module hsb_tb;
   // descriptors are accepted first, then the four blocks start together with valid held high. The rate is the best
   // window of at least 1,000 cycles while every stream is inside its block.
   localparam int RATE_WINDOW = 1000;
-  // The bound is the built design's, at 16 lanes. A build at 8 lanes prints its rates and does not judge them.
-  localparam real RATE_MIN = 63.5;
+  // At 8 lanes the rate must reach half the 16-lane bound, at every Qm as at 16 lanes.
+  localparam real RATE_MIN = (LANES == 16) ? 63.5 : 31.75;
 
   task automatic run_combine_rates();
     hsb_block blocks[4];
@@ -2072,8 +2072,9 @@ module hsb_tb;
         worst = best;
         worst_qm = qm_of(q);
       end
-      if (LANES == 16 && best < RATE_MIN)
-        fail($sformatf("combine rate at Qm %0d is %0.2f LLRs per cycle, below %0.1f", qm_of(q), best, RATE_MIN));
+      if (best < RATE_MIN)
+        fail($sformatf("combine rate at Qm %0d is %0.2f LLRs per cycle, below %0.2f at %0d lanes", qm_of(q), best,
+                       RATE_MIN, LANES));
 
       for (int s = 0; s < 4; s++) read(key_of(70 + s));
       wait_idle(8);
