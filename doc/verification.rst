@@ -46,7 +46,8 @@ Verilator and in the simulator on a scratch copy of the RTL that ORs ``scan_in[5
 descriptor, and the same copy passes the workload and arith runs in the simulator when ``scan_in`` is held at 0. The
 latency check fails on a copy whose responses leave one edge late, and the check that an accepted request holds its
 context, with its window of 6 cycles, fails in the evict run on a copy whose accepted requests do not hold their
-context.
+context. On a scratch copy of the bench with a request that drives another key than the one the model records, that
+key expires while the request waits, and the check at the readout's last beat fails.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -68,7 +69,8 @@ events                       only for live contexts, bits 31 and 30 zero; no evi
                              context with the largest priority field and, among equal fields, the oldest slot timer,
                              never of a context that a waiting new transmission clears in place, when it is the only
                              one waiting;
-                             expiry only with both timer registers set and not before ``expire_slots - 1`` slots;
+                             expiry only where the slot timer can have reached a nonzero threshold that the core may
+                             use at the freeing;
                              flushes only while a table update is pending; no eviction or expiry of a key whose
                              readout returns data, from the request's acceptance until 10 cycles before its last beat
 ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
@@ -81,6 +83,16 @@ combine rate                 in the ``banks`` run, the best window of at least 1
 known outputs                no ready or valid output unknown once the domain's first reset has taken effect
 watchdog                     a run stops with ``BENCH FAIL`` when traffic does not drain or the cycle limit is passed
 ============================ =======================================================================================
+
+The slot timer is not seen at the ports, so the model bounds it from above. The bound restarts at the earliest cycle
+at which the binding can have come, which is after the first beat was offered, and grows by one for every slot of the
+shortest slot length that the core may use, and by one more each time the possible settings change. A slot length
+and threshold may be in use from the acceptance of their ring write until 32 core cycles after ``ring_in_ready``
+returns for the next write, as the interface specification (section Register ring) allows. An expiry passes when,
+within 9 cycles before its event (3 for the event and 6 for races), the bound reaches a nonzero threshold that the
+core may use. A threshold that rises before a due context is freed thus cancels its expiry as soon as the core may be
+using it. An event for a key whose accepted request has not started yet is judged at that readout's last beat,
+because a short readout may let its context go before its first beat is seen.
 
 The bench keeps to the sender's side of the specification: E is a multiple of Qm and at least 16 Qm, a retransmission
 repeats the geometry, ``Ncb`` and Qm of its new transmission, ``valid`` is held until ``ready`` once raised, and a block
@@ -327,7 +339,11 @@ What is not covered
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.
 - A write of a magnitude or threshold with its present value may flush or not, and both are accepted.
-- Expiry is checked for its lower bound in every run and for its upper bound (64 cycles) only in the expiry case.
+- Expiry is checked against the slot timer's bound in every run, and for its upper bound (64 cycles) only in the
+  directed expiry cases of the evict run, because elsewhere the model cannot tell when a context becomes idle. The
+  bench reads the interface as cancelling a due expiry once a higher threshold may be in use at the core. An expiry
+  that the core decided under the old threshold and carries out more than 9 cycles after the new one may be in use
+  fails, also where it lies within 64 cycles of the context becoming due.
 - The specification gives no bound on the time from a block's last beat to the recording of its coverage. For the
   eviction order, a context therefore counts as idle only once a readout has started after its last block or 2,000
   cycles have passed, and only 12 cycles after its last readout ended.

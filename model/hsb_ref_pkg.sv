@@ -80,6 +80,16 @@ package hsb_ref_pkg;
     endcase
   endfunction
 
+  // a slot length and threshold that the core may use from cycle 'since' through cycle 'through'
+  typedef struct {
+    longint since;
+    longint through;
+    int slot;
+    int expire;
+  } timer_setting_t;
+
+  localparam longint NEVER = 64'h7fffffffffffffff;
+
   function automatic logic [27:0] make_key(int source, int dest, int process);
     return {process[3:0], dest[15:0], source[7:0]};
   endfunction
@@ -269,6 +279,7 @@ package hsb_ref_pkg;
     longint t_lo;
     longint t_hi;
     longint t_bind;
+    longint t_restart;
     int ndi;
     int prio;
     int qm_code;
@@ -298,6 +309,7 @@ package hsb_ref_pkg;
       copy.t_lo = t_lo;
       copy.t_hi = t_hi;
       copy.t_bind = t_bind;
+      copy.t_restart = t_restart;
       copy.ndi = ndi;
       copy.prio = prio;
       copy.qm_code = qm_code;
@@ -401,6 +413,8 @@ package hsb_ref_pkg;
     hsb_context candidates[$];
     hsb_context pinned;
     int id;
+    longint freed_at[$];
+    int freed_reason[$];
 
     function new();
       not_before = 0;
@@ -423,6 +437,7 @@ package hsb_ref_pkg;
     int expire_slots;
     longint timers_since;
     bit core_unknown;
+    timer_setting_t timer_settings[$];
 
     logic [15:0] ring_reg[256];
 
@@ -504,7 +519,10 @@ package hsb_ref_pkg;
 
     // the core may raise the pending bit and flush before ring_in_ready returns
     function void ring_write(int address, logic [15:0] data, longint now);
-      if (writable(address)) ring_reg[address] = data & reg_mask(address);
+      if (writable(address)) begin
+        ring_reg[address] = data & reg_mask(address);
+        add_setting(now);
+      end
       for (int q = 0; q < 4; q++)
         if (((ring_reg[REG_EXPONENT] >> (2 * q)) & 3) != core_exponent[q]) exponent_open_until[q] = 64'h7fffffffffffffff;
       if (table_address(address)) begin
@@ -528,6 +546,9 @@ package hsb_ref_pkg;
       slot_cycles = {ring_reg[REG_SLOT_HI][7:0], ring_reg[REG_SLOT_LO]};
       expire_slots = ring_reg[REG_EXPIRE][7:0];
       timers_since = now;
+      foreach (timer_settings[i])
+        if (timer_settings[i].through > now) timer_settings[i].through = now;
+      add_setting(now);
       core_unknown = 0;
       table_pending = 0;
       table_required = 0;
@@ -543,6 +564,8 @@ package hsb_ref_pkg;
       if (slot_new != slot_cycles || ring_reg[REG_EXPIRE][7:0] != expire_slots) timers_since = now + 32;
       slot_cycles = slot_new;
       expire_slots = ring_reg[REG_EXPIRE][7:0];
+      for (int i = 0; i + 1 < timer_settings.size(); i++)
+        if (timer_settings[i].through > now + 32) timer_settings[i].through = now + 32;
       for (int q = 0; q < 4; q++) begin
         if (exponent_open_until[q] > now + 40) exponent_open_until[q] = now + 40;
         core_exponent[q] = (ring_reg[REG_EXPONENT] >> (2 * q)) & 3;
@@ -557,6 +580,75 @@ package hsb_ref_pkg;
         pending_tables = incoming;
       end
       core_unknown = 0;
+    endfunction
+
+    // The ring's slot length and threshold become possible at the core from the write's acceptance, and the ones
+    // before stay possible until 32 cycles after ring_in_ready returns.
+    function void add_setting(longint now);
+      timer_setting_t next;
+      next.since = now;
+      next.through = NEVER;
+      next.slot = {ring_reg[REG_SLOT_HI][7:0], ring_reg[REG_SLOT_LO]};
+      next.expire = ring_reg[REG_EXPIRE][7:0];
+      if (timer_settings.size() != 0) begin
+        timer_setting_t last;
+        last = timer_settings[timer_settings.size() - 1];
+        if (last.through == NEVER && last.slot == next.slot && last.expire == next.expire) return;
+      end
+      timer_settings.push_back(next);
+    endfunction
+
+    // Whether a timer restarted at 'from' can have reached a threshold that the core may use at some cycle from
+    // lo to hi. A slot ticks at most once in slot_cycles cycles of the shortest slot that the core may use, and
+    // once more after every restart of the count. 'most' and 'least' give the largest timer and the smallest
+    // threshold over the window for the report.
+    function bit timer_reaches(longint from, longint lo, longint hi, output int most, output int least);
+      longint edges[$];
+      longint x0;
+      longint x1;
+      real ticks;
+      int phases;
+      int shortest;
+      int threshold;
+      int bound;
+      bit reach;
+      most = 0;
+      least = 0;
+      reach = 0;
+      edges.push_back(from + 1);
+      edges.push_back(hi + 1);
+      foreach (timer_settings[i]) begin
+        if (timer_settings[i].since > from + 1 && timer_settings[i].since <= hi) edges.push_back(timer_settings[i].since);
+        if (timer_settings[i].through >= from + 1 && timer_settings[i].through < hi) edges.push_back(timer_settings[i].through + 1);
+      end
+      edges.sort();
+      ticks = 0.0;
+      phases = 0;
+      for (int e = 0; e + 1 < edges.size(); e++) begin
+        x0 = edges[e];
+        x1 = edges[e + 1];
+        if (x1 <= x0) continue;
+        shortest = 0;
+        threshold = 0;
+        foreach (timer_settings[i]) begin
+          if (timer_settings[i].since > x0 || timer_settings[i].through < x0) continue;
+          if (timer_settings[i].slot != 0 && (shortest == 0 || timer_settings[i].slot < shortest))
+            shortest = timer_settings[i].slot;
+          if (timer_settings[i].expire != 0 && (threshold == 0 || timer_settings[i].expire < threshold))
+            threshold = timer_settings[i].expire;
+        end
+        if (shortest != 0) begin
+          phases++;
+          ticks += real'(x1 - x0) / real'(shortest);
+        end
+        if (x1 - 1 < lo || threshold == 0) continue;
+        bound = int'($floor(ticks)) + phases;
+        if (bound > 255) bound = 255;
+        if (bound > most) most = bound;
+        if (least == 0 || threshold < least) least = threshold;
+        if (bound >= threshold) reach = 1;
+      end
+      return reach;
     endfunction
 
     // core state after the core reset takes effect
@@ -733,6 +825,9 @@ package hsb_ref_pkg;
       // binding is not seen at the ports: it lies after the descriptor and the stream's previous block
       next.t_lo = (blk.t_current > d.t_accept + 1) ? blk.t_current : d.t_accept + 1;
       next.t_hi = now;
+      // a block binds only once its first beat is offered, and the binding restarts the slot timer
+      next.t_restart = next.t_lo;
+      if (blk.t_present - 1 > next.t_restart) next.t_restart = blk.t_present - 1;
       next.blocks++;
       map = new();
       map.build(next.e_len, next.zc, next.bg, next.f, next.ncb, d.rv, qm_of(d.qm_code));
@@ -838,6 +933,9 @@ package hsb_ref_pkg;
       hsb_context other;
       int held_records;
       int held_pages;
+      longint restart;
+      int most;
+      int least;
 
       // a context that a block or a readout holds is never freed
       if (history[key].busy_block != null)
@@ -846,9 +944,16 @@ package hsb_ref_pkg;
       foreach (requests[i]) begin
         if (requests[i].key != key || requests[i].t_accept < 0) continue;
         if (requests[i].t_first >= 0 && now >= requests[i].t_first + requests[i].expected_beats - 1 - READ_RELEASE) continue;
-        if (requests[i].t_accept <= now - 4 && c.t_hi <= requests[i].t_accept - 2)
-          return $sformatf("key %07h freed (reason %0d) while a readout request accepted at cycle %0d matches it", key, reason,
-                           requests[i].t_accept);
+        if (requests[i].t_accept > now - 4 || c.t_hi > requests[i].t_accept - 2) continue;
+        // A short readout may have let its context go before its first beat is seen, so the bench decides at its
+        // last beat.
+        if (requests[i].t_first < 0) begin
+          requests[i].freed_at.push_back(now);
+          requests[i].freed_reason.push_back(reason);
+          continue;
+        end
+        return $sformatf("key %07h freed (reason %0d) while a readout request accepted at cycle %0d matches it", key, reason,
+                         requests[i].t_accept);
       end
 
       case (reason)
@@ -880,10 +985,21 @@ package hsb_ref_pkg;
           end
         end
         EVT_EXPIRED: begin
-          if (slot_cycles == 0 || expire_slots == 0) return $sformatf("expiry of key %07h with the timers off", key);
-          if (c.t_bind >= timers_since && now - c.t_bind < longint'(expire_slots - 1) * slot_cycles - 4)
-            return $sformatf("key %07h expired %0d cycles after binding, slot %0d cycles, expiry at %0d slots", key,
-                             now - c.t_bind, slot_cycles, expire_slots);
+          // The freeing came three cycles before the event, and the core must then have been able to use a threshold
+          // that the timer had reached.
+          restart = c.t_restart;
+          for (int k = history[key].states.size() - 1; k >= 0; k--) begin
+            if (!history[key].states[k].live) break;
+            if (history[key].states[k].t_hi <= now - 4) begin
+              restart = history[key].states[k].t_restart;
+              break;
+            end
+          end
+          if (!timer_reaches(restart, now - 3 - RACE, now, most, least)) begin
+            if (least == 0) return $sformatf("expiry of key %07h with expiry off", key);
+            return $sformatf("expiry of key %07h, whose slot timer is at most %0d, below the expire_slots of %0d in use",
+                             key, most, least);
+          end
         end
         EVT_FLUSHED: begin
           if (!table_pending) return $sformatf("flush of key %07h with no table update pending", key);

@@ -416,6 +416,11 @@ module hsb_tb;
   // event for the key from its acceptance until the readout lets the context go means that both happened. A block
   // bound after the acceptance took a fresh context, whose event is then not told apart, and is left out.
   task automatic check_both(hsb_request r);
+    // frees held over from before the first beat
+    foreach (r.freed_at[i])
+      if (r.freed_at[i] < r.t_last - READ_RELEASE)
+        fail($sformatf("key %07h freed (reason %0d) at cycle %0d while a readout request accepted at cycle %0d matches it",
+                       r.key, r.freed_reason[i], r.freed_at[i], r.t_accept));
     if (r.was_miss || model.bound_since(r.key, r.t_accept - 2)) return;
     foreach (event_keys[i])
       if (event_keys[i] == r.key && event_reasons[i] != EVT_FLUSHED && event_cycles[i] >= r.t_accept &&
