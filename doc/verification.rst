@@ -46,8 +46,13 @@ Verilator and in the simulator on a scratch copy of the RTL that ORs ``scan_in[5
 descriptor, and the same copy passes the workload and arith runs in the simulator when ``scan_in`` is held at 0. The
 latency check fails on a copy whose responses leave one edge late, and the check that an accepted request holds its
 context, with its window of 6 cycles, fails in the evict run on a copy whose accepted requests do not hold their
-context. On a scratch copy of the bench with a request that drives another key than the one the model records, that
-key expires while the request waits, and the check at the readout's last beat fails.
+context. The cases for expiry and binding beside waiting requests and the slot timer bound fail on the present RTL
+(see Known faults). Their other checks were seen to fail on scratch copies of the bench with one bad input each: no
+threshold written (the expiry bound and the miss of the expired key), contexts for D and E in the wrong variant, H's
+request replaced by one for another key, 200 requests in place of 3,000 (the bench's own guard) and a request that
+drives another key than the one the model records, so that its key expires while the request waits (judged at the
+readout's last beat). Those copies ran the evict run on the RTL of commit 9913f75, which corrects the readout queue
+and passes the cases as written.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -73,6 +78,10 @@ events                       only for live contexts, bits 31 and 30 zero; no evi
                              use at the freeing;
                              flushes only while a table update is pending; no eviction or expiry of a key whose
                              readout returns data, from the request's acceptance until 10 cycles before its last beat
+expiry and binding time      in the cases beside waiting requests, an idle context whose timer has reached the
+                             threshold is freed within 64 cycles of the core's use of the threshold, and a new
+                             transmission that none of the interface's wait conditions holds binds within 64 cycles
+                             of its first beat's offer
 ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
                              with the register's value, ``ring_out_valid`` and its packet held until ``ring_out_ready``
 resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
@@ -192,6 +201,18 @@ short slots               slot lengths of 1 and 2 with ``expire_slots`` 64: an i
                           thirtieth at priority 6; 300 cycles later the third is bound again,
                           and a new transmission must evict the thirtieth, whose timer is the
                           larger
+expiry behind waiting     slot 32, C idle; A (BG1 Zc 384 Ncb 25,344 E 8,000) stops after 20     evict
+requests                  beats for 3,000 cycles while requests for A, D and E wait;
+                          ``expire_slots`` 2: C expires within 64 cycles of the core's use of
+                          the threshold, and F, a new key like C, binds within 64 cycles of
+                          its first beat's offer; once with D and E as keys without contexts
+                          and once with live ones, which must not leave
+expiry beside             3,000 requests for keys without contexts, one a cycle, each a miss    evict
+back-to-back requests     on the cycle after the one before; ``expire_slots`` 2 written during
+                          them: C expires and F binds within the same bounds
+threshold raised behind   ``expire_slots`` 3 and at once 255 while requests for A, a key        evict
+waiting requests          without a context and H wait: the idle G, past 3, may expire only
+                          while the core can use 3, and H not at all
 register ring             reset values and masks of all addresses 0 to 31, read-only registers, ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
@@ -254,7 +275,8 @@ Plusargs                                          Cases
                                                   that waits for its block, a new transmission of a key without a
                                                   context while its request waits behind another; fails on a known
                                                   fault
-``+test=evict``                                   eviction, timers and expiry, slot lengths of 1 and 2
+``+test=evict``                                   eviction, timers and expiry, slot lengths of 1 and 2, expiry and
+                                                  binding beside waiting requests; fails on known faults
 ``+test=ring``                                    register ring and table updates, the ring during a held core
                                                   reset
 ``+test=banks``                                   row phases with four streams in step, the combine rate at each Qm
@@ -314,9 +336,6 @@ What is not covered
 - For a request accepted while its key has no context, the reference model accepts either a miss or the data of a
   block that binds later, so only the binding case of the ``order`` run, which fixes the expected miss, catches a
   binding that does not wait for such a request.
-- A third waiting readout request has no key compare in the context table. While it waits, the table holds off every
-  claim, eviction and expiry, as for a request just accepted. The bench sees this in the random runs (a few hundred to
-  two thousand cycles a run) and checks only that nothing is lost, not how long bindings wait.
 - The register transfer after a core reset is safe only while two ring cycles last longer than three core cycles
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
@@ -329,9 +348,11 @@ What is not covered
   specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
   interface specification gives 8 edges from a request to its first beat, so the last word of a readout may leave the
   banks that long before its beat, and a binding may race a readout by two cycles.
-- The specification gives no time for an eviction. The case "eviction after expiry" holds a new transmission that
-  can evict an idle context to 1,000 cycles from presenting its first beat to binding; elsewhere only the watchdog
-  catches a binding that never comes.
+- The specification gives no time for an eviction, nor for a binding that none of its conditions holds up. The case
+  "eviction after expiry" holds a new transmission that can evict an idle context to 1,000 cycles from presenting its
+  first beat to binding, and the cases beside waiting requests hold a binding on an idle stream to 64 cycles, about
+  four times the 16 that the RTL takes in the evict run. Elsewhere only the watchdog catches a binding that never
+  comes.
 - The specification gives no time from a free to its event. An event is taken to stand for a free up to 3 cycles
   before it is seen (4 for a readout request, whose match reaches the idle terms a cycle late), so a block started or
   a request accepted within that window is not held against it, unless the readout returns the context's data. That last check leaves out a key to which a block bound after the
@@ -397,6 +418,30 @@ of the order run showed a third.
   random mixes do not reach this order.
 
 The faults below are open. Their cases stay in the runs and fail on the present RTL.
+
+- Waiting readout requests hold up expiry and binding for every key. With three requests waiting to start (A's,
+  whose block pauses after 20 beats, and two behind it), the idle context C is not freed once ``expire_slots`` is
+  written, and the first beat of F, a new key on an idle stream, is not taken, until A's block resumes 3,000 cycles
+  later. The same holds with live contexts for D and E, and while a request for a key without a context is accepted
+  in every cycle, where C is freed and F binds only after the last request. The evict run reports, for example:
+
+  .. code-block:: text
+
+     BENCH ERROR at cycle 59900 (41331000): expiry behind waiting requests: idle key c229cf5 not freed by cycle 59696
+     BENCH ERROR at cycle 59900 (41331000): expiry behind waiting requests: first beat of key 0233011 offered at 59702, not yet taken
+     BENCH ERROR at cycle 68392 (47190000): expiry beside back-to-back requests: idle key a26f2c7 not freed by cycle 68189
+
+- An expiry held up in this way is carried out later against the threshold that was in use when it fell due. In the
+  case "threshold raised behind waiting requests" the idle G expires more than 1,800 cycles after ``expire_slots``
+  255 is in use, with a timer of at most 81:
+
+  .. code-block:: text
+
+     BENCH ERROR at cycle 73763 (50896000): expiry of key 5288914, whose slot timer is at most 81, below the expire_slots of 255 in use
+
+  With the RTL of commit 9913f75, which lets a waiting request hold only its own key, the evict run passes in the
+  simulator: C expires 107 to 118 cycles before it is due, F binds 16 cycles after its offer, and G expires while the
+  threshold of 3 can be in use.
 
 - At 8 lanes the combine rate misses half the 16-lane bound at Qm 6. The ``banks`` run of ``make bench-lanes8`` reads
   32.11 LLRs a cycle at Qm 8, 31.52 at Qm 6, 31.96 at Qm 4 and 32.10 at Qm 2, and fails with

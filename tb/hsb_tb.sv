@@ -1745,6 +1745,11 @@ module hsb_tb;
       short_slot_expiry(slot);
       short_slot_eviction(slot);
     end
+
+    expiry_behind_waiting_reads(0);
+    expiry_behind_waiting_reads(1);
+    expiry_beside_request_stream();
+    expiry_threshold_raised();
   endtask
 
   // Eighteen contexts bound first expire, while fourteen bound later keep 110 pages. With the timers stopped the
@@ -1875,6 +1880,234 @@ module hsb_tb;
       $display("  slot length %0d: retransmission's first beat at %0d, eviction at %0d", slot, again.t_first,
                event_cycles[n]);
     ring_write(REG_SLOT_LO, 0);
+    ring_settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // expiry and binding beside waiting readout requests
+
+  // The interface gives no time for a binding that none of its conditions holds up. The bench allows this many
+  // cycles from the first beat's offer to its acceptance.
+  localparam int BIND_WAIT = 64;
+
+  // the small context of these cases: BG2, Zc 20, F 0, QPSK, Ncb 300, E 64
+  task automatic tiny_context(output hsb_block blk, input logic [27:0] key, input int stream);
+    transmit(blk, key, 0, 0, 3, 0, 300, stream, 64, 20, 1, 0);
+  endtask
+
+  function automatic int event_of(logic [27:0] key, int from);
+    for (int i = from; i < event_keys.size(); i++)
+      if (event_keys[i] == key) return i;
+    return -1;
+  endfunction
+
+  // The timer has surely reached the threshold one slot later than expire slots after the first beat, and the core
+  // uses the threshold at most 32 cycles after the transfer. From the later of the two the idle context must be
+  // freed within 64 cycles, and its event leaves three cycles after that.
+  function automatic longint expiry_due(hsb_block blk, int slot, int expire, longint uses_from);
+    longint due;
+    due = blk.t_first + longint'(expire + 1) * slot;
+    if (uses_from > due) due = uses_from;
+    return due + 64 + 3;
+  endfunction
+
+  task automatic check_expired(string where, logic [27:0] key, int from, longint due);
+    int i;
+    i = event_of(key, from);
+    if (i < 0)
+      fail($sformatf("%s: idle key %07h not freed by cycle %0d", where, key, due));
+    else if (event_reasons[i] != EVT_EXPIRED)
+      fail($sformatf("%s: key %07h freed with reason %0d, not expired", where, key, event_reasons[i]));
+    else if (event_cycles[i] > due)
+      fail($sformatf("%s: idle key %07h expired at cycle %0d, due by %0d", where, key, event_cycles[i], due));
+    else
+      $display("  %s: key %07h expired at %0d, due by %0d", where, key, event_cycles[i], due);
+  endtask
+
+  task automatic check_bound(string where, hsb_block blk);
+    if (blk.t_first < 0 || blk.t_first - blk.t_present > BIND_WAIT)
+      fail($sformatf("%s: first beat of key %07h offered at %0d, %s", where, blk.desc.key, blk.t_present,
+                     blk.t_first < 0 ? "not yet taken" : $sformatf("taken at %0d", blk.t_first)));
+    else
+      $display("  %s: first beat of key %07h offered at %0d, taken at %0d", where, blk.desc.key, blk.t_present,
+               blk.t_first);
+  endtask
+
+  // wait until the block's first beat is taken, or the cycle limit
+  task automatic wait_bound(hsb_block blk, longint limit);
+    while (blk.t_first < 0 && cyc < limit) @(negedge core_clk);
+  endtask
+
+  // Three requests wait to start: one for A, whose block stops after 20 beats, and two behind it for D and E,
+  // with or without contexts. An idle context C must still expire once expire_slots is written, and a new key F
+  // must still bind.
+  task automatic expiry_behind_waiting_reads(bit live_behind);
+    string where;
+    hsb_block c_blk;
+    hsb_block a_blk;
+    hsb_block f_blk;
+    hsb_block blk;
+    hsb_request reads[$];
+    logic [27:0] keys[5];
+    longint uses_from;
+    longint due;
+    int n;
+
+    where = live_behind ? "expiry behind waiting requests, D and E live" : "expiry behind waiting requests";
+    foreach (keys[i]) keys[i] = key_of(1900 + 10 * live_behind + i);
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 32);
+    ring_settle();
+
+    // C, and D and E when live, idle with their coverage shown by a readout
+    tiny_context(c_blk, keys[0], 1);
+    if (live_behind) begin
+      tiny_context(blk, keys[2], 2);
+      tiny_context(blk, keys[3], 3);
+    end
+    wait_idle(8);
+    read(keys[0]);
+    if (live_behind) begin
+      read(keys[2]);
+      read(keys[3]);
+    end
+    wait_idle(8);
+
+    // A on stream 0 stops after 20 beats, and the three requests queue
+    transmit(a_blk, keys[1], 0, 0, 3, 0, NCB_MAX, 0, 8000, BIG_ZC, 0, 0);
+    a_blk.gap_at = 20;
+    a_blk.gap_len = 3000;
+    wait_gap(0, a_blk);
+    reads.push_back(read_handle(keys[1]));
+    reads.push_back(read_handle(keys[2]));
+    reads.push_back(read_handle(keys[3]));
+    while (reads[2].t_accept < 0) @(negedge core_clk);
+
+    n = event_keys.size();
+    ring_write(REG_EXPIRE, 2);
+    uses_from = ring_xfer_done_cyc + 32;
+    due = expiry_due(c_blk, 32, 2, uses_from);
+    wait_cycles(100);
+    tiny_context(f_blk, keys[4], 1);
+    wait_bound(f_blk, cyc + 200);
+    wait_until_cycle(due + 1);
+    check_expired(where, keys[0], n, due);
+    check_bound(where, f_blk);
+
+    wait_idle();
+    if (reads[1].was_miss == live_behind || reads[2].was_miss == live_behind)
+      fail($sformatf("%s: the readouts of D and E gave miss %b and %b", where, reads[1].was_miss, reads[2].was_miss));
+    read_wait(keys[0]);
+    if (!last_finished().was_miss) fail($sformatf("%s: readout of the expired key %07h did not miss", where, keys[0]));
+    ring_write(REG_EXPIRE, 0);
+    ring_settle();
+  endtask
+
+  // A request for a key with no context is accepted in every cycle for 3,000 cycles, each a miss right behind the
+  // one before. C must still expire and F must still bind in that time.
+  task automatic expiry_beside_request_stream();
+    string where;
+    hsb_block c_blk;
+    hsb_block f_blk;
+    hsb_request reads[$];
+    longint uses_from;
+    longint due;
+    int n;
+
+    where = "expiry beside back-to-back requests";
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 32);
+    ring_settle();
+    tiny_context(c_blk, key_of(1930), 1);
+    wait_idle(8);
+    read_wait(key_of(1930));
+
+    check_pipeline = 1;
+    for (int i = 0; i < 3000; i++) reads.push_back(read_handle(key_of(20000 + i)));
+    while (reads[100].t_accept < 0) @(negedge core_clk);
+    n = event_keys.size();
+    ring_write(REG_EXPIRE, 2);
+    uses_from = ring_xfer_done_cyc + 32;
+    due = expiry_due(c_blk, 32, 2, uses_from);
+    wait_cycles(100);
+    tiny_context(f_blk, key_of(1931), 1);
+    wait_bound(f_blk, cyc + 200);
+    wait_until_cycle(due + 1);
+    if (reads[reads.size() - 1].t_accept >= 0) fail($sformatf("bench: %s: the requests ended before the checks", where));
+    check_expired(where, key_of(1930), n, due);
+    check_bound(where, f_blk);
+    wait_idle();
+    check_pipeline = 0;
+    $display("  %s: requests accepted from %0d to %0d", where, reads[0].t_accept, reads[reads.size() - 1].t_accept);
+    read_wait(key_of(1930));
+    if (!last_finished().was_miss) fail($sformatf("%s: readout of the expired key %07h did not miss", where, key_of(1930)));
+    ring_write(REG_EXPIRE, 0);
+    ring_settle();
+  endtask
+
+  // The threshold drops to 3 and at once rises to 255 while three requests wait: A's, one for a key with no context
+  // and one for H. The idle context G has passed 3, so it may leave while the core can still use that threshold,
+  // and never later, since no timer comes near 255. H is held by its request and may not leave at all.
+  task automatic expiry_threshold_raised();
+    string where;
+    hsb_block a_blk;
+    hsb_block g_blk;
+    hsb_block h_blk;
+    hsb_request reads[$];
+    logic [27:0] keys[4];
+    longint latest;
+    int n;
+    int i;
+
+    where = "threshold raised behind waiting requests";
+    foreach (keys[k]) keys[k] = key_of(1940 + k);
+    core_reset(8);
+    wait_core_ready();
+    ring_write(REG_SLOT_LO, 32);
+    ring_settle();
+    tiny_context(g_blk, keys[1], 2);
+    tiny_context(h_blk, keys[3], 3);
+    wait_idle(8);
+    read(keys[1]);
+    read(keys[3]);
+    wait_idle(8);
+    wait_cycles(300);
+
+    transmit(a_blk, keys[0], 0, 0, 3, 0, NCB_MAX, 0, 8000, BIG_ZC, 0, 0);
+    a_blk.gap_at = 20;
+    a_blk.gap_len = 1500;
+    wait_gap(0, a_blk);
+    reads.push_back(read_handle(keys[0]));
+    reads.push_back(read_handle(keys[2]));
+    reads.push_back(read_handle(keys[3]));
+    while (reads[2].t_accept < 0) @(negedge core_clk);
+
+    n = event_keys.size();
+    ring_write(REG_EXPIRE, 3);
+    ring_write(REG_EXPIRE, 255);
+    latest = ring_xfer_done_cyc + 32 + 3 + RACE;
+    wait_idle();
+    wait_cycles(500);
+
+    i = event_of(keys[1], n);
+    if (i >= 0 && (event_reasons[i] != EVT_EXPIRED || event_cycles[i] > latest))
+      fail($sformatf("%s: idle key %07h freed with reason %0d at cycle %0d, after expire_slots 255 was in use (%0d)",
+                     where, keys[1], event_reasons[i], event_cycles[i], latest));
+    else if (i >= 0)
+      $display("  %s: idle key %07h expired at %0d, while the threshold of 3 could be in use", where, keys[1],
+               event_cycles[i]);
+    i = event_of(keys[3], n);
+    if (i >= 0)
+      fail($sformatf("%s: key %07h, held by its request until %0d, freed with reason %0d at cycle %0d", where, keys[3],
+                     reads[2].t_last, event_reasons[i], event_cycles[i]));
+    if (reads[2].was_miss) fail($sformatf("%s: readout of key %07h missed", where, keys[3]));
+
+    read(keys[1]);
+    read(keys[3]);
+    wait_idle(8);
+    ring_write(REG_EXPIRE, 0);
     ring_settle();
   endtask
 
