@@ -101,7 +101,9 @@ returns for the next write, as the interface specification (section Register rin
 within 9 cycles before its event (3 for the event and 6 for races), the bound reaches a nonzero threshold that the
 core may use. A threshold that rises before a due context is freed thus cancels its expiry as soon as the core may be
 using it. An event for a key whose accepted request has not started yet is judged at that readout's last beat,
-because a short readout may let its context go before its first beat is seen.
+because a short readout may let its context go before its first beat is seen. A trial version of the random mix with
+expiry showed this at seeds 3 and 13, where readouts of one and two beats saw their keys expire 3 and 2 cycles before
+the last beat, before the first beat was seen.
 
 The bench keeps to the sender's side of the specification: E is a multiple of Qm and at least 16 Qm, a retransmission
 repeats the geometry, ``Ncb`` and Qm of its new transmission, ``valid`` is held until ``ready`` once raised, and a block
@@ -232,6 +234,9 @@ random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, pri
                           (E above L only with one LLR per position), random stalls on every
                           port, readouts at random times and one cycle after a block, and a
                           phase with large buffers that forces evictions
+random mix with expiry    120 blocks on 16 keys as above, with a slot of 8 to 32 cycles and     random
+                          ``expire_slots`` swapping between 2 to 6 and 255 every 30 to 300
+                          cycles
 filler from the start     the first blocks of every stream after power-up have BG1 Zc 384,      reset
                           F 16 (fe 7,680), ``Ncb`` 25,344 and E 8,064, and each is
                           retransmitted with RV 0 and read back, so that every position below
@@ -281,9 +286,9 @@ Plusargs                                          Cases
                                                   reset
 ``+test=banks``                                   row phases with four streams in step, the combine rate at each Qm
                                                   with all four streams alike
-``+test=random +seed=2``                          random mix
-``+test=random +seed=3``                          random mix
-``+test=random +seed=5``                          random mix
+``+test=random +seed=2``                          random mixes, the last with expiry on
+``+test=random +seed=3``                          random mixes, the last with expiry on
+``+test=random +seed=5``                          random mixes, the last with expiry on
 ``+test=reset``                                   filler from the start, resets alone, together and at minimum
                                                   length
 ``+test=reset_sweep``                             resets in every cycle of a register transfer
@@ -439,9 +444,12 @@ The faults below are open. Their cases stay in the runs and fail on the present 
 
      BENCH ERROR at cycle 73763 (50896000): expiry of key 5288914, whose slot timer is at most 81, below the expire_slots of 255 in use
 
+  The random mix with expiry shows it in 14 of seeds 1 to 40 (7, 8, 12, 18, 19, 21, 25, 26, 27, 28, 32, 37, 39 and
+  40), with timers of at most 15 to 144. Seeds 2, 3 and 5 of the run list pass on the present RTL.
+
   With the RTL of commit 9913f75, which lets a waiting request hold only its own key, the evict run passes in the
   simulator: C expires 107 to 118 cycles before it is due, F binds 16 cycles after its offer, and G expires while the
-  threshold of 3 can be in use.
+  threshold of 3 can be in use. Random seeds 1 to 40 pass there too.
 
 - At 8 lanes the combine rate misses half the 16-lane bound at Qm 6. The ``banks`` run of ``make bench-lanes8`` reads
   32.11 LLRs a cycle at Qm 8, 31.52 at Qm 6, 31.96 at Qm 4 and 32.10 at Qm 2, and fails with

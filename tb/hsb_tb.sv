@@ -2396,6 +2396,31 @@ module hsb_tb;
     req_stall_pct = 0;
   endtask
 
+  // A mix with expiry on. The threshold swaps between 2 to 6 and 255 every 30 to 300 cycles, so that it often
+  // rises while requests wait and contexts that were due are due no longer.
+  task automatic run_random_expiry(int blocks_total, int read_pct, int keys);
+    bit done;
+    bit high;
+    done = 0;
+    high = 0;
+    ring_write(REG_SLOT_LO, rnd(8, 32));
+    ring_settle();
+    fork
+      begin
+        run_random(blocks_total, read_pct, keys);
+        done = 1;
+      end
+      while (!done) begin
+        ring_write(REG_EXPIRE, high ? 255 : rnd(2, 6));
+        high = !high;
+        for (int i = rnd(30, 300); i > 0 && !done; i--) @(negedge core_clk);
+      end
+    join
+    ring_write(REG_EXPIRE, 0);
+    ring_write(REG_SLOT_LO, 0);
+    ring_settle();
+  endtask
+
   // ------------------------------------------------------------------
   // resets
 
@@ -2773,6 +2798,7 @@ module hsb_tb;
         run_random(60, 30, 16);
         run_random(60, 40, 28);
         run_random(40, 40, 24, 1);
+        run_random_expiry(120, 60, 16);
       end
       "reset": run_reset();
       "reset_sweep": run_reset_sweep();
