@@ -46,7 +46,13 @@ Verilator and in the simulator on a scratch copy of the RTL that ORs ``scan_in[5
 descriptor, and the same copy passes the workload and arith runs in the simulator when ``scan_in`` is held at 0. The
 latency check fails on a copy whose responses leave one edge late, and the check that an accepted request holds its
 context, with its window of 6 cycles, fails in the evict run on a copy whose accepted requests do not hold their
-context.
+context. The cases for expiry and binding beside waiting requests and the slot timer bound fail on the present RTL
+(see Known faults). Their other checks were seen to fail on scratch copies of the bench with one bad input each: no
+threshold written (the expiry bound and the miss of the expired key), contexts for D and E in the wrong variant, H's
+request replaced by one for another key, 200 requests in place of 3,000 (the bench's own guard) and a request that
+drives another key than the one the model records, so that its key expires while the request waits (judged at the
+readout's last beat). Those copies ran the evict run on the RTL of commit 9913f75, which corrects the readout queue
+and passes the cases as written.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -68,17 +74,36 @@ events                       only for live contexts, bits 31 and 30 zero; no evi
                              context with the largest priority field and, among equal fields, the oldest slot timer,
                              never of a context that a waiting new transmission clears in place, when it is the only
                              one waiting;
-                             expiry only with both timer registers set and not before ``expire_slots - 1`` slots;
+                             expiry only where the slot timer can have reached a nonzero threshold that the core may
+                             use at the freeing;
                              flushes only while a table update is pending; no eviction or expiry of a key whose
                              readout returns data, from the request's acceptance until 10 cycles before its last beat
+expiry and binding time      in the cases beside waiting requests, an idle context whose timer has reached the
+                             threshold is freed within 64 cycles of the core's use of the threshold, and a new
+                             transmission that none of the interface's wait conditions holds binds within 64 cycles
+                             of its first beat's offer
 ring                         every accepted packet leaves in order and unchanged, a read of this node as a response
                              with the register's value, ``ring_out_valid`` and its packet held until ``ring_out_ready``
 resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
                              after a core reset no context survives and the core uses the reloaded ring registers; a
                              core ready never rises while the ring domain is in reset
+combine rate                 in the ``banks`` run, the best window of at least 1,000 cycles at each Qm reaches 63.5
+                             LLRs a cycle, and 31.75 in the 8-lane build
 known outputs                no ready or valid output unknown once the domain's first reset has taken effect
 watchdog                     a run stops with ``BENCH FAIL`` when traffic does not drain or the cycle limit is passed
 ============================ =======================================================================================
+
+The slot timer is not seen at the ports, so the model bounds it from above. The bound restarts at the earliest cycle
+at which the binding can have come, which is after the first beat was offered, and grows by one for every slot of the
+shortest slot length that the core may use, and by one more each time the possible settings change. A slot length
+and threshold may be in use from the acceptance of their ring write until 32 core cycles after ``ring_in_ready``
+returns for the next write, as the interface specification (section Register ring) allows. An expiry passes when,
+within 9 cycles before its event (3 for the event and 6 for races), the bound reaches a nonzero threshold that the
+core may use. A threshold that rises before a due context is freed thus cancels its expiry as soon as the core may be
+using it. An event for a key whose accepted request has not started yet is judged at that readout's last beat,
+because a short readout may let its context go before its first beat is seen. A trial version of the random mix with
+expiry showed this at seeds 3 and 13, where readouts of one and two beats saw their keys expire 3 and 2 cycles before
+the last beat, before the first beat was seen.
 
 The bench keeps to the sender's side of the specification: E is a multiple of Qm and at least 16 Qm, a retransmission
 repeats the geometry, ``Ncb`` and Qm of its new transmission, ``valid`` is held until ``ready`` once raised, and a block
@@ -178,6 +203,18 @@ short slots               slot lengths of 1 and 2 with ``expire_slots`` 64: an i
                           thirtieth at priority 6; 300 cycles later the third is bound again,
                           and a new transmission must evict the thirtieth, whose timer is the
                           larger
+expiry behind waiting     slot 32, C idle; A (BG1 Zc 384 Ncb 25,344 E 8,000) stops after 20     evict
+requests                  beats for 3,000 cycles while requests for A, D and E wait;
+                          ``expire_slots`` 2: C expires within 64 cycles of the core's use of
+                          the threshold, and F, a new key like C, binds within 64 cycles of
+                          its first beat's offer; once with D and E as keys without contexts
+                          and once with live ones, which must not leave
+expiry beside             3,000 requests for keys without contexts, one a cycle, each a miss    evict
+back-to-back requests     on the cycle after the one before; ``expire_slots`` 2 written during
+                          them: C expires and F binds within the same bounds
+threshold raised behind   ``expire_slots`` 3 and at once 255 while requests for A, a key        evict
+waiting requests          without a context and H wait: the idle G, past 3, may expire only
+                          while the core can use 3, and H not at all
 register ring             reset values and masks of all addresses 0 to 31, read-only registers, ring
                           unlisted addresses, packets for other nodes and other commands, 30%
                           backpressure on ``ring_out``
@@ -197,6 +234,9 @@ random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, pri
                           (E above L only with one LLR per position), random stalls on every
                           port, readouts at random times and one cycle after a block, and a
                           phase with large buffers that forces evictions
+random mix with expiry    120 blocks on 16 keys as above, with a slot of 8 to 32 cycles and     random
+                          ``expire_slots`` swapping between 2 to 6 and 255 every 30 to 300
+                          cycles
 filler from the start     the first blocks of every stream after power-up have BG1 Zc 384,      reset
                           F 16 (fe 7,680), ``Ncb`` 25,344 and E 8,064, and each is
                           retransmitted with RV 0 and read back, so that every position below
@@ -240,14 +280,15 @@ Plusargs                                          Cases
                                                   that waits for its block, a new transmission of a key without a
                                                   context while its request waits behind another; fails on a known
                                                   fault
-``+test=evict``                                   eviction, timers and expiry, slot lengths of 1 and 2
+``+test=evict``                                   eviction, timers and expiry, slot lengths of 1 and 2, expiry and
+                                                  binding beside waiting requests; fails on known faults
 ``+test=ring``                                    register ring and table updates, the ring during a held core
                                                   reset
 ``+test=banks``                                   row phases with four streams in step, the combine rate at each Qm
                                                   with all four streams alike
-``+test=random +seed=2``                          random mix
-``+test=random +seed=3``                          random mix
-``+test=random +seed=5``                          random mix
+``+test=random +seed=2``                          random mixes, the last with expiry on
+``+test=random +seed=3``                          random mixes, the last with expiry on
+``+test=random +seed=5``                          random mixes, the last with expiry on
 ``+test=reset``                                   filler from the start, resets alone, together and at minimum
                                                   length
 ``+test=reset_sweep``                             resets in every cycle of a register transfer
@@ -269,7 +310,8 @@ The bench has the twelve runs that the sign-off allows, so new cases join the ru
 ``make bench-lanes8`` builds the RTL and the bench at 8 lanes (``HSB_LANES_8``) with the 256x32 macro's model and runs
 ``lanes`` (one fully written context of BG2, Zc 64, QPSK, E = Ncb = 1,024, read back position by position), ``arith``,
 ``order``, ``banks``, ``random`` with seed 2 and ``reset`` in the simulator. The workload and ``evict`` runs place
-contexts for 128 pages and do not run at 8 lanes.
+contexts for 128 pages and do not run at 8 lanes. The interface specification (section Lane count) halves the combine
+figure at 8 lanes, so there the ``banks`` run fails on a rate below 31.75 at any Qm.
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
@@ -291,23 +333,20 @@ What is not covered
 -------------------
 
 - The workload's throughput figures are measured and printed, and the limits file holds their bounds. The bench
-  itself fails on the combine rate of the ``banks`` run below 63.5 at any Qm and on a readout that does not start on
-  the cycle after the one before it. Survivors 0
+  itself fails on the combine rate of the ``banks`` run below 63.5 at any Qm (31.75 at 8 lanes) and on a readout
+  that does not start on the cycle after the one before it. Survivors 0
   and 28 change only throughput and arbitration order, so the bench does not catch them.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
 - For a request accepted while its key has no context, the reference model accepts either a miss or the data of a
   block that binds later, so only the binding case of the ``order`` run, which fixes the expected miss, catches a
   binding that does not wait for such a request.
-- A third waiting readout request has no key compare in the context table. While it waits, the table holds off every
-  claim, eviction and expiry, as for a request just accepted. The bench sees this in the random runs (a few hundred to
-  two thousand cycles a run) and checks only that nothing is lost, not how long bindings wait.
 - The register transfer after a core reset is safe only while two ring cycles last longer than three core cycles
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
   raised.
-- At 8 lanes the ``banks`` run prints combine rates of 32.16, 32.06, 32.08 and 32.10 LLRs a cycle at Qm 8, 6, 4 and 2
-  (``make bench-lanes8`` at 16c1686), over half the 16-lane bound (31.75), but the 8-lane runs do not judge them.
+- The workload run does not run at 8 lanes, so only the ``banks`` run judges the 8-lane combine rate, with all four
+  streams at one Qm.
 - The bench's combine case has one E. A sweep of E at Ncb 25,344 on a copy of the bench (run record "Combine rate at 8
   lanes", section "Sweep of E") found a block inside the figure's definition that the 16-lane design misses. Four streams at
   Qm 6 with E = 23,040 give 61.75 LLRs a cycle, against 63.5, and no run of the bench sends that block.
@@ -317,9 +356,11 @@ What is not covered
   specification fixes. The readout is taken to hold its context until 10 cycles before its last beat is seen. The
   interface specification gives 8 edges from a request to its first beat, so the last word of a readout may leave the
   banks that long before its beat, and a binding may race a readout by two cycles.
-- The specification gives no time for an eviction. The case "eviction after expiry" holds a new transmission that
-  can evict an idle context to 1,000 cycles from presenting its first beat to binding; elsewhere only the watchdog
-  catches a binding that never comes.
+- The specification gives no time for an eviction, nor for a binding that none of its conditions holds up. The case
+  "eviction after expiry" holds a new transmission that can evict an idle context to 1,000 cycles from presenting its
+  first beat to binding, and the cases beside waiting requests hold a binding on an idle stream to 64 cycles, about
+  four times the 16 that the RTL takes in the evict run. Elsewhere only the watchdog catches a binding that never
+  comes.
 - The specification gives no time from a free to its event. An event is taken to stand for a free up to 3 cycles
   before it is seen (4 for a readout request, whose match reaches the idle terms a cycle late), so a block started or
   a request accepted within that window is not held against it, unless the readout returns the context's data. That last check leaves out a key to which a block bound after the
@@ -327,7 +368,11 @@ What is not covered
 - After a ring reset the bench rewrites the tables before any other register, because the specification does not say
   whether a transfer of reset tables that follows a write to another register flushes the buffer.
 - A write of a magnitude or threshold with its present value may flush or not, and both are accepted.
-- Expiry is checked for its lower bound in every run and for its upper bound (64 cycles) only in the expiry case.
+- Expiry is checked against the slot timer's bound in every run, and for its upper bound (64 cycles) only in the
+  directed expiry cases of the evict run, because elsewhere the model cannot tell when a context becomes idle. The
+  bench reads the interface as cancelling a due expiry once a higher threshold may be in use at the core. An expiry
+  that the core decided under the old threshold and carries out more than 9 cycles after the new one may be in use
+  fails, also where it lies within 64 cycles of the context becoming due.
 - The specification gives no bound on the time from a block's last beat to the recording of its coverage. For the
   eviction order, a context therefore counts as idle only once a readout has started after its last block or 2,000
   cycles have passed, and only 12 cycles after its last readout ended.
@@ -379,6 +424,39 @@ of the order run showed a third.
   matched request names now goes back to its queue until the request has matched (interface specification, section
   Binding), and the order run passes. Seeds 1 to 40 of ``+test=random`` pass at e657641 in the simulator, so the
   random mixes do not reach this order.
+
+The faults below are open. Their cases stay in the runs and fail on the present RTL.
+
+- Waiting readout requests hold up expiry and binding for every key. With three requests waiting to start (A's,
+  whose block pauses after 20 beats, and two behind it), the idle context C is not freed once ``expire_slots`` is
+  written, and the first beat of F, a new key on an idle stream, is not taken, until A's block resumes 3,000 cycles
+  later. The same holds with live contexts for D and E, and while a request for a key without a context is accepted
+  in every cycle, where C is freed and F binds only after the last request. The evict run reports, for example:
+
+  .. code-block:: text
+
+     BENCH ERROR at cycle 59900 (41331000): expiry behind waiting requests: idle key c229cf5 not freed by cycle 59696
+     BENCH ERROR at cycle 59900 (41331000): expiry behind waiting requests: first beat of key 0233011 offered at 59702, not yet taken
+     BENCH ERROR at cycle 68392 (47190000): expiry beside back-to-back requests: idle key a26f2c7 not freed by cycle 68189
+
+- An expiry held up in this way is carried out later against the threshold that was in use when it fell due. In the
+  case "threshold raised behind waiting requests" the idle G expires more than 1,800 cycles after ``expire_slots``
+  255 is in use, with a timer of at most 81:
+
+  .. code-block:: text
+
+     BENCH ERROR at cycle 73763 (50896000): expiry of key 5288914, whose slot timer is at most 81, below the expire_slots of 255 in use
+
+  The random mix with expiry shows it in 14 of seeds 1 to 40 (7, 8, 12, 18, 19, 21, 25, 26, 27, 28, 32, 37, 39 and
+  40), with timers of at most 15 to 144. Seeds 2, 3 and 5 of the run list pass on the present RTL.
+
+  With the RTL of commit 9913f75, which lets a waiting request hold only its own key, the evict run passes in the
+  simulator: C expires 107 to 118 cycles before it is due, F binds 16 cycles after its offer, and G expires while the
+  threshold of 3 can be in use. Random seeds 1 to 40 pass there too.
+
+- At 8 lanes the combine rate misses half the 16-lane bound at Qm 6. The ``banks`` run of ``make bench-lanes8`` reads
+  32.11 LLRs a cycle at Qm 8, 31.52 at Qm 6, 31.96 at Qm 4 and 32.10 at Qm 2, and fails with
+  ``combine rate at Qm 6 is 31.52 LLRs per cycle, below 31.75 at 8 lanes``.
 
 In the simulator, every run of the bench on commit a095e92 ended with ``BENCH PASS`` but exited with an error, so
 ``make bench`` stopped after the workload run. The RTL's own assertion on the readout controller's stage 3 limits
