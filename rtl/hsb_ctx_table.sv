@@ -1050,14 +1050,15 @@ module hsb_ctx_table
   logic              exp_grant;
   logic              exp_load;
 
-  assign exp_ok = exp_cand & idle[exp_ctx] & (expire_slots != 8'd0);
+  // Each record's timer is compared every cycle, so the scan reads one registered bit. A held candidate reads its bit
+  // again in every cycle, so a threshold raised while it waits counts a cycle after it arrives. A record whose timer
+  // was reset or that was freed in the meantime is bound or not live when the candidate is checked.
+  logic [CONTEXTS-1:0] expired_q;
+
+  assign exp_ok = exp_cand & expired_q[exp_ctx] & idle[exp_ctx] & (expire_slots != 8'd0);
   assign exp_req = exp_ok & ~hold_off;
   assign exp_base = exp_cand & (expire_slots != 8'd0) & ~hold_off;
   assign exp_load = ~exp_cand | exp_grant | ~exp_ok;
-
-  // Each record's timer is compared every cycle, so the scan reads one registered bit. A record whose timer was
-  // reset or that was freed in the meantime is bound or not live when the candidate is checked.
-  logic [CONTEXTS-1:0] expired_q;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -1080,6 +1081,23 @@ module hsb_ctx_table
       exp_ctx <= exp_ptr;
     end
   end
+
+  // An expiry frees a record only at the threshold of the cycle before, from which its expiry bit was taken.
+`ifndef SYNTHESIS
+  logic [7:0] check_expire;
+
+  always_ff @(posedge clk) begin
+    check_expire <= expire_slots;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && exp_grant) begin
+      assert (check_expire != 8'd0 && rec_timer[exp_ctx] >= check_expire)
+        else $error("context table: record %0d expired with timer %0d under threshold %0d", exp_ctx,
+                    rec_timer[exp_ctx], check_expire);
+    end
+  end
+`endif
 
   // flush
 
@@ -1293,7 +1311,8 @@ module hsb_ctx_table
   // Claim and freeing decoded per record
   // Each record compares the indices that the sources hold in registers, and the late requests meet the result
   // in the last gates, instead of the arbiter's index and its compare. An evicted or expired record is tested for
-  // idleness at its own index, which equals the test at the chosen index wherever the index selects this record.
+  // idleness and expiry at its own index, which equals the test at the chosen index wherever the index selects this
+  // record.
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       claim_at[i] = claim & (reuse ? (b_idx == CTX_W'(i)) : (first_free_q == CTX_W'(i)));
@@ -1303,7 +1322,7 @@ module hsb_ctx_table
         free_at[i] = (f_ptr == CTX_W'(i));
       end else begin
         free_at[i] = (evict_base & idle[i] & (victim_ctx == CTX_W'(i)))
-                   | (~evict_req & ~release_req & exp_base & idle[i] & (exp_ctx == CTX_W'(i)));
+                   | (~evict_req & ~release_req & exp_base & expired_q[i] & idle[i] & (exp_ctx == CTX_W'(i)));
       end
     end
   end
