@@ -55,10 +55,12 @@ module hsb_ctx_table
 
   // readout controller
   input  logic                        rd_accepted,
+  input  logic [KEY_W-1:0]            rd_accepted_key,
+  input  logic [2:0]                  rd_slot_new,
+  input  logic [2:0]                  rd_slot_wait,
+  input  logic [2:0][KEY_W-1:0]       rd_slot_key,
   input  logic                        rd_lookup_valid,
   input  logic [KEY_W-1:0]            rd_lookup_key,
-  input  logic                        rd_queued_valid,
-  input  logic [KEY_W-1:0]            rd_queued_key,
   output logic                        rd_hit,
   output logic [CTX_W-1:0]            rd_ctx,
   output logic                        rd_busy,
@@ -139,9 +141,9 @@ module hsb_ctx_table
   logic [CONTEXTS-1:0]  key_hit;
   logic [CONTEXTS-1:0]  lookup_match;
   logic [CONTEXTS-1:0]  lookup_q;
+  logic [CONTEXTS-1:0]  accepted_match;
   logic [CONTEXTS-1:0]  match_q;
   logic [CONTEXTS-1:0]  held;
-  logic [CONTEXTS-1:0]  queued_match;
   logic [CONTEXTS-1:0]  idle;
   logic [CONTEXTS-1:0]  idle_q;
   logic [CONTEXTS-1:0]  lock;
@@ -160,7 +162,7 @@ module hsb_ctx_table
     for (int i = 0; i < CONTEXTS; i++) begin
       key_hit[i] = live[i] & ~retiring[i] & (rec_key[i] == rd_lookup_key);
       lookup_match[i] = rd_lookup_valid & key_hit[i];
-      queued_match[i] = rd_queued_valid & live[i] & ~retiring[i] & (rec_key[i] == rd_queued_key);
+      accepted_match[i] = live[i] & ~retiring[i] & (rec_key[i] == rd_accepted_key);
       held[i] = (rd_active_valid & (rd_active_ctx == CTX_W'(i)))
               | (rd_pending_valid & (rd_pending_ctx == CTX_W'(i)))
               | match_q[i];
@@ -168,19 +170,9 @@ module hsb_ctx_table
     end
   end
 
-  // The key compares reach the freeing and claiming logic a cycle late, through match_q. A request accepted at the
-  // last edge has had no compare yet, so in that cycle nothing is freed, claimed or committed (see hold_off).
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      match_q <= '0;
-    end else begin
-      match_q <= lookup_match | queued_match;
-    end
-  end
-
-  logic hold_off;
-
-  assign hold_off = rd_accepted;
+  // A waiting request holds its key's records through match_q, a cycle after the compare of the accepted key (see
+  // the waiting requests below). In the cycle after its acceptance that compare itself keeps eviction and expiry off
+  // those records, and the binding of its key waits.
 
   // record read by the one-hot match: the fields that the first beat needs, with the last beat's number kept in the
   // record so that the readout controller needs no subtraction
@@ -536,11 +528,14 @@ module hsb_ctx_table
 
   // A request in the readout queue has not been matched yet. Its lookup would find a block that binds now, while it
   // must return its key's context as it was at the acceptance, or a miss, and the key may have no record to hold.
-  // So a binding whose key equals the key at the queue's head or tail gives up and is tried again once the request
-  // has left for the pending slot or the generator. The compare is registered, and hold_off covers the cycle after
-  // an acceptance. It takes its own copy of the key, which keeps its load off b_key.
+  // So a binding whose key equals the key of any waiting request gives up and is tried again once the request has
+  // left for the pending slot or the generator. The compare with the slots is registered, and in the cycle after an
+  // acceptance the accepted key's own compare holds the binding instead (bind_hold). The binding takes its own copy of
+  // the key, which keeps these loads off b_key.
   logic [KEY_W-1:0] b_queue_key;
   logic             key_queued;
+  logic             accepted_same;
+  logic             bind_hold;
 
   always_ff @(posedge clk) begin
     if (b_state == B_LOAD) begin
@@ -552,23 +547,26 @@ module hsb_ctx_table
     if (!rst_n) begin
       key_queued <= 1'b0;
     end else begin
-      key_queued <= (rd_lookup_valid & (rd_lookup_key == b_queue_key))
-                  | (rd_queued_valid & (rd_queued_key == b_queue_key));
+      key_queued <= |(rd_slot_wait & {rd_slot_key[2] == b_queue_key, rd_slot_key[1] == b_queue_key,
+                                       rd_slot_key[0] == b_queue_key});
     end
   end
+
+  assign accepted_same = rd_accepted_key == b_queue_key;
+  assign bind_hold = rd_accepted & accepted_same;
 
   always_comb begin
     reuse = b_hit & ~sel_held;
     record_ok = reuse | record_free_q;
     pages_ok = reuse ? pages_reuse_q : pages_fresh_q;
-    claim = (b_state == B_CHECK) & check_q & ~hold_off & ~tables_pending & ~key_queued & record_ok & pages_ok;
+    claim = (b_state == B_CHECK) & check_q & ~bind_hold & ~tables_pending & ~key_queued & record_ok & pages_ok;
     claim_ctx = reuse ? b_idx : first_free_q;
-    evict_base = (b_state == B_CHECK) & check_q & ~hold_off & ~release_busy & ~tables_pending & ~key_queued
+    evict_base = (b_state == B_CHECK) & check_q & ~bind_hold & ~release_busy & ~tables_pending & ~key_queued
                & ~(record_ok & pages_ok) & victim_valid;
     evict_req = evict_base & idle[victim_ctx];
     release_req = (b_state == B_RELEASE);
     retx_pages = pages_of(o_ncb);
-    commit_retx = (b_state == B_DECIDE) & ~hold_off & b_hit & r_live & ~r_bound & (r_ndi == b_ndi) & ~sel_held;
+    commit_retx = (b_state == B_DECIDE) & ~bind_hold & b_hit & r_live & ~r_bound & (r_ndi == b_ndi) & ~sel_held;
   end
 
   always_ff @(posedge clk) begin
@@ -603,7 +601,7 @@ module hsb_ctx_table
           b_state <= B_DECIDE;
         end
         B_DECIDE: begin
-          if (hold_off) begin
+          if (bind_hold) begin
             b_state <= B_DECIDE;
           end else if (b_hit && !r_live) begin
             b_state <= B_MATCH;
@@ -628,7 +626,8 @@ module hsb_ctx_table
           if (claim) begin
             b_lock <= 1'b0;
             b_state <= reuse ? B_RELEASE : B_ALLOC;
-          end else if (tables_pending || (check_q && !hold_off && (key_queued || (!release_busy && !victim_valid)))) begin
+          end else if (tables_pending
+                       || (check_q && !bind_hold && (key_queued || (!release_busy && !victim_valid)))) begin
             b_lock <= 1'b0;
             b_turn <= b_stream + 2'd1;
             b_state <= B_IDLE;
@@ -1044,7 +1043,6 @@ module hsb_ctx_table
   logic [CTX_W-1:0]  exp_ptr;
   logic              exp_cand;
   logic [CTX_W-1:0]  exp_ctx;
-  logic              exp_ok;
   logic              exp_base;
   logic              exp_req;
   logic              exp_grant;
@@ -1055,10 +1053,9 @@ module hsb_ctx_table
   // was reset or that was freed in the meantime is bound or not live when the candidate is checked.
   logic [CONTEXTS-1:0] expired_q;
 
-  assign exp_ok = exp_cand & expired_q[exp_ctx] & idle[exp_ctx] & (expire_slots != 8'd0);
-  assign exp_req = exp_ok & ~hold_off;
-  assign exp_base = exp_cand & (expire_slots != 8'd0) & ~hold_off;
-  assign exp_load = ~exp_cand | exp_grant | ~exp_ok;
+  assign exp_base = exp_cand & (expire_slots != 8'd0);
+  assign exp_req = exp_base & expired_q[exp_ctx] & idle[exp_ctx];
+  assign exp_load = ~exp_req | exp_grant;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -1174,6 +1171,7 @@ module hsb_ctx_table
   logic              fr_kill;
   logic              fr_event;
   logic [1:0]        fr_reason;
+  logic              fr_check;
 
   logic [CTX_W-1:0]  fq_ctx;
   logic              fq_release;
@@ -1221,6 +1219,7 @@ module hsb_ctx_table
     fr_kill = 1'b1;
     fr_event = 1'b1;
     fr_reason = 2'd0;
+    fr_check = 1'b0;
     fr_ctx = victim_ctx;
     flush_grant = 1'b0;
     engine_grant = 1'b0;
@@ -1235,6 +1234,7 @@ module hsb_ctx_table
       flush_grant = 1'b1;
     end else if (evict_req) begin
       engine_grant = 1'b1;
+      fr_check = 1'b1;
     end else if (release_req) begin
       fr_ctx = b_idx;
       fr_kill = 1'b0;
@@ -1243,6 +1243,7 @@ module hsb_ctx_table
     end else if (exp_req) begin
       fr_ctx = exp_ctx;
       fr_reason = 2'd1;
+      fr_check = 1'b1;
       exp_grant = 1'b1;
     end else begin
       fr_valid = 1'b0;
@@ -1252,6 +1253,14 @@ module hsb_ctx_table
 
   // The page count of a freed record is read a cycle after the choice, from the registered index. A record freed at
   // one edge cannot be claimed again at the next, so its count is still in place.
+  // The compare of a key accepted at the last edge keeps an eviction or expiry of its records out of free_at alone,
+  // and the grant goes ahead. Such a record is still live a cycle later, where a freed one is not, so its pages and
+  // its event stop there (fq_void).
+  logic fq_check;
+  logic fq_void;
+
+  assign fq_void = fq_check & live[fq_ctx];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fq_valid <= 1'b0;
@@ -1261,13 +1270,14 @@ module hsb_ctx_table
     end else begin
       fq_valid <= fr_valid;
       evq_valid <= fr_valid & fr_event;
-      evk_valid <= evq_valid;
+      evk_valid <= evq_valid & ~fq_void;
       mac_evt_valid <= evk_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     fq_ctx <= fr_ctx;
+    fq_check <= fr_check;
     fq_release <= ~fr_kill;
     evq_ctx <= fr_ctx;
     evq_reason <= fr_reason;
@@ -1286,7 +1296,7 @@ module hsb_ctx_table
       rq_valid <= 1'b0;
       rq_done <= 1'b0;
     end else begin
-      rq_valid <= fq_valid;
+      rq_valid <= fq_valid & ~fq_void;
       rq_done <= rq_valid;
     end
     pa_release_owner <= fq_ctx;
@@ -1311,8 +1321,8 @@ module hsb_ctx_table
   // Claim and freeing decoded per record
   // Each record compares the indices that the sources hold in registers, and the late requests meet the result
   // in the last gates, instead of the arbiter's index and its compare. An evicted or expired record is tested for
-  // idleness and expiry at its own index, which equals the test at the chosen index wherever the index selects this
-  // record.
+  // idleness, expiry and the accepted key at its own index, which equals the test at the chosen index wherever the
+  // index selects this record.
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       claim_at[i] = claim & (reuse ? (b_idx == CTX_W'(i)) : (first_free_q == CTX_W'(i)));
@@ -1321,8 +1331,9 @@ module hsb_ctx_table
       end else if (flush_req) begin
         free_at[i] = (f_ptr == CTX_W'(i));
       end else begin
-        free_at[i] = (evict_base & idle[i] & (victim_ctx == CTX_W'(i)))
-                   | (~evict_req & ~release_req & exp_base & expired_q[i] & idle[i] & (exp_ctx == CTX_W'(i)));
+        free_at[i] = ((evict_base & (victim_ctx == CTX_W'(i)))
+                     | (~evict_req & ~release_req & exp_base & expired_q[i] & (exp_ctx == CTX_W'(i))))
+                   & idle[i] & ~(rd_accepted & accepted_match[i]);
       end
     end
   end
@@ -1410,5 +1421,73 @@ module hsb_ctx_table
       end
     end
   end
+
+  // waiting readout requests
+  // The records that a waiting key matches are found once, by the compare of the accepted key, and kept for its slot.
+  // They cannot change while the request waits: a binding of that key waits, and the records are not idle, so none
+  // is claimed or freed. Only a claim of that key decided in the cycle before the acceptance turns its record live
+  // after the compare, so the slot takes that record as well. A record freed by a retirement or the flush leaves the
+  // slot's set, since it may later be claimed for another key.
+  logic [CONTEXTS-1:0] accepted_hold;
+  logic [CONTEXTS-1:0] slot_match [3];
+  logic [CONTEXTS-1:0] waiting_match;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      accepted_hold[i] = accepted_match[i] | (claim_we[i] & accepted_same);
+    end
+    waiting_match = accepted_hold & {CONTEXTS{rd_accepted}};
+    for (int slot = 0; slot < 3; slot++) begin
+      waiting_match = waiting_match | (slot_match[slot] & {CONTEXTS{rd_slot_wait[slot] & ~rd_slot_new[slot]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (rd_slot_new[slot]) begin
+        slot_match[slot] <= accepted_hold & ~free_at;
+      end else begin
+        slot_match[slot] <= slot_match[slot] & ~free_at;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else begin
+      match_q <= waiting_match;
+    end
+  end
+
+  // Each slot's set holds every record that its key matches, no eviction or expiry frees a record that a waiting key
+  // matches, and no binding of a waiting key claims or commits.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+          if (rd_slot_wait[slot] && !rd_slot_new[slot] && live[i] && !retiring[i]
+              && rec_key[i] == rd_slot_key[slot]) begin
+            assert (slot_match[slot][i])
+              else $error("context table: record %0d matches the key of readout slot %0d outside its set", i, slot);
+          end
+          if (free_at[i] && !retire_req && !flush_req && rd_slot_wait[slot]) begin
+            assert (rec_key[i] != rd_slot_key[slot])
+              else $error("context table: record %0d freed while readout slot %0d waits for its key", i, slot);
+          end
+        end
+        if ((claim || commit_retx) && rd_slot_wait[slot]) begin
+          assert (b_queue_key != rd_slot_key[slot])
+            else $error("context table: a binding of the key of readout slot %0d went ahead", slot);
+        end
+      end
+      if (fq_void) begin
+        assert (match_q[fq_ctx])
+          else $error("context table: a freeing of record %0d stopped with no readout request for it", fq_ctx);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1,12 +1,13 @@
 // Readout controller: request queue, lookup, beat generator and the lane-mask pipeline.
-// Requests wait in a three-entry queue. The head is looked up in the context table until its answer is final (a miss,
-// or a hit on a context with no block in flight), and in each cycle that the head's answer is in hand the request
-// behind it is looked up instead, so that it has its answer when the head leaves. A final answer starts at once when
-// the generator is free, so the first beat reaches the read registers beside the banks at edge 2, or waits in the
-// pending slot and starts right after the current readout's last beat. Each beat reads address {page, beat within the
-// page} in every bank and walks the page chain through the allocator's link port. The lane mask of a beat (inside the
-// coverage, outside the filler) is computed in the cycles that the banks take and meets the bank data in the gather,
-// together with the bank hash and the last and miss flags.
+// Requests wait in three key slots that form a ring, and a key stays in the slot that took it until its request
+// leaves. The head is looked up in the context table until its answer is final (a miss, or a hit on a context with no
+// block in flight), and in each cycle that the head's answer is in hand the request behind it is looked up instead,
+// so that it has its answer when the head leaves. A final answer starts at once when the generator is free, so the
+// first beat reaches the read registers beside the banks at edge 2, or waits in the pending slot and starts right
+// after the current readout's last beat. Each beat reads address {page, beat within the page} in every bank and walks
+// the page chain through the allocator's link port. The lane mask of a beat (inside the coverage, outside the filler)
+// is computed in the cycles that the banks take and meets the bank data in the gather, together with the bank hash
+// and the last and miss flags.
 module hsb_rd_ctrl
   import hsb_pkg::*;
 (
@@ -19,13 +20,17 @@ module hsb_rd_ctrl
   input  logic                   rd_req_valid,
   output logic                   rd_req_ready,
   input  logic [KEY_W-1:0]       rd_req_data,
+
+  // waiting requests for the context table
   output logic                   rd_accepted,
+  output logic [KEY_W-1:0]       rd_accepted_key,
+  output logic [2:0]             rd_slot_new,
+  output logic [2:0]             rd_slot_wait,
+  output logic [2:0][KEY_W-1:0]  rd_slot_key,
 
   // lookup in the context table
   output logic                   rd_lookup_valid,
   output logic [KEY_W-1:0]       rd_lookup_key,
-  output logic                   rd_queued_valid,
-  output logic [KEY_W-1:0]       rd_queued_key,
   input  logic                   rd_hit,
   input  logic [CTX_W-1:0]       rd_ctx,
   input  logic                   rd_busy,
@@ -102,26 +107,34 @@ module hsb_rd_ctrl
     logic [3:0][NCB_W-1:0]   over;
   } bounds_t;
 
-  // request queue: head, second and tail
-  logic             head_valid;
-  logic [KEY_W-1:0] head_key;
-  logic             second_valid;
-  logic [KEY_W-1:0] second_key;
-  logic             tail_valid;
-  logic [KEY_W-1:0] tail_key;
-  logic             answer_ok;
-  logic             accept;
-  logic             head_final;
-  logic             head_leave;
-  logic             head_to_pending;
-  logic             head_valid_next;
-  logic             second_valid_next;
-  logic             tail_valid_next;
-  logic             pending_valid_next;
-  logic             answer_ok_next;
-  logic [KEY_W-1:0] head_key_next;
-  logic [KEY_W-1:0] second_key_next;
-  record_t          answer;
+  // request queue: key slots, and the head, second and tail by their place after the head's slot
+  logic [2:0]            slot_wait;
+  logic [2:0]            slot_wait_before;
+  logic [2:0][KEY_W-1:0] slot_key;
+  logic [2:0]            head_slot;
+  logic [2:0]            second_slot;
+  logic [2:0]            tail_slot;
+  logic [2:0]            write_slot;
+  logic                  head_valid;
+  logic [KEY_W-1:0]      head_key;
+  logic                  second_valid;
+  logic [KEY_W-1:0]      second_key;
+  logic                  tail_valid;
+  logic [KEY_W-1:0]      tail_key;
+  logic                  accept;
+  logic                  head_final;
+  logic                  head_leave;
+  logic                  head_to_pending;
+  logic                  head_valid_next;
+  logic                  second_valid_next;
+  logic                  tail_valid_next;
+  logic                  pending_valid_next;
+  logic                  ready_next;
+  record_t               answer;
+
+  // lookup state
+  logic                  answer_ok;
+  logic                  answer_ok_next;
 
   // pending slot
   logic    pending_valid;
@@ -225,6 +238,25 @@ module hsb_rd_ctrl
   assign second_valid_next = head_leave ? tail_valid || (second_valid && accept)
                                         : second_valid || (head_valid && accept);
   assign tail_valid_next = !head_leave && (tail_valid || (second_valid && accept));
+  assign ready_next = core_run && !tables_pending && !tail_valid_next && !(second_valid_next && pending_valid_next);
+
+  // An accepted request takes the first slot after the waiting ones, which does not depend on head_leave.
+  assign second_slot = {head_slot[1:0], head_slot[2]};
+  assign tail_slot = {second_slot[1:0], second_slot[2]};
+  assign write_slot = !head_valid ? head_slot : !second_valid ? second_slot : tail_slot;
+  assign slot_wait = ({3{head_valid}} & head_slot) | ({3{second_valid}} & second_slot)
+                   | ({3{tail_valid}} & tail_slot);
+
+  always_comb begin
+    head_key = '0;
+    second_key = '0;
+    tail_key = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      head_key = head_key | (slot_key[slot] & {KEY_W{head_slot[slot]}});
+      second_key = second_key | (slot_key[slot] & {KEY_W{second_slot[slot]}});
+      tail_key = tail_key | (slot_key[slot] & {KEY_W{tail_slot[slot]}});
+    end
+  end
 
   // The answer in the next cycle is the head's when the head was looked up and stays, or when the request behind it
   // was looked up and moves up. Whenever the head's answer is in hand, the lookup goes to the request behind it.
@@ -233,6 +265,8 @@ module hsb_rd_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_accepted <= 1'b0;
+      slot_wait_before <= '0;
+      head_slot <= 3'b001;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
       tail_valid <= 1'b0;
@@ -240,62 +274,49 @@ module hsb_rd_ctrl
       pending_valid <= 1'b0;
       rd_req_ready <= 1'b0;
       rd_lookup_valid <= 1'b0;
-      rd_queued_valid <= 1'b0;
     end else begin
-      rd_accepted <= accept || tail_valid;
+      rd_accepted <= accept;
+      slot_wait_before <= slot_wait;
+      if (head_leave) begin
+        head_slot <= second_slot;
+      end
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
       tail_valid <= tail_valid_next;
       answer_ok <= answer_ok_next;
       pending_valid <= pending_valid_next;
-      rd_req_ready <= core_run && !tables_pending && !tail_valid_next && !(second_valid_next && pending_valid_next);
+      rd_req_ready <= ready_next;
       rd_lookup_valid <= answer_ok ? !head_leave || tail_valid || accept : second_valid || accept;
-      rd_queued_valid <= answer_ok ? second_valid || (!head_leave && accept) : head_valid;
     end
   end
 
-  always_comb begin
-    head_key_next = head_key;
-    if (!head_valid || head_leave) begin
-      head_key_next = second_valid ? second_key : rd_req_data;
-    end
-    second_key_next = second_key;
-    if (!second_valid || head_leave) begin
-      second_key_next = tail_valid ? tail_key : rd_req_data;
-    end
-  end
-
-  // The table compares the key of the next cycle's lookup and the other key of the head and second entries, both
-  // from registers of their own. Their inputs are those of the head and second keys in the next cycle, written so
-  // that head_leave only picks at the end. The tail has no compare, so rd_accepted stays high while it waits, which
-  // holds off every freeing and claim in the table as for a request just accepted.
-  logic [KEY_W-1:0] leave_lookup_key;
-  logic [KEY_W-1:0] second_or_port_key;
-
-  assign leave_lookup_key = tail_valid ? tail_key : rd_req_data;
-  assign second_or_port_key = second_valid ? second_key : rd_req_data;
-
+  // A free slot loads the port's key in every cycle, and the accepted key's register always. The lookup key is the
+  // key of the next cycle's lookup, written so that head_leave only picks at the end.
   always_ff @(posedge clk) begin
-    head_key <= head_key_next;
-    second_key <= second_key_next;
-    if (rd_req_ready) begin
-      tail_key <= rd_req_data;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (!slot_wait[slot]) begin
+        slot_key[slot] <= rd_req_data;
+      end
     end
+    rd_accepted_key <= rd_req_data;
     if (!answer_ok) begin
-      rd_lookup_key <= second_or_port_key;
+      rd_lookup_key <= second_valid ? second_key : rd_req_data;
     end else if (head_leave) begin
-      rd_lookup_key <= leave_lookup_key;
+      rd_lookup_key <= tail_valid ? tail_key : rd_req_data;
     end else begin
       rd_lookup_key <= head_key;
     end
-    rd_queued_key <= answer_ok ? second_or_port_key : head_key;
   end
 
-  // The tail's key loads whenever the port is ready, without the request's valid, which is late from the port and
-  // fans out to every key bit. Ready is registered from fewer than three waiting entries, the pending slot counted,
-  // and a valid tail always has a valid head and second, so the tail is empty in every cycle that ready is high and a
-  // key loaded without a request is never read. The check starts with the first reset, since a random start state
-  // may show both high.
+  // A slot that a head leaves is never the one that an acceptance at the same edge fills, so a slot that waits now
+  // and did not before has just taken its key.
+  assign rd_slot_wait = slot_wait;
+  assign rd_slot_new = slot_wait & ~slot_wait_before;
+  assign rd_slot_key = slot_key;
+
+  // The head's slot is one-hot, the slot that a ready port fills is free, and each key that the context table
+  // compares is that of its request. The checks start with the first reset, since a random start state may break
+  // them.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
@@ -306,9 +327,34 @@ module hsb_rd_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n && rd_req_ready) begin
-      assert (!tail_valid)
-        else $error("readout controller: request port ready with the tail of the queue full");
+    if (reset_seen && rst_n) begin
+      assert ($onehot(head_slot))
+        else $error("readout controller: the head's slot is not one-hot");
+      if (rd_req_ready) begin
+        assert (!tail_valid && (slot_wait & write_slot) == '0)
+          else $error("readout controller: request port ready with no free slot");
+      end
+      if (!answer_ok && head_valid) begin
+        assert (rd_lookup_valid && rd_lookup_key == head_key)
+          else $error("readout controller: the head is not the lookup of a cycle that looks it up");
+      end
+      if (answer_ok) begin
+        assert (rd_lookup_valid == second_valid && (!second_valid || rd_lookup_key == second_key))
+          else $error("readout controller: the request behind the head is not looked up beside the head's answer");
+      end
+      if (rd_accepted) begin
+        assert ($onehot(rd_slot_new))
+          else $error("readout controller: an acceptance without exactly one new slot");
+      end else begin
+        assert (rd_slot_new == '0)
+          else $error("readout controller: a new slot without an acceptance");
+      end
+      for (int slot = 0; slot < 3; slot++) begin
+        if (rd_slot_new[slot]) begin
+          assert (rd_accepted_key == slot_key[slot])
+            else $error("readout controller: the accepted key is not that of slot %0d, which took it", slot);
+        end
+      end
     end
   end
 `endif

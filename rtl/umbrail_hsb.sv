@@ -157,10 +157,12 @@ module umbrail_hsb
 
   // readout lookup
   logic               rd_accepted;
+  logic [KEY_W-1:0]   rd_accepted_key;
+  logic [2:0]         rd_slot_new;
+  logic [2:0]         rd_slot_wait;
+  logic [2:0][KEY_W-1:0] rd_slot_key;
   logic               rd_lookup_valid;
   logic [KEY_W-1:0]   rd_lookup_key;
-  logic               rd_queued_valid;
-  logic [KEY_W-1:0]   rd_queued_key;
   logic               rd_hit;
   logic [CTX_W-1:0]   rd_ctx;
   logic               rd_busy;
@@ -499,10 +501,12 @@ module umbrail_hsb
     .done_len         (done_len),
     .ctx_idle_words   (ctx_idle_words),
     .rd_accepted      (rd_accepted),
+    .rd_accepted_key  (rd_accepted_key),
+    .rd_slot_new      (rd_slot_new),
+    .rd_slot_wait     (rd_slot_wait),
+    .rd_slot_key      (rd_slot_key),
     .rd_lookup_valid  (rd_lookup_valid),
     .rd_lookup_key    (rd_lookup_key),
-    .rd_queued_valid  (rd_queued_valid),
-    .rd_queued_key    (rd_queued_key),
     .rd_hit           (rd_hit),
     .rd_ctx           (rd_ctx),
     .rd_busy          (rd_busy),
@@ -564,10 +568,12 @@ module umbrail_hsb
     .rd_req_ready     (rd_req_ready),
     .rd_req_data      (rd_req_data),
     .rd_accepted      (rd_accepted),
+    .rd_accepted_key  (rd_accepted_key),
+    .rd_slot_new      (rd_slot_new),
+    .rd_slot_wait     (rd_slot_wait),
+    .rd_slot_key      (rd_slot_key),
     .rd_lookup_valid  (rd_lookup_valid),
     .rd_lookup_key    (rd_lookup_key),
-    .rd_queued_valid  (rd_queued_valid),
-    .rd_queued_key    (rd_queued_key),
     .rd_hit           (rd_hit),
     .rd_ctx           (rd_ctx),
     .rd_busy          (rd_busy),
