@@ -134,7 +134,14 @@ module hsb_rd_ctrl
 
   // lookup state
   logic                  answer_ok;
+  logic                  head_again;
+  logic                  lookup_port;
   logic                  answer_ok_next;
+  logic                  head_again_next;
+  logic                  port_if_idle;
+  logic                  port_if_accept;
+  logic                  pick_valid;
+  logic [KEY_W-1:0]      pick_key;
 
   // pending slot
   logic    pending_valid;
@@ -260,7 +267,20 @@ module hsb_rd_ctrl
 
   // The answer in the next cycle is the head's when the head was looked up and stays, or when the request behind it
   // was looked up and moves up. Whenever the head's answer is in hand, the lookup goes to the request behind it.
-  assign answer_ok_next = answer_ok ? second_valid && head_leave : head_valid && !head_leave;
+  // Where a request accepted now would be looked up next (lookup_port), the lookup key takes the port whether or not
+  // the head leaves. A head that stays then has lost its answer, and it is looked up again a cycle later (head_again),
+  // so a head that cannot leave has its answer in hand at least once in every three cycles.
+  assign answer_ok_next = answer_ok ? second_valid && head_leave : head_valid && !head_again;
+  assign head_again_next = answer_ok && !head_leave && lookup_port;
+
+  // lookup_port is (answer_ok ? !tail_valid : !head_again && !second_valid), taken a cycle ahead and written out for
+  // either value of accept, so that the port's valid only picks at the end.
+  assign port_if_idle = answer_ok ? head_leave || (!lookup_port && !second_valid)
+                                  : head_again ? !second_valid : !head_valid || !tail_valid;
+  assign port_if_accept = answer_ok ? head_leave : !head_again && !(head_valid && second_valid);
+
+  assign pick_valid = answer_ok ? !head_leave || tail_valid : head_again || second_valid;
+  assign pick_key = (answer_ok && head_leave) ? tail_key : (answer_ok || head_again) ? head_key : second_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,6 +291,8 @@ module hsb_rd_ctrl
       second_valid <= 1'b0;
       tail_valid <= 1'b0;
       answer_ok <= 1'b0;
+      head_again <= 1'b0;
+      lookup_port <= 1'b1;
       pending_valid <= 1'b0;
       rd_req_ready <= 1'b0;
       rd_lookup_valid <= 1'b0;
@@ -284,14 +306,17 @@ module hsb_rd_ctrl
       second_valid <= second_valid_next;
       tail_valid <= tail_valid_next;
       answer_ok <= answer_ok_next;
+      head_again <= head_again_next;
+      lookup_port <= accept ? port_if_accept : port_if_idle;
       pending_valid <= pending_valid_next;
       rd_req_ready <= ready_next;
-      rd_lookup_valid <= answer_ok ? !head_leave || tail_valid || accept : second_valid || accept;
+      rd_lookup_valid <= lookup_port ? accept : pick_valid;
     end
   end
 
-  // A free slot loads the port's key in every cycle, and the accepted key's register always. The lookup key is the
-  // key of the next cycle's lookup, written so that head_leave only picks at the end.
+  // The port's key goes into registers alone, each through at most one select that is a register: a free slot loads
+  // it in every cycle, the accepted key's register always, and the lookup key where lookup_port says so. head_leave
+  // picks among registers only.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       if (!slot_wait[slot]) begin
@@ -299,12 +324,10 @@ module hsb_rd_ctrl
       end
     end
     rd_accepted_key <= rd_req_data;
-    if (!answer_ok) begin
-      rd_lookup_key <= second_valid ? second_key : rd_req_data;
-    end else if (head_leave) begin
-      rd_lookup_key <= tail_valid ? tail_key : rd_req_data;
+    if (lookup_port) begin
+      rd_lookup_key <= rd_req_data;
     end else begin
-      rd_lookup_key <= head_key;
+      rd_lookup_key <= pick_key;
     end
   end
 
@@ -334,7 +357,9 @@ module hsb_rd_ctrl
         assert (!tail_valid && (slot_wait & write_slot) == '0)
           else $error("readout controller: request port ready with no free slot");
       end
-      if (!answer_ok && head_valid) begin
+      assert (lookup_port == (answer_ok ? !tail_valid : !head_again && !second_valid))
+        else $error("readout controller: lookup_port differs from its definition");
+      if (!answer_ok && !head_again && head_valid) begin
         assert (rd_lookup_valid && rd_lookup_key == head_key)
           else $error("readout controller: the head is not the lookup of a cycle that looks it up");
       end
