@@ -314,9 +314,9 @@ module hsb_rd_ctrl
     end
   end
 
-  // The port's key goes into registers alone, each through at most one select that is a register: a free slot loads
-  // it in every cycle, the accepted key's register always, and the lookup key where lookup_port says so. head_leave
-  // picks among registers only.
+  // The port's key goes into registers alone, each through at most one select that is worked out from registers
+  // only: a free slot loads it in every cycle, the accepted key's register always, and the lookup key where the
+  // register lookup_port says so. head_leave picks among registers only.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       if (!slot_wait[slot]) begin
