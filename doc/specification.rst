@@ -128,17 +128,21 @@ timer (S4). A context matching an accepted readout request is not idle (R4).
 
 The table is the largest unit of the top, and placement spreads it over the strips between the partitions, so its
 32-way decisions are pipelined wherever the contract allows a cycle. The readout lookup is the exception, because its
-edges are fixed (see Readout). The key compares of the readout queue reach the idle terms a cycle late, and in the
-cycle after a request is accepted nothing is freed, claimed or committed, so the protection of R4 holds from that cycle
-on. The victim comes from a pipelined tree four cycles deep and is checked again for idleness when it is used. The six
-compares within each group of four records are registered beside the scores, so the tree's first stage only picks. A claim
-is judged on the free records and pages of the previous cycle, which outside the binding engine can only grow. A freed
-record's pages count three cycles after the freeing, when they also reach the allocator's map, and no eviction starts
-while a release is on its way, so a record is never evicted for pages that are already coming back. A claim sets the
-record's bound flag at once, so that no lookup or freeing can use the record, and writes the rest of it a cycle later
-through an enable register beside each record, as the coverage write does. A readout request accepted in the cycle of
-the claim therefore sees the context as it was before the binding, which is one of the two orders that the interface
-allows.
+edges are fixed (see Readout). A waiting readout request holds only the records of its own key. The accepted key is
+compared with every record once, in the cycle after its acceptance, and the records that it matches are kept for the
+request's slot in the queue, because none of them can be claimed or freed while it waits. Those kept matches reach the
+idle terms a cycle late. In the first cycle the compare itself keeps eviction and expiry off the matching records, and
+a binding waits only if its own key is the accepted one, so the protection of R4 holds from the acceptance on while
+other keys go on being freed and bound. An eviction or expiry that this holds back has already won the freeing arbiter,
+so its page release and its event are dropped a cycle later, when its record is seen still live. The victim comes from
+a pipelined tree four cycles deep and is checked again for idleness when it is used. The six compares within each group
+of four records are registered beside the scores, so the tree's first stage only picks. A claim is judged on the free
+records and pages of the previous cycle, which outside the binding engine can only grow. A freed record's pages count
+three cycles after the freeing, when they also reach the allocator's map, and no eviction starts while a release is on
+its way, so a record is never evicted for pages that are already coming back. A claim sets the record's bound flag at
+once, so that no lookup or freeing can use the record, and writes the rest of it a cycle later through an enable
+register beside each record, as the coverage write does. A readout request accepted in the cycle of the claim therefore
+sees the context as it was before the binding, which is one of the two orders that the interface allows.
 
 The binding matches its key in one cycle and selects the record in the next, reads the record in two cycles through a
 register for each group of eight records, and gives its answer to the streams through one more register. The streams'
@@ -590,6 +594,9 @@ Risks
 * The latest sink came to 642.8 ps on a first route and 616.5 ps on a second build of the same netlist, so the
   insertion limit of 640 ps is held by less than the two builds differ by.
 * The readout request reaches the context table over about 283 um in one cycle, 40 um more than in the first outline.
+* The key accepted at the last edge is compared with every record and with the binding's key in the cycle after the
+  acceptance, and the result reaches the claim and the freeing of every record in that cycle. Its register takes the
+  port with no logic, so it can stand beside the table, but no layout has timed these paths yet.
 * The placer once spread the context table over thin strips round the die (run record ``012_top_center_strip``). The
   north island is kept to 80 um so that little fits there.
 * Both partitions changed outline, so each needs its own sign-off again, and the partition latency figures in the
@@ -852,6 +859,12 @@ eviction choice     scores to the best of each group,      the compares within e
 With all of these, the top synthesizes to 103,782 cells, 27,051 of them registers, against 102,946 and 26,833 at the
 freeze (synthesis of commit 38588a6). Every routed top since then carries them.
 
+The flat timing of F3 later missed setup at SS from ``rd_req_data`` into the readout controller's lookup key (-22.3
+ps, run record ``034_top_outline_fit``), because the port's key passed the select of the leaving head, which waits for
+the table's answer. The waiting keys now stay in three slots that load the port while they are free, the lookup key
+takes the port through one select that comes from a register, and the leaving head picks among registers only. No
+layout has been built with this change yet.
+
 Corrections of function after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -862,9 +875,8 @@ has a case in the testbench that fails without it (``doc/verification.rst``, Run
 Unit                Fault                                  Change
 =================== ====================================== ==================================================
 context table       a new transmission of a key with no    the binding compares its key with the keys of the
-                    context bound while that key's         two oldest waiting requests, registered, whether
-                    request waited behind another          or not a record holds it; a third waiting request
-                                                           holds off claims as a request just accepted does
+                    context bound while that key's         waiting requests, registered, whether or not a
+                    request waited behind another          record holds it
 ring node, core     a write to the node during a core      the core's up flag crosses to the ring domain, and
 registers           reset alone stopped the ring until     the node raises no transfer while the core is in
                     the reset ended                        reset and drops one that waits; the core reloads
@@ -876,7 +888,16 @@ readout controller, at ``LANES`` = 8 the readout took a    the beat, its lane bi
 context table,      beat as 128 positions and a page as    the last beat and the first address follow LANES,
 stream issue        16 beats                               and a stream sends each 16-lane word as two 8-lane
                                                            bank words
+readout controller, a third waiting readout request, or    each waiting request holds the records of its own
+context table       one accepted in every cycle, stopped   key alone, found by one compare of the accepted
+                    every freeing and binding; a held      key and kept for its slot; in the cycle after an
+                    expiry candidate was freed under a     acceptance that compare holds only the accepted
+                    threshold raised since it was loaded   key's records and bindings; the expiry candidate
+                                                           reads its record's expiry bit in every cycle
 stream issue        the combine rate with all four         the issue window holds six words, and a new word
                     streams at Qm 8 or Qm 4 was 63.2 and   enters only a free entry, so the stream grows to
                     63.4 LLRs a cycle, under the figure    104.22 um to start placement at 62%
 =================== ====================================== ==================================================
+
+The testbench has no case yet for the readout row above, so the bench's runs and the RTL's assertions are what
+check that change so far.

@@ -299,9 +299,20 @@ What is not covered
 - For a request accepted while its key has no context, the reference model accepts either a miss or the data of a
   block that binds later, so only the binding case of the ``order`` run, which fixes the expected miss, catches a
   binding that does not wait for such a request.
-- A third waiting readout request has no key compare in the context table. While it waits, the table holds off every
-  claim, eviction and expiry, as for a request just accepted. The bench sees this in the random runs (a few hundred to
-  two thousand cycles a run) and checks only that nothing is lost, not how long bindings wait.
+- While readout requests wait, the bench checks that nothing is lost, not how long bindings, evictions and expiries
+  wait. The RTL's own assertions check in every run that no eviction or expiry frees a record whose key a waiting
+  request names, that no binding of such a key goes ahead and that an expiry meets the threshold of the cycle before.
+  An eviction or expiry of the key accepted at the last edge, which the context table stops after the freeing arbiter
+  has granted it, happens only when the acceptance meets the expiry scan or the victim in one cycle. A count of such
+  stopped freeings in simulation at commit 9913f75 found one in the evict run and none in order or random seeds 2, 3
+  and 5, so the bench checks that path about once.
+- The reference model applies a new timer register when the ring write's transfer is seen to end, but the core may use
+  it a few cycles before, so an expiry of a context already past the new threshold can be reported as an expiry with
+  the timers off. The model checks an expiry's lower bound only for a context bound since the timer registers last
+  changed, so an expiry under a threshold raised since goes unreported. The model counts a readout request as holding
+  its context until its first beat is seen, while the interface lets the context go once the last beat's address has
+  left, so a context that expires a few cycles after a one-beat readout of it was accepted is reported as freed while
+  a request matches it. No run of the bench reports the first or the third.
 - The register transfer after a core reset is safe only while two ring cycles last longer than three core cycles
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
