@@ -128,17 +128,21 @@ timer (S4). A context matching an accepted readout request is not idle (R4).
 
 The table is the largest unit of the top, and placement spreads it over the strips between the partitions, so its
 32-way decisions are pipelined wherever the contract allows a cycle. The readout lookup is the exception, because its
-edges are fixed (see Readout). The key compares of the readout queue reach the idle terms a cycle late, and in the
-cycle after a request is accepted nothing is freed, claimed or committed, so the protection of R4 holds from that cycle
-on. The victim comes from a pipelined tree four cycles deep and is checked again for idleness when it is used. The six
-compares within each group of four records are registered beside the scores, so the tree's first stage only picks. A claim
-is judged on the free records and pages of the previous cycle, which outside the binding engine can only grow. A freed
-record's pages count three cycles after the freeing, when they also reach the allocator's map, and no eviction starts
-while a release is on its way, so a record is never evicted for pages that are already coming back. A claim sets the
-record's bound flag at once, so that no lookup or freeing can use the record, and writes the rest of it a cycle later
-through an enable register beside each record, as the coverage write does. A readout request accepted in the cycle of
-the claim therefore sees the context as it was before the binding, which is one of the two orders that the interface
-allows.
+edges are fixed (see Readout). A waiting readout request holds only the records of its own key. The accepted key is
+compared with every record once, in the cycle after its acceptance, and the records that it matches are kept for the
+request's slot in the queue, because none of them can be claimed or freed while it waits. Those kept matches reach the
+idle terms a cycle late. In the first cycle the compare itself keeps eviction and expiry off the matching records, and
+a binding waits only if its own key is the accepted one, so the protection of R4 holds from the acceptance on while
+other keys go on being freed and bound. An eviction or expiry that this holds back has already won the freeing arbiter,
+so its page release and its event are dropped a cycle later, when its record is seen still live. The victim comes from
+a pipelined tree four cycles deep and is checked again for idleness when it is used. The six compares within each group
+of four records are registered beside the scores, so the tree's first stage only picks. A claim is judged on the free
+records and pages of the previous cycle, which outside the binding engine can only grow. A freed record's pages count
+three cycles after the freeing, when they also reach the allocator's map, and no eviction starts while a release is on
+its way, so a record is never evicted for pages that are already coming back. A claim sets the record's bound flag at
+once, so that no lookup or freeing can use the record, and writes the rest of it a cycle later through an enable
+register beside each record, as the coverage write does. A readout request accepted in the cycle of the claim therefore
+sees the context as it was before the binding, which is one of the two orders that the interface allows.
 
 The binding matches its key in one cycle and selects the record in the next, reads the record in two cycles through a
 register for each group of eight records, and gives its answer to the streams through one more register. The streams'
@@ -596,6 +600,9 @@ Risks
 * The latest sink came to 642.8 ps on a first route and 616.5 ps on a second build of the same netlist, so the
   insertion limit of 640 ps is held by less than the two builds differ by.
 * The readout request reaches the context table over about 283 um in one cycle, 40 um more than in the first outline.
+* The key accepted at the last edge is compared with every record and with the binding's key in the cycle after the
+  acceptance, and the result reaches the claim and the freeing of every record in that cycle. Its register takes the
+  port with no logic, so it can stand beside the table, but no layout has timed these paths yet.
 * The placer once spread the context table over thin strips round the die (run record ``012_top_center_strip``). The
   north island is kept to 80 um so that little fits there.
 * Both partitions changed outline, so each needs its own sign-off again, and the partition latency figures in the

@@ -341,6 +341,13 @@ What is not covered
 - For a request accepted while its key has no context, the reference model accepts either a miss or the data of a
   block that binds later, so only the binding case of the ``order`` run, which fixes the expected miss, catches a
   binding that does not wait for such a request.
+- While readout requests wait, the bench checks that nothing is lost, not how long bindings, evictions and expiries
+  wait. The RTL's own assertions check in every run that no eviction or expiry frees a record whose key a waiting
+  request names, that no binding of such a key goes ahead and that an expiry meets the threshold of the cycle before.
+  An eviction or expiry of the key accepted at the last edge, which the context table stops after the freeing arbiter
+  has granted it, happens only when the acceptance meets the expiry scan or the victim in one cycle. A count of such
+  stopped freeings in simulation at commit 9913f75 found one in the evict run and none in order or random seeds 2, 3
+  and 5, so the bench checks that path about once.
 - The register transfer after a core reset is safe only while two ring cycles last longer than three core cycles
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
