@@ -38,21 +38,20 @@ Checks
 Data and order are checked wherever they are defined. Each check below has been seen to fail on a behavioural stand-in
 of the block (kept outside the repository) with one fault injected at a time, for example a readout one cycle late, a
 gap between two readouts, a victim chosen by the smallest priority field, an accepted request that does not protect its
-context, or a retransmission that binds during a readout. The rule on the state at acceptance fails on the RTL itself
-(see Known faults), the single latency figure was seen to fail on a scratch copy of the bench that expects 7 edges, and
-the cases added for survivors 17 and 27, for 103 of the RTL freeze's run and for 92 of the run after it, fail with those
-mutants applied to a scratch copy of the RTL. The random ``scan_in`` fails the workload, arith, order and evict runs in
-Verilator and in the simulator on a scratch copy of the RTL that ORs ``scan_in[5]`` into the RV field of every
-descriptor, and the same copy passes the workload and arith runs in the simulator when ``scan_in`` is held at 0. The
-latency check fails on a copy whose responses leave one edge late, and the check that an accepted request holds its
+context, or a retransmission that binds during a readout. The rule on the state at acceptance failed on the RTL before
+its mend (commit 3b3938e), the single latency figure was seen to fail on a scratch copy of the bench that expects 7
+edges, and the cases added for survivors 17 and 27, for 103 of the RTL freeze's run and for 92 of the run after it, fail
+with those mutants applied to a scratch copy of the RTL. The random ``scan_in`` fails the workload, arith, order and
+evict runs in Verilator and in the simulator on a scratch copy of the RTL that ORs ``scan_in[5]`` into the RV field of
+every descriptor, and the same copy passes the workload and arith runs in the simulator when ``scan_in`` is held at 0.
+The latency check fails on a copy whose responses leave one edge late, and the check that an accepted request holds its
 context, with its window of 6 cycles, fails in the evict run on a copy whose accepted requests do not hold their
-context. The cases for expiry and binding beside waiting requests and the slot timer bound fail on the present RTL
-(see Known faults). Their other checks were seen to fail on scratch copies of the bench with one bad input each: no
-threshold written (the expiry bound and the miss of the expired key), contexts for D and E in the wrong variant, H's
-request replaced by one for another key, 200 requests in place of 3,000 (the bench's own guard) and a request that
-drives another key than the one the model records, so that its key expires while the request waits (judged at the
-readout's last beat). Those copies ran the evict run on the RTL of commit 9913f75, which corrects the readout queue
-and passes the cases as written.
+context. The cases for expiry and binding beside waiting requests and the slot timer bound failed on the RTL before
+their mend (commit 8989ae7, run record ``036_top_readout_hold``). Their other checks were seen to fail on scratch copies
+of the bench with one bad input each: no threshold written (the expiry bound and the miss of the expired key), contexts
+for D and E in the wrong variant, H's request replaced by one for another key, 200 requests in place of 3,000 (the
+bench's own guard) and a request that drives another key than the one the model records, so that its key expires while
+the request waits (judged at the readout's last beat). Those copies ran the evict run on the present RTL.
 
 ============================ =======================================================================================
 Check                        Rule
@@ -409,70 +408,9 @@ What is not covered
 Known faults
 ------------
 
-Forty seeds of ``+test=random`` were run outside the run list, and two faults of the RTL showed. A directed case
-of the order run showed a third.
-
-- A retransmission's binding left its context locked against eviction until the next binding began, so seed 32
-  evicted a context of priority 6 while one of priority 7 was idle. The lock is now released when the binding is
-  acknowledged, and seed 32 passes.
-- Seeds 9, 15 and 38 evicted contexts while the specification's count left enough pages and records free, by one to
-  three pages. A record that a new transmission retired, because a readout request for its key was waiting, was freed
-  only after a readout of that same record ended. The waiting request looked its key up again before it started,
-  found the fresh record instead, and the old record and its pages stayed retiring until a flush. A retiring record is
-  now freed as soon as no readout holds it, and all forty seeds pass.
-- A readout request that waits in the queue behind another request is matched by its key only when it is looked
-  up. A new transmission of that key that bound in the meantime took a fresh context, and the old record was freed at
-  once, because only the active, the pending and the just-answered readout hold a retiring record. The later lookup
-  then found the fresh record, and the readout returned the new block's data where the specification says that it
-  goes on with the old. The case "old data behind a waiting request" of the order run showed it: the request for key
-  9139db0 was accepted at cycle 9,291, behind a request that waited for a block in a gap, the new transmission bound
-  at cycle 9,306 and ended at 9,413, and the readout that started at cycle 10,469 returned the new block's data in
-  beat 0, at the same cycles in Verilator and in the simulator. A new transmission of a key that an accepted, not yet
-  matched request names now goes back to its queue until the request has matched (interface specification, section
-  Binding), and the order run passes. Seeds 1 to 40 of ``+test=random`` pass at e657641 in the simulator, so the
-  random mixes do not reach this order.
-
-The faults below are open. Their cases stay in the runs and fail on the present RTL.
-
-- Waiting readout requests hold up expiry and binding for every key. With three requests waiting to start (A's,
-  whose block pauses after 20 beats, and two behind it), the idle context C is not freed once ``expire_slots`` is
-  written, and the first beat of F, a new key on an idle stream, is not taken, until A's block resumes 3,000 cycles
-  later. The same holds with live contexts for D and E, and while a request for a key without a context is accepted
-  in every cycle, where C is freed and F binds only after the last request. The evict run reports, for example:
-
-  .. code-block:: text
-
-     BENCH ERROR at cycle 59900 (41331000): expiry behind waiting requests: idle key c229cf5 not freed by cycle 59696
-     BENCH ERROR at cycle 59900 (41331000): expiry behind waiting requests: first beat of key 0233011 offered at 59702, not yet taken
-     BENCH ERROR at cycle 68392 (47190000): expiry beside back-to-back requests: idle key a26f2c7 not freed by cycle 68189
-
-- An expiry held up in this way is carried out later against the threshold that was in use when it fell due. In the
-  case "threshold raised behind waiting requests" the idle G expires more than 1,800 cycles after ``expire_slots``
-  255 is in use, with a timer of at most 81:
-
-  .. code-block:: text
-
-     BENCH ERROR at cycle 73763 (50896000): expiry of key 5288914, whose slot timer is at most 81, below the expire_slots of 255 in use
-
-  The random mix with expiry shows it in 14 of seeds 1 to 40 (7, 8, 12, 18, 19, 21, 25, 26, 27, 28, 32, 37, 39 and
-  40), with timers of at most 15 to 144. Seeds 2, 3 and 5 of the run list pass on the present RTL.
-
-  With the RTL of commit 9913f75, which lets a waiting request hold only its own key, the evict run passes in the
-  simulator: C expires 107 to 118 cycles before it is due, F binds 16 cycles after its offer, and G expires while the
-  threshold of 3 can be in use. Random seeds 1 to 40 pass there too.
-
-- At 8 lanes the combine rate misses half the 16-lane bound at Qm 6. The ``banks`` run of ``make bench-lanes8`` reads
-  32.11 LLRs a cycle at Qm 8, 31.52 at Qm 6, 31.96 at Qm 4 and 32.10 at Qm 2, and fails with
-  ``combine rate at Qm 6 is 31.52 LLRs per cycle, below 31.75 at 8 lanes``.
-
-In the simulator, every run of the bench on commit a095e92 ended with ``BENCH PASS`` but exited with an error, so
-``make bench`` stopped after the workload run. The RTL's own assertion on the readout controller's stage 3 limits
-(``rtl/hsb_rd_ctrl.sv``) failed from 544 times in the ring run to 8,535 times in random seed 5. On a scratch copy that
-printed both sides of the compare, the two sides agreed bit for bit in all 544 failures of the ring run. Only the
-start of an RV interval that is not valid (limits 3 to 5) was unknown, on both sides, and ``==`` then gives an unknown
-result, which fails the assertion in four-state simulation. Verilator, which leaves the assertions out of the bench's
-build, passed all twelve runs. The assertion now compares exactly (``===``), and all twelve runs pass in the simulator
-(``make bench``). The assertion lies outside synthesis, and the top's synthesized netlist is the same as before.
+Every run of the bench passes at 16 and at 8 lanes. Each case written for a fault stays in its run, and the fault,
+the run that showed it and the mend are described in the run records. One figure is missed outside the runs (see What
+is not covered): four streams at Qm 6 with E = 23,040 combine 61.75 LLRs a cycle, against 63.5.
 
 Surviving mutants
 -----------------
