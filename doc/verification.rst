@@ -656,6 +656,23 @@ Without a mutant those runs pass from a zero start. In the simulator, from its u
 left out, the twelve runs pass with no mutant on and with each of the four, and the output traces agree in every
 cycle there as well. The check itself was not run again on this commit.
 
+The check ran on commit e366c8b, bench and mutants only (``-j 4``, bench 149 s, mutants 1,176 s), and caught 30 of 30
+mutants over all modules and 16 of 20 in control logic, with one more proved equivalent. Survivors 101, 105 and 108 are
+100, 104 and 107 of the table under new numbers. Survivor 90 is new: ``exp_base`` stuck at 1 where
+``u_ctx_table.exp_req`` is formed (``rtl/hsb_ctx_table.sv``, line 1057), so the expiry request may rise on the
+candidate's expiry bit alone, without its load flag and without the test that the threshold is not 0. The per-record
+freeing still takes ``exp_base``, so such a request frees nothing, and since its record is still live a cycle later,
+its page release and event are dropped as for a freeing that an acceptance stopped. The scan moves on from the
+candidate as it does without the mutant. What is left is one cycle of the freeing arbiter and of ``release_busy``,
+which can delay an eviction or the release of a context cleared in place by a cycle, and the interface specification
+gives no time for either, so no case at the ports can catch it. A count in simulation found the mutant's condition, a
+record whose expiry bit rises in the cycle that the scan takes it, once in the twelve runs, in the evict run. In the
+simulator, which starts from unknown values, the evict run fails with the mutant, but only because the candidate's
+index is unknown after power-up and the unknown request then stops the scan for good. The argument for survivor 108
+(107 in the table) counts two waiting readout requests, while the queue has held three since commit 8650c65, and the
+pending slot one more, so up to nine contexts with 117 pages can be held and the argument no longer shows that some
+context is idle when room runs out. It was not redone for this run.
+
 The table gives the reasons found for each survivor, with the numbers of the freeze's run for the last four.
 
 .. list-table::
