@@ -168,11 +168,9 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset [die_offset 0.300 2.7]
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 
-# Over the logic and the banks alike: 0.544 um M7 straps, a pair every 5.4 um, which take 20 of
-# the 84 M7 tracks in that pitch. A bank draws its current along M6 pins that only these straps
-# reach, so their pitch sets how far a bank's current runs on M6. At a pair every 10.8 um the top
-# dropped 2.5% with each bank's current at the middle of its pins, and 1.6% at 5.4 um.
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {2.156} -pitch {5.4} -offset [die_offset 2.0 5.4]
+# Over the logic and the banks alike: 0.544 um M7 straps, a pair every 10.8 um, which take 20
+# of the 169 M7 tracks in that pitch.
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset [die_offset 2.0 10.8]
 
 # M8 and M9 carry no signals. Their straps stand 7 um apart per net, a fifth of the bump pitch,
 # so a 16 um pad covers two or three M9 straps of its own net and every column of bumps meets the
