@@ -89,6 +89,21 @@ proc check_routing {report} {
   }
 }
 
+# The router may end with a few markers on the routed level (its report ECO_ROUTE_DRC_IN), and
+# extraction refuses a layout with a short, so the routed level is routed on from its own wires
+# first, as a further call of the router does.
+set route_calls_in 0
+set drc_in $::env(ECO_DIR)/route_drc_in.rpt
+file copy -force $::env(ECO_ROUTE_DRC_IN) $drc_in
+while {[drc_markers $drc_in] > 0 && $route_calls_in < $::env(ECO_ROUTE_CALLS)} {
+  incr route_calls_in
+  puts "ECO routing of the routed level: call $route_calls_in, from [drc_markers $drc_in] markers"
+  detailed_route -output_drc $drc_in -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+}
+if {[drc_markers $drc_in] > 0} {
+  utl::error FLW 962 "the routed level keeps [drc_markers $drc_in] router DRC markers, see $drc_in"
+}
+
 # timing before
 remove_fillers
 extract_and_report before
