@@ -48,6 +48,7 @@ endif
 # the stock flow, run by the router, from the synthesized netlist
 ORFS_WORK = $(abspath $(LEVEL_BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
        OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) ROUTER_SETTINGS_TCL=$(abspath $(ROUTER_SETTINGS)) \
@@ -127,6 +128,7 @@ $(LEVEL_BUILD)/eco.odb: $(LEVEL_BUILD)/route.odb $(FLOW_SCRIPTS)/top_eco.tcl $(L
 	rm -f $@ $@.tmp
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DB_IN=$(abspath $<) ECO_SDC_IN=$(abspath $(LEVEL_SDC)) ECO_DB_OUT=$(abspath $@).tmp \
+	  ECO_ROUTE_DRC_IN=$(ORFS_REPORTS)/5_route_drc.rpt \
 	  ECO_DIR=$(ECO_DIR) > $(LEVEL_BUILD)/logs/eco.log 2>&1 || { tail -20 $(LEVEL_BUILD)/logs/eco.log; exit 1; }
 	mv $@.tmp $@
 	grep "^ECO " $(LEVEL_BUILD)/logs/eco.log
@@ -138,6 +140,7 @@ eco-case: $(LEVEL_BUILD)/route.odb
 	! $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_case \
 	  ECO_DB_IN=$(abspath $<) ECO_SDC_IN=$(abspath $(LEVEL_SDC)) ECO_DB_OUT=$(ECO_DIR)_case/eco.odb \
 	  ECO_DIR=$(ECO_DIR)_case ECO_ROUTE_ITERATIONS=0 ECO_CASE_UNROUTE=core_rst_n \
+	  ECO_ROUTE_DRC_IN=$(ORFS_REPORTS)/5_route_drc.rpt \
 	  > $(LEVEL_BUILD)/logs/eco_case.log 2>&1
 	grep "^ECO FAIL: [0-9]* router DRC markers" $(LEVEL_BUILD)/logs/eco_case.log
 	grep "^ECO FAIL: 1 unrouted nets, such as core_rst_n" $(LEVEL_BUILD)/logs/eco_case.log
