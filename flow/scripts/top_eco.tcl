@@ -38,18 +38,6 @@ proc extract_and_report {stage} {
   }
 }
 
-# The constraints are read once the routed parasitics are in. The demapper and decoder budgets
-# move by the gap between the neighbours' edge and a reference register's, which the tree stage
-# measured on placement parasitics; routed, that register's arrival at FF came 10 ps earlier.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_DIR)/routed.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_DIR)/routed.spef
-}
-set ::clock_tree_built 1
-source $::env(ECO_SDC_IN)
-set_propagated_clock [all_clocks]
-
 # Signal nets with two or more pins and no wire, as the router left them
 proc unrouted_nets {} {
   set unrouted {}
@@ -103,6 +91,18 @@ while {[drc_markers $drc_in] > 0 && $route_calls_in < $::env(ECO_ROUTE_CALLS)} {
 if {[drc_markers $drc_in] > 0} {
   utl::error FLW 962 "the routed level keeps [drc_markers $drc_in] router DRC markers, see $drc_in"
 }
+
+# The constraints are read once the routed parasitics are in. The demapper and decoder budgets
+# move by the gap between the neighbours' edge and a reference register's, which the tree stage
+# measured on placement parasitics; routed, that register's arrival at FF came 10 ps earlier.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_DIR)/routed.spef
+}
+set ::clock_tree_built 1
+source $::env(ECO_SDC_IN)
+set_propagated_clock [all_clocks]
 
 # timing before
 remove_fillers
