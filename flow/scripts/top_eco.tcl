@@ -78,18 +78,34 @@ proc check_routing {report} {
 }
 
 # The router may end with a few markers on the routed level (its report ECO_ROUTE_DRC_IN), and
-# extraction refuses a layout with a short, so the routed level is routed on from its own wires
-# first, as a further call of the router does.
+# extraction refuses a layout with a short. The nets of each marker lose their wires and are routed
+# again, incrementally, as many times as ECO_ROUTE_CALLS allows: a further call of the router on
+# the wires as they stood left one short of two nets beside a stream's pins in place.
+proc marker_nets {report} {
+  set stream [open $report]
+  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  return [lmap name $nets { string range $name 4 end }]
+}
 set route_calls_in 0
 set drc_in $::env(ECO_DIR)/route_drc_in.rpt
 file copy -force $::env(ECO_ROUTE_DRC_IN) $drc_in
 while {[drc_markers $drc_in] > 0 && $route_calls_in < $::env(ECO_ROUTE_CALLS)} {
   incr route_calls_in
-  puts "ECO routing of the routed level: call $route_calls_in, from [drc_markers $drc_in] markers"
+  set nets [marker_nets $drc_in]
+  puts "ECO routing of the routed level: call $route_calls_in, from [drc_markers $drc_in] markers on nets [join $nets]"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
   detailed_route -output_drc $drc_in -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 }
 if {[drc_markers $drc_in] > 0} {
-  utl::error FLW 962 "the routed level keeps [drc_markers $drc_in] router DRC markers, see $drc_in"
+  utl::error FLW 907 "the routed level keeps [drc_markers $drc_in] router DRC markers, see $drc_in"
 }
 
 # The constraints are read once the routed parasitics are in. The demapper and decoder budgets

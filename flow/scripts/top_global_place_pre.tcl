@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
   $group addInst $inst
   incr members
 }
-utl::info FLW 956 [format "center strip region %.2f to %.2f um in x, %.2f to %.2f um in y: %d cells of the table and the descriptor queue" \
+utl::info FLW 906 [format "center strip region %.2f to %.2f um in x, %.2f to %.2f um in y: %d cells of the table and the descriptor queue" \
   [expr {$banks_left / double([$block getDbUnitsPerMicron])}] \
   [expr {[[$block getCoreArea] xMax] / double([$block getDbUnitsPerMicron])}] \
   [expr {$strip_low / double([$block getDbUnitsPerMicron])}] [expr {$strip_high / double([$block getDbUnitsPerMicron])}] $members]
