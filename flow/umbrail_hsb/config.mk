@@ -161,7 +161,10 @@ export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.68
+# At a target density of 0.68 the placer spread about 2,000 of the context table's cells and half
+# the descriptor queue from the center strip into the west strip, where the crossbar's nets then
+# took detours of up to 300 um (setup -278 ps routed). A denser target keeps them in the strip.
+export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_place_skip_io_post.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_pre.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize_pre.tcl
