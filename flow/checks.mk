@@ -187,7 +187,8 @@ check-ir-spread: $(IR_LAYOUT)
 	@$(call ir_run,spread,IR_BUMPS=signoff/umbrail_hsb.bumps.toml IR_PIECE_UM=$(IR_PIECE_UM) IR_CELL_POWER=$(IR_CELL_POWER))
 
 # The same with the partitions' pins whole, which sets the check up as the sign-off's item: each
-# partition is loaded at the centre of its pin rectangles.
+# partition is loaded at the centre of its pin rectangles. It reads about 0.04% under that item on
+# the layouts of run records 034 and 036, so it cannot stand for the item.
 check-ir-spread-whole: $(IR_LAYOUT)
 	@echo "static drop, partitions' pins whole"
 	@$(call ir_run,whole,IR_BUMPS=signoff/umbrail_hsb.bumps.toml IR_PIECE_UM=0 IR_CELL_POWER=$(IR_CELL_POWER))
