@@ -444,6 +444,11 @@ die twice in one cycle (setup -938.8 ps at SS after placement). With a center st
 31 um across it and 79 um along it (run record ``012_top_center_strip``). The north island is kept to 80 um so that
 little of the table fits there.
 
+The placer's target density is 0.75. At 0.68 it spread about 2,000 of the table's cells and half the descriptor queue
+into the west strip, where the crossbar's nets then took detours of up to 300 um (run record
+``036_top_readout_hold``). A placement region cannot hold the table in the center strip, because the placer closes a
+region to every cell outside its group, and the rows left outside it are too few.
+
 Registers whose only loads are partition pins or ports are placed before the rest. Each of them is a stage between
 two far ends, and the placer, which sees only wire length and a timing weight, may leave it anywhere on the way. It
 had put the write port register of bank 7 in the west strip, 430 um from the bank's pins (-168 ps). The flow therefore
@@ -602,7 +607,9 @@ Risks
 * The readout request reaches the context table over about 283 um in one cycle, 40 um more than in the first outline.
 * The key accepted at the last edge is compared with every record and with the binding's key in the cycle after the
   acceptance, and the result reaches the claim and the freeing of every record in that cycle. Its register takes the
-  port with no logic, so it can stand beside the table, but no layout has timed these paths yet.
+  port with no logic, so it can stand beside the table, but in layout G the placer put it with the readout controller,
+  and the path into the records' live and retiring flags misses setup at SS by 52.7 ps (the top's own timing with the
+  flow's constraints, run record ``036_top_readout_hold``).
 * The placer once spread the context table over thin strips round the die (run record ``012_top_center_strip``). The
   north island is kept to 80 um so that little fits there.
 * Both partitions changed outline, so each needs its own sign-off again, and the partition latency figures in the
