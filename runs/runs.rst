@@ -488,3 +488,55 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - not run
      - 32,119 synthesized cells at 8 lanes (29,096 with six entries); the 16-lane netlist unchanged
      - 16c1686
+   * - ``036_top_readout_hold``
+     - umbrail_hsb
+     - A: M7 a pair every 5.4 um, through final
+     - -266.4 (after the ECO; -185.4 before)
+     - 
+     - 
+     - 4,597 gcells over capacity
+     - 0
+     - 
+     - f15213d
+   * - ``036_top_readout_hold``
+     - umbrail_hsb
+     - B: F3's grid, through final (the ECO's new reroute of one M4 short)
+     - -277.6 (after the ECO; -167.4 before)
+     - -37.06
+     - +1.4 (ECO)
+     - total congestion 270
+     - 1, then 0
+     - 
+     - fe0dad8
+   * - ``036_top_readout_hold``
+     - umbrail_hsb
+     - C, D, E, H: M7 a pair every 5.4 um over the banks; stopped in detailed route (C, H) or after the ECO (D, E)
+     - -263.5 (E, after the ECO)
+     - 
+     - 
+     - total congestion 6,838 (C), 4,559 (D), 5,375 (E), 456 (H)
+     - 1,411 (H, stalled)
+     - 
+     - 4ff39e8 to e478644, with grid changes that were not kept
+   * - ``036_top_readout_hold``
+     - umbrail_hsb
+     - G: target density 0.75, through GDS, views, flat timing, the own checks and the whole sign-off with
+       ``--record``
+     - -89.2 flat, -91.5 sign-off
+     - -14.12 flat, -7.601 sign-off
+     - +5.5 flat at FF, +7.7 sign-off at FF
+     - total congestion 1,033
+     - 0
+     - 130,038 cells, 58.7% at the start of placement; hold buffers 4.42%; latest sink 638.8 ps, skew 33.3 ps;
+       drop 2.52% / 2.51% at sign-off, 0.62% / 0.71% own check; 636.89 mW; SIGNOFF OPEN: ir and slack open, 27 items pass, goals, levels, drc and lvs among them
+     - e478644
+   * - ``036_top_readout_hold``
+     - hsb_bank, hsb_stream
+     - F3's layouts with feed points from G's grid: whole sign-off with ``--record``
+     - +24.2 bank, +7.5 stream (sign-off)
+     - 0
+     - +7.9 bank, +9.1 stream (sign-off)
+     - 
+     - 0
+     - SIGNOFF PASS at both; drop 0.38% and 0.32%
+     - 2d19d5f

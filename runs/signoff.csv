@@ -38,17 +38,17 @@ umbrail_hsb,bench_cycles,21634
 umbrail_hsb,bench_readout_latency_cycles,8
 umbrail_hsb,bench_readout_llrs_per_cycle,128
 umbrail_hsb,bench_retransmission_llrs_per_cycle,63.11
-umbrail_hsb,cell_area_um2,20456.1
+umbrail_hsb,cell_area_um2,20750.9
 umbrail_hsb,core_area_um2,193783
 umbrail_hsb,die_area_um2,206151
 umbrail_hsb,die_aspect_ratio,1.46012
 umbrail_hsb,excepted_endpoints,1064
 umbrail_hsb,exceptions,16
-umbrail_hsb,hold_slack_ns,0.00882
+umbrail_hsb,hold_slack_ns,0.007712
 umbrail_hsb,max_delays_ns,10.69
 umbrail_hsb,period_ns,0.69
-umbrail_hsb,power_mw,639.065
-umbrail_hsb,setup_slack_ns,-0.0228
-umbrail_hsb,synth_cells,103413
-umbrail_hsb,timed_endpoints,118500
-umbrail_hsb,wire_length_um,2.5854e+06
+umbrail_hsb,power_mw,636.891
+umbrail_hsb,setup_slack_ns,-0.091512
+umbrail_hsb,synth_cells,104104
+umbrail_hsb,timed_endpoints,118916
+umbrail_hsb,wire_length_um,2.56139e+06
