@@ -8,9 +8,10 @@ figures below: the partition abstracts, the clock arrival that the port budgets 
 levels, insertion delay and skew for every instance, and power and static drop. Ports and protocols are in the
 interface specification, and the plan is in the specification.
 
-Every figure here names the run it comes from. The layouts are those of run F3 on the third outline as it fits the
-rectangle fixed at the RTL freeze (run record ``034_top_outline_fit``), built from commit c829cec. Both partitions sign off, the top does
-not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
+Every figure here names the run it comes from. The top's layout is that of run G (run record
+``036_top_readout_hold``), built from commit e478644 on the third outline, and the partitions' layouts are those of
+run F3 (run record ``034_top_outline_fit``, commit c829cec), which the later corrections leave unchanged. Both
+partitions sign off, the top does not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
 
 Hand-off views
 --------------
@@ -58,7 +59,8 @@ Partition      Instances                      Figure                    SS      
 both                                          edge at the clock pin     31 ps    30 ps    28 ps
 ============== ============================== ========================= ======== ======== ========
 
-The figures are those of the abstracts of F3's partitions (run record ``034_top_outline_fit``). The edge is what the top delivers at each partition's first clock
+The figures are those of the abstracts of F3's partitions (run record ``034_top_outline_fit``), built again
+unchanged for layout G. The edge is what the top delivers at each partition's first clock
 buffer, where the pin's driver stands across a channel, and it moved the published figure by 8.6 ps at SS against an
 ideal edge. The models are written before the edge is applied, so only the published figure depends on it.
 
@@ -102,13 +104,13 @@ demapper's and decoder's registers.
 ====== ============ ========================= ============================================================
 Corner Mean arrival Port registers (midway)   Source
 ====== ============ ========================= ============================================================
-SS     569.6 ps     560.9 to 577.8 ps         flat timing, layout of F3 (run record ``034_top_outline_fit``)
-FF     367.3 ps     357.6 to 376.9 ps         flat timing, layout of F3 (run record ``034_top_outline_fit``)
+SS     582.9 ps     576.0 to 590.2 ps         flat timing, layout G (run record ``036_top_readout_hold``)
+FF     372.9 ps     354.8 to 379.3 ps         flat timing, layout G (run record ``036_top_readout_hold``)
 ====== ============ ========================= ============================================================
 
-The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 606.0 to
-628.3 ps late at SS (mean 617.8 ps), so the latest stands 11.7 ps under the neighbours' 640 ps, and from 385.6 to
-407.1 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
+The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 622.9 to
+638.3 ps late at SS (mean 630.6 ps), so the latest stands 1.7 ps under the neighbours' 640 ps, and from 393.4 to
+411.5 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
 their own brought them to 627.1 to 634.8 ps late (run record ``026_top_ports_640``), but on the third outline such a
 tree padded the gather with hold cells until routing stalled (run record ``031_closing_third_outline``).
 ``ring_clk`` ports count from the mean arrival of the ring registers in the same way, which has not been measured
@@ -118,8 +120,8 @@ A budget is the time that the outside may take, after the mean arrival, to launc
 output. The rest of the period, less the 20 ps setup uncertainty, is ours. The least delay outside is 0 on every port
 but the outputs to the demapper and the decoder (``llr*_ready``, ``rd_req_ready`` and ``rd_rsp_*``). Those neighbours
 capture at their own late edge, so an output must hold until that edge, and its least delay is minus the gap between
-that edge and our reference register's late arrival. In the top's sign-off of F3 the gap is 31.6 ps at SS, 22.7 ps
-at TT and 24.6 ps at FF.
+that edge and our reference register's late arrival. In the top's sign-off of layout G the gap is 18.8 ps at SS,
+17.3 ps at TT and 25.1 ps at FF.
 
 =================================== ====== ============ =============================
 Ports                               Edge   Direction    Budget outside
@@ -143,7 +145,7 @@ Flat timing across both levels
 ``make flat-timing`` times the routed top with every partition instance as its own routed netlist and extracted
 parasitics, at SS and at FF, each in a session of its own, with the top's functional constraints. Unlike the top's
 sign-off, which times the partitions through their Liberty views, it sees every path inside a partition in its real
-clock context. The figures below are from the flat run on F3's layouts (run record ``034_top_outline_fit``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
+clock context. The figures below are from the flat run on layout G (run record ``036_top_readout_hold``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
 buffering of nets into and over the partitions against crosstalk is turned off on the top from the clock tree on, so
 coupling on the long wires over the partitions is not covered and is left to chip integration.
 
@@ -161,14 +163,14 @@ coupling on the long wires over the partitions is not covered and is left to chi
      - Hold WNS
      - Hold TNS
    * - SS
-     - -22.3 ps
-     - -3.23 ns
+     - -89.2 ps
+     - -14.12 ns
      - 20.8 ps
      - 0.000 ns
    * - FF
-     - 111.4 ps
+     - 69.9 ps
      - 0.00 ns
-     - 7.9 ps
+     - 5.5 ps
      - 0.000 ns
 
 .. flat-tables: end
@@ -190,44 +192,44 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - -22.3 ps
-     - ``rd_req_data[18]`` to ``u_rd_ctrl.rd_lookup_key[18]$_DFF_P_/D``
-     - 111.4 ps
-     - ``desc_data[51]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
+     - -88.9 ps
+     - ``desc_valid`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
+     - 69.9 ps
+     - ``desc_valid`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
    * - input to partition register
-     - -14.1 ps
-     - ``llr3_valid`` to ``u_stream3/accept_left[12]$_DFFE_PP_/D``
-     - 133.0 ps
-     - ``llr1_valid`` to ``u_stream1/accept_left[12]$_DFFE_PP_/D``
+     - -25.5 ps
+     - ``llr0_valid`` to ``u_stream0/accept_left[12]$_DFFE_PP_/D``
+     - 130.2 ps
+     - ``llr0_valid`` to ``u_stream0/accept_left[12]$_DFFE_PP_/D``
    * - top register to top register
-     - -21.7 ps
-     - ``u_page_alloc.alloc_page[1]$_DFF_P_/QN`` to ``u_page_alloc.alloc_page[0]$_DFF_P_/D``
-     - 231.1 ps
-     - ``u_xbar.credit_ok[3]$_DFF_P_/QN`` to ``u_xbar.bank_wr_op[3]$_DFF_P_/D``
+     - -89.2 ps
+     - ``u_rd_ctrl.stage2_mask[79]$_DFF_P_/QN`` to ``u_rd_ctrl.stage3_bounds[29]$_DFF_P_/D``
+     - 206.1 ps
+     - ``u_ctx_table.b_sel_q[15]$_DFFE_PP_/QN`` to ``u_ctx_table.group_q[1][147]$_DFFE_PP_/D``
    * - top register to partition register
-     - 3.9 ps
-     - ``u_xbar.slot_valid[1][1]$_DFFE_PP_/QN`` to ``u_stream2/u_issue.out_hot[1]$_SDFF_PP0_/D``
-     - 261.1 ps
-     - ``u_xbar.slot_valid[0][6]$_DFFE_PP_/QN`` to ``u_stream0/u_issue.win_valid[1]$_SDFF_PP0_/D``
+     - -53.0 ps
+     - ``u_xbar.slot_valid[2][3]$_DFFE_PP_/QN`` to ``u_stream3/u_issue.out_hot[4]$_SDFF_PP0_/D``
+     - 236.5 ps
+     - ``u_xbar.slot_valid[3][6]$_DFFE_PP_/QN`` to ``u_stream0/u_issue.win_valid[1]$_SDFF_PP0_/D``
    * - partition register to top register
-     - -6.3 ps
+     - -9.2 ps
      - ``u_bank6/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[6]$_DFF_P_/D``
-     - 203.6 ps
-     - ``u_stream0/bind_req$_DFFE_PP_/QN`` to ``u_ctx_table.req_q[0]$_DFF_P_/D``
+     - 233.5 ps
+     - ``u_stream3/blk_ctx[2]$_DFFE_PP_/QN`` to ``u_xbar.flight_ctx[4][7]$_DFFE_PP_/D``
    * - partition register to partition register
      - 10.4 ps
      - ``u_stream2/blk_cov_len[16]$_DFFE_PP_/QN`` to ``u_stream2/cov_sum[1][15]$_DFFE_PP_/D``
      - 289.6 ps
-     - ``u_stream1/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream1/u_div_r.partial[2]$_DFFE_PP_/D``
+     - ``u_stream3/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream3/u_div_r.partial[2]$_DFFE_PP_/D``
    * - top register to output
-     - -15.7 ps
+     - -38.7 ps
      - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
-     - 126.5 ps
+     - 115.6 ps
      - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
    * - partition register to output
-     - 82.6 ps
+     - 92.6 ps
      - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
-     - 211.1 ps
+     - 208.0 ps
      - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
    * - input to output
      - -
@@ -251,45 +253,45 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - 32.5 ps
-     - ``rd_req_data[0]`` to ``u_rd_ctrl.second_key[0]$_DFFE_PP_/D``
-     - 12.8 ps
-     - ``rd_req_data[0]`` to ``u_rd_ctrl.second_key[0]$_DFFE_PP_/D``
+     - 32.1 ps
+     - ``desc_data[51]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
+     - 12.5 ps
+     - ``rd_req_data[12]`` to ``u_rd_ctrl.slot_key[12]$_DFFE_PP_/D``
    * - input to partition register
-     - 40.7 ps
-     - ``llr0_valid`` to ``u_stream0/accept_left[12]$_DFFE_PP_/D``
-     - 13.6 ps
-     - ``llr1_geom[22]`` to ``u_stream1/bind_geom[22]$_DFFE_PP_/D``
+     - 58.2 ps
+     - ``llr3_valid`` to ``u_stream3/accept_left[12]$_DFFE_PP_/D``
+     - 15.6 ps
+     - ``llr1_data[4]`` to ``u_stream1/in_data[4]$_DFFE_PP_/D``
    * - top register to top register
-     - 29.4 ps
-     - ``u_rd_ctrl.stage4_low[80]$_DFF_P_/QN`` to ``u_ctx_table.rec_fe[20][0]$_DFFE_PP_/SI``
-     - 10.1 ps
-     - ``u_rd_ctrl.stage2_mask[17]$_DFF_P_/QN`` to ``u_ctx_table.rec_fs[16][4]$_DFFE_PP_/SI``
+     - 27.0 ps
+     - ``u_rd_ctrl.stage2_mask[64]$_DFF_P_/QN`` to ``u_gather.bank_data[38]$_DFF_P_/SI``
+     - 9.7 ps
+     - ``u_rd_ctrl.stage2_mask[64]$_DFF_P_/QN`` to ``u_gather.bank_data[38]$_DFF_P_/SI``
    * - top register to partition register
-     - 99.8 ps
-     - ``u_core_regs.cfg_expand[387]$_DFF_P_/QN`` to ``u_bank6/magnitude_table[51]$_DFF_P_/D``
-     - 45.0 ps
-     - ``u_core_regs.cfg_thresh[20]$_DFF_P_/QN`` to ``u_bank0/thresh_table[20]$_DFF_P_/D``
+     - 101.3 ps
+     - ``u_core_regs.cfg_thresh[131]$_DFF_P_/QN`` to ``u_bank2/thresh_table[33]$_DFF_P_/D``
+     - 39.3 ps
+     - ``u_core_regs.cfg_expand[10]$_DFF_P_/QN`` to ``u_bank0/magnitude_table[10]$_DFF_P_/D``
    * - partition register to top register
-     - 74.6 ps
-     - ``u_bank6/u_readout.rsp_data[78]$_DFF_P_/QN`` to ``u_gather.bank_data[654]$_DFF_P_/D``
-     - 22.3 ps
-     - ``u_bank6/u_readout.rsp_data[48]$_DFF_P_/QN`` to ``u_gather.bank_data[624]$_DFF_P_/D``
+     - 61.2 ps
+     - ``u_bank4/u_readout.rsp_data[29]$_DFF_P_/QN`` to ``u_gather.bank_data[413]$_DFF_P_/D``
+     - 16.8 ps
+     - ``u_bank4/u_readout.rsp_data[29]$_DFF_P_/QN`` to ``u_gather.bank_data[413]$_DFF_P_/D``
    * - partition register to partition register
      - 20.8 ps
-     - ``u_bank2/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank2/u_readout.o_mask[0]$_DFF_P_/SI``
+     - ``u_bank0/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank0/u_readout.o_mask[0]$_DFF_P_/SI``
      - 7.9 ps
-     - ``u_bank1/wr_in_request[9]$_DFF_P_/QN`` to ``u_bank1/wr_in_request[145]$_DFF_P_/SI``
+     - ``u_bank4/wr_in_request[9]$_DFF_P_/QN`` to ``u_bank4/wr_in_request[145]$_DFF_P_/SI``
    * - top register to output
-     - 40.8 ps
-     - ``u_ctx_table.mac_word[0]$_DFF_P_/QN`` to ``mac_evt_data[0]``
-     - 20.3 ps
-     - ``u_ctx_table.mac_word[0]$_DFF_P_/QN`` to ``mac_evt_data[0]``
+     - 49.5 ps
+     - ``u_ctx_table.mac_word[28]$_DFF_P_/QN`` to ``mac_evt_data[28]``
+     - 5.5 ps
+     - ``u_ctx_table.mac_word[28]$_DFF_P_/QN`` to ``mac_evt_data[28]``
    * - partition register to output
-     - 117.8 ps
+     - 100.3 ps
      - ``u_stream2/llr_ready$_SDFF_PP0_/QN`` to ``llr2_ready``
-     - 50.2 ps
-     - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
+     - 38.5 ps
+     - ``u_stream2/llr_ready$_SDFF_PP0_/QN`` to ``llr2_ready``
    * - input to output
      - -
      - no path
@@ -298,12 +300,11 @@ instance. The tables give the worst path of each class, with its slack.
 
 .. flat-tables: end
 
-Setup at SS is missed in five classes, by 6.3 to 22.3 ps. The worst is the readout request's key into the readout
-controller's lookup register (-22.3 ps), an input that the queue of three selects by its late leave signal, then
-the allocator's own page register (-21.7 ps), the ``desc_ready`` output (-15.7 ps), the ``llr`` valid inputs into the
-streams (-14.1 ps) and the banks' write credits into the crossbar (-6.3 ps). The context table's walk of the page
-chain, a read of 128 chain links whose depth the RTL must cut, led at -35.6 ps on the layout before (F2). Hold is met
-at SS and FF. The setup miss is listed as an open item with its causes (run record ``034_top_outline_fit``).
+Setup at SS is missed in six classes, by 9.2 to 89.2 ps. The worst are the readout controller's mask fields from the
+context table's records into its limit sums (-89.2 ps) and the descriptor queue's valid into its ready (-88.9 ps),
+then the crossbar's slot valids into a stream's issue window (-53.0 ps), the ``desc_ready`` output (-38.7 ps), the
+``llr`` valid inputs into the streams (-25.5 ps) and the banks' write credits into the crossbar (-9.2 ps). Hold is
+met at SS and FF. The setup miss is listed as an open item with its causes (run record ``036_top_readout_hold``).
 
 Insertion delay and skew per instance
 -------------------------------------
@@ -333,115 +334,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 565.9 ps
-     - 26,792
-     - 605.4 ps
-     - 625.2 ps
-     - 19.7 ps
+     - 580.8 ps
+     - 26,896
+     - 619.9 ps
+     - 637.8 ps
+     - 17.9 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 423.5 ps
-     - 149.8 ps
+     - 423.2 ps
+     - 153.6 ps
      - 2,740
-     - 606.8 ps
-     - 632.4 ps
-     - 25.6 ps
+     - 610.6 ps
+     - 636.0 ps
+     - 25.4 ps
    * - ``u_bank1``
      - ``core_clk``
-     - 422.7 ps
-     - 149.4 ps
+     - 426.5 ps
+     - 150.1 ps
      - 2,740
-     - 605.5 ps
-     - 631.1 ps
-     - 25.6 ps
+     - 610.1 ps
+     - 635.6 ps
+     - 25.5 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 419.1 ps
-     - 153.0 ps
+     - 426.6 ps
+     - 150.4 ps
      - 2,740
-     - 605.7 ps
-     - 631.2 ps
-     - 25.4 ps
+     - 610.6 ps
+     - 636.1 ps
+     - 25.5 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 421.6 ps
-     - 149.4 ps
+     - 423.9 ps
+     - 149.2 ps
      - 2,740
-     - 604.4 ps
-     - 630.1 ps
+     - 605.8 ps
+     - 631.4 ps
      - 25.6 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 417.9 ps
-     - 150.0 ps
+     - 425.3 ps
+     - 149.3 ps
      - 2,740
-     - 601.1 ps
-     - 626.7 ps
+     - 607.6 ps
+     - 633.2 ps
      - 25.6 ps
    * - ``u_bank5``
      - ``core_clk``
-     - 418.3 ps
-     - 150.7 ps
+     - 424.0 ps
+     - 149.3 ps
      - 2,740
-     - 602.4 ps
-     - 627.9 ps
+     - 606.0 ps
+     - 631.6 ps
      - 25.6 ps
    * - ``u_bank6``
      - ``core_clk``
-     - 419.3 ps
-     - 150.6 ps
+     - 426.8 ps
+     - 153.2 ps
      - 2,740
-     - 603.2 ps
-     - 628.8 ps
-     - 25.6 ps
+     - 613.4 ps
+     - 638.8 ps
+     - 25.4 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 419.7 ps
-     - 150.5 ps
+     - 423.4 ps
+     - 149.3 ps
      - 2,740
-     - 603.6 ps
-     - 629.2 ps
+     - 605.5 ps
+     - 631.2 ps
      - 25.6 ps
    * - ``u_stream0``
      - ``clk``
-     - 438.4 ps
-     - 136.2 ps
+     - 450.9 ps
+     - 136.0 ps
      - 7,434
-     - 614.0 ps
-     - 624.7 ps
+     - 626.4 ps
+     - 637.1 ps
      - 10.7 ps
    * - ``u_stream1``
      - ``clk``
-     - 441.0 ps
-     - 137.2 ps
+     - 451.1 ps
+     - 137.0 ps
      - 7,434
-     - 617.6 ps
-     - 628.4 ps
+     - 627.6 ps
+     - 638.3 ps
      - 10.7 ps
    * - ``u_stream2``
      - ``clk``
-     - 434.1 ps
-     - 136.4 ps
+     - 445.8 ps
+     - 136.5 ps
      - 7,434
-     - 609.6 ps
-     - 620.3 ps
+     - 621.7 ps
+     - 632.4 ps
      - 10.7 ps
    * - ``u_stream3``
      - ``clk``
-     - 437.0 ps
-     - 139.3 ps
+     - 449.3 ps
+     - 138.3 ps
      - 7,434
-     - 615.8 ps
-     - 626.5 ps
+     - 627.4 ps
+     - 638.1 ps
      - 10.7 ps
    * - both levels
      - 
      - 
      - 
-     - 78,448
-     - 601.1 ps
-     - 632.4 ps
-     - 31.3 ps
+     - 78,552
+     - 605.5 ps
+     - 638.8 ps
+     - 33.3 ps
 
 .. flat-tables: end
 
@@ -464,115 +465,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 361.9 ps
-     - 26,792
-     - 382.0 ps
-     - 407.1 ps
-     - 25.1 ps
+     - 364.0 ps
+     - 26,896
+     - 380.2 ps
+     - 409.3 ps
+     - 29.1 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 273.8 ps
-     - 90.5 ps
+     - 269.8 ps
+     - 94.2 ps
      - 2,740
      - 383.1 ps
-     - 403.4 ps
-     - 20.3 ps
+     - 403.3 ps
+     - 20.2 ps
    * - ``u_bank1``
+     - ``core_clk``
+     - 272.2 ps
+     - 90.5 ps
+     - 2,740
+     - 381.7 ps
+     - 401.9 ps
+     - 20.3 ps
+   * - ``u_bank2``
+     - ``core_clk``
+     - 272.4 ps
+     - 90.9 ps
+     - 2,740
+     - 382.3 ps
+     - 402.5 ps
+     - 20.3 ps
+   * - ``u_bank3``
+     - ``core_clk``
+     - 267.4 ps
+     - 90.1 ps
+     - 2,740
+     - 375.7 ps
+     - 396.0 ps
+     - 20.3 ps
+   * - ``u_bank4``
+     - ``core_clk``
+     - 269.0 ps
+     - 90.2 ps
+     - 2,740
+     - 377.7 ps
+     - 398.0 ps
+     - 20.3 ps
+   * - ``u_bank5``
+     - ``core_clk``
+     - 267.4 ps
+     - 90.1 ps
+     - 2,740
+     - 375.9 ps
+     - 396.2 ps
+     - 20.3 ps
+   * - ``u_bank6``
+     - ``core_clk``
+     - 266.8 ps
+     - 93.8 ps
+     - 2,740
+     - 379.4 ps
+     - 399.6 ps
+     - 20.2 ps
+   * - ``u_bank7``
      - ``core_clk``
      - 266.9 ps
      - 90.2 ps
      - 2,740
-     - 375.4 ps
-     - 395.7 ps
-     - 20.3 ps
-   * - ``u_bank2``
-     - ``core_clk``
-     - 270.2 ps
-     - 93.8 ps
-     - 2,740
-     - 382.9 ps
-     - 403.2 ps
-     - 20.2 ps
-   * - ``u_bank3``
-     - ``core_clk``
-     - 272.1 ps
-     - 90.1 ps
-     - 2,740
-     - 381.0 ps
-     - 401.3 ps
-     - 20.3 ps
-   * - ``u_bank4``
-     - ``core_clk``
-     - 266.0 ps
-     - 90.5 ps
-     - 2,740
-     - 375.0 ps
-     - 395.3 ps
-     - 20.3 ps
-   * - ``u_bank5``
-     - ``core_clk``
-     - 266.5 ps
-     - 91.3 ps
-     - 2,740
-     - 376.3 ps
-     - 396.6 ps
-     - 20.3 ps
-   * - ``u_bank6``
-     - ``core_clk``
-     - 267.7 ps
-     - 91.2 ps
-     - 2,740
-     - 377.6 ps
-     - 397.8 ps
-     - 20.3 ps
-   * - ``u_bank7``
-     - ``core_clk``
-     - 268.1 ps
-     - 91.1 ps
-     - 2,740
-     - 377.9 ps
-     - 398.1 ps
+     - 375.5 ps
+     - 395.9 ps
      - 20.3 ps
    * - ``u_stream0``
      - ``clk``
-     - 275.8 ps
+     - 287.2 ps
      - 89.4 ps
      - 7,434
-     - 386.9 ps
-     - 398.9 ps
+     - 399.1 ps
+     - 411.0 ps
      - 11.9 ps
    * - ``u_stream1``
      - ``clk``
-     - 277.6 ps
+     - 287.0 ps
      - 90.1 ps
      - 7,434
-     - 389.6 ps
-     - 401.5 ps
+     - 399.6 ps
+     - 411.6 ps
      - 11.9 ps
    * - ``u_stream2``
      - ``clk``
-     - 275.5 ps
-     - 89.5 ps
+     - 279.2 ps
+     - 89.6 ps
      - 7,434
-     - 386.8 ps
-     - 398.7 ps
+     - 390.9 ps
+     - 402.8 ps
      - 11.9 ps
    * - ``u_stream3``
      - ``clk``
-     - 278.6 ps
-     - 92.3 ps
+     - 282.7 ps
+     - 91.2 ps
      - 7,434
-     - 393.2 ps
-     - 405.1 ps
+     - 396.4 ps
+     - 408.3 ps
      - 11.9 ps
    * - both levels
      - 
      - 
      - 
-     - 78,448
-     - 375.0 ps
-     - 407.1 ps
-     - 32.1 ps
+     - 78,552
+     - 375.5 ps
+     - 411.6 ps
+     - 36.0 ps
 
 .. flat-tables: end
 
@@ -600,23 +601,24 @@ the top, because the drops add.
      - 55.56 mW
      - 0.38%
      - 0.38%
-     - sign-off of F3 (run record ``034_top_outline_fit``)
+     - sign-off of F3's bank with feed points from layout G's grid (run record ``036_top_readout_hold``)
    * - ``hsb_stream``
      - 24.42 mW
      - 0.32%
      - 0.31%
-     - sign-off of F3 (run record ``034_top_outline_fit``)
+     - sign-off of F3's stream with feed points from layout G's grid (run record ``036_top_readout_hold``)
    * - ``umbrail_hsb``
-     - 639.06 mW in all, each partition at its own run's power
+     - 636.89 mW in all, each partition at its own run's power
      - 2.52%
      - 2.51%
-     - sign-off of F3, over the 2.5% limit as the item loads the partitions; ``make check-ir-spread`` reads 0.62%
-       and 0.71% on the same layout
+     - sign-off of layout G, over the 2.5% limit; ``make check-ir-spread`` reads 0.62% and 0.71% on the same
+       layout
 
-The top's drop item loads each partition at the centre column of its pins, a current that no partition draws (run
-record ``023_top_drop_spread``). On the die of 375.75 um it reads just over the top's 2.5%, and our own check, which
-spreads each partition's power over pieces of its supply pins, reads about a quarter of it. The partitions' drop lies inside them
-and adds to the top's.
+The top's drop item loads each partition at the middle of its M6 pins. Only the top's M7 straps reach those pins, a
+pair every 10.8 um, so a bank's current runs up to 5.4 um along M6 to a strap of its rail, and the banks whose middle
+stands farthest from a strap drop the most. The item reads just over the top's 2.5%, and our own check, which spreads
+each partition's power over pieces of its supply pins, reads about a quarter of it (run record
+``036_top_readout_hold``). The partitions' drop lies inside them and adds to the top's.
 
 Building the views
 ------------------
