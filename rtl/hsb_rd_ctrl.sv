@@ -240,12 +240,31 @@ module hsb_rd_ctrl
   assign pending_valid_next = (pending_valid && !take) || head_to_pending;
 
   // queue
+  // The next state is worked out both without and with an acceptance, so that the port's valid, which arrives late
+  // from the pin, only picks between the two at the last gate. The two results are kept as wires, or synthesis
+  // folds the pick back into the state logic, away from the ready register beside the pin.
+  (* keep *) logic head_valid_idle;
+  (* keep *) logic second_valid_idle;
+  (* keep *) logic second_valid_accept;
+  (* keep *) logic tail_valid_idle;
+  (* keep *) logic tail_valid_accept;
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_accept;
+  (* keep *) logic busy_idle;
+
   assign accept = rd_req_valid && rd_req_ready;
-  assign head_valid_next = (head_valid && !head_leave) || second_valid || accept;
-  assign second_valid_next = head_leave ? tail_valid || (second_valid && accept)
-                                        : second_valid || (head_valid && accept);
-  assign tail_valid_next = !head_leave && (tail_valid || (second_valid && accept));
-  assign ready_next = core_run && !tables_pending && !tail_valid_next && !(second_valid_next && pending_valid_next);
+  assign head_valid_idle = (head_valid && !head_leave) || second_valid;
+  assign second_valid_idle = head_leave ? tail_valid : second_valid;
+  assign second_valid_accept = head_leave ? tail_valid || second_valid : second_valid || head_valid;
+  assign tail_valid_idle = !head_leave && tail_valid;
+  assign tail_valid_accept = !head_leave && (tail_valid || second_valid);
+  assign ready_idle = core_run && !tables_pending && !tail_valid_idle && !(second_valid_idle && pending_valid_next);
+  assign ready_accept = core_run && !tables_pending && !tail_valid_accept
+                      && !(second_valid_accept && pending_valid_next);
+  assign head_valid_next = accept || head_valid_idle;
+  assign second_valid_next = accept ? second_valid_accept : second_valid_idle;
+  assign tail_valid_next = accept ? tail_valid_accept : tail_valid_idle;
+  assign ready_next = accept ? ready_accept : ready_idle;
 
   // An accepted request takes the first slot after the waiting ones, which does not depend on head_leave.
   assign second_slot = {head_slot[1:0], head_slot[2]};
@@ -545,22 +564,22 @@ module hsb_rd_ctrl
   end
 
   // sums of the lane limits of a beat
-  // An interval stays inside Ncb when start + length - Ncb is at most 0, which is the sign of start + length +
-  // ~Ncb. That sign comes from one carry chain beside the two sums, with no zero test behind them.
+  // One sum gives each interval's end, and its compare with Ncb and its wrapped end share one difference, so stage 3
+  // holds two carry networks in a row rather than three sums of three words.
   function automatic bounds_t mask_bounds(input mask_t fields);
-    logic [17:0] cov_over;
-    logic [17:0] cov_less;
+    logic [16:0] cov_end;
+    logic        cov_inside;
     mask_bounds.fs = fields.fs;
     mask_bounds.fe = fields.fe;
     mask_bounds.ncb = fields.ncb;
     for (int rv = 0; rv < 4; rv++) begin
-      cov_over = 18'(fields.cov_start[rv*NCB_W +: NCB_W]) + 18'(fields.cov_len[rv*16 +: 16]) - 18'(fields.ncb);
-      cov_less = 18'(fields.cov_start[rv*NCB_W +: NCB_W]) + 18'(fields.cov_len[rv*16 +: 16]) + ~18'(fields.ncb);
+      cov_end = 17'(fields.cov_start[rv*NCB_W +: NCB_W]) + 17'(fields.cov_len[rv*16 +: 16]);
+      cov_inside = cov_end <= 17'(fields.ncb);
       mask_bounds.start[rv] = fields.cov_start[rv*NCB_W +: NCB_W];
-      mask_bounds.stop[rv] = NCB_W'(fields.cov_start[rv*NCB_W +: NCB_W] + fields.cov_len[rv*16 +: NCB_W]);
-      mask_bounds.over[rv] = cov_over[NCB_W-1:0];
-      mask_bounds.inner[rv] = fields.cov_valid[rv] && cov_less[17];
-      mask_bounds.wraps[rv] = fields.cov_valid[rv] && !cov_less[17];
+      mask_bounds.stop[rv] = cov_end[NCB_W-1:0];
+      mask_bounds.over[rv] = NCB_W'(cov_end - 17'(fields.ncb));
+      mask_bounds.inner[rv] = fields.cov_valid[rv] && cov_inside;
+      mask_bounds.wraps[rv] = fields.cov_valid[rv] && !cov_inside;
     end
   endfunction
 
@@ -707,13 +726,16 @@ module hsb_rd_ctrl
   assign beat_mask = stage6_mask;
 
   // readout state
+  assign busy_idle = head_valid_idle || pending_valid_next || take || (gen_active && !gen_last) || issue
+                   || stage_valid[1] || stage_valid[2] || stage_valid[3] || stage_valid[4];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_active_valid <= 1'b0;
       rd_idle <= 1'b1;
     end else begin
       rd_active_valid <= take ? !start_rec.miss : gen_active && !gen_last;
-      rd_idle <= !(head_valid_next || pending_valid_next || take || (gen_active && !gen_last) || issue || stage_valid[1] || stage_valid[2] || stage_valid[3] || stage_valid[4]);
+      rd_idle <= !accept && !busy_idle;
     end
   end
 
