@@ -3,7 +3,9 @@
 # anywhere along its path, and it had left the write port of bank 7 in the west strip, 430 um from
 # the bank's pins. Such registers are held FIRM on the free sites nearest their loads and set free
 # again before the repair. A register that an input port drives through buffers alone is the same
-# kind of stage seen from the other end, and is held beside its port's pin.
+# kind of stage seen from the other end, and is held beside its port's pin. A ready register that
+# drives its output port and takes the valid of the same handshake is held beside its port too, so
+# that both port paths stay short; the state that it is worked out from has the whole cycle.
 
 # blocked site ranges of each row, by the row's lower edge: taps and anything else already fixed
 proc row_taken {y} {
@@ -164,8 +166,37 @@ proc hold_near {inst x y} {
   return $cost
 }
 
-# registers whose D input an input port drives through at most three buffers or inverters, each
-# with the centre of its port's pin
+# The register that a select cell loads when the cell's output goes only to that register's D
+# input and the register's own output, directly or through an inverter, is among the cell's
+# inputs: a register that takes a port's value under an enable, such as a waiting request's key.
+proc loaded_under_enable {cell} {
+  set output ""
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+  }
+  if {$output eq "" || $output eq "NULL"} { return "" }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return "" }
+  set load [lindex $loads 0]
+  set register [$load getInst]
+  if {![[$register getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} { return "" }
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq $register} { return $register }
+    if {$driver ne "" && [string match INV* [[$driver getMaster] getName]]} {
+      set input [single_input $driver]
+      if {$input ne "" && [driver_of [$input getNet]] eq $register} { return $register }
+    }
+  }
+  return ""
+}
+
+# registers whose D input an input port drives through at most three buffers or inverters, or
+# loads under an enable, each with the centre of its port's pin
 proc input_registers {} {
   set registers {}
   foreach term [[ord::get_db_block] getBTerms] {
@@ -186,7 +217,13 @@ proc input_registers {} {
             continue
           }
           if {$level == 3} continue
-          if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+          if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+            set register [loaded_under_enable $inst]
+            if {$register ne ""} {
+              dict set registers [$register getName] [list $register [centre [$term getBBox]]]
+            }
+            continue
+          }
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
           }
@@ -198,8 +235,33 @@ proc input_registers {} {
   return $registers
 }
 
-# every register that serves only the pins of partitions (kind block) or ports (kind port), or
-# that an input port feeds through buffers (kind input)
+# whether an input port reaches the register's D input through at most five cells
+proc fed_by_input {register} {
+  set nets {}
+  foreach iterm [$register getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} { return 1 }
+      }
+      if {$level == 5} continue
+      set driver [driver_of $net]
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# every register that serves only the pins of partitions (kind block) or ports (kind port), that
+# an input port feeds through buffers (kind input), or that drives an output port and is fed by an
+# input port (kind handshake)
 proc hold_registers {kind} {
   set block [ord::get_db_block]
   set registers {}
@@ -213,6 +275,21 @@ proc hold_registers {kind} {
       incr held
     }
     utl::info FLW 956 [format "%d registers held beside the input pins that feed them, %.1f um from them on average" \
+      $held [expr {$held ? $distance / $held / [$block getDbUnitsPerMicron] : 0}]]
+    return
+  }
+  if {$kind eq "handshake"} {
+    set held 0
+    set distance 0.0
+    foreach term [$block getBTerms] {
+      if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+      set register [register_behind [$term getNet]]
+      if {$register eq "" || [$register getPlacementStatus] ni {PLACED UNPLACED NONE}} continue
+      if {![fed_by_input $register]} continue
+      set distance [expr {$distance + [hold_near $register {*}[centre [$term getBBox]]]}]
+      incr held
+    }
+    utl::info FLW 960 [format "%d ready registers held beside their output pins, %.1f um from them on average" \
       $held [expr {$held ? $distance / $held / [$block getDbUnitsPerMicron] : 0}]]
     return
   }

@@ -245,16 +245,18 @@ export PIN_SIDES = {bottom $(TOP_CLOCK_X) $(call top_calc,$(TOP_CLOCK_X) + 2) {c
 # its flops that its abstract reports with the edge that the top delivers, meets the mean arrival
 # at the top's registers within TOP_CLOCK_BALANCE_PS. A delay chain at the root then brings that
 # mean to TOP_CLOCK_ARRIVAL_PS, as near the neighbours' 640 ps as the insertion limit of 640 ps on
-# the latest sink allows. The hook measures on placement parasitics, where the balance with the
-# streams' pins already puts the mean at 558 ps, above the aim, so the root gets no delay. Routed,
-# with the trunk under the builder's spacing rule, the mean came 4 ps under the hook's figure and
-# the latest sink 74 ps above the mean, at 628.5 ps (run record 019_top_clock_study).
+# the latest sink allows. The hook measures on placement parasitics. Routed and extracted, the mean
+# comes about 10 ps later than the hook's figure and the latest sink 60 ps after the mean. An early
+# tree costs every port twice: inputs lose setup time to the neighbours' later launch, and outputs
+# take hold cells on the way out. With an aim of 545 ps one delay cell left the mean at 533 ps, the
+# port registers at 582 to 597 ps and seven hold cells on each readout output, which then missed
+# setup by 27 ps (run record 037_top_timing_repairs).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK = core_clk
 export TOP_CLOCK_CORNER = slow
-export TOP_CLOCK_ARRIVAL_PS = 545
+export TOP_CLOCK_ARRIVAL_PS = 552
 export TOP_CLOCK_BALANCE_PS = 30
 export TOP_CLOCK_ROOT = clock_root
 export TOP_CLOCK_PARTITIONS = clock_partitions
