@@ -41,8 +41,16 @@ if {[llength $gates]} {
 }
 
 # A level may set the clock tree's estimated latency; 0 times its ports as the constraints write them.
+# It may also keep a share of the period free on paths whose wires cross its die (SYNTH_FIGURES).
+set figures {}
 if {[info exists ::env(SYNTH_TREE_LATENCY)] && $::env(SYNTH_TREE_LATENCY) ne ""} {
-  set_layout_estimate -figures [list latency $::env(SYNTH_TREE_LATENCY)]
+  lappend figures latency $::env(SYNTH_TREE_LATENCY)
+}
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
+  lappend figures {*}$::env(SYNTH_FIGURES)
+}
+if {[llength $figures]} {
+  set_layout_estimate -figures $figures
 }
 
 # The inner stages and their register ladder go beside the netlist for the equivalence check, which

@@ -37,6 +37,14 @@ SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 SYNTH_EFFORT ?= medium
 SYNTH_TREE_LATENCY ?=
+SYNTH_FIGURES ?=
+# The top's paths between the table, the crossbar, the readout controller and the ports cross the
+# die: synthesis built them to the full period with ripple adders and wide gates, and they missed by
+# 40 to 90 ps once routed. A tenth of the period stays free on such paths, and every other path is
+# built for 93% of it, since the placer spreads even a unit's own pipeline stages over 100 um.
+ifeq ($(LEVEL),umbrail_hsb)
+SYNTH_FIGURES = margin_die 0.1 aim 0.93
+endif
 # The stream partition's inputs and outputs pass logic on the partition's side of the budget, which
 # counts from the registers' mean clock arrival. It is synthesized at high effort with no clock tree
 # estimated ahead of its registers, so that the port delays count as the constraints write them.
@@ -92,7 +100,7 @@ $(LEVEL_BUILD)/synth.v: $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_JSON) tools/synth.tc
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$@ SYNTH_REPORTS=$(LEVEL_BUILD)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(LEVEL_FILES)" SYNTH_SDC=$(LEVEL_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TREE_LATENCY=$(SYNTH_TREE_LATENCY) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TREE_LATENCY=$(SYNTH_TREE_LATENCY) SYNTH_FIGURES="$(SYNTH_FIGURES)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(LEVEL_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(LEVEL_BUILD)/logs/synth.log; exit 1; }
 	grep -h "FLOW-040" $(LEVEL_BUILD)/logs/synth.log || true
