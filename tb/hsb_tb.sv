@@ -98,6 +98,7 @@ module hsb_tb;
   string test_name;
   int seed;
   int errors;
+  int rate_misses;
   longint cyc;
   longint rcyc;
   longint limit_cycles;
@@ -169,10 +170,12 @@ module hsb_tb;
   longint event_cycles[$];
 
   // reporting
+  // Combine rate misses do not count toward the stop at 20 errors, so that a sweep of E runs to its end and
+  // prints its worst point.
   function automatic void fail(string text);
     errors++;
     $display("BENCH ERROR at cycle %0d (%0t): %s", cyc, $time, text);
-    if (errors >= 20) begin
+    if (errors - rate_misses >= 20) begin
       $display("BENCH FAIL: %0d errors", errors);
       $finish;
     end
@@ -2244,82 +2247,194 @@ module hsb_tb;
     end
   endtask
 
-  // R8 at each Qm: four new transmissions of BG1, Zc 384, F 0, RV 0, Ncb = E = 25,344, all of one Qm. The
-  // descriptors are accepted first, then the four blocks start together with valid held high. The rate is the best
-  // window of at least 1,000 cycles while every stream is inside its block.
+  // R8 at each Qm: new transmissions of BG1, Zc 384, F 0, RV 0 and Ncb 25,344 on all four streams. The descriptors
+  // are accepted first, then the four blocks start together with valid held high. The rate is the best window of at
+  // least 1,000 cycles while every stream is inside its block.
   localparam int RATE_WINDOW = 1000;
   // At 8 lanes the rate must reach half the 16-lane bound, at every Qm as at 16 lanes.
   localparam real RATE_MIN = (LANES == 16) ? 63.5 : 31.75;
+  // A stream takes LANES LLRs a cycle at most, so a block of this E lasts at least 1,250 cycles.
+  localparam int RATE_E_MIN = 1250 * LANES;
+  localparam int RATE_MIXES = 32;
 
-  task automatic run_combine_rates();
+  // Every point is a new transmission to keys 70 to 73 with the NDI flipped, so the four contexts are cleared in
+  // place and no point waits for an eviction. Each point is read back, which checks its data and has its coverage
+  // recorded before the next point binds.
+  bit rate_ndi = 1;
+
+  function automatic string rate_point_name(int qm_code[4], int e_len[4]);
+    bit alike;
+    alike = 1;
+    for (int s = 1; s < 4; s++)
+      if (qm_code[s] != qm_code[0] || e_len[s] != e_len[0]) alike = 0;
+    if (alike) return $sformatf("Qm %0d, E %0d", qm_of(qm_code[0]), e_len[0]);
+    return $sformatf("Qm %0d/%0d/%0d/%0d, E %0d/%0d/%0d/%0d", qm_of(qm_code[0]), qm_of(qm_code[1]),
+                     qm_of(qm_code[2]), qm_of(qm_code[3]), e_len[0], e_len[1], e_len[2], e_len[3]);
+  endfunction
+
+  task automatic combine_point(input int qm_code[4], input int e_len[4], output real best);
     hsb_block blocks[4];
     longint lo;
     longint hi;
     int span;
     int per_cycle[];
     longint sum[];
-    real best;
     real rate;
+    string name;
+
+    name = rate_point_name(qm_code, e_len);
+    for (int s = 0; s < 4; s++) begin
+      transmit(blocks[s], key_of(70 + s), rate_ndi, 0, 2, qm_code[s], NCB_MAX, s, e_len[s], BIG_ZC, 0, 0);
+      blocks[s].hold = 1;
+    end
+    rate_ndi = !rate_ndi;
+    while (desc_queue.size() != 0 || desc_current != null) @(negedge core_clk);
+    wait_cycles(4);
+    beat_log.delete();
+    log_beats = 1;
+    for (int s = 0; s < 4; s++) blocks[s].hold = 0;
+    wait_streams();
+    log_beats = 0;
+
+    // per-cycle LLRs and their running sums over the span where all four blocks are in progress
+    lo = 0;
+    hi = 64'h7fffffffffffffff;
+    for (int s = 0; s < 4; s++) begin
+      if (blocks[s].t_first > lo) lo = blocks[s].t_first;
+      if (blocks[s].t_last < hi) hi = blocks[s].t_last;
+    end
+    span = int'(hi - lo + 1);
+    if (span < RATE_WINDOW) begin
+      fail($sformatf("combine at %s: the four blocks overlap for only %0d cycles", name, span));
+      span = RATE_WINDOW;
+    end
+    per_cycle = new[span];
+    sum = new[span + 1];
+    foreach (per_cycle[i]) per_cycle[i] = 0;
+    foreach (beat_log[i])
+      if (beat_log[i] >= lo && beat_log[i] <= hi) per_cycle[beat_log[i] - lo] += STREAM_LANES;
+    sum[0] = 0;
+    foreach (per_cycle[i]) sum[i + 1] = sum[i] + per_cycle[i];
+
+    // best window of at least RATE_WINDOW cycles
+    best = 0.0;
+    for (int a = 0; a + RATE_WINDOW <= span; a++)
+      for (int b = a + RATE_WINDOW; b <= span; b++) begin
+        rate = real'(sum[b] - sum[a]) / real'(b - a);
+        if (rate > best) best = rate;
+      end
+    $display("  combine %s: %0.2f LLRs per cycle, best window of %0d cycles or more in %0d..%0d", name, best,
+             RATE_WINDOW, lo, hi);
+    if (best < RATE_MIN) begin
+      rate_misses++;
+      fail($sformatf("combine rate at %s is %0.2f LLRs per cycle, below %0.2f at %0d lanes", name, best, RATE_MIN,
+                     LANES));
+    end
+
+    for (int s = 0; s < 4; s++) read(key_of(70 + s));
+    wait_idle(8);
+  endtask
+
+  // Ncb = E at each Qm, then the blocks at Qm 6 and 8 that the rates run finds short of the rate at 16 lanes
+  task automatic run_combine_rates();
+    int qm_list[$];
+    int e_list[$];
+    int qm_code[4];
+    int e_len[4];
+    real best;
     real worst;
-    int worst_qm;
+    string worst_point;
+    qm_list = '{3, 2, 1, 0, 2, 2, 2, 2, 2, 3};
+    e_list = '{25344, 25344, 25344, 25344, 24768, 24384, 23040, 21696, 21312, 22016};
     worst = 1.0e9;
-    worst_qm = 0;
-    for (int q = 3; q >= 0; q--) begin
+    foreach (qm_list[i]) begin
       for (int s = 0; s < 4; s++) begin
-        transmit(blocks[s], key_of(70 + s), q % 2, 0, 2, q, 25344, s, 25344, BIG_ZC, 0, 0);
-        blocks[s].hold = 1;
+        qm_code[s] = qm_list[i];
+        e_len[s] = e_list[i];
       end
-      while (desc_queue.size() != 0 || desc_current != null) @(negedge core_clk);
-      wait_cycles(4);
-      beat_log.delete();
-      log_beats = 1;
-      for (int s = 0; s < 4; s++) blocks[s].hold = 0;
-      wait_streams();
-      log_beats = 0;
-
-      // per-cycle LLRs and their running sums over the span where all four blocks are in progress
-      lo = 0;
-      hi = 64'h7fffffffffffffff;
-      for (int s = 0; s < 4; s++) begin
-        if (blocks[s].t_first > lo) lo = blocks[s].t_first;
-        if (blocks[s].t_last < hi) hi = blocks[s].t_last;
-      end
-      span = int'(hi - lo + 1);
-      if (span < RATE_WINDOW) begin
-        fail($sformatf("combine at Qm %0d: the four blocks overlap for only %0d cycles", qm_of(q), span));
-        span = RATE_WINDOW;
-      end
-      per_cycle = new[span];
-      sum = new[span + 1];
-      foreach (per_cycle[i]) per_cycle[i] = 0;
-      foreach (beat_log[i])
-        if (beat_log[i] >= lo && beat_log[i] <= hi) per_cycle[beat_log[i] - lo] += STREAM_LANES;
-      sum[0] = 0;
-      foreach (per_cycle[i]) sum[i + 1] = sum[i] + per_cycle[i];
-
-      // best window of at least RATE_WINDOW cycles
-      best = 0.0;
-      for (int a = 0; a + RATE_WINDOW <= span; a++)
-        for (int b = a + RATE_WINDOW; b <= span; b++) begin
-          rate = real'(sum[b] - sum[a]) / real'(b - a);
-          if (rate > best) best = rate;
-        end
-      $display("  combine Qm %0d: %0.2f LLRs per cycle, best window of %0d cycles or more in %0d..%0d", qm_of(q),
-               best, RATE_WINDOW, lo, hi);
+      combine_point(qm_code, e_len, best);
       if (best < worst) begin
         worst = best;
-        worst_qm = qm_of(q);
+        worst_point = rate_point_name(qm_code, e_len);
       end
-      if (best < RATE_MIN)
-        fail($sformatf("combine rate at Qm %0d is %0.2f LLRs per cycle, below %0.2f at %0d lanes", qm_of(q), best,
-                       RATE_MIN, LANES));
-
-      for (int s = 0; s < 4; s++) read(key_of(70 + s));
-      wait_idle(8);
     end
-    // The limits read the workload's figure, so this worst over Qm shows as the least over the runs
+    // The limits read the workload's figure, so this worst over the points shows as the least over the runs
     $display("FIGURE combine_llrs_per_cycle %0.2f", worst);
-    $display("  combine rate over Qm 2 to 8: worst %0.2f LLRs per cycle at Qm %0d", worst, worst_qm);
+    $display("  combine rate over %0d points: worst %0.2f LLRs per cycle at %s", qm_list.size(), worst, worst_point);
+  endtask
+
+  // Every E from RATE_E_MIN to Ncb that starts each row on a whole word, at Qm 8, 6, 4 and 2 with all four streams
+  // alike, then seeded mixes with at least two Qm among the streams
+  task automatic run_rates();
+    int qm_code[4];
+    int e_len[4];
+    int unit;
+    int points[4];
+    real qm_worst[4];
+    int qm_worst_e[4];
+    real mix_worst;
+    string mix_worst_point;
+    real best;
+    real worst;
+    string worst_point;
+    bit alike;
+    worst = 1.0e9;
+
+    // sweep of E
+    for (int q = 3; q >= 0; q--) begin
+      unit = 16 * qm_of(q);
+      points[q] = 0;
+      qm_worst[q] = 1.0e9;
+      for (int e = (RATE_E_MIN + unit - 1) / unit * unit; e <= NCB_MAX; e += unit) begin
+        for (int s = 0; s < 4; s++) begin
+          qm_code[s] = q;
+          e_len[s] = e;
+        end
+        combine_point(qm_code, e_len, best);
+        points[q]++;
+        if (best < qm_worst[q]) begin
+          qm_worst[q] = best;
+          qm_worst_e[q] = e;
+        end
+        if (best < worst) begin
+          worst = best;
+          worst_point = rate_point_name(qm_code, e_len);
+        end
+      end
+    end
+
+    // mixes
+    mix_worst = 1.0e9;
+    for (int i = 0; i < RATE_MIXES; i++) begin
+      do begin
+        alike = 1;
+        for (int s = 0; s < 4; s++) begin
+          qm_code[s] = rnd(0, 3);
+          unit = 16 * qm_of(qm_code[s]);
+          e_len[s] = unit * rnd((RATE_E_MIN + unit - 1) / unit, NCB_MAX / unit);
+          if (qm_code[s] != qm_code[0]) alike = 0;
+        end
+      end while (alike);
+      combine_point(qm_code, e_len, best);
+      if (best < mix_worst) begin
+        mix_worst = best;
+        mix_worst_point = rate_point_name(qm_code, e_len);
+      end
+      if (best < worst) begin
+        worst = best;
+        worst_point = rate_point_name(qm_code, e_len);
+      end
+    end
+
+    // summary
+    $display("  rates at %0d lanes, E from %0d, limit %0.2f LLRs per cycle:", LANES, RATE_E_MIN, RATE_MIN);
+    for (int q = 3; q >= 0; q--)
+      $display("    Qm %0d: %0d points, worst %0.2f at E %0d", qm_of(q), points[q], qm_worst[q], qm_worst_e[q]);
+    $display("    mixes: %0d points, worst %0.2f at %s", RATE_MIXES, mix_worst, mix_worst_point);
+    $display("  %0d points below %0.2f", rate_misses, RATE_MIN);
+    $display("FIGURE combine_llrs_per_cycle %0.2f", worst);
+    $display("  combine rate over %0d points: worst %0.2f LLRs per cycle at %s",
+             points[0] + points[1] + points[2] + points[3] + RATE_MIXES, worst, worst_point);
   endtask
 
   // ------------------------------------------------------------------
@@ -2703,6 +2818,7 @@ module hsb_tb;
   initial begin
     model = new();
     errors = 0;
+    rate_misses = 0;
     cyc = 0;
     rcyc = 0;
     block_ids = 0;
@@ -2756,7 +2872,8 @@ module hsb_tb;
     void'($urandom(seed));
     // watchdog, about three times each test's length on the RTL
     case (test_name)
-      "evict", "random", "reset_sweep": limit_cycles = 150000;
+      "evict", "random", "reset_sweep", "banks": limit_cycles = 150000;
+      "rates": limit_cycles = (LANES == 16) ? 3000000 : 12000000;
       default: limit_cycles = 60000;
     endcase
     $display("hsb_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
@@ -2793,6 +2910,7 @@ module hsb_tb;
         run_ring_core_reset();
       end
       "banks": run_banks();
+      "rates": run_rates();
       "lanes": run_lanes();
       "random": begin
         run_random(60, 30, 16);
