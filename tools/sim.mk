@@ -1,6 +1,6 @@
 # The testbench in the simulator (Poppy, four-state) and in Verilator, make bench and make bench-verilator, the
-# simulator's bench at 8 lanes, make bench-lanes8, and the simulator and router commands of the own checks in
-# flow/checks.mk.
+# simulator's bench at 8 lanes, make bench-lanes8, the combine-rate sweep at both lane counts, make bench-rates, and
+# the simulator and router commands of the own checks in flow/checks.mk.
 
 SIM_TOOL = poppy
 SIM_BUILD = build/bench
@@ -49,6 +49,26 @@ bench-lanes8:
 	    > $(LANES8_BUILD)/$$test.$$seed.log 2>&1; \
 	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(LANES8_BUILD)/$$test.$$seed.log | tail -1); \
 	  echo "8 lanes, $$test seed $$seed: $${last:-no verdict} (exit $$status)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# The combine rate swept over E (+test=rates) at 16 lanes and at 8, each in its own build folder. Both go, and the
+# target fails if either does.
+RATES_BUILD = build/bench_rates
+RATES_LANES8_BUILD = build/bench_rates_lanes8
+
+.PHONY: bench-rates
+bench-rates:
+	mkdir -p $(RATES_BUILD) $(RATES_LANES8_BUILD)
+	failed=0; for lanes in 16 8; do \
+	  if [ $$lanes -eq 8 ]; then dir=$(RATES_LANES8_BUILD); opts="-D HSB_LANES_8 $(SIM_RTL) $(LANES8_MODELS)"; \
+	  else dir=$(RATES_BUILD); opts="$(SIM_RTL) $(SIM_MODELS)"; fi; \
+	  start=$$(date +%s); \
+	  $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $$opts $(SIM_BENCH) --top hsb_tb \
+	    --seed 1 +test=rates +seed=1 $(SIM_PERIOD) > $$dir/rates.1.log 2>&1; \
+	  status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $$dir/rates.1.log | tail -1); \
+	  echo "$$lanes lanes, rates seed 1: $${last:-no verdict} (exit $$status) after $$(( $$(date +%s) - start )) s"; \
+	  grep -E "^    (Qm|mixes)|combine rate over" $$dir/rates.1.log; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; [ $$failed -eq 0 ]
 
