@@ -78,7 +78,7 @@ ci_step = @mkdir -p $(CI_LOGS); start=$$(date +%s); echo "$(1): started"; \
 .PHONY: $(CI_STEPS) ci-function-top ci-function-bank ci-function-stream ci-bank-place ci-bank \
         ci-stream-place ci-stream ci-top-place ci-top ci-early-bank ci-early-stream ci-early-top \
         ci-equiv-bank ci-equiv-stream ci-equiv-top ci-gate-bank ci-gate-stream ci-gate-top \
-        ci-checks-placed ci-cases ci-lanes8
+        ci-checks-placed ci-cases ci-lanes8 ci-rates
 
 ci:
 	rm -rf $(CI_LOGS)
@@ -88,11 +88,15 @@ ci:
 	  exit $$status
 
 # function checks of every level, beside the flow
-ci-function: ci-function-top ci-function-bank ci-function-stream ci-lanes8
+ci-function: ci-function-top ci-function-bank ci-function-stream ci-lanes8 ci-rates
 
 # the 8-lane build's own runs in the simulator (make bench-lanes8)
 ci-lanes8: ci-function-stream
 	$(call ci_step,lanes8,$(CI_MAKE) bench-lanes8 CHECK_THREADS=2)
+
+# the combine rate swept over E at 16 and at 8 lanes in the simulator (make bench-rates), after the 8-lane runs
+ci-rates: ci-lanes8
+	$(call ci_step,rates,$(CI_MAKE) bench-rates CHECK_THREADS=2)
 
 ci-function-top:
 	$(call ci_step,function-top,$(CI_SIGNOFF) signoff/umbrail_hsb.toml --only $(CI_FUNCTION_TOP) \
