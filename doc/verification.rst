@@ -86,8 +86,9 @@ ring                         every accepted packet leaves in order and unchanged
 resets                       from the third edge after a pin falls, every ready and valid output of the domain low;
                              after a core reset no context survives and the core uses the reloaded ring registers; a
                              core ready never rises while the ring domain is in reset
-combine rate                 in the ``banks`` run, the best window of at least 1,000 cycles at each Qm reaches 63.5
-                             LLRs a cycle, and 31.75 in the 8-lane build
+combine rate                 at every point of the ``banks`` and ``rates`` runs, the best window of at least 1,000
+                             cycles inside all four blocks reaches 63.5 LLRs a cycle, and 31.75 in the 8-lane build;
+                             the four blocks overlap for at least 1,000 cycles
 known outputs                no ready or valid output unknown once the domain's first reset has taken effect
 watchdog                     a run stops with ``BENCH FAIL`` when traffic does not drain or the cycle limit is passed
 ============================ =======================================================================================
@@ -229,6 +230,13 @@ zero magnitude            ``mag[1]`` programmed to 0: four contexts of 2,048 LLR
                           back, then combined with -3; the negative code of index 1 reads 0
 row phases                every E/Qm mod 128 in steps of 16 with Qm 8, and 1, 8, 63 and 127     banks        R8
                           with other Qm, four streams in step, data exact (throughput printed)
+combine rate at each Qm   four new transmissions of BG1 Zc 384 F 0 RV 0 Ncb 25,344, one a       banks        R8
+                          stream, all of one Qm and E, offered together: E = Ncb at Qm 8, 6,
+                          4 and 2, and the shorter blocks of Qm 6 with E 24,768, 24,384,
+                          23,040, 21,696 and 21,312 and of Qm 8 with E 22,016; each read back
+combine rate over E       the same blocks at every E that is a multiple of 16 Qm from 1,250     rates        R8
+                          times the lane count to 25,344, at Qm 8, 6, 4 and 2, then 32 seeded
+                          mixes of Qm and E across the streams; each read back
 random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E     random       R2, R12
                           (E above L only with one LLR per position), random stalls on every
                           port, readouts at random times and one cycle after a block, and a
@@ -284,7 +292,7 @@ Plusargs                                          Cases
 ``+test=ring``                                    register ring and table updates, the ring during a held core
                                                   reset
 ``+test=banks``                                   row phases with four streams in step, the combine rate at each Qm
-                                                  with all four streams alike
+                                                  with all four streams alike and at six shorter blocks
 ``+test=random +seed=2``                          random mixes, the last with expiry on
 ``+test=random +seed=3``                          random mixes, the last with expiry on
 ``+test=random +seed=5``                          random mixes, the last with expiry on
@@ -292,6 +300,8 @@ Plusargs                                          Cases
                                                   length
 ``+test=reset_sweep``                             resets in every cycle of a register transfer
 ``+test=reset +seed=7 +verilator+rand+reset+2``   the same from a random start state
+``+test=rates``                                   the combine rate over a sweep of E and over mixed streams, outside
+                                                  the sign-off (``make bench-rates``)
 ================================================= ==================================================================
 
 The sign-off command's coverage check reaches 99.64% of the RTL's lines and 98.81% of its branches over the twelve
@@ -312,10 +322,33 @@ The bench has the twelve runs that the sign-off allows, so new cases join the ru
 contexts for 128 pages and do not run at 8 lanes. The interface specification (section Lane count) halves the combine
 figure at 8 lanes, so there the ``banks`` run fails on a rate below 31.75 at any Qm.
 
+The ``rates`` run is a thirteenth run, outside the sign-off's list. ``make bench-rates`` runs it with seed 1 in the
+simulator at 16 lanes and at 8 lanes, each in its own build folder, and fails if either run fails. Every point is one
+new transmission on each of the four streams, BG1 with Zc 384, F 0, RV 0 and Ncb 25,344. The descriptors are accepted
+first, and then the four blocks are offered together with valid held high. The sweep takes every E that is a multiple
+of 16 Qm, so that every row starts on a whole word, from 1,250 times the lane count up to 25,344, at Qm 8, 6, 4 and 2
+with all four streams alike. That is 20,000 at 16 lanes and 10,000 at 8. A stream takes at most 16 LLRs a cycle at 16
+lanes and 8 at 8 lanes, so every block lasts at least 1,250 cycles, and the four blocks were seen to overlap for at
+least 1,169 and 1,162 cycles. Then 32 mixes follow, where each stream draws its own Qm and E from the seed and at
+least two Qm differ. Every point goes to keys 70 to 73 with the NDI flipped, so it clears the four contexts in place,
+and it is read back and checked against the model before the next point starts. A point is judged as in the ``banks``
+run, and its failure names its Qm, E and rate. Rate misses do not count toward the bench's stop at 20 errors, so the
+run always reaches its summary: the worst E of each Qm, the worst mix and the worst point. The mixes differ between
+the simulator and Verilator, whose random generators differ.
+
+========== ========== ========== ================ ==========================
+Build      Points     Cycles     Time, 4 threads  Worst point
+========== ========== ========== ================ ==========================
+16 lanes   382        906,143    19 s             61.75 (Qm 6, E 23,040)
+8 lanes    1,032      4,087,532  67 s             32.03 (Qm 6, E 23,808)
+========== ========== ========== ================ ==========================
+
+These figures come from ``make bench-rates CHECK_THREADS=4`` on commit 3c4dd40.
+
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
 ``retransmission_llrs_per_cycle``, ``readout_llrs_per_cycle`` and ``readout_latency_cycles``. The ``banks`` run
-prints ``combine_llrs_per_cycle`` too, as the worst over the four Qm, which the sign-off reads as
+prints ``combine_llrs_per_cycle`` too, as the worst over its ten points, which the sign-off reads as
 ``bench_min_combine_llrs_per_cycle``. ``+trace`` prints every
 descriptor, binding, last beat, event and readout start, which helps to follow a failure.
 
@@ -332,9 +365,9 @@ What is not covered
 -------------------
 
 - The workload's throughput figures are measured and printed, and the limits file holds their bounds. The bench
-  itself fails on the combine rate of the ``banks`` run below 63.5 at any Qm (31.75 at 8 lanes) and on a readout
-  that does not start on the cycle after the one before it. Survivors 0
-  and 28 change only throughput and arbitration order, so the bench does not catch them.
+  itself fails on the combine rate of the ``banks`` and ``rates`` runs below 63.5 at any point (31.75 at 8 lanes)
+  and on a readout that does not start on the cycle after the one before it. Survivors 0 and 28 change only
+  throughput and arbitration order, so the bench does not catch them.
 - Data of a new transmission bound while an exponent write is in flight is checked for format only, and so is data
   after a ring reset that cut a transfer short, because the specification lets either value reach the core.
 - For a request accepted while its key has no context, the reference model accepts either a miss or the data of a
@@ -351,11 +384,11 @@ What is not covered
   (8 ns against 2.07 ns at the specified clocks). No other clock ratio is simulated. A request that the node raises
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
   raised.
-- The workload run does not run at 8 lanes, so only the ``banks`` run judges the 8-lane combine rate, with all four
-  streams at one Qm.
-- The bench's combine case has one E. A sweep of E at Ncb 25,344 on a copy of the bench (run record "Combine rate at 8
-  lanes", section "Sweep of E") found a block inside the figure's definition that the 16-lane design misses. Four streams at
-  Qm 6 with E = 23,040 give 61.75 LLRs a cycle, against 63.5, and no run of the bench sends that block.
+- The workload run does not run at 8 lanes, so only the ``banks`` and ``rates`` runs judge the 8-lane combine rate.
+- The ``rates`` run sends only BG1 with Zc 384, F 0, RV 0 and Ncb 25,344, and E from 1,250 times the lane count.
+  Other geometries, other Ncb and RV, and shorter blocks also fall under the figure's definition where they give no
+  partial words, and are not sent. Its mixes are 32 draws of one seed. The sign-off bench sends only the ten points of
+  the ``banks`` run, because ``rates`` is not one of its twelve runs.
 - Retransmissions that differ are outside the specification's supported blocks and are not sent.
 - ``Ncb`` is never above the mother code length N, although the specification does not forbid it.
 - The exact cycle of binding, coverage recording and event generation is not checked, only the orders that the
@@ -408,9 +441,30 @@ What is not covered
 Known faults
 ------------
 
-Every run of the bench passes at 16 and at 8 lanes. Each case written for a fault stays in its run, and the fault,
-the run that showed it and the mend are described in the run records. One figure is missed outside the runs (see What
-is not covered): four streams at Qm 6 with E = 23,040 combine 61.75 LLRs a cycle, against 63.5.
+Every run of the bench passes at 8 lanes, and every run but ``banks`` and ``rates`` at 16 lanes. Each case written for
+a fault stays in its run, and the fault, the run that showed it and the mend are described in the run records.
+
+The 16-lane design misses ``combine_llrs_per_cycle`` on blocks shorter than Ncb. The ``banks`` run fails on six points
+and the ``rates`` run on eleven, all listed below (commit 3c4dd40, seed 1, in the simulator). At 8 lanes both runs
+pass, with a worst of 32.06 in the ``banks`` run and 32.03 in the ``rates`` run (Qm 6, E 23,808).
+
+========================================== ============ ============
+Point at 16 lanes                          LLRs a cycle Runs
+========================================== ============ ============
+Qm 6, E 23,040                             61.75        banks, rates
+Qm 6, E 24,768                             61.96        banks, rates
+Qm 6, E 24,384                             62.07        banks, rates
+Qm 8, E 22,016                             62.99        banks, rates
+Qm 6, E 21,312                             63.14        banks, rates
+Qm 6, E 21,696                             63.32        banks, rates
+Qm 6, E 20,352                             63.37        rates
+Qm 6, E 22,656                             63.44        rates
+Qm 6/8/2/2, E 23,040/22,784/25,152/22,944  63.14        rates, mix
+Qm 2/8/6/6, E 24,480/22,144/21,216/24,768  63.35        rates, mix
+Qm 6/6/2/6, E 22,656/23,040/21,056/24,288  63.41        rates, mix
+========================================== ============ ============
+
+Every other point reaches 63.5, and the worst at Qm 4 and 2 are 63.64 (E 20,352) and 63.90 (E 21,504).
 
 Surviving mutants
 -----------------
