@@ -50,7 +50,8 @@ module hsb_desc_queue
   logic [STREAMS-1:0]       stream_in;
   logic [STREAMS-1:0]       room_keep;
   logic [STREAMS-1:0]       room_add;
-  logic [STREAMS-1:0]       room_all;
+  (* keep *) logic [STREAMS-1:0] room_all;
+  (* keep *) logic          room_every;
 
   assign accept = desc_valid & desc_ready;
   assign write_slot = {in_stream, wr_ptr[in_stream]};
@@ -96,7 +97,7 @@ module hsb_desc_queue
       room_add[s] = 3'(count_next[s] + 3'd1) < 3'(DEPTH);
     end
     for (int t = 0; t < STREAMS; t++) begin
-      room_all[t] = 1'b1;
+      room_all[t] = core_run & ~tables_pending;
       for (int s = 0; s < STREAMS; s++) begin
         room_all[t] = room_all[t] & ((s == t) ? room_add[s] : room_keep[s]);
       end
@@ -104,14 +105,16 @@ module hsb_desc_queue
   end
 
   // The port's valid goes straight into a register, and the accept is formed after it from a copy of ready, since
-  // the valid arrives late from the pin.
+  // the valid arrives late from the pin. The ready register stands beside the pin, so the room for either case is
+  // kept as wires and the port's valid and stream only pick among them there.
+  assign room_every = core_run & ~tables_pending & (&room_keep);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      desc_ready <= core_run & ~tables_pending
-                  & (accept ? room_all[desc_data[DESC_STREAM_LO +: 2]] : (&room_keep));
+      desc_ready <= accept ? room_all[desc_data[DESC_STREAM_LO +: 2]] : room_every;
       in_ready <= desc_ready;
     end
   end
