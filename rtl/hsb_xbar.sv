@@ -36,6 +36,8 @@ module hsb_xbar
   // word slots, one per stream and bank
   logic [BANKS-1:0] slot_valid [4];
   logic [BANKS-1:0] pick_valid [4];
+  logic [BANKS-1:0] slot_empty [4];
+  logic [BANKS-1:0] slot_op [4];
   logic [SW-1:0]    slot_word [4][BANKS];
   logic [BANKS-1:0] slot_push [4];
   logic [3:0]       grant [BANKS];
@@ -55,12 +57,15 @@ module hsb_xbar
         if (!rst_n) begin
           slot_valid[s][k] <= 1'b0;
           pick_valid[s][k] <= 1'b0;
+          slot_empty[s][k] <= 1'b1;
         end else if (slot_push[s][k]) begin
           slot_valid[s][k] <= 1'b1;
           pick_valid[s][k] <= 1'b1;
+          slot_empty[s][k] <= 1'b0;
         end else if (grant[k][s]) begin
           slot_valid[s][k] <= 1'b0;
           pick_valid[s][k] <= 1'b0;
+          slot_empty[s][k] <= 1'b1;
         end
       end
     end
@@ -84,19 +89,26 @@ module hsb_xbar
           assert (!slot_valid[s][k])
             else $error("crossbar: stream %0d sent a word to the full slot of bank %0d", s, k);
         end
+        if (reset_seen && rst_n) begin
+          assert (slot_empty[s][k] == !slot_valid[s][k])
+            else $error("crossbar: the load enable of stream %0d's slot of bank %0d differs from its valid", s, k);
+        end
       end
     end
   end
 `endif
 
   // An empty slot loads the stream's word in every cycle, so its enable comes from the slot's own flop and not
-  // from the stream's valid and bank, which arrive late and would fan out to every bit of eight slots.
+  // from the stream's valid and bank, which arrive late and would fan out to every bit of eight slots. That flop
+  // is a copy of the valid, because the valid also forms the grants that go back to the streams, and the word's
+  // 171 enables had put fifteen inverters between it and the grants.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < BANKS; k++) begin
-        if (!slot_valid[s][k]) begin
+        if (slot_empty[s][k]) begin
           slot_word[s][k] <= {req_addr[BANK_ADDR_W*s +: BANK_ADDR_W], req_mask[LANES*s +: LANES],
                               req_old[LANES*s +: LANES], req_data[LANES*LLR_W*s +: LANES*LLR_W]};
+          slot_op[s][k] <= (req_old[LANES*s +: LANES] != '0);
         end
       end
     end
@@ -210,11 +222,13 @@ module hsb_xbar
   end
 
   // the port registers load every cycle, so they need no hold path; the bank ignores them without wr_valid
+  // The operation comes from a flag that each slot takes with its word, so that it does not wait for the word's
+  // wide select.
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
       {bank_wr_addr[BANK_ADDR_W*k +: BANK_ADDR_W], bank_wr_mask[LANES*k +: LANES],
        bank_wr_old[LANES*k +: LANES], bank_wr_data[LANES*LLR_W*k +: LANES*LLR_W]} <= pick_word[k];
-      bank_wr_op[k] <= (pick_word[k][LANES*LLR_W +: LANES] != '0);
+      bank_wr_op[k] <= (pick_grant[k] & {slot_op[3][k], slot_op[2][k], slot_op[1][k], slot_op[0][k]}) != '0;
       bank_wr_exp[2*k +: 2] <= pick_exp[k];
     end
   end
