@@ -390,6 +390,9 @@ module hsb_ctx_table
   logic [1:0]               o_exp;
   logic [3:0]               o_pages_n;
   logic [MAX_CHAIN-1:0][PAGE_W-1:0] o_pages;
+  logic [PAGE_W-1:0]    walk_page_q;
+  logic [MAX_CHAIN-1:0] walk_slot_q;
+  logic [MAX_CHAIN-1:0][PAGE_W-1:0] o_pages_bound;
   logic [3:0]               o_cov_valid;
   logic [3:1][14:0]         o_cov_start;
   logic [3:0][14:0]         o_cov_len;
@@ -808,11 +811,6 @@ module hsb_ctx_table
         b_slot <= b_slot << 1;
       end
       B_WALK: begin
-        for (int k = 0; k < MAX_CHAIN; k++) begin
-          if (b_slot[k]) begin
-            o_pages[k] <= pa_walk_next;
-          end
-        end
         b_slot <= b_slot << 1;
         b_walk <= pa_walk_next;
         b_count <= b_count + 4'd1;
@@ -820,6 +818,30 @@ module hsb_ctx_table
       default: begin
       end
     endcase
+    for (int k = 0; k < MAX_CHAIN; k++) begin
+      if (walk_slot_q[k]) begin
+        o_pages[k] <= walk_page_q;
+      end
+    end
+  end
+
+  // A page found by the walk is written into the chain a cycle later, from a register beside the allocator's
+  // link table, so that only the walk's own pointer closes the loop through the table in one cycle. The binding's
+  // registers take the page as it is written.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_slot_q <= '0;
+    end else begin
+      walk_slot_q <= (b_state == B_WALK) ? b_slot : '0;
+    end
+    walk_page_q <= pa_walk_next;
+  end
+
+  always_comb begin
+    for (int k = 0; k < MAX_CHAIN; k++) begin
+      o_pages_bound[k] = walk_slot_q[k] ? walk_page_q : o_pages[k];
+    end
   end
 
   assign pa_alloc = (b_state == B_ALLOC);
@@ -854,7 +876,7 @@ module hsb_ctx_table
     bind_f <= o_f;
     bind_exp <= o_exp;
     bind_npages <= o_pages_n;
-    bind_pages <= o_pages;
+    bind_pages <= o_pages_bound;
     bind_cov_valid <= o_cov_valid;
     bind_start <= o_cov_start;
     bind_len <= o_cov_len;
