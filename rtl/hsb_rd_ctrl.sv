@@ -74,6 +74,7 @@ module hsb_rd_ctrl
   localparam int BEAT_W = LAST_W;
   localparam int LIMITS = 14;
   localparam int LOW_W = BEAT_LANE_W;
+  localparam int SPANS = BEAT_LANES / 16;
 
   // readout record: miss, context, last beat, exponent, head page
   typedef struct packed {
@@ -191,7 +192,9 @@ module hsb_rd_ctrl
   bounds_t                 stage3_bounds;
   logic [LIMITS-1:0]       stage4_below;
   logic [LIMITS-1:0]       stage4_within;
-  logic [LIMITS*LOW_W-1:0] stage4_low;
+  logic [LIMITS-1:0][SPANS-1:0] stage4_span_less;
+  logic [LIMITS-1:0][SPANS-1:0] stage4_span_same;
+  logic [LIMITS-1:0][15:0]      stage4_lane_less;
   logic [BEAT_LANES-1:0]   mask_next;
   logic [BEAT_LANES-1:0]   stage5_mask;
   logic [BEAT_LANES-1:0]   stage6_mask;
@@ -666,12 +669,17 @@ module hsb_rd_ctrl
   end
 
   // lane mask: outside the filler and inside some coverage interval
+  // Stage 4 holds each limit's low bits decoded, per span of 16 lanes and per lane within a span, so that a lane's
+  // compare with the limit is two gates and the 128 lanes do not share one deep compare tree.
   always_comb begin
     logic [LIMITS-1:0] below;
     logic              covered;
     for (int lane = 0; lane < BEAT_LANES; lane++) begin
       for (int index = 0; index < LIMITS; index++) begin
-        below[index] = stage4_below[index] || (stage4_within[index] && LOW_W'(lane) < stage4_low[index*LOW_W +: LOW_W]);
+        below[index] = stage4_below[index]
+                     || (stage4_within[index] && (stage4_span_less[index][lane / 16]
+                                                  || (stage4_span_same[index][lane / 16]
+                                                      && stage4_lane_less[index][lane % 16])));
       end
       covered = 1'b0;
       for (int rv = 0; rv < 4; rv++) begin
@@ -709,7 +717,15 @@ module hsb_rd_ctrl
     stage3_bounds <= mask_bounds(stage2_mask);
     stage4_below <= limit_below;
     stage4_within <= limit_within;
-    stage4_low <= limit_low;
+    for (int index = 0; index < LIMITS; index++) begin
+      for (int span = 0; span < SPANS; span++) begin
+        stage4_span_less[index][span] <= span < int'(limit_low[index*LOW_W+4 +: LOW_W-4]);
+        stage4_span_same[index][span] <= span == int'(limit_low[index*LOW_W+4 +: LOW_W-4]);
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        stage4_lane_less[index][lane] <= lane < int'(limit_low[index*LOW_W +: 4]);
+      end
+    end
     stage5_mask <= mask_next;
     stage6_mask <= stage5_mask;
     for (int stage = 2; stage <= 6; stage++) begin
