@@ -193,6 +193,54 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "ECO hold cells trimmed on port paths that miss setup: [llength $trimmed] ports, [lrange $trimmed 0 9]"
 
+# The same holds for a port's branch that ends at a top register, and for an output port: the hold
+# repair on estimated wires padded the accepted key's registers with seven cells each, and routed
+# they kept over 40 ps of hold at the fast corner while they missed setup by 39 ps at the slow one.
+# A chain of hold cells that each drive only the next is taken out from the endpoint's end while
+# its fast delay fits in the endpoint's hold above the margin.
+set chained 0
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set pin [get_property $path endpoint]
+  set bterm [$block findBTerm [get_full_name $pin]]
+  if {$bterm ne "NULL"} {
+    # an output port, whose hold cells stand between its register and the pin
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+  } else {
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} continue
+    set net [$iterm getNet]
+  }
+  set spare [expr {[get_property $pin slack_min] - $::env(ECO_HOLD_MARGIN)}]
+  set names {}
+  while {$net ne "NULL" && $spare > 0} {
+    set driver ""
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+      if {[$term isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match hold* [$driver getName]]} break
+    set input [$driver findITerm A]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins [$driver getName]/Y] arrival_min_$edge] \
+        - [get_property [get_pins [$driver getName]/A] arrival_min_$edge])}]
+    }
+    if {$delay > $spare} break
+    set spare [expr {$spare - $delay}]
+    lappend names [$driver getName]
+    set net [$input getNet]
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    incr chained [llength $names]
+  }
+}
+puts "ECO hold cells trimmed ahead of registers that miss setup: $chained"
+
 # The hold repair pads no net that runs straight from an input port to a partition pin. Each such
 # net that misses hold gets a buffer first, in the nearest free row, which the repair can pad. Where
 # that row is so far off that the net misses setup, the buffer is taken out again. remove_buffers

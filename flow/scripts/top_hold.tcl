@@ -119,6 +119,18 @@ proc hold_rows {} {
   return $::hold_rows
 }
 
+# distance from the point x y to the nearest row
+proc row_distance {x y} {
+  set best 1e30
+  foreach entry [hold_rows] {
+    lassign $entry row x0 y0 x1 y1 site
+    set dx [expr {max($x0 - $x, $x - $x1, 0)}]
+    set dy [expr {max($y0 - $y, $y - $y1, 0)}]
+    set best [expr {min($best, $dx + $dy)}]
+  }
+  return $best
+}
+
 # one register, FIRM on the free site nearest the point x y
 proc hold_near {inst x y} {
   set width [[$inst getMaster] getWidth]
@@ -235,11 +247,15 @@ proc input_registers {} {
   return $registers
 }
 
-# whether an input port reaches the register's D input through at most five cells
-proc fed_by_input {register} {
+# whether an input port reaches the register's D input, or a gate's inputs, through at most five
+# cells
+proc fed_by_input {inst} {
   set nets {}
-  foreach iterm [$register getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  set register [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {$register && [[$iterm getMTerm] getName] ne "D"} continue
+    lappend nets [$iterm getNet]
   }
   for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
     set next {}
@@ -259,6 +275,30 @@ proc fed_by_input {register} {
   return 0
 }
 
+# the gates ahead of a register's D input, up to three deep, that an input port feeds within five
+# cells
+proc port_cone {register} {
+  set gates {}
+  set nets {}
+  foreach iterm [$register getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [driver_of $net]
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      if {![fed_by_input $driver]} continue
+      if {[lsearch -exact $gates $driver] < 0} { lappend gates $driver }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set nets $next
+  }
+  return $gates
+}
+
 # every register that serves only the pins of partitions (kind block) or ports (kind port), that
 # an input port feeds through buffers (kind input), or that drives an output port and is fed by an
 # input port (kind handshake)
@@ -271,6 +311,7 @@ proc hold_registers {kind} {
     dict for {name entry} [input_registers] {
       lassign $entry register point
       if {[$register getPlacementStatus] ni {PLACED UNPLACED NONE}} continue
+      if {[row_distance {*}$point] > 20 * [$block getDbUnitsPerMicron]} continue
       set distance [expr {$distance + [hold_near $register {*}$point]}]
       incr held
     }
@@ -280,15 +321,28 @@ proc hold_registers {kind} {
   }
   if {$kind eq "handshake"} {
     set held 0
+    set gates 0
     set distance 0.0
     foreach term [$block getBTerms] {
       if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
       set register [register_behind [$term getNet]]
       if {$register eq "" || [$register getPlacementStatus] ni {PLACED UNPLACED NONE}} continue
       if {![fed_by_input $register]} continue
-      set distance [expr {$distance + [hold_near $register {*}[centre [$term getBBox]]]}]
+      # Only where rows reach near the pin: the ring's south pins face the banks, with rows 160 um away.
+      lassign [centre [$term getBBox]] x y
+      if {[row_distance $x $y] > 20 * [$block getDbUnitsPerMicron]} continue
+      set distance [expr {$distance + [hold_near $register $x $y]}]
       incr held
+      # The gates between the port and the register go with it, or the placer leaves the last select
+      # beside the state that it picks from, and the port's path runs there and back.
+      lassign [centre [$register getBBox]] rx ry
+      foreach gate [port_cone $register] {
+        if {[$gate getPlacementStatus] ni {PLACED UNPLACED NONE}} continue
+        hold_near $gate $rx $ry
+        incr gates
+      }
     }
+    utl::info FLW 961 "$gates gates of their input cones held beside them"
     utl::info FLW 960 [format "%d ready registers held beside their output pins, %.1f um from them on average" \
       $held [expr {$held ? $distance / $held / [$block getDbUnitsPerMicron] : 0}]]
     return

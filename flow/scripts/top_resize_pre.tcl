@@ -2,12 +2,17 @@
 # follows gives such nets a buffer tree; the limit binds no other net of this design.
 set_max_fanout 24 [current_design]
 
-# The registers held beside partition pins through global placement may move again, so that the
-# repair can size them and the legalizer can make room.
+# The registers and gates held beside pins through global placement may move again, so that the
+# repair can size them and the legalizer can make room. Taps and other cells without signal pins
+# stay as they are.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
-    $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      $inst setPlacementStatus PLACED
+      break
+    }
   }
 }
 
