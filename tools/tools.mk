@@ -40,10 +40,9 @@ SYNTH_TREE_LATENCY ?=
 SYNTH_FIGURES ?=
 # The top's paths between the table, the crossbar, the readout controller and the ports cross the
 # die: synthesis built them to the full period with ripple adders and wide gates, and they missed by
-# 40 to 90 ps once routed. A tenth of the period stays free on such paths, and every other path is
-# built for 93% of it, since the placer spreads even a unit's own pipeline stages over 100 um.
+# 40 to 90 ps once routed. A tenth of the period stays free on such paths.
 ifeq ($(LEVEL),umbrail_hsb)
-SYNTH_FIGURES = margin_die 0.1 aim 0.93
+SYNTH_FIGURES = margin_die 0.1
 endif
 # The stream partition's inputs and outputs pass logic on the partition's side of the budget, which
 # counts from the registers' mean clock arrival. It is synthesized at high effort with no clock tree
