@@ -2253,8 +2253,9 @@ module hsb_tb;
   localparam int RATE_WINDOW = 1000;
   // At 8 lanes the rate must reach half the 16-lane bound, at every Qm as at 16 lanes.
   localparam real RATE_MIN = (LANES == 16) ? 63.5 : 31.75;
-  // A stream takes LANES LLRs a cycle at most, so a block of this E lasts at least 1,250 cycles.
-  localparam int RATE_E_MIN = 1250 * LANES;
+  // A stream takes LANES LLRs a cycle at most, so a block of this E lasts at least 1,100 cycles, and the four
+  // blocks, which start up to 60 cycles apart, still overlap for more than 1,000.
+  localparam int RATE_E_MIN = 1100 * LANES;
   localparam int RATE_MIXES = 32;
 
   // Every point is a new transmission to keys 70 to 73 with the NDI flipped, so the four contexts are cleared in
