@@ -71,19 +71,19 @@ package hsb_pkg;
   localparam int GEOM_BG = 27;
   localparam int GEOM_F_LO = 28;
 
-  // bank of word w of page p: the low word bits XOR every group and page bit folded onto three
+  // Bank of word w of page p: the low word bits XOR a hash of the group and page. Rows of a block start E / Qm
+  // positions apart, and a hash that folds group bit i and page bit i onto the same bit lets those steps cancel, so
+  // that the rows of a stream crowd onto a few banks (Qm 6 at E = 23,040 lost 3% of the combine rate). These terms
+  // were picked by a sweep of every E and Qm of the combine rate, with pages in order and shuffled. At 8 lanes the
+  // page has six bits, and bit 6 reads as zero.
   localparam int GROUP_W = $clog2(GROUPS);
 
   function automatic logic [2:0] bank_hash(input logic [GROUP_W-1:0] group, input logic [PAGE_W-1:0] page);
-    logic [2:0] fold;
-    fold = 3'b000;
-    for (int i = 0; i < GROUP_W; i++) begin
-      fold[i % 3] = fold[i % 3] ^ group[i];
-    end
-    for (int i = 0; i < PAGE_W; i++) begin
-      fold[i % 3] = fold[i % 3] ^ page[i];
-    end
-    bank_hash = fold;
+    logic [6:0] page_wide;
+    page_wide = 7'(page);
+    bank_hash[0] = page_wide[0] ^ page_wide[1] ^ page_wide[3] ^ page_wide[6];
+    bank_hash[1] = group[1] ^ group[3] ^ page_wide[0] ^ page_wide[1] ^ page_wide[2] ^ page_wide[4] ^ page_wide[5];
+    bank_hash[2] = group[0] ^ group[2] ^ page_wide[1] ^ page_wide[2] ^ page_wide[3] ^ page_wide[4];
   endfunction
 
 endpackage
