@@ -38,6 +38,7 @@ module hsb_xbar
   logic [BANKS-1:0] pick_valid [4];
   logic [BANKS-1:0] slot_empty [4];
   logic [BANKS-1:0] slot_op [4];
+  localparam int OLD_LO = LANES * LLR_W;
   logic [SW-1:0]    slot_word [4][BANKS];
   logic [BANKS-1:0] slot_push [4];
   logic [3:0]       grant [BANKS];
@@ -108,7 +109,6 @@ module hsb_xbar
         if (slot_empty[s][k]) begin
           slot_word[s][k] <= {req_addr[BANK_ADDR_W*s +: BANK_ADDR_W], req_mask[LANES*s +: LANES],
                               req_old[LANES*s +: LANES], req_data[LANES*LLR_W*s +: LANES*LLR_W]};
-          slot_op[s][k] <= (req_old[LANES*s +: LANES] != '0);
         end
       end
     end
@@ -191,6 +191,15 @@ module hsb_xbar
   end
 `endif
 
+  // A slot's operation: combine if any lane of its word is old
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        slot_op[s][k] = (slot_word[s][k][OLD_LO +: LANES] != '0);
+      end
+    end
+  end
+
   // bank ports
   logic [SW-1:0] pick_word [BANKS];
   logic [1:0]    pick_exp [BANKS];
@@ -222,8 +231,8 @@ module hsb_xbar
   end
 
   // the port registers load every cycle, so they need no hold path; the bank ignores them without wr_valid
-  // The operation comes from a flag that each slot takes with its word, so that it does not wait for the word's
-  // wide select.
+  // The operation is worked out in each slot from its own word, so that it does not wait for the word's wide
+  // select.
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANKS; k++) begin
       {bank_wr_addr[BANK_ADDR_W*k +: BANK_ADDR_W], bank_wr_mask[LANES*k +: LANES],
