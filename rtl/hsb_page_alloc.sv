@@ -117,14 +117,23 @@ module hsb_page_alloc
     end
   end
 
-  // The offered bit is the page offered, or none when no page is free and the page number reads 0.
+  // The offered bit is the page offered, or none when no page is free and the page number reads 0. The checks start
+  // with the first reset, since a random start state may break them.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && offered != '0) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && offered != '0) begin
       assert (offered == (PAGES'(1) << alloc_page))
         else $error("page allocator: the offered bit differs from the page offered");
     end
-    if (rst_n && alloc) begin
+    if (reset_seen && rst_n && alloc) begin
       assert (offered != '0)
         else $error("page allocator: a page taken while none is offered");
     end
