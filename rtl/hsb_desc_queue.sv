@@ -46,13 +46,12 @@ module hsb_desc_queue
   logic [ENTRIES-1:0]       write_mask;
   logic [ENTRIES-1:0]       same_key;
   logic [3:0]               write_slot;
-  logic [2:0]               count_next [2][STREAMS];
-  logic [STREAMS-1:0]       room_keep [2];
-  logic [STREAMS-1:0]       room_add [2];
-  (* keep *) logic [STREAMS-1:0] room_all [2];
-  (* keep *) logic          room_every [2];
-  logic                     ready_last;
-  logic                     in_taken;
+  logic [2:0]               count_next [STREAMS];
+  logic [STREAMS-1:0]       stream_in;
+  logic [STREAMS-1:0]       room_keep;
+  logic [STREAMS-1:0]       room_add;
+  (* keep *) logic [STREAMS-1:0] room_all;
+  (* keep *) logic          room_every;
 
   assign accept = desc_valid & desc_ready;
   assign write_slot = {in_stream, wr_ptr[in_stream]};
@@ -83,46 +82,40 @@ module hsb_desc_queue
   end
 
   // occupancy next cycle, the input register counted against its stream
-  // Room is worked out without and with a descriptor accepted now for each stream, and without and with the input
-  // register's descriptor (index 1), so the port's valid and stream and the input register's valid only select among
-  // the results. The count moves by a select among three values, not by an adder, so that the results are ready early
-  // and synthesis keeps the late signals at the last gates.
+  // Room is worked out both without and with a descriptor accepted now for each stream, so the port's valid and
+  // stream only select among the results. The count moves by a select among three values, not by an adder, so that
+  // the results are ready early and synthesis keeps the late port signals at the last gates.
   always_comb begin
-    for (int held = 0; held < 2; held++) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_in[s] = in_valid && in_stream == 2'(s);
+      case ({stream_in[s], head_pop[s]})
+        2'b10: count_next[s] = count[s] + 3'd1;
+        2'b01: count_next[s] = count[s] - 3'd1;
+        default: count_next[s] = count[s];
+      endcase
+      room_keep[s] = count_next[s] < 3'(DEPTH);
+      room_add[s] = 3'(count_next[s] + 3'd1) < 3'(DEPTH);
+    end
+    for (int t = 0; t < STREAMS; t++) begin
+      room_all[t] = core_run & ~tables_pending;
       for (int s = 0; s < STREAMS; s++) begin
-        case ({held == 1 && in_stream == 2'(s), head_pop[s]})
-          2'b10: count_next[held][s] = count[s] + 3'd1;
-          2'b01: count_next[held][s] = count[s] - 3'd1;
-          default: count_next[held][s] = count[s];
-        endcase
-        room_keep[held][s] = count_next[held][s] < 3'(DEPTH);
-        room_add[held][s] = 3'(count_next[held][s] + 3'd1) < 3'(DEPTH);
+        room_all[t] = room_all[t] & ((s == t) ? room_add[s] : room_keep[s]);
       end
-      for (int t = 0; t < STREAMS; t++) begin
-        room_all[held][t] = core_run & ~tables_pending;
-        for (int s = 0; s < STREAMS; s++) begin
-          room_all[held][t] = room_all[held][t] & ((s == t) ? room_add[held][s] : room_keep[held][s]);
-        end
-      end
-      room_every[held] = core_run & ~tables_pending & (&room_keep[held]);
     end
   end
 
   // The port's valid goes straight into a register, and the accept is formed after it from a copy of ready, since
-  // the valid arrives late from the pin. The ready register stands beside the pin, so the room for each case is kept
-  // as wires and the port's valid and stream and the input register's valid pick among them there, from the input
-  // register beside the pin and a copy of ready of its own.
-  assign in_taken = in_offered & ready_last;
+  // the valid arrives late from the pin. The ready register stands beside the pin, so the room for either case is
+  // kept as wires and the port's valid and stream only pick among them there.
+  assign room_every = core_run & ~tables_pending & (&room_keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
       in_ready <= 1'b0;
-      ready_last <= 1'b0;
     end else begin
-      desc_ready <= accept ? room_all[in_taken][desc_data[DESC_STREAM_LO +: 2]] : room_every[in_taken];
+      desc_ready <= accept ? room_all[desc_data[DESC_STREAM_LO +: 2]] : room_every;
       in_ready <= desc_ready;
-      ready_last <= desc_ready;
     end
   end
 
@@ -147,8 +140,6 @@ module hsb_desc_queue
     if (reset_seen && rst_n) begin
       assert (in_valid == check_valid)
         else $error("descriptor queue: the input register's valid differs from the accept of the cycle before");
-      assert (in_taken == in_valid)
-        else $error("descriptor queue: the ready register's copy of the input valid differs from the queue's");
     end
   end
 `endif
@@ -170,7 +161,7 @@ module hsb_desc_queue
       entry_valid <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        count[s] <= count_next[in_valid][s];
+        count[s] <= count_next[s];
         if (head_pop[s]) begin
           rd_ptr[s] <= rd_ptr[s] + 2'd1;
         end
