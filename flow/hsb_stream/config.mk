@@ -97,6 +97,8 @@ export SIGNAL_TOP_LAYER = M5
 export ABSTRACT_BAND_LAYERS = M6
 
 # The abstract publishes its clock latency with this edge on the clock pin, in ps for each corner:
-# the edge at the partition's first clock buffer in the routed top, 27 to 35 ps at SS and 23 to 33
-# ps at FF where the pin's driver stands across a channel (run record 019_top_clock_study).
-export ABSTRACT_CLOCK_TRANSITION = slow 31 typ 30 fast 28
+# the edge that the top's tree delivers at the stream's pin. A stream's pin hangs on a long branch
+# from the partitions' tree across the west strip, and its edge there is 54 to 69 ps at SS; with the
+# bank's 31 ps the published latency came 9 to 12 ps under the flat timing's (run record
+# 037_top_timing_repairs).
+export ABSTRACT_CLOCK_TRANSITION = slow 55 typ 51 fast 48

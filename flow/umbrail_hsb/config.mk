@@ -285,10 +285,7 @@ export TOP_PARTITION_LATENCY = {hsb_bank $(TOP_BANK_LATENCY)} {hsb_stream $(TOP_
 # The banks are balanced 10 ps before the top's mean, within the 30 ps that the balance allows. Their
 # own spread of 25 ps puts the latest sink of the die in a bank, while the streams and the top's
 # port registers, whose setup counts from the neighbours' 640 ps, want the mean as late as it is.
-# The streams are balanced 10 ps early too: routed, with the edge that the top delivers, their flops
-# came 9 to 24 ps after the mean that their published latency aims at, and their latest flop 12 ps
-# over the insertion limit (run record 037_top_timing_repairs).
-export TOP_PARTITION_OFFSET = {hsb_bank -10} {hsb_stream -10}
+export TOP_PARTITION_OFFSET = {hsb_bank -10}
 export HOLD_SLACK_MARGIN = 10
 
 # routing; M8 and M9 carry the supply mesh only
