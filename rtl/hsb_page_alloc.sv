@@ -65,12 +65,22 @@ module hsb_page_alloc
     lowest = {first_group, group_low[first_group]};
   endfunction
 
+  // lowest free page as one bit of the map
+  function automatic logic [PAGES-1:0] lowest_bit(input logic [PAGES-1:0] map);
+    logic [PAGES-1:0] below;
+    below[0] = 1'b0;
+    for (int p = 1; p < PAGES; p++) begin
+      below[p] = below[p-1] | map[p-1];
+    end
+    lowest_bit = map & ~below;
+  endfunction
+
+  // The page offered is also kept as one bit of the map, so that the next search takes it out of the map with no
+  // decoder ahead of it.
   logic [PAGES-1:0]   free_kept;
   logic [PAGES-1:0]   offered;
 
   always_comb begin
-    offered = '0;
-    offered[alloc_page] = 1'b1;
     alloc_mask = offered & {PAGES{alloc}};
     for (int p = 0; p < PAGES; p++) begin
       release_mask[p] = release_valid & ~free_map[p] & (owner[p] == release_owner);
@@ -86,10 +96,12 @@ module hsb_page_alloc
       release_q <= '0;
       free_count <= 8'(PAGES);
       alloc_page <= '0;
+      offered <= PAGES'(1);
     end else begin
       release_q <= release_mask;
       free_map <= free_next;
       alloc_page <= alloc ? lowest(free_kept & ~offered) : lowest(free_kept);
+      offered <= alloc ? lowest_bit(free_kept & ~offered) : lowest_bit(free_kept);
       free_count <= free_count + (release_valid ? 8'(release_count) : 8'd0) - (alloc ? 8'd1 : 8'd0);
     end
   end
@@ -104,6 +116,29 @@ module hsb_page_alloc
       end
     end
   end
+
+  // The offered bit is the page offered, or none when no page is free and the page number reads 0. The checks start
+  // with the first reset, since a random start state may break them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && offered != '0) begin
+      assert (offered == (PAGES'(1) << alloc_page))
+        else $error("page allocator: the offered bit differs from the page offered");
+    end
+    if (reset_seen && rst_n && alloc) begin
+      assert (offered != '0)
+        else $error("page allocator: a page taken while none is offered");
+    end
+  end
+`endif
 
   // chain reads, combinational
   assign walk_next = link[walk_page];
