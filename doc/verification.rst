@@ -234,7 +234,7 @@ combine rate at each Qm   four new transmissions of BG1 Zc 384 F 0 RV 0 Ncb 25,3
                           stream, all of one Qm and E, offered together: E = Ncb at Qm 8, 6,
                           4 and 2, and the shorter blocks of Qm 6 with E 24,768, 24,384,
                           23,040, 21,696 and 21,312 and of Qm 8 with E 22,016; each read back
-combine rate over E       the same blocks at every E that is a multiple of 16 Qm from 1,250     rates        R8
+combine rate over E       the same blocks at every E that is a multiple of 16 Qm from 1,100     rates        R8
                           times the lane count to 25,344, at Qm 8, 6, 4 and 2, then 32 seeded
                           mixes of Qm and E across the streams; each read back
 random mixes              16 to 28 keys, random BG, Zc, F, Ncb, Qm, RV, NDI, priority and E     random       R2, R12
@@ -326,10 +326,10 @@ The ``rates`` run is a thirteenth run, outside the sign-off's list. ``make bench
 simulator at 16 lanes and at 8 lanes, each in its own build folder, and fails if either run fails. Every point is one
 new transmission on each of the four streams, BG1 with Zc 384, F 0, RV 0 and Ncb 25,344. The descriptors are accepted
 first, and then the four blocks are offered together with valid held high. The sweep takes every E that is a multiple
-of 16 Qm, so that every row starts on a whole word, from 1,250 times the lane count up to 25,344, at Qm 8, 6, 4 and 2
-with all four streams alike. That is 20,000 at 16 lanes and 10,000 at 8. A stream takes at most 16 LLRs a cycle at 16
-lanes and 8 at 8 lanes, so every block lasts at least 1,250 cycles, and the four blocks were seen to overlap for at
-least 1,169 and 1,162 cycles. Then 32 mixes follow, where each stream draws its own Qm and E from the seed and at
+of 16 Qm, so that every row starts on a whole word, from 1,100 times the lane count up to 25,344, at Qm 8, 6, 4 and 2
+with all four streams alike. That is 17,600 at 16 lanes and 8,800 at 8. A stream takes at most 16 LLRs a cycle at 16
+lanes and 8 at 8 lanes, so every block lasts at least 1,100 cycles. The four blocks start up to about 60 cycles apart,
+and they were seen to overlap for at least 1,019 and 1,010 cycles. Then 32 mixes follow, where each stream draws its own Qm and E from the seed and at
 least two Qm differ. Every point goes to keys 70 to 73 with the NDI flipped, so it clears the four contexts in place,
 and it is read back and checked against the model before the next point starts. A point is judged as in the ``banks``
 run, and its failure names its Qm, E and rate. Rate misses do not count toward the bench's stop at 20 errors, so the
@@ -337,13 +337,14 @@ run always reaches its summary: the worst E of each Qm, the worst mix and the wo
 the simulator and Verilator, whose random generators differ.
 
 ========== ========== ========== ================ ==========================
-Build      Points     Cycles     Time, 4 threads  Worst point
+Build      Points     Cycles     Time, 2 threads  Worst point
 ========== ========== ========== ================ ==========================
-16 lanes   382        906,143    19 s             61.75 (Qm 6, E 23,040)
-8 lanes    1,032      4,087,532  67 s             32.03 (Qm 6, E 23,808)
+16 lanes   539        1,237,940  29 s             63.57 (Qm 8, E 18,304)
+8 lanes    1,112      4,319,124  73 s             31.97 (Qm 6, E 8,832)
 ========== ========== ========== ================ ==========================
 
-These figures come from ``make bench-rates CHECK_THREADS=4`` on commit 3c4dd40.
+These figures come from ``make bench-rates CHECK_THREADS=2`` on commit 4e2f263, and CI's rates step read the same
+on commit 04a4fa7. The worst mixes read 63.84 and 32.03.
 
 The sign-off bench adds ``+period_ns`` for ``core_clk``; ``ring_clk`` runs at 4 ns with a phase that never meets a core
 edge. Every run also prints ``FIGURE cycles``, and the workload prints ``combine_llrs_per_cycle``,
@@ -385,7 +386,7 @@ What is not covered
   for one cycle and drops in a core reset changes nothing at the ports, so the bench cannot tell it from one never
   raised.
 - The workload run does not run at 8 lanes, so only the ``banks`` and ``rates`` runs judge the 8-lane combine rate.
-- The ``rates`` run sends only BG1 with Zc 384, F 0, RV 0 and Ncb 25,344, and E from 1,250 times the lane count.
+- The ``rates`` run sends only BG1 with Zc 384, F 0, RV 0 and Ncb 25,344, and E from 1,100 times the lane count.
   Other geometries, other Ncb and RV, and shorter blocks also fall under the figure's definition where they give no
   partial words, and are not sent. Its mixes are 32 draws of one seed. The sign-off bench sends only the ten points of
   the ``banks`` run, because ``rates`` is not one of its twelve runs.
@@ -441,30 +442,8 @@ What is not covered
 Known faults
 ------------
 
-Every run of the bench passes at 8 lanes, and every run but ``banks`` and ``rates`` at 16 lanes. Each case written for
-a fault stays in its run, and the fault, the run that showed it and the mend are described in the run records.
-
-The 16-lane design misses ``combine_llrs_per_cycle`` on blocks shorter than Ncb. The ``banks`` run fails on six points
-and the ``rates`` run on eleven, all listed below (commit 3c4dd40, seed 1, in the simulator). At 8 lanes both runs
-pass, with a worst of 32.06 in the ``banks`` run and 32.03 in the ``rates`` run (Qm 6, E 23,808).
-
-========================================== ============ ============
-Point at 16 lanes                          LLRs a cycle Runs
-========================================== ============ ============
-Qm 6, E 23,040                             61.75        banks, rates
-Qm 6, E 24,768                             61.96        banks, rates
-Qm 6, E 24,384                             62.07        banks, rates
-Qm 8, E 22,016                             62.99        banks, rates
-Qm 6, E 21,312                             63.14        banks, rates
-Qm 6, E 21,696                             63.32        banks, rates
-Qm 6, E 20,352                             63.37        rates
-Qm 6, E 22,656                             63.44        rates
-Qm 6/8/2/2, E 23,040/22,784/25,152/22,944  63.14        rates, mix
-Qm 2/8/6/6, E 24,480/22,144/21,216/24,768  63.35        rates, mix
-Qm 6/6/2/6, E 22,656/23,040/21,056/24,288  63.41        rates, mix
-========================================== ============ ============
-
-Every other point reaches 63.5, and the worst at Qm 4 and 2 are 63.64 (E 20,352) and 63.90 (E 21,504).
+Every run of the bench passes at 16 and at 8 lanes, ``rates`` included. Each case written for a fault stays in its run,
+and the fault, the run that showed it and the mend are described in the run records.
 
 Surviving mutants
 -----------------
