@@ -105,10 +105,25 @@ macro address       ``16 (page mod 16) + j``
 bank address        ``{page, j}``, 11 bits
 =================== ===================================================
 
-``h(j, page)`` XORs bit ``i`` of ``j`` and bit ``i`` of the page into bit ``i mod 3``. Without the hash, Qm 8 with E 8,192
-starts every row at a multiple of 64 words, and all eight rows of each stream would hit one bank while seven stay idle
-(R8). A readout beat is the eight words of one group of one page, so it reads all eight banks at one address, and the
-gather undoes the 3-bit permutation.
+``h(j, page)`` is the XOR of these bits of ``j`` and of the page number ``p``:
+
+======= ============================================
+Bit     Terms
+======= ============================================
+``h0``  ``p0 p1 p3 p6``
+``h1``  ``j1 j3 p0 p1 p2 p4 p5``
+``h2``  ``j0 j2 p1 p2 p3 p4``
+======= ============================================
+
+At 8 lanes the page number has six bits, so ``p6`` reads as 0, and bit 4 of ``j`` takes no part. Without a hash, Qm 8
+with E 8,192 starts every row at a multiple of 64 words, and all eight rows of each stream would hit one bank while
+seven stay idle (R8). A hash that folds bit ``i`` of ``j`` and bit ``i`` of the page onto the same bit is not enough
+either: successive rows of a block start E / Qm positions apart, and where that step moves the page and the group by
+the same amount the two cancel, so the rows of a stream crowd onto two or three banks (Qm 6 with E = 23,040 combined
+61.75 LLRs a cycle). The terms above were chosen by a sweep of every E and Qm of the combine-rate figure, with pages
+allocated in order and shuffled, and give 63.57 LLRs a cycle at the worst point (run record ``037_top_timing_repairs``). A readout beat is the
+eight words of one group of one page, so it reads all eight banks at one address, and the gather undoes the 3-bit
+permutation.
 
 Context table
 ~~~~~~~~~~~~~
@@ -184,11 +199,11 @@ two cycles to each bank.
 At 8 lanes a stream sends each 16-lane word as two bank words, the low half first, to a bank and its neighbour (banks
 ``2i`` and ``2i + 1``). A stream then needs one send in every cycle to carry half the 16-lane rate, so a cycle without a
 send is lost for good, and every row word lands on one of four bank pairs instead of one of eight banks. The window
-therefore holds twelve 8-lane words at 8 lanes, which looks as far ahead in rows as six words do at 16 lanes. The
-hardest case is a row stride that is a multiple of 2,112 positions. With Ncb = E = 25,344 at Qm 6, for example, each row
-starts 4,224 positions (two pages and two 8-lane groups) after the one before, so the row's page and group bits cancel
-in the bank hash and 31% of the row words fall on the pair of both words before them (run record "Combine rate at 8
-lanes", section "Cause").
+therefore holds twelve 8-lane words at 8 lanes, which looks as far ahead in rows as six words do at 16 lanes. With the
+earlier hash the hardest case was a row stride that is a multiple of 2,112 positions. With Ncb = E = 25,344 at Qm 6,
+for example, each row started 4,224 positions (two pages and two 8-lane groups) after the one before, so the row's page
+and group bits cancelled and 31% of the row words fell on the pair of both words before them (run record "Combine rate
+at 8 lanes", section "Cause").
 
 The stream raises its coverage report once its window, output register and copy of the slots are all empty, four cycles
 after the grant of its last word. The crossbar's count of the context includes that word from the cycle before, so the
@@ -455,7 +470,11 @@ had put the write port register of bank 7 in the west strip, 430 um from the ban
 places every such register on the free site nearest the centre of its loads and holds it there through global
 placement, then lets the repair and the legalizer move it again. These are the write ports, the read registers, the
 banks' table copies and reset registers, the binding bus to the streams, the MAC event registers and the gather's
-output register, about 3,400 registers in all. The readout request pins stand on the east edge just south of the
+output register, about 3,400 registers in all. Registers that an input port loads, directly or under an enable (the
+descriptor queue's input register and the readout controller's key slots and accepted key), are held beside their
+pins in the same way, and so are the two ready registers of the descriptor and request handshakes, with the gates
+between their port and their input, so that a port's path to its ready register stays beside the pin. Only pins with
+rows within 20 um qualify, which leaves out the register ring's south pins in front of the banks. The readout request pins stand on the east edge just south of the
 center strip and the response pins across it, beside the readout controller and the gather, and the descriptor and
 MAC event pins stand over the north island.
 
@@ -606,10 +625,13 @@ Risks
   insertion limit of 640 ps is held by less than the two builds differ by.
 * The readout request reaches the context table over about 283 um in one cycle, 40 um more than in the first outline.
 * The key accepted at the last edge is compared with every record and with the binding's key in the cycle after the
-  acceptance, and the result reaches the claim and the freeing of every record in that cycle. Its register takes the
-  port with no logic, so it can stand beside the table, but in layout G the placer put it with the readout controller,
-  and the path into the records' live and retiring flags misses setup at SS by 52.7 ps (the top's own timing with the
-  flow's constraints, run record ``036_top_readout_hold``).
+  acceptance, and the result reaches the claim and the freeing of every record in that cycle. Its register is held
+  beside the request pins, 136 um from the records' keys, and on layout G the path into the records' live and retiring
+  flags missed setup at SS by 52.7 ps (run record ``036_top_readout_hold``).
+* The top's worst path moved by up to 80 ps, and its latest sink by up to 50 ps, between layouts whose netlists differ
+  in a few units (run record ``037_top_timing_repairs``). On the kept layout T9 the page allocator's search for the
+  lowest free page misses by 112.2 ps and the request port by 71.4 ps; with the decoder in the allocator the same top
+  did not route.
 * The placer once spread the context table over thin strips round the die (run record ``012_top_center_strip``). The
   north island is kept to 80 um so that little fits there.
 * Both partitions changed outline, so each needs its own sign-off again, and the partition latency figures in the
@@ -760,7 +782,11 @@ Below the root the top has one tree for the twelve partition clock pins and one 
 partitions' flops lie one partition latency below their pins, so a delay chain ahead of the registers' tree makes up
 the difference, and a path between two of the top's registers shares the chain, so its derates cancel. Each
 partition pin is then delayed so that its arrival plus the partition's latency equals the mean arrival at the top's
-registers (run record ``014_top_clock_tree``), and a delay chain at the root brings that mean to about 545 ps at SS.
+registers (run record ``014_top_clock_tree``), and a delay chain at the root brings that mean to an aim of 552 ps at
+SS, within half a delay cell (about 12 ps), which routing and extraction move to 590 to 630 ps of late arrival. The banks are balanced 10 ps before the mean,
+because their own trees spread 25 ps and the latest sink must stay within the insertion limit. An
+earlier tree costs every port twice: the inputs lose setup time to the neighbours' later launch and the outputs take
+hold cells (run record ``037_top_timing_repairs``).
 The latest sink must stay within 640 ps of late insertion, and skew within 120 ps, counted across both levels.
 
 On the outline of the RTL freeze a third tree held the 832 registers on the demapper and decoder ports, delayed until
@@ -870,3 +896,38 @@ eviction choice     scores to the best of each group,      the compares within e
 
 With all of these, the top synthesizes to 103,782 cells, 27,051 of them registers, against 102,946 and 26,833 at the
 freeze (synthesis of commit 38588a6). Every routed top since then carries them.
+
+The readout correction (run record ``036_top_readout_hold``) left the top 91.5 ps short at sign-off, and the changes
+below answer the paths of its layout and of the trial layouts after it (run record ``037_top_timing_repairs``). They
+keep the function, the readout latency and the bench's rates.
+
+=================== ====================================== ==================================================
+Unit                Path in the routed top                 Change
+=================== ====================================== ==================================================
+readout controller  ``rd_req_valid`` to ``rd_req_ready``   the next state is worked out for either value of
+                    and the queue state, -94.0 ps          the accept and kept as wires, so that the port's
+                                                           valid picks at the last gate beside the ready
+                                                           register, which stands at the pin
+readout controller  mask fields to the stage-3 sums,       one sum gives each interval's end, and the wrapped
+                    -89.2 ps                               end and the compare with Ncb share one difference
+readout controller  stage-4 limits to the lane mask,       each limit's low bits are held decoded per span of
+                    -91.9 ps                               16 lanes and per lane, so each lane's compare is
+                                                           two gates
+descriptor queue    ``desc_valid`` to ``desc_ready``,      the room is kept for each value of the accept, and
+                    -88.9 ps, and the output, -38.7 ps     the ready register and its last gates stand at the
+                                                           pin
+write crossbar      slot valid to the streams' grants,     the slot word loads under a copy of the valid, and
+                    -53.0 ps, pick to the write            the operation is worked out from each slot's own
+                    operation, -62.6 ps                    word
+context table       chain walk to the chain's pages,       a page that the walk finds is written a cycle
+                    -93.2 ps                               later from a register beside the link table, and
+                                                           the binding's registers take it as it is written
+page allocator      offered page to the next offer,        the page offered is also kept as one bit of the
+                    -25.4 ps                               map, so that no decoder stands in the loop; its
+                                                           search for the lowest free bit is written as one
+                                                           chain over 128 pages and misses by 112.2 ps on the
+                                                           kept layout (see Risks)
+=================== ====================================== ==================================================
+
+With these and the storage map's new hash, the top synthesizes to 106,410 cells, 27,804 of them registers (synthesis of
+commit 04a4fa7), about 1,400 over the 105,000 that the sign-off command was planned to run on (section Sizes).
