@@ -540,3 +540,44 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - 0
      - SIGNOFF PASS at both; drop 0.38% and 0.32%
      - 2d19d5f
+   * - ``037_top_timing_repairs``
+     - hsb_stream
+     - new bank hash: GDS, abstract, whole sign-off with ``--record``
+     - +3.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 
+     - 0
+     - 31,375 cells synthesized, 62.1% at the start; SIGNOFF PASS; drop 0.30%, 24.12 mW
+     - 014c106, abstract edge df5fe7c
+   * - ``037_top_timing_repairs``
+     - umbrail_hsb
+     - T1 to T8: eight trial layouts through GDS and flat timing
+     - -24.9 (T5) to -187.5 (T7) flat
+     - -1.61 (T3) to -18.99 (T2) flat
+     - 
+     - 
+     - 0
+     - see the record's table
+     - 7ee0257 to 9873a8a
+   * - ``037_top_timing_repairs``
+     - umbrail_hsb
+     - T9 (kept): through GDS, views, flat timing, the own checks and the whole sign-off with ``--record``
+     - -112.2 flat, -105.4 sign-off
+     - -8.56 flat, -6.6 sign-off
+     - +1.4 flat at FF, +3.0 sign-off at FF
+     - total congestion 274
+     - 0
+     - 149,642 cells, 60.4% at the start of placement; hold buffers 5.46%; latest sink 636.9 ps, skew 34.5 ps;
+       @@T9SO@@
+     - df5fe7c (equal to 04a4fa7)
+   * - ``037_top_timing_repairs``
+     - umbrail_hsb
+     - T10: the page allocator's decoder again; detailed route stopped at 348 violations after 14 passes
+     - not routed
+     - 
+     - 
+     - total congestion 11,782
+     - 348 (stopped)
+     - 132,986 cells placed, 67.2%
+     - f8503b9

@@ -16,23 +16,23 @@ hsb_bank,setup_slack_ns,0.024155
 hsb_bank,synth_cells,11349
 hsb_bank,timed_endpoints,15108
 hsb_bank,wire_length_um,105478
-hsb_stream,bench_combine_llrs_per_cycle,63.85
-hsb_stream,bench_cycles,21634
+hsb_stream,bench_combine_llrs_per_cycle,63.77
+hsb_stream,bench_cycles,21682
 hsb_stream,bench_readout_latency_cycles,8
 hsb_stream,bench_readout_llrs_per_cycle,128
-hsb_stream,bench_retransmission_llrs_per_cycle,63.11
-hsb_stream,cell_area_um2,5601.4
+hsb_stream,bench_retransmission_llrs_per_cycle,63.06
+hsb_stream,cell_area_um2,5549.03
 hsb_stream,core_area_um2,8211.75
 hsb_stream,die_area_um2,8610.66
 hsb_stream,excepted_endpoints,0
 hsb_stream,exceptions,1
-hsb_stream,hold_slack_ns,0.009119
+hsb_stream,hold_slack_ns,0.006701
 hsb_stream,period_ns,0.69
-hsb_stream,power_mw,24.4176
-hsb_stream,setup_slack_ns,0.007511
-hsb_stream,synth_cells,31201
+hsb_stream,power_mw,24.1187
+hsb_stream,setup_slack_ns,0.003148
+hsb_stream,synth_cells,31375
 hsb_stream,timed_endpoints,37694
-hsb_stream,wire_length_um,275059
+hsb_stream,wire_length_um,270256
 umbrail_hsb,bench_combine_llrs_per_cycle,63.85
 umbrail_hsb,bench_cycles,21634
 umbrail_hsb,bench_readout_latency_cycles,8
