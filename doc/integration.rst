@@ -8,10 +8,11 @@ figures below: the partition abstracts, the clock arrival that the port budgets 
 levels, insertion delay and skew for every instance, and power and static drop. Ports and protocols are in the
 interface specification, and the plan is in the specification.
 
-Every figure here names the run it comes from. The top's layout is that of run G (run record
-``036_top_readout_hold``), built from commit e478644 on the third outline, and the partitions' layouts are those of
-run F3 (run record ``034_top_outline_fit``, commit c829cec), which the later corrections leave unchanged. Both
-partitions sign off, the top does not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
+Every figure here names the run it comes from. The top's layout is that of run T9 (run record
+``037_top_timing_repairs``), built from commit 04a4fa7 on the third outline. The bank's layout is that of run F3 (run
+record ``034_top_outline_fit``, commit c829cec), whose netlist the later changes leave unchanged, and the stream's is
+that of run record ``037_top_timing_repairs`` (commit 014c106, with its abstract from df5fe7c). Both partitions sign
+off, the top does not, so its timing figures are estimates. The SRAM's view is typical only, which the constraints cover with a doubled derate.
 
 Hand-off views
 --------------
@@ -55,14 +56,16 @@ the pin's arrival plus this figure meets the mean arrival of the top's own regis
 Partition      Instances                      Figure                    SS       TT       FF
 ============== ============================== ========================= ======== ======== ========
 ``hsb_bank``   ``u_bank0`` to ``u_bank7``     latency, flops            145.4 ps 108.2 ps 86.9 ps
-``hsb_stream`` ``u_stream0`` to ``u_stream3`` latency, flops            129.3 ps 99.6 ps  83.4 ps
-both                                          edge at the clock pin     31 ps    30 ps    28 ps
+``hsb_stream`` ``u_stream0`` to ``u_stream3`` latency, flops            128.7 ps 99.1 ps  83.0 ps
+``hsb_bank``                                  edge at the clock pin     31 ps    30 ps    28 ps
+``hsb_stream``                                edge at the clock pin     55 ps    51 ps    48 ps
 ============== ============================== ========================= ======== ======== ========
 
-The figures are those of the abstracts of F3's partitions (run record ``034_top_outline_fit``), built again
-unchanged for layout G. The edge is what the top delivers at each partition's first clock
-buffer, where the pin's driver stands across a channel, and it moved the published figure by 8.6 ps at SS against an
-ideal edge. The models are written before the edge is applied, so only the published figure depends on it.
+The bank's figures are those of F3's abstract (run record ``034_top_outline_fit``), and the stream's those of its
+abstract in run record ``037_top_timing_repairs``. The edge is what the top delivers at each partition's clock pin.
+A bank's pin driver stands across a channel, and its edge moved the published figure by 8.6 ps at SS against an ideal
+edge. A stream's pin hangs on a long branch across the west strip, with an edge of 54 to 69 ps at SS, and with the
+bank's 31 ps its published figure came 9 to 12 ps under flat timing's. The models are written before the edge is applied, so only the published figure depends on it.
 
 One set of port budgets serves all instances of a partition. The top keeps 60% of the period on most inputs and
 outputs of a bank or stream partition, and the partition keeps the rest less its 20 ps setup uncertainty. The
@@ -104,13 +107,13 @@ demapper's and decoder's registers.
 ====== ============ ========================= ============================================================
 Corner Mean arrival Port registers (midway)   Source
 ====== ============ ========================= ============================================================
-SS     582.9 ps     576.0 to 590.2 ps         flat timing, layout G (run record ``036_top_readout_hold``)
-FF     372.9 ps     354.8 to 379.3 ps         flat timing, layout G (run record ``036_top_readout_hold``)
+SS     574.9 ps     567.4 to 581.9 ps         flat timing, layout T9 (run record ``037_top_timing_repairs``)
+FF     368.8 ps     354.1 to 376.3 ps         flat timing, layout T9 (run record ``037_top_timing_repairs``)
 ====== ============ ========================= ============================================================
 
-The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 622.9 to
-638.3 ps late at SS (mean 630.6 ps), so the latest stands 1.7 ps under the neighbours' 640 ps, and from 393.4 to
-411.5 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
+The registers of the ``llr``, ``rd_req`` and ``rd_rsp`` ports, in the top and in the partitions, arrive from 605.1 to
+627.0 ps late at SS (mean 617.8 ps), so the latest stands 13.0 ps under the neighbours' 640 ps, and from 383.2 to
+405.1 ps at FF against their 415 ps. They hang on the registers' tree. On the outline of the RTL freeze a tree of
 their own brought them to 627.1 to 634.8 ps late (run record ``026_top_ports_640``), but on the third outline such a
 tree padded the gather with hold cells until routing stalled (run record ``031_closing_third_outline``).
 ``ring_clk`` ports count from the mean arrival of the ring registers in the same way, which has not been measured
@@ -120,8 +123,8 @@ A budget is the time that the outside may take, after the mean arrival, to launc
 output. The rest of the period, less the 20 ps setup uncertainty, is ours. The least delay outside is 0 on every port
 but the outputs to the demapper and the decoder (``llr*_ready``, ``rd_req_ready`` and ``rd_rsp_*``). Those neighbours
 capture at their own late edge, so an output must hold until that edge, and its least delay is minus the gap between
-that edge and our reference register's late arrival. In the top's sign-off of layout G the gap is 18.8 ps at SS,
-17.3 ps at TT and 25.1 ps at FF.
+that edge and our reference register's late arrival. In the top's sign-off of layout T9 the gap is 24.2 ps at SS,
+18.5 ps at TT and 23.5 ps at FF.
 
 =================================== ====== ============ =============================
 Ports                               Edge   Direction    Budget outside
@@ -145,7 +148,7 @@ Flat timing across both levels
 ``make flat-timing`` times the routed top with every partition instance as its own routed netlist and extracted
 parasitics, at SS and at FF, each in a session of its own, with the top's functional constraints. Unlike the top's
 sign-off, which times the partitions through their Liberty views, it sees every path inside a partition in its real
-clock context. The figures below are from the flat run on layout G (run record ``036_top_readout_hold``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
+clock context. The figures below are from the flat run on layout T9 (run record ``037_top_timing_repairs``). Like the top's sign-off, flat timing has no crosstalk analysis, and the router's
 buffering of nets into and over the partitions against crosstalk is turned off on the top from the clock tree on, so
 coupling on the long wires over the partitions is not covered and is left to chip integration.
 
@@ -163,14 +166,14 @@ coupling on the long wires over the partitions is not covered and is left to chi
      - Hold WNS
      - Hold TNS
    * - SS
-     - -89.2 ps
-     - -14.12 ns
+     - -112.2 ps
+     - -8.56 ns
      - 20.8 ps
      - 0.000 ns
    * - FF
-     - 69.9 ps
+     - 113.5 ps
      - 0.00 ns
-     - 5.5 ps
+     - 1.4 ps
      - 0.000 ns
 
 .. flat-tables: end
@@ -192,44 +195,44 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - -88.9 ps
-     - ``desc_valid`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
-     - 69.9 ps
-     - ``desc_valid`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
+     - -71.4 ps
+     - ``rd_req_data[18]`` to ``u_rd_ctrl.rd_lookup_key[18]$_DFF_P_/D``
+     - 113.5 ps
+     - ``rd_req_data[18]`` to ``u_rd_ctrl.rd_lookup_key[18]$_DFF_P_/D``
    * - input to partition register
-     - -25.5 ps
-     - ``llr0_valid`` to ``u_stream0/accept_left[12]$_DFFE_PP_/D``
-     - 130.2 ps
-     - ``llr0_valid`` to ``u_stream0/accept_left[12]$_DFFE_PP_/D``
+     - 14.9 ps
+     - ``llr3_data[3]`` to ``u_stream3/in_data[3]$_DFFE_PP_/D``
+     - 143.5 ps
+     - ``llr1_valid`` to ``u_stream1/accept_left[8]$_DFFE_PP_/D``
    * - top register to top register
-     - -89.2 ps
-     - ``u_rd_ctrl.stage2_mask[79]$_DFF_P_/QN`` to ``u_rd_ctrl.stage3_bounds[29]$_DFF_P_/D``
-     - 206.1 ps
-     - ``u_ctx_table.b_sel_q[15]$_DFFE_PP_/QN`` to ``u_ctx_table.group_q[1][147]$_DFFE_PP_/D``
+     - -112.2 ps
+     - ``u_page_alloc.release_q[13]$_DFF_P_/QN`` to ``u_page_alloc.alloc_page[1]$_DFF_P_/D``
+     - 182.5 ps
+     - ``u_xbar.slot_valid[2][5]$_DFFE_PP_/QN`` to ``u_xbar.credit_ok[5]$_DFF_P_/D``
    * - top register to partition register
-     - -53.0 ps
-     - ``u_xbar.slot_valid[2][3]$_DFFE_PP_/QN`` to ``u_stream3/u_issue.out_hot[4]$_SDFF_PP0_/D``
-     - 236.5 ps
-     - ``u_xbar.slot_valid[3][6]$_DFFE_PP_/QN`` to ``u_stream0/u_issue.win_valid[1]$_SDFF_PP0_/D``
+     - 18.1 ps
+     - ``u_xbar.slot_valid[0][0]$_DFFE_PP_/QN`` to ``u_stream3/u_issue.out_hot[6]$_SDFF_PP0_/D``
+     - 266.9 ps
+     - ``u_xbar.credit_ok[2]$_DFF_P_/QN`` to ``u_stream3/u_issue.win_valid[5]$_SDFF_PP0_/D``
    * - partition register to top register
-     - -9.2 ps
-     - ``u_bank6/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[6]$_DFF_P_/D``
-     - 233.5 ps
-     - ``u_stream3/blk_ctx[2]$_DFFE_PP_/QN`` to ``u_xbar.flight_ctx[4][7]$_DFFE_PP_/D``
+     - -64.4 ps
+     - ``u_bank5/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[5]$_DFF_P_/D``
+     - 217.2 ps
+     - ``u_bank5/wr_credit$_SDFF_PP0_/QN`` to ``u_xbar.credit_ok[5]$_DFF_P_/D``
    * - partition register to partition register
-     - 10.4 ps
-     - ``u_stream2/blk_cov_len[16]$_DFFE_PP_/QN`` to ``u_stream2/cov_sum[1][15]$_DFFE_PP_/D``
-     - 289.6 ps
-     - ``u_stream3/u_div_r.held[0]$_DFFE_PP_/QN`` to ``u_stream3/u_div_r.partial[2]$_DFFE_PP_/D``
+     - 8.7 ps
+     - ``u_stream2/blk_cov_len[32]$_DFFE_PP_/QN`` to ``u_stream2/cov_sum[2][15]$_DFFE_PP_/D``
+     - 282.5 ps
+     - ``u_stream2/s_row[0]$_DFFE_PP_/QN`` to ``u_stream2/u_issue.row_hi[4][9]$_SDFFE_PP0P_/D``
    * - top register to output
-     - -38.7 ps
-     - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
-     - 115.6 ps
-     - ``u_desc_queue.desc_ready$_DFF_P_/QN`` to ``desc_ready``
+     - 38.2 ps
+     - ``u_gather.rd_rsp_data[598]$_DFF_P_/QN`` to ``rd_rsp_data[598]``
+     - 157.3 ps
+     - ``u_ctx_table.mac_word[25]$_DFF_P_/QN`` to ``mac_evt_data[25]``
    * - partition register to output
-     - 92.6 ps
+     - -9.7 ps
      - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
-     - 208.0 ps
+     - 161.0 ps
      - ``u_stream1/llr_ready$_SDFF_PP0_/QN`` to ``llr1_ready``
    * - input to output
      - -
@@ -253,45 +256,45 @@ instance. The tables give the worst path of each class, with its slack.
      - Slack at FF
      - Worst path at FF
    * - input to top register
-     - 32.1 ps
-     - ``desc_data[51]`` to ``u_desc_queue.desc_ready$_DFF_P_/D``
-     - 12.5 ps
-     - ``rd_req_data[12]`` to ``u_rd_ctrl.slot_key[12]$_DFFE_PP_/D``
+     - 46.1 ps
+     - ``desc_data[52]`` to ``u_desc_queue.in_stream[1]$_DFF_P_/D``
+     - 3.6 ps
+     - ``rd_req_data[15]`` to ``u_rd_ctrl.slot_key[15]$_DFFE_PP_/D``
    * - input to partition register
-     - 58.2 ps
+     - 29.7 ps
      - ``llr3_valid`` to ``u_stream3/accept_left[12]$_DFFE_PP_/D``
-     - 15.6 ps
-     - ``llr1_data[4]`` to ``u_stream1/in_data[4]$_DFFE_PP_/D``
+     - 1.4 ps
+     - ``llr3_valid`` to ``u_stream3/llr_ready$_SDFF_PP0_/D``
    * - top register to top register
-     - 27.0 ps
-     - ``u_rd_ctrl.stage2_mask[64]$_DFF_P_/QN`` to ``u_gather.bank_data[38]$_DFF_P_/SI``
-     - 9.7 ps
-     - ``u_rd_ctrl.stage2_mask[64]$_DFF_P_/QN`` to ``u_gather.bank_data[38]$_DFF_P_/SI``
+     - 23.9 ps
+     - ``u_ctx_table.rec_cov_start[9][17]$_DFFE_PP_/QN`` to ``u_ctx_table.group_q[0][77]$_DFFE_PP_/SI``
+     - 6.4 ps
+     - ``u_xbar.pick_hot[3][3]$_DFFE_PP_/QN`` to ``u_xbar.pick_hot[0][2]$_DFFE_PP_/SI``
    * - top register to partition register
-     - 101.3 ps
-     - ``u_core_regs.cfg_thresh[131]$_DFF_P_/QN`` to ``u_bank2/thresh_table[33]$_DFF_P_/D``
-     - 39.3 ps
-     - ``u_core_regs.cfg_expand[10]$_DFF_P_/QN`` to ``u_bank0/magnitude_table[10]$_DFF_P_/D``
+     - 97.3 ps
+     - ``u_core_regs.cfg_expand[171]$_DFF_P_/QN`` to ``u_bank3/magnitude_table[3]$_DFF_P_/D``
+     - 40.0 ps
+     - ``u_core_regs.cfg_expand[115]$_DFF_P_/QN`` to ``u_bank2/magnitude_table[3]$_DFF_P_/D``
    * - partition register to top register
-     - 61.2 ps
-     - ``u_bank4/u_readout.rsp_data[29]$_DFF_P_/QN`` to ``u_gather.bank_data[413]$_DFF_P_/D``
-     - 16.8 ps
-     - ``u_bank4/u_readout.rsp_data[29]$_DFF_P_/QN`` to ``u_gather.bank_data[413]$_DFF_P_/D``
+     - 58.7 ps
+     - ``u_stream0/bind_geom[30]$_DFFE_PP_/QN`` to ``u_ctx_table.geom_q[30]$_DFF_P_/D``
+     - 35.0 ps
+     - ``u_stream0/blk_ctx[4]$_DFFE_PP_/QN`` to ``u_ctx_table.done_ctx_q[4]$_DFF_P_/D``
    * - partition register to partition register
      - 20.8 ps
-     - ``u_bank0/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank0/u_readout.o_mask[0]$_DFF_P_/SI``
+     - ``u_bank5/u_readout.r_mask[5]$_DFF_P_/QN`` to ``u_bank5/u_readout.o_mask[0]$_DFF_P_/SI``
      - 7.9 ps
      - ``u_bank4/wr_in_request[9]$_DFF_P_/QN`` to ``u_bank4/wr_in_request[145]$_DFF_P_/SI``
    * - top register to output
-     - 49.5 ps
-     - ``u_ctx_table.mac_word[28]$_DFF_P_/QN`` to ``mac_evt_data[28]``
-     - 5.5 ps
-     - ``u_ctx_table.mac_word[28]$_DFF_P_/QN`` to ``mac_evt_data[28]``
+     - 75.8 ps
+     - ``u_ctx_table.mac_word[22]$_DFF_P_/QN`` to ``mac_evt_data[22]``
+     - 18.1 ps
+     - ``u_ctx_table.mac_word[22]$_DFF_P_/QN`` to ``mac_evt_data[22]``
    * - partition register to output
-     - 100.3 ps
-     - ``u_stream2/llr_ready$_SDFF_PP0_/QN`` to ``llr2_ready``
-     - 38.5 ps
-     - ``u_stream2/llr_ready$_SDFF_PP0_/QN`` to ``llr2_ready``
+     - 170.6 ps
+     - ``u_stream3/group_buf0[4][6]$_DFFE_PP_/QN`` to ``scan_out[11]``
+     - 74.3 ps
+     - ``u_stream0/llr_ready$_SDFF_PP0_/QN`` to ``llr0_ready``
    * - input to output
      - -
      - no path
@@ -300,11 +303,11 @@ instance. The tables give the worst path of each class, with its slack.
 
 .. flat-tables: end
 
-Setup at SS is missed in six classes, by 9.2 to 89.2 ps. The worst are the readout controller's mask fields from the
-context table's records into its limit sums (-89.2 ps) and the descriptor queue's valid into its ready (-88.9 ps),
-then the crossbar's slot valids into a stream's issue window (-53.0 ps), the ``desc_ready`` output (-38.7 ps), the
-``llr`` valid inputs into the streams (-25.5 ps) and the banks' write credits into the crossbar (-9.2 ps). Hold is
-met at SS and FF. The setup miss is listed as an open item with its causes (run record ``036_top_readout_hold``).
+Setup at SS is missed in four classes, by 9.7 to 112.2 ps. The worst are the page allocator's search for the lowest
+free page, into the page that it offers next (-112.2 ps), the ``rd_req_data`` input into the readout controller's
+lookup key (-71.4 ps), a bank's write credit into the crossbar (-64.4 ps) and a stream's ``llr_ready`` output
+(-9.7 ps). Hold is met at SS and FF. The setup miss is listed as an open item with its causes (run record
+``037_top_timing_repairs``).
 
 Insertion delay and skew per instance
 -------------------------------------
@@ -334,115 +337,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 580.8 ps
-     - 26,896
-     - 619.9 ps
-     - 637.8 ps
-     - 17.9 ps
+     - 573.4 ps
+     - 27,426
+     - 609.7 ps
+     - 628.7 ps
+     - 19.0 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 423.2 ps
-     - 153.6 ps
+     - 419.5 ps
+     - 150.0 ps
      - 2,740
-     - 610.6 ps
-     - 636.0 ps
-     - 25.4 ps
+     - 602.4 ps
+     - 628.0 ps
+     - 25.5 ps
    * - ``u_bank1``
      - ``core_clk``
-     - 426.5 ps
-     - 150.1 ps
+     - 420.8 ps
+     - 150.5 ps
      - 2,740
-     - 610.1 ps
-     - 635.6 ps
+     - 604.4 ps
+     - 629.9 ps
      - 25.5 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 426.6 ps
-     - 150.4 ps
+     - 422.1 ps
+     - 151.0 ps
      - 2,740
-     - 610.6 ps
-     - 636.1 ps
+     - 606.3 ps
+     - 631.8 ps
      - 25.5 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 423.9 ps
-     - 149.2 ps
+     - 424.6 ps
+     - 153.6 ps
      - 2,740
-     - 605.8 ps
-     - 631.4 ps
-     - 25.6 ps
+     - 611.6 ps
+     - 636.9 ps
+     - 25.4 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 425.3 ps
-     - 149.3 ps
+     - 422.9 ps
+     - 150.3 ps
      - 2,740
-     - 607.6 ps
-     - 633.2 ps
-     - 25.6 ps
+     - 605.9 ps
+     - 631.5 ps
+     - 25.5 ps
    * - ``u_bank5``
      - ``core_clk``
-     - 424.0 ps
-     - 149.3 ps
+     - 423.7 ps
+     - 153.8 ps
      - 2,740
-     - 606.0 ps
-     - 631.6 ps
-     - 25.6 ps
+     - 610.8 ps
+     - 636.1 ps
+     - 25.4 ps
    * - ``u_bank6``
      - ``core_clk``
-     - 426.8 ps
-     - 153.2 ps
+     - 420.5 ps
+     - 150.1 ps
      - 2,740
-     - 613.4 ps
-     - 638.8 ps
-     - 25.4 ps
+     - 603.3 ps
+     - 628.8 ps
+     - 25.5 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 423.4 ps
-     - 149.3 ps
+     - 422.3 ps
+     - 150.3 ps
      - 2,740
      - 605.5 ps
-     - 631.2 ps
-     - 25.6 ps
+     - 631.0 ps
+     - 25.5 ps
    * - ``u_stream0``
      - ``clk``
-     - 450.9 ps
-     - 136.0 ps
+     - 430.5 ps
+     - 135.8 ps
      - 7,434
-     - 626.4 ps
-     - 637.1 ps
-     - 10.7 ps
+     - 605.7 ps
+     - 614.1 ps
+     - 8.4 ps
    * - ``u_stream1``
      - ``clk``
-     - 451.1 ps
-     - 137.0 ps
+     - 440.3 ps
+     - 136.2 ps
      - 7,434
-     - 627.6 ps
-     - 638.3 ps
-     - 10.7 ps
+     - 616.2 ps
+     - 624.7 ps
+     - 8.4 ps
    * - ``u_stream2``
      - ``clk``
-     - 445.8 ps
-     - 136.5 ps
+     - 428.1 ps
+     - 135.7 ps
      - 7,434
-     - 621.7 ps
-     - 632.4 ps
-     - 10.7 ps
+     - 603.7 ps
+     - 612.1 ps
+     - 8.4 ps
    * - ``u_stream3``
      - ``clk``
-     - 449.3 ps
-     - 138.3 ps
+     - 440.8 ps
+     - 138.0 ps
      - 7,434
-     - 627.4 ps
-     - 638.1 ps
-     - 10.7 ps
+     - 619.6 ps
+     - 628.1 ps
+     - 8.4 ps
    * - both levels
      - 
      - 
      - 
-     - 78,552
-     - 605.5 ps
-     - 638.8 ps
-     - 33.3 ps
+     - 79,082
+     - 602.4 ps
+     - 636.9 ps
+     - 34.5 ps
 
 .. flat-tables: end
 
@@ -465,115 +468,115 @@ mean midway arrival from the port. The last row spans both levels.
    * - top's own registers
      - ``core_clk`` port
      - -
-     - 364.0 ps
-     - 26,896
-     - 380.2 ps
-     - 409.3 ps
-     - 29.1 ps
+     - 362.3 ps
+     - 27,426
+     - 373.1 ps
+     - 405.4 ps
+     - 32.2 ps
    * - ``u_bank0``
      - ``core_clk``
-     - 269.8 ps
-     - 94.2 ps
-     - 2,740
-     - 383.1 ps
-     - 403.3 ps
-     - 20.2 ps
-   * - ``u_bank1``
-     - ``core_clk``
-     - 272.2 ps
+     - 262.4 ps
      - 90.5 ps
      - 2,740
-     - 381.7 ps
-     - 401.9 ps
+     - 371.1 ps
+     - 391.3 ps
      - 20.3 ps
+   * - ``u_bank1``
+     - ``core_clk``
+     - 263.8 ps
+     - 91.0 ps
+     - 2,740
+     - 373.2 ps
+     - 393.4 ps
+     - 20.2 ps
    * - ``u_bank2``
      - ``core_clk``
-     - 272.4 ps
-     - 90.9 ps
+     - 264.8 ps
+     - 91.4 ps
      - 2,740
-     - 382.3 ps
-     - 402.5 ps
-     - 20.3 ps
+     - 374.6 ps
+     - 394.8 ps
+     - 20.2 ps
    * - ``u_bank3``
      - ``core_clk``
-     - 267.4 ps
-     - 90.1 ps
+     - 263.2 ps
+     - 94.1 ps
      - 2,740
      - 375.7 ps
      - 396.0 ps
-     - 20.3 ps
+     - 20.2 ps
    * - ``u_bank4``
      - ``core_clk``
-     - 269.0 ps
-     - 90.2 ps
+     - 261.1 ps
+     - 90.6 ps
      - 2,740
-     - 377.7 ps
-     - 398.0 ps
+     - 369.7 ps
+     - 390.0 ps
      - 20.3 ps
    * - ``u_bank5``
      - ``core_clk``
-     - 267.4 ps
-     - 90.1 ps
+     - 262.5 ps
+     - 94.4 ps
      - 2,740
-     - 375.9 ps
-     - 396.2 ps
-     - 20.3 ps
+     - 375.2 ps
+     - 395.4 ps
+     - 20.2 ps
    * - ``u_bank6``
      - ``core_clk``
-     - 266.8 ps
-     - 93.8 ps
+     - 258.9 ps
+     - 90.5 ps
      - 2,740
-     - 379.4 ps
-     - 399.6 ps
-     - 20.2 ps
+     - 367.3 ps
+     - 387.6 ps
+     - 20.3 ps
    * - ``u_bank7``
      - ``core_clk``
-     - 266.9 ps
-     - 90.2 ps
+     - 260.6 ps
+     - 90.7 ps
      - 2,740
-     - 375.5 ps
-     - 395.9 ps
+     - 369.3 ps
+     - 389.6 ps
      - 20.3 ps
    * - ``u_stream0``
      - ``clk``
-     - 287.2 ps
-     - 89.4 ps
+     - 267.8 ps
+     - 90.6 ps
      - 7,434
-     - 399.1 ps
-     - 411.0 ps
-     - 11.9 ps
+     - 380.6 ps
+     - 391.2 ps
+     - 10.6 ps
    * - ``u_stream1``
      - ``clk``
-     - 287.0 ps
-     - 90.1 ps
+     - 272.5 ps
+     - 90.6 ps
      - 7,434
-     - 399.6 ps
-     - 411.6 ps
-     - 11.9 ps
+     - 385.6 ps
+     - 396.2 ps
+     - 10.6 ps
    * - ``u_stream2``
      - ``clk``
-     - 279.2 ps
-     - 89.6 ps
+     - 267.0 ps
+     - 90.4 ps
      - 7,434
-     - 390.9 ps
-     - 402.8 ps
-     - 11.9 ps
+     - 379.9 ps
+     - 390.4 ps
+     - 10.6 ps
    * - ``u_stream3``
      - ``clk``
-     - 282.7 ps
-     - 91.2 ps
+     - 276.5 ps
+     - 92.9 ps
      - 7,434
-     - 396.4 ps
-     - 408.3 ps
-     - 11.9 ps
+     - 392.7 ps
+     - 403.2 ps
+     - 10.6 ps
    * - both levels
      - 
      - 
      - 
-     - 78,552
-     - 375.5 ps
-     - 411.6 ps
-     - 36.0 ps
+     - 79,082
+     - 367.3 ps
+     - 405.4 ps
+     - 38.1 ps
 
 .. flat-tables: end
 
