@@ -606,22 +606,22 @@ the top, because the drops add.
      - 0.38%
      - sign-off of F3's bank with feed points from layout G's grid (run record ``036_top_readout_hold``)
    * - ``hsb_stream``
-     - 24.42 mW
-     - 0.32%
-     - 0.31%
-     - sign-off of F3's stream with feed points from layout G's grid (run record ``036_top_readout_hold``)
+     - 24.12 mW
+     - 0.30%
+     - 0.29%
+     - sign-off of the stream's layout of run record ``037_top_timing_repairs``
    * - ``umbrail_hsb``
-     - 636.89 mW in all, each partition at its own run's power
+     - 637.87 mW in all (96.91 mW in the top's own cells), each partition at its own run's power
      - 2.52%
      - 2.51%
-     - sign-off of layout G, over the 2.5% limit; ``make check-ir-spread`` reads 0.62% and 0.71% on the same
+     - sign-off of layout T9, over the 2.5% limit; ``make check-ir-spread`` reads 0.62% and 0.71% on the same
        layout
 
 The top's drop item loads each partition at the middle of its M6 pins. Only the top's M7 straps reach those pins, a
 pair every 10.8 um, so a bank's current runs up to 5.4 um along M6 to a strap of its rail, and the banks whose middle
 stands farthest from a strap drop the most. The item reads just over the top's 2.5%, and our own check, which spreads
-each partition's power over pieces of its supply pins, reads about a quarter of it (run record
-``036_top_readout_hold``). The partitions' drop lies inside them and adds to the top's.
+each partition's power over pieces of its supply pins, reads about a quarter of it (run records
+``036_top_readout_hold`` and ``037_top_timing_repairs``). The partitions' drop lies inside them and adds to the top's.
 
 Building the views
 ------------------

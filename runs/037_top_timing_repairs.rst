@@ -139,7 +139,38 @@ layout with the new hash came near it.
 Sign-off
 --------
 
-@@SIGNOFF@@
+The stream's layout signs off (``signoff run signoff/hsb_stream.toml --record``): SIGNOFF PASS, setup +3.1 ps at SS,
+hold +6.7 ps at FF, drop 0.30% on VDD and 0.29% on VSS, 24.12 mW. Its first run failed the bench from a random start
+state on a new assertion of the page allocator that lacked the guard of the first reset; the assertion was mended
+(a4c0aa5) and the run repeated.
+
+The top's sign-off of T9 (``signoff run signoff/umbrail_hsb.toml -j 8 --record``) reads:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.10537 ns (at least 0), u_page_alloc.free_map[98]$_DFF_P_/QN to
+           u_page_alloc.alloc_page[0]$_DFF_P_/D; 281 of 59628 endpoints miss, by 6.6 ns in all
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.5211 % (at most 2.5), 17.6 mV at u_bank4 (391.944, 294.783)
+           fail drop/VSS: 2.5066 % (at most 2.5), 17.5 mV at u_bank7 (485.064, 80.649)
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+
+Every other item that had ended passed: lock, size, design, placement, structure, equiv, grid, bench, crossings,
+coverage, macros, rtl, electrical, parasitics, corners, power, gatesim, exceptions, clocks, constrained and sdc. The
+DRC item had checked 145 of its 418 windows when this record was written, so the run has no verdict and its
+``--record`` rows are not in ``runs/signoff.csv``. The power item puts the top's own cells at 96.91 mW, 637.87 mW in
+all with each partition at its own run's power.
+
+Hold at sign-off is +3.0 ps at FF, +13.6 ps at TT and +23.9 ps at SS. The output-hold gap between the neighbours' late
+edge and our reference register is 24.2 ps at SS, 18.5 ps at TT and 23.5 ps at FF. ``make check-ir-spread`` on the
+sign-off's power reads 0.619% on VDD and 0.707% on VSS. The own checks on T9 pass: scan shift through 16 chains, the
+reset from an unknown state, hold cells 6.53% (bank), 1.50% (stream) and 5.46% (top) of the cell area, SLVT 18.8%,
+8.9% and 16.6% of the cells, channels 7.968 to 8.100 um, and the 33 hand-off views. A CI dry run on a clean clone
+with an empty environment at 04a4fa7 passed (22 steps, 0 failed, 2,362 s), and its top layout is the same file, byte
+for byte, as T9's.
 
 What was not done
 -----------------

@@ -569,7 +569,8 @@ Cells are placed cells without fill. The commit is the one whose RTL and scripts
      - total congestion 274
      - 0
      - 149,642 cells, 60.4% at the start of placement; hold buffers 5.46%; latest sink 636.9 ps, skew 34.5 ps;
-       @@T9SO@@
+       drop 2.52% / 2.51% at sign-off, 0.62% / 0.71% own check; 637.87 mW; sign-off: slack and ir open, DRC not finished
+       at the time of this record, every other item passes
      - df5fe7c (equal to 04a4fa7)
    * - ``037_top_timing_repairs``
      - umbrail_hsb
